@@ -1,0 +1,241 @@
+Interface
+=========
+
+This document gives what is seen at every port of the prototype and of its
+core, and at every register. The constants named here are defined once in
+``rtl/core/fic_pkg.sv``. Bit 0 is the least significant bit of every field,
+and a field written ``[a:b]`` holds bits a down to b.
+
+Cell format
+-----------
+
+A cell is 512 bits (64 bytes). The header is ``cell[511:448]``, and the
+payload is ``cell[447:0]``, with payload byte 0 in ``cell[447:440]``.
+
+=================  ========  =====================================================
+Field              Bits      Meaning
+=================  ========  =====================================================
+source             [63:51]   Source number, 0 to 8,191
+priority           [50:48]   Priority, 0 (lowest) to 7 (highest)
+sequence           [47:40]   Cell sequence number per context, wraps at 256
+first              [39]      First cell of a frame
+last               [38]      Last cell of a frame
+byte count         [37:32]   Payload bytes in this cell: 56 in every cell but
+                             the last, 1 to 56 in the last
+reserved           [31:0]    Sent as zero and ignored
+=================  ========  =====================================================
+
+The context number is ``{source, priority}`` (16 bits). A frame holds 1 to 28
+cells and 1 to 1,518 bytes. The MAC pads a frame shorter than 60 bytes and
+appends the FCS.
+
+Link format
+-----------
+
+Each link carries one 40-bit word per 150 MHz link clock cycle on ten lanes.
+Lane *l* carries word bits ``[4l+3:4l]``, bit ``4l+3`` first in time. The
+forwarded clock runs at 300 MHz, and a bit is sent on each of its edges.
+
+A word's control field is ``word[39:24]``.
+
+==================  ==================  ==============================================
+Word                Control field       Payload ``word[23:0]``
+==================  ==================  ==============================================
+Cell start          ``C33C``            ``cell[511:488]``
+Idle                ``5A5A``            ``{sent_count[15:0], crc8(sent_count)}``
+Restart acknowledge ``6996``            ``A5A5A5``
+Training 0          whole word ``FF_FFFF_FFFF``
+Training 1          whole word ``11_1111_1111``
+==================  ==================  ==============================================
+
+A cell occupies a slot of 14 words: the cell start word, then
+``cell[487:8]`` in twelve words, most significant first, then
+``{cell[7:0], crc[31:0]}``. The CRC is CRC-32 (polynomial ``04C11DB7``, sent
+most significant bit first, no reflection) over ``cell[511:0]``, starting
+from all ones and complemented. Training words are always sent as the pair
+training 0, training 1, so every lane sees the 8-bit pattern ``11110001``,
+whose eight rotations differ. ``crc8`` uses the polynomial ``07``, starts from
+zero and runs over the 16 count bits, most significant first.
+
+The emulator's ``sent_count`` is the number of cells it has sent since the
+last restart, modulo 65,536. It sends an idle word at least once after every
+eight cells. It may send up to two training pairs in a gap while the link
+is in service.
+
+Credit back-channel
+-------------------
+
+Each link has two LVDS output pairs: the credit clock and the credit data.
+Both are driven from the link's 150 MHz clock by ODDRX1F cells. The data
+changes on the rising edge of the link clock, and the credit clock rises in
+the middle of each bit. Credit words are 40 bits, sent back to back, most
+significant bit first.
+
+=========  ==================================================================
+Bits       Meaning
+=========  ==================================================================
+[39:32]    Sync, ``D5``
+[31:28]    Type: 1 count, 2 restart
+[27:24]    Zero
+[23:8]     Count (type 1) or zero (type 2)
+[7:0]      ``crc8`` over bits [31:8], run as 24 bits
+=========  ==================================================================
+
+The count is the number of cells taken off the wire since the restart (good
+cells, cells with a bad CRC, and cells found lost from the idle words' sent
+count) less the cells still in the link FIFO. The emulator may send a cell
+only while ``sent_count - count`` (modulo 65,536) is below 128. A corrupted
+credit word costs nothing, because the next one carries the whole count.
+
+Restart
+~~~~~~~
+
+After any reset of the link domain the receiver sends restart words, drops
+every cell, and trains on training pairs. The emulator, on each restart
+word, stops sending cells, sets its own counts to zero, and sends training
+pairs followed by restart acknowledge words while it keeps seeing restart
+words. The receiver enters service after it has aligned every lane and word
+and then received a restart acknowledge word. It then sends count words, and
+both sides count from the first cell after the acknowledge. An acknowledge is
+never sent in an ordinary gap, so a restart can't finish before the emulator
+has restarted.
+
+Link faults
+~~~~~~~~~~~
+
+The receiver reports a link fault, which the core turns into a link reset,
+when in service it sees 8 bad slots or unknown words in a row, or 16 training
+words in a row. The core also resets a link whose clock toggle has not been
+seen for 1.3 us (65 core clocks), and a link whose host reset bit is written.
+
+Reassembly rules
+----------------
+
+Every operation on a context applies these rules in order. An operation is a
+cell or a timeout retire.
+
+Cell of context X with state S:
+
+1. If S is synced and the cell's sequence differs from S's expected
+   sequence, the sequence gap counter is incremented, and an open frame is
+   dropped (reason sequence).
+2. The expected sequence becomes the cell's sequence plus one, and S is synced.
+3. If the cell has no slot (the free list was empty at intake), an open frame
+   is dropped (reason buffer full), and unless the cell is last S
+   discards the rest of the frame.
+4. A first cell with a frame still open drops the open frame (reason orphan)
+   and starts a new one. A cell that is not first, with no frame open and no
+   discard in force, is an orphan cell: it is counted in the dropped cell
+   and orphan counters and its slot is freed. While discard is in force, cells
+   are freed silently up to and including a last cell, which clears it.
+5. A cell that would take the frame past 28 cells or 1,518 bytes, or a cell
+   with a byte count that is zero, above 56, or below 56 without last, drops
+   the frame (reason oversize) and sets discard unless the cell is last.
+6. Otherwise the cell is appended. A last cell completes the frame, which is
+   passed to egress.
+
+A retire names a context, a head slot and a stamp. It drops the context's
+open frame (reason timeout) only if that frame has that head and that stamp,
+and otherwise changes nothing.
+
+A dropped frame's slots, and a dropped cell's slot, go back to the free list.
+Each dropped frame increments exactly one drop counter.
+
+At egress, a completed frame takes its port from the source table. When the
+source has no frames counted, the host's map entry becomes the stored port.
+The frame is counted to its source from completion until its MAC has sent
+it or an Ethernet reset has discarded it. A frame whose cells would take its
+port past its quota is dropped (reason port quota). A frame whose bridge
+stops being ready while the lane moves it is dropped (reason bridge not
+ready), and a frame with an uncorrectable ECC error in any row is written
+with ``bad`` on its last beat and dropped (reason ECC).
+
+Core ports
+----------
+
+All core ports are synchronous to the 50 MHz core clock. ``rst_n`` is
+asserted asynchronously and released synchronously.
+
+=======================  =====  ======  ===============================================
+Port                     Dir    Width   Meaning
+=======================  =====  ======  ===============================================
+link_beat_valid          in     2       Beat of a whole cell is offered
+link_beat_data           in     2x128   Beat 0 is ``cell[511:384]``, beat 3 ``cell[127:0]``
+link_beat_ready          out    2       Beat taken
+link_clock_toggle        in     2       Synchronized toggle of each link clock
+link_fault               in     2       Synchronized receiver fault level
+link_in_service          in     2       Synchronized: restart complete
+link_fifo_empty          in     2       Link FIFO read side empty
+link_hold_reset          out    2       Hold the link domain in reset
+egress_valid             out    2       Beat for ``egress_port``; lane 0 even ports, lane 1 odd
+egress_port              out    2x3     Port of the beat
+egress_data              out    2x128   Payload, first byte in bits [127:120]
+egress_first             out    2       First beat of a frame
+egress_last              out    2       Last beat of a frame
+egress_last_bytes        out    2x4     Bytes in the last beat less one
+egress_bad               out    2       With last: the bridge discards the frame
+egress_ready             in     8       Bridge and MAC out of reset
+egress_free_beats        in     8x10    Free beats in each bridge, 0 to 512
+egress_frame_sent        in     8       One pulse per frame sent by the MAC
+egress_frame_flushed     in     8       One pulse per committed frame discarded by an Ethernet reset
+reg_request_valid        in     1       Register request, one outstanding at a time
+reg_request_write        in     1       Write
+reg_request_address      in     12      Byte address
+reg_request_data         in     32      Write data
+reg_response_valid       out    1       Reply, within 8 clocks of the request
+reg_response_data        out    32      Read data, zero for a write
+t2_request_valid         out    1       Tier-2 access, at most one per clock
+t2_request_write         out    1       Write
+t2_request_context       out    16      Context number
+t2_request_data          out    108     Write data
+t2_response_valid        in     1       Read data, exactly 4 clocks after the read request
+t2_response_data         in     108     Read data
+=======================  =====  ======  ===============================================
+
+Memory macros
+-------------
+
+Every core memory is an instance of ``fic_ram_1r1w`` or the tier-2 port.
+``fic_ram_1r1w`` has one write and one read port on the core clock. Read data
+appears one clock after ``read_enable`` and holds until the next read. A read
+of the word being written in the same clock is undefined, and the core never
+issues one. ``write_mask`` enables equal slices of the word.
+
+A tier-2 read returns the data of the latest earlier write to that context,
+including a write in the clock before the read.
+
+Register map
+------------
+
+Registers are 32 bits at byte addresses. Core registers are below ``800``,
+shell registers from ``800``.
+
+=========  ==================  ==========================================================
+Address    Name                Meaning
+=========  ==================  ==========================================================
+000        ID                  ``46494301``
+004        CONTROL             [1:0] write 1 to reset link A or B
+008        STATUS              [1:0] links in service, [3:2] links lost (sticky, write 1 to clear), [4] core ready
+00C        TIMEOUT             Partial-frame timeout in 64 us ticks, default 125, values above 146 read back as 146
+010        MAP_INDEX           Source number for MAP_DATA
+014        MAP_DATA            [2:0] map entry, [10:8] stored port (read only), [23:16] frames counted (read only)
+020-03C    QUOTA0-7            Cell quota per port, default 1,024
+040-05C    PORT_USED0-7        Cells charged to each port (read only)
+100-        COUNTERS           One 32-bit counter per index of ``counter_index_t``
+200-2FC    reserved            Per-priority drop counters
+300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable
+304        TRACE_STATUS        [0] stopped, [12:1] write index, [13] wrapped
+308        TRACE_INDEX         Record to read
+30C-314    TRACE_DATA0-2       Record bits [31:0], [63:32], [71:64]
+320-328    TRIGGER0            MATCH and MASK over record bits [47:16], POST records after the match
+330-338    TRIGGER1            reserved for the second trigger
+800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
+804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
+808, 80C   CRC_DROPS_A, B      Cells dropped for a bad CRC
+810, 814   LOST_CELLS_A, B     Cells found lost from the idle words' sent count
+818        SRAM_PHASE_ERRORS   Core phase samples that did not match the slot count
+840-85C    FRAMES_SENT0-7      Frames sent per port
+=========  ==================  ==========================================================
+
+A host write to a counter sets it to the written value, and an increment in
+the same clock is added to the written value, so no event is lost.
