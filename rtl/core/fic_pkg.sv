@@ -28,6 +28,11 @@ package fic_pkg;
   localparam int T1_SET_BITS      = 9;
   localparam int T1_WAYS          = 4;
 
+  // tier-1 set of a context: fold the upper seven bits onto the lower nine
+  function automatic logic [T1_SET_BITS-1:0] context_set(input logic [15:0] context_number);
+    return context_number[8:0] ^ {2'b00, context_number[15:9]};
+  endfunction
+
   // core timing
   localparam int CORE_HZ          = 50_000_000;
   localparam int OP_CLOCKS        = 4;
