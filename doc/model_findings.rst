@@ -1,0 +1,147 @@
+Context tier model findings
+===========================
+
+The context-tier protocol is checked with two Murphi models, run by rumur.
+``model/tiers_message.m`` has the lookup, the prefetcher, the allocation
+stage, the fill engine and the in-order tier-2 queue as units that exchange
+messages, and a message that a unit does not expect in its state is an error.
+``model/tiers_pipeline.m`` follows the lookup pipeline clock by clock with
+the stages tag read, compare and allocate, state read with forwarding, frame
+update and write-back, and a tier-2 latency of four clocks.
+
+Both models check the same properties:
+
+* ownership: no two ways hold one context, and while no way holds a context
+  its tier-2 copy (or its queued spill) is current
+* data: each context's state is a count of the cells applied to it, and every
+  operation must read the count of the cells applied before it
+* order: the cells of one context are applied in arrival order
+* deadlock: from every reachable state the run can still apply every cell
+  (rumur liveness), and the message model also fails on a stuck state
+
+You run both with ``make model``. The run record is kept in the runs folder
+under the title "Context tier model check".
+
+Size
+----
+
+Every run has one set of two ways, one link, a lookahead of two and one
+timeout retire. With two contexts in two ways no way is ever evicted, so no
+spill, refetch or stall can happen. The main runs therefore put three
+contexts of two cells each in the set, and a second run of each model keeps
+two contexts of three cells each. The covers for stalls and spills are
+written to hold trivially at the two-context size.
+
+=================  ==========  ===========
+Model              States      Time (s)
+=================  ==========  ===========
+Pipeline, 3 x 2    737,044     18.8
+Pipeline, 2 x 3    41,120      1.0
+Message, 3 x 2     8,237,566   129.6
+Message, 2 x 3     397,725     4.1
+=================  ==========  ===========
+
+Three contexts of three cells each took 231 s in the pipeline model and
+were cut to two cells to stay clear of the five-minute limit.
+
+The models leave out the second link and the alternation between links,
+sets of four ways, lookahead depths above two, the frame rules (the state is
+only a counter), resets and tier-2 initialization. Liveness in rumur means
+that the finished state can still be reached. The pipeline model has no
+choice left once the last cell has arrived, so there it also means that
+every run finishes. In the message model it does not exclude an unfair
+schedule that never finishes.
+
+Findings
+--------
+
+No error was found in the planned protocol at these sizes. Each of these
+rules was removed in turn, and each removal gave a counterexample:
+
+=============================  ======================================  ===============================
+Rule removed                   Failure                                 Directed case
+=============================  ======================================  ===============================
+Write-back forwarding (R6)     second cell reads the tier-2 copy       context_r6_back_to_back
+Tag read interlock (R7)        lookup and prefetch fill one context    context_r7_prefetch_tag_write
+                               into two ways
+One allocation stage (R7)      demand and prefetch allocate one        context_r7_prefetch_and_demand
+                               context twice
+Filling way is a hit           second allocation for a filling         context_filling_hit
+                               context
+=============================  ======================================  ===============================
+
+The directed cases are in ``tests/cases``. A cell line gives the core clock
+at which the cell enters the lookahead queue (clock 0 is the first clock of
+an operation slot), the link, source, priority, sequence, first and last
+flags and bytes. An ``expect`` line gives a counter and its value at the end.
+
+Note these results for the specification:
+
+* With two ways, a prefetch reserve of two ways would forbid every prefetch.
+  The models keep one way free. At this size a demand miss does not always
+  find a victim, so the stall is reached (both ways hard-pinned), and it
+  never deadlocks.
+* In the pipeline model the tier-2 queue never holds more than a spill and
+  a fill. An allocation takes a tag read and a tag write on two clocks, and
+  the queue issues one request per clock, so a spill always reaches tier 2
+  before a later fill of the same context is queued. The message model,
+  which does not bound the queue's timing, reaches a fill queued behind a
+  spill of its own context, and the in-order queue returns the spilled data.
+* A tag read can wait more than one clock, because fill completions also
+  write the tag word.
+
+Decisions
+---------
+
+The plan was silent on these points, and the models use the following
+choices. The RTL should follow them or the models should be changed first.
+
+Tag port
+  The lookup and the prefetcher share the one read port of the tag macro,
+  and the lookup has priority. A tag read waits in every clock that writes
+  the tags of its set: an allocation, the age and dirty update of a hit, and
+  a fill completion. This is needed because a read of a word that is being
+  written is undefined.
+
+Operation entry
+  An operation enters the tag read only in the first clock of a slot. A cell
+  that enters an empty lookahead queue in that clock goes to the tag read in
+  the same clock. This bypass is what makes the R7 race possible.
+
+Dirty bit
+  A demand compare sets the dirty bit, so the write-back writes only the
+  data macro. A prefetch fill leaves the way clean, and a clean victim is
+  dropped without a spill.
+
+Pins
+  A cell's soft pin moves with it from the lookahead queue into the tag read
+  and becomes a hard pin at its compare. The hard pin is released at the end
+  of its write-back.
+
+Stall
+  An operation whose compare finds every way hard-pinned stays in the
+  compare stage, reads the tags again with the first claim on the port, and
+  compares again. It is not returned to the lookahead queue.
+
+Pending fill
+  The pipeline is in order. An operation that waits for fill data in the
+  state read stage holds every later operation, including those of other
+  contexts. The message model allows the next operation's allocation to go
+  ahead while an earlier one waits, with at most two operations in flight,
+  and applies them in order.
+
+Forwarding
+  An operation waits in state read while an earlier operation on the same
+  context is in the frame update stage. In the next clock it takes the
+  write-back value from the bypass. This costs one clock per back-to-back
+  pair.
+
+Prefetch pick
+  The prefetcher takes the oldest lookahead cell that it has not yet picked
+  and marks it at once. A picked context that waits for the tag port is kept
+  even when its cell leaves the queue for the lookup in the meantime.
+
+Retire of a context in tier 2
+  A retire is handled as a demand operation. It misses, fills the context
+  into tier 1, and writes it back dirty. It is never prefetched, and it
+  enters ahead of any cell waiting for the same slot.
