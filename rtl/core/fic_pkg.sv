@@ -159,6 +159,7 @@ package fic_pkg;
     logic [71:1] code;
     logic [6:0]  syndrome;
     logic        parity;
+    logic [63:0] data;
     ecc_result_t result;
     int d;
     code = '0;
@@ -186,10 +187,11 @@ package fic_pkg;
     d = 0;
     for (int position = 1; position <= 71; position++) begin
       if ((position & (position - 1)) != 0) begin
-        result.data[d] = code[position];
+        data[d] = code[position];
         d++;
       end
     end
+    result.data = data;
     return result;
   endfunction
 

@@ -1,0 +1,95 @@
+# Egress bridge and MAC, out-of-context timing
+
+One egress bridge with its MAC (`fic_egress_bridge`, without the RGMII output
+cells) is synthesized and placed alone on the LFE5U-85F, speed grade 8,
+CABGA554. The Ethernet clock runs at 125 MHz on the board, and the aim for this
+block alone is 167 MHz, so the full design keeps a margin when eight bridges
+share the top edge. You can repeat the run with:
+
+```
+make ooc-mac
+```
+
+The target runs `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --freq 167` on seeds 1 to 4 in parallel,
+and prints the figures from each report. Seed 1 is the committed seed and must
+reach 167 MHz on the Ethernet clock. Every seed must meet 125 MHz on the
+Ethernet clock and 50 MHz on the core clock.
+
+## Ethernet clock
+
+The first run missed the aim at 152.65 MHz. The critical path left the frame
+FIFO's block RAM, whose output has no register, and went through the frame's
+last-beat flag into the clock enable of the fetch logic:
+
+```
+Info:   clk-to-q  4.26  4.26 Source frame_fifo.storage.0.3.DOB6
+Info:    routing  1.33  5.59 Net read_beat[132]
+Info:      logic  0.18  5.77 Source read_enable_LUT4_Z_D_TRELLIS_FF_Q_1_CE_LUT4_Z.F
+Info:    routing  0.29  6.07 Net read_enable_LUT4_Z_D_TRELLIS_FF_Q_1_CE
+```
+
+The fetch now stops on the last-beat flag of the staged copy of the beat, one
+clock later. That cannot read past the frame, because a new read is issued
+only while the staged register is empty. The Gray-to-binary conversions of the
+committed frame count and the sent frame count were also moved into registers.
+On three of the four final seeds the worst Ethernet path is the block RAM
+output straight into the staged beat (seed 3 shown):
+
+```
+Info:   clk-to-q  4.26  4.26 Source frame_fifo.storage.0.1.DOB15
+Info:    routing  1.69  5.95 Net read_beat[69] (55,22) -> (55,5)
+Info: 4.26 ns logic, 1.69 ns routing
+```
+
+The 4.26 ns clock-to-output of the block RAM takes most of the 5.99 ns
+period, so the result moves with placement. With the same critical path, one
+intermediate run gave 165.29 MHz and 166.39 MHz on seeds 3 and 4. The final
+run passes on all four seeds, but the margin is small. An output register in
+the common dual-clock RAM (`fic_dual_clock_ram`) would remove the block RAM
+clock-to-output from this path.
+
+## Core clock
+
+`--freq 167` applies to every clock, so the first runs also timed the 50 MHz
+core clock at 167 MHz and failed there (131.08 MHz, then 141.22 MHz). The worst
+core path went from the beat address through a pointer subtraction and carry
+chain into the write enable and the commit. The full check now compares the
+pointers for equality. A pre-pack script now constrains `core_clk` to
+its real 50 MHz and `ethernet_clk` to 167 MHz.
+
+## Results
+
+| Run | Seed | Ethernet clock (MHz) | Core clock (MHz) |
+|---|---|---|---|
+| First, both clocks at 167 MHz | 1 | 152.65 | 131.08 |
+| Fetch stops on the staged beat | 1 | 173.52 | 141.22 |
+| Equality full check, core at 50 MHz | 1 | 169.35 | 143.66 |
+| Same | 2 | 170.10 | 149.14 |
+| Same | 3 | 165.29 | 143.82 |
+| Same | 4 | 166.39 | 146.67 |
+| Final | 1 | 173.91 | 123.46 |
+| Final | 2 | 173.91 | 121.98 |
+| Final | 3 | 168.10 | 118.88 |
+| Final | 4 | 171.73 | 117.32 |
+
+Two changes came between the intermediate and the final runs, and neither
+touched the Ethernet paths. The ready output now goes low in the clock after a
+last beat that could not be committed, and the free-beat count is taken from
+the next pointer values, so it already counts the beat written in that clock.
+The second change costs 37 LUT4 cells and lowers the core clock to about
+120 MHz, still more than twice its 50 MHz. The spread on the Ethernet clock
+between the intermediate and final runs is therefore placement noise.
+
+The final design uses 745 TRELLIS_COMB, 559 TRELLIS_FF and 4 DP16KD per port,
+which makes about 6,000 LUT4 cells and 32 block RAMs for the eight ports. The
+crossing registers have a worst routed delay of 1.02 ns, well inside the 8 ns
+Ethernet period and the 20 ns core period.
+
+## Not checked
+
+nextpnr-ecp5 does not report hold time here, so hold was not checked. The
+RGMII output cells (ODDRX1F) and the pins are not in this run, so the RGMII
+output timing and the TXC phase at the pins are still unchecked. The run
+places one bridge alone, and eight bridges in the full design will see other
+placement.
