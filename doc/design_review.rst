@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it step by step, and
+the cases S1 to S5 came from a later reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A cell dropped for a bad CRC did not enter the link FIFO, and its
+       credit was not returned. After 128 CRC errors the link stopped with its clock
+       running, and nothing restarted it. A link reset by host command cleared
+       the count of the prototype but not that of the emulator, which then
+       overran the FIFO or stopped.
+     - serious
+     - Credits count the cells taken off the wire, good or bad. Any link reset
+       starts a restart in which both sides count from zero.
+     - ``make test-top``: crc_errors. ``make test-top-full``: r1_link_reset.
+       ``make test-link``: traffic and link reset phases.
+   * - R2
+     - A lost link clock flushed both sides of the link FIFO. With 110 whole
+       cells queued, 40 complete one-cell frames passed their CRC and reached
+       no port and no counter.
+     - serious
+     - Only the receiver is reset. The FIFO commits whole cells only and keeps
+       them, and the core drains the FIFO before the link leaves reset.
+     - ``make test-top-full``: r2_clock_stop. ``make test-link``: clock stop
+       phase.
+   * - R3
+     - The Ethernet PLL lost lock after cells 1 to 4 of a 10-cell frame had
+       been written. The scheduler then wrote cells 5 to 10, and the MAC sent
+       them as a frame with a good FCS. A core reset in mid-frame could join
+       an old head to a new frame.
+     - serious
+     - A bridge commits its write pointer only at the last beat of a frame and
+       falls back to the committed value on a new first beat or a reset of
+       either side. A lane whose bridge stops being ready frees the rest of
+       the frame and counts it dropped.
+     - ``make test-bridge``: rollback, Ethernet reset, Ethernet clock loss and
+       core reset. ``make test-egress``: bridge not ready in mid-frame.
+       ``make test-top-full``: r3_ethernet_reset, core_reset.
+   * - R4
+     - Frame F1 of a source waited behind 20 frames on port 1 when the host
+       moved the source to port 2. F2 of the same context then left first on
+       the idle port. Quota charged at one port was released at another.
+     - serious
+     - A source table keeps the stored port and the count of queued frames of
+       each source. A new map entry takes effect only at a count of zero, and
+       quota is charged to the stored port.
+     - ``make test-egress``: port map change with frames counted.
+       ``make test-top-full``: r4_port_map.
+   * - R5
+     - The timeout scanner read the context and stamp of a partial frame from
+       its head cell row. With a double-bit error there and the link lost, the
+       frame was not retired, its slots leaked and it outlived 10 ms.
+     - serious
+     - A partial-frame table holds the context and stamp of each head slot
+       apart from the cell rows.
+     - ``make test-cellbuf``: timeout phase. Planned: r5_head_ecc_timeout, a
+       top-level test with a double-bit error in a head cell and its link
+       stopped.
+   * - R6
+     - With the lookahead queue nearly empty, cell X1 missed and waited for
+       its fill. X2 of the same context, four clocks later, found the way
+       filling and waited for the same fill data. Both read the tier-2 copy,
+       so X2 failed its sequence check and a good frame was dropped.
+     - serious
+     - An operation on a context that an earlier operation has not yet
+       written back waits for that write-back, which is forwarded to it.
+     - ``make model``: pipeline_no_forward must fail. ``make test-context``
+       and ``make test-top-full``: case context_r6_back_to_back.
+       ``make test-top``: r6_back_to_back.
+   * - R7
+     - A cell entered the lookahead queue in the first clock of its slot for a
+       context not in tier 1. The prefetcher and the lookup both read the tags
+       before either wrote the filling state, and both started fills. The
+       context was left in two ways, or a fresh update was overwritten by the
+       older tier-2 copy.
+     - serious
+     - One allocation stage serves both units, a tag read waits while the tags
+       of its set are written, and a filling context counts as a hit.
+     - ``make model``: pipeline_no_interlock, message_two_allocators and
+       message_filling_miss must fail. ``make test-context`` and
+       ``make test-top-full``: cases context_r7_prefetch_tag_write,
+       context_r7_prefetch_and_demand and context_filling_hit.
+       ``make test-top-full``: r7_first_clock.
+   * - R8
+     - Five contexts of one set, four in the lookahead queue of link A and one
+       in that of link B, made each prefetch evict the one before, which was
+       then fetched again. That is up to four tier-2 accesses per operation,
+       150 M/s against 105 M/s.
+     - serious
+     - A prefetch takes only an invalid or unpinned way, and only while two
+       ways of its set stay free. Each lookahead cell is prefetched at most
+       once, and only a demand miss may evict a soft-pinned way.
+     - ``make test-top``: r8_set_collision, at most two accesses per cell.
+       ``make test-context``: five_in_one_set. Planned: the full-length
+       all-miss rate run in ``make full``.
+   * - R9
+     - A one-cell frame takes 84 byte times on the wire, so the eight ports
+       carry 11.9 M frames/s against 12.5 M/s of intake. Egress read at the
+       intake rate only, and a 100 us Ethernet outage left 1,250 cells queued
+       for good.
+     - serious
+     - The budget is stated in wire time per frame, with the arithmetic
+       against the 8 Gb/s of the requirements. Egress reads through two lanes
+       at twice the intake rate.
+     - ``make test-egress``: backlog drain. ``make test-top-full``:
+       r3_ethernet_reset. Planned: the full-length rate runs in ``make full``,
+       frames of two or more cells at 12.5 M cells/s and a one-cell run with
+       counted drops.
+   * - R10
+     - Retires had no priority over cells, the threshold register had no cap,
+       and the 10 ms bound left out the 64 us tick.
+     - minor
+     - Retires go first, the threshold is capped at 146 ticks, and the bound
+       of 9.613 ms includes the tick.
+     - ``make test-egress-control``: TIMEOUT default and clamp.
+       ``make test-top``: host_reset reads back the clamp. Planned:
+       r10_timeout_cap, 2,048 partial frames at the cap with full traffic on
+       the other link.
+   * - R11
+     - Tier-2 initialization was listed as operations, one write per four
+       clocks (5.24 ms), against 1.31 ms elsewhere.
+     - minor
+     - One initialization write per core clock.
+     - ``make test-context``: init. ``make test-top``: init_time.
+   * - R12
+     - A 150 MHz CRC drop pulse through a two-flop synchronizer into the
+       50 MHz core clock is seen about one time in three.
+     - minor
+     - A Gray-coded drop count crosses instead.
+     - ``make test-link``: exact ``CRC_DROPS``. ``make test-top``:
+       crc_errors.
+   * - R13
+     - DP16KD has no 36-bit port, so the 36-bit arrays did not fit the block
+       RAM shapes that the plan gave them.
+     - minor
+     - The 36-bit arrays use PDPW16KD with one read and one write port.
+     - ``make check-bram``: block RAMs per macro instance. The tier-1 arrays
+       are planned rows of its table.
+   * - S1
+     - With the R4 fix, a frame stopped counting to its source when the lane
+       had written it into the bridge. F1 of a source could still wait in the
+       bridge of port 1 when the count reached zero, the new map entry took
+       effect, and F2 left first on port 2.
+     - serious
+     - A frame stays counted to its source until the MAC has sent it or an
+       Ethernet reset has discarded it.
+     - ``make test-egress``: port map change with frames counted.
+       ``make test-top-full``: r4_port_map.
+   * - S2
+     - A Gray-coded write pointer that jumps by a whole frame or cell at its
+       commit changes several bits at once. The other clock can sample it in
+       the middle of the jump and see a value that did not exist. The MAC could
+       then read past a frame, or the core read a cell not yet written.
+     - serious
+     - Only Gray counts that step by one cross clocks: whole cells from the
+       link FIFO and committed frames to the MAC. The reads of the MAC are
+       bounded by the end-of-frame mark, not by a beat pointer.
+     - ``make test-link`` and ``make test-bridge``, with drifting clocks.
+       Planned: check-crossings, a check of each crossing and its bound on
+       the routed delays.
+   * - S3
+     - A cell whose start word is corrupted is not recognized by the
+       receiver, and its credit is lost for good. An idle word corrupted into
+       a cell start counts as a slot, which grants an extra credit and lets
+       the emulator overrun the FIFO.
+     - serious
+     - Idle words carry the sent count of the emulator. The receiver takes
+       its wire count from each good idle word and counts the missing cells in
+       ``LOST_CELLS``.
+     - ``make test-link``: traffic phase, exact ``LOST_CELLS`` and credit
+       count equal to cells sent. ``make test-top-full``: both_links, with
+       corrupted idle words. Planned: a test-link phase with an idle word
+       turned into a cell start.
+   * - S4
+     - A forwarded-clock loss shorter than 1.3 us is not flagged. If it slips
+       the word boundary, all later slots fail their CRC while their credits are
+       still returned, and the link stays out of use without a flag or a
+       retrain.
+     - serious
+     - A run of bad slots or unknown words, or of training words, while in
+       service is a link fault that resets the link like a clock loss.
+     - ``make test-link``: training run and bad slots phases. Planned:
+       short_clock_stop, a top-level test that stops a link clock for less
+       than 1.3 us in mid-traffic.
+   * - S5
+     - After a host link reset the receiver ended the restart on the first
+       training pattern it saw. Training pairs also appear in ordinary gaps,
+       so the restart could finish before the emulator had seen a restart
+       word, and the two counts stayed apart.
+     - serious
+     - The restart ends only on a restart acknowledge word after alignment,
+       and the emulator does not send an acknowledge in an ordinary gap.
+     - ``make test-link``: link reset, clock stop, training run and bad slots
+       phases. ``make test-top-full``: r1_link_reset, r2_clock_stop and
+       core_reset, where the emulator model flags a count word before its
+       acknowledge.

@@ -1,0 +1,863 @@
+Egress reassembly prototype specification
+=========================================
+
+The prototype runs the egress reassembly core of the fabric interface chip,
+unchanged, on an LFE5U-85F (speed grade 8, CABGA554). Cells arrive on two
+fabric links, are gathered by context (source and priority) into frames, and
+leave as Ethernet frames on eight RGMII transmit ports. A host reads and
+writes registers and reads the trace ring through a USB FIFO bridge.
+
+The design is split into the core and the shell. The core is the ASIC RTL. It
+runs on one 50 MHz clock, reaches memory only through macros with a fixed read
+latency, and contains no FPGA primitive. Clock gates and dividers in the core
+are written as enables, and a timer tick is a one-clock enable pulse. The shell
+contains what exists only on the board: the I/O cells, the PLLs, the link
+receivers, the SRAM wrapper, the egress bridges and MACs, and the host bridge.
+
+The cell, link and credit formats, the core ports, the reassembly rules and
+the register map are given in the Interface document, and this specification
+refers to its sections rather than repeating them.
+
+Cell path
+---------
+
+You can follow one cell through the design in nine steps.
+
+1. Each link has ten LVDS data pairs at 600 Mb/s and a forwarded 300 MHz clock
+   centered on the data. The clock enters a PCLK pin and drives the edge clock
+   of its bank, and CLKDIVF divides the edge clock by two to the 150 MHz link
+   clock. IDDRX2F cells deliver 4 bits per pair per link clock, which makes one
+   40-bit word per link clock.
+2. The receiver aligns each lane to the training pattern by bit slip, finds
+   the word boundary and follows the 14-word cell slots. It checks the CRC of
+   each slot. A good cell is written into the link FIFO (128 cells of four
+   128-bit beats), and a cell with a bad CRC is dropped and counted in
+   ``CRC_DROPS_A`` or ``CRC_DROPS_B``.
+3. The credit sender returns the count of cells taken off the wire less the
+   cells still in the FIFO. The emulator keeps fewer than 128 cells beyond
+   that count and therefore cannot overrun the FIFO.
+4. The core takes cells from both link FIFOs into a lookahead queue of four
+   cells per link. It writes each cell with ECC as one 576-bit row into a free
+   slot of the 2,048-slot cell array.
+5. The core starts one operation per four core clocks (12.5 M/s). An
+   operation is a cell or a timeout retire. Pending retires go first, and cells
+   alternate between the links when both have one.
+6. The prefetcher reads the headers in the lookahead queues and fills contexts
+   that are not in tier 1. The cell at the head of a queue then seldom waits
+   for the SRAM.
+7. The lookup pipeline maps the 16-bit context number to one of 512 sets,
+   compares the four tags and updates the ages. On a miss it picks a victim,
+   spills it if it is dirty and fills the context from tier 2.
+8. The frame engine applies the reassembly rules and links the slot behind the
+   previous cell of the frame. A last cell completes the frame, which is queued
+   on its port and priority.
+9. Egress reads the frame row by row, corrects single-bit errors, frees each
+   slot and writes the payload into the egress bridge of the port. The MAC
+   sends the frame at wire speed from the 125 MHz Ethernet clock with
+   preamble, padding, FCS and a 12-byte gap.
+
+Sequence numbers count cells per context, and the core does not reorder cells.
+The emulator must therefore send all cells of a context on one link.
+
+Links and credits
+-----------------
+
+The emulator sends each cell in a slot of 14 words, and fills the gaps between
+slots with idle words and training pairs. Each idle word carries the
+emulator's count of cells sent (``sent_count``). The receiver returns credit
+words on its two output pairs. A corrupted credit word costs nothing, because
+the next one carries the whole count. The formats are in the Interface
+document, sections Link format and Credit back-channel.
+
+The receiver counts a slot as taken off the wire whether its CRC is good or
+bad. A cell dropped for a bad CRC therefore returns its credit, and a run of
+CRC errors cannot shrink the window of the emulator.
+
+A cell whose start word is corrupted is not seen at all, and an idle word
+corrupted into a cell start looks like a slot that the emulator did not send.
+To correct both, the receiver replaces its wire count with ``sent_count`` at
+each good idle word. When ``sent_count`` is ahead, the difference is added to
+``LOST_CELLS_A`` or ``LOST_CELLS_B``. When it is behind, the count steps back,
+and the spurious slot shows only as one CRC drop. The emulator sends an idle
+word at least once after every eight cells, and a credit error lasts only
+until the next good idle word.
+
+Restart
+~~~~~~~
+
+After any reset of a link domain, both sides count credits from zero again.
+The receiver sends restart words, drops all cells and trains on the training
+pairs. It enters service, and starts to send count words, only when it has
+aligned all lanes and the word boundary and then received a restart
+acknowledge word. The emulator does not send an acknowledge in an ordinary
+gap. A receiver that is still aligned from before therefore cannot finish the
+restart before the emulator has restarted its counts. The sequence is given in
+the Interface document, section Restart.
+
+Link faults and clock loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core samples a toggle from each link clock. When the toggle stops for
+1.3 us, the core flags the link lost and holds its domain in reset. A clock
+stop shorter than that is not seen as a loss, but it can slip the word
+boundary or the bit slip of a lane. The receiver then sees a run of bad slots
+or unknown words. A run of training words while in service means that the
+emulator has restarted by itself. Either run is a link fault, which the core
+treats as a clock loss. The lengths of both runs are given in the Interface
+document, section Link faults.
+
+A loss or a fault sets the sticky lost bit of the link in ``STATUS``,
+increments ``LINK_LOSSES_A`` or ``LINK_LOSSES_B`` and writes a trace record. A
+link reset commanded through ``CONTROL`` does neither. The core releases the
+link only when all of these hold:
+
+* the link has been held for at least 64 us (3,200 core clocks) since the
+  last cause
+* the clock toggle has run without a gap for 64 us
+* the link FIFO has been empty for 8 core clocks
+* the receiver reports no fault
+
+The link then restarts as above and returns to service without a core reset.
+
+Reassembly
+----------
+
+The reassembly rules (Interface document, section Reassembly rules) make sure
+that a frame leaves whole and in order for its source and priority, or is
+dropped and counted by one drop counter, and that no slot is lost. A sequence
+gap ends the open frame and resynchronizes the context to the cell that
+arrived. When a frame is dropped part way (buffer full or oversize), the
+context discards the rest of it up to its last cell, to avoid counting its
+tail again as orphan cells.
+
+A cell that finds the free list empty still takes its operation slot. It has
+no row, so it can only drop its frame, and the frame engine then frees the
+slots that the frame holds.
+
+Egress
+------
+
+Completed frames are queued per port and priority. Each port serves its
+queues in strict priority, highest first. The two egress lanes serve the even
+and the odd ports, and each lane takes its four ports in round robin, skipping
+a port whose bridge has no room for the whole next frame
+(``egress_free_beats``). Each lane reads one row per four core clocks, and
+the lanes use the read port of the cell array on alternate clocks. Egress can
+therefore read twice the intake rate and drains a backlog left by an Ethernet
+outage.
+
+Each egress bridge holds 512 beats, which is five frames of 1,518 bytes. Its
+write pointer becomes visible to the MAC only at a frame's last beat. The
+pointer falls back to the last committed value when a first beat arrives
+inside an open frame or when either side of the bridge is reset. The MAC
+starts a frame only when the whole frame is committed. It cannot underrun and
+does not send a fragment.
+
+Apart from the quota check below, egress drops a frame in three cases, each
+counted by its reason:
+
+* A frame with an uncorrectable ECC error in any row is written with ``bad``
+  on its last beat, and the bridge discards it (reason ECC).
+* When a bridge stops being ready while its lane moves a frame, the lane reads
+  and frees the rest of the frame, writes none of it and counts it (reason
+  bridge not ready).
+* An Ethernet reset discards the frames in the bridge (reason egress reset).
+
+Source table and port map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The source table holds, for each of the 8,192 sources, the host's map entry,
+the port that its frames are stored on, and the number of its frames
+counted. A frame is counted from its completion until the MAC has sent it
+(``egress_frame_sent``) or an Ethernet reset has discarded it
+(``egress_frame_flushed``). A new map entry becomes the stored port only when
+the count is zero.
+
+All frames of one source and priority therefore use one port, one queue and
+one bridge until the last of them has left the wire, and a later frame cannot
+overtake an earlier one even when the host changes the map. Note that ending
+the count when the lane writes the last beat into the bridge is not enough. An
+earlier frame could then still wait in the bridge of the old port while a
+later frame leaves first on an idle new port. You can read the stored port and
+the count in ``MAP_DATA``.
+
+Quotas
+~~~~~~
+
+Each port has a cell quota (``QUOTA0-7``). A completed frame is charged to its
+stored port, and the charge is released as egress frees each slot or when the
+frame is dropped. A frame that would take its port past the quota is dropped
+(reason port quota). With the default quota one stalled port holds at most
+half of the 2,048 slots, and the other ports keep running. ``PORT_USED0-7``
+must return to zero when traffic stops.
+
+Context tiers
+-------------
+
+Tier 1 holds 2,048 contexts, four ways by 512 sets, in block RAM. Each way has
+a 16-bit tag, a state (invalid, filling, valid), a dirty bit and an age. Tier 2
+holds all 65,536 contexts as three 36-bit words each, at SRAM address
+``{context, word}``. The protocol between the lookup, the prefetcher, the fill
+and spill engine and the tier-2 queue was model-checked before its RTL was
+written. The run and its counterexamples are described in the Context tier
+model findings document, and the rules below include the choices that the
+models made where the design was open.
+
+Ownership
+~~~~~~~~~
+
+A context is live in exactly one tier. A tier-1 way is live from the clock in
+which its fill is started (state filling) until the clock in which its spill
+is queued. The tier-2 copy is live only while no way holds the context. All
+tier-2 requests go through one in-order queue, and a spill write is queued in
+the same clock as its way is released. A later fill of that context,
+including a prefetch that races the spill, therefore reads the spilled data.
+
+A demand compare sets the dirty bit. A prefetch fill leaves the way clean, and
+a clean victim is released without a spill.
+
+Allocation
+~~~~~~~~~~
+
+One allocation stage serves both demand misses and prefetches, and it is the
+only unit that chooses a way. The lookup and the prefetcher use the one read
+port of the tag macro, and the lookup has priority. A tag read waits in any
+clock that writes the tags of its set (an allocation, the age and dirty update
+of a hit, or a fill completion), because a read of a word that is being
+written is undefined. A tag read can therefore wait for more than one clock.
+
+A lookup or prefetch that finds its context filling treats it as a hit and
+waits for the data. A context therefore cannot be filled twice.
+
+An operation enters the tag read only in the first clock of its slot. A cell
+that enters an empty lookahead queue in that clock goes to the tag read in the
+same clock.
+
+Pins
+~~~~
+
+A way is pinned while an operation or a fill refers to it. A cell in a
+lookahead queue holds a soft pin on the way of its context. The pin moves with
+the cell into the tag read and becomes a hard pin at its compare. The hard pin
+is released at the end of the write-back. A way in the filling state is also
+hard-pinned.
+
+Prefetch limits
+~~~~~~~~~~~~~~~
+
+The prefetcher takes the oldest lookahead cell that it has not yet picked,
+and marks it at once. Each lookahead cell is prefetched at most once. A
+picked context that waits for the tag port is kept even if its cell moves on
+to the lookup in the meantime. A prefetch takes only an invalid or unpinned
+way, and only while two ways of its set stay free of pins and fills.
+
+Victim choice and stall
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A demand miss takes an invalid way first, then the oldest unpinned way, then
+the oldest soft-pinned way. It does not take a hard-pinned way. With four ways,
+prefetches hold at most two ways of a set and the other operation in the
+pipeline holds one, so a demand miss normally finds a victim. Evicting a
+soft-pinned way costs a later refetch and loses no data.
+
+When all ways of the set are hard-pinned, the operation stalls. It stays in
+the compare stage, reads the tags again with the first claim on the port and
+compares again. It is not returned to the lookahead queue and is not dropped.
+``STALL_CYCLES`` counts the clocks spent this way.
+
+Same-context hazards
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline is in order. An operation that waits for fill data holds all
+later operations, including those of other contexts. An operation on a context
+that an earlier operation has not yet written back waits in the state read
+until that write-back, and then reads the written state. The second of two
+back-to-back cells therefore sees the update of the first.
+
+The models take the written state from a bypass in the clock after the
+write-back. The RTL starts state reads at least four clocks apart and holds a
+state read in any clock that writes the same set, so the write-back of one
+operation lands in the data macro before the next state read. This differs
+from the models in timing only, and the models have not been changed to match.
+
+A retire of a context that is in tier 2 is handled as a demand operation. It
+misses, fills the context into tier 1 and writes it back dirty. A retire is
+not prefetched, and it enters ahead of any cell that waits for the same
+slot.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset the core writes the idle context (all zero) to the 65,536
+tier-2 entries, one per core clock, which takes 1.31 ms. It also rebuilds the
+free list and clears the partial-frame and source tables. It accepts no cell
+until all of this is done, and then sets ``STATUS[4]`` (core ready).
+
+Model check
+~~~~~~~~~~~
+
+You run both models with ``make model``, which runs outside CI and needs
+rumur. Each run has one set of two ways, one link, a lookahead of two and
+one timeout retire, with three contexts of two cells and with two contexts of
+three cells. The models check ownership, data, order and deadlock. Each of
+four rules (write-back forwarding, the tag read interlock, the single
+allocation stage and filling as a hit) was removed in turn, and each removal
+gave a counterexample, which is kept as a directed case in ``tests/cases``.
+With only two ways, the models reserve one free way for prefetches instead of
+two, and they also reach the stall.
+
+The models leave out the second link and the alternation between links, sets
+of four ways, lookahead depths above two, the frame rules, resets and tier-2
+initialization. The results and state counts are in the run record Context
+tier model check.
+
+Partial frames and timeout
+--------------------------
+
+Each partial frame holds at least one slot, and partial frames are found from
+the slots. The partial-frame table has one entry per slot (2,048). For a slot
+that heads a partial frame it holds a valid bit, the context and a start stamp
+from a 64 us tick. The table does not depend on the cell rows. An ECC error
+in a head cell therefore cannot hide a frame from the timeout.
+
+A scanner reads one entry per core clock and visits the whole table in
+40.96 us. It sends a retire for each frame whose age in ticks (the current
+stamp less the start stamp) has reached the threshold in ``TIMEOUT``
+(default 125 ticks, which is 8 ms, capped at 146 ticks). A retire names the
+context, the head slot and the stamp, and changes nothing if the context no
+longer holds that frame. Retires go ahead of cells.
+
+Because the stamp counts whole ticks, a frame is retired between one tick
+before its threshold and the bound below. With the default threshold no
+frame is retired before 7.936 ms. Because the 8-bit stamp wraps only after
+256 ticks (16.4 ms), longer than any frame can live, an age cannot be
+mistaken.
+
+The longest a partial frame can live is the capped threshold plus one tick by
+which it can be seen late, plus one sweep of the scanner, plus the time to
+retire all 2,048 possible partial frames at one operation per four clocks::
+
+    146 x 64 us + 64 us + 2,048 x 20 ns + 2,048 x 80 ns
+    = 9.344 ms + 0.064 ms + 0.041 ms + 0.164 ms = 9.613 ms
+
+This is within the 10 ms limit of the requirements, with 0.387 ms to spare.
+
+Host interface
+--------------
+
+The host bridge turns byte commands from the USB FIFO bridge into 32-bit
+register reads and writes. It takes one command at a time and reads the next
+command only after it has sent the reply.
+
+=======  ===================================================  ==============================
+Command  Bytes to the FPGA                                    Reply
+=======  ===================================================  ==============================
+Write    ``57``, address high, address low, data bytes 3 to   ``4B`` after the write is done
+         0 (most significant first)
+Read     ``52``, address high, address low                    Data bytes 3 to 0
+Other    Any other first byte                                 ``45``, and the byte is dropped
+=======  ===================================================  ==============================
+
+Only address bits [11:0] are used. Addresses from ``800`` go to the shell
+registers, which answer in the next core clock. Lower addresses go to the core
+register port, which answers within 8 core clocks.
+
+A request crosses to the core clock as a toggle with a two-flop synchronizer,
+and the reply returns the same way. The command fields and the reply data are
+held still from the clock in which their toggle changes until the other side
+has taken them. The crossing adds about 290 ns to each request.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 14 32
+
+   * - Clock
+     - Source
+     - Frequency
+     - Phase
+     - Used by
+   * - Core
+     - core PLL CLKOS
+     - 50 MHz
+     - 0
+     - core, link FIFO read side, egress bridge write side, shell registers
+   * - SRAM
+     - core PLL CLKOP
+     - 150 MHz
+     - 0
+     - SRAM wrapper, SRAM clock pin, PLL feedback
+   * - SRAM capture
+     - core PLL CLKOS2
+     - 150 MHz
+     - +11.25 degrees (0.21 ns)
+     - SRAM data I/O registers
+   * - Link edge A, B
+     - forwarded clock through a PCLK pin and ECLKSYNCB
+     - 300 MHz
+     - as received
+     - IDDRX2F cells
+   * - Link A, B
+     - CLKDIVF of the edge clock, divided by 2
+     - 150 MHz
+     - from the edge clock
+     - receiver, link FIFO write side, credit output
+   * - Ethernet
+     - egress PLL CLKOP
+     - 125 MHz
+     - 0
+     - MACs, egress bridge read side, RGMII data
+   * - Ethernet 90
+     - egress PLL CLKOS
+     - 125 MHz
+     - +90 degrees (2 ns)
+     - RGMII TXC only
+   * - Host
+     - clock output of the USB FIFO bridge, through a PCLK pin
+     - 60 MHz
+     - as received
+     - host bridge
+
+The core PLL is in the lower right corner. It runs its VCO at 600 MHz from a
+25 MHz board reference (assumed). The egress PLL is in the upper left corner
+and runs its VCO at 500 MHz from a second 25 MHz reference (assumed). The
+Ethernet clock is therefore asynchronous to the core. No clock is made by
+fabric logic. The PLL settings are given in the SRAM wrapper timing document,
+section Clocks.
+
+Core and SRAM phase
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock runs at three times the core clock from the same VCO, and their
+rising edges coincide at each core edge. Each core clock owns a fixed slot of
+three SRAM clocks, one for each 36-bit word of a context. The SRAM side must
+know which of its edges is a core edge. It counts slots from the release of
+the common reset and checks the count in each core clock against a toggle
+from the core domain. A mismatch adds one to ``SRAM_PHASE_ERRORS``, which
+must stay at zero. The edge table and the crossing windows are given in the
+SRAM wrapper timing document, sections Slot timeline and Crossings.
+
+Crossings
+~~~~~~~~~
+
+A multi-bit value crosses between clocks in one of two ways only. It is a Gray
+count that steps by at most one per clock of its source, or it is data held
+still until a count or toggle that has crossed says that it may be read. A
+pointer that jumps by a cell or a frame is not crossed, because it can be
+sampled in the middle of the jump and read as a false value. This is why the
+link FIFO crosses a count of whole cells and not its beat pointer, and why the
+egress bridge crosses a count of committed frames. The MAC reads beats up to
+the end-of-frame mark of a committed frame, not up to a crossed beat pointer.
+
+nextpnr does not time these paths and ignores false paths. Each crossing below
+is therefore bounded from the routed delays, and a path that exceeds its
+bound is a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 16
+
+   * - From, to
+     - Signals
+     - Method
+     - Bound
+   * - Link to core
+     - cells in the link FIFO
+     - dual-clock RAM, read after the cell count has crossed
+     - none
+   * - Link to core
+     - committed cell count
+     - Gray, one step per whole cell, two flops
+     - 6.67 ns
+   * - Core to link
+     - count of cells read from the FIFO
+     - Gray, one step per cell, two flops
+     - 6.67 ns
+   * - Link to core
+     - CRC drop and lost cell counts
+     - Gray, at most one step per link clock, two flops
+     - 6.67 ns
+   * - Link to core
+     - clock toggle, fault, in service, aligned
+     - two flops
+     - none
+   * - Core to link
+     - link reset request
+     - reset synchronizer
+     - none
+   * - Core to SRAM and back
+     - tier-2 requests and responses, core phase toggle
+     - synchronous 1:3
+     - SRAM wrapper timing, section Crossings
+   * - SRAM capture to SRAM
+     - read words, write data
+     - synchronous, fixed phase
+     - as above
+   * - Core to Ethernet
+     - frame beats
+     - dual-clock RAM, read after the frame count has crossed
+     - none
+   * - Core to Ethernet
+     - committed frame count
+     - Gray, one step per frame, two flops
+     - 8 ns
+   * - Ethernet to core
+     - beats read, frames sent
+     - Gray, one step per beat or per frame, two flops
+     - 8 ns
+   * - Host to core
+     - request toggle
+     - two flops
+     - none
+   * - Host to core
+     - command fields
+     - held still behind the request toggle
+     - 20 ns
+   * - Core to host
+     - reply toggle
+     - two flops
+     - none
+   * - Core to host
+     - reply data
+     - held still behind the reply toggle
+     - 16.7 ns
+   * - Shell to core
+     - PLL locks, links aligned
+     - two flops
+     - none
+
+The bound of a Gray count is the shorter of the two clock periods. The
+receiving flops then cannot see two steps at once. The bound of held data is one
+period of the receiving clock, which is shorter than the time its toggle takes
+through the synchronizer.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously to its clock. The core and SRAM domains have one reset, because
+the slot count of the wrapper depends on the core phase. A reset of one domain
+alone affects only that domain and the crossings it owns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Domain
+     - Causes
+     - Effect
+   * - Core and SRAM
+     - ``reset_n`` pin, core PLL lock loss, ``SHELL_CONTROL[0]``
+     - Core registers return to their defaults and core counters clear. The
+       core initializes tier 2 and the cell buffer (see Initialization) and
+       holds both link domains in reset. Their FIFOs empty and the links
+       retrain. ``CRC_DROPS``, ``LOST_CELLS`` and ``SRAM_PHASE_ERRORS``
+       restart from zero. The egress bridges roll back an open frame and still
+       send the frames already committed. SRAM requests in flight are lost.
+   * - Link A or B
+     - clock loss, link fault, ``CONTROL[0]`` or ``CONTROL[1]``, core reset
+     - The receiver and the credit sender are reset, and the link restarts.
+       Cells already committed to the FIFO stay and are drained by the core,
+       and a cell that was being written is lost. Partial frames stay open
+       and end by the timeout or by their next cell.
+   * - Ethernet
+     - ``reset_n`` pin, egress PLL lock loss, ``SHELL_CONTROL[1]``
+     - The bridges empty, and the frames in them are discarded and counted
+       (reason egress reset). A frame on the wire is cut and ends without a
+       valid FCS. A frame that a lane is moving at the time is dropped as
+       bridge not ready. Frames still in the core stay queued.
+   * - Host
+     - ``reset_n`` pin
+     - The command in flight is discarded without a reply. Core and shell
+       registers are unchanged. The core side of the handshake is reset with
+       the host side to avoid a stale toggle.
+   * - Shell
+     - ``reset_n`` pin only
+     - Shell registers return to their defaults.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+transfer after a reset ends is handled normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - While the logic behind it is in reset
+   * - Link lanes
+     - Until the restart completes, the receiver takes and counts no cell.
+   * - Credit pairs
+     - The credit data pair stays low and carries no sync byte. After the link
+       reset ends, restart words follow until the link is in service.
+   * - Link FIFO to core
+     - ``link_beat_valid`` is low during a core reset. During a link reset the
+       FIFO still offers the whole cells committed before it.
+   * - Tier-2 port and SRAM
+     - The core makes no request. The wrapper deselects the SRAM and releases
+       DQ.
+   * - Egress lanes
+     - ``egress_ready`` is low while either side of a bridge is in reset, and
+       the bridge takes no beat.
+   * - RGMII
+     - The MAC holds ``TX_CTL`` low.
+   * - Core register port
+     - A request waits in the host bridge until the core is out of reset. A
+       request that a core reset cuts off is answered with zero.
+   * - Host pins
+     - ``RD#``, ``WR#`` and ``OE#`` stay high and the data bus is released.
+
+Pins and banks
+--------------
+
+The pin table is generated and given in the Pin plan document. The prototype
+uses 183 of the 259 user pins, under the requirements' limit of 190:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Group
+     - Pins
+   * - Links, 2 x (11 LVDS input pairs and 2 LVDS output pairs)
+     - 52
+   * - RGMII, 8 x (TXC, TX_CTL and 4 TXD)
+     - 48
+   * - SRAM (18 address, 36 data, 4 byte writes, WE, CE, ADV/LD, OE, CEN,
+       clock and clock feedback)
+     - 65
+   * - Host (8 data, RXF#, TXE#, RD#, WR#, OE#, SIWU# and clock)
+     - 15
+   * - PLL references and reset
+     - 3
+   * - Total
+     - 183
+
+Link A is on the left side (bank 7) and link B on the right (bank 2), both at
+2.5 V. Each forwarded clock is placed on a PCLK pin of its bank, and the
+credit outputs are placed on A/B pairs, which have true LVDS drivers. The
+RGMII ports, the host bridge, the egress PLL reference and the reset are on
+the top banks 0 and 1 at 3.3 V.
+
+The board places the SRAM on the bottom side, but on this package the bottom
+edge holds only bank 4 with 14 user pins, and bank 8, which is used for
+configuration. The 65 SRAM pins are therefore placed with 14 in bank 4, 47 in
+the lower right bank 3 (its 48 pins less the core PLL reference), taken from
+the bottom edge upward, and the remaining 4 in bank 2. Bank 2 has 6 pins left
+beside link B, and the SRAM can take up to 6 there.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Figure
+     - Arithmetic
+     - Against
+   * - Link raw rate
+     - 10 pairs x 600 Mb/s = 6 Gb/s per link, 12 Gb/s for both links
+     - the requirements' 12 Gb/s
+   * - Link cell rate
+     - 40 bits x 150 MHz = 150 M words/s, and a cell takes a 14-word slot, so
+       10.7 M cells/s per link
+     - core intake
+   * - Core intake
+     - 50 MHz / 4 = 12.5 M cells/s, and 12.5 M x 512 bits = 6.4 Gb/s
+     - one operation per four core clocks
+   * - Link pacing
+     - 12.5 M cells/s / 2 = 6.25 M cells/s per link when both links are busy,
+       enforced by the credits
+     - 10.7 M cells/s per link
+   * - Link FIFO
+     - 128 cells / 10.7 M cells/s = 11.9 us
+     - credit round trip under 2 us (assumed)
+   * - Tier-2, all misses
+     - a fill and a spill, 2 accesses x 3 words = 6 SRAM cycles per cell, and
+       6 x 12.5 M = 75 M/s
+     - 105 M/s (70 percent of 150 MHz)
+   * - Tier-2, prefetched ways evicted before use
+     - a prefetch fill, a demand fill and both spills, 4 x 3 x 12.5 M =
+       150 M/s
+     - the port's full rate, so the pipeline stalls and drops nothing
+   * - Tier-2 latency
+     - request captured 2 SRAM clocks after the core edge, response sampled at
+       SRAM edge 12
+     - 4 core clocks, fixed
+   * - Egress, one-cell frames
+     - 60 bytes padded + 4 FCS + 8 preamble + 12 gap = 84 byte times, and
+       8 x 125 M / 84 = 11.9 M frames/s
+     - 12.5 M cells/s intake
+   * - Egress, two or more cells
+     - at most 2 x 56 + 4 + 8 + 12 = 136 byte times per two cells, and
+       8 x 125 M x 2 / 136 = 14.7 M cells/s
+     - 12.5 M cells/s intake
+   * - Egress read
+     - 2 lanes x 50 MHz / 4 = 25 M rows/s
+     - 12.5 M cells/s intake
+   * - Partial frame life
+     - 9.344 + 0.064 + 0.041 + 0.164 = 9.613 ms
+     - 10 ms
+   * - Link return to service
+     - 1.3 us + 64 us + restart, under 170 us (below)
+     - 1 ms
+   * - Pins
+     - 52 + 48 + 65 + 15 + 3 = 183
+     - 190 of 259
+
+When one link is busy and the other idle, the busy link runs at its full
+10.7 M cells/s, because the core takes more than that. The link FIFO needs to
+cover only the credit round trip to keep a link at full rate, which is
+2 us x 10.7 M cells/s = 22 cells. The 128 cells leave a wide margin. Of the
+assumed 2 us, the receiver uses about 0.6 us: three link clocks to bring the
+read count over, two to sample it, and up to two 40-bit credit words.
+
+With all lookups missing, the tier-2 port is busy in 2 of the 4 slots of an
+operation. The slot timeline in the SRAM wrapper timing document shows why
+the latency stays at four core clocks for back-to-back reads and writes.
+
+Egress and the requirements' 8 Gb/s
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the eight ports as 8 Gb/s, above the core's output of
+6.4 Gb/s. That figure is kept, and the arithmetic is recorded here. Counted in
+wire time with traffic spread over the eight ports, it holds for frames of two
+or more cells (14.7 M cells/s against 12.5 M cells/s). A one-cell frame takes
+84 byte times whatever its length. The ports then carry only 11.9 M one-cell
+frames/s against 12.5 M cells/s of intake. With one-cell frames at full
+intake, about 5 percent of the frames are dropped and counted once the buffer
+fills. The full-rate runs therefore use frames of two or more cells, and a
+one-cell run shows the counted drops.
+
+Link return to service
+~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for a link to return to service within 1 ms of its clock
+coming back. The time is made of these parts:
+
+==========================================  ==============
+Step                                        Time
+==========================================  ==============
+Loss detected                               1.3 us
+Clock toggle steady                         64 us
+FIFO drained (overlaps the above)           up to 20.5 us
+Reset release and first restart word        under 1 us
+Emulator training and first acknowledge     100 us (assumed)
+Lane and word alignment                     under 1 us
+Total                                       under 170 us
+==========================================  ==============
+
+The FIFO drain is 128 cells at one cell of this link per eight core clocks
+when both links are busy. The minimum hold of 64 us runs from the loss and
+ends before the steady interval.
+
+External interface timing
+-------------------------
+
+A figure marked assumed comes from a data sheet or the board and must be
+checked when the parts are known.
+
+Link receive
+~~~~~~~~~~~~
+
+At 600 Mb/s one unit interval (UI) is 1.667 ns. The clock is centered on the
+data, and each IDDRX2F samples on both edges of the edge clock. The receiver
+has no per-lane delay, so each data pair must match the clock pair within the
+budget below, apart from whole UI. Lane-to-lane skew of up to 3 UI (5 ns) is
+taken out by the bit slip.
+
+==============================================  =========
+Item                                            ns
+==============================================  =========
+Unit interval                                   1.667
+FPGA setup and hold at the pins (assumed)       0.32 + 0.32
+Emulator clock-to-data skew (assumed)           2 x 0.15
+Board and cable, clock to data pair (assumed)   2 x 0.10
+Clock and data jitter (assumed)                 0.15
+Total used                                      1.29
+Margin                                          0.38, or 0.19 each side
+==============================================  =========
+
+Credit output
+~~~~~~~~~~~~~
+
+The credit data changes on the rising edge of the 150 MHz link clock, and the
+credit clock rises in the middle of each 6.67 ns bit. Both leave through
+ODDRX1F cells of one bank. This leaves 3.33 ns for setup and for hold at the
+FPGA pins, less 0.2 ns of skew between the two outputs (assumed) and 0.2 ns
+between the pairs on the board and cable (assumed). With 1.0 ns of setup and
+1.0 ns of hold at the emulator (assumed), 1.93 ns remain on each side.
+
+SRAM
+~~~~
+
+The SRAM runs at 150 MHz. Addresses and write data are launched on an SRAM
+edge and taken by the SRAM half a clock later, because its clock pin is driven
+inverted. Read data is captured on CLKOS2, whose phase sets the read window.
+The budget, with its assumed SRAM and board figures, is derived in the SRAM
+wrapper timing document, section I/O timing budget. Note the overlap that
+budget finds on DQ at a write followed by a read, which must be checked
+against the SRAM that is fitted.
+
+RGMII transmit
+~~~~~~~~~~~~~~
+
+TXD and TX_CTL change on both edges of the 125 MHz Ethernet clock, once per
+4 ns. TXC comes from the 90-degree clock through a separate ODDRX1F, and each
+TXC edge falls 2 ns after a data change, in the middle of the data. The PHY
+must therefore not add a transmit clock delay of its own.
+
+==============================================  ===========
+Item                                            ns
+==============================================  ===========
+Half period, data change to data change         4.0
+TXC edge after data change                      2.0
+Output skew, TXC to TXD and TX_CTL (assumed)    0.3
+CLKOP to CLKOS phase error (assumed)            0.1
+Duty cycle distortion (assumed)                 0.2
+Board trace mismatch (assumed)                  0.1
+Setup and hold left at the PHY                  1.3 each
+PHY setup and hold (assumed)                    1.0 each
+Margin                                          0.3 each
+==============================================  ===========
+
+The pins are LVCMOS33, and the PHY must accept 3.3 V inputs (assumed).
+
+Host FIFO
+~~~~~~~~~
+
+The USB FIFO bridge drives its 60 MHz clock (16.67 ns), and the host bridge
+uses that clock for its inputs and outputs. Flight times on the board are
+taken as 0.3 ns each way (assumed).
+
+===============================================  ==========================================  ==========
+Check                                            Arithmetic (ns)                             Margin (ns)
+===============================================  ==========================================  ==========
+Input setup (data, RXF#, TXE#)                   16.67 - 7.15 bridge output (assumed)        7.52
+                                                 - 2.0 FPGA setup (assumed)
+Input hold                                       1.0 bridge minimum output delay             1.0
+                                                 (assumed) - 0.0 FPGA hold (assumed)
+Output setup (data, RD#, WR#, OE#)               16.67 - 0.3 - 7.5 FPGA clock to output      0.57
+                                                 (assumed) - 0.3 - 8.0 bridge setup
+                                                 (assumed)
+Output hold                                      0.3 + 2.0 FPGA minimum clock to output      2.6
+                                                 (assumed) + 0.3 - 0.0 bridge hold
+                                                 (assumed)
+===============================================  ==========================================  ==========
+
+Because the output setup margin is small, each host output must come straight
+from a register in its I/O cell. The bus turns around with one idle clock in
+each direction. ``OE#`` goes low one clock before the first ``RD#``, and the
+FPGA drives the data bus one clock after it releases ``OE#``.
+
+Open points
+-----------
+
+These parts of the design do not yet do what this specification says:
+
+* A stop of the host clock must act as a host reset and discard a command
+  that it cuts off. The host domain is reset only by the ``reset_n`` pin at
+  present, so a cut command is completed by the bytes that follow it.
+* The crossing bounds above are not yet checked on routed delays.
