@@ -120,18 +120,22 @@ Cell of context X with state S:
    sequence, the sequence gap counter is incremented, and an open frame is
    dropped (reason sequence).
 2. The expected sequence becomes the cell's sequence plus one, and S is synced.
-3. If the cell has no slot (the free list was empty at intake), an open frame
-   is dropped (reason buffer full), and unless the cell is last S
-   discards the rest of the frame.
-4. A first cell with a frame still open drops the open frame (reason orphan)
-   and starts a new one. A cell that is not first, with no frame open and no
-   discard in force, is an orphan cell: it is counted in the dropped cell
-   and orphan counters and its slot is freed. While discard is in force, cells
-   are freed silently up to and including a last cell, which clears it.
-5. A cell that would take the frame past 28 cells or 1,518 bytes, or a cell
+3. A first cell with a frame still open drops the open frame (reason
+   orphan), because that frame has lost its last cell.
+4. A cell that has no slot (the free list was empty at intake) drops its own
+   frame (reason buffer full): the frame it starts if it is first, otherwise
+   the open frame. Unless the cell is last, S then discards the rest of the
+   frame.
+5. A cell that is not first, with no frame open and no discard in force, is
+   an orphan cell: it is counted in the orphan and dropped cell counters, and
+   its slot, if it has one, is freed. While discard is in force, cells are
+   freed silently up to and including a last cell, which clears it. A first
+   cell also clears it and starts a new frame.
+6. A cell that would take the frame past 28 cells or 1,518 bytes, or a cell
    with a byte count that is zero, above 56, or below 56 without last, drops
-   the frame (reason oversize) and sets discard unless the cell is last.
-6. Otherwise the cell is appended. A last cell completes the frame, which is
+   the frame (reason oversize) and sets discard unless the cell is last. The
+   byte limit is always reached first, because 28 full cells hold 1,568 bytes.
+7. Otherwise the cell is appended. A last cell completes the frame, which is
    passed to egress.
 
 A retire names a context, a head slot and a stamp. It drops the context's
