@@ -1,0 +1,285 @@
+// Link word decoder and cell slots
+
+module fic_link_decode
+  import fic_pkg::*;
+  import fic_link_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 count_rst_n,
+
+  input  logic [WORD_BITS-1:0] link_word,
+  input  logic                 aligned,
+  input  logic                 fifo_has_room,
+
+  output logic                 beat_write,
+  output logic [1:0]           beat_index,
+  output logic [BEAT_BITS-1:0] beat_data,
+  output logic                 cell_commit,
+
+  output logic                 in_service,
+  output logic                 fault,
+  output logic [15:0]          wire_count,
+  output logic [31:0]          crc_drops_gray,
+  output logic [31:0]          lost_cells_gray
+);
+
+  localparam int ABSORB_WORDS = LINK_SLOT_WORDS - 1;
+
+  logic [WORD_BITS-1:0] word;
+  logic                 is_start;
+  logic                 is_idle;
+  logic                 is_ack;
+  logic                 is_training;
+  logic                 in_slot;
+  logic                 unknown;
+
+  logic [3:0]           slot_word;
+  logic                 slot_accept;
+  logic                 slot_counted;
+  logic [CELL_BITS-1:0] cell_data;
+  logic [31:0]          crc;
+  logic [3:0]           absorb_words;
+
+  logic                 slot_end;
+  logic                 slot_good;
+  logic [31:0]          crc_computed;
+  logic [31:0]          crc_received;
+  logic                 idle_seen;
+  logic [15:0]          idle_count;
+  logic                 ack_seen;
+  logic                 training_seen;
+  logic                 other_seen;
+  logic                 unknown_seen;
+  logic [3:0]           bad_run;
+  logic [3:0]           run_after_slot;
+  logic                 late_slot_bad;
+  logic                 late_slot_good;
+  logic [4:0]           training_run;
+  logic [15:0]          idle_count_ahead;
+  logic [15:0]          lost_add;
+  logic [31:0]          lost_target;
+  logic                 crc_drop;
+  logic [31:0]          crc_drops;
+  logic [31:0]          lost_cells;
+
+  // Classify each word a clock ahead of its use
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word        <= '0;
+      is_start    <= 1'b0;
+      is_idle     <= 1'b0;
+      is_ack      <= 1'b0;
+      is_training <= 1'b0;
+    end else begin
+      word        <= link_word;
+      is_start    <= link_word[39:24] == LINK_CELL_START;
+      is_idle     <= link_word[39:24] == LINK_IDLE && crc8({16'h0, link_word[23:8]}, 16) == link_word[7:0];
+      is_ack      <= link_word[39:24] == LINK_RESTART_ACK && link_word[23:0] == LINK_ACK_PAYLOAD;
+      is_training <= link_word == LINK_TRAIN_0 || link_word == LINK_TRAIN_1;
+    end
+  end
+
+  assign in_slot = slot_word != 4'd0;
+  assign unknown = !(is_start || is_idle || is_ack || is_training);
+
+  // Track the 14-word slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_word    <= '0;
+      slot_accept  <= 1'b0;
+      slot_counted <= 1'b0;
+    end else if (aligned) begin
+      if (in_slot) begin
+        slot_word <= (slot_word == 4'(LINK_SLOT_WORDS - 1)) ? 4'd0 : slot_word + 4'd1;
+      end else if (is_start) begin
+        slot_word    <= 4'd1;
+        slot_accept  <= 1'b0;
+        slot_counted <= in_service;
+      end
+
+      // Decide on room just before the first beat is written, by which
+      // time the commit of the slot before has reached the room flag
+      if (slot_word == 4'd2) slot_accept <= slot_counted && fifo_has_room;
+    end
+  end
+
+  // Gather the cell and its CRC
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_data <= '0;
+    end else if (aligned) begin
+      if (!in_slot && is_start) cell_data[511:488] <= word[23:0];
+      for (int k = 1; k < LINK_SLOT_WORDS - 1; k++)
+        if (slot_word == 4'(k)) cell_data[487 - 40*(k-1) -: 40] <= word;
+      if (slot_word == 4'(LINK_SLOT_WORDS - 1)) cell_data[7:0] <= word[39:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '0;
+    end else if (aligned) begin
+      if (!in_slot && is_start)
+        crc <= crc32_word24(32'hFFFF_FFFF, word[23:0]);
+      else if (in_slot && slot_word != 4'(LINK_SLOT_WORDS - 1))
+        crc <= crc32_word40(crc, word);
+    end
+  end
+
+  // Write each beat the clock after its last word arrives
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_write <= 1'b0;
+      beat_index <= '0;
+    end else begin
+      beat_write <= 1'b0;
+      if (aligned && slot_accept) begin
+        case (slot_word)
+          4'd3:  begin beat_write <= 1'b1; beat_index <= 2'd0; end
+          4'd6:  begin beat_write <= 1'b1; beat_index <= 2'd1; end
+          4'd9:  begin beat_write <= 1'b1; beat_index <= 2'd2; end
+          4'd13: begin beat_write <= 1'b1; beat_index <= 2'd3; end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  assign beat_data = cell_data[CELL_BITS - 1 - BEAT_BITS*beat_index -: BEAT_BITS];
+
+  // Absorb the rest of a slot whose start word was corrupted. Each payload
+  // word would otherwise count as one more unknown word and turn a single
+  // lost cell into a link fault.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      absorb_words <= '0;
+      unknown_seen <= 1'b0;
+    end else begin
+      unknown_seen <= 1'b0;
+      if (aligned && !in_slot) begin
+        if (!unknown) begin
+          absorb_words <= '0;
+        end else if (absorb_words != 4'd0) begin
+          absorb_words <= absorb_words - 4'd1;
+        end else begin
+          absorb_words <= 4'(ABSORB_WORDS);
+          unknown_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Register word events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_end      <= 1'b0;
+      crc_computed  <= '0;
+      crc_received  <= '0;
+      idle_seen     <= 1'b0;
+      idle_count    <= '0;
+      ack_seen      <= 1'b0;
+      training_seen <= 1'b0;
+      other_seen    <= 1'b0;
+    end else begin
+      slot_end      <= aligned && slot_word == 4'(LINK_SLOT_WORDS - 1);
+      crc_computed  <= ~crc32_word8(crc, word[39:32]);
+      crc_received  <= word[31:0];
+      idle_seen     <= aligned && !in_slot && is_idle;
+      idle_count    <= word[23:8];
+      ack_seen      <= aligned && !in_slot && is_ack;
+      training_seen <= aligned && !in_slot && is_training;
+      other_seen    <= aligned && (in_slot || !is_training);
+    end
+  end
+
+  // Compare the CRCs a clock after the last word to keep the word path short
+  assign slot_good   = crc_computed == crc_received;
+  assign cell_commit = slot_end && slot_accept && slot_good;
+
+  // Enter service on the first acknowledge after alignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) in_service <= 1'b0;
+    else if (aligned && !in_slot && is_ack) in_service <= 1'b1;
+  end
+
+  // Count cells off the wire and correct from idle words
+  assign idle_count_ahead = idle_count - wire_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wire_count <= '0;
+      lost_add   <= '0;
+    end else begin
+      lost_add <= '0;
+      if (in_service && idle_seen) begin
+        wire_count <= idle_count;
+        if (!idle_count_ahead[15]) lost_add <= idle_count_ahead;
+      end else if (slot_end && slot_counted) begin
+        wire_count <= wire_count + 16'd1;
+      end
+    end
+  end
+
+  // Detect runs of bad slots and training. A slot result is taken a clock
+  // late to keep the CRC compare off this path, so it is applied before the
+  // word event of the same clock, which always came later on the wire.
+  always_comb begin
+    run_after_slot = bad_run;
+    if (late_slot_bad && bad_run != 4'(LINK_BAD_SLOT_RUN_FAULT)) run_after_slot = bad_run + 4'd1;
+    else if (late_slot_good) run_after_slot = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_slot_bad  <= 1'b0;
+      late_slot_good <= 1'b0;
+      bad_run        <= '0;
+      training_run   <= '0;
+      fault          <= 1'b0;
+    end else if (in_service) begin
+      late_slot_bad  <= slot_end && !slot_good;
+      late_slot_good <= slot_end && slot_good;
+
+      if (unknown_seen) begin
+        if (run_after_slot != 4'(LINK_BAD_SLOT_RUN_FAULT)) bad_run <= run_after_slot + 4'd1;
+        else                                               bad_run <= run_after_slot;
+      end else if (idle_seen || ack_seen || training_seen) begin
+        bad_run <= '0;
+      end else begin
+        bad_run <= run_after_slot;
+      end
+
+      if (training_seen) begin
+        if (training_run != 5'(LINK_TRAIN_RUN_FAULT)) training_run <= training_run + 5'd1;
+      end else if (other_seen) begin
+        training_run <= '0;
+      end
+
+      if (run_after_slot == 4'(LINK_BAD_SLOT_RUN_FAULT) || bad_run == 4'(LINK_BAD_SLOT_RUN_FAULT)
+          || training_run == 5'(LINK_TRAIN_RUN_FAULT))
+        fault <= 1'b1;
+    end
+  end
+
+  // Step the shell counters by one per clock for the Gray crossing
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      crc_drop        <= 1'b0;
+      crc_drops       <= '0;
+      crc_drops_gray  <= '0;
+      lost_target     <= '0;
+      lost_cells      <= '0;
+      lost_cells_gray <= '0;
+    end else begin
+      crc_drop <= slot_end && slot_counted && !slot_good;
+      if (crc_drop) crc_drops <= crc_drops + 32'd1;
+      crc_drops_gray <= gray_from_binary32(crc_drops);
+
+      lost_target <= lost_target + {16'h0, lost_add};
+      if (lost_cells != lost_target) lost_cells <= lost_cells + 32'd1;
+      lost_cells_gray <= gray_from_binary32(lost_cells);
+    end
+  end
+
+endmodule

@@ -1,0 +1,153 @@
+// Link receiver fabric logic
+
+module fic_link_fabric
+  import fic_pkg::*;
+  import fic_link_pkg::*;
+(
+  // link clock domain
+  input  logic                 link_clk,
+  input  logic [4*LANES-1:0]   lane_nibbles,
+  output logic                 credit_bit,
+
+  // core clock domain
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 link_hold_reset,
+  output logic                 link_beat_valid,
+  output logic [BEAT_BITS-1:0] link_beat_data,
+  input  logic                 link_beat_ready,
+  output logic                 link_clock_toggle,
+  output logic                 link_fault,
+  output logic                 link_in_service,
+  output logic                 link_aligned,
+  output logic                 link_fifo_empty,
+  output logic [31:0]          crc_drops,
+  output logic [31:0]          lost_cells
+);
+
+  logic                    link_rst_n;
+  logic                    link_core_rst_n;
+  logic                    clock_toggle;
+  logic [WORD_BITS-1:0]    word;
+  logic                    aligned;
+  logic                    in_service;
+  logic                    fault;
+  logic                    has_room;
+  logic [POINTER_BITS-1:0] cells_held;
+  logic                    beat_write;
+  logic [1:0]              beat_index;
+  logic [BEAT_BITS-1:0]    beat_data;
+  logic                    cell_commit;
+  logic [15:0]             wire_count;
+  logic [31:0]             crc_drops_gray;
+  logic [31:0]             lost_cells_gray;
+  logic [31:0]             crc_drops_gray_core;
+  logic [31:0]             lost_cells_gray_core;
+
+  // Gate the link reset request. Every edge of either input that does not
+  // assert reset releases it, so a glitch in the gate can only delay release.
+  fic_link_reset_sync link_reset (
+    .clk         (link_clk),
+    .async_rst_n (core_rst_n && !link_hold_reset),
+    .rst_n       (link_rst_n)
+  );
+
+  fic_link_reset_sync link_core_reset (
+    .clk         (link_clk),
+    .async_rst_n (core_rst_n),
+    .rst_n       (link_core_rst_n)
+  );
+
+  // Toggle on every link clock for the loss detector
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) clock_toggle <= 1'b0;
+    else                  clock_toggle <= ~clock_toggle;
+  end
+
+  // Align lanes and words
+  fic_link_align align (
+    .clk          (link_clk),
+    .rst_n        (link_rst_n),
+    .lane_nibbles (lane_nibbles),
+    .freeze       (in_service),
+    .word         (word),
+    .aligned      (aligned)
+  );
+
+  // Decode words and slots
+  fic_link_decode decode (
+    .clk             (link_clk),
+    .rst_n           (link_rst_n),
+    .count_rst_n     (link_core_rst_n),
+    .link_word       (word),
+    .aligned         (aligned),
+    .fifo_has_room   (has_room),
+    .beat_write      (beat_write),
+    .beat_index      (beat_index),
+    .beat_data       (beat_data),
+    .cell_commit     (cell_commit),
+    .in_service      (in_service),
+    .fault           (fault),
+    .wire_count      (wire_count),
+    .crc_drops_gray  (crc_drops_gray),
+    .lost_cells_gray (lost_cells_gray)
+  );
+
+  // Cell FIFO to the core clock
+  fic_link_fifo fifo (
+    .link_clk        (link_clk),
+    .link_core_rst_n (link_core_rst_n),
+    .beat_write      (beat_write),
+    .beat_index      (beat_index),
+    .beat_data       (beat_data),
+    .cell_commit     (cell_commit),
+    .has_room        (has_room),
+    .cells_held      (cells_held),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .beat_valid      (link_beat_valid),
+    .beat_out        (link_beat_data),
+    .beat_ready      (link_beat_ready),
+    .empty           (link_fifo_empty)
+  );
+
+  // Credit words back to the emulator
+  fic_link_credit credit (
+    .clk        (link_clk),
+    .rst_n      (link_rst_n),
+    .in_service (in_service),
+    .wire_count (wire_count),
+    .cells_held (cells_held),
+    .credit_bit (credit_bit)
+  );
+
+  // Status to the core clock
+  fic_bit_sync #(
+    .WIDTH (4)
+  ) status_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in ({clock_toggle, fault, in_service, aligned}),
+    .sync_out ({link_clock_toggle, link_fault, link_in_service, link_aligned})
+  );
+
+  fic_bit_sync #(
+    .WIDTH (64)
+  ) counter_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in ({crc_drops_gray, lost_cells_gray}),
+    .sync_out ({crc_drops_gray_core, lost_cells_gray_core})
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      crc_drops  <= '0;
+      lost_cells <= '0;
+    end else begin
+      crc_drops  <= binary_from_gray32(crc_drops_gray_core);
+      lost_cells <= binary_from_gray32(lost_cells_gray_core);
+    end
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Link cell FIFO
+
+module fic_link_fifo
+  import fic_pkg::*;
+  import fic_link_pkg::*;
+(
+  // link side
+  input  logic                    link_clk,
+  input  logic                    link_core_rst_n,
+  input  logic                    beat_write,
+  input  logic [1:0]              beat_index,
+  input  logic [BEAT_BITS-1:0]    beat_data,
+  input  logic                    cell_commit,
+  output logic                    has_room,
+  output logic [POINTER_BITS-1:0] cells_held,
+
+  // core side
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  output logic                    beat_valid,
+  output logic [BEAT_BITS-1:0]    beat_out,
+  input  logic                    beat_ready,
+  output logic                    empty
+);
+
+  localparam int CELL_INDEX_BITS = POINTER_BITS - 1;
+
+  logic [POINTER_BITS-1:0]    write_cells;
+  logic [POINTER_BITS-1:0]    write_cells_gray;
+  logic [POINTER_BITS-1:0]    read_gray_link;
+  logic [POINTER_BITS-1:0]    read_cells_link;
+
+  logic [POINTER_BITS-1:0]    write_gray_core;
+  logic [POINTER_BITS-1:0]    write_cells_core;
+  logic [POINTER_BITS-1:0]    issue_cells;
+  logic [1:0]                 issue_beat;
+  logic [1:0]                 out_beat;
+  logic [POINTER_BITS-1:0]    read_cells;
+  logic [POINTER_BITS-1:0]    read_cells_gray;
+  logic                       issue;
+
+  // Commit whole cells only. The pointers follow the core reset alone,
+  // so cells already committed survive a link reset.
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      write_cells      <= '0;
+      write_cells_gray <= '0;
+    end else if (cell_commit) begin
+      write_cells      <= write_cells + 1'b1;
+      write_cells_gray <= gray_from_binary(write_cells + 1'b1);
+    end
+  end
+
+  // Bring the read count over for room and credits
+  fic_bit_sync #(
+    .WIDTH (POINTER_BITS)
+  ) read_count_sync (
+    .clk      (link_clk),
+    .rst_n    (link_core_rst_n),
+    .async_in (read_cells_gray),
+    .sync_out (read_gray_link)
+  );
+
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      read_cells_link <= '0;
+      has_room        <= 1'b1;
+    end else begin
+      read_cells_link <= binary_from_gray(read_gray_link);
+      has_room        <= cells_held < POINTER_BITS'(LINK_FIFO_CELLS);
+    end
+  end
+
+  // Held cells change in the same clock as the wire count, so credits never run ahead
+  assign cells_held = write_cells - read_cells_link;
+
+  // Cell storage, one read clock of latency
+  fic_dual_clock_ram #(
+    .DEPTH (LINK_FIFO_CELLS * BEATS_PER_CELL),
+    .WIDTH (BEAT_BITS)
+  ) cell_ram (
+    .write_clk     (link_clk),
+    .write_enable  (beat_write),
+    .write_address ({write_cells[CELL_INDEX_BITS-1:0], beat_index}),
+    .write_data    (beat_data),
+    .read_clk      (core_clk),
+    .read_enable   (issue),
+    .read_address  ({issue_cells[CELL_INDEX_BITS-1:0], issue_beat}),
+    .read_data     (beat_out)
+  );
+
+  // Bring the committed count over to the core
+  fic_bit_sync #(
+    .WIDTH (POINTER_BITS)
+  ) write_count_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (write_cells_gray),
+    .sync_out (write_gray_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) write_cells_core <= '0;
+    else             write_cells_core <= binary_from_gray(write_gray_core);
+  end
+
+  // Read ahead into the RAM output register
+  assign issue = issue_cells != write_cells_core && (!beat_valid || beat_ready);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue_cells <= '0;
+      issue_beat  <= '0;
+      out_beat    <= '0;
+      beat_valid  <= 1'b0;
+    end else if (issue) begin
+      {issue_cells, issue_beat} <= {issue_cells, issue_beat} + 1'b1;
+      out_beat   <= issue_beat;
+      beat_valid <= 1'b1;
+    end else if (beat_ready) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  // Release a cell when its last beat is taken
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_cells      <= '0;
+      read_cells_gray <= '0;
+    end else if (beat_valid && beat_ready && out_beat == 2'd3) begin
+      read_cells      <= read_cells + 1'b1;
+      read_cells_gray <= gray_from_binary(read_cells + 1'b1);
+    end
+  end
+
+  assign empty = read_cells == write_cells_core;
+
+endmodule

@@ -1,0 +1,21 @@
+// Reset synchronizer
+
+module fic_link_reset_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic rst_n
+);
+
+  logic [STAGES-1:0] chain;
+
+  // Assert at once, release after STAGES clocks
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) chain <= '0;
+    else              chain <= {chain[STAGES-2:0], 1'b1};
+  end
+
+  assign rst_n = chain[STAGES-1];
+
+endmodule

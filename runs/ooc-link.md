@@ -1,0 +1,59 @@
+# Link receiver out-of-context timing
+
+The link receiver fabric (`fic_link_fabric`, everything below the I/O cells) is timed alone at a 200 MHz goal for both clocks. The link clock runs at 150 MHz and the core clock at 50 MHz, so a pass needs at least those figures, and 200 MHz is the aim. You reproduce the run with `make ooc-link`, which runs these two commands and fails if either clock misses its real target:
+
+```
+yosys -p "read_slang <link RTL> --top fic_link_fabric; synth_ecp5 -nowidelut -top fic_link_fabric -json build/link/ooc.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 200 --json build/link/ooc.json
+```
+
+## Result
+
+| Figure | First run | Final run |
+|---|---|---|
+| link_clk Fmax | 136.39 MHz | 203.17 MHz |
+| core_clk Fmax | 130.41 MHz | 212.09 MHz |
+| Logic cells (TRELLIS_COMB) | 2,144 | 2,210 |
+| Flip-flops | not recorded | 1,565 |
+| Block RAM | 4 DP16KD | 4 DP16KD |
+
+Yosys reports 1,960 LUT4 and 98 CCU2C for the final netlist. The final worst link-clock path runs from the registered word in the decoder through five LUTs to the beat index register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source decode.word_TRELLIS_FF_Q_19.Q
+Info:      setup  0.00  4.92 Source decode.beat_index_TRELLIS_FF_Q_DI_LUT4_C_D_LUT4_Z_...
+Info: 1.29 ns logic, 3.63 ns routing
+Info: Max frequency for clock 'core_clk': 212.09 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'link_clk': 203.17 MHz (PASS at 200.00 MHz)
+```
+
+## Cause and fix
+
+The first run failed the link clock at 136 MHz. The FIFO room check added the commit of the same clock to the held-cell count, so the path ran from the CRC compare through an 8-bit subtract into the slot start logic. The room decision now waits until the third word of a slot, when a registered room flag already includes the commit of the slot before. The Gray-to-binary decoders were also written as a ripple, which limited the core clock. Each bit is now its own XOR tree.
+
+Later runs moved the worst path through the word classification, the aligner lock, the credit subtract, the CRC compare and the fault counters, in that order. Each was cut by one register. The word is classified a clock before use, the aligner loads its slips from registered offsets, the credit word samples the wire count and the held count in the same clock, and the CRC compare and the bad-slot run take the slot result a clock late. The lost-cell counter now steps toward a target instead of counting a backlog down.
+
+| Run | Change | link_clk | core_clk |
+|---|---|---|---|
+| 1 | first version | 136.39 | 130.41 |
+| 2 | registered room flag, XOR-tree Gray decode | 179.63 | 180.60 |
+| 3 | word classified a clock early | 179.21 | 198.97 |
+| 4 | aligner lock from registered offsets | 174.86 | 175.93 |
+| 5 | credit counts sampled together | 175.75 | 174.43 |
+| 6 | CRC compare a clock after the last word | 188.50 | 192.94 |
+| 7 | lost cells stepped toward a target | 178.32 | 190.91 |
+| 8 | CRC drop event registered | 177.49 | 169.29 |
+| 9 | bad-slot run takes the slot result late | 203.17 | 212.09 |
+
+The figures between runs 3 and 8 moved by up to 15 MHz with placement alone, so only the first and last rows should be read as a trend. Run 9 was first made with a fault-detection error that the unit test caught (the eighth bad slot was hidden by the idle word after it). The fix added one compare to the fault flag, and the final figures above come from the corrected RTL.
+
+## Not covered
+
+The IDDRX2F, ECLKSYNCB, CLKDIVF and ODDRX1F cells are left out. With them in, nextpnr stops in packing, because an out-of-context design has no package pins:
+
+```
+ERROR: IDDRX2F 'phy.g_lane[9].deserializer' D input must be connected only to a top level input
+ERROR: Packing design failed.
+```
+
+The path from the IDDRX2F outputs into the aligner history registers is therefore untimed until the full design is placed with its pin plan. The run uses one seed. The clock crossings (write count, read count, status and counters) show only as their raw routed delays (1.13 ns link to core, 0.92 ns core to link), and the routed-delay crossing check has not been run on them.
