@@ -3,7 +3,7 @@
 BRIDGE_RTL   := rtl/shell/common/fic_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv \
                 rtl/shell/egress/fic_rgmii_transmit.sv rtl/shell/egress/fic_egress_port.sv
 HOST_RTL     := rtl/core/fic_pkg.sv rtl/shell/host/fic_host_bridge.sv rtl/shell/host/fic_shell_registers.sv
-BRIDGE_TB    := tb/unit/bridge/ODDRX1F.sv tb/unit/bridge/rgmii_receiver.sv tb/unit/bridge/bridge_tb.sv
+BRIDGE_TB    := tb/primitives/ODDRX1F.sv tb/unit/bridge/rgmii_receiver.sv tb/unit/bridge/bridge_tb.sv
 HOST_TB      := tb/unit/host/usb_fifo_model.sv tb/unit/host/host_tb.sv
 BRIDGE_LINT  := tb/unit/bridge/lint.vlt
 BRIDGE_BUILD := $(BUILD)/bridge
@@ -16,7 +16,7 @@ lint: lint-bridge
 
 lint-bridge:
 	@echo "bridge: verilator lint of fic_egress_port"
-	verilator --lint-only -Wall $(BRIDGE_LINT) $(BRIDGE_RTL) tb/unit/bridge/ODDRX1F.sv --top-module fic_egress_port
+	verilator --lint-only -Wall $(BRIDGE_LINT) $(BRIDGE_RTL) tb/primitives/ODDRX1F.sv --top-module fic_egress_port
 	@echo "bridge: verilator lint of fic_host_bridge and fic_shell_registers"
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) --top-module fic_host_bridge
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) --top-module fic_shell_registers
