@@ -48,4 +48,216 @@ module fic_core
   input  logic [CONTEXT_STATE_BITS-1:0] t2_response_data
 );
 
+  // ---------------------------------------------------------------------
+  // Interconnect
+
+  logic                           cellbuf_ready;
+  logic                           context_ready;
+  logic                           egress_unit_ready;
+  logic                           core_ready;
+
+  logic [LINKS-1:0]               intake_valid;
+  cell_header_t [LINKS-1:0]       intake_header;
+  logic [LINKS-1:0][SLOT_BITS-1:0] intake_slot;
+  logic [LINKS-1:0]               intake_slot_valid;
+  logic [LINKS-1:0]               intake_ready;
+
+  logic                           op_valid;
+  logic                           op_retire;
+  logic [CONTEXT_BITS-1:0]        op_context;
+  cell_header_t                   op_header;
+  logic [SLOT_BITS-1:0]           op_slot;
+  logic                           op_slot_valid;
+  logic [SLOT_BITS-1:0]           op_retire_head;
+  logic [STAMP_BITS-1:0]          op_retire_stamp;
+  context_state_t                 op_state;
+  context_state_t                 op_result;
+
+  logic [7:0]                     timeout_ticks;
+  logic                           retire_valid;
+  logic [CONTEXT_BITS-1:0]        retire_context;
+  logic [SLOT_BITS-1:0]           retire_head;
+  logic [STAMP_BITS-1:0]          retire_stamp;
+  logic                           retire_ready;
+
+  logic                           frame_valid;
+  frame_t                         frame;
+
+  logic [1:0]                     free_valid;
+  logic [1:0][SLOT_BITS-1:0]      free_slot;
+  logic                           free_chain_valid;
+  logic [SLOT_BITS-1:0]           free_chain_head;
+  logic [SLOT_BITS-1:0]           free_chain_tail;
+  logic [4:0]                     free_chain_cells;
+  logic                           free_chain_ready;
+
+  logic                           next_write_valid;
+  logic [SLOT_BITS-1:0]           next_write_slot;
+  logic [SLOT_BITS-1:0]           next_write_value;
+
+  logic                           cell_read_enable;
+  logic [SLOT_BITS-1:0]           cell_read_slot;
+  logic [ROW_BITS-1:0]            cell_read_row;
+
+  // No register reads the free-slot count yet, so it is left for simulation probes.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOT_BITS:0]             free_slots;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [PORTS-1:0][11:0]         quota;
+  logic [PORTS-1:0][11:0]         port_used;
+  logic                           map_request_valid;
+  logic                           map_request_write;
+  logic [SOURCE_BITS-1:0]         map_request_source;
+  logic [2:0]                     map_request_entry;
+  logic                           map_response_valid;
+  logic [31:0]                    map_response_data;
+
+  logic [LINKS-1:0]               link_reset;
+  logic [LINKS-1:0]               link_lost;
+
+  logic [COUNTERS-1:0]            cellbuf_counts;
+  logic [COUNTERS-1:0]            context_counts;
+  logic [1:0][COUNTERS-1:0]       egress_counts;
+  logic [COUNTERS-1:0]            supervisor_counts;
+
+  logic                           cellbuf_trace_valid;
+  trace_record_t                  cellbuf_trace_record;
+  logic                           context_trace_valid;
+  trace_record_t                  context_trace_record;
+  logic [4:0]                     egress_trace_valid;
+  trace_record_t [4:0]            egress_trace_record;
+  logic [LINKS-1:0]               supervisor_trace_valid;
+  trace_record_t [LINKS-1:0]      supervisor_trace_record;
+
+  logic                           trace_capture_enable;
+  logic                           trace_clear;
+  logic                           trace_trigger_enable;
+  logic [31:0]                    trace_trigger_match;
+  logic [31:0]                    trace_trigger_mask;
+  logic [10:0]                    trace_trigger_post;
+  logic                           trace_stopped;
+  logic [10:0]                    trace_write_index;
+  logic                           trace_wrapped;
+  logic                           trace_read_request;
+  logic [10:0]                    trace_read_index;
+  logic                           trace_read_done;
+  logic [71:0]                    trace_read_data;
+
+  // accept cells only once every unit has finished its reset sweep
+  assign core_ready = cellbuf_ready && context_ready && egress_unit_ready;
+
+  // ---------------------------------------------------------------------
+  // Cell buffer and frame engine
+
+  fic_cellbuf u_cellbuf (
+    .clk, .rst_n,
+    .link_beat_valid, .link_beat_data, .link_beat_ready,
+    .accept_enable     (core_ready),
+    .intake_valid, .intake_header, .intake_slot, .intake_slot_valid, .intake_ready,
+    .op_valid, .op_retire, .op_context, .op_header, .op_slot, .op_slot_valid,
+    .op_retire_head, .op_retire_stamp, .op_state, .op_result,
+    .timeout_ticks,
+    .retire_valid, .retire_context, .retire_head, .retire_stamp, .retire_ready,
+    .frame_valid, .frame,
+    .free_valid, .free_slot,
+    .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
+    .next_write_valid, .next_write_slot, .next_write_value,
+    .cell_read_enable, .cell_read_slot, .cell_read_row,
+    .ready             (cellbuf_ready),
+    .free_slots,
+    .count_increment   (cellbuf_counts),
+    .trace_valid       (cellbuf_trace_valid),
+    .trace_record      (cellbuf_trace_record)
+  );
+
+  // ---------------------------------------------------------------------
+  // Context lookup and tiers
+
+  fic_context u_context (
+    .clk, .rst_n,
+    .intake_valid, .intake_header, .intake_slot, .intake_slot_valid, .intake_ready,
+    .retire_valid, .retire_context, .retire_head, .retire_stamp, .retire_ready,
+    .op_valid, .op_retire, .op_context, .op_header, .op_slot, .op_slot_valid,
+    .op_retire_head, .op_retire_stamp, .op_state, .op_result,
+    .t2_request_valid, .t2_request_write, .t2_request_context, .t2_request_data,
+    .t2_response_valid, .t2_response_data,
+    .ready             (context_ready),
+    .count_increment   (context_counts),
+    .trace_valid       (context_trace_valid),
+    .trace_record      (context_trace_record)
+  );
+
+  // ---------------------------------------------------------------------
+  // Egress scheduler
+
+  fic_egress u_egress (
+    .clk, .rst_n,
+    .frame_valid, .frame,
+    .next_write_valid, .next_write_slot, .next_write_value,
+    .cell_read_enable, .cell_read_slot, .cell_read_row,
+    .free_valid, .free_slot,
+    .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
+    .egress_valid, .egress_port, .egress_data, .egress_first, .egress_last, .egress_last_bytes,
+    .egress_bad, .egress_ready, .egress_free_beats, .egress_frame_sent, .egress_frame_flushed,
+    .quota, .port_used,
+    .map_request_valid, .map_request_write, .map_request_source, .map_request_entry,
+    .map_response_valid, .map_response_data,
+    .ready             (egress_unit_ready),
+    .count_increment   (egress_counts),
+    .trace_valid       (egress_trace_valid),
+    .trace_record      (egress_trace_record)
+  );
+
+  // ---------------------------------------------------------------------
+  // Link supervision
+
+  fic_link_supervisor u_link_supervisor (
+    .clk, .rst_n,
+    .link_clock_toggle, .link_fault, .link_in_service, .link_fifo_empty,
+    .host_reset        (link_reset),
+    .link_hold_reset, .link_lost,
+    .count_increment   (supervisor_counts),
+    .trace_valid       (supervisor_trace_valid),
+    .trace_record      (supervisor_trace_record)
+  );
+
+  // ---------------------------------------------------------------------
+  // Registers and trace
+
+  fic_regs #(.UNITS(5)) u_regs (
+    .clk, .rst_n,
+    .reg_request_valid, .reg_request_write, .reg_request_address, .reg_request_data,
+    .reg_response_valid, .reg_response_data,
+    .link_in_service, .link_lost, .core_ready, .link_reset, .timeout_ticks,
+    .quota, .port_used,
+    .map_ready         (egress_unit_ready),
+    .map_request_valid, .map_request_write, .map_request_source, .map_request_entry,
+    .map_response_valid, .map_response_data,
+    .count_increment   ({supervisor_counts, egress_counts, context_counts, cellbuf_counts}),
+    .trace_capture_enable, .trace_clear, .trace_trigger_enable,
+    .trace_trigger_match, .trace_trigger_mask, .trace_trigger_post,
+    .trace_stopped, .trace_write_index, .trace_wrapped,
+    .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data
+  );
+
+  fic_trace #(.INPUTS(9)) u_trace (
+    .clk, .rst_n,
+    .record_valid      ({supervisor_trace_valid, egress_trace_valid, context_trace_valid, cellbuf_trace_valid}),
+    .record            ({supervisor_trace_record, egress_trace_record, context_trace_record, cellbuf_trace_record}),
+    .capture_enable    (trace_capture_enable),
+    .clear             (trace_clear),
+    .trigger_enable    (trace_trigger_enable),
+    .trigger_match     (trace_trigger_match),
+    .trigger_mask      (trace_trigger_mask),
+    .trigger_post      (trace_trigger_post),
+    .stopped           (trace_stopped),
+    .write_index       (trace_write_index),
+    .wrapped           (trace_wrapped),
+    .read_request      (trace_read_request),
+    .read_index        (trace_read_index),
+    .read_done         (trace_read_done),
+    .read_data         (trace_read_data)
+  );
+
 endmodule
