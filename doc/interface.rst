@@ -243,3 +243,39 @@ Address    Name                Meaning
 
 A host write to a counter sets it to the written value, and an increment in
 the same clock is added to the written value, so no event is lost.
+
+Register details:
+
+* MAP_DATA[23:16] saturates at 255, QUOTA values at 4,095 and TRIGGER0 POST
+  at 2,047.
+* For 8,192 clocks after a core reset the source table is cleared. MAP_DATA
+  writes in that time are ignored and reads return zero, and no cell is
+  accepted.
+* The reply to a TRACE_INDEX write comes after the ring has been read, so a
+  read of TRACE_DATA0-2 that follows it returns the new record.
+* The trace ring is cleared by a 2,048-clock sweep after a core reset and
+  after a write of TRACE_CONTROL[1]. Nothing is captured during the sweep.
+* FRAMES_SENT counts the MACs' sent reports, and ECC_CORRECTED counts rows
+  with at least one corrected lane.
+
+Trace records
+-------------
+
+=====================  =========================  =======================================
+Event                  Detail                     Extra
+=====================  =========================  =======================================
+CELL                   0                          Sequence number
+FRAME_QUEUED           0                          Frame bytes
+DROP (cell buffer)     Drop reason                Cells in the dropped frame
+DROP (egress)          Drop reason                Port
+RETIRE                 Timeout if it matched      ``{matched, stamp}``
+LINK_LOST              1 clock loss, 2 fault      Link
+ECC                    1 corrected, 2 uncorrectable  Port
+FRAME_SENT             0                          Port
+NONE                   ``F``                      Records lost to a full capture queue
+=====================  =========================  =======================================
+
+When records arrive faster than the ring takes them, the extra records are
+dropped and the next record written is the loss marker in the last row. A
+link loss and a return to service in the same clock give only the loss
+record.
