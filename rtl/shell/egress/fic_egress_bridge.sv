@@ -155,6 +155,8 @@ module fic_egress_bridge #(
   end
 
   // Frame FIFO
+  // The read port reads the registered pointer every clock. Gating it with read_enable put that
+  // enable on a route to the block RAM, wherever the placer put it, inside the MAC's loop.
   beat_t                   write_beat;
   beat_t                   read_beat;
   logic                    read_enable;
@@ -171,7 +173,7 @@ module fic_egress_bridge #(
     .write_address (beat_address[ADDRESS_BITS-1:0]),
     .write_data    (write_beat),
     .read_clk      (ethernet_clk),
-    .read_enable   (read_enable),
+    .read_enable   (1'b1),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
     .read_data     (read_beat)
   );
