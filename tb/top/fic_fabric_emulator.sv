@@ -1,0 +1,360 @@
+// Fabric emulator for one link
+
+module fic_fabric_emulator
+  import fic_pkg::*;
+  import fic_ref_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  output logic       link_clk,
+  output logic [9:0] link_data,
+  input  logic       credit_clk,
+  input  logic       credit_data
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Models keep their state in blocking assignments within one process per edge, and their
+  // delays are computed while running.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off ZERODLY */
+
+  typedef enum int {
+    WAIT_RESTART,
+    TRAINING,
+    ACKNOWLEDGE,
+    SERVICE
+  } emulator_state_t;
+
+  localparam real UNIT_INTERVAL = 1.0e3 / 600.0;
+  localparam int  TRAINING_PAIRS = 64;
+  localparam int  RESTARTS_BEFORE_RETRAIN = 4;
+
+  // settings, written by the testbench before traffic starts
+  real    drift_ppm = 40.0;
+  real    drift_period = 150_000.0;
+  real    start_offset = 1.3;
+  int     skew_quarters[10];
+  int     idle_every = LINK_IDLE_EVERY_CELLS;
+  int     training_gap_percent = 2;
+  int     corrupt_idle_percent = 0;
+  bit     traffic_enable;
+  bit     clock_stopped;
+  bit     uncertain_window;
+  bit     expect_restart;
+  real    hold_origin = 0.0;
+  real    stall_limit = 1_000_000.0;
+  int     stop_after_slot_word = -1;
+  real    stop_duration = 10_000.0;
+
+  // state seen by the testbench
+  emulator_state_t state = WAIT_RESTART;
+  logic [15:0] sent_count;
+  logic [15:0] credit_count;
+  longint cells_sent;
+  longint cells_finished;
+  longint restarts;
+  longint credit_words;
+  longint credit_errors;
+  longint idle_words;
+  longint corrupted_idles;
+  real    service_time = -1.0;
+  real    first_credit_time = -1.0;
+  real    last_credit_change;
+  bit     stop_done;
+
+  // cell slot in flight
+  ref_cell     slot_cell;
+  logic [39:0] slot_words[LINK_SLOT_WORDS];
+  int          slot_word;
+  int          cells_since_idle;
+  int          training_words_left;
+  bit          pair_pending;
+  int          gap_pairs;
+  int          restarts_in_acknowledge;
+
+  // bit stream
+  logic [39:0] current_word;
+  logic [39:0] previous_word;
+
+  function automatic void report(string text);
+    if (model != null) model.error($sformatf("link %0d: %s", LINK, text));
+    else $display("[%0t] ERROR link %0d: %s", $time, LINK, text);
+  endfunction
+
+  function automatic logic [39:0] idle_word();
+    logic [39:0] word;
+    word = {LINK_IDLE, sent_count, crc8({16'h0, sent_count}, 16)};
+    idle_words++;
+    cells_since_idle = 0;
+    gap_pairs = 0;
+    if (corrupt_idle_percent > 0 && $urandom_range(99) < corrupt_idle_percent) begin
+      logic [5:0] position;
+      position = 6'(24 + $urandom_range(15));
+      word[position] = ~word[position];
+      corrupted_idles++;
+    end
+    return word;
+  endfunction
+
+  // build the 14 words of a cell slot
+  function automatic void load_slot(ref_cell entry);
+    logic [CELL_BITS-1:0] bits;
+    logic [31:0] crc;
+    bits = entry.bits();
+    crc = cell_crc(bits);
+    if (entry.corrupt_crc) crc[0] = ~crc[0];
+    slot_words[0] = {LINK_CELL_START, bits[511:488]};
+    for (int i = 1; i <= 12; i++) slot_words[i] = bits[487 - 40 * (i - 1) -: 40];
+    slot_words[13] = {bits[7:0], crc};
+  endfunction
+
+  function automatic cell_fate_t fate_of(ref_cell entry);
+    if (uncertain_window) return FATE_UNCERTAIN;
+    if (entry.corrupt_crc) return FATE_CRC_BAD;
+    return FATE_DELIVERED;
+  endfunction
+
+  function automatic bit cell_ready();
+    ref_cell entry;
+    if (!traffic_enable || traffic == null || traffic.queue[LINK].size() == 0) return 1'b0;
+    entry = traffic.queue[LINK][0];
+    return $realtime >= hold_origin + entry.hold_time;
+  endfunction
+
+  // choose the next 40-bit word
+  function automatic logic [39:0] next_word();
+    if (pair_pending) begin
+      pair_pending = 1'b0;
+      return LINK_TRAIN_1;
+    end
+
+    case (state)
+      WAIT_RESTART: begin
+        pair_pending = 1'b1;
+        return LINK_TRAIN_0;
+      end
+
+      TRAINING: begin
+        if (training_words_left > 0) begin
+          training_words_left -= 2;
+          pair_pending = 1'b1;
+          return LINK_TRAIN_0;
+        end
+        state = ACKNOWLEDGE;
+        restarts_in_acknowledge = 0;
+        return {LINK_RESTART_ACK, LINK_ACK_PAYLOAD};
+      end
+
+      ACKNOWLEDGE: return {LINK_RESTART_ACK, LINK_ACK_PAYLOAD};
+
+      default: begin
+        logic [15:0] outstanding;
+
+        // rest of a cell slot
+        if (slot_word > 0) begin
+          logic [39:0] word;
+          word = slot_words[slot_word];
+          slot_word++;
+          if (slot_word == LINK_SLOT_WORDS) begin
+            slot_word = 0;
+            cells_finished++;
+            if (model != null) model.cell_sent(slot_cell, fate_of(slot_cell));
+            slot_cell = null;
+          end
+          return word;
+        end
+
+        // idle at least once every eight cells
+        if (cells_since_idle >= idle_every) return idle_word();
+
+        // start a cell when credits allow
+        outstanding = sent_count - credit_count;
+        if (cell_ready() && outstanding < 16'(LINK_FIFO_CELLS)) begin
+          slot_cell = traffic.queue[LINK].pop_front();
+          load_slot(slot_cell);
+          sent_count++;
+          cells_sent++;
+          cells_since_idle++;
+          gap_pairs = 0;
+          slot_word = 1;
+          return slot_words[0];
+        end
+
+        // at most two training pairs in one gap
+        if (training_gap_percent > 0 && gap_pairs < 2 && $urandom_range(99) < training_gap_percent) begin
+          pair_pending = 1'b1;
+          gap_pairs++;
+          return LINK_TRAIN_0;
+        end
+        return idle_word();
+      end
+    endcase
+  endfunction
+
+  // a restart word stops cells and zeroes both counts
+  function automatic void restart_seen();
+    if (state == SERVICE || state == WAIT_RESTART) begin
+      if (state == SERVICE && !expect_restart && !uncertain_window)
+        report("restart word while in service, with no reset commanded");
+      if (slot_cell != null && model != null) model.cell_sent(slot_cell, FATE_ABORTED);
+      slot_cell = null;
+      slot_word = 0;
+      pair_pending = 1'b0;
+      sent_count = '0;
+      credit_count = '0;
+      cells_since_idle = 0;
+      state = TRAINING;
+      training_words_left = 2 * TRAINING_PAIRS;
+      restarts++;
+      expect_restart = 1'b0;
+      uncertain_window = 1'b0;
+      $display("[%0t] link %0d: restart word, training", $time, LINK);
+    end else if (state == ACKNOWLEDGE) begin
+      restarts_in_acknowledge++;
+      if (restarts_in_acknowledge > RESTARTS_BEFORE_RETRAIN) begin
+        state = TRAINING;
+        training_words_left = 2 * TRAINING_PAIRS;
+      end
+    end
+  endfunction
+
+  function automatic void count_seen(logic [15:0] count);
+    logic [15:0] outstanding;
+    if (state == ACKNOWLEDGE) begin
+      state = SERVICE;
+      credit_count = count;
+      last_credit_change = $realtime;
+      if (service_time < 0.0) service_time = $realtime;
+      $display("[%0t] link %0d: in service", $time, LINK);
+      return;
+    end
+    if (state != SERVICE) begin
+      report($sformatf("count word %0d before a restart acknowledge", count));
+      return;
+    end
+    outstanding = sent_count - count;
+    if (outstanding > 16'(LINK_FIFO_CELLS))
+      report($sformatf("overrun: %0d cells sent, credit count %0d", sent_count, count));
+    if (count != credit_count) begin
+      last_credit_change = $realtime;
+      if (first_credit_time < 0.0) first_credit_time = $realtime;
+    end
+    credit_count = count;
+  endfunction
+
+  // credit word receiver
+  logic [38:0] credit_shift;
+  int          credit_bits;
+  bit          credit_locked;
+
+  always @(posedge credit_clk) begin
+    logic [39:0] word;
+    word = {credit_shift, credit_data};
+    credit_shift = word[38:0];
+    credit_bits++;
+    if (!credit_locked || credit_bits == 40) begin
+      bit good;
+      good = word[39:32] == CREDIT_SYNC && word[27:24] == 4'h0 &&
+             word[7:0] == crc8({8'h0, word[31:8]}, 24) &&
+             (word[31:28] == CREDIT_TYPE_COUNT ||
+              (word[31:28] == CREDIT_TYPE_RESTART && word[23:8] == 16'h0));
+      if (good) begin
+        credit_locked = 1'b1;
+        credit_bits = 0;
+        credit_words++;
+        if (word[31:28] == CREDIT_TYPE_RESTART) restart_seen();
+        else count_seen(word[23:8]);
+      end else if (credit_locked) begin
+        credit_errors++;
+        credit_locked = 1'b0;
+      end
+    end
+  end
+
+  // stall and service watchdog
+  initial begin
+    forever begin
+      #10_000;
+      if (state == SERVICE && slot_word == 0 && traffic != null && traffic.queue[LINK].size() > 0 &&
+          traffic_enable && !expect_restart && 16'(sent_count - credit_count) >= 16'(LINK_FIFO_CELLS) &&
+          $realtime - last_credit_change > stall_limit)
+        begin
+          report($sformatf("stalled: no credit for %0.0f us with %0d cells waiting",
+                           ($realtime - last_credit_change) / 1000.0, traffic.queue[LINK].size()));
+          last_credit_change = $realtime;
+        end
+    end
+  end
+
+  // drift between plus and minus drift_ppm, as a triangle
+  function automatic real quarter_period();
+    real phase;
+    real ppm;
+    phase = $realtime / drift_period;
+    phase = phase - real'(longint'(phase - 0.5));
+    ppm = drift_ppm * (phase < 0.5 ? 4.0 * phase - 1.0 : 3.0 - 4.0 * phase);
+    return UNIT_INTERVAL / 4.0 * (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // drive lanes a quarter unit interval at a time
+  initial begin
+    real    next_time;
+    longint quarter;
+
+    link_clk = 1'b0;
+    link_data = '0;
+    current_word = LINK_TRAIN_0;
+    previous_word = LINK_TRAIN_0;
+    next_time = start_offset;
+    #(start_offset);
+    quarter = 0;
+    forever begin
+      if (!clock_stopped) begin
+        // new word every 16 quarters
+        if (quarter % 16 == 0) begin
+          previous_word = current_word;
+          current_word = next_word();
+          if (stop_after_slot_word >= 0 && slot_word == stop_after_slot_word && !stop_done) begin
+            stop_done = 1'b1;
+            fork stop_clock(); join_none
+          end
+        end
+
+        // each lane changes at its own skew
+        for (int lane = 0; lane < 10; lane++) begin
+          longint offset;
+          offset = quarter - longint'(skew_quarters[lane]);
+          if (offset >= 0 && offset % 4 == 0) begin
+            longint bit_index;
+            int     phase;
+            logic [39:0] word;
+            bit_index = offset / 4;
+            phase = int'(bit_index % 4);
+            word = (bit_index / 4 == quarter / 16) ? current_word : previous_word;
+            link_data[lane] = word[4 * lane + 3 - phase];
+          end
+        end
+
+        // clock edges centred in the unskewed bit
+        if (quarter % 4 == 2) link_clk = ~link_clk;
+        quarter++;
+      end
+      next_time = next_time + quarter_period();
+      #(next_time - $realtime);
+    end
+  end
+
+  // stop the forwarded clock mid-slot, then bring it back
+  task automatic stop_clock();
+    #(UNIT_INTERVAL * 2.0);
+    uncertain_window = 1'b1;
+    expect_restart = 1'b1;
+    clock_stopped = 1'b1;
+    $display("[%0t] link %0d: forwarded clock stopped in slot word %0d", $time, LINK, stop_after_slot_word);
+    #(stop_duration);
+    clock_stopped = 1'b0;
+    $display("[%0t] link %0d: forwarded clock running again", $time, LINK);
+  endtask
+
+endmodule

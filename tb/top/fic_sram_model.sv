@@ -1,0 +1,140 @@
+// Pipelined no-turnaround SRAM, 256K x 36
+
+module fic_sram_model
+  import fic_ref_pkg::*;
+(
+  input  logic        clk,
+  input  logic [17:0] address,
+  inout  wire  [35:0] dq,
+  input  logic [3:0]  byte_write_n,
+  input  logic        write_n,
+  input  logic        chip_enable_n,
+  input  logic        advance_load,
+  input  logic        output_enable_n,
+  input  logic        clock_enable_n
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Models keep their state in blocking assignments within one process per edge, and their
+  // delays are computed while running.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off ZERODLY */
+
+  // board and data-sheet figures, all assumed
+  real clock_flight = 0.5;
+  real data_flight = 0.5;
+  real clock_to_data = 3.0;
+  real data_hold = 1.3;
+
+  logic [35:0] storage [1 << 18];
+
+  // accepted operations: a read's data is driven after the next edge and sampled at the one
+  // after, and a write's data is taken two edges after its address
+  typedef struct packed {
+    logic        valid;
+    logic        write;
+    logic [17:0] address;
+    logic [3:0]  byte_write_n;
+  } operation_t;
+
+  operation_t  stage[2];
+  operation_t  last_load;
+  logic [35:0] drive_value;
+  logic        drive_enable;
+  longint      reads;
+  longint      writes;
+  longint      deselects;
+
+  assign dq = (drive_enable && !output_enable_n) ? drive_value : 36'bz;
+
+  initial begin
+    for (int i = 0; i < (1 << 18); i++) storage[i] = 36'h0;
+    drive_enable = 1'b0;
+    drive_value = 36'h0;
+    stage[0] = '0;
+    stage[1] = '0;
+    last_load = '0;
+  end
+
+  function automatic void report(string text);
+    if (model != null) model.error($sformatf("sram: %s", text));
+    else $display("[%0t] ERROR sram: %s", $time, text);
+  endfunction
+
+  // merge enabled bytes of a write, nine bits each
+  function automatic logic [35:0] merge(logic [35:0] old_value, logic [35:0] new_value, logic [3:0] enable_n);
+    logic [35:0] result;
+    result = old_value;
+    for (int b = 0; b < 4; b++) if (!enable_n[b]) result[9 * b +: 9] = new_value[9 * b +: 9];
+    return result;
+  endfunction
+
+  // Sampling stays in a process without delays so that it sees the values from before the
+  // edge, and the output timeline runs in its own process.
+  logic        output_pending;
+  logic        output_enable;
+  logic [35:0] output_value;
+
+  always @(posedge clk) begin
+    #(clock_flight + data_hold + data_flight);
+    if (output_pending) begin
+      output_pending = 1'b0;
+      if (output_enable) drive_value = 36'hx;
+      else drive_enable = 1'b0;
+      #(clock_to_data - data_hold);
+      if (output_enable) begin
+        drive_enable = 1'b1;
+        drive_value = output_value;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    operation_t incoming;
+    operation_t finishing;
+    logic [35:0] write_data;
+
+    if (!clock_enable_n) begin
+      // take this edge's command
+      incoming = '0;
+      if (!advance_load) begin
+        if (!chip_enable_n) begin
+          incoming.valid = 1'b1;
+          incoming.write = !write_n;
+          incoming.address = address;
+          incoming.byte_write_n = byte_write_n;
+        end else begin
+          deselects++;
+        end
+        last_load = incoming;
+      end else if (last_load.valid) begin
+        incoming = last_load;
+        incoming.address[1:0] = last_load.address[1:0] + 2'd1;
+        last_load = incoming;
+      end
+      if (^{advance_load, chip_enable_n, write_n, byte_write_n} === 1'bx)
+        report("control input unknown at a clock edge");
+      if (incoming.valid && ^incoming.address === 1'bx) report("address unknown at a clock edge");
+
+      // write data arrives two edges after its address
+      finishing = stage[1];
+      if (finishing.valid && finishing.write) begin
+        write_data = dq;
+        if (^write_data === 1'bx) report($sformatf("write data unknown for address %05h", finishing.address));
+        storage[finishing.address] = merge(storage[finishing.address], write_data, finishing.byte_write_n);
+        writes++;
+      end
+
+      // read data is driven after the next edge, so a write just before it is seen
+      output_pending = 1'b1;
+      output_enable = stage[0].valid && !stage[0].write;
+      output_value = storage[stage[0].address];
+      if (output_enable) reads++;
+
+      stage[1] = stage[0];
+      stage[0] = incoming;
+    end
+  end
+
+endmodule
