@@ -241,6 +241,10 @@ Address    Name                Meaning
 840-85C    FRAMES_SENT0-7      Frames sent per port
 =========  ==================  ==========================================================
 
+CELLS_ACCEPTED counts cells appended to a frame (rule 7), including the
+cells of frames dropped later. A good cell dropped by rules 3 to 6 is not
+counted there.
+
 A host write to a counter sets it to the written value, and an increment in
 the same clock is added to the written value, so no event is lost.
 

@@ -318,7 +318,6 @@ package fic_ref_pkg;
         if (header.first && !state.uncertain) opened_uncertain++;
         state.uncertain = 1'b1;
       end else begin
-        counters[COUNT_CELLS_ACCEPTED]++;
         cells_delivered++;
       end
 
@@ -370,6 +369,7 @@ package fic_ref_pkg;
       end
 
       // append, and queue a completed frame
+      if (!state.uncertain) counters[COUNT_CELLS_ACCEPTED]++;
       state.cells++;
       state.bytes += count;
       for (int i = 0; i < count; i++) state.data.push_back(entry.payload_byte(i));
