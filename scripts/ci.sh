@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Continuous integration stages
+set -uo pipefail
+
+build=${BUILD:-build}
+logs=$build/ci
+known_list=${KNOWN_FAILURES:-tests/known_failures.txt}
+mkdir -p "$logs"
+
+# Read the expected failures, one target and its reason per line
+declare -A known_reason
+if [ -f "$known_list" ]; then
+  while read -r target reason; do
+    case "$target" in ''|'#'*) continue ;; esac
+    if [ -z "$reason" ]; then
+      echo "ci: $known_list lists $target without a reason"
+      exit 1
+    fi
+    known_reason[$target]=$reason
+  done < "$known_list"
+fi
+
+# Find the lint and test targets that the make fragments define
+database=$(make -pRrq -f Makefile : 2>/dev/null)
+lint_targets=$(printf '%s\n' "$database" | sed -n 's/^lint: *//p' | head -1)
+unit_targets=$(printf '%s\n' "$database" | grep -oE '^test-[A-Za-z0-9_.-]+:' | tr -d ':' | sort -u \
+  | grep -vE '^test-top$|-full$')
+if [ -z "$lint_targets" ] || [ -z "$unit_targets" ]; then
+  echo "ci: found no lint or no test targets in the make fragments"
+  exit 1
+fi
+stages="$lint_targets $unit_targets test-top cyclematch pinplan-check synth synth-checks pack"
+
+# Run a subset when asked, to try the stage bookkeeping itself
+stages=${CI_STAGES:-$stages}
+
+passed=0
+failed=0
+expected=0
+start=$(date +%s)
+summary=()
+
+for stage in $stages; do
+  echo "ci: [$(( $(date +%s) - start ))s] $stage"
+  log=$logs/$stage.log
+  make --no-print-directory "$stage" > "$log" 2>&1
+  status=$?
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 | sed 's/^/ci:   /'
+
+  if [ -n "${known_reason[$stage]+set}" ]; then
+    if [ $status -eq 0 ]; then
+      result="FAIL (listed as a known failure but passed; remove it from $known_list)"
+      failed=$((failed + 1))
+    else
+      result="expected failure: ${known_reason[$stage]}"
+      expected=$((expected + 1))
+    fi
+  elif [ $status -eq 0 ]; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    tail -15 "$log" | sed 's/^/ci:   | /'
+  fi
+  echo "ci:   $result"
+  summary+=("$(printf '%-22s %s' "$stage" "$result")")
+done
+
+echo "ci: summary after $(( $(date +%s) - start ))s, logs in $logs"
+printf 'ci:   %s\n' "${summary[@]}"
+echo "$expected expected failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
