@@ -1,0 +1,6 @@
+# Planted bugs: each row of the committed table must make its check fail
+
+.PHONY: planted-bugs
+planted-bugs:
+	@mkdir -p $(BUILD)/planted
+	python3 scripts/plant_bugs.py run --scratch $(abspath $(BUILD))/planted
