@@ -29,7 +29,7 @@ if [ -z "$lint_targets" ] || [ -z "$unit_targets" ]; then
   echo "ci: found no lint or no test targets in the make fragments"
   exit 1
 fi
-stages="$lint_targets $unit_targets test-top cyclematch pinplan-check synth synth-checks pack"
+stages="$lint_targets $unit_targets test-top cyclematch pinplan-check synth synth-checks pack planted-bugs"
 
 # Run a subset when asked, to try the stage bookkeeping itself
 stages=${CI_STAGES:-$stages}

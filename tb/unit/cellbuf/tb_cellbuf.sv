@@ -390,6 +390,17 @@ module tb_cellbuf;
           free_chain_tail  <= drained.tail;
           free_chain_cells <= drained.cells;
           do @(posedge clk); while (!free_chain_ready);
+
+          // hold valid for a second chain straight after, every tenth frame
+          if (frames_drained % 10 == 0 && frame_queue.size() != 0) begin
+            drained = frame_queue.pop_front();
+            frames_drained++;
+            check_frame(drained, 1'b0);
+            free_chain_head  <= drained.head;
+            free_chain_tail  <= drained.tail;
+            free_chain_cells <= drained.cells;
+            do @(posedge clk); while (!free_chain_ready);
+          end
           free_chain_valid <= 1'b0;
         end else begin
           check_frame(drained, 1'b1);
