@@ -73,7 +73,7 @@ test-top-full: $(TOP_BUILD)/sim/fic_top_tb
 # the smoke set against a behavioral stand-in for fic_top, to check the testbench itself
 test-top-standin: $(TOP_BUILD)/standin/fic_top_tb
 	@echo "top: smoke set against the stand-in"
-	bash tb/top/run_top.sh $< $(TOP_BUILD)/standin $(TOP_SMOKE_RUNS)
+	KNOWN_FAILURES=/dev/null bash tb/top/run_top.sh $< $(TOP_BUILD)/standin $(TOP_SMOKE_RUNS)
 	@echo "top: planted faults in the stand-in, a damaged frame and a lost frame"
 	@for plant in 1 2; do \
 	  if $< +standin_plant=$$plant +tests=short_frames +verilator+seed+$(TOP_SEED) \
