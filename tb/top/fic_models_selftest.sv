@@ -189,16 +189,16 @@ module fic_models_selftest;
 
   assign sram_dq = sram_write_drive ? sram_write_data : 36'bz;
 
-  fic_sram_model sram (
-    .clk             (sram_clk),
-    .address         (sram_address),
-    .dq              (sram_dq),
-    .byte_write_n    (sram_byte_write_n),
-    .write_n         (sram_write_n),
-    .chip_enable_n   (sram_chip_enable_n),
-    .advance_load    (sram_advance_load),
-    .output_enable_n (1'b0),
-    .clock_enable_n  (sram_clock_enable_n)
+  fic_sram_model #(.FPGA_OUTPUT_DELAY(0.0)) sram (
+    .clk_out             (sram_clk),
+    .address_out         (sram_address),
+    .dq                  (sram_dq),
+    .byte_write_n_out    (sram_byte_write_n),
+    .write_n_out         (sram_write_n),
+    .chip_enable_n_out   (sram_chip_enable_n),
+    .advance_load_out    (sram_advance_load),
+    .output_enable_n_out (1'b0),
+    .clock_enable_n_out  (sram_clock_enable_n)
   );
 
   initial begin

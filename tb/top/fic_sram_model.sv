@@ -2,19 +2,44 @@
 
 module fic_sram_model
   import fic_ref_pkg::*;
-(
-  input  logic        clk,
-  input  logic [17:0] address,
+#(
+  // FPGA output register clock to pin, assumed, the middle of the SRAM budget's 2.0 to 3.8 ns
+  parameter real FPGA_OUTPUT_DELAY = 2.9
+) (
+  input  logic        clk_out,
+  input  logic [17:0] address_out,
   inout  wire  [35:0] dq,
-  input  logic [3:0]  byte_write_n,
-  input  logic        write_n,
-  input  logic        chip_enable_n,
-  input  logic        advance_load,
-  input  logic        output_enable_n,
-  input  logic        clock_enable_n
+  input  logic [3:0]  byte_write_n_out,
+  input  logic        write_n_out,
+  input  logic        chip_enable_n_out,
+  input  logic        advance_load_out,
+  input  logic        output_enable_n_out,
+  input  logic        clock_enable_n_out
 );
   timeunit 1ns;
   timeprecision 1ps;
+
+  // Delay the forwarded clock and everything else the FPGA drives by its output delay. The
+  // wrapper's capture phase relies on that delay, so a model without it reads too early.
+  logic        clk;
+  logic [17:0] address;
+  logic [3:0]  byte_write_n;
+  logic        write_n;
+  logic        chip_enable_n;
+  logic        advance_load;
+  logic        output_enable_n;
+  logic        clock_enable_n;
+  wire  [35:0] dq_at_sram;
+
+  assign #(FPGA_OUTPUT_DELAY) clk             = clk_out;
+  assign #(FPGA_OUTPUT_DELAY) address         = address_out;
+  assign #(FPGA_OUTPUT_DELAY) byte_write_n    = byte_write_n_out;
+  assign #(FPGA_OUTPUT_DELAY) write_n         = write_n_out;
+  assign #(FPGA_OUTPUT_DELAY) chip_enable_n   = chip_enable_n_out;
+  assign #(FPGA_OUTPUT_DELAY) advance_load    = advance_load_out;
+  assign #(FPGA_OUTPUT_DELAY) output_enable_n = output_enable_n_out;
+  assign #(FPGA_OUTPUT_DELAY) clock_enable_n  = clock_enable_n_out;
+  assign #(FPGA_OUTPUT_DELAY) dq_at_sram      = dq;
 
   // Models keep their state in blocking assignments within one process per edge, and their
   // delays are computed while running.
@@ -120,7 +145,7 @@ module fic_sram_model
       // write data arrives two edges after its address
       finishing = stage[1];
       if (finishing.valid && finishing.write) begin
-        write_data = dq;
+        write_data = dq_at_sram;
         if (^write_data === 1'bx) report($sformatf("write data unknown for address %05h", finishing.address));
         storage[finishing.address] = merge(storage[finishing.address], write_data, finishing.byte_write_n);
         writes++;

@@ -70,15 +70,15 @@ module fic_top_tb;
   );
 
   fic_sram_model sram (
-    .clk             (sram_clk),
-    .address         (sram_address),
-    .dq              (sram_dq),
-    .byte_write_n    (sram_byte_write_n),
-    .write_n         (sram_write_n),
-    .chip_enable_n   (sram_chip_enable_n),
-    .advance_load    (sram_advance_load),
-    .output_enable_n (sram_output_enable_n),
-    .clock_enable_n  (sram_clock_enable_n)
+    .clk_out             (sram_clk),
+    .address_out         (sram_address),
+    .dq                  (sram_dq),
+    .byte_write_n_out    (sram_byte_write_n),
+    .write_n_out         (sram_write_n),
+    .chip_enable_n_out   (sram_chip_enable_n),
+    .advance_load_out    (sram_advance_load),
+    .output_enable_n_out (sram_output_enable_n),
+    .clock_enable_n_out  (sram_clock_enable_n)
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : receivers

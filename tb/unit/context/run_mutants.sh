@@ -7,6 +7,7 @@ caught=0
 missed=0
 
 rtl="rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv $(ls rtl/core/context_*.sv) rtl/core/fic_context.sv"
+models="rtl/macro/model/fic_t2_macro.sv"
 cases=$(ls tests/cases/context_*.txt | paste -sd, -)
 
 # run a built testbench and judge it as the test target does
@@ -23,13 +24,13 @@ judge() {
   fi
 }
 
-# build one mutated copy of the RTL and run the smoke test on it
+# build one mutated copy of the RTL and the tier-2 model, and run the smoke test on it
 mutant() {
   local name=$1 file=$2 from=$3 to=$4
   local dir=$build/$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  cp $rtl "$dir/rtl/"
+  cp $rtl $models "$dir/rtl/"
   if ! python3 - "$dir/rtl/$file" "$from" "$to" <<'PY'
 import sys
 path, old, new = sys.argv[1:]
@@ -44,9 +45,9 @@ PY
     return
   fi
   local sources=""
-  for source in $rtl; do sources="$sources $dir/rtl/$(basename "$source")"; done
+  for source in $rtl $models; do sources="$sources $dir/rtl/$(basename "$source")"; done
   if ! verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_context \
-       -Mdir "$dir/obj" -o tb_context $sources rtl/macro/model/fic_t2_macro.sv \
+       -Mdir "$dir/obj" -o tb_context $sources \
        tb/unit/context/tb_context.sv > "$dir/build.log" 2>&1; then
     echo "mutant $name: build failed"
     missed=$((missed + 1))
@@ -76,6 +77,16 @@ mutant no_spill fic_context.sv \
 mutant no_stall_count fic_context.sv \
   "      count_increment[COUNT_STALL_CYCLES]  <= stall_active;" \
   "      count_increment[COUNT_STALL_CYCLES]  <= 1'b0;"
+
+# A tier-2 port that reads an undriven bus returns zero for every context, which only a refill
+# of a spilled context shows. The spill and refill case must fail on it by itself.
+mutant t2_reads_zero fic_t2_macro.sv \
+  "    pipe_data[0]  <= storage[request_context];" \
+  "    pipe_data[0]  <= '0;"
+if ! grep -q '^FAIL tests/cases/context_spill_refill.txt' "$build/t2_reads_zero/run.log" 2>/dev/null; then
+  echo "mutant t2_reads_zero: the spill and refill case passed"
+  missed=$((missed + 1))
+fi
 
 # bad inputs to the unmutated testbench
 good=${build%/mutants}/sim/tb_context
