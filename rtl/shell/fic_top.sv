@@ -75,6 +75,7 @@ module fic_top (
   // resets
   logic shell_rst_n;
   logic core_rst_n;
+  logic sram_rst_n;
   logic ethernet_rst_n;
   logic host_rst_n;
   logic core_reset_command;
@@ -87,6 +88,7 @@ module fic_top (
     .core_reset_command     (core_reset_command),
     .shell_rst_n            (shell_rst_n),
     .core_rst_n             (core_rst_n),
+    .sram_rst_n             (sram_rst_n),
     .ethernet_clk           (ethernet_clk),
     .ethernet_locked        (egress_locked),
     .ethernet_reset_command (ethernet_reset_command),
@@ -215,7 +217,7 @@ module fic_top (
 
   fic_sram_wrapper sram (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (sram_rst_n),
     .request_valid        (t2_request_valid),
     .request_write        (t2_request_write),
     .request_context      (t2_request_context),

@@ -9,6 +9,7 @@ module fic_reset_control (
   input  logic core_reset_command,
   output logic shell_rst_n,
   output logic core_rst_n,
+  output logic sram_rst_n,
 
   // Ethernet domain
   input  logic ethernet_clk,
@@ -51,6 +52,16 @@ module fic_reset_control (
     .clk         (core_clk),
     .async_rst_n (core_request_n),
     .rst_n       (core_rst_n)
+  );
+
+  // Give the SRAM wrapper its own copy, released on the same core edge, so the release into
+  // the SRAM clock does not ride on the core reset net with its thousands of loads
+  fic_reset_sync #(
+    .HOLD_HIGH (1'b1)
+  ) sram_core_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_request_n),
+    .rst_n       (sram_rst_n)
   );
 
   // Ethernet

@@ -328,6 +328,7 @@ module fic_egress_bridge #(
   logic [3:0]   current_last_bytes;
   logic [3:0]   byte_index;
   logic         underrun;
+  logic         load_data;
 
   wire [3:0]  beat_end   = current_last ? current_last_bytes : 4'd15;
   wire [7:0]  data_byte  = current_data[127:120];
@@ -343,7 +344,6 @@ module fic_egress_bridge #(
       step               <= '0;
       frame_bytes        <= '0;
       crc                <= '1;
-      current_data       <= '0;
       current_last       <= 1'b0;
       current_last_bytes <= '0;
       byte_index         <= '0;
@@ -375,7 +375,6 @@ module fic_egress_bridge #(
           frame_bytes <= '0;
           crc         <= '1;
           if (step == 4'd7) begin
-            current_data       <= staged_beat.data;
             current_last       <= staged_beat.last;
             current_last_bytes <= staged_beat.last_bytes;
             byte_index         <= '0;
@@ -390,7 +389,6 @@ module fic_egress_bridge #(
           tx_error     <= underrun;
           crc          <= fcs_byte(crc, data_byte);
           frame_bytes  <= bytes_next;
-          current_data <= current_data << 8;
           byte_index   <= byte_index + 1'b1;
           if (byte_index == beat_end) begin
             if (current_last) begin
@@ -398,7 +396,6 @@ module fic_egress_bridge #(
               step  <= '0;
               if (bytes_next < 11'(MIN_FRAME)) state <= MAC_PAD;
             end else begin
-              current_data       <= staged_beat.data;
               current_last       <= staged_beat.last;
               current_last_bytes <= staged_beat.last_bytes;
               byte_index         <= '0;
@@ -439,6 +436,22 @@ module fic_egress_bridge #(
 
         default: state <= MAC_IDLE;
       endcase
+    end
+  end
+
+  // Byte shifter
+  // Take the 128 load selects from one flop set a clock ahead, so the beat data can sit near the
+  // block RAMs without pulling a select LUT out of the MAC loop. The shifter also runs outside
+  // MAC_DATA, where its bytes are never sent, and every frame loads it at the SFD.
+  always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      load_data    <= 1'b0;
+      current_data <= '0;
+    end else begin
+      load_data <= (state == MAC_PREAMBLE && step == 4'd6)
+                   || (state == MAC_DATA && byte_index == 4'd14 && !current_last);
+      if (load_data) current_data <= staged_beat.data;
+      else           current_data <= current_data << 8;
     end
   end
 

@@ -80,22 +80,31 @@ module fic_host_bridge (
   logic [11:0]  request_address;
   logic [31:0]  request_data;
   logic         request_toggle;
-  logic [31:0]  reply_bytes;
+  logic [23:0]  reply_tail;
   logic [2:0]   reply_count;
   logic         data_drive;
   logic         read_strobe;
   logic         write_strobe;
-  logic         bus_to_fpga;
   logic [1:0]   reply_toggle_sync;
   logic         reply_seen;
   logic         reply_toggle;
   logic [31:0]  reply_data;
 
-  // Keep the strobes active high inside, so flops that power up at zero leave the pins idle
-  assign host_rd_n   = !read_strobe;
-  assign host_wr_n   = !write_strobe;
-  assign host_oe_n   = !bus_to_fpga;
-  assign host_data   = data_drive ? reply_bytes[31:24] : 'z;
+  // Drive the strobes and the reply byte from flops in their I/O cells, because the output
+  // setup margin at the bridge leaves no time for a fabric route. The state machine keeps
+  // active-high copies of the strobes. The pin copies are preset and start high, as the flops
+  // do after configuration, so the pins stay idle before and during reset.
+  // verilator lint_off PROCASSINIT
+  (* syn_useioff *) logic       read_strobe_n  = 1'b1;
+  (* syn_useioff *) logic       write_strobe_n = 1'b1;
+  (* syn_useioff *) logic       bus_to_fpga_n  = 1'b1;
+  // verilator lint_on PROCASSINIT
+  (* syn_useioff *) logic [7:0] reply_head;
+
+  assign host_rd_n   = read_strobe_n;
+  assign host_wr_n   = write_strobe_n;
+  assign host_oe_n   = bus_to_fpga_n;
+  assign host_data   = data_drive ? reply_head : 'z;
   assign host_siwu_n = 1'b1;
 
   wire       byte_arrived = host_state == HOST_READ && read_strobe && !host_rxf_n;
@@ -105,15 +114,18 @@ module fic_host_bridge (
     if (!host_side_rst_n) begin
       host_state        <= HOST_IDLE;
       read_strobe       <= 1'b0;
+      read_strobe_n     <= 1'b1;
       write_strobe      <= 1'b0;
-      bus_to_fpga       <= 1'b0;
+      write_strobe_n    <= 1'b1;
+      bus_to_fpga_n     <= 1'b1;
       data_drive        <= 1'b0;
       byte_count        <= '0;
       request_write     <= 1'b0;
       request_address   <= '0;
       request_data      <= '0;
       request_toggle    <= 1'b0;
-      reply_bytes       <= '0;
+      reply_head        <= '0;
+      reply_tail        <= '0;
       reply_count       <= '0;
       reply_toggle_sync <= '0;
       reply_seen        <= 1'b0;
@@ -124,15 +136,16 @@ module fic_host_bridge (
         HOST_IDLE: begin
           byte_count <= '0;
           if (!host_rxf_n) begin
-            bus_to_fpga <= 1'b1;
-            host_state  <= HOST_ENABLE;
+            bus_to_fpga_n <= 1'b0;
+            host_state    <= HOST_ENABLE;
           end
         end
 
         // Turn the bus towards the FPGA one clock before the first read
         HOST_ENABLE: begin
-          read_strobe <= 1'b1;
-          host_state  <= HOST_READ;
+          read_strobe   <= 1'b1;
+          read_strobe_n <= 1'b0;
+          host_state    <= HOST_READ;
         end
 
         // Take command, address and data bytes
@@ -143,11 +156,13 @@ module fic_host_bridge (
               3'd0: begin
                 request_write <= byte_in == COMMAND_WRITE;
                 if (byte_in != COMMAND_WRITE && byte_in != COMMAND_READ) begin
-                  read_strobe <= 1'b0;
-                  bus_to_fpga <= 1'b0;
-                  reply_bytes <= {REPLY_ERROR, 24'h0};
-                  reply_count <= 3'd1;
-                  host_state  <= HOST_TURN;
+                  read_strobe   <= 1'b0;
+                  read_strobe_n <= 1'b1;
+                  bus_to_fpga_n <= 1'b1;
+                  reply_head    <= REPLY_ERROR;
+                  reply_tail    <= '0;
+                  reply_count   <= 3'd1;
+                  host_state    <= HOST_TURN;
                 end
               end
               3'd1: request_address[11:8] <= byte_in[3:0];
@@ -158,7 +173,8 @@ module fic_host_bridge (
             // Hand the request over after its last byte
             if ((byte_count == 3'd2 && !request_write) || byte_count == 3'd6) begin
               read_strobe    <= 1'b0;
-              bus_to_fpga    <= 1'b0;
+              read_strobe_n  <= 1'b1;
+              bus_to_fpga_n  <= 1'b1;
               request_toggle <= !request_toggle;
               host_state     <= HOST_REQUEST;
             end
@@ -169,7 +185,7 @@ module fic_host_bridge (
         HOST_REQUEST: begin
           if (reply_toggle_sync[1] != reply_seen) begin
             reply_seen  <= reply_toggle_sync[1];
-            reply_bytes <= request_write ? {REPLY_WRITTEN, 24'h0} : reply_data;
+            {reply_head, reply_tail} <= request_write ? {REPLY_WRITTEN, 24'h0} : reply_data;
             reply_count <= request_write ? 3'd1 : 3'd4;
             host_state  <= HOST_TURN;
           end
@@ -183,14 +199,16 @@ module fic_host_bridge (
 
         // Send the reply, most significant byte first
         HOST_REPLY: begin
-          write_strobe <= 1'b1;
+          write_strobe   <= 1'b1;
+          write_strobe_n <= 1'b0;
           if (write_strobe && !host_txe_n) begin
-            reply_bytes <= reply_bytes << 8;
+            {reply_head, reply_tail} <= {reply_tail, 8'h00};
             reply_count <= reply_count - 1'b1;
             if (reply_count == 3'd1) begin
-              write_strobe <= 1'b0;
-              data_drive   <= 1'b0;
-              host_state   <= HOST_IDLE;
+              write_strobe   <= 1'b0;
+              write_strobe_n <= 1'b1;
+              data_drive     <= 1'b0;
+              host_state     <= HOST_IDLE;
             end
           end
         end

@@ -35,16 +35,20 @@ module fic_link_decode
   logic                 unknown;
 
   logic [3:0]           slot_word;
+  logic [LINK_SLOT_WORDS-1:0] slot_select;
   logic                 slot_accept;
   logic                 slot_counted;
   logic [CELL_BITS-1:0] cell_data;
   logic [31:0]          crc;
+  logic [31:0]          start_crc;
+  logic [31:0]          word_crc;
+  logic [31:0]          tail_crc;
   logic [3:0]           absorb_words;
 
   logic                 slot_end;
   logic                 slot_good;
-  logic [31:0]          crc_computed;
-  logic [31:0]          crc_received;
+  logic [31:0]          crc_difference;
+  logic [7:0]           crc_mismatch;
   logic                 idle_seen;
   logic [15:0]          idle_count;
   logic                 ack_seen;
@@ -63,16 +67,24 @@ module fic_link_decode
   logic [31:0]          crc_drops;
   logic [31:0]          lost_cells;
 
-  // Classify each word a clock ahead of its use
+  // Classify each word a clock ahead of its use. The CRC is linear, so each
+  // word's own share of it is also taken a clock early, and only the share of
+  // the running CRC is left in the loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word        <= '0;
+      start_crc   <= crc32_word24(32'hFFFF_FFFF, 24'h0);
+      word_crc    <= '0;
+      tail_crc    <= '0;
       is_start    <= 1'b0;
       is_idle     <= 1'b0;
       is_ack      <= 1'b0;
       is_training <= 1'b0;
     end else begin
       word        <= link_word;
+      start_crc   <= crc32_word24(32'hFFFF_FFFF, link_word[23:0]);
+      word_crc    <= crc32_word40(32'h0, link_word);
+      tail_crc    <= crc32_word8(32'h0, link_word[39:32]) ^ link_word[31:0];
       is_start    <= link_word[39:24] == LINK_CELL_START;
       is_idle     <= link_word[39:24] == LINK_IDLE && crc8({16'h0, link_word[23:8]}, 16) == link_word[7:0];
       is_ack      <= link_word[39:24] == LINK_RESTART_ACK && link_word[23:0] == LINK_ACK_PAYLOAD;
@@ -83,17 +95,21 @@ module fic_link_decode
   assign in_slot = slot_word != 4'd0;
   assign unknown = !(is_start || is_idle || is_ack || is_training);
 
-  // Track the 14-word slot
+  // Track the 14-word slot. A one-hot copy of the word count drives the word
+  // captures straight from flops, because those enables reach 512 cell bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_word    <= '0;
+      slot_select  <= LINK_SLOT_WORDS'(1);
       slot_accept  <= 1'b0;
       slot_counted <= 1'b0;
     end else if (aligned) begin
       if (in_slot) begin
-        slot_word <= (slot_word == 4'(LINK_SLOT_WORDS - 1)) ? 4'd0 : slot_word + 4'd1;
+        slot_word   <= (slot_word == 4'(LINK_SLOT_WORDS - 1)) ? 4'd0 : slot_word + 4'd1;
+        slot_select <= {slot_select[LINK_SLOT_WORDS-2:0], slot_select[LINK_SLOT_WORDS-1]};
       end else if (is_start) begin
         slot_word    <= 4'd1;
+        slot_select  <= LINK_SLOT_WORDS'(2);
         slot_accept  <= 1'b0;
         slot_counted <= in_service;
       end
@@ -104,15 +120,16 @@ module fic_link_decode
     end
   end
 
-  // Gather the cell and its CRC
+  // Gather the cell and its CRC. The slot count leaves zero only while aligned,
+  // and aligned stays set until reset, so the later words need no aligned term.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_data <= '0;
-    end else if (aligned) begin
-      if (!in_slot && is_start) cell_data[511:488] <= word[23:0];
+    end else begin
+      if (aligned && !in_slot && is_start) cell_data[511:488] <= word[23:0];
       for (int k = 1; k < LINK_SLOT_WORDS - 1; k++)
-        if (slot_word == 4'(k)) cell_data[487 - 40*(k-1) -: 40] <= word;
-      if (slot_word == 4'(LINK_SLOT_WORDS - 1)) cell_data[7:0] <= word[39:32];
+        if (slot_select[k]) cell_data[487 - 40*(k-1) -: 40] <= word;
+      if (slot_select[LINK_SLOT_WORDS-1]) cell_data[7:0] <= word[39:32];
     end
   end
 
@@ -121,9 +138,9 @@ module fic_link_decode
       crc <= '0;
     end else if (aligned) begin
       if (!in_slot && is_start)
-        crc <= crc32_word24(32'hFFFF_FFFF, word[23:0]);
+        crc <= start_crc;
       else if (in_slot && slot_word != 4'(LINK_SLOT_WORDS - 1))
-        crc <= crc32_word40(crc, word);
+        crc <= crc32_word40(crc, 40'h0) ^ word_crc;
     end
   end
 
@@ -174,8 +191,7 @@ module fic_link_decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_end      <= 1'b0;
-      crc_computed  <= '0;
-      crc_received  <= '0;
+      crc_mismatch  <= '0;
       idle_seen     <= 1'b0;
       idle_count    <= '0;
       ack_seen      <= 1'b0;
@@ -183,8 +199,8 @@ module fic_link_decode
       other_seen    <= 1'b0;
     end else begin
       slot_end      <= aligned && slot_word == 4'(LINK_SLOT_WORDS - 1);
-      crc_computed  <= ~crc32_word8(crc, word[39:32]);
-      crc_received  <= word[31:0];
+      for (int nibble = 0; nibble < 8; nibble++)
+        crc_mismatch[nibble] <= |crc_difference[4*nibble +: 4];
       idle_seen     <= aligned && !in_slot && is_idle;
       idle_count    <= word[23:8];
       ack_seen      <= aligned && !in_slot && is_ack;
@@ -193,9 +209,11 @@ module fic_link_decode
     end
   end
 
-  // Compare the CRCs a clock after the last word to keep the word path short
-  assign slot_good   = crc_computed == crc_received;
-  assign cell_commit = slot_end && slot_accept && slot_good;
+  // Reduce the CRC compare to one flag per nibble in the last word's clock and
+  // finish it a clock later, so the commit into the FIFO has two LUT levels
+  assign crc_difference = ~crc32_word8(crc, 8'h0) ^ tail_crc;
+  assign slot_good      = crc_mismatch == '0;
+  assign cell_commit    = slot_end && slot_accept && slot_good;
 
   // Enter service on the first acknowledge after alignment
   always_ff @(posedge clk or negedge rst_n) begin

@@ -39,6 +39,10 @@ module fic_link_fifo
   logic [POINTER_BITS-1:0]    read_cells_gray;
   logic                       issue;
 
+  logic                       ram_write;
+  logic [CELL_INDEX_BITS+1:0] ram_write_address;
+  logic [BEAT_BITS-1:0]       ram_write_data;
+
   // Commit whole cells only. The pointers follow the core reset alone,
   // so cells already committed survive a link reset.
   always_ff @(posedge link_clk or negedge link_core_rst_n) begin
@@ -74,15 +78,28 @@ module fic_link_fifo
   // Held cells change in the same clock as the wire count, so credits never run ahead
   assign cells_held = write_cells - read_cells_link;
 
+  // Register the write port, so the block RAM can be placed anywhere on the die. The last
+  // beat of a cell then lands one link clock after its commit, and the core needs at least
+  // two core clocks to see that commit through the Gray synchronizer.
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) ram_write <= 1'b0;
+    else                  ram_write <= beat_write;
+  end
+
+  always_ff @(posedge link_clk) begin
+    ram_write_address <= {write_cells[CELL_INDEX_BITS-1:0], beat_index};
+    ram_write_data    <= beat_data;
+  end
+
   // Cell storage, one read clock of latency
   fic_dual_clock_ram #(
     .DEPTH (LINK_FIFO_CELLS * BEATS_PER_CELL),
     .WIDTH (BEAT_BITS)
   ) cell_ram (
     .write_clk     (link_clk),
-    .write_enable  (beat_write),
-    .write_address ({write_cells[CELL_INDEX_BITS-1:0], beat_index}),
-    .write_data    (beat_data),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data),
     .read_clk      (core_clk),
     .read_enable   (issue),
     .read_address  ({issue_cells[CELL_INDEX_BITS-1:0], issue_beat}),
