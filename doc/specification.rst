@@ -465,7 +465,9 @@ bound is a failure.
      - Bound
    * - Link to core
      - cells in the link FIFO
-     - dual-clock RAM, read after the cell count has crossed
+     - dual-clock RAM, read after the cell count has crossed; a cell's last
+       beat is written one link clock after its count steps, and is read at
+       least two core clocks later
      - none
    * - Link to core
      - committed cell count
@@ -538,7 +540,9 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 synchronously to its clock. The core and SRAM domains have one reset, because
-the slot count of the wrapper depends on the core phase. A reset of one domain
+the slot count of the wrapper depends on the core phase. The SRAM wrapper
+takes it from its own copy of the core reset synchronizer, released on the
+same core edge, so that the release does not ride on the core's reset net. A reset of one domain
 alone affects only that domain and the crossings it owns.
 
 .. list-table::
@@ -565,14 +569,20 @@ alone affects only that domain and the crossings it owns.
    * - Ethernet
      - ``reset_n`` pin, egress PLL lock loss, ``SHELL_CONTROL[1]``
      - The bridges empty, and the frames in them are discarded and counted
-       (reason egress reset). A frame on the wire is cut and ends without a
-       valid FCS. A frame that a lane is moving at the time is dropped as
-       bridge not ready. Frames still in the core stay queued.
+       (reason egress reset). A frame that a lane is moving at the time is
+       dropped as bridge not ready. Frames still in the core stay queued.
+       For ``SHELL_CONTROL[1]`` the MACs first stop at their next frame
+       boundary, and the reset is asserted once all eight are idle, at least
+       8 and at most 1,024 core clocks (20.5 us) after the write, so no frame
+       is cut on the wire. A lock loss or the pin resets at once, and a frame
+       on the wire then ends without a valid FCS.
    * - Host
-     - ``reset_n`` pin
+     - ``reset_n`` pin, host clock loss
      - The command in flight is discarded without a reply. Core and shell
        registers are unchanged. The core side of the handshake is reset with
-       the host side to avoid a stale toggle.
+       the host side to avoid a stale toggle. The host clock counts as lost
+       when the core clock has seen no toggle of it for 32 core clocks
+       (640 ns), and the reset ends after 64 core clocks of steady toggling.
    * - Shell
      - ``reset_n`` pin only
      - Shell registers return to their defaults.
@@ -857,7 +867,7 @@ Open points
 
 These parts of the design do not yet do what this specification says:
 
-* A stop of the host clock must act as a host reset and discard a command
-  that it cuts off. The host domain is reset only by the ``reset_n`` pin at
-  present, so a cut command is completed by the bytes that follow it.
-* The crossing bounds above are not yet checked on routed delays.
+* The host inputs (data, ``RXF#``, ``TXE#``) are sampled by fabric flip-flops
+  up to 5.6 ns from their pads, and the input budget above has not been
+  checked against routed delays. The outputs come from I/O-cell registers,
+  except the data bus output enable.

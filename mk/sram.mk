@@ -3,7 +3,7 @@
 SRAM_BUILD := $(BUILD)/sram
 SRAM_RTL := rtl/core/fic_pkg.sv rtl/shell/sram/fic_sram_sequencer.sv \
   rtl/shell/sram/fic_sram_io.sv rtl/shell/sram/fic_sram_wrapper.sv
-CLOCKS_RTL := rtl/shell/clocks/fic_reset_sync.sv rtl/shell/clocks/fic_reset_control.sv \
+CLOCKS_RTL := rtl/shell/clocks/fic_reset_sync.sv rtl/shell/clocks/fic_reset_control.sv rtl/shell/link/fic_bit_sync.sv \
   rtl/shell/clocks/fic_core_pll.sv rtl/shell/clocks/fic_egress_pll.sv
 
 # Use the primitive models in tb/primitives where they exist, the unit's own otherwise.

@@ -80,6 +80,8 @@ module fic_top (
   logic host_rst_n;
   logic core_reset_command;
   logic ethernet_reset_command;
+  logic ethernet_hold;
+  logic [7:0] ethernet_idle;
 
   fic_reset_control resets (
     .reset_n                (reset_n),
@@ -93,6 +95,8 @@ module fic_top (
     .ethernet_locked        (egress_locked),
     .ethernet_reset_command (ethernet_reset_command),
     .ethernet_rst_n         (ethernet_rst_n),
+    .ethernet_hold          (ethernet_hold),
+    .ethernet_idle          (ethernet_idle),
     .host_clk               (host_clk),
     .host_rst_n             (host_rst_n)
   );
@@ -267,6 +271,8 @@ module fic_top (
       .ethernet_clk         (ethernet_clk),
       .ethernet_clk90       (ethernet_clk_90),
       .ethernet_rst_n       (ethernet_rst_n),
+      .mac_hold             (ethernet_hold),
+      .mac_idle             (ethernet_idle[port]),
       .rgmii_txc            (rgmii_txc[port]),
       .rgmii_tx_ctl         (rgmii_tx_ctl[port]),
       .rgmii_txd            (rgmii_txd[4*port +: 4])

@@ -16,6 +16,8 @@ module fic_reset_control (
   input  logic ethernet_locked,
   input  logic ethernet_reset_command,
   output logic ethernet_rst_n,
+  output logic ethernet_hold,
+  input  logic [7:0] ethernet_idle,
 
   // host domain
   input  logic host_clk,
@@ -34,12 +36,50 @@ module fic_reset_control (
   logic ethernet_command;
 
   always_ff @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) core_command <= 1'b0;
+    else              core_command <= core_reset_command;
+  end
+
+  // A commanded Ethernet reset first holds every MAC at its next frame boundary and waits for
+  // all of them to go idle, so no frame is cut on the wire. A lock loss still resets at once.
+  localparam int HOLD_SETTLE_CLOCKS  = 8;
+  localparam int HOLD_TIMEOUT_CLOCKS = 1024;
+
+  logic        ethernet_stopping;
+  logic [10:0] ethernet_stop_clocks;
+  logic        ethernet_hold_request;
+  logic [7:0]  ethernet_idle_seen;
+
+  fic_bit_sync #(
+    .WIDTH (8)
+  ) ethernet_idle_sync (
+    .clk      (core_clk),
+    .rst_n    (shell_rst_n),
+    .async_in (ethernet_idle),
+    .sync_out (ethernet_idle_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge shell_rst_n) begin
     if (!shell_rst_n) begin
-      core_command     <= 1'b0;
-      ethernet_command <= 1'b0;
+      ethernet_stopping     <= 1'b0;
+      ethernet_stop_clocks  <= '0;
+      ethernet_hold_request <= 1'b0;
+      ethernet_command      <= 1'b0;
     end else begin
-      core_command     <= core_reset_command;
-      ethernet_command <= ethernet_reset_command;
+      ethernet_command <= 1'b0;
+      if (ethernet_reset_command && !ethernet_stopping) begin
+        ethernet_stopping     <= 1'b1;
+        ethernet_hold_request <= 1'b1;
+        ethernet_stop_clocks  <= '0;
+      end else if (ethernet_stopping) begin
+        ethernet_stop_clocks <= ethernet_stop_clocks + 1'b1;
+        if ((ethernet_stop_clocks >= 11'(HOLD_SETTLE_CLOCKS) && &ethernet_idle_seen)
+            || ethernet_stop_clocks == 11'(HOLD_TIMEOUT_CLOCKS)) begin
+          ethernet_stopping     <= 1'b0;
+          ethernet_hold_request <= 1'b0;
+          ethernet_command      <= 1'b1;
+        end
+      end
     end
   end
 
@@ -75,10 +115,64 @@ module fic_reset_control (
     .rst_n       (ethernet_rst_n)
   );
 
-  // host
+  fic_bit_sync ethernet_hold_sync (
+    .clk      (ethernet_clk),
+    .rst_n    (ethernet_rst_n),
+    .async_in (ethernet_hold_request),
+    .sync_out (ethernet_hold)
+  );
+
+  // Watch the host clock from the core clock, because a host domain whose clock stopped in the
+  // middle of a command would finish that command with the bytes that come after the stop
+  localparam int HOST_LOSS_CLOCKS   = 32;
+  localparam int HOST_STEADY_CLOCKS = 64;
+
+  logic       host_clock_toggle;
+  logic [1:0] host_toggle_sync;
+  logic       host_toggle_last;
+  logic [5:0] host_quiet_clocks;
+  logic [6:0] host_steady_clocks;
+  logic       host_clock_lost;
+
+  always_ff @(posedge host_clk or negedge reset_n) begin
+    if (!reset_n) host_clock_toggle <= 1'b0;
+    else          host_clock_toggle <= !host_clock_toggle;
+  end
+
+  always_ff @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) begin
+      host_toggle_sync   <= '0;
+      host_toggle_last   <= 1'b0;
+      host_quiet_clocks  <= '0;
+      host_steady_clocks <= '0;
+      host_clock_lost    <= 1'b0;
+    end else begin
+      host_toggle_sync <= {host_toggle_sync[0], host_clock_toggle};
+      host_toggle_last <= host_toggle_sync[1];
+
+      // count clocks without a toggle, and clocks of steady toggling
+      if (host_toggle_sync[1] != host_toggle_last) begin
+        host_quiet_clocks <= '0;
+        if (host_steady_clocks != 7'(HOST_STEADY_CLOCKS)) host_steady_clocks <= host_steady_clocks + 1'b1;
+      end else if (host_quiet_clocks != 6'(HOST_LOSS_CLOCKS)) begin
+        host_quiet_clocks <= host_quiet_clocks + 1'b1;
+      end
+
+      if (host_quiet_clocks >= 6'd4) host_steady_clocks <= '0;
+
+      if (host_quiet_clocks == 6'(HOST_LOSS_CLOCKS)) host_clock_lost <= 1'b1;
+      else if (host_steady_clocks == 7'(HOST_STEADY_CLOCKS)) host_clock_lost <= 1'b0;
+    end
+  end
+
+  // host, held in reset while its clock is lost
+  logic host_request_n;
+
+  assign host_request_n = reset_n && !host_clock_lost;
+
   fic_reset_sync host_reset (
     .clk         (host_clk),
-    .async_rst_n (reset_n),
+    .async_rst_n (host_request_n),
     .rst_n       (host_rst_n)
   );
 

@@ -22,6 +22,8 @@ module fic_egress_bridge #(
   // Ethernet clock side, one byte per clock
   input  logic                 ethernet_clk,
   input  logic                 ethernet_rst_n,
+  input  logic                 mac_hold,
+  output logic                 mac_idle,
   output logic [7:0]           tx_data,
   output logic                 tx_enable,
   output logic                 tx_error
@@ -334,7 +336,13 @@ module fic_egress_bridge #(
   wire [7:0]  data_byte  = current_data[127:120];
   wire [10:0] bytes_next = frame_bytes + 1'b1;
 
-  assign frame_start = state == MAC_IDLE && frame_ready && !fetch_active && !staged_valid;
+  assign frame_start = state == MAC_IDLE && frame_ready && !fetch_active && !staged_valid && !mac_hold;
+
+  // report the wire idle, between frames, for a commanded reset
+  always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) mac_idle <= 1'b1;
+    else            mac_idle <= (state == MAC_IDLE && !frame_start) || state == MAC_GAP;
+  end
   assign staged_take = (state == MAC_PREAMBLE && step == 4'd7)
                        || (state == MAC_DATA && byte_index == beat_end && !current_last);
 

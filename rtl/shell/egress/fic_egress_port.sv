@@ -21,6 +21,8 @@ module fic_egress_port #(
   input  logic              ethernet_clk,
   input  logic              ethernet_clk90,
   input  logic              ethernet_rst_n,
+  input  logic              mac_hold,
+  output logic              mac_idle,
   output logic              rgmii_txc,
   output logic              rgmii_tx_ctl,
   output logic [3:0]        rgmii_txd
@@ -49,6 +51,8 @@ module fic_egress_port #(
     .frame_transmitted,
     .ethernet_clk,
     .ethernet_rst_n,
+    .mac_hold,
+    .mac_idle,
     .tx_data,
     .tx_enable,
     .tx_error

@@ -71,6 +71,8 @@ module bridge_tb;
     .ethernet_clk,
     .ethernet_clk90,
     .ethernet_rst_n,
+    .mac_hold (1'b0),
+    .mac_idle (),
     .rgmii_txc,
     .rgmii_tx_ctl,
     .rgmii_txd

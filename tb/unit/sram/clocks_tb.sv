@@ -69,6 +69,8 @@ module clocks_tb;
     .ethernet_locked        (egress_locked),
     .ethernet_reset_command (ethernet_reset_command),
     .ethernet_rst_n         (ethernet_rst_n),
+    .ethernet_hold          (),
+    .ethernet_idle          (8'hFF),
     .host_clk               (host_clk),
     .host_rst_n             (host_rst_n)
   );
@@ -159,7 +161,15 @@ module clocks_tb;
     ethernet_reset_command <= 1'b1;
     @(posedge core_clk);
     ethernet_reset_command <= 1'b0;
-    #1 check(!ethernet_rst_n, "Ethernet reset not asserted by the host command");
+    // the reset waits for the MACs to go idle, at least eight core clocks
+    assert_time = $realtime;
+    fork
+      wait (!ethernet_rst_n);
+      repeat (40) @(posedge core_clk);
+    join_any
+    disable fork;
+    check(!ethernet_rst_n, "Ethernet reset not asserted by the host command");
+    check($realtime - assert_time >= 8 * 20.0, "Ethernet reset did not wait for the MACs");
     check(core_rst_n && shell_rst_n, "host Ethernet command reset another domain");
     repeat (6) @(posedge ethernet_clk);
     #1 check(ethernet_rst_n, "Ethernet reset not released after the host command");
