@@ -42,7 +42,8 @@ the cases S1 to S5 came from a later reading of the plan.
      - A bridge commits its write pointer only at the last beat of a frame and
        falls back to the committed value on a new first beat or a reset of
        either side. A lane whose bridge stops being ready frees the rest of
-       the frame and counts it dropped.
+       the frame and counts it dropped. A commanded Ethernet reset waits for
+       every MAC to finish the frame on the wire.
      - ``make test-bridge``: rollback, Ethernet reset, Ethernet clock loss and
        core reset. ``make test-egress``: bridge not ready in mid-frame.
        ``make test-top-full``: r3_ethernet_reset, core_reset.
@@ -144,8 +145,8 @@ the cases S1 to S5 came from a later reading of the plan.
        RAM shapes that the plan gave them.
      - minor
      - The 36-bit arrays use PDPW16KD with one read and one write port.
-     - ``make check-bram``: block RAMs per macro instance. The tier-1 arrays
-       are planned rows of its table.
+     - ``make check-bram``: block RAMs per macro instance, tier-1 data 12
+       and tags 3 PDPW16KD.
    * - S1
      - With the R4 fix, a frame stopped counting to its source when the lane
        had written it into the bridge. F1 of a source could still wait in the
@@ -166,8 +167,8 @@ the cases S1 to S5 came from a later reading of the plan.
        link FIFO and committed frames to the MAC. The reads of the MAC are
        bounded by the end-of-frame mark, not by a beat pointer.
      - ``make test-link`` and ``make test-bridge``, with drifting clocks.
-       Planned: check-crossings, a check of each crossing and its bound on
-       the routed delays.
+       ``make check-crossings``: every crossing and its bound on the routed
+       delays, and no logic on a Gray bus or synchronizer input.
    * - S3
      - A cell whose start word is corrupted is not recognized by the
        receiver, and its credit is lost for good. An idle word corrupted into
