@@ -138,6 +138,7 @@ and new tests. The data output enable also stays in the fabric (1.99 ns from its
 because nextpnr inserts its own inverter LUT before the tristate input and then cannot pack the
 flop, so it is not yet in the I/O cell that the section asks for.
 
-The top-level smoke test (`make test-top`) passes 7 of its 8 sets. The one failure, host_reset,
-is listed in tests/known_failures.txt, and the RTL before this work gives the same result on the
-same testbench. Every unit test and `make lint` pass.
+The top-level smoke test (`make test-top`) passed 7 of its 8 sets on run 4's RTL. The one
+failure, host_reset, was a listed known failure that the RTL before this work gave as well; it
+was fixed afterwards by the host clock-loss reset of commit d954ead. Every unit test and
+`make lint` pass.
