@@ -31,6 +31,22 @@ Colours as in `pnr-first.md`: red context lookup and tier 1, orange cell buffer,
 scheduler, purple trace, pink other core logic, blue link A, cyan link B, green SRAM wrapper,
 grey egress bridges and MACs, brown host bridge.
 
-Not covered by this run: the RTL changes after 5aa04fb (the host clock-loss reset and the
-commanded Ethernet reset of commit d954ead). The host input budget was not checked on routed
+## Seed 1 at 0f0b71e
+
+The RTL changes after 5aa04fb (the host clock-loss reset and the commanded Ethernet reset of
+commit d954ead) were placed and routed once more, seed 1 only, from a clean checkout of 0f0b71e
+(`pnr-seed1-0f0b71e.md`). Synthesis gave 32,109 LUT4 and 22,778 flip-flops. Every clock is met
+without allow-fail, no hold violation was printed, and the crossing check passed 56 crossing
+groups, four more than before for the new host clock monitor and MAC hold and idle signals.
+
+| Clock | Target (MHz) | Seed 1 |
+|---|---|---|
+| core_clk | 50.00 | 64.28 |
+| sram_clock | 150.01 | 208.64 |
+| link_a.link_clk | 150.01 | 166.22 |
+| link_b.link_clk | 150.01 | 159.24 |
+| ethernet_clk | 125.00 | 148.65 |
+| host_clk | 60.00 | 206.70 |
+
+Seeds 2 to 4 were not run on this commit. The host input budget was not checked on routed
 delays.
