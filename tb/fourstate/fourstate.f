@@ -1,0 +1,11 @@
++timescale+1ns/1ps
+tb/primitives/BB.sv
+tb/primitives/CLKDIVF.sv
+tb/primitives/ECLKSYNCB.sv
+tb/primitives/IDDRX2F.sv
+tb/primitives/IFS1P3DX.sv
+tb/primitives/ODDRX1F.sv
+tb/primitives/OFS1P3BX.sv
+tb/primitives/OFS1P3DX.sv
+tb/fourstate/EHXPLLL.sv
+tb/fourstate/fourstate_tb.sv

@@ -105,8 +105,15 @@ These are known issues. Each stays listed until it is fixed.
   wrote them.
 - No host command resets the host domain; only the pin and a host clock loss
   do.
+- The four-state Icarus run (`make fourstate`, `runs/fourstate.md`) fails:
+  after reset the SRAM pins and both credit data outputs are unknown on every
+  sample, while the eight RGMII ports and the host pins are clean. The core's
+  tier-2 request valid was seen unknown; the source of the X has not been
+  traced. Icarus cannot read the sources directly (named struct patterns,
+  string and array parameters in the primitive models), so the run simulates
+  a Yosys netlist of the top, which can show X where the source would not.
 - Not run yet: the full-length rate runs, the smoke test on the synthesized
-  netlist, the four-state Icarus run, the tests for R5 (double-bit error in a head cell), R10
+  netlist, the tests for R5 (double-bit error in a head cell), R10
   (2,048 partial frames at the timeout cap), a link clock stop shorter than
   1.3 us at the top level, an idle word corrupted into a cell start, and the
   one-cell overload run.
