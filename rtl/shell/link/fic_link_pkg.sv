@@ -1,4 +1,4 @@
-// Fabric link helpers
+// Fabric link functions
 
 package fic_link_pkg;
 

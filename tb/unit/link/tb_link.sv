@@ -362,7 +362,7 @@ module tb_link;
     if (link_fault && !fault_expected && link_hold_reset == 1'b0) unexpected_faults++;
   end
 
-  // Helpers for the scenario
+  // Scenario tasks
   task automatic wait_core(input int clocks);
     repeat (clocks) @(posedge core_clk);
   endtask
