@@ -55,7 +55,7 @@ Each figure names the commit it comes from.
 | Item | Figure | Commit, record |
 |---|---|---|
 | Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails | 05d8144, `runs/model-check.md` |
-| CI | 30 passed, 0 failed: 10 lint stages, 13 unit and testbench targets, the top-level smoke set, cycle match, pin plan, synthesis, netlist checks, pack and 4 planted bugs, in about 28 minutes with other runs sharing the machine | 0f0b71e, `make ci` |
+| CI | 30 passed, 0 failed: 10 lint stages, 13 unit and testbench targets, the top-level smoke set, cycle match, pin plan, synthesis, netlist checks, pack and 4 planted bugs, in about 25 minutes | e6b4c78, `make ci` |
 | Top-level directed tests | `make test-top-full`: 24 passed, 0 failed (R1, R2, R3, R4, R6, R7, R8, R11, R12, short, one-cell and 28-cell frames, both links, CRC errors, sequence gaps, host reset, core reset, and the cases from the models) | b72756f |
 | R11, reset to first accepted cell | 1.311 ms | 19e395f, `make test-top` |
 | Cycle match | 73,141 core clocks, 228,569 trace lines equal on 12 macros and the tier-2 port | 0f613ed, `runs/flow-first.md` |
@@ -117,7 +117,7 @@ These are known issues. Each stays listed until it is fixed.
   (2,048 partial frames at the timeout cap), a link clock stop shorter than
   1.3 us at the top level, an idle word corrupted into a cell start, and the
   one-cell overload run.
-- CI takes about 28 minutes on this machine when other runs share it, above
+- CI takes about 25 minutes on this machine, above
   the 20 minutes aimed at; the cycle match builds the top-level testbench a
   second time.
 - Not built yet: the second trace trigger and the per-priority drop counters,
