@@ -31,7 +31,7 @@ $(CYCLEMATCH_BUILD)/standin/obj/standin_tb: $(CYCLEMATCH_STANDIN_SOURCES)
 $(CYCLEMATCH_BUILD)/top/obj/fic_top_tb: flow-force
 	@mkdir -p $(@D)
 	@echo "cyclematch: building the top-level testbench with the recorder"
-	$(TOP_VERILATOR) --top-module fic_top_tb -Mdir $(@D) -o fic_top_tb $(TOP_RTL) $(TOP_TB) $(CYCLEMATCH_TB) \
+	$(TOP_VERILATOR) --top-module fic_top_tb -Mdir $(@D) -o fic_top_tb $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) $(CYCLEMATCH_TB) \
 	  > $(@D)/../build.log 2>&1 || { tail -30 $(@D)/../build.log; echo "0 passed, 1 failed"; exit 1; }
 
 # Core alone with the behavioral macros

@@ -11,13 +11,15 @@ TOP_RTL   := rtl/core/fic_pkg.sv $(filter-out rtl/core/fic_pkg.sv,$(sort $(wildc
              $(TOP_RAM) $(TOP_SHELL) $(sort $(wildcard tb/primitives/*.sv))
 TOP_TB    := tb/ref/fic_ref_pkg.sv tb/top/fic_fabric_emulator.sv tb/top/fic_sram_model.sv \
              tb/top/fic_rgmii_receiver.sv tb/top/fic_usb_host.sv tb/top/fic_top_tb.sv
+TOP_TESTS := $(sort $(wildcard tb/top/tests/*.svh))
+TOP_CHECKS := tb/top/fic_invariants.sv tb/top/fic_boundary_checks.sv
 STANDIN_TB := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/top/fic_top_standin.sv \
               $(filter-out tb/ref/fic_ref_pkg.sv,$(TOP_TB))
 REF_TB    := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/ref/fic_ref_selftest.sv
 MODELS_TB := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/top/fic_fabric_emulator.sv \
              tb/top/fic_sram_model.sv tb/top/fic_rgmii_receiver.sv tb/top/fic_usb_host.sv \
              tb/top/fic_models_selftest.sv
-TOP_VERILATOR := verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+TOP_VERILATOR := verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/top \
                  --output-split 20000
 
 # test sets, each one simulation after one reset
@@ -37,14 +39,14 @@ TOP_FULL_RUNS := \
 test: test-ref test-top-models test-top
 lint: lint-top
 
-$(TOP_BUILD)/sim/fic_top_tb: $(TOP_RTL) $(TOP_TB)
+$(TOP_BUILD)/sim/fic_top_tb: $(TOP_RTL) $(TOP_TB) $(TOP_TESTS) $(TOP_CHECKS)
 	@mkdir -p $(TOP_BUILD)/sim
 	@echo "top: building the testbench"
 	$(TOP_VERILATOR) --top-module fic_top_tb -Mdir $(TOP_BUILD)/sim -o fic_top_tb \
-	  $(TOP_RTL) $(TOP_TB) > $(TOP_BUILD)/build.log 2>&1 \
+	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) > $(TOP_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/build.log; echo "0 passed, 1 failed"; exit 1; }
 
-$(TOP_BUILD)/standin/fic_top_tb: $(STANDIN_TB)
+$(TOP_BUILD)/standin/fic_top_tb: $(STANDIN_TB) $(TOP_TESTS)
 	@mkdir -p $(TOP_BUILD)/standin
 	$(TOP_VERILATOR) -DFIC_TOP_STANDIN --top-module fic_top_tb -Mdir $(TOP_BUILD)/standin -o fic_top_tb \
 	  $(STANDIN_TB) > $(TOP_BUILD)/standin-build.log 2>&1 \
@@ -106,17 +108,17 @@ test-top-models: $(TOP_BUILD)/models/fic_models_selftest
 lint-top:
 	@mkdir -p $(TOP_BUILD)
 	@echo "top: verilator lint of the testbench"
-	@verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module fic_top_tb \
-	  $(TOP_RTL) $(TOP_TB) > $(TOP_BUILD)/lint.log 2>&1; \
+	@verilator --lint-only -Wall --timing --timescale 1ns/1ps -Itb/top --top-module fic_top_tb \
+	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) > $(TOP_BUILD)/lint.log 2>&1; \
 	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module fic_ref_selftest \
 	  $(REF_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
 	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module fic_models_selftest \
 	  $(MODELS_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
-	  verilator --lint-only -Wall --timing --timescale 1ns/1ps -DFIC_TOP_STANDIN --top-module fic_top_tb \
+	  verilator --lint-only -Wall --timing --timescale 1ns/1ps -Itb/top -DFIC_TOP_STANDIN --top-module fic_top_tb \
 	  $(STANDIN_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
 	  if grep -E '^%(Warning|Error)[^:]*: tb/(top|ref)/' $(TOP_BUILD)/lint.log; then exit 1; fi; \
 	  if grep -E '^%Error' $(TOP_BUILD)/lint.log | grep -v 'Exiting due to'; then exit 1; fi
 	@echo "top: yosys read_slang of the testbench"
-	yosys -q -l $(TOP_BUILD)/parse.log -p "read_slang --ast-compilation-only $(TOP_RTL) $(TOP_TB) --top fic_top_tb"
+	yosys -q -l $(TOP_BUILD)/parse.log -p "read_slang --ast-compilation-only -I tb/top $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) --top fic_top_tb"
 	yosys -q -l $(TOP_BUILD)/parse-models.log -p "read_slang --ast-compilation-only $(MODELS_TB) --top fic_models_selftest"
-	yosys -q -l $(TOP_BUILD)/parse-standin.log -p "read_slang --ast-compilation-only -DFIC_TOP_STANDIN $(STANDIN_TB) --top fic_top_tb"
+	yosys -q -l $(TOP_BUILD)/parse-standin.log -p "read_slang --ast-compilation-only -I tb/top -DFIC_TOP_STANDIN $(STANDIN_TB) --top fic_top_tb"

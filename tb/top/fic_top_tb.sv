@@ -91,6 +91,12 @@ module fic_top_tb;
 
   fic_usb_host host (.*);
 
+  // invariants and domain boundary checks on the design's internals
+`ifndef FIC_TOP_STANDIN
+  fic_invariants invariants ();
+  fic_boundary_checks boundary_checks ();
+`endif
+
   // board clocks, each a little off nominal
   localparam real CORE_REFERENCE_HALF = 20.0 * (1.0 + 12.0e-6);
   localparam real EGRESS_REFERENCE_HALF = 20.0 * (1.0 - 18.0e-6);
@@ -982,6 +988,14 @@ module fic_top_tb;
     if (word.len() > 0) fields.push_back(word);
   endfunction
 
+  // directed test groups
+  `include "tests/trace.svh"
+  `include "tests/buffer.svh"
+  `include "tests/retire.svh"
+  `include "tests/link_faults.svh"
+  `include "tests/resets.svh"
+  `include "tests/rates.svh"
+
   task automatic run_test(string name);
     begin_phase(name);
     case (name)
@@ -1000,7 +1014,17 @@ module fic_top_tb;
       "r3_ethernet_reset": test_ethernet_reset();
       "host_reset":        test_host_reset();
       "core_reset":        test_core_reset();
-      default:             fail("no such test");
+      default: begin
+        bit found;
+        found = 1'b0;
+        trace_tests(name, found);
+        buffer_tests(name, found);
+        retire_tests(name, found);
+        link_fault_tests(name, found);
+        reset_tests(name, found);
+        rate_tests(name, found);
+        if (!found) fail("no such test");
+      end
     endcase
     end_phase(name, phase_check_shell);
   endtask

@@ -19,18 +19,44 @@ fi
 passed=0
 failed=0
 expected=0
+followers=()
 progress='^(\[[0-9]+\] (phase|link|host|bring-up|reset|r[0-9]_)|PASS|FAIL|R[0-9]+:|crc_errors:|---- summary)'
 
+# Start the runs side by side, each streaming its progress lines with its name
+jobs_max=${TOP_JOBS:-$(nproc)}
+simulations=()
+running() {
+  local count=0
+  for pid in "${simulations[@]}"; do kill -0 "$pid" 2> /dev/null && count=$((count + 1)); done
+  echo "$count"
+}
 for run in "$@"; do
   name=${run%%:*}
   arguments=${run#*:}
-  log=$log_dir/$name.log
+  while [ "$(running)" -ge "$jobs_max" ]; do sleep 5; done
   echo "top: run $name ($arguments)"
+  rm -f "$log_dir/$name.status"
+  : > "$log_dir/$name.log"
+  (
+    # shellcheck disable=SC2086
+    "$binary" $arguments > "$log_dir/$name.log" 2>&1
+    echo $? > "$log_dir/$name.status"
+  ) &
+  simulations+=($!)
+  ( tail -n +1 -F "$log_dir/$name.log" 2> /dev/null | grep --line-buffered -E "$progress" \
+      | sed -u "s|^|$name: |" ) &
+  followers+=($!)
+done
+for pid in "${simulations[@]}"; do wait "$pid"; done
+sleep 2
+for follower in "${followers[@]}"; do pkill -P "$follower" 2> /dev/null; kill "$follower" 2> /dev/null; done
+wait 2> /dev/null
 
-  # Stream progress lines while the whole log goes to a file.
-  # shellcheck disable=SC2086
-  "$binary" $arguments 2>&1 | tee "$log" | grep --line-buffered -E "$progress"
-  status=${PIPESTATUS[0]}
+# Tally each run in the order given
+for run in "$@"; do
+  name=${run%%:*}
+  log=$log_dir/$name.log
+  status=$(cat "$log_dir/$name.status" 2> /dev/null || echo 1)
 
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then
@@ -56,11 +82,12 @@ for run in "$@"; do
     elif [ "$verdict" = PASS ]; then
       passed=$((passed + 1))
     else
+      echo "FAIL $name/$test${rest:+: $rest}"
       failed=$((failed + 1))
       run_failed=$((run_failed + 1))
     fi
-  done < <(grep -E '^(PASS|FAIL) ' "$log")
-  if [ "$status" -ne 0 ] && [ "$run_failed" -eq 0 ] && ! grep -qE '^FAIL ' "$log"; then
+  done < <(sed -n '/^---- summary/,$p' "$log" | grep -E '^(PASS|FAIL) ')
+  if [ "$status" -ne 0 ] && [ "$run_failed" -eq 0 ]; then
     echo "FAIL $name: exit status $status"
     failed=$((failed + 1))
   fi

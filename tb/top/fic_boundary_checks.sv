@@ -1,0 +1,4 @@
+// Domain boundary checks
+
+module fic_boundary_checks;
+endmodule

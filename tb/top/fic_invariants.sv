@@ -1,0 +1,4 @@
+// Reassembly invariants
+
+module fic_invariants;
+endmodule

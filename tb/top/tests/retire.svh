@@ -1,0 +1,7 @@
+// Retire tests
+
+task automatic retire_tests(string name, inout bit found);
+  case (name)
+    default: found = found;
+  endcase
+endtask
