@@ -28,7 +28,8 @@ TOP_EMPTY :=
 TOP_SPACE := $(TOP_EMPTY) $(TOP_EMPTY)
 TOP_CASES := $(subst $(TOP_SPACE),$(TOP_COMMA),$(sort $(wildcard tests/cases/top_*.txt tests/cases/context_*.txt)))
 TOP_SMOKE_RUNS := \
-  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)'
+  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)' \
+  'smoke_resets:+tests=r1_link_reset,core_reset +verilator+seed+$(TOP_SEED)'
 TOP_FULL_RUNS := \
   'main:+scale=4 +tests=init_time,short_frames,one_and_max,both_links,crc_errors,sequence_gaps,r6_back_to_back,r7_first_clock,r8_set_collision,r4_port_map,host_reset +cases=$(TOP_CASES) +verilator+seed+$(TOP_SEED)' \
   'link_faults:+scale=2 +tests=r2_clock_stop,r1_link_reset,short_frames +verilator+seed+$(TOP_SEED)' \

@@ -40,30 +40,54 @@ expected=0
 start=$(date +%s)
 summary=()
 
-for stage in $stages; do
-  echo "ci: [$(( $(date +%s) - start ))s] $stage"
-  log=$logs/$stage.log
-  make --no-print-directory "$stage" > "$log" 2>&1
+# Run one stage and judge it against the known failures
+run_stage() {
+  local stage=$1 status result
+  echo "ci: [$(( $(date +%s) - start ))s] $stage started"
+  make --no-print-directory "$stage" > "$logs/$stage.log" 2>&1
   status=$?
-  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 | sed 's/^/ci:   /'
-
   if [ -n "${known_reason[$stage]+set}" ]; then
     if [ $status -eq 0 ]; then
       result="FAIL (listed as a known failure but passed; remove it from $known_list)"
-      failed=$((failed + 1))
     else
       result="expected failure: ${known_reason[$stage]}"
-      expected=$((expected + 1))
     fi
   elif [ $status -eq 0 ]; then
     result=PASS
-    passed=$((passed + 1))
   else
     result=FAIL
-    failed=$((failed + 1))
-    tail -15 "$log" | sed 's/^/ci:   | /'
   fi
-  echo "ci:   $result"
+  echo "$result" > "$logs/$stage.result"
+  echo "ci: [$(( $(date +%s) - start ))s] $stage: $result $(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$logs/$stage.log" | tail -1)"
+}
+
+# The flow stages are single-threaded, so they run beside the simulations in a lane of their own
+flow_stages=""
+other_stages=""
+for stage in $stages; do
+  case "$stage" in
+    pinplan-check|synth|synth-checks|pack) flow_stages="$flow_stages $stage" ;;
+    *) other_stages="$other_stages $stage" ;;
+  esac
+done
+rm -f "$logs"/*.result
+( for stage in $flow_stages; do run_stage "$stage"; done ) &
+flow_lane=$!
+for stage in $other_stages; do run_stage "$stage"; done
+wait $flow_lane
+
+# Tally in the order of the stage list
+for stage in $stages; do
+  result=$(cat "$logs/$stage.result" 2> /dev/null || echo "FAIL (no result)")
+  case "$result" in
+    PASS) passed=$((passed + 1)) ;;
+    expected*) expected=$((expected + 1)) ;;
+    *)
+      failed=$((failed + 1))
+      echo "ci: $stage $result, end of its log:"
+      tail -15 "$logs/$stage.log" | sed 's/^/ci:   | /'
+      ;;
+  esac
   summary+=("$(printf '%-22s %s' "$stage" "$result")")
 done
 
