@@ -74,8 +74,10 @@ the cases S1 to S5 came from a later reading of the plan.
        so X2 failed its sequence check and a good frame was dropped.
      - serious
      - An operation on a context that an earlier operation has not yet
-       written back waits for that write-back, which is forwarded to it.
-     - ``make model``: pipeline_no_forward must fail. ``make test-context``
+       written back waits for that write-back and reads the written state.
+       State reads start at least four clocks apart, so the write-back is in
+       the data macro before the next state read.
+     - ``make model``: pipeline_no_spacing must fail. ``make test-context``
        and ``make test-top-full``: case context_r6_back_to_back.
        ``make test-top``: r6_back_to_back.
    * - R7

@@ -248,6 +248,28 @@ counted there.
 A host write to a counter sets it to the written value, and an increment in
 the same clock is added to the written value, so no event is lost.
 
+The shell counters count on across a core reset or clear with it, according
+to where their events come from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Write and core reset
+   * - ``CRC_DROPS_A``, ``CRC_DROPS_B``, ``LOST_CELLS_A``, ``LOST_CELLS_B``,
+       ``SRAM_PHASE_ERRORS``
+     - A write sets the value, and later events are added to it. A core reset
+       clears the register to zero whatever was written before, and it reads
+       zero until the reset ends. A write during the core reset is ignored.
+       After the reset the register counts the events since its end.
+   * - ``FRAMES_SENT0-7``
+     - A write sets the value, and later events are added to it. A core reset
+       leaves the register unchanged, and frames that the MACs send during it
+       are counted.
+
+Only the shell reset (the ``reset_n`` pin) clears ``FRAMES_SENT0-7``.
+
 Register details:
 
 * MAP_DATA[23:16] saturates at 255, QUOTA values at 4,095 and TRIGGER0 POST

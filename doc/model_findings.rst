@@ -6,8 +6,10 @@ The context-tier protocol is checked with two Murphi models, run by rumur.
 stage, the fill engine and the in-order tier-2 queue as units that exchange
 messages, and a message that a unit does not expect in its state is an error.
 ``model/tiers_pipeline.m`` follows the lookup pipeline clock by clock with
-the stages tag read, compare and allocate, state read with forwarding, frame
-update and write-back, and a tier-2 latency of four clocks.
+the stages tag read, compare and allocate, state read, state data, frame
+update and write-back, and a tier-2 latency of four clocks. State reads start
+at least four clocks apart and read the data macro as it stood at the start of
+the clock, as in the RTL.
 
 Both models check the same properties:
 
@@ -35,14 +37,16 @@ written to hold trivially at the two-context size.
 =================  ==========  ===========
 Model              States      Time (s)
 =================  ==========  ===========
-Pipeline, 3 x 2    737,044     18.8
-Pipeline, 2 x 3    41,120      1.0
-Message, 3 x 2     8,237,566   129.6
-Message, 2 x 3     397,725     4.1
+Pipeline, 3 x 2    1,086,724   26.6
+Pipeline, 2 x 3    82,238      1.5
+Message, 3 x 2     8,237,566   109.0
+Message, 2 x 3     397,725     4.2
 =================  ==========  ===========
 
-Three contexts of three cells each took 231 s in the pipeline model and
-were cut to two cells to stay clear of the five-minute limit.
+Three contexts of three cells each took 231 s in the earlier pipeline model,
+which forwarded the write-back, and were cut to two cells to stay clear of the
+five-minute limit. The state data stage and the spacing count of the present
+model add about half again to the states of the 3 x 2 run.
 
 The models leave out the second link and the alternation between links,
 sets of four ways, lookahead depths above two, the frame rules (the state is
@@ -61,7 +65,8 @@ rules was removed in turn, and each removal gave a counterexample:
 =============================  ======================================  ===============================
 Rule removed                   Failure                                 Directed case
 =============================  ======================================  ===============================
-Write-back forwarding (R6)     second cell reads the tier-2 copy       context_r6_back_to_back
+State read spacing (R6)        second cell reads the state before the  context_r6_back_to_back
+                               first cell's write-back
 Tag read interlock (R7)        lookup and prefetch fill one context    context_r7_prefetch_tag_write
                                into two ways
 One allocation stage (R7)      demand and prefetch allocate one        context_r7_prefetch_and_demand
@@ -130,11 +135,18 @@ Pending fill
   ahead while an earlier one waits, with at most two operations in flight,
   and applies them in order.
 
-Forwarding
-  An operation waits in state read while an earlier operation on the same
-  context is in the frame update stage. In the next clock it takes the
-  write-back value from the bypass. This costs one clock per back-to-back
-  pair.
+State read
+  The plan left open how an operation gets the state that an earlier
+  operation on its context has not yet written back. The first pipeline
+  model took it from a bypass in the clock after the frame update. The RTL
+  has no bypass. It starts state reads at least four clocks apart, so the
+  write-back (three clocks after the read) is in the data macro before the
+  next read. The model now does the same. A state read also waits in any
+  clock that writes its set, except that fill data for its own way is taken
+  as it lands, and a tag read waits in a clock with a state read, because
+  both use the read port of the data macro. Without the spacing the second
+  of two back-to-back cells reads the data macro while the first is in the
+  state data stage, and gets the state from before the first cell.
 
 Prefetch pick
   The prefetcher takes the oldest lookahead cell that it has not yet picked

@@ -163,6 +163,43 @@ counted by its reason:
   bridge not ready).
 * An Ethernet reset discards the frames in the bridge (reason egress reset).
 
+Slot frees
+~~~~~~~~~~
+
+Slots return to the free list from three sources, each with its own queue.
+Each egress lane frees the slot of every row it reads, one clock after the
+read. The frame engine frees the slots of dropped frames and cells, and egress
+frees a frame dropped for its quota as one chain. The free list splices one
+queue entry per clock behind the tail of its list of free slots. The splice
+writes a next pointer, so it cannot use a clock in which the frame engine links
+a cell into a frame. In each operation of four clocks the next-pointer write
+port is asked for the following:
+
+==============================================  ====================
+Use                                             Clocks per operation
+==============================================  ====================
+Link of an appended cell                        1
+Frame engine frees (the open frame, the cell)   up to 2
+Lane frees at the full egress read rate         2
+Total at worst                                  5 of 4
+==============================================  ====================
+
+The frame engine cannot be held off, so its queue goes first. It needs at most
+two of the three clocks left after the link, and its queue of four entries
+never holds more than two. The quota chain has a handshake and takes only a
+clock that no other queue wants.
+
+Egress is held off instead. Each lane reads a row only while ``free_ready``
+of its lane is high, which the free list raises while the lane queue (8
+entries) holds at most 6. The room for two covers the slot of the read and
+one more freed in the same clock, because the free follows its read by one
+clock. A lane queue therefore cannot overflow, whatever the traffic. In
+ordinary traffic the frame engine frees nothing, the lanes need two of the
+three clocks, and ``free_ready`` stays high. While the frame engine drops at
+its highest rate and egress drains a backlog, the lanes are held to one row
+per operation between them, still the intake rate. A lane free whose read
+``free_ready`` did not allow is reported as an error in every simulation.
+
 Source table and port map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -274,11 +311,22 @@ that an earlier operation has not yet written back waits in the state read
 until that write-back, and then reads the written state. The second of two
 back-to-back cells therefore sees the update of the first.
 
-The models take the written state from a bypass in the clock after the
-write-back. The RTL starts state reads at least four clocks apart and holds a
-state read in any clock that writes the same set, so the write-back of one
-operation lands in the data macro before the next state read. This differs
-from the models in timing only, and the models have not been changed to match.
+There is no forwarding path for the written state. Instead, state reads start
+at least four clocks apart. A state read in clock *t* gives its data in clock
+*t* + 1, the frame update follows in *t* + 2 and the write-back in *t* + 3. The
+next state read, in *t* + 4 or later, therefore finds the written state in the
+data macro.
+The spacing applies to every state read, whatever its context, so no context
+compare is needed for it. While operations enter one per four clocks it costs
+nothing. After a fill wait, the operations held behind it leave four clocks
+apart instead of catching up.
+
+Because the data macro cannot read a word that is being written, a state read
+also waits in any clock that writes its set (a write-back or fill data), with
+one exception. Fill data for the way of the waiting operation is taken as it
+lands. A state read uses the read port of the data macro, so a tag read waits
+in that clock. The pipeline model checks this mechanism, and its broken
+variant without the spacing reads the state before the write-back.
 
 A retire of a context that is in tier 2 is handled as a demand operation. It
 misses, fills the context into tier 1 and writes it back dirty. A retire is
@@ -300,7 +348,7 @@ You run both models with ``make model``, which runs outside CI and needs
 rumur. Each run has one set of two ways, one link, a lookahead of two and
 one timeout retire, with three contexts of two cells and with two contexts of
 three cells. The models check ownership, data, order and deadlock. Each of
-four rules (write-back forwarding, the tag read interlock, the single
+four rules (the spacing of state reads, the tag read interlock, the single
 allocation stage and filling as a hit) was removed in turn, and each removal
 gave a counterexample, which is kept as a directed case in ``tests/cases``.
 With only two ways, the models reserve one free way for prefetches instead of

@@ -11,8 +11,8 @@ model:
 	@model/check_model.sh $(MODEL_OUT) pipeline_plan_size tiers_pipeline pass $(PLAN_SIZE)
 	@model/check_model.sh $(MODEL_OUT) message tiers_message pass
 	@model/check_model.sh $(MODEL_OUT) message_plan_size tiers_message pass $(PLAN_SIZE)
-	@model/check_model.sh $(MODEL_OUT) pipeline_no_forward tiers_pipeline fail \
-	    's/^  FORWARD_WRITEBACK: 1;/  FORWARD_WRITEBACK: 0;/'
+	@model/check_model.sh $(MODEL_OUT) pipeline_no_spacing tiers_pipeline fail \
+	    's/^  STATE_READ_SPACING: 1;/  STATE_READ_SPACING: 0;/'
 	@model/check_model.sh $(MODEL_OUT) pipeline_no_interlock tiers_pipeline fail \
 	    's/^  TAG_READ_INTERLOCK: 1;/  TAG_READ_INTERLOCK: 0;/'
 	@model/check_model.sh $(MODEL_OUT) message_filling_miss tiers_message fail \

@@ -9,7 +9,7 @@ const
   OP_CLOCKS: 4;
   T2_LATENCY: 4;
   T2_QUEUE: 4;
-  STAGES: 5;
+  STAGES: 6;
 
   -- A prefetch must leave this many ways free of pins and fills. The chip
   -- keeps two of four, which with two ways would forbid every prefetch,
@@ -17,14 +17,15 @@ const
   PREFETCH_RESERVE: 1;
 
   -- protocol rules, cleared one at a time by the broken variants
-  FORWARD_WRITEBACK: 1;
+  STATE_READ_SPACING: 1;
   TAG_READ_INTERLOCK: 1;
 
   TAG_READ: 0;
   COMPARE: 1;
   STATE_READ: 2;
-  FRAME_UPDATE: 3;
-  WRITE_BACK: 4;
+  STATE_DATA: 3;
+  FRAME_UPDATE: 4;
+  WRITE_BACK: 5;
 
 type
   context_t: 0..CONTEXTS-1;
@@ -92,6 +93,7 @@ type
 
 var
   phase: phase_t;
+  spacing: phase_t;
   ways: array [way_t] of way_r;
   tier2: array [context_t] of value_t;
   lookahead: array [lookahead_index_t] of entry_r;
@@ -303,6 +305,7 @@ var
   start: way_table_t;
   response: response_r;
   written_back: op_r;
+  macro_read: boolean;
   tag_write: boolean;
   port_free: boolean;
   ready: boolean;
@@ -370,23 +373,35 @@ begin
     ways[response.way].data := response.value;
   end;
 
-  -- read state with write-back forwarding
+  -- read state from the data macro, reads at least OP_CLOCKS apart
+  -- The data macro cannot read a word that is being written, so a read waits
+  -- in any clock that writes the set, except that fill data is taken as it
+  -- lands. With the spacing, a write-back always lands before the next read.
   ready := false;
+  macro_read := false;
   if stage[STATE_READ].valid then
     alias op: stage[STATE_READ] do
-    if FORWARD_WRITEBACK = 1 & stage[FRAME_UPDATE].valid & stage[FRAME_UPDATE].context = op.context then
+    if STATE_READ_SPACING = 1 & spacing != 0 then
       ready := false;
-    elsif FORWARD_WRITEBACK = 1 & written_back.valid & written_back.context = op.context then
+    elsif written_back.valid then
+      ready := false;
+    elsif response.valid & response.way = op.way then
       ready := true;
-      value := written_back.value;
-    elsif ways[op.way].state = FILLING then
+      value := response.value;
+    elsif response.valid | start[op.way].state = FILLING then
       ready := false;
     else
       ready := true;
-      value := ways[op.way].data;
+      macro_read := true;
+      value := start[op.way].data;
     end;
     if ready then op.value := value; end;
     end;
+  end;
+  if ready then
+    spacing := OP_CLOCKS - 1;
+  elsif spacing != 0 then
+    spacing := spacing - 1;
   end;
 
   -- retire the write-back stage
@@ -408,10 +423,17 @@ begin
     stage[FRAME_UPDATE].valid := false;
   end;
 
+  -- state data reaches the frame engine
+  if stage[STATE_DATA].valid then
+    stage[FRAME_UPDATE] := stage[STATE_DATA];
+    undefine stage[STATE_DATA];
+    stage[STATE_DATA].valid := false;
+  end;
+
   -- advance state read
   state_read_free := !stage[STATE_READ].valid;
   if stage[STATE_READ].valid & ready then
-    stage[FRAME_UPDATE] := stage[STATE_READ];
+    stage[STATE_DATA] := stage[STATE_READ];
     undefine stage[STATE_READ];
     stage[STATE_READ].valid := false;
     state_read_free := true;
@@ -426,8 +448,8 @@ begin
     compare_free := true;
   end;
 
-  -- tag read port, demand first
-  port_free := !(TAG_READ_INTERLOCK = 1 & tag_write);
+  -- tag read port, demand first, after a state read of the data macro
+  port_free := !(TAG_READ_INTERLOCK = 1 & tag_write) & !macro_read;
   if stage[COMPARE].valid & stage[COMPARE].reread & port_free then
     take_snapshot(stage[COMPARE].snapshot, start);
     stage[COMPARE].reread := false;
@@ -504,6 +526,7 @@ end;
 startstate "reset"
 begin
   phase := 0;
+  spacing := 0;
   for w: way_t do
     undefine ways[w];
     ways[w].state := INVALID;
@@ -608,8 +631,8 @@ liveness "every cell is applied"
 -- collisions the run must reach
 
 cover "R6 back-to-back cells of one context after a miss"
-  stage[STATE_READ].valid & stage[FRAME_UPDATE].valid &
-  stage[STATE_READ].context = stage[FRAME_UPDATE].context;
+  stage[STATE_READ].valid & stage[STATE_DATA].valid &
+  stage[STATE_READ].context = stage[STATE_DATA].context;
 
 cover "R7 prefetch waits for a demand allocation"
   prefetch_phase = PF_WANT & stage[COMPARE].valid & !stage[COMPARE].compared;

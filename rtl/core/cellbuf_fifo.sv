@@ -13,7 +13,8 @@ module cellbuf_fifo #(
   input  logic                  pop,
   output logic [WIDTH-1:0]      head_data,
   output logic                  empty,
-  output logic                  full
+  output logic                  full,
+  output logic [POINTER_BITS:0] level
 );
 
   logic [WIDTH-1:0]        entries [DEPTH];
@@ -26,6 +27,7 @@ module cellbuf_fifo #(
   assign empty     = count == 0;
   assign full      = count == (POINTER_BITS+1)'(DEPTH);
   assign head_data = entries[read_pointer];
+  assign level     = count;
 
   // accept a push into a full FIFO only when an entry leaves in the same clock
   assign accept        = push && (!full || pop);

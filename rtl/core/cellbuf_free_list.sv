@@ -15,6 +15,7 @@ module cellbuf_free_list
   // single frees from the egress lanes
   input  logic [1:0]                    free_valid,
   input  logic [1:0][SLOT_BITS-1:0]     free_slot,
+  output logic [1:0]                    free_ready,
 
   // whole frames freed by egress
   input  logic                          free_chain_valid,
@@ -91,7 +92,8 @@ module cellbuf_free_list
 
   // queue lane frees
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [SLOT_BITS-1:0] lane_slot;
+    logic [SLOT_BITS-1:0]          lane_slot;
+    logic [$clog2(LANE_DEPTH):0]   lane_level;
 
     // The queue reports its own overflow, so its full flag is left open.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -102,9 +104,14 @@ module cellbuf_free_list
       .pop       (queue_grant[lane]),
       .head_data (lane_slot),
       .empty     (lane_empty[lane]),
-      .full      ()
+      .full      (),
+      .level     (lane_level)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Keep room for the slot of a read allowed now and for one still in flight, because each
+    // free arrives one clock after its read. Egress can then never free faster than the drain.
+    assign free_ready[lane] = 32'(lane_level) <= LANE_DEPTH - 2;
 
     assign queue_entry[lane] = '{head: lane_slot, tail: lane_slot, cells: 5'd1};
   end
@@ -118,7 +125,8 @@ module cellbuf_free_list
     .pop       (queue_grant[2]),
     .head_data (engine_entry),
     .empty     (engine_empty),
-    .full      ()
+    .full      (),
+    .level     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -208,6 +216,7 @@ module cellbuf_free_list
   end
 
   // spare slots
+  /* verilator lint_off PINCONNECTEMPTY */
   cellbuf_fifo #(.WIDTH(SLOT_BITS), .DEPTH(SPARE_DEPTH)) u_spare (
     .clk, .rst_n,
     .push      (walk),
@@ -215,8 +224,10 @@ module cellbuf_free_list
     .pop       (allocate),
     .head_data (allocated_slot),
     .empty     (spare_empty),
-    .full      (spare_full)
+    .full      (spare_full),
+    .level     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign slot_available  = !spare_empty;
   assign slots_exhausted = ready && free_slots == 0 && !drain && queue_request == '0;
@@ -276,5 +287,22 @@ module cellbuf_free_list
     .read_address  (list_head),
     .read_data     (next_read_data)
   );
+
+`ifndef SYNTHESIS
+  // Catch a lane free whose read was not allowed, the only way a lane queue can overflow.
+  logic [1:0] free_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) free_allowed <= '1;
+    else        free_allowed <= free_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++)
+      if (free_valid[lane] && !free_allowed[lane])
+        $error("%m: lane %0d freed slot %0d after a read that free_ready did not allow", lane,
+               free_slot[lane]);
+  end
+`endif
 
 endmodule

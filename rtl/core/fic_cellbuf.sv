@@ -46,6 +46,7 @@ module fic_cellbuf
   // slot frees from egress
   input  logic [1:0]                    free_valid,
   input  logic [1:0][SLOT_BITS-1:0]     free_slot,
+  output logic [1:0]                    free_ready,
   input  logic                          free_chain_valid,
   input  logic [SLOT_BITS-1:0]          free_chain_head,
   input  logic [SLOT_BITS-1:0]          free_chain_tail,
@@ -127,7 +128,7 @@ module fic_cellbuf
   cellbuf_free_list u_free_list (
     .clk, .rst_n,
     .slot_available, .slots_exhausted, .allocate, .allocated_slot,
-    .free_valid, .free_slot,
+    .free_valid, .free_slot, .free_ready,
     .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
     .release_valid, .release_head, .release_tail, .release_cells,
     .link_write_valid, .link_write_slot, .link_write_value,

@@ -85,6 +85,7 @@ module fic_core
 
   logic [1:0]                     free_valid;
   logic [1:0][SLOT_BITS-1:0]      free_slot;
+  logic [1:0]                     free_ready;
   logic                           free_chain_valid;
   logic [SLOT_BITS-1:0]           free_chain_head;
   logic [SLOT_BITS-1:0]           free_chain_tail;
@@ -160,7 +161,7 @@ module fic_core
     .timeout_ticks,
     .retire_valid, .retire_context, .retire_head, .retire_stamp, .retire_ready,
     .frame_valid, .frame,
-    .free_valid, .free_slot,
+    .free_valid, .free_slot, .free_ready,
     .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
     .next_write_valid, .next_write_slot, .next_write_value,
     .cell_read_enable, .cell_read_slot, .cell_read_row,
@@ -196,7 +197,7 @@ module fic_core
     .frame_valid, .frame,
     .next_write_valid, .next_write_slot, .next_write_value,
     .cell_read_enable, .cell_read_slot, .cell_read_row,
-    .free_valid, .free_slot,
+    .free_valid, .free_slot, .free_ready,
     .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
     .egress_valid, .egress_port, .egress_data, .egress_first, .egress_last, .egress_last_bytes,
     .egress_bad, .egress_ready, .egress_free_beats, .egress_frame_sent, .egress_frame_flushed,

@@ -25,6 +25,7 @@ module fic_egress
   // slot frees
   output logic [1:0]                    free_valid,
   output logic [1:0][SLOT_BITS-1:0]     free_slot,
+  input  logic [1:0]                    free_ready,
   output logic                          free_chain_valid,
   output logic [SLOT_BITS-1:0]          free_chain_head,
   output logic [SLOT_BITS-1:0]          free_chain_tail,
@@ -639,12 +640,14 @@ module fic_egress
   assign pop_last  = select_valid[1] ? candidate_last[select_port[1]] : candidate_last[select_port[0]];
 
   // read one row per lane every four clocks, lanes on alternate clocks
+  // A read frees its slot one clock later, so a lane reads only while the free list has room.
   logic [1:0] row_read;
   logic       read_lane;
 
   always_comb begin
     for (int l = 0; l < 2; l++)
-      row_read[l] = lane_active[l] && lane_slot_known[l] && lane_since_read[l] == 3'd4 && phase == 1'(l);
+      row_read[l] = lane_active[l] && lane_slot_known[l] && lane_since_read[l] == 3'd4 && phase == 1'(l)
+                 && free_ready[l];
   end
 
   assign read_lane        = row_read[1];

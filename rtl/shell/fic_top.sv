@@ -317,6 +317,7 @@ module fic_top (
   ) shell_registers (
     .clk                    (core_clk),
     .rst_n                  (shell_rst_n),
+    .count_rst_n            (core_rst_n),
     .request_valid          (shell_request_valid),
     .request_write          (shell_request_write),
     .request_address        (shell_request_address),

@@ -7,6 +7,7 @@ module fic_shell_registers
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             count_rst_n,
 
   // register port from the host bridge
   input  logic                             request_valid,
@@ -72,16 +73,21 @@ module fic_shell_registers
                         ? request_data : frames_sent[p]) + 32'(frame_transmitted[p]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear the link and SRAM counters with the core reset, because their sources clear with it.
+  // On the shell reset alone, a core reset would subtract the old count from the register.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       count_last     <= '0;
       count_register <= '0;
-      frames_sent    <= '0;
     end else begin
       count_last     <= count_now;
       count_register <= count_next;
-      frames_sent    <= frames_next;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) frames_sent <= '0;
+    else        frames_sent <= frames_next;
   end
 
   // Issue reset commands

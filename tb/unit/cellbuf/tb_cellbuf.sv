@@ -43,6 +43,7 @@ module tb_cellbuf;
   frame_t                         frame;
   logic [1:0]                     free_valid = '0;
   logic [1:0][SLOT_BITS-1:0]      free_slot = '0;
+  logic [1:0]                     free_ready;
   logic                           free_chain_valid = 1'b0;
   logic [SLOT_BITS-1:0]           free_chain_head = '0;
   logic [SLOT_BITS-1:0]           free_chain_tail = '0;
@@ -292,6 +293,9 @@ module tb_cellbuf;
   logic [SLOT_BITS-1:0] pending_frees [$];
   bit                   drain_enable = 1'b1;
   bit                   draining = 1'b0;
+  bit                   flood = 1'b0;
+  bit                   ignore_free_ready = 1'b0;
+  int                   held_clocks = 0;
   int                   frames_drained = 0;
   int                   frames_delivered [logic [CONTEXT_BITS-1:0]];
 
@@ -300,12 +304,13 @@ module tb_cellbuf;
     if (frame_valid) frame_queue.push_back(frame);
   end
 
-  // release up to two frees per clock, often both at once
+  // release up to two frees per clock, often both at once, each where the free list has room
   always @(posedge clk) begin
     free_valid <= '0;
+    if (pending_frees.size() != 0 && free_ready != '1) held_clocks++;
     if (pending_frees.size() >= 2 || (pending_frees.size() == 1 && $urandom_range(3) == 0)) begin
       for (int port = 0; port < 2; port++) begin
-        if (pending_frees.size() != 0) begin
+        if (pending_frees.size() != 0 && (free_ready[port] || ignore_free_ready)) begin
           free_valid[port] <= 1'b1;
           free_slot[port]  <= pending_frees.pop_front();
         end
@@ -382,7 +387,16 @@ module tb_cellbuf;
         draining = 1'b1;
         drained  = frame_queue.pop_front();
         frames_drained++;
-        if (frames_drained % 5 == 0) begin
+        if (flood) begin
+          // free every slot of the frame at once, faster than any lane reads rows
+          logic [SLOT_BITS-1:0] slot;
+          check_frame(drained, 1'b0);
+          slot = drained.head;
+          for (int index = 0; index < int'(drained.cells); index++) begin
+            pending_frees.push_back(slot);
+            slot = next_copy[slot];
+          end
+        end else if (frames_drained % 5 == 0) begin
           // free every fifth frame as one chain, as a port quota drop does
           check_frame(drained, 1'b0);
           free_chain_valid <= 1'b1;
@@ -619,6 +633,32 @@ module tb_cellbuf;
              counts[COUNT_DROP_BUFFER_FULL] - snapshot[COUNT_DROP_BUFFER_FULL]);
 
     check_trace_counts("buffer full");
+
+    // frees at two per clock against a drain of one per clock
+    $display("cellbuf: free flood");
+    ignore_free_ready = $test$plusargs("ignore_free_ready");
+    open_stream(13, 16'h0B0B, 0, 1'b1);
+    foreach (snapshot[index]) snapshot[index] = counts[index];
+    drain_enable = 1'b0;
+    good_frames  = 0;
+    for (int count = 0; count < 80; count++) begin
+      add_frame(13, 5, 33, 1'b1);
+      good_frames++;
+    end
+    release_streams();
+    wait_idle(1'b0);
+    check(free_slots == (SLOT_BITS+1)'(SLOTS - 400), $sformatf("free slots %0d before the flood", free_slots));
+    held_clocks  = 0;
+    flood        = 1'b1;
+    drain_enable = 1'b1;
+    wait_idle();
+    flood = 1'b0;
+    check(counts[COUNT_FRAMES_QUEUED] - snapshot[COUNT_FRAMES_QUEUED] == good_frames,
+          "every flood frame queued");
+    check_expected_drained("free flood");
+    check(held_clocks > 0, "free list held the lanes off");
+    check(free_slots == (SLOT_BITS+1)'(SLOTS), $sformatf("free slots %0d after the flood", free_slots));
+    $display("cellbuf: 400 slots freed, lanes held off in %0d clocks", held_clocks);
 
     // many short frames keep the partial-frame table busy under the scanner
     $display("cellbuf: short frames");

@@ -23,6 +23,7 @@ module tb_egress;
   logic [ROW_BITS-1:0]            cell_read_row = '0;
   logic [1:0]                     free_valid;
   logic [1:0][SLOT_BITS-1:0]      free_slot;
+  logic [1:0]                     free_ready = '1;
   logic                           free_chain_valid;
   logic [SLOT_BITS-1:0]           free_chain_head;
   logic [SLOT_BITS-1:0]           free_chain_tail;
@@ -281,6 +282,18 @@ module tb_egress;
     end
   end
 
+  // each free must follow a read that free_ready allowed
+  logic [1:0] free_allowed = '1;
+  int         held_reads = 0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (free_valid[l] && !free_allowed[l]) fail($sformatf("lane %0d freed a slot without room", l));
+      if (cell_read_enable && dut.read_lane == 1'(l) && !free_ready[l]) held_reads++;
+    end
+    free_allowed <= free_ready;
+  end
+
   int clocks = 0;
   int rows_read = 0;
 
@@ -458,6 +471,26 @@ module tb_egress;
       $display("egress: 400 rows drained in %0d clocks, %.3f rows per clock", clocks - start_clock, rate);
       wait_idle(500);
       check("backlog drains above 0.45 rows per clock", rate > 0.45 && outstanding.size() == 0 && all_free());
+    end
+
+    // Free list back-pressure: lane 0 held off, then both lanes at random
+    $display("egress: free list back-pressure");
+    begin
+      int start_rows;
+      free_ready = 2'b10;
+      start_rows = rows_read;
+      for (int n = 0; n < 40; n++) send_frame(n % 16, n % 8, 112, n % 8, id);
+      repeat (400) @(negedge clk);
+      check("no even-port row read while lane 0 is held off",
+            held_reads == 0 && rows_read - start_rows > 0 && outstanding.size() >= 20);
+      repeat (3000) begin
+        @(negedge clk);
+        free_ready = 2'($urandom_range(3));
+      end
+      free_ready = '1;
+      wait_idle(500);
+      check("frames delivered under free list back-pressure",
+            held_reads == 0 && outstanding.size() == 0 && all_free() && no_charge());
     end
 
     // Quota drop: bridge of port 2 takes one frame, quota 20 cells

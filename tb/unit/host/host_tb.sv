@@ -93,6 +93,7 @@ module host_tb;
   ) registers (
     .clk                    (core_clk),
     .rst_n                  (shell_rst_n),
+    .count_rst_n            (core_rst_n),
     .request_valid          (shell_request_valid),
     .request_write          (shell_request_write),
     .request_address        (shell_request_address),
@@ -189,6 +190,13 @@ module host_tb;
         end
       end
     end
+  end
+
+  // Clear the link and SRAM counts with the core reset, as their sources do
+  always @(negedge core_rst_n) begin
+    crc_drops         = '0;
+    lost_cells        = '0;
+    sram_phase_errors = '0;
   end
 
   // Tally CRC_DROPS_B increments from the clock of its host write on
@@ -456,7 +464,8 @@ module host_tb;
     $display("%0t test core reset", $time);
     @(posedge core_clk);
     #1 core_rst_n = 0;
-    expect_read(16'h0808, 103);
+    expect_read(16'h0800, 32'h0000_0009);
+    expect_read(16'h084C, 7);
     core_registers[8] = 32'hCAFE_0008;
     send_bytes('{8'h52, 8'h00, 8'h20});
     #2000;
@@ -518,6 +527,45 @@ module host_tb;
       $display("%0t error: read after reset gave %08h", $time, data);
     end
     check("first clock after reset", start);
+
+    // Shell counters written before a core reset restart from zero, FRAMES_SENT is kept
+    start = errors + usb.errors;
+    $display("%0t test shell counters across a core reset", $time);
+    crc_drops         = '{16'd6, 16'd4};
+    lost_cells        = '{16'd3, 16'd2};
+    sram_phase_errors = 16'd1;
+    #100;
+    write_register(16'h0808, 32'd500);
+    write_register(16'h0814, 32'd70);
+    write_register(16'h0818, 32'd9);
+    write_register(16'h084C, 32'd20);
+    crc_drops[0] = 16'd6;
+    #100;
+    expect_read(16'h0808, 502);
+    expect_read(16'h0814, 70);
+    expect_read(16'h0818, 9);
+    @(posedge core_clk);
+    #1 core_rst_n = 0;
+    for (int index = 0; index < 5; index++) expect_read(16'h0808 + 16'(4 * index), 0);
+    write_register(16'h080C, 32'd33);
+    expect_read(16'h080C, 0);
+    expect_read(16'h084C, 20);
+    @(posedge core_clk);
+    #1 core_rst_n = 1;
+    crc_drops[0]  = 16'd2;
+    lost_cells[1] = 16'd1;
+    #100;
+    expect_read(16'h0808, 2);
+    expect_read(16'h080C, 0);
+    expect_read(16'h0810, 0);
+    expect_read(16'h0814, 1);
+    expect_read(16'h0818, 0);
+    expect_read(16'h084C, 20);
+    write_register(16'h0808, 32'd40);
+    crc_drops[0] = 16'd5;
+    #100;
+    expect_read(16'h0808, 43);
+    check("shell counters across a core reset", start);
 
     // Summary
     $display("host_tb: %0d core requests, longest request %0.1f ns from toggle to reply seen",

@@ -89,20 +89,11 @@ These are known issues. Each stays listed until it is fixed.
   3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
   model adds 2.9 ns. Without that delay every refill read zero, which a set
   collision test found (`runs/context-set-collision.md`).
-- The context RTL meets the same-context hazard (R6) by spacing frame updates
-  four clocks apart and reading the written-back state, where the pipeline
-  model forwards it. The models have not been changed to match.
 - The stall on four hard-pinned ways was exercised only by forcing pins in the
   unit test; by the unit's reasoning ordinary traffic cannot reach it.
 - The egress scheduler takes about 2.5 times its LUT estimate and 21 block
   RAMs against 15. The whole design is 31,944 LUT4 against the 53,700 of the
   estimates; it was neither padded nor cut.
-- Egress frees faster than one slot per two clocks would overflow the free
-  queues of the cell buffer; the lanes never free faster, and simulation
-  stops on it, but hardware would lose the slot.
-- The shell counters `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` after a
-  core reset read the written value less the count at the write, if the host
-  wrote them.
 - No host command resets the host domain; only the pin and a host clock loss
   do.
 - The four-state Icarus run (`make fourstate`, `runs/fourstate.md`) fails:
