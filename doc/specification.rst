@@ -134,6 +134,16 @@ A cell that finds the free list empty still takes its operation slot. It has
 no row, so it can only drop its frame, and the frame engine then frees the
 slots that the frame holds.
 
+The slot is decided at intake, when the core takes the cell off its link
+FIFO. A cell goes without a slot only when the free count is zero and none of
+the free list's own queues holds a slot. While a freed slot waits in one of
+those queues, the cell waits at intake instead. A frame that egress has just
+dropped for its quota reaches the queues a few clocks after the check, and a
+cell in that window goes without a slot. ``DROP_BUFFER_FULL`` follows exactly
+from the slot outcome of each cell at intake and rule 4 of the reassembly
+rules. No register shows the free count. When traffic stops, every slot
+returns to the free list and ``PORT_USED0-7`` return to zero.
+
 Egress
 ------
 
@@ -190,6 +200,15 @@ frame is dropped. A frame that would take its port past the quota is dropped
 (reason port quota). With the default quota one stalled port holds at most
 half of the 2,048 slots, and the other ports keep running. ``PORT_USED0-7``
 must return to zero when traffic stops.
+
+The check compares the cells of the frame with the room under the quota,
+which is ``QUOTA`` less ``PORT_USED`` as both stood one core clock before the
+check. A frame whose cells exceed the room is dropped and never charged.
+Completions are checked at least two clocks apart, so each check sees the
+charge of the one before it. Frames already charged stay queued and are sent
+even when ``QUOTA`` is written below ``PORT_USED``. The port then drops each
+completed frame until egress has read enough of its queue to make room, and
+the other ports are not affected.
 
 Context tiers
 -------------

@@ -15,7 +15,8 @@ package fic_ref_pkg;
     FATE_CRC_BAD,
     FATE_LOST,
     FATE_ABORTED,
-    FATE_UNCERTAIN
+    FATE_UNCERTAIN,
+    FATE_NO_SLOT
   } cell_fate_t;
 
   // counters that stay exact whatever the timing
@@ -53,6 +54,7 @@ package fic_ref_pkg;
     bit           corrupt_crc;
     int           frame_serial = -1;
     real          hold_time;           // earliest send, ns after the phase starts
+    real          sent_time;
 
     function logic [CELL_BITS-1:0] bits();
       return {header, payload};
@@ -80,6 +82,8 @@ package fic_ref_pkg;
     byte unsigned data[$];
     bit           optional;
     longint       order;
+    real          sent_time;           // last cell off the emulator
+    bit           checked;             // quota check seen at egress
 
     function string describe();
       string text;
@@ -229,6 +233,11 @@ package fic_ref_pkg;
     bit         lenient_order;          // missing frames allowed, checked by conservation
     int         map_history[int][$];
     int         map_position[int];
+    bit         defer_intake;           // apply cells as the core takes them, with their slot outcome
+    ref_cell    awaiting[LINKS][$];
+    longint     frames_unchecked;       // received without a quota check
+    longint     delay_frames[PORTS];
+    real        delay_max[PORTS];
     string      errors[$];
     int         print_mark;
     int         print_limit = 40;
@@ -259,6 +268,7 @@ package fic_ref_pkg;
       frames_skipped = 0;
       cells_delivered = 0;
       cells_uncertain = 0;
+      frames_unchecked = 0;
       exact = 1'b1;
     endfunction
 
@@ -292,6 +302,34 @@ package fic_ref_pkg;
 
     // one cell leaves the emulator
     function void cell_sent(ref_cell entry, cell_fate_t fate);
+      entry.sent_time = $realtime;
+      if (defer_intake && fate == FATE_DELIVERED) awaiting[entry.link].push_back(entry);
+      else apply_cell(entry, fate);
+    endfunction
+
+    // the core takes a deferred cell off its link FIFO, with or without a slot
+    function void cell_taken(int link, cell_header_t header, bit has_slot);
+      ref_cell entry;
+      if (awaiting[link].size() == 0) begin
+        error($sformatf("link %0d: the core took a cell that was not sent (source %0d priority %0d sequence %0d)",
+                        link, header.source, header.priority_level, header.sequence_number));
+        return;
+      end
+      entry = awaiting[link].pop_front();
+      if (entry.header.source != header.source || entry.header.priority_level != header.priority_level ||
+          entry.header.sequence_number != header.sequence_number || entry.header.first != header.first ||
+          entry.header.last != header.last || entry.header.byte_count != header.byte_count)
+        error($sformatf("link %0d: the core took source %0d priority %0d sequence %0d where %s was sent",
+                        link, header.source, header.priority_level, header.sequence_number, entry.describe()));
+      apply_cell(entry, has_slot ? FATE_DELIVERED : FATE_NO_SLOT);
+    endfunction
+
+    function int cells_awaiting();
+      return awaiting[0].size() + awaiting[1].size();
+    endfunction
+
+    // reassembly rules for one cell
+    function void apply_cell(ref_cell entry, cell_fate_t fate);
       ref_context state;
       cell_header_t header;
       int count;
@@ -337,6 +375,27 @@ package fic_ref_pkg;
       state.expected_sequence = (int'(header.sequence_number) + 1) % 256;
       state.synced = 1'b1;
 
+      // no slot: the cell drops its own frame, or the open one, and the rest is discarded
+      if (fate == FATE_NO_SLOT) begin
+        if (header.first) begin
+          if (state.open) drop_open(state, COUNT_DROP_ORPHAN);
+          if (!state.uncertain) begin
+            counters[COUNT_DROP_BUFFER_FULL]++;
+            opened_certain++;
+          end
+          state.discard = !header.last;
+        end else if (state.open) begin
+          drop_open(state, COUNT_DROP_BUFFER_FULL);
+          state.discard = !header.last;
+        end else if (state.discard) begin
+          state.discard = !header.last;
+        end else if (!state.uncertain) begin
+          counters[COUNT_DROP_ORPHAN]++;
+          counters[COUNT_DROPPED_CELLS]++;
+        end
+        return;
+      end
+
       // first cells, orphans and discard
       if (header.first) begin
         if (state.open) drop_open(state, COUNT_DROP_ORPHAN);
@@ -381,6 +440,7 @@ package fic_ref_pkg;
         frame.data = state.data;
         frame.optional = state.uncertain;
         frame.order = order++;
+        frame.sent_time = entry.sent_time;
         expected[frame.context_number].push_back(frame);
         if (!state.uncertain) counters[COUNT_FRAMES_QUEUED]++;
         state.open = 1'b0;
@@ -395,6 +455,40 @@ package fic_ref_pkg;
           drop_open(contexts[key], COUNT_DROP_TIMEOUT);
           counters[COUNT_RETIRES]++;
         end
+    endfunction
+
+    // a completed frame meets its port's quota at egress, and a dropped one will not arrive
+    function void frame_checked(int context_number, int bytes, bit dropped);
+      int index;
+      ref_frame frame;
+      ref_frame stream[$];
+      index = -1;
+      if (expected.exists(context_number)) stream = expected[context_number];
+      foreach (stream[i])
+        if (!stream[i].checked) begin
+          index = i;
+          break;
+        end
+      if (index < 0) begin
+        error($sformatf("quota check of source %0d priority %0d with no frame of it expected",
+                        context_number >> 3, context_number & 7));
+        return;
+      end
+      frame = stream[index];
+      if (frame.data.size() != bytes)
+        error($sformatf("quota check of %0d bytes where frame %s is next", bytes, frame.describe()));
+      frame.checked = 1'b1;
+      if (dropped) begin
+        expected[context_number].delete(index);
+        counters[COUNT_DROP_PORT_QUOTA]++;
+      end
+    endfunction
+
+    function void clear_delays();
+      foreach (delay_frames[port]) begin
+        delay_frames[port] = 0;
+        delay_max[port] = 0.0;
+      end
     endfunction
 
     function int open_frames();
@@ -459,7 +553,15 @@ package fic_ref_pkg;
                                               skipped.describe()));
         end
       end
-      void'(expected[best_key].pop_front());
+      begin
+        ref_frame frame;
+        real delay;
+        frame = expected[best_key].pop_front();
+        if (!frame.checked) frames_unchecked++;
+        delay = $realtime - frame.sent_time;
+        delay_frames[port]++;
+        if (delay > delay_max[port]) delay_max[port] = delay;
+      end
       frames_received++;
       frames_per_port[port]++;
       counters[COUNT_FRAMES_SENT]++;

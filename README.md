@@ -76,8 +76,8 @@ These are known issues. Each stays listed until it is fixed.
   d954ead) came after it, and their RTL was placed and routed on seed 1 only.
 - Link B met 150 MHz with 0.135 ns of slack on seed 3 at 5aa04fb. Its path is
   the word classification of the link decoder.
-- The trace buffer, the port quotas, the partial-frame timeout and buffer-full
-  drops are not exercised by the top-level testbench (`runs/coverage.md`).
+- The trace buffer and the partial-frame timeout are not exercised by the
+  top-level testbench (`runs/coverage.md`).
 - The host inputs (data, RXF#, TXE#) are sampled by fabric flip-flops and the
   host data output enable is in the fabric, so the host input budget of the
   specification is not checked on routed delays.

@@ -10,6 +10,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-full` | every test and every case file, in four simulations |
 | `make test-ref` | the reference model self-test, then a planted fault that must fail |
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
+| `make test-top-buffer-plants` | the buffer tests with each of their planted faults (`+buffer_plant=name`), each of which must fail its own check |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
 
@@ -46,7 +47,8 @@ The reference model reads the reassembly rules as follows where the rules leave 
 - `CELLS_ACCEPTED` counts every cell with a good CRC that reaches the core, orphan and oversize cells included. The interface document does not define this counter.
 - `DROPPED_CELLS` counts orphan cells only, and `DROP_ORPHAN` counts orphan frames and orphan cells.
 - A first cell ends a discard and starts a new frame.
-- A cell that finds the free list empty drops its frame once, as buffer full. The exact tests never fill the buffer.
+- In the buffer tests the model applies each cell when the core takes it off its link FIFO, with the slot outcome seen at intake, so a cell without a slot follows rule 4 exactly. Other tests never fill the buffer.
+- In the buffer tests the testbench also hands every quota check at egress to the model. A frame that the check drops leaves its stream and is counted as port quota, and the decision must agree with `PORT_USED` and `QUOTA` of the clock before the check.
 
 ## Tests
 
@@ -67,6 +69,8 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `r3_ethernet_reset` | Resets the Ethernet domain while port 0 is sending a frame (R3). |
 | `host_reset` | Stops the host clock for 5 us (`+host_stop_ns`) after three bytes of a write, then reads the register at once. |
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
+| `port_quota` | Builds a backlog of 400 cells on port 3, lowers `QUOTA3` to a quarter of `PORT_USED3` for 200 us (`+scale`) in mid-traffic, then restores it. Every frame of port 3 arrives or is dropped for the quota, as the check at egress decided, and each decision is checked against `PORT_USED3` and `QUOTA3` (`+verbose=1` prints every decision with both). The other seven ports must receive frames while the quota is low, with a longest delay (last cell sent to frame received) under twice that before plus 20 us. |
+| `buffer_full` | Sends frames of up to 28 cells from 16 sources to port 5, with `QUOTA5` at 4,095, until the 2,048 slots run out, and checks `DROP_BUFFER_FULL` exactly. After the drain all 2,048 slots must be free (no register shows the free count, so the testbench reads it in the core) and `PORT_USED5` zero, and 80 frames spread over the ports must arrive intact and in order. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
 
