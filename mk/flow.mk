@@ -163,12 +163,20 @@ test-macro: $(MACRO_BUILD)/obj/macro_tb
 # Every full-size result from committed files, with the other fragments' full runs
 FULL_RUNS := $(shell sed -n 's/^\([A-Za-z0-9_-]*-full\):.*/\1/p' mk/*.mk)
 
+# Every planted fault of the top-level checks, each of which must be caught
+PLANT_TARGETS = $(shell sed -n 's/^\(test-[A-Za-z0-9_-]*-plants\):.*/\1/p' mk/*.mk)
+
+.PHONY: plants
+plants:
+	$(MAKE) --no-print-directory -k $(PLANT_TARGETS)
+
 full:
 	rm -rf $(FLOW_BUILD) $(PNR_BUILD) $(BUILD)/bitstream
 	$(MAKE) --no-print-directory pinplan-check synth synth-checks pack
 	$(MAKE) --no-print-directory pnr-seeds
 	$(MAKE) --no-print-directory bitstream
 	$(MAKE) --no-print-directory $(FULL_RUNS)
+	$(MAKE) --no-print-directory plants
 
 # Continuous integration
 .PHONY: ci

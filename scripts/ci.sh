@@ -24,7 +24,7 @@ fi
 database=$(make -pRrq -f Makefile : 2>/dev/null)
 lint_targets=$(printf '%s\n' "$database" | sed -n 's/^lint: *//p' | head -1)
 unit_targets=$(printf '%s\n' "$database" | grep -oE '^test-[A-Za-z0-9_.-]+:' | tr -d ':' | sort -u \
-  | grep -vE '^test-top$|-full$')
+  | grep -vE '^test-top$|-full$|-plants$')
 if [ -z "$lint_targets" ] || [ -z "$unit_targets" ]; then
   echo "ci: found no lint or no test targets in the make fragments"
   exit 1
