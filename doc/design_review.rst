@@ -20,8 +20,9 @@ the cases S1 to S5 came from a later reading of the plan.
        the count of the prototype but not that of the emulator, which then
        overran the FIFO or stopped.
      - serious
-     - Credits count the cells taken off the wire, good or bad. Any link reset
-       starts a restart in which both sides count from zero.
+     - Credits count the cells taken off the wire, good or bad, a bad one from
+       the next good idle word. Any link reset starts a restart in which both
+       sides count from zero.
      - ``make test-top``: crc_errors. ``make test-top-full``: r1_link_reset.
        ``make test-link``: traffic and link reset phases.
    * - R2
@@ -177,11 +178,14 @@ the cases S1 to S5 came from a later reading of the plan.
      - serious
      - Idle words carry the sent count of the emulator. The receiver takes
        its wire count from each good idle word and counts the missing cells in
-       ``LOST_CELLS``.
+       ``LOST_CELLS``. A slot with a bad CRC is credited only by the next good
+       idle word, because in the reverse case a credit for the spurious slot
+       let the emulator send a cell into a full FIFO, which refused it
+       uncounted.
      - ``make test-link``: traffic phase, exact ``LOST_CELLS`` and credit
        count equal to cells sent. ``make test-top-full``: both_links, with
-       corrupted idle words. Planned: a test-link phase with an idle word
-       turned into a cell start.
+       corrupted idle words, and link_idle_as_start, the reverse case, with
+       idle words turned into cell starts in traffic and with the FIFO full.
    * - S4
      - A forwarded-clock loss shorter than 1.3 us is not flagged. If it slips
        the word boundary, all later slots fail their CRC while their credits are
@@ -190,9 +194,10 @@ the cases S1 to S5 came from a later reading of the plan.
      - serious
      - A run of bad slots or unknown words, or of training words, while in
        service is a link fault that resets the link like a clock loss.
-     - ``make test-link``: training run and bad slots phases. Planned:
-       short_clock_stop, a top-level test that stops a link clock for less
-       than 1.3 us in mid-traffic.
+     - ``make test-link``: training run and bad slots phases.
+       ``make test-top-full``: link_short_stop, stops of 0.3 and 1.0 us in
+       mid-traffic that slip the word boundary or one lane, and
+       link_stop_unslipped, the same stops with no slip, which are no fault.
    * - S5
      - After a host link reset the receiver ended the restart on the first
        training pattern it saw. Training pairs also appear in ordinary gaps,

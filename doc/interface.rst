@@ -81,11 +81,13 @@ Bits       Meaning
 [7:0]      ``crc8`` over bits [31:8], run as 24 bits
 =========  ==================================================================
 
-The count is the number of cells taken off the wire since the restart (good
-cells, cells with a bad CRC, and cells found lost from the idle words' sent
-count) less the cells still in the link FIFO. The emulator may send a cell
-only while ``sent_count - count`` (modulo 65,536) is below 128. A corrupted
-credit word costs nothing, because the next one carries the whole count.
+The count is the ``sent_count`` of the last good idle word plus the cells
+with a good CRC received since, less the cells still in the link FIFO. It
+starts from zero at the restart. A cell with a bad CRC and a lost cell are
+therefore credited by the next good idle word, and a slot that the emulator
+did not send is never credited. The emulator may send a cell only while
+``sent_count - count`` (modulo 65,536) is below 128. A corrupted credit word
+costs nothing, because the next one carries the whole count.
 
 Restart
 ~~~~~~~
@@ -153,6 +155,39 @@ port past its quota is dropped (reason port quota). A frame whose bridge
 stops being ready while the lane moves it is dropped (reason bridge not
 ready), and a frame with an uncorrectable ECC error in any row is written
 with ``bad`` on its last beat and dropped (reason ECC).
+
+Cells of one context on both links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the prototype stops the emulator from sending cells of one context
+on both links. The core then applies the rules above to the cells in the
+order in which it starts their operations. The cells of one link keep their
+order. Between the links the order is free: the core takes one cell per
+operation, alternates between the links when both lookahead queues hold a
+cell, and each link FIFO can delay its cells by up to 128 cells. A cell on
+link B can therefore be processed before an earlier cell on link A.
+
+Nothing else changes. A frame is completed only from cells processed in
+sequence order, so it leaves whole and in order or is dropped and counted,
+and every slot is freed. Each cell processed out of sequence counts once in
+``SEQUENCE_GAPS`` and ends the open frame (reason sequence). Until the next
+first cell, every cell that is not first is then an orphan cell (rule 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Order in which the core processes the cells
+     - Counters
+   * - In sequence order, for example frame F1 on link A and frame F2 on link
+       B sent after F1 has left, or the cells of one frame on alternate
+       links, each sent after the one before was processed
+     - As on one link. Every frame is queued and sent, and no drop or gap is
+       counted.
+   * - F1 (sequence 0 to 2) on link A and F2 (3 to 5) on link B at once,
+       processed in the order 0, 3, 1, 4, 2, 5
+     - ``SEQUENCE_GAPS`` 5, ``DROP_SEQUENCE`` 2, ``DROP_ORPHAN`` 4,
+       ``DROPPED_CELLS`` 4, ``CELLS_ACCEPTED`` 2, no frame queued
 
 Core ports
 ----------

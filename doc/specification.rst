@@ -57,7 +57,9 @@ You can follow one cell through the design in nine steps.
    preamble, padding, FCS and a 12-byte gap.
 
 Sequence numbers count cells per context, and the core does not reorder cells.
-The emulator must therefore send all cells of a context on one link.
+The emulator must therefore send all cells of a context on one link. What the
+core does with a context whose cells arrive on both links is given in the
+Interface document, section Cells of one context on both links.
 
 Links and credits
 -----------------
@@ -69,18 +71,24 @@ words on its two output pairs. A corrupted credit word costs nothing, because
 the next one carries the whole count. The formats are in the Interface
 document, sections Link format and Credit back-channel.
 
-The receiver counts a slot as taken off the wire whether its CRC is good or
-bad. A cell dropped for a bad CRC therefore returns its credit, and a run of
-CRC errors cannot shrink the window of the emulator.
+A cell dropped for a bad CRC returns its credit, so a run of CRC errors
+cannot shrink the window of the emulator. The credit comes back with the next
+good idle word, not with the slot itself, because a slot with a bad CRC may be
+an idle word corrupted into a cell start. A credit for such a slot would be a
+credit for a cell that was never sent, and with the FIFO full the emulator
+would then send one cell more than the FIFO holds. A good slot returns its
+credit at once.
 
 A cell whose start word is corrupted is not seen at all, and an idle word
 corrupted into a cell start looks like a slot that the emulator did not send.
-To correct both, the receiver replaces its wire count with ``sent_count`` at
-each good idle word. When ``sent_count`` is ahead, the difference is added to
-``LOST_CELLS_A`` or ``LOST_CELLS_B``. When it is behind, the count steps back,
-and the spurious slot shows only as one CRC drop. The emulator sends an idle
-word at least once after every eight cells, and a credit error lasts only
-until the next good idle word.
+To correct both, the receiver takes its counts from ``sent_count`` at each
+good idle word. When ``sent_count`` is ahead of the slots seen, the difference
+is added to ``LOST_CELLS_A`` or ``LOST_CELLS_B``. When it is behind, the
+spurious slot shows only as one CRC drop. When the spurious slot covers the
+start word of a cell that the emulator did send, that cell is lost with it,
+and the pair shows as one CRC drop and no lost cell. The emulator sends an
+idle word at least once after every eight cells, so a lost or bad cell holds
+back its credit for at most eight cells.
 
 Restart
 ~~~~~~~

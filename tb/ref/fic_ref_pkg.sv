@@ -109,6 +109,7 @@ package fic_ref_pkg;
     int        next_sequence[int];
     int        next_serial[int];
     int        link_of[int];
+    bit        both_links[int];        // contexts sent on either link on purpose
     longint    cells_built;
 
     // build every cell of one frame and append it to the link queue
@@ -122,7 +123,7 @@ package fic_ref_pkg;
       context_number = (source << 3) | priority_level;
 
       // every cell of a context goes on one link, or its order at the core is undefined
-      if (link_of.exists(context_number) && link_of[context_number] != link)
+      if (link_of.exists(context_number) && link_of[context_number] != link && !both_links.exists(context_number))
         $fatal(1, "traffic: source %0d priority %0d sent on both links", source, priority_level);
       link_of[context_number] = link;
       if (!next_sequence.exists(context_number)) next_sequence[context_number] = 0;
@@ -208,6 +209,11 @@ package fic_ref_pkg;
     function int pending(int link);
       return queue[link].size();
     endfunction
+
+    // hold the cells of a link queue from one index on until a time into the phase
+    function void hold_from(int link, int index, real hold);
+      for (int i = index; i < queue[link].size(); i++) queue[link][i].hold_time = hold;
+    endfunction
   endclass
 
   // reference model and scoreboard
@@ -227,6 +233,8 @@ package fic_ref_pkg;
     longint     order;
     bit         exact = 1'b1;
     bit         lenient_order;          // missing frames allowed, checked by conservation
+    bit         core_order[int];        // contexts whose cells are applied in the order the core takes them
+    ref_cell    at_link[LINKS][$];
     int         map_history[int][$];
     int         map_position[int];
     string      errors[$];
@@ -292,11 +300,6 @@ package fic_ref_pkg;
 
     // one cell leaves the emulator
     function void cell_sent(ref_cell entry, cell_fate_t fate);
-      ref_context state;
-      cell_header_t header;
-      int count;
-
-      header = entry.header;
       if (verbose > 1) $display("[%0t] REF %s fate %s", $time, entry.describe(), fate.name());
       case (fate)
         FATE_CRC_BAD: begin
@@ -311,6 +314,46 @@ package fic_ref_pkg;
         default: ;
       endcase
 
+      // the order between the links is set at the core, so wait for it
+      if (fate == FATE_DELIVERED && core_order.exists(entry.context_number())) begin
+        at_link[entry.link].push_back(entry);
+        return;
+      end
+      apply_cell(entry, fate);
+    endfunction
+
+    // an idle word taken for a cell start makes a slot that fails its CRC
+    function void spurious_slot(int link);
+      crc_drops[link]++;
+    endfunction
+
+    // the core starts an operation on a cell; only contexts in core_order are applied here
+    function void cell_taken(int link, cell_header_t header);
+      ref_cell entry;
+      int context_number;
+      context_number = int'({header.source, header.priority_level});
+      if (!core_order.exists(context_number)) return;
+      if (at_link[link].size() == 0) begin
+        error($sformatf("core took a cell of source %0d priority %0d sequence %0d from link %0d, none was sent",
+                        header.source, header.priority_level, header.sequence_number, link));
+        return;
+      end
+      entry = at_link[link].pop_front();
+      if (entry.header != header) begin
+        error($sformatf("core took %0d/%0d sequence %0d from link %0d, expected %s", header.source,
+                        header.priority_level, header.sequence_number, link, entry.describe()));
+        return;
+      end
+      apply_cell(entry, FATE_DELIVERED);
+    endfunction
+
+    // the reassembly rules for one cell
+    function void apply_cell(ref_cell entry, cell_fate_t fate);
+      ref_context state;
+      cell_header_t header;
+      int count;
+
+      header = entry.header;
       state = lookup(entry.context_number());
       if (fate == FATE_UNCERTAIN) begin
         exact = 1'b0;

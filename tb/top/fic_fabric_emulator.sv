@@ -46,6 +46,12 @@ module fic_fabric_emulator
   real    stall_limit = 1_000_000.0;
   int     stop_after_slot_word = -1;
   real    stop_duration = 10_000.0;
+  bit     stop_restarts = 1'b1;        // the stop is expected to restart the link
+  int     stop_slip_quarters[10];      // added to each lane's skew when the clock returns
+  int     idle_as_start;               // idle words still to be sent as cell starts
+  bit     hold_after_spurious = 1'b0;  // start no cell inside a spurious slot, then send two training pairs
+  int     credit_slack = 0;            // cells allowed beyond the credit window, zero unless planted
+  int     next_idle_ahead = 0;         // added once to the count of the next good idle word
 
   // state seen by the testbench
   emulator_state_t state = WAIT_RESTART;
@@ -62,6 +68,10 @@ module fic_fabric_emulator
   real    first_credit_time = -1.0;
   real    last_credit_change;
   bit     stop_done;
+  real    clock_return_time = -1.0;
+  longint spurious_slots;
+  longint swallowed_cells;
+  longint good_idles;
 
   // cell slot in flight
   ref_cell     slot_cell;
@@ -72,6 +82,9 @@ module fic_fabric_emulator
   bit          pair_pending;
   int          gap_pairs;
   int          restarts_in_acknowledge;
+  int          spurious_words;
+  int          spurious_pairs;
+  bit          slot_swallowed;
 
   // bit stream
   logic [39:0] current_word;
@@ -84,15 +97,37 @@ module fic_fabric_emulator
 
   function automatic logic [39:0] idle_word();
     logic [39:0] word;
-    word = {LINK_IDLE, sent_count, crc8({16'h0, sent_count}, 16)};
+    logic [15:0] count;
+    count = sent_count;
+    word = {LINK_IDLE, count, crc8({16'h0, count}, 16)};
     idle_words++;
     cells_since_idle = 0;
     gap_pairs = 0;
+
+    // An idle word turned into a cell start opens a slot at the receiver over the next 13 words.
+    if (idle_as_start > 0 && spurious_words == 0) begin
+      idle_as_start--;
+      word[39:24] = LINK_CELL_START;
+      spurious_words = LINK_SLOT_WORDS;
+      spurious_pairs = hold_after_spurious ? 2 : 0;
+      spurious_slots++;
+      if (model != null) model.spurious_slot(LINK);
+      return word;
+    end
+    if (spurious_words > 0) return word;
+
     if (corrupt_idle_percent > 0 && $urandom_range(99) < corrupt_idle_percent) begin
       logic [5:0] position;
       position = 6'(24 + $urandom_range(15));
       word[position] = ~word[position];
       corrupted_idles++;
+    end else begin
+      if (next_idle_ahead != 0) begin
+        count = sent_count + 16'(next_idle_ahead);
+        word = {LINK_IDLE, count, crc8({16'h0, count}, 16)};
+        next_idle_ahead = 0;
+      end
+      good_idles++;
     end
     return word;
   endfunction
@@ -111,6 +146,7 @@ module fic_fabric_emulator
 
   function automatic cell_fate_t fate_of(ref_cell entry);
     if (uncertain_window) return FATE_UNCERTAIN;
+    if (slot_swallowed) return FATE_ABORTED;
     if (entry.corrupt_crc) return FATE_CRC_BAD;
     return FATE_DELIVERED;
   endfunction
@@ -124,6 +160,7 @@ module fic_fabric_emulator
 
   // choose the next 40-bit word
   function automatic logic [39:0] next_word();
+    if (spurious_words > 0) spurious_words--;
     if (pair_pending) begin
       pair_pending = 1'b0;
       return LINK_TRAIN_1;
@@ -168,11 +205,21 @@ module fic_fabric_emulator
         // idle at least once every eight cells
         if (cells_since_idle >= idle_every) return idle_word();
 
+        // a held spurious slot covers gap words, and two training pairs follow it
+        if (spurious_words > 0 && hold_after_spurious) return idle_word();
+        if (spurious_pairs > 0) begin
+          spurious_pairs--;
+          pair_pending = 1'b1;
+          return LINK_TRAIN_0;
+        end
+
         // start a cell when credits allow
         outstanding = sent_count - credit_count;
-        if (cell_ready() && outstanding < 16'(LINK_FIFO_CELLS)) begin
+        if (cell_ready() && outstanding < 16'(LINK_FIFO_CELLS + credit_slack)) begin
           slot_cell = traffic.queue[LINK].pop_front();
           load_slot(slot_cell);
+          slot_swallowed = spurious_words > 0;
+          if (slot_swallowed) swallowed_cells++;
           sent_count++;
           cells_sent++;
           cells_since_idle++;
@@ -347,14 +394,26 @@ module fic_fabric_emulator
 
   // stop the forwarded clock mid-slot, then bring it back
   task automatic stop_clock();
+    real stopped_at;
     #(UNIT_INTERVAL * 2.0);
-    uncertain_window = 1'b1;
-    expect_restart = 1'b1;
+    if (stop_restarts) begin
+      uncertain_window = 1'b1;
+      expect_restart = 1'b1;
+    end
     clock_stopped = 1'b1;
+    stopped_at = $realtime;
     $display("[%0t] link %0d: forwarded clock stopped in slot word %0d", $time, LINK, stop_after_slot_word);
     #(stop_duration);
+
+    // slip lanes by whole bits as the clock comes back
+    foreach (skew_quarters[lane]) begin
+      skew_quarters[lane] += stop_slip_quarters[lane];
+      stop_slip_quarters[lane] = 0;
+    end
     clock_stopped = 1'b0;
-    $display("[%0t] link %0d: forwarded clock running again", $time, LINK);
+    clock_return_time = $realtime;
+    $display("[%0t] link %0d: forwarded clock running again after %0.2f us", $time, LINK,
+             (clock_return_time - stopped_at) / 1000.0);
   endtask
 
 endmodule

@@ -7,7 +7,7 @@ module fic_link_credit
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    in_service,
-  input  logic [15:0]             wire_count,
+  input  logic [15:0]             taken_count,
   input  logic [POINTER_BITS-1:0] cells_held,
   output logic                    credit_bit
 );
@@ -28,7 +28,7 @@ module fic_link_credit
       held_sample <= '0;
       count       <= '0;
     end else begin
-      wire_sample <= wire_count;
+      wire_sample <= taken_count;
       held_sample <= cells_held;
       count       <= wire_sample - {8'h00, held_sample};
     end

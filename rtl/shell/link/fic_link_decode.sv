@@ -19,7 +19,7 @@ module fic_link_decode
 
   output logic                 in_service,
   output logic                 fault,
-  output logic [15:0]          wire_count,
+  output logic [15:0]          taken_count,
   output logic [31:0]          crc_drops_gray,
   output logic [31:0]          lost_cells_gray
 );
@@ -60,6 +60,7 @@ module fic_link_decode
   logic                 late_slot_bad;
   logic                 late_slot_good;
   logic [4:0]           training_run;
+  logic [15:0]          wire_count;
   logic [15:0]          idle_count_ahead;
   logic [15:0]          lost_add;
   logic [31:0]          lost_target;
@@ -237,6 +238,17 @@ module fic_link_decode
         wire_count <= wire_count + 16'd1;
       end
     end
+  end
+
+  // Credit a slot with a bad CRC only from the next good idle word. The slot may be an idle
+  // word taken for a cell start, and counting it at once would grant a credit for no cell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      taken_count <= '0;
+    else if (in_service && idle_seen)
+      taken_count <= idle_count;
+    else if (slot_end && slot_counted && slot_good)
+      taken_count <= taken_count + 16'd1;
   end
 
   // Detect runs of bad slots and training. A slot result is taken a clock

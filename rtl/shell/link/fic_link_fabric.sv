@@ -38,7 +38,7 @@ module fic_link_fabric
   logic [1:0]              beat_index;
   logic [BEAT_BITS-1:0]    beat_data;
   logic                    cell_commit;
-  logic [15:0]             wire_count;
+  logic [15:0]             taken_count;
   logic [31:0]             crc_drops_gray;
   logic [31:0]             lost_cells_gray;
   logic [31:0]             crc_drops_gray_core;
@@ -88,7 +88,7 @@ module fic_link_fabric
     .cell_commit     (cell_commit),
     .in_service      (in_service),
     .fault           (fault),
-    .wire_count      (wire_count),
+    .taken_count     (taken_count),
     .crc_drops_gray  (crc_drops_gray),
     .lost_cells_gray (lost_cells_gray)
   );
@@ -116,7 +116,7 @@ module fic_link_fabric
     .clk        (link_clk),
     .rst_n      (link_rst_n),
     .in_service (in_service),
-    .wire_count (wire_count),
+    .taken_count (taken_count),
     .cells_held (cells_held),
     .credit_bit (credit_bit)
   );

@@ -1,0 +1,36 @@
+# Link fault runs of the top-level testbench
+
+TOP_FULL_RUNS += \
+  'link_stops:+scale=2 +tests=link_short_stop,link_stop_unslipped +verilator+seed+$(TOP_SEED)' \
+  'link_words:+scale=2 +tests=link_idle_as_start,link_shared_context +verilator+seed+$(TOP_SEED)'
+
+# Each planted fault must fail its test with the check it was planted for
+LINKFAULT_PLANTS := \
+  'fault_masked:link_short_stop:not back in service' \
+  'loss_unrecorded:link_short_stop:does not show link 0 lost' \
+  'core_reset:link_short_stop:the core was reset' \
+  'unslipped_slip:link_stop_unslipped:restarted after' \
+  'idle_count_ahead:link_idle_as_start:LOST_CELLS_A rose' \
+  'idle_ignored:link_idle_as_start:credit count' \
+  'credit_slack:link_idle_as_start:FIFO overrun' \
+  'send_order:link_shared_context:counter COUNT_' \
+  'taken_link_swapped:link_shared_context:core took'
+
+.PHONY: test-top-linkfault-plants
+test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb
+	@mkdir -p $(TOP_BUILD)/linkfault
+	@echo "top: planted link faults, three at a time, each must be caught"
+	@count=0; for plant in $(LINKFAULT_PLANTS); do \
+	  name=$${plant%%:*}; rest=$${plant#*:}; test=$${rest%%:*}; \
+	  echo "top: plant $$name in $$test"; \
+	  ( $< +tests=$$test +link_fault_plant=$$name +verilator+seed+$(TOP_SEED) \
+	      > $(TOP_BUILD)/linkfault/$$name.log 2>&1; echo $$? > $(TOP_BUILD)/linkfault/$$name.status ) & \
+	  count=$$((count + 1)); [ $$((count % 3)) -eq 0 ] && wait; \
+	done; wait
+	@caught=0; missed=0; for plant in $(LINKFAULT_PLANTS); do \
+	  name=$${plant%%:*}; rest=$${plant#*:}; message=$${rest#*:}; \
+	  log=$(TOP_BUILD)/linkfault/$$name.log; status=$$(cat $(TOP_BUILD)/linkfault/$$name.status 2> /dev/null || echo 0); \
+	  if [ "$$status" -ne 0 ] && grep -q "ERROR.*$$message" $$log; then \
+	    echo "plant $$name caught: $$(grep -m1 "ERROR.*$$message" $$log)"; caught=$$((caught + 1)); \
+	  else echo "plant $$name was not caught, log $$log"; missed=$$((missed + 1)); fi; \
+	done; echo "$$caught passed, $$missed failed"; [ $$missed -eq 0 ]

@@ -114,9 +114,7 @@ These are known issues. Each stays listed until it is fixed.
   a Yosys netlist of the top, which can show X where the source would not.
 - Not run yet: the full-length rate runs, the smoke test on the synthesized
   netlist, the tests for R5 (double-bit error in a head cell), R10
-  (2,048 partial frames at the timeout cap), a link clock stop shorter than
-  1.3 us at the top level, an idle word corrupted into a cell start, and the
-  one-cell overload run.
+  (2,048 partial frames at the timeout cap), and the one-cell overload run.
 - CI takes about 25 minutes on this machine, above
   the 20 minutes aimed at; the cycle match builds the top-level testbench a
   second time.

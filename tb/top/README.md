@@ -7,7 +7,8 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | Target | What it runs |
 |---|---|
 | `make test-top` | the smoke set, one simulation after one reset |
-| `make test-top-full` | every test and every case file, in four simulations |
+| `make test-top-full` | every test and every case file, one simulation per run listed in `TOP_FULL_RUNS` |
+| `make test-top-linkfault-plants` | each planted link fault, which must fail its test |
 | `make test-ref` | the reference model self-test, then a planted fault that must fail |
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
@@ -21,7 +22,7 @@ The stand-in (`fic_top_standin.sv`, built with `FIC_TOP_STANDIN` defined) decode
 
 | Model | Behavior |
 |---|---|
-| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. |
+| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can also slip lanes by whole bits as its clock returns, and send an idle word as a cell start, in which case a cell that starts in the next 13 words is lost with the spurious slot. |
 | SRAM | 256K x 36, pipelined and no-turnaround. Read data is driven after the edge that follows the address and sampled at the next one. Write data is taken two edges after its address. Byte writes, CEN, ADV/LD with a linear burst, and deselect are modelled. Board and data-sheet delays are assumed figures (clock and data flight 0.5 ns, clock to data 3.0 ns, hold 1.3 ns). |
 | RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. |
 | USB FIFO | 60 MHz synchronous FIFO mode. Register writes send `57`, address high, address low and data bytes 3 to 0, and expect `4B`. Reads send `52` and the address and expect four data bytes. RXF# and TXE# stall at random. |
@@ -48,6 +49,16 @@ The reference model reads the reassembly rules as follows where the rules leave 
 - A first cell ends a discard and starts a new frame.
 - A cell that finds the free list empty drops its frame once, as buffer full. The exact tests never fill the buffer.
 
+Monitors on the design's internals run in every test against `fic_top` (not against the stand-in):
+
+| Monitor | Fails when |
+|---|---|
+| Link FIFO level | a link FIFO holds more than 128 cells, or refuses a good cell for want of room (an overrun, which no counter shows) |
+| Core reset | counted on every fall of the core reset, for tests that must not reset the core |
+| Operation order | the core starts an operation on a cell of a context sent on both links that is not the next such cell sent on its link |
+
+For contexts sent on both links on purpose, the reference model applies the rules in the order in which the core starts the operations, taken from the operation order monitor, because that order is free between the links (Interface document, section Cells of one context on both links). The counters stay exact.
+
 ## Tests
 
 | Test | What it does |
@@ -67,8 +78,26 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `r3_ethernet_reset` | Resets the Ethernet domain while port 0 is sending a frame (R3). |
 | `host_reset` | Stops the host clock for 5 us (`+host_stop_ns`) after three bytes of a write, then reads the register at once. |
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
+| `link_short_stop` | Stops link A's clock for 0.3 us and slips every lane by a bit, then link B's for 1.0 us and slips one lane. Each must show as a link fault in `STATUS` and `LINK_LOSSES_A/B`, and the link must be in service within 1 ms of its clock returning, without a core reset. Conservation. |
+| `link_stop_unslipped` | Stops link A's clock for 0.3 and 1.0 us with no slip. The link must stay in service with no loss, and every counter is exact. |
+| `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
+| `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, two frames at once on the two links, and shared contexts in full traffic on both links. Every counter is exact against the order the core took. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
+
+The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make test-top-linkfault-plants` requires each to fail its test with the message of the check it was planted for:
+
+| Plant | Test | Fault | Caught by |
+|---|---|---|---|
+| `fault_masked` | `link_short_stop` | the core does not see the receiver's fault | link not back in service within 1 ms |
+| `loss_unrecorded` | `link_short_stop` | the link supervisor restarts the link but records no loss | the lost bit of `STATUS`, `LINK_LOSSES_A/B` |
+| `core_reset` | `link_short_stop` | a core reset after the first stop | the core reset monitor |
+| `unslipped_slip` | `link_stop_unslipped` | a lane slips on a stop that must not slip | the link restarts |
+| `idle_count_ahead` | `link_idle_as_start` | an idle word whose count is one ahead of the cells sent | `LOST_CELLS_A` after the next good idle word |
+| `idle_ignored` | `link_idle_as_start` | the receiver ignores idle words | the credit count of a quiet link |
+| `credit_slack` | `link_idle_as_start` | the emulator sends one cell past its credit window | the link FIFO level monitor |
+| `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters |
+| `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 
 ## Case files
 
