@@ -572,10 +572,14 @@ alone affects only that domain and the crossings it owns.
        (reason egress reset). A frame that a lane is moving at the time is
        dropped as bridge not ready. Frames still in the core stay queued.
        For ``SHELL_CONTROL[1]`` the MACs first stop at their next frame
-       boundary, and the reset is asserted once all eight are idle, at least
-       8 and at most 1,024 core clocks (20.5 us) after the write, so no frame
-       is cut on the wire. A lock loss or the pin resets at once, and a frame
-       on the wire then ends without a valid FCS.
+       boundary, and the reset is asserted once all eight have been idle for
+       8 core clocks, and at most 1,024 core clocks (20.5 us) after the write.
+       No frame is then cut on the wire, and the count of the last frame sent
+       has reached the core before the reset. The pin resets at once. A lock
+       loss resets the domain within 12 core clocks (240 ns), and at once if
+       the core PLL is unlocked as well. The MACs have no clock in that time,
+       and the delay lets the count of a frame that has just left reach the
+       core. A frame on the wire then ends without a valid FCS.
    * - Host
      - ``reset_n`` pin, host clock loss
      - The command in flight is discarded without a reply. Core and shell

@@ -124,6 +124,9 @@ module EHXPLLL #(
   int      generation;
   logic    locked;
 
+  // Set by a testbench to hold the PLL out of lock, as a lost reference would
+  bit      unlock_hold;
+
   initial begin
     reference_period = 0.0;
     last_edge        = 0.0;
@@ -132,6 +135,7 @@ module EHXPLLL #(
     steady_edges     = 0;
     generation       = 0;
     locked           = 1'b0;
+    unlock_hold      = 1'b0;
   end
 
   // measure the reference and lock after 32 steady periods
@@ -143,7 +147,7 @@ module EHXPLLL #(
       period    = $realtime - last_edge;
       last_edge = $realtime;
 
-      if (RST) begin
+      if (RST || unlock_hold) begin
         locked       = 1'b0;
         steady_edges = 0;
       end else if (reference_period > 0.0 && period > 0.99 * reference_period
@@ -173,7 +177,7 @@ module EHXPLLL #(
     forever begin
       wait (locked);
       #(reference_period / 2.0);
-      if (RST || $realtime - last_edge > 2.0 * reference_period) begin
+      if (RST || unlock_hold || $realtime - last_edge > 2.0 * reference_period) begin
         locked       = 1'b0;
         steady_edges = 0;
       end

@@ -31,6 +31,10 @@ module fic_rgmii_receiver
   longint       frames;
   longint       fragments;
 
+  // frames that a reset may cut, set by the testbench; each ends without a valid FCS
+  int           cuts_allowed;
+  longint       cut_frames;
+
   function automatic void report(string text);
     if (model != null) model.error($sformatf("port %0d: %s", PORT, text));
     else $display("[%0t] ERROR port %0d: %s", $time, PORT, text);
@@ -52,21 +56,22 @@ module fic_rgmii_receiver
     logic [31:0] crc;
     logic [31:0] fcs;
     int length;
+    string problems[$];
 
     frames++;
     length = bytes.size() - 8;
     for (int i = 0; i < 7; i++)
       if (i >= bytes.size() || bytes[i] != 8'h55) begin
-        report($sformatf("preamble byte %0d is wrong", i));
+        problems.push_back($sformatf("preamble byte %0d is wrong", i));
         frame_error = 1'b1;
         break;
       end
     if (bytes.size() < 8 || bytes[7] != 8'hD5) begin
-      report("no SFD");
+      problems.push_back("no SFD");
       frame_error = 1'b1;
     end
     if (length < MINIMUM_FRAME || length > MAXIMUM_FRAME) begin
-      report($sformatf("fragment: frame of %0d bytes with FCS", length));
+      problems.push_back($sformatf("fragment: frame of %0d bytes with FCS", length));
       frame_error = 1'b1;
     end
     if (!frame_error) begin
@@ -74,10 +79,17 @@ module fic_rgmii_receiver
       crc = ethernet_crc(data, data.size());
       fcs = {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3], bytes[bytes.size() - 4]};
       if (crc != fcs) begin
-        report($sformatf("fragment or damaged frame: FCS %08h, computed %08h, %0d bytes", fcs, crc, length));
+        problems.push_back($sformatf("fragment or damaged frame: FCS %08h, computed %08h, %0d bytes", fcs, crc, length));
         frame_error = 1'b1;
       end
     end
+    if (frame_error && cuts_allowed > 0) begin
+      cuts_allowed--;
+      cut_frames++;
+      $display("[%0t] port %0d: frame of %0d bytes cut by a reset", $time, PORT, bytes.size());
+      return;
+    end
+    foreach (problems[i]) report(problems[i]);
     if (frame_error) fragments++;
     else if (model != null) model.frame_received(PORT, data);
   endfunction

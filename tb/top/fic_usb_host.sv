@@ -141,6 +141,35 @@ module fic_usb_host
     from_fpga.delete();
   endtask
 
+  // send a read and return once its first reply byte is in, leaving the rest in flight
+  task automatic read_until_reply(input logic [15:0] address, output bit ok);
+    from_fpga.delete();
+    to_fpga.push_back(COMMAND_READ);
+    to_fpga.push_back(address[15:8]);
+    to_fpga.push_back(address[7:0]);
+    wait_reply(1, ok);
+    transactions++;
+    if (!ok) report($sformatf("no reply to a read of %03h", address));
+  endtask
+
+  // stop the bridge clock with nothing queued; the chip drops what it holds
+  task automatic stop_clock(input real duration);
+    clock_stopped = 1'b1;
+    to_fpga.delete();
+    from_fpga.delete();
+    host_rxf_n = 1'b1;
+    data_out = 8'h00;
+    $display("[%0t] host: clock stopped", $time);
+    #(duration);
+    clock_stopped = 1'b0;
+    $display("[%0t] host: clock running again", $time);
+  endtask
+
+  // the FPGA was reset under the chip; its half-read reply is dropped
+  function automatic void drop_reply();
+    from_fpga.delete();
+  endfunction
+
   // stop the bridge clock part way through a write; the chip drops what it holds
   task automatic stop_clock_in_write(input logic [15:0] address, input logic [31:0] value,
                                      input real duration);

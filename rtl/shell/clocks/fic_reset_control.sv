@@ -42,11 +42,15 @@ module fic_reset_control (
 
   // A commanded Ethernet reset first holds every MAC at its next frame boundary and waits for
   // all of them to go idle, so no frame is cut on the wire. A lock loss still resets at once.
+  // The MACs must stay idle for the settle time before the reset, because the count of a frame
+  // that has just left takes about five core clocks to reach the bridge's core side, and a reset
+  // inside that window reports the frame as discarded although it was sent.
   localparam int HOLD_SETTLE_CLOCKS  = 8;
   localparam int HOLD_TIMEOUT_CLOCKS = 1024;
 
   logic        ethernet_stopping;
   logic [10:0] ethernet_stop_clocks;
+  logic [3:0]  ethernet_idle_clocks;
   logic        ethernet_hold_request;
   logic [7:0]  ethernet_idle_seen;
 
@@ -63,6 +67,7 @@ module fic_reset_control (
     if (!shell_rst_n) begin
       ethernet_stopping     <= 1'b0;
       ethernet_stop_clocks  <= '0;
+      ethernet_idle_clocks  <= '0;
       ethernet_hold_request <= 1'b0;
       ethernet_command      <= 1'b0;
     end else begin
@@ -71,10 +76,17 @@ module fic_reset_control (
         ethernet_stopping     <= 1'b1;
         ethernet_hold_request <= 1'b1;
         ethernet_stop_clocks  <= '0;
+        ethernet_idle_clocks  <= '0;
       end else if (ethernet_stopping) begin
         ethernet_stop_clocks <= ethernet_stop_clocks + 1'b1;
-        if ((ethernet_stop_clocks >= 11'(HOLD_SETTLE_CLOCKS) && &ethernet_idle_seen)
-            || ethernet_stop_clocks == 11'(HOLD_TIMEOUT_CLOCKS)) begin
+
+        // count clocks with every MAC idle, restarting on any frame
+        if (!(&ethernet_idle_seen))
+          ethernet_idle_clocks <= '0;
+        else if (ethernet_idle_clocks != 4'(HOLD_SETTLE_CLOCKS))
+          ethernet_idle_clocks <= ethernet_idle_clocks + 1'b1;
+
+        if (ethernet_idle_clocks == 4'(HOLD_SETTLE_CLOCKS) || ethernet_stop_clocks == 11'(HOLD_TIMEOUT_CLOCKS)) begin
           ethernet_stopping     <= 1'b0;
           ethernet_hold_request <= 1'b0;
           ethernet_command      <= 1'b1;
@@ -105,9 +117,41 @@ module fic_reset_control (
   );
 
   // Ethernet
-  logic ethernet_request_n;
+  // A lock loss resets the domain some core clocks late. The MACs have no clock by then, and
+  // the delay lets the count of a frame that has just left reach the bridges' core side, which
+  // would otherwise report the frame as discarded although it was sent. The delay runs on the
+  // core clock, so a loss while the core PLL is also unlocked resets at once.
+  localparam int LOCK_LOSS_CLOCKS = 8;
 
-  assign ethernet_request_n = reset_n && ethernet_locked && !ethernet_command;
+  logic       ethernet_lock_seen;
+  logic [3:0] ethernet_unlocked_clocks;
+  logic       ethernet_lock_lost;
+  logic       ethernet_request_n;
+
+  fic_bit_sync ethernet_lock_sync (
+    .clk      (core_clk),
+    .rst_n    (shell_rst_n),
+    .async_in (ethernet_locked),
+    .sync_out (ethernet_lock_seen)
+  );
+
+  // count out every loss, however short, then hold until lock returns
+  always_ff @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) begin
+      ethernet_unlocked_clocks <= '0;
+      ethernet_lock_lost       <= 1'b1;
+    end else if (ethernet_unlocked_clocks == 4'(LOCK_LOSS_CLOCKS)) begin
+      ethernet_unlocked_clocks <= '0;
+      ethernet_lock_lost       <= 1'b1;
+    end else if (!ethernet_lock_seen || ethernet_unlocked_clocks != '0) begin
+      ethernet_unlocked_clocks <= ethernet_unlocked_clocks + 1'b1;
+    end else begin
+      ethernet_lock_lost <= 1'b0;
+    end
+  end
+
+  assign ethernet_request_n = reset_n && !ethernet_command && !ethernet_lock_lost
+                              && (ethernet_locked || core_locked);
 
   fic_reset_sync ethernet_reset (
     .clk         (ethernet_clk),

@@ -7,9 +7,10 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | Target | What it runs |
 |---|---|
 | `make test-top` | the smoke set, one simulation after one reset |
-| `make test-top-full` | every test and every case file, in four simulations |
+| `make test-top-full` | every test and every case file, one simulation per run in `TOP_FULL_RUNS`, side by side |
 | `make test-ref` | the reference model self-test, then a planted fault that must fail |
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
+| `make test-boundary-plants` | each planted boundary fault in its own simulation, each of which must fail with its own check |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
 
@@ -67,8 +68,42 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `r3_ethernet_reset` | Resets the Ethernet domain while port 0 is sending a frame (R3). |
 | `host_reset` | Stops the host clock for 5 us (`+host_stop_ns`) after three bytes of a write, then reads the register at once. |
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
+| `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
+| `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
+| `reset_core_command`, `reset_core_lock` | Resets the core and SRAM domain in mid-frame, by `SHELL_CONTROL[0]` or by holding the core PLL out of lock for 5 us while a read of `ID` waits in the host bridge. That read must reach the core within 5 clocks of the reset ending. `TIMEOUT`, `STATUS`, `MAP_DATA` and the core counters read their defaults, `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` read zero, `FRAMES_SENT0-7` survive and the frames on the wire finish. New traffic waits in the link FIFOs, no cell is taken before tier 2 is initialized, and the first is taken within 8 clocks of core ready. The new traffic is checked exactly. |
+| `reset_ethernet_command`, `reset_ethernet_lock` | Resets the Ethernet domain while frames are on the wire, by `SHELL_CONTROL[1]` or by holding the egress PLL out of lock for 10 us. The intake counters stay exact, every queued frame is either sent or counted once as an egress reset or bridge-not-ready drop, and the links, the core and the shell counters carry on. A commanded reset comes 8 to 1,028 core clocks after the command and cuts no frame. A lock loss resets the domain within 12 core clocks and may cut the frames on the wire, each of which must end without a valid FCS. |
+| `reset_ethernet_frame_end` | Drops the egress PLL lock 30 ns after port 0 has sent the last byte of a frame, before that frame's sent count has crossed to the core. The frame must be counted as sent, in `FRAMES_SENT` and `FRAMES_SENT0`, and not as discarded, and the reset must come within 12 core clocks of the loss. |
+| `reset_host_clock` | Stops the host clock for 5 us after the first byte of a read reply. The rest of that reply must never arrive. The host domain resets 32 to 38 core clocks after the stop and leaves reset 64 to 128 core clocks after the clock returns, a command already waiting in the USB FIFO is read within 12 host clocks, and core registers and traffic are untouched (exact). |
+| `reset_pin` | Pulls `reset_n` for 2 us in mid-traffic while a read reply goes out and frames are on the wire. Every domain resets, a command waiting in the USB FIFO is read at once, the core and shell registers read their defaults, and new traffic is checked exactly. |
 
-Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
+Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge. The `reset_` tests also read the reset nets of every domain and fail if a domain that the specification keeps up was reset, or if the boundary checks behind the reset domain never ran during the reset.
+
+## Boundary checks
+
+`fic_boundary_checks.sv` watches every domain boundary port from inside the design. A check fails the running test when its port takes a transfer while the logic behind it is in reset. The first three failures of each check are printed as `ERROR boundary <check>: ...`, and the totals are printed when the simulation ends.
+
+| Check | Sampled on | Fails when |
+|---|---|---|
+| `link_fifo_write_a`, `link_fifo_write_b` | link clock | a beat is written or a cell committed while the receiver or the FIFO write side is in reset |
+| `link_fifo_read_a`, `link_fifo_read_b` | core clock | a beat is offered or taken while the core is in reset |
+| `t2_request`, `t2_response` | core clock | a tier-2 request or response while the core or the SRAM wrapper is in reset |
+| `egress_write_0` to `egress_write_7` | core clock | a beat is written into the bridge while its write side or the core is in reset |
+| `mac_0` to `mac_7` | both TXC edges | `TX_CTL` is not low once the MAC has been in reset at an Ethernet clock edge |
+| `host_fifo` | host clock | `RD#`, `WR#` or `OE#` is low, or the data bus is driven, while the host domain is in reset |
+| `register_bus_core`, `register_bus_shell` | core clock | a register request while the core, or the shell registers, are in reset |
+
+Each check is shown to fire by a planted fault, selected with `+plant_boundary=<check>` and off by default. `make test-boundary-plants` runs every plant in its own simulation, three at a time, and passes only if each run fails with the message of its own check. Port 0 stands for the eight ports.
+
+| Plant | Fault |
+|---|---|
+| `link_fifo_write_a`, `link_fifo_write_b` | holds the link's FIFO write side in reset for 40 link clocks from the first beat of a cell, with the receiver running |
+| `link_fifo_read_a`, `link_fifo_read_b` | offers a beat to the core for 4 clocks in the power-up reset |
+| `t2_request` | holds the SRAM wrapper in reset while the core initializes tier 2 |
+| `t2_response` | returns tier-2 data to the core for 2 clocks in the power-up reset |
+| `egress_write_0` | holds port 0's bridge write side in reset while its ready stays up, until the probe frame is written |
+| `mac_0` | raises port 0's transmit enable for 4 Ethernet clocks in the power-up reset |
+| `host_fifo` | pulls `RD#` low for 2 host clocks in the power-up reset |
+| `register_bus_core`, `register_bus_shell` | presents a register request for one clock in the power-up core or shell reset |
 
 ## Case files
 
