@@ -593,6 +593,12 @@ takes it from its own copy of the core reset synchronizer, released on the
 same core edge, so that the release does not ride on the core's reset net. A reset of one domain
 alone affects only that domain and the crossings it owns.
 
+The synchronizers of the shell, core, SRAM, Ethernet and host resets, and the
+registered reset commands that feed the core and Ethernet requests, start at
+their reset values when the FPGA is configured. The core, SRAM and Ethernet
+clocks come from PLLs and give no edge before lock, so these resets must not
+depend on an edge of the request.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 28 58

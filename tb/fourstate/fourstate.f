@@ -1,4 +1,5 @@
 +timescale+1ns/1ps
++define+FOURSTATE_NETLIST
 tb/primitives/BB.sv
 tb/primitives/CLKDIVF.sv
 tb/primitives/ECLKSYNCB.sv
@@ -8,4 +9,6 @@ tb/primitives/ODDRX1F.sv
 tb/primitives/OFS1P3BX.sv
 tb/primitives/OFS1P3DX.sv
 tb/fourstate/EHXPLLL.sv
+tb/fourstate/fourstate_link.sv
+tb/fourstate/fourstate_sram.sv
 tb/fourstate/fourstate_tb.sv

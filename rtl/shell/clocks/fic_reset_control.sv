@@ -35,6 +35,12 @@ module fic_reset_control (
   logic core_command;
   logic ethernet_command;
 
+  // Start both clear, because they gate the core and Ethernet requests before the PLL clocks run
+  initial begin
+    core_command     = 1'b0;
+    ethernet_command = 1'b0;
+  end
+
   always_ff @(posedge core_clk or negedge shell_rst_n) begin
     if (!shell_rst_n) core_command <= 1'b0;
     else              core_command <= core_reset_command;

@@ -13,6 +13,10 @@ module fic_reset_sync #(
 
   logic [STAGES-1:0] chain;
 
+  // Start asserted, as configuration leaves the flops. A chain whose clock comes from a PLL gets
+  // no clock edge before lock, so without this value it depends on seeing its reset edge.
+  initial chain = ASSERTED;
+
   // assert at once, release after STAGES clocks
   // A chain that holds the reset high drives its loads with no inverter LUT, and synthesis
   // cannot merge it with a plain chain on the same request.

@@ -41,6 +41,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make check-crossings` | Every clock crossing bounded from the routed delays |
 | `make bitstream` | ecppack of the committed seed |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
+| `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make full` | Every full-size result from committed files |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
@@ -65,6 +66,7 @@ Each figure names the commit it comes from.
 | Timing of the final RTL, seed 1 | Met: link A 166.2, link B 159.2, Ethernet 148.7, core 64.3, SRAM 208.6, host 206.7 MHz | 0f0b71e, `runs/pnr-release.md` |
 | Clock crossings on routed delays | 52 of 52 crossing groups within bounds at 5aa04fb, 56 of 56 at 0f0b71e | `runs/crossings.md`, `runs/pnr-release.md` |
 | Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
+| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both | `make fourstate`, `runs/fourstate.md` |
 | Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 203 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
 
 ### Open
@@ -96,13 +98,10 @@ These are known issues. Each stays listed until it is fixed.
   estimates; it was neither padded nor cut.
 - No host command resets the host domain; only the pin and a host clock loss
   do.
-- The four-state Icarus run (`make fourstate`, `runs/fourstate.md`) fails:
-  after reset the SRAM pins and both credit data outputs are unknown on every
-  sample, while the eight RGMII ports and the host pins are clean. The core's
-  tier-2 request valid was seen unknown; the source of the X has not been
-  traced. Icarus cannot read the sources directly (named struct patterns,
-  string and array parameters in the primitive models), so the run simulates
-  a Yosys netlist of the top, which can show X where the source would not.
+- The four-state run covers eight cells and no spill, and it simulates the
+  `read_slang` netlist, not the synthesized one. With random start values,
+  simulation checks in five core files fire at the first core edge, which is
+  still in reset (`runs/fourstate.md`).
 - Not run yet: the full-length rate runs, the smoke test on the synthesized
   netlist, the tests for R5 (double-bit error in a head cell), R10
   (2,048 partial frames at the timeout cap), a link clock stop shorter than
