@@ -38,15 +38,15 @@ forwarded clock runs at 300 MHz, and a bit is sent on each of its edges.
 
 A word's control field is ``word[39:24]``.
 
-==================  ==================  ==============================================
-Word                Control field       Payload ``word[23:0]``
-==================  ==================  ==============================================
-Cell start          ``C33C``            ``cell[511:488]``
-Idle                ``5A5A``            ``{sent_count[15:0], crc8(sent_count)}``
-Restart acknowledge ``6996``            ``A5A5A5``
-Training 0          whole word ``FF_FFFF_FFFF``
-Training 1          whole word ``11_1111_1111``
-==================  ==================  ==============================================
+===================  ==================  ==============================================
+Word                 Control field       Payload ``word[23:0]``
+===================  ==================  ==============================================
+Cell start           ``C33C``            ``cell[511:488]``
+Idle                 ``5A5A``            ``{sent_count[15:0], crc8(sent_count)}``
+Restart acknowledge  ``6996``            ``A5A5A5``
+Training 0           whole word          ``FF_FFFF_FFFF``
+Training 1           whole word          ``11_1111_1111``
+===================  ==================  ==============================================
 
 A cell occupies a slot of 14 words: the cell start word, then
 ``cell[487:8]`` in twelve words, most significant first, then
@@ -263,7 +263,7 @@ Address    Name                Meaning
 100-        COUNTERS           One 32-bit counter per index of ``counter_index_t``
 200-2FC    reserved            Per-priority drop counters
 300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable
-304        TRACE_STATUS        [0] stopped, [12:1] write index, [13] wrapped
+304        TRACE_STATUS        [0] stopped, [11:1] write index, [13] wrapped
 308        TRACE_INDEX         Record to read
 30C-314    TRACE_DATA0-2       Record bits [31:0], [63:32], [71:64]
 320-328    TRIGGER0            MATCH and MASK over record bits [47:16], POST records after the match
@@ -322,21 +322,256 @@ Register details:
 Trace records
 -------------
 
-=====================  =========================  =======================================
-Event                  Detail                     Extra
-=====================  =========================  =======================================
-CELL                   0                          Sequence number
-FRAME_QUEUED           0                          Frame bytes
-DROP (cell buffer)     Drop reason                Cells in the dropped frame
-DROP (egress)          Drop reason                Port
-RETIRE                 Timeout if it matched      ``{matched, stamp}``
-LINK_LOST              1 clock loss, 2 fault      Link
+=====================  ============================  =======================================
+Event                  Detail                        Extra
+=====================  ============================  =======================================
+CELL                   0                             Sequence number
+FRAME_QUEUED           0                             Frame bytes
+DROP (cell buffer)     Drop reason                   Cells in the dropped frame
+DROP (egress)          Drop reason                   Port
+RETIRE                 Timeout if it matched         ``{matched, stamp}``
+LINK_LOST              1 clock loss, 2 fault         Link
 ECC                    1 corrected, 2 uncorrectable  Port
-FRAME_SENT             0                          Port
-NONE                   ``F``                      Records lost to a full capture queue
-=====================  =========================  =======================================
+FRAME_SENT             0                             Port
+NONE                   ``F``                         Records lost to a full capture queue
+=====================  ============================  =======================================
 
 When records arrive faster than the ring takes them, the extra records are
 dropped and the next record written is the loss marker in the last row. A
 link loss and a return to service in the same clock give only the loss
 record.
+
+Where requests meet
+-------------------
+
+Wherever two requests can reach one register, table entry or port in the
+same clock or in overlapping windows, the outcome below holds. Where the
+order is free, the table says so and gives what the host can rely on. The
+last column names the module that decides.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - Host write to a core counter and an increment of it in the same clock
+     - The counter takes the written value plus the increment. No event is
+       lost.
+     - ``fic_regs``
+   * - Increments of one core counter from several units in one clock
+     - All are added in that clock (up to five).
+     - ``fic_regs``
+   * - Host write to ``CRC_DROPS``, ``LOST_CELLS``, ``SRAM_PHASE_ERRORS`` or
+       ``FRAMES_SENT`` and an event in the same clock
+     - The register takes the written value plus the events of that clock.
+     - ``fic_shell_registers``
+   * - Write of 1 to a lost bit of ``STATUS`` and a new loss of that link in
+       the same clock
+     - The bit stays set. The new loss wins over the clear.
+     - ``fic_regs``
+   * - ``TIMEOUT`` write while partial frames are being scanned
+     - The scanner compares each entry with the register as it stands when
+       it reads the entry. Frames already retired stay retired. A lower
+       value can retire older frames within one sweep (40.96 us).
+     - ``cellbuf_partial_table``
+   * - ``SHELL_CONTROL[1]`` written again while an Ethernet stop is running
+     - The second write is ignored. One reset follows.
+     - ``fic_reset_control``
+   * - ``SHELL_CONTROL`` with both bits set
+     - Both resets are started. The core reset is asserted two core clocks
+       after the write, and the Ethernet reset after its stop.
+     - ``fic_reset_control``
+
+Port map and quotas
+~~~~~~~~~~~~~~~~~~~
+
+The source table takes one operation per core clock, in this order: a
+completed frame, then a host ``MAP_DATA`` access, then the releases of lane
+0, lane 1 and of the sent and flushed frames. An operation on a source that
+is still in the table's two-clock pipeline waits until it has been written,
+so no operation reads an entry that an earlier one is about to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - ``MAP_DATA`` write and a completed frame of the same source
+     - The completion goes first. The frame takes the old map entry if the
+       source had no frames counted, and otherwise its stored port. The new
+       entry is used by the first completion after the count next returns
+       to zero.
+     - ``fic_egress``
+   * - ``MAP_DATA`` write and a release of the same source (a lane ends a
+       frame, or its MAC sends it)
+     - The write goes first and changes only the map entry. The release
+       follows and lowers the count. The stored port changes only at a later
+       completion with the count at zero.
+     - ``fic_egress``
+   * - ``MAP_DATA`` read while frames of the source complete and leave
+     - The reply gives the entry as written by every operation granted
+       before the read. The count may change in the next clock.
+     - ``fic_egress``
+   * - ``MAP_DATA`` access in the 8,192 clocks after a core reset
+     - A write is ignored and a read returns zero.
+     - ``fic_regs``, ``fic_egress``
+   * - ``QUOTA`` write and a quota check of that port
+     - The check uses ``QUOTA`` less ``PORT_USED`` as both stood one clock
+       before it. A check in the clock after the write still sees the old
+       quota. Frames already charged stay queued and are sent.
+     - ``fic_regs``, ``fic_egress``
+   * - Charge of a completed frame and the release of a slot of the same
+       port in one clock
+     - Both apply in that clock.
+     - ``fic_egress``
+   * - Two completions in a row
+     - The second is checked at least two clocks after the first, so it sees
+       the first one's charge.
+     - ``fic_egress``
+
+Trace
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - Write of ``TRACE_CONTROL[1]`` (clear) and a record that matches the
+       trigger in the same clock
+     - The clear wins. The record is dropped with the ring, the trigger is
+       disarmed and the stopped bit clears. Nothing is captured during the
+       2,048-clock sweep that follows.
+     - ``fic_trace``
+   * - Clear while the ring is counting its ``POST`` records or has stopped
+     - The count is abandoned and capture restarts after the sweep.
+     - ``fic_trace``
+   * - ``TRACE_CONTROL[2]`` written to 0 after the trigger has matched
+     - The ring still stops after its ``POST`` records. Only a clear
+       cancels a match.
+     - ``fic_trace``
+   * - Host read of the record being written in the same clock
+     - The read waits one clock and returns the new record.
+     - ``fic_trace``
+   * - Records from several units in one clock
+     - Each input holds two records, and the ring takes one per clock in
+       round robin. A record that finds its input full is counted in the
+       next loss marker.
+     - ``fic_trace``
+
+Links
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - ``CONTROL`` link reset and a clock loss or link fault of that link in
+       the same clock
+     - One reset. The loss is counted once, sets the sticky lost bit and
+       writes one trace record, as it would alone.
+     - ``fic_link_supervisor``
+   * - ``CONTROL`` link reset while the link is already held
+     - The 64 us minimum hold restarts from the write. Nothing is counted.
+     - ``fic_link_supervisor``
+   * - A loss or fault while the link is held after a ``CONTROL`` reset
+     - The loss is counted and the minimum hold restarts.
+     - ``fic_link_supervisor``
+   * - Whole cells from both links waiting at intake
+     - Intake takes one cell per clock, alternating between the links when
+       both have one. Each cell takes its own slot.
+     - ``cellbuf_intake``
+   * - Cells from both links waiting for an operation
+     - An operation holds exactly one cell. The links alternate when both
+       lookahead queues hold a cell, so two links' cells never share an
+       operation. Between links the order is free (section Cells of one
+       context on both links).
+     - ``context_lookahead``
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - A timeout retire and a cell waiting for the same operation slot
+     - The retire goes first.
+     - ``fic_context``
+   * - A retire and the last cell of the frame it names
+     - The order is free, because the last cell may arrive while the retire
+       is queued. If the cell goes first, the frame completes and leaves,
+       and the retire matches nothing, so it counts only in ``RETIRES``. If
+       the retire goes first, the frame is dropped (reason timeout), and the
+       last cell is then an orphan cell (rule 5). Either way every slot is
+       freed and the frame is counted once, and in the second order the last
+       cell is also counted as an orphan cell.
+     - ``fic_context``, ``cellbuf_frame_engine``
+   * - A retire of a context whose frame ended and whose next frame reused
+       the same head slot
+     - The retire compares the stamp as well as the head, so it leaves the
+       new frame alone. Only a new frame stamped in the same 64 us tick as
+       the old one has the same stamp, and that frame has then reached its
+       timeout as well.
+     - ``cellbuf_frame_engine``
+   * - Two cells of one context back to back
+     - The second reads the state that the first has written back (the
+       specification, section Same-context hazards).
+     - ``fic_context``
+   * - A first beat on a lane while the bridge holds an open frame
+     - The open frame is rolled back and the new frame starts at the
+       committed pointer.
+     - ``fic_egress_bridge``
+
+Accesses during a domain reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Requests
+     - Outcome
+     - Decided in
+   * - Core register access during a core reset
+     - The request waits in the host bridge and is sent two core clocks
+       after the reset ends. It is then handled normally.
+     - ``fic_host_bridge``
+   * - Core register access cut off by a core reset
+     - It is answered with zero. A write may or may not have taken effect
+       before the reset, and the reset returns the register to its default
+       in either case.
+     - ``fic_host_bridge``
+   * - Shell register access during a core reset
+     - It is answered at once. ``CRC_DROPS``, ``LOST_CELLS`` and
+       ``SRAM_PHASE_ERRORS`` read zero and ignore writes, and the other
+       shell registers behave as usual.
+     - ``fic_shell_registers``
+   * - Register access during an Ethernet or link reset
+     - It is handled normally. ``STATUS`` and ``SHELL_STATUS`` show the reset
+       links and the lock state.
+     - ``fic_regs``, ``fic_shell_registers``
+   * - A command whose bytes are cut by a host reset
+     - It is discarded with no reply, and no register changes. The core side
+       of the handshake is reset with the host side, so no half command
+       reaches the core.
+     - ``fic_host_bridge``
+   * - Egress beats during an Ethernet reset
+     - ``egress_ready`` is low, the bridge takes no beat, and the lane drops
+       the frame it is moving (reason bridge not ready).
+     - ``fic_egress_bridge``, ``fic_egress``

@@ -1,0 +1,350 @@
+Clock and reset plan
+====================
+
+Every clock of the prototype comes from one of two PLLs or from a clock pin,
+and every clock runs on a global or edge clock network. No clock is made by
+fabric logic. The core PLL gives the core clock and both SRAM clocks from one
+600 MHz VCO, so these three are synchronous. Each link clock is divided from
+the link's forwarded clock, the Ethernet clocks come from the egress PLL, and
+the host clock enters on its own pin. These five groups are asynchronous to
+each other. Each figure below names the module that sets it.
+
+Clock inputs
+------------
+
+Each clock pin has a ``FREQUENCY`` constraint in ``constraints/fic_top.lpf``,
+and nextpnr derives the PLL and divider outputs from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 18 12 36
+
+   * - Port
+     - Pin
+     - Pin function
+     - MHz
+     - Source
+   * - ``core_reference_clk``
+     - W25
+     - LRC_GPLL0T_IN
+     - 25
+     - board oscillator (assumed), core PLL
+   * - ``egress_reference_clk``
+     - A2
+     - ULC_GPLL1T_IN
+     - 25
+     - second board oscillator (assumed), egress PLL
+   * - ``link_a_clk``
+     - N6
+     - PCLKT7_0
+     - 300
+     - forwarded clock of link A, LVDS
+   * - ``link_b_clk``
+     - N21
+     - PCLKT2_0
+     - 300
+     - forwarded clock of link B, LVDS
+   * - ``host_clk``
+     - D13
+     - PCLKT1_0
+     - 60
+     - clock output of the USB FIFO bridge
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 9 15 34
+
+   * - Net
+     - Source (module)
+     - MHz
+     - Phase
+     - Clocks
+   * - ``core_clk``
+     - core PLL CLKOS, VCO / 12 (``fic_core_pll``)
+     - 50
+     - 0, rising edges on every third ``sram_clock`` edge
+     - the core, the link FIFO read sides, the egress bridge write sides,
+       the core side of the host bridge, the shell registers and
+       ``fic_reset_control``
+   * - ``sram_clock``
+     - core PLL CLKOP, VCO / 4, also the PLL feedback (``fic_core_pll``)
+     - 150
+     - 0
+     - ``fic_sram_sequencer``, the address and control I/O registers of
+       ``fic_sram_io``, and the ``sram_clk`` pin, driven inverted
+   * - ``capture_clk``
+     - core PLL CLKOS2, VCO / 4, ``CLKOS2_FPHASE`` 1 (``fic_core_pll``)
+     - 150
+     - +11.25 degrees (0.21 ns) after ``sram_clock``
+     - the read capture and write data I/O registers of ``fic_sram_io``
+   * - edge clock A, B
+     - ``link_a_clk`` or ``link_b_clk`` through ECLKSYNCB (``fic_link_phy``)
+     - 300
+     - as received
+     - the ECLK input of the 10 IDDRX2F cells of the link
+   * - ``link_a.link_clk``, ``link_b.link_clk``
+     - CLKDIVF of the edge clock, ``DIV`` 2.0 (``fic_link_phy``)
+     - 150
+     - from the edge clock
+     - the IDDRX2F SCLK inputs, the receiver (``fic_link_fabric``), the link
+       FIFO write side and the credit ODDRX1F cells
+   * - ``ethernet_clk``
+     - egress PLL CLKOP, VCO / 4, also the PLL feedback (``fic_egress_pll``)
+     - 125
+     - 0
+     - the MACs and egress bridge read sides (``fic_egress_bridge``), and the
+       TXD and TX_CTL ODDRX1F cells (``fic_rgmii_transmit``)
+   * - ``ethernet_clk_90``
+     - egress PLL CLKOS, VCO / 4, ``CLKOS_CPHASE`` 4 (``fic_egress_pll``)
+     - 125
+     - +90 degrees (2 ns), one VCO period after ``ethernet_clk``
+     - the TXC ODDRX1F cell of each port only
+   * - ``host_clk``
+     - pin D13
+     - 60
+     - as received
+     - the host side of ``fic_host_bridge``, and the host clock toggle in
+       ``fic_reset_control``
+
+The core PLL runs its VCO at 25 MHz x 6 = 600 MHz (``CLKI_DIV`` 1,
+``CLKFB_DIV`` 6) and the egress PLL at 25 MHz x 5 = 500 MHz (``CLKFB_DIV``
+5). ``CPHASE`` is the divider less one for zero phase. The egress PLL sets
+``CLKOS_CPHASE`` to 4 instead of 3, which delays CLKOS by one 2 ns VCO period.
+The core PLL sets ``CLKOS2_FPHASE`` to 1, an eighth of a VCO period. Both
+PLLs have their ``RST``, ``STDBY`` and output enables tied off, so only their
+``LOCK`` outputs reach the logic. CLKOS3 of both PLLs and CLKOS2 of the egress
+PLL are disabled.
+
+The routed design uses eight global clock buffers, one for each of
+``core_clk``, ``sram_clock``, ``capture_clk``, both link clocks,
+``ethernet_clk``, ``ethernet_clk_90`` and ``host_clk``. The two edge clocks
+stay on their banks' edge clock networks.
+
+Forwarded clock outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three kinds of clock leave the FPGA as data from ODDRX1F cells, so each one
+is timed with the data it goes with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Pin
+     - Cell (module)
+     - Waveform
+   * - ``link_a_credit_clk``, ``link_b_credit_clk``
+     - ODDRX1F on the link clock (``fic_link_phy``)
+     - 150 MHz, D0 low and D1 high, so it rises in the middle of each credit
+       bit, which changes on the rising edge of the link clock
+   * - ``sram_clk``
+     - ODDRX1F on ``sram_clock`` (``fic_sram_io``)
+     - 150 MHz, inverted, so the SRAM takes each address half a clock after
+       it leaves
+   * - ``rgmii_txc[7:0]``
+     - ODDRX1F on ``ethernet_clk_90`` (``fic_rgmii_transmit``)
+     - 125 MHz, each edge 2 ns after a TXD and TX_CTL change
+
+The SRAM clock feedback pin (``sram_clk_feedback``) is an input with no load.
+
+Crossings between these clocks, their methods and their bounds on routed
+delays are listed in the specification, section Crossings, and in the SRAM
+wrapper timing document, section Crossings.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously to the
+clock of the flops it resets. Each synchronizer is a chain of two flops,
+which releases its reset on the second clock edge after its request ends.
+``fic_reset_control`` builds the domain resets from the ``reset_n`` pin, the
+two PLL lock outputs, two host commands and a monitor of the host clock. The
+link domains take their resets inside each receiver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 27 30 26
+
+   * - Reset (module)
+     - Causes
+     - Release
+     - Resets
+   * - ``shell_rst_n`` (``fic_reset_control``)
+     - ``reset_n`` pin
+     - 2 ``core_clk`` edges
+     - the shell registers, the host command flops, the Ethernet stop
+       sequence, the lock-loss filter and the host clock monitor
+   * - ``core_rst_n`` (``fic_reset_control``)
+     - ``reset_n`` pin, core PLL ``LOCK`` low, a write of 1 to
+       ``SHELL_CONTROL[0]``
+     - 2 ``core_clk`` edges
+     - the core, the link FIFO read sides and pointers, the shell counters
+       ``CRC_DROPS``, ``LOST_CELLS`` and ``SRAM_PHASE_ERRORS``
+   * - SRAM (``fic_reset_control``, ``fic_sram_sequencer``)
+     - as ``core_rst_n``, from its own synchronizer on the same request
+     - on the same ``core_clk`` edge as ``core_rst_n``, then 1
+       ``sram_clock`` edge inside the sequencer
+     - the SRAM wrapper, its slot count and its I/O registers
+   * - Link A, B (``fic_link_fabric``)
+     - ``core_rst_n``, or ``link_hold_reset`` from ``fic_link_supervisor``
+     - 2 link clock edges after the request ends
+     - alignment, word decode and the credit sender
+   * - Link counts A, B (``fic_link_fabric``)
+     - ``core_rst_n`` only
+     - 2 link clock edges
+     - the link FIFO write pointer, the clock toggle, and the CRC drop and
+       lost cell counts
+   * - ``ethernet_rst_n`` (``fic_reset_control``)
+     - ``reset_n`` pin, egress PLL ``LOCK`` low, a write of 1 to
+       ``SHELL_CONTROL[1]``
+     - 2 ``ethernet_clk`` edges, then 2 more for each MAC and 2
+       ``core_clk`` edges for each bridge write side (``fic_egress_bridge``)
+     - the egress bridges and the MACs
+   * - ``host_rst_n`` (``fic_reset_control``)
+     - ``reset_n`` pin, host clock lost
+     - 2 ``host_clk`` edges, then 2 more in ``fic_host_bridge``
+     - the host side of the host bridge, and with it the core side of its
+       handshake
+
+A core PLL lock loss can leave ``core_clk`` stopped or off frequency. The
+core reset is therefore asserted at once, and it is released two core clocks
+after lock returns.
+``SHELL_CONTROL[0]`` is a one-clock pulse. It reaches the synchronizer two
+core clocks after the write, through the shell register and one more flop
+(``core_command``), so the core is held for three core clocks. The core then
+initializes tier 2 and its tables, which takes 1.31 ms before ``STATUS[4]``
+(core ready) is set (specification, section Initialization).
+
+The SRAM side has its own synchronizer (``sram_core_reset``), which holds
+its output high so that it drives its loads without an inverter and is not
+merged with the core's. Both are released on the same core edge. The
+sequencer then releases its SRAM side on the next SRAM edge with the slot
+count at 1, so the first request after a reset has the same slot timing as
+every other.
+
+Link resets
+~~~~~~~~~~~
+
+``fic_link_supervisor`` holds ``link_hold_reset`` high from the core reset
+and on every new cause, and restarts its minimum hold on each cause.
+
+=====================================  =========================================
+Cause                                  Seen when
+=====================================  =========================================
+Clock loss                             65 core clocks (1.3 us) with no change of
+                                       the synchronized link clock toggle
+Link fault                             rising edge of the receiver's fault level
+Host command                           a write of 1 to ``CONTROL[0]`` or
+                                       ``CONTROL[1]``
+=====================================  =========================================
+
+It releases the link only when all of these hold in one core clock:
+
+* 3,200 core clocks (64 us) have passed since the last cause
+* the clock toggle has run for 3,200 core clocks without a 1.3 us gap
+* the link FIFO has been empty for 8 core clocks
+* the receiver reports no fault
+
+The receiver's reset request is ``core_rst_n && !link_hold_reset``, taken
+straight into the link clock synchronizer (``fic_link_reset_sync``). Its
+chain holds the reset active high, so its last flop drives the reset pins
+with no inverter and can be placed among its loads. The FIFO write pointer,
+the toggle and the Gray counts have a second synchronizer on ``core_rst_n``
+alone, so the cells already committed to the FIFO and the counts survive a
+link reset.
+
+Ethernet reset
+~~~~~~~~~~~~~~
+
+The egress PLL lock is synchronized to ``core_clk``, and any loss, however
+short, is counted out for 8 core clocks before ``ethernet_rst_n`` is
+asserted, about 11 core clocks (220 ns) after the loss in all. The delay lets
+the count of a frame that has just left reach the bridge's core side, so the
+frame is reported as sent and not as discarded. The filter runs on
+``core_clk``, so the reset is asserted at once when the core PLL is unlocked
+as well. ``fic_reset_control`` holds the reset from power-up until the
+egress PLL is first seen locked.
+
+A write of ``SHELL_CONTROL[1]`` first raises ``ethernet_hold``, which stops
+every MAC at its next frame boundary. The reset is asserted when all eight
+MACs have reported idle for 8 core clocks in a row, or at the latest 1,024
+core clocks (20.5 us) after the write.
+
+Each bridge releases its write side two core clocks after ``ethernet_rst_n``
+and raises ``egress_ready`` two core clocks later (``ethernet_active``). Each
+MAC leaves reset two Ethernet clocks after the domain.
+
+Host reset
+~~~~~~~~~~
+
+``fic_reset_control`` divides ``host_clk`` by two into a toggle and samples
+it with two ``core_clk`` flops. The host clock counts as lost after 32 core
+clocks (640 ns) without a change, and the loss ends after 64 changes with no
+gap of 4 core clocks or more between them. ``host_rst_n`` is held for the
+whole loss. The toggle flop is reset by the ``reset_n`` pin directly and is
+released without a synchronizer. A first edge that it misses can only delay
+the first change, which is harmless for a monitor.
+
+The core side of the host bridge handshake is reset by
+``host_rst_n && shell_rst_n`` through two ``core_clk`` flops, to avoid a
+stale request toggle. The bridge also keeps a synchronized copy of the core
+reset (``core_active``) to hold requests during a core reset.
+
+What each reset does alone
+--------------------------
+
+The rules that verification checks are given in the specification, section
+Resets, and in the Interface document, section Register map. The table below
+shows which parts stay up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 21 22 22 22
+
+   * - Reset
+     - Stays up
+     - The host sees
+     - Lost
+     - Survives
+   * - Core and SRAM
+     - Ethernet domain and MACs, host bridge, shell registers, link clocks
+     - ``STATUS[4]`` low for 1.31 ms, core registers at their defaults, core
+       requests held until the reset ends, and a request cut off answered
+       with zero
+     - every context, cell, queued frame and core counter, the link FIFOs,
+       the shell counters ``CRC_DROPS``, ``LOST_CELLS`` and
+       ``SRAM_PHASE_ERRORS``, SRAM requests in flight, an open bridge frame
+     - frames committed to the egress bridges (they are still sent),
+       ``FRAMES_SENT0-7``
+   * - Link A or B
+     - core, the other link, Ethernet and host
+     - ``STATUS[1:0]`` in service low, and for a loss or fault the sticky
+       lost bit and ``LINK_LOSSES_A`` or ``LINK_LOSSES_B``, which a
+       ``CONTROL`` reset leaves alone
+     - a cell being received, and the credit count (both sides restart it)
+     - cells committed to the link FIFO, which the core drains, open frames
+       (they end by timeout or their next cell), ``CRC_DROPS``,
+       ``LOST_CELLS``
+   * - Ethernet
+     - core, links, host
+     - ``SHELL_STATUS[1]`` low for a lock loss, and the discarded frames
+       counted as dropped for egress reset or bridge not ready
+     - the frames in the bridges, and a frame on the wire for a lock loss
+     - frames still queued in the core, which leave after the reset
+   * - Host
+     - core, links, Ethernet
+     - no reply to the command in flight
+     - the command in flight and any partly received command bytes
+     - every core and shell register
+   * - Shell
+     - never alone, because only the ``reset_n`` pin causes it
+     -
+     -
+     -
+
+A reset of the whole chip from the ``reset_n`` pin asserts all of these at
+once. Each domain then leaves reset on its own clock, and the core holds
+both links until its hold and steady counts have run.
