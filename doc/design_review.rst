@@ -64,9 +64,11 @@ the cases S1 to S5 came from a later reading of the plan.
      - serious
      - A partial-frame table holds the context and stamp of each head slot
        apart from the cell rows.
-     - ``make test-cellbuf``: timeout phase. Planned: r5_head_ecc_timeout, a
-       top-level test with a double-bit error in a head cell and its link
-       stopped.
+     - ``make test-cellbuf``: timeout phase. ``make test-top-full``:
+       r5_head_ecc_timeout (double-bit error in the head's header row, link
+       stopped, frame retired, every slot back), r5_ecc_double,
+       r5_ecc_single and r10_timeout_cap (eight heads with double-bit
+       errors among 2,048 partial frames).
    * - R6
      - With the lookahead queue nearly empty, cell X1 missed and waited for
        its fill. X2 of the same context, four clocks later, found the way
@@ -124,9 +126,11 @@ the cases S1 to S5 came from a later reading of the plan.
      - Retires go first, the threshold is capped at 146 ticks, and the bound
        of 9.613 ms includes the tick.
      - ``make test-egress-control``: TIMEOUT default and clamp.
-       ``make test-top``: host_reset reads back the clamp. Planned:
-       r10_timeout_cap, 2,048 partial frames at the cap with full traffic on
-       the other link.
+       ``make test-top``: host_reset reads back the clamp.
+       ``make test-top-full``: r10_timeout_cap (2,048 partial frames at the
+       cap with link B at full offer across the sweep), r10_timeout_default,
+       r10_timeout_write and r10_retire_burst (2,048 retires at once, a
+       listed failure).
    * - R11
      - Tier-2 initialization was listed as operations, one write per four
        clocks (5.24 ms), against 1.31 ms elsewhere.

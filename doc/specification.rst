@@ -342,6 +342,18 @@ retire all 2,048 possible partial frames at one operation per four clocks::
 
 This is within the 10 ms limit of the requirements, with 0.387 ms to spare.
 
+A write to ``TIMEOUT`` applies from the clock in which it lands to every
+partial frame, to the frames already open as well as to new ones, because the
+scanner compares each frame's age with the threshold in force at its visit.
+The start stamps are not changed. After a lower value is written, a frame
+that is already older than it is retired within one sweep, behind the retires
+ahead of it. A higher value extends the life of the frames already open.
+Until the host has the reply to the write, you must allow either value.
+
+Rows are checked only when egress reads a completed frame. A partial frame
+with a bad row is therefore retired and counted as a timeout, and its row
+errors are neither corrected nor counted.
+
 Host interface
 --------------
 

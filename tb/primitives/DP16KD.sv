@@ -287,6 +287,11 @@ module DP16KD #(
     end
   end
 
+  // Flip bits of one nine-bit lane, for error injection by a testbench
+  function automatic void flip_bits(input logic [10:0] lane, input logic [8:0] mask);
+    lanes[lane] = lanes[lane] ^ mask;
+  endfunction
+
   // Update the output latches and registers
   logic [17:0] latch_a, register_a;
   logic [17:0] latch_b, register_b;

@@ -45,12 +45,23 @@ package fic_ref_pkg;
     return value.name();
   endfunction
 
+  // bit errors planted in a cell's row of the cell array
+  localparam int ROW_CLEAN         = 0;
+  localparam int ROW_CORRECTABLE   = 1;
+  localparam int ROW_UNCORRECTABLE = 2;
+
+  // partial-frame timeout figures: 64 us tick, one scanner sweep, and retiring every slot
+  localparam real TIMEOUT_TICK_NS   = 64_000.0;
+  localparam real TIMEOUT_SWEEP_NS  = 20.0 * SLOTS;
+  localparam real TIMEOUT_RETIRE_NS = 80.0 * SLOTS;
+
   // one cell as the emulator sends it
   class ref_cell;
     int           link;
     cell_header_t header;
     logic [447:0] payload;
     bit           corrupt_crc;
+    int           row_error = ROW_CLEAN;
     int           frame_serial = -1;
     real          hold_time;           // earliest send, ns after the phase starts
 
@@ -100,6 +111,9 @@ package fic_ref_pkg;
     int           cells;
     int           bytes;
     int           serial;
+    real          opened_at;
+    int           corrected_rows;
+    bit           ecc_bad;
     byte unsigned data[$];
   endclass
 
@@ -234,6 +248,15 @@ package fic_ref_pkg;
     int         print_limit = 40;
     int         verbose;
 
+    // TIMEOUT history: from each time, the lowest and highest threshold that may be in force
+    real        threshold_time[$];
+    int         threshold_low[$];
+    int         threshold_high[$];
+    longint     frames_retired;
+    longint     retires_unmatched;
+    real        life_longest;
+    real        life_shortest;
+
     // print the first errors of each test, keep them all
     function void error(string text);
       errors.push_back(text);
@@ -259,6 +282,10 @@ package fic_ref_pkg;
       frames_skipped = 0;
       cells_delivered = 0;
       cells_uncertain = 0;
+      frames_retired = 0;
+      retires_unmatched = 0;
+      life_longest = 0.0;
+      life_shortest = 0.0;
       exact = 1'b1;
     endfunction
 
@@ -287,6 +314,8 @@ package fic_ref_pkg;
     function void drop_open(ref_context state, int counter);
       if (!state.uncertain) counters[counter]++;
       state.open = 1'b0;
+      state.corrected_rows = 0;
+      state.ecc_bad = 1'b0;
       state.data.delete();
     endfunction
 
@@ -345,6 +374,9 @@ package fic_ref_pkg;
         state.cells = 0;
         state.bytes = 0;
         state.serial = entry.frame_serial;
+        state.opened_at = $realtime;
+        state.corrected_rows = 0;
+        state.ecc_bad = 1'b0;
         state.data.delete();
         if (!state.uncertain) opened_certain++;
       end else if (!state.open) begin
@@ -372,8 +404,23 @@ package fic_ref_pkg;
       if (!state.uncertain) counters[COUNT_CELLS_ACCEPTED]++;
       state.cells++;
       state.bytes += count;
+      if (entry.row_error == ROW_CORRECTABLE) state.corrected_rows++;
+      if (entry.row_error == ROW_UNCORRECTABLE) state.ecc_bad = 1'b1;
       for (int i = 0; i < count; i++) state.data.push_back(entry.payload_byte(i));
-      if (header.last) begin
+
+      // Egress reads every row of a completed frame, corrects and counts single-bit errors,
+      // and discards a frame with an uncorrectable row.
+      if (header.last && !state.uncertain) counters[COUNT_ECC_CORRECTED] += longint'(state.corrected_rows);
+      if (header.last && state.ecc_bad) begin
+        if (!state.uncertain) begin
+          counters[COUNT_FRAMES_QUEUED]++;
+          counters[COUNT_DROP_ECC]++;
+        end
+        state.open = 1'b0;
+        state.corrected_rows = 0;
+        state.ecc_bad = 1'b0;
+        state.data.delete();
+      end else if (header.last) begin
         ref_frame frame;
         frame = new();
         frame.context_number = entry.context_number();
@@ -384,6 +431,7 @@ package fic_ref_pkg;
         expected[frame.context_number].push_back(frame);
         if (!state.uncertain) counters[COUNT_FRAMES_QUEUED]++;
         state.open = 1'b0;
+        state.corrected_rows = 0;
         state.data.delete();
       end
     endfunction
@@ -395,6 +443,94 @@ package fic_ref_pkg;
           drop_open(contexts[key], COUNT_DROP_TIMEOUT);
           counters[COUNT_RETIRES]++;
         end
+    endfunction
+
+    // A TIMEOUT write applies to every partial frame, open or new, from the time it lands.
+    // Until the write is acknowledged either value may be in force.
+    function void timeout_write(int ticks, real issued, real acknowledged);
+      int value;
+      int previous;
+      value = ticks > TIMEOUT_MAX_TICKS ? TIMEOUT_MAX_TICKS : ticks;
+      previous = threshold_high.size() > 0 ? threshold_high[$] : value;
+      threshold_time.push_back(issued);
+      threshold_low.push_back(value < previous ? value : previous);
+      threshold_high.push_back(value > previous ? value : previous);
+      threshold_time.push_back(acknowledged);
+      threshold_low.push_back(value);
+      threshold_high.push_back(value);
+    endfunction
+
+    // Earliest and latest retire of a frame opened at the given time. A frame is due once its
+    // age in whole ticks reaches the threshold, which happens after at least threshold - 1
+    // ticks. The latest adds a tick of lateness, one sweep and the retires of every slot.
+    function void timeout_window(real opened, output real earliest, output real latest);
+      earliest = -1.0;
+      latest = -1.0;
+      foreach (threshold_time[i]) begin
+        real start;
+        real finish;
+        real candidate;
+        start = threshold_time[i] > opened ? threshold_time[i] : opened;
+        finish = (i + 1 < threshold_time.size()) ? threshold_time[i + 1] : 1.0e18;
+        if (finish <= opened) continue;
+        candidate = opened + real'(threshold_low[i] - 1) * TIMEOUT_TICK_NS;
+        if (candidate < start) candidate = start;
+        if (earliest < 0.0 && candidate < finish) earliest = candidate;
+        candidate = opened + real'(threshold_high[i] + 1) * TIMEOUT_TICK_NS;
+        if (candidate < start) candidate = start;
+        if (latest < 0.0 && candidate < finish) latest = candidate;
+      end
+      if (latest >= 0.0) latest += TIMEOUT_SWEEP_NS + TIMEOUT_RETIRE_NS;
+    endfunction
+
+    // a retire seen at the frame engine; matched when it named the context's open frame
+    function void frame_retired(int context_number, bit matched, real now);
+      ref_context state;
+      real earliest;
+      real latest;
+      real life;
+      counters[COUNT_RETIRES]++;
+      if (!matched) begin
+        retires_unmatched++;
+        return;
+      end
+      state = lookup(context_number);
+      if (!state.open) begin
+        error($sformatf("retire of source %0d priority %0d, which has no open frame",
+                        context_number >> 3, context_number & 7));
+        return;
+      end
+      timeout_window(state.opened_at, earliest, latest);
+      life = now - state.opened_at;
+      if (earliest < 0.0 || now < earliest)
+        error($sformatf("partial frame of source %0d priority %0d retired early, %0.3f ms after it opened",
+                        context_number >> 3, context_number & 7, life / 1.0e6));
+      else if (latest >= 0.0 && now > latest)
+        error($sformatf("partial frame of source %0d priority %0d retired late, %0.3f ms after it opened, latest %0.3f ms",
+                        context_number >> 3, context_number & 7, life / 1.0e6, (latest - state.opened_at) / 1.0e6));
+      if (frames_retired == 0 || life > life_longest) life_longest = life;
+      if (frames_retired == 0 || life < life_shortest) life_shortest = life;
+      frames_retired++;
+      drop_open(state, COUNT_DROP_TIMEOUT);
+    endfunction
+
+    // open frames past their latest retire
+    function int frames_overdue(real now);
+      int total;
+      total = 0;
+      foreach (contexts[key]) begin
+        real earliest;
+        real latest;
+        if (!contexts[key].open || contexts[key].uncertain) continue;
+        timeout_window(contexts[key].opened_at, earliest, latest);
+        if (latest >= 0.0 && now > latest) begin
+          total++;
+          error($sformatf("partial frame of source %0d priority %0d still open %0.3f ms after it opened, latest retire %0.3f ms",
+                          key >> 3, key & 7, (now - contexts[key].opened_at) / 1.0e6,
+                          (latest - contexts[key].opened_at) / 1.0e6));
+        end
+      end
+      return total;
     endfunction
 
     function int open_frames();

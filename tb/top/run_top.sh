@@ -65,8 +65,9 @@ for run in "$@"; do
     continue
   fi
 
-  # Tally each test, holding listed misses apart
+  # Tally each test, holding listed misses apart. A run with a listed miss exits with an error.
   run_failed=0
+  run_expected=0
   while read -r verdict test rest; do
     test=${test%:}
     key=$test
@@ -78,6 +79,7 @@ for run in "$@"; do
       else
         echo "top: $test failed as listed: ${known[$key]}"
         expected=$((expected + 1))
+        run_expected=$((run_expected + 1))
       fi
     elif [ "$verdict" = PASS ]; then
       passed=$((passed + 1))
@@ -87,7 +89,7 @@ for run in "$@"; do
       run_failed=$((run_failed + 1))
     fi
   done < <(sed -n '/^---- summary/,$p' "$log" | grep -E '^(PASS|FAIL) ')
-  if [ "$status" -ne 0 ] && [ "$run_failed" -eq 0 ]; then
+  if [ "$status" -ne 0 ] && [ "$run_failed" -eq 0 ] && [ "$run_expected" -eq 0 ]; then
     echo "FAIL $name: exit status $status"
     failed=$((failed + 1))
   fi

@@ -112,11 +112,16 @@ These are known issues. Each stays listed until it is fixed.
   traced. Icarus cannot read the sources directly (named struct patterns,
   string and array parameters in the primitive models), so the run simulates
   a Yosys netlist of the top, which can show X where the source would not.
+- Retires of contexts in tier 2 reach the frame engine every 5 core clocks on
+  average, because each waits for its fill. 2,048 of them take 204.7 us
+  against the 163.84 us (2,048 x 80 ns) in the partial-frame bound of the
+  specification, so `r10_retire_burst` fails and is listed in
+  `tests/known_failures.txt`. At the measured rate the bound is 9.654 ms,
+  still under 10 ms. The longest partial life measured at the timeout cap
+  (`r10_timeout_cap`) is 9.360 ms.
 - Not run yet: the full-length rate runs, the smoke test on the synthesized
-  netlist, the tests for R5 (double-bit error in a head cell), R10
-  (2,048 partial frames at the timeout cap), a link clock stop shorter than
-  1.3 us at the top level, an idle word corrupted into a cell start, and the
-  one-cell overload run.
+  netlist, a link clock stop shorter than 1.3 us at the top level, an idle
+  word corrupted into a cell start, and the one-cell overload run.
 - CI takes about 25 minutes on this machine, above
   the 20 minutes aimed at; the cycle match builds the top-level testbench a
   second time.

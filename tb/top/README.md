@@ -12,6 +12,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
+| `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 
 Each target prints its progress and ends with `N passed, N failed`. Logs go to `build/top/`. You can run the binary yourself with `+tests=a,b`, `+cases=file,file`, `+scale=N` (traffic size), `+verbose=1` (every frame), `+errors_printed=N` (default 40 per test), `+limit_ns=N` (default 20 ms) and `+verilator+seed+N`.
 
@@ -47,6 +48,8 @@ The reference model reads the reassembly rules as follows where the rules leave 
 - `DROPPED_CELLS` counts orphan cells only, and `DROP_ORPHAN` counts orphan frames and orphan cells.
 - A first cell ends a discard and starts a new frame.
 - A cell that finds the free list empty drops its frame once, as buffer full. The exact tests never fill the buffer.
+- A partial frame may be retired from its threshold less one tick after its first cell left the emulator, and must be retired by its threshold plus one tick, one sweep (40.96 us) and the retires of all 2,048 slots (163.84 us). Around a TIMEOUT write either value may apply until the reply.
+- A row with a correctable error adds one to `ECC_CORRECTED` when its frame completes. A frame with an uncorrectable row is counted in `FRAMES_QUEUED` and `DROP_ECC` and is not sent. A partial frame's rows are never read.
 
 ## Tests
 
@@ -67,6 +70,13 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `r3_ethernet_reset` | Resets the Ethernet domain while port 0 is sending a frame (R3). |
 | `host_reset` | Stops the host clock for 5 us (`+host_stop_ns`) after three bytes of a write, then reads the register at once. |
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
+| `r5_ecc_single` | Single-bit errors in a data, check or header lane of head, middle and last rows, some rows with errors in two lanes. Every frame arrives intact and `ECC_CORRECTED` counts the rows (R5). |
+| `r5_ecc_double` | Double-bit errors in the head, a middle, the last and the header row of frames on both links. Each frame is dropped and counted in `DROP_ECC`, its context takes a clean frame next, a 128 us timeout then retires nothing, and every slot returns (R5). |
+| `r5_head_ecc_timeout` | A partial frame with a double-bit error in the header row of its head, then link A's clock stopped for 10 us with link B busy. The frame is retired by a four-tick timeout and counted as a timeout, and every slot returns (R5). |
+| `r10_timeout_cap` | TIMEOUT written as 300 (read back 146), 2,048 partial frames on link A so that the free list is empty, 8 heads with double-bit errors, and 2,400 frames on link B from 300 us before the first frame is due until after the sweep. Every partial frame is retired once, in its window, under 10 ms from the pins and within 9.613 ms from the core port, and the timeout counters are exact (R10). |
+| `r10_retire_burst` | 2,048 partial frames on link A, then 4,096 one-cell frames of other contexts on link B, which find no slot and push the partial contexts to tier 2. TIMEOUT then goes from 146 to 2, so all 2,048 are due at once, and they must be retired within 2,048 x 80 ns of each other and within a sweep and that time of the write (R10). |
+| `r10_timeout_default` | TIMEOUT written as 7, then a core reset, which must bring back 125. Then 64 partial frames and light traffic at the start and across the retire time (R10). |
+| `r10_timeout_write` | Three groups of 32 partial frames in traffic on both links. TIMEOUT goes from 146 to 8 when the first group is 15 ticks old, which retires it within a sweep, and from 8 to 20 when the third group is 3 ticks old, which extends its life (R10). |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
 
@@ -75,6 +85,10 @@ Each reset test makes an access as soon as the reset ends: a register read, or t
 A case file holds one cell per line under a comment line that names the columns, for example `# time_clocks link source priority sequence first last bytes crc`. The link is `A`, `B`, `0` or `1`, and `time_clocks` is the earliest core clock, counted from the earliest cell, at which the cell may leave the emulator. Lines `expect <counter> <value>` name a counter of `counter_index_t` without its prefix. They are checked when the counter does not depend on arrival timing, and are printed otherwise, because cells reach the core only as fast as the link carries them.
 
 Each case file runs on fresh contexts. Its contexts are moved by an XOR of the upper seven context bits with the file's number, which keeps every tier-1 set relation of the case.
+
+## Timeout and ECC probes
+
+The timeout and ECC tests reach into the design at four places. They watch the cell array's write port for the header of a chosen cell and flip bits of its row one clock later through `flip_bits` of the `DP16KD` model, one process per nine-bit column. They note when each first cell crosses the core's link port, and pass every retire at the frame engine (`op_retire`, with its context and whether it named the open frame) to the reference model, which checks it against the cell's window. They read `free_slots` of the core, which must return to 2,048. These tests fail on the stand-in.
 
 ## Set hash
 
