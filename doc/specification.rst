@@ -679,7 +679,8 @@ depend on an edge of the request.
        registers are unchanged. The core side of the handshake is reset with
        the host side to avoid a stale toggle. The host clock counts as lost
        when the core clock has seen no toggle of it for 32 core clocks
-       (640 ns), and the reset ends after 64 core clocks of steady toggling.
+       (640 ns). The reset ends once 64 toggles have been seen with no gap of
+       four core clocks between them, about 107 core clocks (2.1 us).
    * - Shell
      - ``reset_n`` pin only
      - Shell registers return to their defaults.
