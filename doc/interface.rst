@@ -259,27 +259,88 @@ Register details:
   read of TRACE_DATA0-2 that follows it returns the new record.
 * The trace ring is cleared by a 2,048-clock sweep after a core reset and
   after a write of TRACE_CONTROL[1]. Nothing is captured during the sweep.
+  A clear also sets the write index to zero and clears the stopped and
+  wrapped bits and the trigger. The sweep takes 41 us, and TRACE_STATUS has
+  no bit for it.
+* The TRACE_STATUS write index is the row that the next record goes to. The
+  wrapped bit is set when a record is written to row 2,047, and from then on
+  the oldest record is at the write index.
 * FRAMES_SENT counts the MACs' sent reports, and ECC_CORRECTED counts rows
   with at least one corrected lane.
 
 Trace records
 -------------
 
-=====================  =========================  =======================================
-Event                  Detail                     Extra
-=====================  =========================  =======================================
-CELL                   0                          Sequence number
-FRAME_QUEUED           0                          Frame bytes
-DROP (cell buffer)     Drop reason                Cells in the dropped frame
-DROP (egress)          Drop reason                Port
-RETIRE                 Timeout if it matched      ``{matched, stamp}``
-LINK_LOST              1 clock loss, 2 fault      Link
-ECC                    1 corrected, 2 uncorrectable  Port
-FRAME_SENT             0                          Port
-NONE                   ``F``                      Records lost to a full capture queue
-=====================  =========================  =======================================
+A record is 72 bits, and you read it as TRACE_DATA0-2 after writing its row
+to TRACE_INDEX.
 
-When records arrive faster than the ring takes them, the extra records are
-dropped and the next record written is the loss marker in the last row. A
-link loss and a return to service in the same clock give only the loss
+=========  ============================================================
+Bits       Field
+=========  ============================================================
+[71:48]    Stamp, core clocks since the core reset ended divided by 16
+[47:44]    Event (``trace_event_t``)
+[43:40]    Detail
+[39:24]    Context
+[23:13]    Slot
+[12:0]     Extra
+=========  ============================================================
+
+=====================  ============================  ===================  ================  ===================================
+Event                  Detail                        Context              Slot              Extra
+=====================  ============================  ===================  ================  ===================================
+CELL                   0                             Cell's context       Cell's slot       Sequence number
+FRAME_QUEUED           0                             Frame's context      Head slot         Frame bytes
+DROP (cell buffer)     Drop reason                   Frame's context      Head slot         Cells in the dropped frame
+DROP (egress)          Drop reason                   Frame's context      See below         Port
+FILL                   1 prefetch, 0 demand          Context filled       0                 ``{way, set}`` in tier 1
+SPILL                  0                             Context spilled      0                 ``{way, set}`` in tier 1
+RETIRE                 Timeout if it matched         Context named        Head slot named   ``{matched, stamp}``
+LINK_LOST              1 clock loss, 2 fault         0                    0                 Link
+LINK_UP                0                             0                    0                 Link
+ECC                    1 corrected, 2 uncorrectable  Frame's context      Row's slot        Port
+FRAME_SENT             0                             Source, priority 0   0                 Port
+NONE                   ``F``                         0                    0                 Records lost
+=====================  ============================  ===================  ================  ===================================
+
+Drop reasons are the codes of ``drop_reason_t``. In ``{matched, stamp}`` the
+matched bit is extra[8] and the retire's start stamp extra[7:0]. In
+``{way, set}`` the way is extra[10:9] and the set extra[8:0].
+
+These records differ from the table:
+
+* A cell dropped on its own (an orphan cell, or a first cell that found no
+  slot) gives a DROP record with its own slot and its sequence number as
+  extra.
+* An oversize drop counts the cell that broke the limit among the frame's
+  cells. When that cell is the first of its frame, the slot is its own.
+* An egress DROP names the head slot for a port quota drop, and the slot of
+  the frame's last cell for an ECC or bridge not ready drop.
+* FRAME_SENT names the source with a priority field of zero, because egress
+  keeps only the source of a frame once its MAC has it. A frame discarded
+  by an Ethernet reset gives a DROP (reason Ethernet reset) of the same form.
+* A link loss and a return to service in the same clock give only the loss
+  record. A link reset by host command gives LINK_UP alone.
+
+Each unit that makes records has a capture queue of two records, nine in
+all (cell buffer, tier 2, two egress lanes, egress ECC, port quota, MAC sent
+reports and one per link). A record is stamped as it enters its queue. The
+ring takes one record per clock from the queues in turn, so the records of
+one queue reach the ring in the order they were made, and records of
+different queues can be out of stamp order by up to two.
+
+A record is written only while TRACE_CONTROL[0] is set, no sweep is running
+and capture has not stopped. Records at other times are discarded and are
+not counted as lost.
+
+When a record finds its unit's queue full, it is dropped, and the next
+record written is a loss marker (NONE) whose extra field counts the records
+dropped since the previous marker, saturating at 8,191. Every dropped record
+is counted, also when several queues overflow in one clock.
+
+With TRACE_CONTROL[2] set, the first written record that equals TRIGGER0
+MATCH in every bit where MASK is one fires the trigger. Bit 31 of MATCH and
+MASK is record bit 47. The matching record is written, then POST further
+records, and capture stops with TRACE_STATUS[0] set. With a POST of zero,
+capture stops after the matching record. The trigger fires once, and only a
+clear or a core reset arms it again. A loss marker can match like any other
 record.

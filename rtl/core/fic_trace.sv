@@ -49,11 +49,18 @@ module fic_trace
   trace_record_t            held_record [2][INPUTS];
   logic [INPUTS-1:0]        take;
   logic [INPUTS-1:0]        overflow;
+  logic [INDEX_BITS:0]      overflow_count;
+  logic [13:0]              lost_sum;
   logic [12:0]              lost;
 
+  // Count every record dropped, since several queues can overflow in one clock.
   always_comb begin
-    for (int i = 0; i < INPUTS; i++)
-      overflow[i] = record_valid[i] && held_valid[1][i] && !take[i];
+    overflow_count = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      overflow[i]    = record_valid[i] && held_valid[1][i] && !take[i];
+      overflow_count = overflow_count + (INDEX_BITS + 1)'(overflow[i]);
+    end
+    lost_sum = {1'b0, lost} + 14'(overflow_count);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,9 +145,9 @@ module fic_trace
     end else begin
       if (|take) last_taken <= pick;
       if (write_loss)
-        lost <= 13'(|overflow);
-      else if (|overflow && lost != '1)
-        lost <= lost + 1'b1;
+        lost <= 13'(overflow_count);
+      else
+        lost <= lost_sum[13] ? '1 : lost_sum[12:0];
     end
   end
 

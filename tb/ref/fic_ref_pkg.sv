@@ -18,6 +18,30 @@ package fic_ref_pkg;
     FATE_UNCERTAIN
   } cell_fate_t;
 
+  // How a predicted trace record's slot is checked. A first cell's slot heads its frame, and a
+  // frame's records carry that head or the slot of its last cell.
+  typedef enum int {
+    SLOT_FREE,
+    SLOT_FIRST,
+    SLOT_HEAD,
+    SLOT_TAIL
+  } trace_slot_rule_t;
+
+  // trace record the model predicts, extra compared under a mask
+  typedef struct {
+    trace_event_t     event_type;
+    logic [3:0]       detail;
+    int               extra;
+    int               extra_mask;
+    trace_slot_rule_t slot_rule;
+  } ref_trace_t;
+
+  // a context whose completed frames egress drops, as the testbench arranged
+  typedef struct {
+    drop_reason_t reason;
+    int           port;
+  } ref_egress_drop_t;
+
   // counters that stay exact whatever the timing
   localparam int ALWAYS_EXACT_COUNTERS[5] = '{
     COUNT_DROP_CRC, COUNT_DROP_ECC, COUNT_ECC_CORRECTED, COUNT_LINK_LOSSES_A, COUNT_LINK_LOSSES_B
@@ -92,6 +116,7 @@ package fic_ref_pkg;
 
   // context state as the reassembly rules see it
   class ref_context;
+    int           number;
     bit           synced;
     bit           open;
     bit           discard;
@@ -234,6 +259,13 @@ package fic_ref_pkg;
     int         print_limit = 40;
     int         verbose;
 
+    // trace prediction, while trace_on is set
+    bit               trace_on;
+    ref_trace_t       trace_cells[int][$];
+    ref_trace_t       trace_egress[int][$];
+    int               trace_sent[int][$];
+    ref_egress_drop_t egress_drop[int];
+
     // print the first errors of each test, keep them all
     function void error(string text);
       errors.push_back(text);
@@ -243,8 +275,24 @@ package fic_ref_pkg;
     endfunction
 
     function ref_context lookup(int context_number);
-      if (!contexts.exists(context_number)) contexts[context_number] = new();
+      if (!contexts.exists(context_number)) begin
+        contexts[context_number] = new();
+        contexts[context_number].number = context_number;
+      end
       return contexts[context_number];
+    endfunction
+
+    // predict one cell buffer record of a context
+    function void trace_note(int context_number, trace_event_t event_type, drop_reason_t detail,
+                             int extra, trace_slot_rule_t slot_rule, int extra_mask = 32'h1FFF);
+      if (!trace_on) return;
+      trace_cells[context_number].push_back('{event_type, 4'(detail), extra, extra_mask, slot_rule});
+    endfunction
+
+    function void trace_forget();
+      trace_cells.delete();
+      trace_egress.delete();
+      trace_sent.delete();
     endfunction
 
     // start a fresh phase of counting, keeping context state
@@ -284,10 +332,35 @@ package fic_ref_pkg;
     endfunction
 
     // drop the open frame of a context for one reason
-    function void drop_open(ref_context state, int counter);
-      if (!state.uncertain) counters[counter]++;
+    function void drop_open(ref_context state, int counter, int cells_freed = -1);
+      if (!state.uncertain) begin
+        counters[counter]++;
+        trace_note(state.number, EVENT_DROP, drop_reason(counter), cells_freed < 0 ? state.cells : cells_freed,
+                   state.cells == 0 ? SLOT_FREE : SLOT_HEAD);
+      end
       state.open = 1'b0;
       state.data.delete();
+    endfunction
+
+    function drop_reason_t drop_reason(int counter);
+      case (counter)
+        COUNT_DROP_SEQUENCE:     return DROP_SEQUENCE;
+        COUNT_DROP_ORPHAN:       return DROP_ORPHAN;
+        COUNT_DROP_OVERSIZE:     return DROP_OVERSIZE;
+        COUNT_DROP_BUFFER_FULL:  return DROP_BUFFER_FULL;
+        COUNT_DROP_PORT_QUOTA:   return DROP_PORT_QUOTA;
+        COUNT_DROP_TIMEOUT:      return DROP_TIMEOUT;
+        COUNT_DROP_ECC:          return DROP_ECC;
+        COUNT_DROP_NOT_READY:    return DROP_NOT_READY;
+        COUNT_DROP_EGRESS_RESET: return DROP_EGRESS_RESET;
+        default:                 return DROP_NONE;
+      endcase
+    endfunction
+
+    function int drop_counter(drop_reason_t reason);
+      for (int counter = COUNT_DROP_SEQUENCE; counter <= COUNT_DROP_EGRESS_RESET; counter++)
+        if (drop_reason(counter) == reason) return counter;
+      return COUNT_DROP_CRC;
     endfunction
 
     // one cell leaves the emulator
@@ -355,6 +428,7 @@ package fic_ref_pkg;
         if (!state.uncertain) begin
           counters[COUNT_DROP_ORPHAN]++;
           counters[COUNT_DROPPED_CELLS]++;
+          trace_note(state.number, EVENT_DROP, DROP_ORPHAN, int'(header.sequence_number), SLOT_FREE);
         end
         return;
       end
@@ -363,13 +437,17 @@ package fic_ref_pkg;
       count = int'(header.byte_count);
       if (state.cells + 1 > MAX_FRAME_CELLS || state.bytes + count > MAX_FRAME_BYTES ||
           count == 0 || count > PAYLOAD_BYTES || (count < PAYLOAD_BYTES && !header.last)) begin
-        drop_open(state, COUNT_DROP_OVERSIZE);
+        drop_open(state, COUNT_DROP_OVERSIZE, state.cells + 1);
         if (!header.last) state.discard = 1'b1;
         return;
       end
 
       // append, and queue a completed frame
-      if (!state.uncertain) counters[COUNT_CELLS_ACCEPTED]++;
+      if (!state.uncertain) begin
+        counters[COUNT_CELLS_ACCEPTED]++;
+        trace_note(state.number, EVENT_CELL, DROP_NONE, int'(header.sequence_number),
+                   header.first ? SLOT_FIRST : SLOT_FREE);
+      end
       state.cells++;
       state.bytes += count;
       for (int i = 0; i < count; i++) state.data.push_back(entry.payload_byte(i));
@@ -381,8 +459,22 @@ package fic_ref_pkg;
         frame.data = state.data;
         frame.optional = state.uncertain;
         frame.order = order++;
-        expected[frame.context_number].push_back(frame);
-        if (!state.uncertain) counters[COUNT_FRAMES_QUEUED]++;
+        if (!state.uncertain) begin
+          counters[COUNT_FRAMES_QUEUED]++;
+          trace_note(state.number, EVENT_FRAME_QUEUED, DROP_NONE, state.bytes, SLOT_HEAD);
+        end
+
+        // egress drops every frame of a context the testbench set up for it
+        if (egress_drop.exists(frame.context_number) && !state.uncertain) begin
+          ref_egress_drop_t drop;
+          drop = egress_drop[frame.context_number];
+          counters[drop_counter(drop.reason)]++;
+          if (trace_on)
+            trace_egress[frame.context_number].push_back('{EVENT_DROP, 4'(drop.reason), drop.port, 32'h1FFF,
+                                                           drop.reason == DROP_PORT_QUOTA ? SLOT_HEAD : SLOT_TAIL});
+        end else begin
+          expected[frame.context_number].push_back(frame);
+        end
         state.open = 1'b0;
         state.data.delete();
       end
@@ -392,6 +484,7 @@ package fic_ref_pkg;
     function void retire_open_frames();
       foreach (contexts[key])
         if (contexts[key].open) begin
+          trace_note(key, EVENT_RETIRE, DROP_TIMEOUT, 1 << STAMP_BITS, SLOT_HEAD, 1 << STAMP_BITS);
           drop_open(contexts[key], COUNT_DROP_TIMEOUT);
           counters[COUNT_RETIRES]++;
         end
@@ -462,6 +555,7 @@ package fic_ref_pkg;
       void'(expected[best_key].pop_front());
       frames_received++;
       frames_per_port[port]++;
+      if (trace_on) trace_sent[best_key >> 3].push_back(port);
       counters[COUNT_FRAMES_SENT]++;
 
       // port must follow the source map

@@ -321,17 +321,23 @@ module tb_control;
     begin
       int written;
       int lost;
+      int markers;
       written = int'(trace_write_index);
       lost = 0;
+      markers = 0;
       for (int n = 0; n < written; n++) begin
         logic [31:0] data0;
         write_register(REG_TRACE_INDEX, 32'(n));
         access(1'b0, REG_TRACE_DATA0, 0, data0);
         access(1'b0, REG_TRACE_DATA1, 0, value);
-        if (value[15:12] == 4'(EVENT_NONE) && value[11:8] == 4'hF) lost += int'(data0[12:0]);
+        if (value[15:12] == 4'(EVENT_NONE) && value[11:8] == 4'hF) begin
+          lost += int'(data0[12:0]);
+          markers++;
+        end
       end
-      $display("control: %0d records written, %0d counted lost", written, lost);
-      check("overflow leaves a loss record with the count", lost > 0 && written - 1 + lost == 12);
+      $display("control: %0d records written, %0d of them loss markers, %0d counted lost", written, markers, lost);
+      check("overflow leaves loss records that count every lost record",
+            markers > 0 && written - markers + lost == 12);
     end
 
     $display("%0d passed, %0d failed", passed, failed);

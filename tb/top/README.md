@@ -7,7 +7,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | Target | What it runs |
 |---|---|
 | `make test-top` | the smoke set, one simulation after one reset |
-| `make test-top-full` | every test and every case file, in four simulations |
+| `make test-top-full` | every test and every case file, one simulation per run, side by side |
 | `make test-ref` | the reference model self-test, then a planted fault that must fail |
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
@@ -67,8 +67,15 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `r3_ethernet_reset` | Resets the Ethernet domain while port 0 is sending a frame (R3). |
 | `host_reset` | Stops the host clock for 5 us (`+host_stop_ns`) after three bytes of a write, then reads the register at once. |
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
+| `trace_records` | Every record type reaches the ring and is read back: cells, queued and sent frames, fills and spills, a drop for a sequence gap, an orphan frame, an orphan cell and an oversize frame, a port quota drop, a corrected and an uncorrectable row damaged in the block RAM, a retire, a link lost by a stopped clock and one by a fault, and both returns to service. |
+| `trace_wrap` | More than 2,048 records, so `TRACE_STATUS` shows the ring wrapped with the write index at the oldest row, and the newest 2,048 records are read in order from there. |
+| `trace_loss` | One-cell frames that miss tier 1 on both links, each row with a corrected bit, so records arrive faster than the ring takes them. The loss markers' counts and the records written add up to the records offered. |
+| `trace_trigger` | `TRIGGER0` on one context's `FRAME_QUEUED`, on any record of a context with `POST` 0, and on any `FRAME_SENT` with `POST` 100. Capture stops exactly `POST` records after the first match, and nothing is written after. With the trigger disabled, capture does not stop. |
+| `trace_clear` | A clear in mid-traffic, during whose sweep the write index holds at zero and after which rows above it read zero and every later record is captured. Then capture off for 20 us in mid-traffic, which leaves the index still and one gap in each stream. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
+
+The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, the `FRAME_SENT` records of a source, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail.
 
 ## Case files
 
