@@ -104,6 +104,11 @@ For contexts sent on both links on purpose, the reference model applies the rule
 | `r10_retire_burst` | 2,048 partial frames on link A, then 4,096 one-cell frames of other contexts on link B, which find no slot and push the partial contexts to tier 2. TIMEOUT then goes from 146 to 2, so all 2,048 are due at once, and they must be retired within 2,048 x 80 ns of each other and within a sweep and that time of the write (R10). |
 | `r10_timeout_default` | TIMEOUT written as 7, then a core reset, which must bring back 125. Then 64 partial frames and light traffic at the start and across the retire time (R10). |
 | `r10_timeout_write` | Three groups of 32 partial frames in traffic on both links. TIMEOUT goes from 146 to 8 when the first group is 15 ticks old, which retires it within a sweep, and from 8 to 20 when the third group is 3 ticks old, which extends its life (R10). |
+| `trace_records` | Every record type reaches the ring and is read back: cells, queued and sent frames, fills and spills, a drop for a sequence gap, an orphan frame, an orphan cell and an oversize frame, a port quota drop, a corrected and an uncorrectable row damaged in the block RAM, a retire, a link lost by a stopped clock and one by a fault, and both returns to service. |
+| `trace_wrap` | More than 2,048 records, so `TRACE_STATUS` shows the ring wrapped with the write index at the oldest row, and the newest 2,048 records are read in order from there. |
+| `trace_loss` | One-cell frames that miss tier 1 on both links, each row with a corrected bit, so records arrive faster than the ring takes them. The loss markers' counts and the records written add up to the records offered. |
+| `trace_trigger` | `TRIGGER0` on one context's `FRAME_QUEUED`, on any record of a context with `POST` 0, and on any `FRAME_SENT` with `POST` 100. Capture stops exactly `POST` records after the first match, and nothing is written after. With the trigger disabled, capture does not stop. |
+| `trace_clear` | A clear in mid-traffic, during whose sweep the write index holds at zero and after which rows above it read zero and every later record is captured. Then capture off for 20 us in mid-traffic, which leaves the index still and one gap in each stream. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge. The `reset_` tests also read the reset nets of every domain and fail if a domain that the specification keeps up was reset, or if the boundary checks behind the reset domain never ran during the reset.
 
@@ -147,6 +152,8 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `credit_slack` | `link_idle_as_start` | the emulator sends one cell past its credit window | the link FIFO level monitor |
 | `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters |
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
+
+The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, the `FRAME_SENT` records of a source, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail.
 
 ## Case files
 
