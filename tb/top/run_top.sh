@@ -20,7 +20,7 @@ passed=0
 failed=0
 expected=0
 followers=()
-progress='^(\[[0-9]+\] (phase|link|host|bring-up|reset|r[0-9]_|trace)|PASS|FAIL|R[0-9]+:|crc_errors:|---- summary)'
+progress='^(\[[0-9]+\] ([a-z0-9_]+:|phase|link|host|bring-up|reset|r[0-9]_|trace)|PASS|FAIL|R[0-9]+:|crc_errors:|---- summary)'
 
 # Start the runs side by side, each streaming its progress lines with its name
 jobs_max=${TOP_JOBS:-$(nproc)}
