@@ -223,7 +223,7 @@ reg_request_address      in     12      Byte address
 reg_request_data         in     32      Write data
 reg_response_valid       out    1       Reply, within 8 clocks of the request
 reg_response_data        out    32      Read data, zero for a write
-t2_request_valid         out    1       Tier-2 access, at most one per clock
+t2_request_valid         out    1       Tier-2 access, at most one per clock, never a read in the clock after a write
 t2_request_write         out    1       Write
 t2_request_context       out    16      Context number
 t2_request_data          out    108     Write data
@@ -240,8 +240,12 @@ appears one clock after ``read_enable`` and holds until the next read. A read
 of the word being written in the same clock is undefined, and the core never
 issues one. ``write_mask`` enables equal slices of the word.
 
-A tier-2 read returns the data of the latest earlier write to that context,
-including a write in the clock before the read.
+A tier-2 read returns the data of the latest earlier write to that context.
+The core never issues a read in the clock after a write, and the tier-2 macro
+model stops the simulation with an error if it sees one. Every other mix is
+allowed, including writes in consecutive clocks and a write in the clock after
+a read. The rule holds for the ASIC macro as well, because the core is the
+same, and it gives the prototype's SRAM the clock it needs to turn DQ around.
 
 Register map
 ------------

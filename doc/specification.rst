@@ -277,6 +277,12 @@ tier-2 requests go through one in-order queue, and a spill write is queued in
 the same clock as its way is released. A later fill of that context,
 including a prefetch that races the spill, therefore reads the spilled data.
 
+The queue sends the fill of its head entry first and the spill after it,
+because a victim is never the context that its own fill brings in, so the two
+commute. No read is sent in the clock after a write, and a spill may use that
+clock instead. The message model sends the spill first, and the order of the
+two within one entry is the only difference.
+
 A demand compare sets the dirty bit. A prefetch fill leaves the way clean, and
 a clean victim is released without a spill.
 
@@ -775,8 +781,10 @@ Budgets
      - 105 M/s (70 percent of 150 MHz)
    * - Tier-2, prefetched ways evicted before use
      - a prefetch fill, a demand fill and both spills, 4 x 3 x 12.5 M =
-       150 M/s
-     - the port's full rate, so the pipeline stalls and drops nothing
+       150 M/s, sent in 5 clocks with the wait before each read that follows
+       a write
+     - the port's full rate, or 4 clocks per operation, so the pipeline
+       stalls and drops nothing
    * - Tier-2 latency
      - request captured 2 SRAM clocks after the core edge, response sampled at
        SRAM edge 12
@@ -810,8 +818,11 @@ assumed 2 us, the receiver uses about 0.6 us: three link clocks to bring the
 read count over, two to sample it, and up to two 40-bit credit words.
 
 With all lookups missing, the tier-2 port is busy in 2 of the 4 slots of an
-operation. The slot timeline in the SRAM wrapper timing document shows why
-the latency stays at four core clocks for back-to-back reads and writes.
+operation, a fill and then a spill. The clock that a read must wait after a
+write falls in the third slot, which is idle, so the rate is unchanged. A
+backlog of misses with dirty victims drains at 2.5 slots per miss. The slot
+timeline in the SRAM wrapper timing document shows why the latency stays at
+four core clocks for back-to-back accesses.
 
 Egress and the requirements' 8 Gb/s
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,9 +903,9 @@ The SRAM runs at 150 MHz. Addresses and write data are launched on an SRAM
 edge and taken by the SRAM half a clock later, because its clock pin is driven
 inverted. Read data is captured on CLKOS2, whose phase sets the read window.
 The budget, with its assumed SRAM and board figures, is derived in the SRAM
-wrapper timing document, section I/O timing budget. Note the overlap that
-budget finds on DQ at a write followed by a read, which must be checked
-against the SRAM that is fitted.
+wrapper timing document, sections I/O timing budget and DQ turnaround. DQ
+turns from a write to a read only across an idle slot, because the core sends
+no tier-2 read in the clock after a write.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

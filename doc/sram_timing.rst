@@ -7,8 +7,11 @@ words of 36 bits. Context *c* uses the four words at address ``{c, w}``. Words
 ``request_data[36w+35:36w]``, and word 3 is never accessed.
 ``fic_sram_wrapper`` gives the core the port of the tier-2 macro model
 (``fic_t2_macro``) with the same behavior: one request per core clock, any mix
-of reads and writes, and read data exactly four core clocks after the request.
-``response_data`` is defined only while ``response_valid`` is high.
+of reads and writes except a read in the clock after a write, and read data
+exactly four core clocks after the request. ``response_data`` is defined only
+while ``response_valid`` is high. The core's tier-2 queue keeps the read rule,
+because the SRAM needs a clock to turn DQ around from a write to a read
+(section DQ turnaround).
 
 Clocks
 ------
@@ -65,10 +68,26 @@ Edge   Time     Event
 
 The SRAM returns read data two clocks after the address. That is, the address
 taken at SRAM edge *k* loads the output register at *k+1*, and the data is
-sampled around *k+2*. It takes write data at *k+2*. A read in the slot after a
-write to the same context finds the written words in the array, because each
-write word reaches the SRAM one SRAM clock before the read address of that
-word. The wrapper therefore has no forwarding path.
+sampled around *k+2*. It takes write data at *k+2*. A read slot never follows
+a write slot directly, so a read of a context written two core clocks before
+finds the written words in the array, and the wrapper has no forwarding path.
+
+The table below follows DQ at the SRAM pins from a write slot launched at edge
+0, through an idle slot at edge 3, to a read slot launched at edge 6, the
+earliest that the rule allows.
+
+=====  ==================================================================
+Edge   DQ at the SRAM pins
+=====  ==================================================================
+5.5    The SRAM takes write word 0, which the FPGA drives from edge 5.
+7.5    The SRAM takes write word 2, and the FPGA releases DQ at edge 8. A
+       read slot launched at edge 3 would load its read word 0 here and
+       drive DQ from 1.0 ns after this edge, while the FPGA still held
+       write word 2.
+8.5    Neither side drives DQ until edge 10.5.
+10.5   The SRAM loads read word 0 of the slot launched at edge 6 and
+       drives DQ from 1.0 ns after the edge.
+=====  ==================================================================
 
 The SRAM side learns the slot phase from the reset release and checks it on
 every core clock. A flop in the core domain toggles on every core edge. The
@@ -172,17 +191,72 @@ nearest fine phase step, and it leaves 0.71 ns of setup margin and 0.66 ns of
 hold margin. If the board or the SRAM differs from the assumed figures,
 recompute this window and move ``CLKOS2_FPHASE`` (and ``CLKOS2_CPHASE``).
 
-At a read slot followed by a write slot, the SRAM releases DQ 3.0 ns after
-its edge at the latest and the FPGA drives 3.54 ns after it, which leaves a
-gap of 0.54 ns. At a write slot followed by a read slot, the FPGA holds the
-last write word until 3.54 ns after the SRAM edge that takes it, while the
-SRAM may start to drive 1.0 ns after that edge, so both can drive DQ for up to
-2.5 ns. The design does not remove this overlap. It must be checked against
-the data sheet of the SRAM that is fitted and limited with series resistors on
-DQ.
-
 The SRAM clock feedback pin is not used. Read data is captured at the fixed
 CLKOS2 phase above.
+
+DQ turnaround
+-------------
+
+Both sides drive DQ through the same I/O cell registers at every slot
+boundary, so each change of direction is checked here. Times are relative to
+the SRAM clock at the SRAM pins. An FPGA output lands within 0.4 ns of its
+nominal time against that clock (0.3 ns of output skew and 0.1 ns of trace
+mismatch), and two FPGA outputs land within 0.5 ns of each other (0.3 ns and
+0.1 ns for each trace). The FPGA output enable is taken to have the clock to
+pin figure of the data, so the same skew covers it. The figures for OE# below
+are assumed for a pipelined no-turnaround part rated at 166 MHz.
+
+================================================  =========  =========
+Figure                                            Min (ns)   Max (ns)
+================================================  =========  =========
+SRAM OE# to data (assumed)                                   3.5
+SRAM OE# to low-Z, to high-Z (assumed)            0.0        3.5
+================================================  =========  =========
+
+The write word for SRAM edge *E* leaves on the CLKOS2 edge half a clock
+earlier and stays until the next CLKOS2 edge, 3.33 + 0.21 = 3.54 ns after *E*.
+When *E* also loads read data, the SRAM can drive DQ from 1.0 ns after *E*.
+The candidates for that boundary were worked through as follows.
+
+====================================================  ===================================================  ==========
+Check                                                 Arithmetic                                           Slack (ns)
+====================================================  ===================================================  ==========
+Write then read, as it stood                          1.0 - (3.54 + 0.4)                                   -2.94
+Earlier release, SRAM data hold                       r - 0.4 - 0.5                                        r - 0.9
+Earlier release, SRAM clock to low-Z                  1.0 - (r + 0.4)                                      0.6 - r
+Earlier release, best phase (r = 0.75)                both of the above                                    -0.15
+OE# high over *E*, low after the FPGA releases        d - 0.5 + 0.0 - 3.54, so d must reach 4.04
+OE#, read word 0 setup at CLKOS2 (d = 4.04)           0.71 - (d + 0.4) + (3.5 - 3.5)                       -3.73
+OE# with the earlier release (d = 0.75 + 0.5)         0.71 - (d + 0.4)                                     -0.94
+Same, capture moved to the hold limit (+0.63 ns)      -0.94 + 0.63, with 0.03 ns of hold left              -0.31
+Write, one idle or write slot, then read              (3T + 1.0 - 0.4) - (3.54 + 0.4)                      16.66
+Read then write                                       (3.54 - 0.4) - 3.0                                   0.14
+====================================================  ===================================================  ==========
+
+An earlier release, on CLKOS3 or the falling edge, must land after the SRAM's
+0.5 ns data hold and before its 1.0 ns clock to low-Z. That window is 0.5 ns
+wide against 0.8 ns of uncertainty, so it misses at every phase. It would also
+take the release register out of the data pin's I/O cell, whose one clock is
+CLKOS2, and add fabric routing to the uncertainty.
+
+OE# must stay high until the FPGA has released DQ, and the SRAM then needs up
+to 3.5 ns from OE# to valid data, as long as its clock to data. Read word 0
+therefore arrives nearly a whole OE# delay after the clock path allows, and no
+capture phase inside the read window recovers it, even with the earliest
+release.
+
+The design therefore keeps DQ turned around by the slot order. The core's
+tier-2 queue sends no read in the clock after a write, so at least one slot of
+three SRAM clocks lies between the last write word and the first read word.
+This leaves 16.66 ns, and OE# stays tied low. The queue sends the fill of each
+entry before its spill, and a spill may take the clock in which a read must
+wait. The read then write boundary keeps its 0.14 ns without a rule, because
+the SRAM releases DQ 3.0 ns after its edge at the latest.
+
+The cost falls on back-to-back misses. At the intake rate a miss with a dirty
+victim takes slots 0 and 1 of an operation's four, and the wait falls in slot
+2, which is idle. A queue that holds several such misses sends them at 2.5
+slots each (fill, spill, next spill, idle, next fill) instead of 2.
 
 Ports
 -----
@@ -222,7 +296,9 @@ outputs by the minimum clock-to-out of 2.0 ns. The traffic is a directed set
 of reads after writes, 20,000 clocks of random reads and writes (90 percent
 busy, 70 percent of them on eight contexts), a core reset in mid-traffic with
 a request in the first clock after it, and a forced slot-phase upset during
-reads, which must raise ``SRAM_PHASE_ERRORS``.
+reads, which must raise ``SRAM_PHASE_ERRORS``. The request driver holds a read
+back for one clock after a write, as the core does, so the directed reads come
+two clocks after their writes.
 
 ==============================  =========================================
 Window at the FPGA pins (ns)    Expected result
@@ -236,5 +312,20 @@ Window at the FPGA pins (ns)    Expected result
 
 Simulation checks the order of events and the capture edge against the
 window, with zero setup and hold. It does not check the I/O timing, which
-rests on the budget above, and it does not model the DQ overlap at a write
-followed by a read.
+rests on the budget above.
+
+Both SRAM models report a clock in which the FPGA and the SRAM drive DQ
+together. The unit model flags an edge that both takes write data and loads
+read data. The model of the top-level testbench turns its drivers on at the
+clock to low-Z time and checks, at that time after each edge that loads read
+data after a clock without one, whether any FPGA driver is still on at the
+SRAM pins. Its check fires at every miss with a dirty victim when the queue
+sends a fill in the clock after a spill. ``make test-sram`` ends with a run of
+the unit testbench with ``+write_then_read``, which lets its driver send such
+reads, and fails unless the unit model reports the overlap.
+
+A write cut off by a reset can leave its context partly written, because the
+words that had not reached the SRAM are lost. The reference macro has no
+reset, so the unit testbench leaves reads of such a context uncompared until
+it is written again. The core never reads one, because it writes every
+context after a reset.

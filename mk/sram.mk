@@ -59,7 +59,8 @@ $(SRAM_BUILD)/clocks/Vclocks_tb: $(CLOCKS_RTL) tb/primitives/EHXPLLL.sv tb/unit/
 	  $(CLOCKS_RTL) tb/primitives/EHXPLLL.sv tb/unit/sram/clocks_tb.sv > $(SRAM_BUILD)/clocks_build.log 2>&1 \
 	  || { tail -30 $(SRAM_BUILD)/clocks_build.log; echo "0 passed, 1 failed"; exit 1; }
 
-# Run the clocks test, then the wrapper once per read data window.
+# Run the clocks test, the wrapper once per read data window, and once with
+# reads in the clock after a write, which the SRAM model must flag.
 test-sram: $(SRAM_BUILD)/sim/Vsram_tb $(SRAM_BUILD)/clocks/Vclocks_tb
 	@passed=0; failed=0; \
 	echo "test-sram: PLLs and reset control"; \
@@ -82,6 +83,15 @@ test-sram: $(SRAM_BUILD)/sim/Vsram_tb $(SRAM_BUILD)/clocks/Vclocks_tb
 	  fi; \
 	  grep "^sram_tb: [0-9]* reads checked" $(SRAM_BUILD)/test_$$valid.log || true; \
 	done; \
+	echo "test-sram: reads in the clock after a write, which the DQ overlap check must catch"; \
+	$(SRAM_BUILD)/sim/Vsram_tb +write_then_read +verilator+error+limit+1000000 \
+	  +pad_output_delay_ps=$(SRAM_PAD_DELAY) +cycles=2000 +verilator+seed+$(or $(SEED),1) \
+	  > $(SRAM_BUILD)/test_write_then_read.log 2>&1; \
+	if grep -q "^FAIL [0-9]* clocks with both sides driving DQ" $(SRAM_BUILD)/test_write_then_read.log; then \
+	  passed=$$((passed + 1)); echo "test-sram: overlap caught, $$(grep -m1 'both sides driving' $(SRAM_BUILD)/test_write_then_read.log)"; \
+	else \
+	  failed=$$((failed + 1)); echo "test-sram: overlap check MISSED"; tail -15 $(SRAM_BUILD)/test_write_then_read.log; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Time the slot sequencer alone, out of context. The I/O registers need

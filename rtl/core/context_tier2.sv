@@ -60,6 +60,7 @@ module context_tier2
 
   typedef struct packed {
     logic                          spill;
+    logic                          fill_sent;
     logic [CONTEXT_BITS-1:0]       spill_context;
     logic [CONTEXT_STATE_BITS-1:0] spill_data;
     logic [CONTEXT_BITS-1:0]       fill_context;
@@ -84,7 +85,9 @@ module context_tier2
   logic                            init_done;
   logic                            send_spill;
   logic                            send_fill;
+  logic                            retire;
   logic                            read_credit;
+  logic                            after_write;
   request_t                        head;
 
   // sweep every context once after reset
@@ -100,11 +103,16 @@ module context_tier2
 
   assign init_active = !init_done;
 
-  // send the queue head: its spill first, then its fill
+  // Send the head's fill, then its spill. A read never goes in the clock after a write, because
+  // the SRAM would start to drive DQ while the wrapper still holds the last write word on it.
+  // The spill takes such a clock instead. The two commute, because a victim is never the
+  // context that its own fill brings in.
   assign head        = queue[queue_head];
   assign read_credit = reads_in_flight + landing_count < LANDING_BITS'(LANDING_DEPTH);
-  assign send_spill = init_done && queue_count != '0 && head.spill;
-  assign send_fill  = init_done && queue_count != '0 && !head.spill && read_credit;
+  assign after_write = t2_request_valid && t2_request_write;
+  assign send_fill   = init_done && queue_count != '0 && !head.fill_sent && read_credit && !after_write;
+  assign send_spill  = init_done && queue_count != '0 && head.spill && !send_fill;
+  assign retire      = (send_fill && !head.spill) || (send_spill && head.fill_sent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,14 +122,15 @@ module context_tier2
       queue_count <= '0;
     end else begin
       if (push_valid) begin
-        queue[queue_tail] <= '{spill: push_spill, spill_context: push_spill_context,
+        queue[queue_tail] <= '{spill: push_spill, fill_sent: 1'b0, spill_context: push_spill_context,
                                spill_data: push_spill_data, fill_context: push_fill_context,
                                set: push_set, way: push_way, prefetch: push_prefetch};
         queue_tail <= queue_tail + 1'b1;
       end
       if (send_spill) queue[queue_head].spill <= 1'b0;
-      if (send_fill) queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + QUEUE_BITS'(push_valid) - QUEUE_BITS'(send_fill);
+      if (send_fill) queue[queue_head].fill_sent <= 1'b1;
+      if (retire) queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + QUEUE_BITS'(push_valid) - QUEUE_BITS'(retire);
     end
   end
 
@@ -214,6 +223,8 @@ module context_tier2
       $error("%m: fill table overflow");
     if (t2_response_valid && reads_in_flight == '0)
       $error("%m: tier-2 response without a read");
+    if (t2_request_valid && t2_request_write && send_fill)
+      $error("%m: tier-2 read issued in the clock after a write");
   end
 `endif
 

@@ -51,6 +51,7 @@ module fic_sram_model
   real data_flight = 0.5;
   real clock_to_data = 3.0;
   real data_hold = 1.3;
+  real clock_to_low_z = 1.0;
 
   logic [35:0] storage [1 << 18];
 
@@ -70,6 +71,7 @@ module fic_sram_model
   longint      reads;
   longint      writes;
   longint      deselects;
+  longint      overlaps;
 
   assign dq = (drive_enable && !output_enable_n) ? drive_value : 36'bz;
 
@@ -99,10 +101,23 @@ module fic_sram_model
   // edge, and the output timeline runs in its own process.
   logic        output_pending;
   logic        output_enable;
+  logic        output_enable_previous;
   logic [35:0] output_value;
 
+  initial begin
+    output_enable = 1'b0;
+    output_enable_previous = 1'b0;
+  end
+
   always @(posedge clk) begin
-    #(clock_flight + data_hold + data_flight);
+    // leave high-Z at the clock to low-Z time, with unknown data until clock to data
+    #(clock_flight + clock_to_low_z + data_flight);
+    if (output_pending && output_enable && !drive_enable) begin
+      drive_value = 36'hx;
+      drive_enable = 1'b1;
+    end
+
+    #(data_hold - clock_to_low_z);
     if (output_pending) begin
       output_pending = 1'b0;
       if (output_enable) drive_value = 36'hx;
@@ -153,12 +168,43 @@ module fic_sram_model
 
       // read data is driven after the next edge, so a write just before it is seen
       output_pending = 1'b1;
+      output_enable_previous = output_enable;
       output_enable = stage[0].valid && !stage[0].write;
       output_value = storage[stage[0].address];
       if (output_enable) reads++;
 
       stage[1] = stage[0];
       stage[0] = incoming;
+    end
+  end
+
+  // Watch the FPGA's DQ drivers at the SRAM pins. The net shows them only while this model is
+  // off the bus, so each sample carries a flag that says whether it can be trusted.
+  logic [35:0] fpga_drive;
+  logic        fpga_visible;
+  logic [35:0] fpga_drive_at_sram;
+  logic        fpga_visible_at_sram;
+
+  always_comb begin
+    for (int i = 0; i < 36; i++) fpga_drive[i] = (dq[i] !== 1'bz);
+    fpga_visible = !(drive_enable && !output_enable_n);
+  end
+
+  assign #(FPGA_OUTPUT_DELAY) fpga_drive_at_sram   = fpga_drive;
+  assign #(FPGA_OUTPUT_DELAY) fpga_visible_at_sram = fpga_visible;
+
+  // At the clock to low-Z time after an edge that loads read data, where the clock before
+  // carried no read, both sides drive DQ if any FPGA driver is still on.
+  always @(posedge clk) begin
+    realtime edge_time;
+
+    edge_time = $realtime;
+    #(clock_to_low_z);
+    if (output_enable && !output_enable_previous && !output_enable_n && fpga_visible_at_sram
+        && |fpga_drive_at_sram) begin
+      overlaps++;
+      report($sformatf("FPGA and SRAM both drive DQ after the edge at %0t, read of %05h",
+                       edge_time, stage[1].address));
     end
   end
 

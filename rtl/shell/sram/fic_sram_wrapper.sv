@@ -42,7 +42,9 @@ module fic_sram_wrapper
   logic [35:0]             read_word_captured;
 
   // Every access loads its own address, and the SRAM drives only in read
-  // data cycles, so these pins are static.
+  // data cycles, so these pins are static. OE# can stay low because the core
+  // sends no read in the clock after a write, which leaves an idle slot
+  // between the last write word and the first read word on DQ.
   assign sram_advance_load    = 1'b0;
   assign sram_output_enable_n = 1'b0;
   assign sram_clock_enable_n  = 1'b0;

@@ -39,6 +39,7 @@ module sram_model #(
   int          read_valid_ps;
   int          read_hold_ps;
   int          protocol_errors;
+  int          overlaps;
   bit          trace;
   logic [35:0] history_data  [3];
   logic        history_drive [3];
@@ -60,6 +61,7 @@ module sram_model #(
       history_drive[i] = 1'b0;
     end
     protocol_errors = 0;
+    overlaps        = 0;
     if (!$value$plusargs("read_valid_ps=%d", read_valid_ps)) read_valid_ps = 8900;
     if (!$value$plusargs("read_hold_ps=%d", read_hold_ps))   read_hold_ps  = 4500;
     read_valid = real'(read_valid_ps) / 1000.0;
@@ -69,6 +71,15 @@ module sram_model #(
 
   always @(posedge clk) begin
     if (!clock_enable_n) begin
+      // An edge that takes write data and loads read data leaves no turnaround. The SRAM
+      // drives from its clock to low-Z time while the FPGA still holds the write word.
+      if (stage_2.valid && stage_2.write && stage_1.valid && !stage_1.write && !output_enable_n) begin
+        overlaps++;
+        if (overlaps <= 5)
+          $display("%t sram_model: FPGA and SRAM both drive DQ after this edge, write of %h, read of %h",
+                   $realtime, stage_2.address, stage_1.address);
+      end
+
       // take write data two edges after its address
       if (stage_2.valid && stage_2.write) begin
         for (int b = 0; b < 4; b++)

@@ -37,14 +37,24 @@ module sram_tb;
     .rst_n       (core_rst_n)
   );
 
-  // request driver, behaves like a core register
+  // Drive requests like the core's tier-2 queue, which holds a read back for one clock after a
+  // write. +write_then_read drops that rule, to show the SRAM model catches the DQ overlap.
   request_t request_queue [$];
   request_t request;
+  bit       write_then_read = $test$plusargs("write_then_read");
 
   always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)                   request <= '0;
-    else if (request_queue.size() > 0) request <= request_queue.pop_front();
-    else                               request <= '0;
+    request_t next_request;
+
+    next_request = '0;
+    if (core_rst_n && request_queue.size() > 0) begin
+      next_request = request_queue[0];
+      if (!write_then_read && request.valid && request.write && next_request.valid && !next_request.write)
+        next_request = '0;
+      else
+        void'(request_queue.pop_front());
+    end
+    request <= next_request;
   end
 
   // wrapper, SRAM and reference macro
@@ -118,10 +128,35 @@ module sram_tb;
   logic compare_hold    = 1'b0;
   logic [4:0] reset_history = '1;
 
+  // A write that a reset cuts off can leave its context partly written in the SRAM, while the
+  // reference macro has no reset. Reads of such a context are not compared until it is
+  // written again. The core sweeps every context after a reset, so it never reads one.
+  request_t                recent_requests [3];
+  logic [CONTEXT_BITS-1:0] read_contexts [T2_LATENCY];
+  bit                      torn [logic [CONTEXT_BITS-1:0]];
+  int                      torn_reads = 0;
+
+  always @(negedge core_rst_n) begin
+    foreach (recent_requests[i])
+      if (recent_requests[i].valid && recent_requests[i].write) torn[recent_requests[i].context_number] = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    recent_requests[2] <= recent_requests[1];
+    recent_requests[1] <= recent_requests[0];
+    recent_requests[0] <= request;
+    for (int i = T2_LATENCY - 1; i > 0; i--) read_contexts[i] <= read_contexts[i-1];
+    read_contexts[0] <= request.context_number;
+    if (core_rst_n && request.valid && request.write) torn.delete(request.context_number);
+  end
+
   always @(posedge core_clk) begin
     cycle++;
     reset_history <= {reset_history[3:0], core_rst_n};
-    if (core_rst_n && &reset_history && !compare_hold) begin
+    if (core_rst_n && &reset_history && !compare_hold && reference_valid
+        && torn.exists(read_contexts[T2_LATENCY-1])) begin
+      torn_reads++;
+    end else if (core_rst_n && &reset_history && !compare_hold) begin
       if (response_valid !== reference_valid
           || (reference_valid && response_data !== reference_data)) begin
         failed++;
@@ -135,13 +170,15 @@ module sram_tb;
     end
   end
 
-  // count reads of a context written in the clock before
+  // count reads of a context written two clocks before, the earliest the rule allows
   request_t previous_request;
+  request_t older_request;
 
   always @(posedge core_clk) begin
     previous_request <= request;
-    if (request.valid && !request.write && previous_request.valid && previous_request.write
-        && previous_request.context_number == request.context_number)
+    older_request    <= previous_request;
+    if (request.valid && !request.write && !previous_request.valid && older_request.valid
+        && older_request.write && older_request.context_number == request.context_number)
       next_slot_reads++;
   end
 
@@ -272,12 +309,15 @@ module sram_tb;
     push_random(2000, 1'b0);
     drain();
 
-    check(next_slot_reads >= 64, $sformatf("only %0d reads in the clock after a write", next_slot_reads));
+    check(next_slot_reads >= 64, $sformatf("only %0d reads two clocks after a write", next_slot_reads));
     check(reads_checked > random_cycles / 4, $sformatf("only %0d reads checked", reads_checked));
     check(sram.protocol_errors == 0, "SRAM protocol errors");
+    check(sram.overlaps == 0, $sformatf("%0d clocks with both sides driving DQ", sram.overlaps));
 
-    $display("sram_tb: %0d reads checked, %0d reads in the clock after a write to the same context",
+    $display("sram_tb: %0d reads checked, %0d reads two clocks after a write to the same context",
              reads_checked, next_slot_reads);
+    $display("sram_tb: %0d clocks with both sides driving DQ", sram.overlaps);
+    $display("sram_tb: %0d reads of contexts torn by the reset left uncompared", torn_reads);
     $display("sram_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "sram_tb: FAILED");
     $finish;
