@@ -189,6 +189,34 @@ first cell, every cell that is not first is then an orphan cell (rule 5).
      - ``SEQUENCE_GAPS`` 5, ``DROP_SEQUENCE`` 2, ``DROP_ORPHAN`` 4,
        ``DROPPED_CELLS`` 4, ``CELLS_ACCEPTED`` 2, no frame queued
 
+Host FIFO pins
+--------------
+
+The host bridge talks to a USB FIFO bridge in its 60 MHz synchronous FIFO
+mode, on the clock that the bridge drives. A byte moves at each rising edge at
+which ``RD#`` and ``RXF#`` are both low (to the FPGA) or ``WR#`` and ``TXE#``
+are both low (to the host). Every host pin is registered in its I/O cell, so
+the host bridge sees ``RXF#``, ``TXE#`` and the data one clock after the edge
+that sampled them and sets each output a clock ahead.
+
+=========  ======================================================================
+Pin        Behavior
+=========  ======================================================================
+``OE#``    Goes low one clock after the bridge is idle and sees ``RXF#`` low,
+           at least one clock before the first ``RD#``. It stays low until every
+           byte of the command has been taken, and then goes high.
+``RD#``    Low at an edge only while the command needs more bytes than the one
+           that the edge before may have taken. The first byte of a command is
+           read alone, because it gives the length, so ``RD#`` goes high for at
+           least one clock after it. No byte of the next command is read before
+           the reply has been sent.
+``D[7:0]`` Driven by the FPGA from one clock after ``OE#`` goes high until the
+           clock after the last reply byte is taken, and released otherwise.
+``WR#``    Low at most every other clock. A reply byte stays on the bus until
+           ``TXE#`` shows that it was taken, and the next byte follows.
+``SIWU#``  Held high.
+=========  ======================================================================
+
 Core ports
 ----------
 

@@ -442,6 +442,12 @@ and the reply returns the same way. The command fields and the reply data are
 held still from the clock in which their toggle changes until the other side
 has taken them. The crossing adds about 290 ns to each request.
 
+The pins follow the rules of the Interface document, section Host FIFO pins.
+Because every host pin is registered in its I/O cell, the state machine works
+on inputs a clock old. It keeps at most one read in flight beyond the bytes it
+knows, and a reply byte on the bus until it knows the byte was taken, so it
+never reads a byte of the next command and never sends a reply byte twice.
+
 Clocks
 ------
 
@@ -918,35 +924,42 @@ Host FIFO
 ~~~~~~~~~
 
 The USB FIFO bridge drives its 60 MHz clock (16.67 ns), and the host bridge
-uses that clock for its inputs and outputs. Flight times on the board are
-taken as 0.3 ns each way (assumed).
+uses that clock for its inputs and outputs. The clock enters the PCLK pin of
+bank 1 and reaches every host I/O cell on the primary clock network. Every
+input is captured, and every output and the data output enable are launched,
+by a register in the pin's own I/O cell. Each input also passes the cell's
+input delay in its zero-hold mode (59 taps), because the bridge holds its
+outputs for only 1.0 ns and the hold time of an undelayed input register is
+set by the clock network (2.7 ns, assumed). Flight times on the board are taken
+as 0.3 ns each way (assumed). Clock and data come from the bridge together, so
+the flight times cancel for the inputs.
 
-===============================================  ==========================================  ==========
-Check                                            Arithmetic (ns)                             Margin (ns)
-===============================================  ==========================================  ==========
-Input setup (data, RXF#, TXE#)                   16.67 - 7.15 bridge output (assumed)        7.52
-                                                 - 2.0 FPGA setup (assumed)
-Input hold                                       1.0 bridge minimum output delay             1.0
-                                                 (assumed) - 0.0 FPGA hold (assumed)
-Output setup (data, RD#, WR#, OE#)               16.67 - 0.3 - 7.5 FPGA clock to output      0.57
-                                                 (assumed) - 0.3 - 8.0 bridge setup
-                                                 (assumed)
-Output hold                                      0.3 + 2.0 FPGA minimum clock to output      2.6
-                                                 (assumed) + 0.3 - 0.0 bridge hold
-                                                 (assumed)
-===============================================  ==========================================  ==========
+=========================================  ================================================  ==========
+Check                                      Arithmetic (ns)                                   Margin (ns)
+=========================================  ================================================  ==========
+Input setup (data, RXF#, TXE#)             16.67 - 7.15 bridge output (assumed) - 1.2 I/O    8.32
+                                           register setup with input delay (assumed)
+Input hold                                 1.0 bridge minimum output (assumed) - 0.0 I/O     1.0
+                                           register hold with input delay (assumed)
+Output setup (data, data enable, RD#,      16.67 - 0.3 - 5.4 I/O register clock to output    2.67
+WR#, OE#)                                  (assumed) - 0.3 - 8.0 bridge setup (assumed)
+Output hold                                0.3 + 2.0 I/O register minimum clock to output    2.6
+                                           (assumed) + 0.3 - 0.0 bridge hold (assumed)
+=========================================  ================================================  ==========
 
-Because the output setup margin is small, each host output must come straight
-from a register in its I/O cell. The bus turns around with one idle clock in
-each direction. ``OE#`` goes low one clock before the first ``RD#``, and the
-FPGA drives the data bus one clock after it releases ``OE#``.
+The bus turns around with one idle clock in each direction, which leaves
+16.67 ns less the 5.4 ns clock to output of the release register for the
+driver that lets go.
 
-Open points
------------
-
-These parts of the design do not yet do what this specification says:
-
-* The host inputs (data, ``RXF#``, ``TXE#``) are sampled by fabric flip-flops
-  up to 5.6 ns from their pads, and the input budget above has not been
-  checked against routed delays. The outputs come from I/O-cell registers,
-  except the data bus output enable.
+nextpnr models the registers inside the I/O cell (0.5 ns clock to output,
+0.1 ns setup) but not the pad buffers, the input delay or the clock network,
+so the pin figures above stay assumed until they are taken from the device
+data sheet. The routed design is checked for what the budget relies on: every
+host pin except SIWU#, which is tied high, has its registers in its own I/O
+cell, clocked by ``host_clk``, with the zero-hold input delay on every input
+and no fabric logic reading the pad. ``scripts/check_host_io.py`` runs this
+check on the packed design as part of ``make pack``, and ``make
+check-host-io-routed`` runs it on the routed design of the committed seed. The
+paths between the I/O cells and the fabric are ordinary host clock paths,
+which nextpnr times at 60 MHz. The check has been run on the packed design of
+this RTL, and not yet on a routed one.

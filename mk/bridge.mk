@@ -4,7 +4,8 @@ BRIDGE_RTL   := rtl/shell/common/fic_dual_clock_ram.sv rtl/shell/egress/fic_egre
                 rtl/shell/egress/fic_rgmii_transmit.sv rtl/shell/egress/fic_egress_port.sv
 HOST_RTL     := rtl/core/fic_pkg.sv rtl/shell/host/fic_host_bridge.sv rtl/shell/host/fic_shell_registers.sv
 BRIDGE_TB    := tb/primitives/ODDRX1F.sv tb/unit/bridge/rgmii_receiver.sv tb/unit/bridge/bridge_tb.sv
-HOST_TB      := tb/unit/host/usb_fifo_model.sv tb/unit/host/host_tb.sv
+HOST_CELLS   := tb/primitives/BB.sv tb/primitives/DELAYG.sv tb/primitives/IFS1P3DX.sv tb/primitives/OFS1P3BX.sv tb/primitives/OFS1P3DX.sv
+HOST_TB      := $(HOST_CELLS) tb/unit/host/usb_fifo_model.sv tb/unit/host/host_tb.sv
 BRIDGE_LINT  := tb/unit/bridge/lint.vlt
 BRIDGE_BUILD := $(BUILD)/bridge
 BRIDGE_SIM   := verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style
@@ -18,12 +19,11 @@ lint-bridge:
 	@echo "bridge: verilator lint of fic_egress_port"
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(BRIDGE_RTL) tb/primitives/ODDRX1F.sv --top-module fic_egress_port
 	@echo "bridge: verilator lint of fic_host_bridge and fic_shell_registers"
-	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) --top-module fic_host_bridge
+	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) $(HOST_CELLS) --top-module fic_host_bridge
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) --top-module fic_shell_registers
 	@echo "bridge: yosys read_slang"
 	@mkdir -p $(BRIDGE_BUILD)
-	yosys -q -l $(BRIDGE_BUILD)/parse.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_slang $(HOST_RTL) $(BRIDGE_RTL) --top fic_egress_port --top fic_host_bridge --top fic_shell_registers; \
+	yosys -q -l $(BRIDGE_BUILD)/parse.log -p "read_slang $(ECP5_CELLS) $(HOST_RTL) $(BRIDGE_RTL) --top fic_egress_port --top fic_host_bridge --top fic_shell_registers; \
 	  hierarchy -check"
 
 # Simulation builds

@@ -85,7 +85,9 @@ $(FLOW_BUILD)/pack.stamp: $(FLOW_BUILD)/fic_top.json flow-force
 $(FLOW_BUILD)/pack.log: $(FLOW_BUILD)/pack.stamp
 	@echo "pack: nextpnr-ecp5 --pack-only"
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) --pack-only \
+	  --write $(FLOW_BUILD)/packed.json.tmp \
 	  --log $@.tmp > /dev/null 2>&1 || { grep -E "^(ERROR|Warning)" $@.tmp | tail -20; exit 1; }
+	mv $(FLOW_BUILD)/packed.json.tmp $(FLOW_BUILD)/packed.json
 	mv $@.tmp $@
 	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_IO|DP16KD|EHXPLLL|MULT18X18D):" $@
 

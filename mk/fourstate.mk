@@ -5,7 +5,7 @@ FOURSTATE_RTL   := rtl/core/fic_pkg.sv $(filter-out rtl/core/fic_pkg.sv,$(sort $
                    $(sort $(wildcard rtl/macro/fpga/*.sv)) rtl/shell/link/fic_link_pkg.sv \
                    $(filter-out rtl/shell/link/fic_link_pkg.sv,$(sort $(shell find rtl/shell -name '*.sv')))
 FOURSTATE_RAMS  := tb/primitives/DP16KD.sv tb/primitives/PDPW16KD.sv
-FOURSTATE_CELLS := EHXPLLL BB ECLKSYNCB CLKDIVF IDDRX2F ODDRX1F IFS1P3DX OFS1P3BX OFS1P3DX
+FOURSTATE_CELLS := EHXPLLL BB DELAYG ECLKSYNCB CLKDIVF IDDRX2F ODDRX1F IFS1P3DX OFS1P3BX OFS1P3DX
 FOURSTATE_TB    := $(shell grep -v '^+' tb/fourstate/fourstate.f)
 FOURSTATE_ARGS  ?= +check_start=20000 +run_end=60000
 

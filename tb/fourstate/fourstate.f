@@ -1,5 +1,6 @@
 +timescale+1ns/1ps
 tb/primitives/BB.sv
+tb/primitives/DELAYG.sv
 tb/primitives/CLKDIVF.sv
 tb/primitives/ECLKSYNCB.sv
 tb/primitives/IDDRX2F.sv

@@ -26,7 +26,16 @@ module fic_link_decode
 
   localparam int ABSORB_WORDS = LINK_SLOT_WORDS - 1;
 
+  logic [WORD_BITS-1:0] early_word;
+  logic                 start_header;
+  logic                 idle_header;
+  logic                 ack_header;
+  logic                 ack_payload;
+  logic [7:0]           idle_check;
+  logic [3:0]           training_half;
+
   logic [WORD_BITS-1:0] word;
+  logic                 word_aligned;
   logic                 is_start;
   logic                 is_idle;
   logic                 is_ack;
@@ -68,6 +77,31 @@ module fic_link_decode
   logic [31:0]          crc_drops;
   logic [31:0]          lost_cells;
 
+  // Compare each header field and half word on its own, a clock ahead of the
+  // class, so no compare tree reaches from the aligner's word to a class flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_word    <= '0;
+      word_aligned  <= 1'b0;
+      start_header  <= 1'b0;
+      idle_header   <= 1'b0;
+      ack_header    <= 1'b0;
+      ack_payload   <= 1'b0;
+      idle_check    <= '1;
+      training_half <= '0;
+    end else begin
+      early_word    <= link_word;
+      word_aligned  <= aligned;
+      start_header  <= link_word[39:24] == LINK_CELL_START;
+      idle_header   <= link_word[39:24] == LINK_IDLE;
+      ack_header    <= link_word[39:24] == LINK_RESTART_ACK;
+      ack_payload   <= link_word[23:0] == LINK_ACK_PAYLOAD;
+      idle_check    <= crc8({16'h0, link_word[23:8]}, 16) ^ link_word[7:0];
+      training_half <= {link_word[39:20] == LINK_TRAIN_1[39:20], link_word[19:0] == LINK_TRAIN_1[19:0],
+                        link_word[39:20] == LINK_TRAIN_0[39:20], link_word[19:0] == LINK_TRAIN_0[19:0]};
+    end
+  end
+
   // Classify each word a clock ahead of its use. The CRC is linear, so each
   // word's own share of it is also taken a clock early, and only the share of
   // the running CRC is left in the loop.
@@ -82,14 +116,14 @@ module fic_link_decode
       is_ack      <= 1'b0;
       is_training <= 1'b0;
     end else begin
-      word        <= link_word;
-      start_crc   <= crc32_word24(32'hFFFF_FFFF, link_word[23:0]);
-      word_crc    <= crc32_word40(32'h0, link_word);
-      tail_crc    <= crc32_word8(32'h0, link_word[39:32]) ^ link_word[31:0];
-      is_start    <= link_word[39:24] == LINK_CELL_START;
-      is_idle     <= link_word[39:24] == LINK_IDLE && crc8({16'h0, link_word[23:8]}, 16) == link_word[7:0];
-      is_ack      <= link_word[39:24] == LINK_RESTART_ACK && link_word[23:0] == LINK_ACK_PAYLOAD;
-      is_training <= link_word == LINK_TRAIN_0 || link_word == LINK_TRAIN_1;
+      word        <= early_word;
+      start_crc   <= crc32_word24(32'hFFFF_FFFF, early_word[23:0]);
+      word_crc    <= crc32_word40(32'h0, early_word);
+      tail_crc    <= crc32_word8(32'h0, early_word[39:32]) ^ early_word[31:0];
+      is_start    <= start_header;
+      is_idle     <= idle_header && idle_check == 8'h00;
+      is_ack      <= ack_header && ack_payload;
+      is_training <= &training_half[1:0] || &training_half[3:2];
     end
   end
 
@@ -104,7 +138,7 @@ module fic_link_decode
       slot_select  <= LINK_SLOT_WORDS'(1);
       slot_accept  <= 1'b0;
       slot_counted <= 1'b0;
-    end else if (aligned) begin
+    end else if (word_aligned) begin
       if (in_slot) begin
         slot_word   <= (slot_word == 4'(LINK_SLOT_WORDS - 1)) ? 4'd0 : slot_word + 4'd1;
         slot_select <= {slot_select[LINK_SLOT_WORDS-2:0], slot_select[LINK_SLOT_WORDS-1]};
@@ -127,7 +161,7 @@ module fic_link_decode
     if (!rst_n) begin
       cell_data <= '0;
     end else begin
-      if (aligned && !in_slot && is_start) cell_data[511:488] <= word[23:0];
+      if (word_aligned && !in_slot && is_start) cell_data[511:488] <= word[23:0];
       for (int k = 1; k < LINK_SLOT_WORDS - 1; k++)
         if (slot_select[k]) cell_data[487 - 40*(k-1) -: 40] <= word;
       if (slot_select[LINK_SLOT_WORDS-1]) cell_data[7:0] <= word[39:32];
@@ -137,7 +171,7 @@ module fic_link_decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= '0;
-    end else if (aligned) begin
+    end else if (word_aligned) begin
       if (!in_slot && is_start)
         crc <= start_crc;
       else if (in_slot && slot_word != 4'(LINK_SLOT_WORDS - 1))
@@ -152,7 +186,7 @@ module fic_link_decode
       beat_index <= '0;
     end else begin
       beat_write <= 1'b0;
-      if (aligned && slot_accept) begin
+      if (word_aligned && slot_accept) begin
         case (slot_word)
           4'd3:  begin beat_write <= 1'b1; beat_index <= 2'd0; end
           4'd6:  begin beat_write <= 1'b1; beat_index <= 2'd1; end
@@ -175,7 +209,7 @@ module fic_link_decode
       unknown_seen <= 1'b0;
     end else begin
       unknown_seen <= 1'b0;
-      if (aligned && !in_slot) begin
+      if (word_aligned && !in_slot) begin
         if (!unknown) begin
           absorb_words <= '0;
         end else if (absorb_words != 4'd0) begin
@@ -199,14 +233,14 @@ module fic_link_decode
       training_seen <= 1'b0;
       other_seen    <= 1'b0;
     end else begin
-      slot_end      <= aligned && slot_word == 4'(LINK_SLOT_WORDS - 1);
+      slot_end      <= word_aligned && slot_word == 4'(LINK_SLOT_WORDS - 1);
       for (int nibble = 0; nibble < 8; nibble++)
         crc_mismatch[nibble] <= |crc_difference[4*nibble +: 4];
-      idle_seen     <= aligned && !in_slot && is_idle;
+      idle_seen     <= word_aligned && !in_slot && is_idle;
       idle_count    <= word[23:8];
-      ack_seen      <= aligned && !in_slot && is_ack;
-      training_seen <= aligned && !in_slot && is_training;
-      other_seen    <= aligned && (in_slot || !is_training);
+      ack_seen      <= word_aligned && !in_slot && is_ack;
+      training_seen <= word_aligned && !in_slot && is_training;
+      other_seen    <= word_aligned && (in_slot || !is_training);
     end
   end
 
@@ -219,7 +253,7 @@ module fic_link_decode
   // Enter service on the first acknowledge after alignment
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) in_service <= 1'b0;
-    else if (aligned && !in_slot && is_ack) in_service <= 1'b1;
+    else if (word_aligned && !in_slot && is_ack) in_service <= 1'b1;
   end
 
   // Count cells off the wire and correct from idle words

@@ -57,3 +57,34 @@ ERROR: Packing design failed.
 ```
 
 The path from the IDDRX2F outputs into the aligner history registers is therefore untimed until the full design is placed with its pin plan. The run uses one seed. The clock crossings (write count, read count, status and counters) show only as their raw routed delays (1.13 ns link to core, 0.92 ns core to link), and the routed-delay crossing check has not been run on them.
+
+## Word classification in two stages
+
+In the placed and routed whole design, link B met 150 MHz with 0.135 ns of slack on seed 3 (`pnr-seeds-5aa04fb.md`), and on seed 1 both links had their worst path from the aligner's word register through the class compares of the decoder. The same path is the worst one of the unit alone on seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source align.word_TRELLIS_FF_Q_26.Q
+Info:      setup  0.00  4.91 Source decode.in_service_TRELLIS_FF_Q_CE_LUT4_Z_C_TRELLIS_FF_Q_1.DI
+Info: 1.29 ns logic, 3.61 ns routing
+```
+
+The aligner's word fans out to the 40-bit training compares, the 16-bit control field compares, the idle word's `crc8` check and the CRC shares, and each class flag sat behind a compare tree of four or five LUTs. The decoder now takes the word through one more register stage. The first stage registers the word and one flag per control field, one for the acknowledge payload, one per half word of each training word and the eight bits of the idle check. The second stage combines those flags into the class in one LUT and computes the CRC shares from the registered copy of the word, which drives nothing else. The aligned flag is delayed with the word, so everything after the class runs exactly one link clock later. Cells reach the FIFO, and slot results reach the credit count and `LOST_CELLS`, one link clock later than before, and nothing else at the ports changes. The room check at word 2 of a slot still sees the commit of the slot before, because both moved together.
+
+Both netlists were placed and routed out of context with seeds 1 to 4, seed 1 through `make ooc-link` and seeds 2 to 4 with the same nextpnr command and `--seed N`.
+
+| Seed | link_clk before (MHz) | link_clk after (MHz) | core_clk before (MHz) | core_clk after (MHz) |
+|---|---|---|---|---|
+| 1 | 192.86 | 206.83 | 188.61 | 188.64 |
+| 2 | 203.79 | 212.59 | 195.24 | 170.47 |
+| 3 | 207.56 | 207.94 | 197.16 | 196.62 |
+| 4 | 207.21 | 225.78 | 201.13 | 175.87 |
+
+The unit grows from 1,789 to 1,846 flip-flops and from 2,260 to 2,262 logic cells (seed 1). After the change the link clock passes 200 MHz on all four seeds, and its worst paths are the CRC drop and slot state (seed 1), the lost-cell counter step (seeds 2 and 3) and the aligner's pattern search (seed 4), none of them in the classification:
+
+```
+Info:   clk-to-q  0.40  0.40 Source decode.lost_cells_LUT4_D_Z_LUT4_Z_1_C_LUT4_C_D_LUT4_Z_B_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  4.70 Source decode.lost_cells_LUT4_D_Z_LUT4_Z_6_D_TRELLIS_FF_Q.CE
+Info: 1.29 ns logic, 3.41 ns routing
+```
+
+The core clock of the unit (FIFO read side and counter decode) is untouched by the change and moves between 170 and 201 MHz with placement alone, far above its 50 MHz. It misses the 200 MHz aim on seven of the eight runs, and `make ooc-link` passes because its targets are 150 and 50 MHz. `make test-link` passes 47 checks, and `make mutants-link` catches all four planted bugs. The whole design was not placed and routed with this change, so the slack of link B on seeds 1 to 4 is not known yet.
