@@ -1,6 +1,7 @@
 +timescale+1ns/1ps
 +define+FOURSTATE_NETLIST
 tb/primitives/BB.sv
+tb/primitives/DELAYG.sv
 tb/primitives/CLKDIVF.sv
 tb/primitives/ECLKSYNCB.sv
 tb/primitives/IDDRX2F.sv
