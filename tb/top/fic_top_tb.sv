@@ -995,6 +995,7 @@ module fic_top_tb;
   `include "tests/link_faults.svh"
   `include "tests/resets.svh"
   `include "tests/rates.svh"
+  `include "tests/invariants.svh"
 
   task automatic run_test(string name);
     begin_phase(name);
@@ -1023,6 +1024,7 @@ module fic_top_tb;
         link_fault_tests(name, found);
         reset_tests(name, found);
         rate_tests(name, found);
+        invariant_tests(name, found);
         if (!found) fail("no such test");
       end
     endcase
