@@ -122,6 +122,16 @@ module DP16KD #(
   localparam bit INVERT_CLOCK_A = CLKAMUX == "INV";
   localparam bit INVERT_CLOCK_B = CLKBMUX == "INV";
 
+  // Synthesis maps a 512 x 36 memory onto DP16KD with both widths 36. Port A then writes the
+  // whole word, DIA the low half and DIB the high half, with ADA3 to ADA0 as the byte enables.
+  // Port B reads it, DOA the low half and DOB the high half.
+  localparam bit WIDE = DATA_WIDTH_A == 36;
+
+  initial begin
+    if ((DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
+      $fatal(1, "%m: DP16KD model supports width 36 on both ports only (A %0d, B %0d)", DATA_WIDTH_A, DATA_WIDTH_B);
+  end
+
   function automatic logic [2:0] select_code(input string text);
     for (int code = 1; code < 8; code++)
       if (text == $sformatf("0b%03b", code[2:0])) return code[2:0];
@@ -137,6 +147,7 @@ module DP16KD #(
 
   // Collect the pins
   logic [17:0] data_in_a, data_in_b, data_out_a, data_out_b;
+  logic [35:0] wide_in;
   logic [13:0] address_a, address_b;
   logic        clock_a, clock_b;
   logic        enable_a, enable_b;
@@ -145,6 +156,7 @@ module DP16KD #(
                       DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   assign data_in_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
                       DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  assign wide_in   = {data_in_b, data_in_a};
   assign address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   assign address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
   assign clock_a   = INVERT_CLOCK_A ? ~CLKA : CLKA;
@@ -158,11 +170,13 @@ module DP16KD #(
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_out_b;
 
   // Read one word of the given width
-  function automatic logic [17:0] read_word(input int width, input logic [13:0] address);
-    logic [17:0] word;
+  function automatic logic [35:0] read_word(input int width, input logic [13:0] address);
+    logic [35:0] word;
     word = '0;
     case (width)
-      18: word = {lanes[{address[13:4], 1'b1}], lanes[{address[13:4], 1'b0}]};
+      36: word = {lanes[{address[13:5], 2'd3}], lanes[{address[13:5], 2'd2}],
+                  lanes[{address[13:5], 2'd1}], lanes[{address[13:5], 2'd0}]};
+      18: word[17:0] = {lanes[{address[13:4], 1'b1}], lanes[{address[13:4], 1'b0}]};
       9:  word[8:0] = lanes[address[13:3]];
       4:  word[3:0] = lanes[address[13:3]][address[2] * 4 +: 4];
       2:  word[1:0] = lanes[address[13:3]][address[2:1] * 2 +: 2];
@@ -172,9 +186,9 @@ module DP16KD #(
   endfunction
 
   // Pick the port output after an enabled clock
-  function automatic logic [17:0] next_output(input logic write, input int mode, input int width,
-                                              input logic [13:0] address, input logic [17:0] data,
-                                              input logic [17:0] held);
+  function automatic logic [35:0] next_output(input logic write, input int mode, input int width,
+                                              input logic [13:0] address, input logic [35:0] data,
+                                              input logic [35:0] held);
     if (!write || mode == 2) return read_word(width, address);
     if (mode == 1) return data;
     return held;
@@ -260,6 +274,9 @@ module DP16KD #(
   always_ff @(posedge clock_a) begin
     if (enable_a && WEA) begin
       case (DATA_WIDTH_A)
+        36:
+          for (int lane = 0; lane < 4; lane++)
+            if (address_a[lane]) lanes[{address_a[13:5], 2'(lane)}] <= wide_in[lane * 9 +: 9];
         18: begin
           if (address_a[0]) lanes[{address_a[13:4], 1'b0}] <= data_in_a[8:0];
           if (address_a[1]) lanes[{address_a[13:4], 1'b1}] <= data_in_a[17:9];
@@ -275,6 +292,7 @@ module DP16KD #(
   always_ff @(posedge clock_b) begin
     if (enable_b && WEB) begin
       case (DATA_WIDTH_B)
+        36: ;
         18: begin
           if (address_b[0]) lanes[{address_b[13:4], 1'b0}] <= data_in_b[8:0];
           if (address_b[1]) lanes[{address_b[13:4], 1'b1}] <= data_in_b[17:9];
@@ -288,8 +306,8 @@ module DP16KD #(
   end
 
   // Update the output latches and registers
-  logic [17:0] latch_a, register_a;
-  logic [17:0] latch_b, register_b;
+  logic [35:0] latch_a, register_a;
+  logic [35:0] latch_b, register_b;
 
   initial begin
     latch_a    = '0;
@@ -304,7 +322,7 @@ module DP16KD #(
         latch_a    <= '0;
         register_a <= '0;
       end else begin
-        if (enable_a) latch_a <= next_output(WEA, WRITE_MODE_A, DATA_WIDTH_A, address_a, data_in_a, latch_a);
+        if (enable_a) latch_a <= next_output(WEA, WRITE_MODE_A, DATA_WIDTH_A, address_a, {18'b0, data_in_a}, latch_a);
         if (OCEA) register_a <= latch_a;
       end
     end
@@ -314,7 +332,7 @@ module DP16KD #(
         latch_b    <= '0;
         register_b <= '0;
       end else begin
-        if (enable_b) latch_b <= next_output(WEB, WRITE_MODE_B, DATA_WIDTH_B, address_b, data_in_b, latch_b);
+        if (enable_b) latch_b <= next_output(WEB, WRITE_MODE_B, DATA_WIDTH_B, address_b, {18'b0, data_in_b}, latch_b);
         if (OCEB) register_b <= latch_b;
       end
     end
@@ -324,7 +342,7 @@ module DP16KD #(
         latch_a    <= '0;
         register_a <= '0;
       end else begin
-        if (enable_a) latch_a <= next_output(WEA, WRITE_MODE_A, DATA_WIDTH_A, address_a, data_in_a, latch_a);
+        if (enable_a) latch_a <= next_output(WEA, WRITE_MODE_A, DATA_WIDTH_A, address_a, {18'b0, data_in_a}, latch_a);
         if (OCEA) register_a <= latch_a;
       end
     end
@@ -334,13 +352,20 @@ module DP16KD #(
         latch_b    <= '0;
         register_b <= '0;
       end else begin
-        if (enable_b) latch_b <= next_output(WEB, WRITE_MODE_B, DATA_WIDTH_B, address_b, data_in_b, latch_b);
+        if (enable_b) latch_b <= next_output(WEB, WRITE_MODE_B, DATA_WIDTH_B, address_b, {18'b0, data_in_b}, latch_b);
         if (OCEB) register_b <= latch_b;
       end
     end
   end
 
-  assign data_out_a = OUTPUT_REGISTER_A ? register_a : latch_a;
-  assign data_out_b = OUTPUT_REGISTER_B ? register_b : latch_b;
+  // Port A never reads a 36-bit word, so the upper half of its output stays unused
+  // verilator lint_off UNUSEDSIGNAL
+  logic [35:0] output_a;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [35:0] output_b;
+  assign output_a   = OUTPUT_REGISTER_A ? register_a : latch_a;
+  assign output_b   = OUTPUT_REGISTER_B ? register_b : latch_b;
+  assign data_out_a = WIDE ? output_b[17:0] : output_a[17:0];
+  assign data_out_b = WIDE ? output_b[35:18] : output_b[17:0];
 
 endmodule

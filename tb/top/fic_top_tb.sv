@@ -93,8 +93,17 @@ module fic_top_tb;
 
   // invariants and domain boundary checks on the design's internals
 `ifndef FIC_TOP_STANDIN
+`ifndef FIC_NETLIST
   fic_invariants invariants ();
   fic_boundary_checks boundary_checks ();
+`endif
+`endif
+
+`ifdef FIC_NETLIST
+  // Hold the host data output enable of the netlist off with +netlist_plant=1, so the run is seen
+  // to fail on a fault inside the netlist. The net is named where the netlist reads it, because a
+  // force on one of its aliases reaches no reader.
+  initial if ($test$plusargs("netlist_plant")) force dut.\host.data_drive = 1'b0;
 `endif
 
   // board clocks, each a little off nominal
@@ -988,13 +997,16 @@ module fic_top_tb;
     if (word.len() > 0) fields.push_back(word);
   endfunction
 
-  // directed test groups
+  // directed test groups, left out of a netlist build because they may reach the design's
+  // internals, which synthesis has flattened
+`ifndef FIC_NETLIST
   `include "tests/trace.svh"
   `include "tests/buffer.svh"
   `include "tests/retire.svh"
   `include "tests/link_faults.svh"
   `include "tests/resets.svh"
   `include "tests/rates.svh"
+`endif
 
   task automatic run_test(string name);
     begin_phase(name);
@@ -1017,12 +1029,14 @@ module fic_top_tb;
       default: begin
         bit found;
         found = 1'b0;
+`ifndef FIC_NETLIST
         trace_tests(name, found);
         buffer_tests(name, found);
         retire_tests(name, found);
         link_fault_tests(name, found);
         reset_tests(name, found);
         rate_tests(name, found);
+`endif
         if (!found) fail("no such test");
       end
     endcase

@@ -40,6 +40,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make pnr`, `make pnr-seeds` | Place and route with the committed seed, and with it and three others side by side |
 | `make check-crossings` | Every clock crossing bounded from the routed delays |
 | `make bitstream` | ecppack of the committed seed |
+| `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
 | `make full` | Every full-size result from committed files |
 
@@ -64,6 +65,7 @@ Each figure names the commit it comes from.
 | Timing, every clock, no allow-fail | Met on seeds 1 to 4, no hold violation reported; seed 1: link A 187.3, link B 179.6, Ethernet 151.8, core 63.7, SRAM 227.7, host 205.5 MHz; the bitstream packs | 5aa04fb, `runs/pnr-release.md`, `runs/timing-closure.md` |
 | Timing of the final RTL, seed 1 | Met: link A 166.2, link B 159.2, Ethernet 148.7, core 64.3, SRAM 208.6, host 206.7 MHz | 0f0b71e, `runs/pnr-release.md` |
 | Clock crossings on routed delays | 52 of 52 crossing groups within bounds at 5aa04fb, 56 of 56 at 0f0b71e | `runs/crossings.md`, `runs/pnr-release.md` |
+| Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | `runs/netlist-smoke.md`, `make netlist-smoke` |
 | Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
 | Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 203 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
 
@@ -103,11 +105,10 @@ These are known issues. Each stays listed until it is fixed.
   traced. Icarus cannot read the sources directly (named struct patterns,
   string and array parameters in the primitive models), so the run simulates
   a Yosys netlist of the top, which can show X where the source would not.
-- Not run yet: the full-length rate runs, the smoke test on the synthesized
-  netlist, the tests for R5 (double-bit error in a head cell), R10
-  (2,048 partial frames at the timeout cap), a link clock stop shorter than
-  1.3 us at the top level, an idle word corrupted into a cell start, and the
-  one-cell overload run.
+- Not run yet: the full-length rate runs, the tests for R5 (double-bit error
+  in a head cell), R10 (2,048 partial frames at the timeout cap), a link
+  clock stop shorter than 1.3 us at the top level, an idle word corrupted
+  into a cell start, and the one-cell overload run.
 - CI takes about 25 minutes on this machine, above
   the 20 minutes aimed at; the cycle match builds the top-level testbench a
   second time.

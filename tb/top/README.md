@@ -13,10 +13,13 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-buffer-plants` | the buffer tests with each of their planted faults (`+buffer_plant=name`), each of which must fail its own check |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
+| `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
 
 Each target prints its progress and ends with `N passed, N failed`. Logs go to `build/top/`. You can run the binary yourself with `+tests=a,b`, `+cases=file,file`, `+scale=N` (traffic size), `+verbose=1` (every frame), `+errors_printed=N` (default 40 per test), `+limit_ns=N` (default 20 ms) and `+verilator+seed+N`.
 
 The stand-in (`fic_top_standin.sv`, built with `FIC_TOP_STANDIN` defined) decodes the links, reassembles with a second copy of the reference model, sends frames on the RGMII pins and answers the host bridge. It exists only to check the testbench, so a failure there is a testbench fault.
+
+The netlist build (`FIC_NETLIST` defined) puts the Verilog written from the synthesis result in place of the RTL of `fic_top`. It leaves out the invariant and boundary check modules and the directed test groups in `tests/`, because they reach into the design and the netlist is flattened, so only the tests in `fic_top_tb.sv` run on it. The smoke runs are named `netlist_smoke` and `netlist_smoke_resets` there, and a netlist miss is listed as `top:netlist_smoke/<test>`.
 
 ## Models
 
