@@ -41,6 +41,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make check-crossings` | Every clock crossing bounded from the routed delays |
 | `make resources` | Synthesis with the unit boundaries kept, and the resource table per unit (`doc/resources_table.rst`) |
 | `make bitstream` | ecppack of the committed seed |
+| `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make full` | Every full-size result from committed files |
@@ -66,6 +67,7 @@ Each figure names the commit it comes from.
 | Timing, every clock, no allow-fail | Met on seeds 1 to 4, no hold violation reported; seed 1: link A 187.3, link B 179.6, Ethernet 151.8, core 63.7, SRAM 227.7, host 205.5 MHz; the bitstream packs | 5aa04fb, `runs/pnr-release.md`, `runs/timing-closure.md` |
 | Timing of the final RTL, seed 1 | Met: link A 166.2, link B 159.2, Ethernet 148.7, core 64.3, SRAM 208.6, host 206.7 MHz | 0f0b71e, `runs/pnr-release.md` |
 | Clock crossings on routed delays | 52 of 52 crossing groups within bounds at 5aa04fb, 56 of 56 at 0f0b71e | `runs/crossings.md`, `runs/pnr-release.md` |
+| Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | `runs/netlist-smoke.md`, `make netlist-smoke` |
 | Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
 | Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both | `make fourstate`, `runs/fourstate.md` |
 | Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 203 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
@@ -110,8 +112,7 @@ These are known issues. Each stays listed until it is fixed.
   `tests/known_failures.txt`. At the measured rate the bound is 9.654 ms,
   still under 10 ms. The longest partial life measured at the timeout cap
   (`r10_timeout_cap`) is 9.360 ms.
-- Not run yet: the full-length rate runs, the smoke test on the synthesized
-  netlist and the one-cell overload run.
+- Not run yet: the full-length rate runs and the one-cell overload run.
 - CI takes about 25 minutes on this machine, above
   the 20 minutes aimed at; the cycle match builds the top-level testbench a
   second time.
