@@ -5,6 +5,7 @@ CYCLEMATCH_BUILD  := $(BUILD)/cyclematch
 CYCLEMATCH_SOURCE ?= $(if $(wildcard tb/top/fic_top_tb.sv),top,standin)
 CYCLEMATCH_CYCLES ?= 80000
 CYCLEMATCH_TESTS  ?= init_time,short_frames
+CYCLEMATCH_ARGUMENTS ?=
 
 CYCLEMATCH_TB := tb/cyclematch/cyclematch_pkg.sv tb/cyclematch/core_input_recorder.sv \
   tb/cyclematch/macro_port_tracer.sv tb/cyclematch/t2_port_tracer.sv tb/cyclematch/cyclematch_bind.sv
@@ -44,7 +45,7 @@ $(CYCLEMATCH_BUILD)/replay/obj/core_replay: $(CYCLEMATCH_REPLAY_SOURCES)
 cyclematch-record: $(if $(filter top,$(CYCLEMATCH_SOURCE)),$(CYCLEMATCH_BUILD)/top/obj/fic_top_tb,$(CYCLEMATCH_BUILD)/standin/obj/standin_tb)
 	@echo "cyclematch: recording with the $(CYCLEMATCH_SOURCE) testbench"
 	rm -f $(CYCLEMATCH_RECORD)/inputs.txt $(CYCLEMATCH_RECORD)/trace.txt
-	$< +cycles=$(CYCLEMATCH_CYCLES) +tests=$(CYCLEMATCH_TESTS) +verilator+seed+1 \
+	$< +cycles=$(CYCLEMATCH_CYCLES) +tests=$(CYCLEMATCH_TESTS) +verilator+seed+1 $(CYCLEMATCH_ARGUMENTS) \
 	  +cyclematch_record=$(CYCLEMATCH_RECORD)/inputs.txt +cyclematch_trace=$(CYCLEMATCH_RECORD)/trace.txt \
 	  > $(CYCLEMATCH_RECORD)/run.log 2>&1 || { tail -20 $(CYCLEMATCH_RECORD)/run.log; exit 1; }
 	@grep -E "^(standin|cyclematch):" $(CYCLEMATCH_RECORD)/run.log | tail -4

@@ -41,14 +41,17 @@ module core_input_recorder
   always @(posedge clk) cyclematch_pkg::cycle <= cyclematch_pkg::cycle + 1;
 
   // Record the inputs that the next rising edge samples. Every input is synchronous to the core
-  // clock, so the value at the falling edge is the one the core sees.
+  // clock, so the value at the falling edge is the one the core sees. Tier-2 read data is
+  // recorded as zero without its valid, because the SRAM wrapper shows the data bus there,
+  // write data included, and the replay's macro shows its last read.
   always @(negedge clk) begin
     if (record_file != 0)
       $fdisplay(record_file, "%0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                 cyclematch_pkg::cycle, rst_n, link_beat_valid, link_beat_data, link_clock_toggle,
                 link_fault, link_in_service, link_fifo_empty, egress_ready, egress_free_beats,
                 egress_frame_sent, egress_frame_flushed, reg_request_valid, reg_request_write,
-                reg_request_address, reg_request_data, t2_response_valid, t2_response_data);
+                reg_request_address, reg_request_data, t2_response_valid,
+                t2_response_valid ? t2_response_data : '0);
   end
 
   final begin

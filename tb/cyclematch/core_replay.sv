@@ -46,15 +46,29 @@ module core_replay;
 
   fic_core u_core (.*);
 
+  logic t2_macro_valid;
+
   fic_t2_macro u_t2 (
     .clk,
     .request_valid(t2_request_valid),
     .request_write(t2_request_write),
     .request_context(t2_request_context),
     .request_data(t2_request_data),
-    .response_valid(t2_response_valid),
+    .response_valid(t2_macro_valid),
     .response_data(t2_response_data)
   );
+
+  // The SRAM wrapper shares the core reset and loses the reads in flight when it is asserted.
+  // The behavioral macro has no reset, so its responses to reads made before a reset are
+  // dropped here.
+  logic [T2_LATENCY-1:0] t2_reads_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) t2_reads_live <= '0;
+    else        t2_reads_live <= {t2_reads_live[T2_LATENCY-2:0], t2_request_valid && !t2_request_write};
+  end
+
+  assign t2_response_valid = t2_macro_valid && t2_reads_live[T2_LATENCY-1];
 
   // Tier-2 responses come from the behavioral macro, so the recorded ones are read and dropped.
   // verilator lint_off UNUSEDSIGNAL

@@ -227,6 +227,7 @@ package fic_ref_pkg;
     longint     order;
     bit         exact = 1'b1;
     bit         lenient_order;          // missing frames allowed, checked by conservation
+    bit         tag_lookup;             // every frame carries its tag, so a frame names its stream
     int         map_history[int][$];
     int         map_position[int];
     string      errors[$];
@@ -414,8 +415,25 @@ package fic_ref_pkg;
       best_key = -1;
       best_index = -1;
       best_order = 0;
+
+      // Look in the tagged stream alone when every frame is tagged, because a scan of every
+      // stream per frame is too slow with all 65,536 contexts open.
+      if (tag_lookup && data.size() >= 4) begin
+        int key;
+        key = ((int'(data[0]) & 31) << 11) | (int'(data[1]) << 3) | (int'(data[0]) >> 5);
+        if (expected.exists(key))
+          for (int i = 0; i < expected[key].size(); i++) begin
+            if (frame_matches(expected[key][i], data)) begin
+              best_key = key;
+              best_index = i;
+              break;
+            end
+            if (!expected[key][i].optional && !lenient_order) break;
+          end
+      end
+
       // a short frame carries no tag, so streams the port map allows are tried first
-      foreach (expected[key]) begin
+      if (best_key < 0) foreach (expected[key]) begin
         if (!port_allowed(key >> 3, port)) continue;
         for (int i = 0; i < expected[key].size(); i++) begin
           if (frame_matches(expected[key][i], data)) begin

@@ -46,6 +46,7 @@ module fic_fabric_emulator
   real    stall_limit = 1_000_000.0;
   int     stop_after_slot_word = -1;
   real    stop_duration = 10_000.0;
+  real    cell_spacing = 0.0;
 
   // state seen by the testbench
   emulator_state_t state = WAIT_RESTART;
@@ -62,6 +63,8 @@ module fic_fabric_emulator
   real    first_credit_time = -1.0;
   real    last_credit_change;
   bit     stop_done;
+  longint credit_held_words;
+  real    last_cell_start = -1.0e9;
 
   // cell slot in flight
   ref_cell     slot_cell;
@@ -168,17 +171,21 @@ module fic_fabric_emulator
         // idle at least once every eight cells
         if (cells_since_idle >= idle_every) return idle_word();
 
-        // start a cell when credits allow
+        // start a cell when credits allow, no sooner than cell_spacing after the last one
         outstanding = sent_count - credit_count;
-        if (cell_ready() && outstanding < 16'(LINK_FIFO_CELLS)) begin
-          slot_cell = traffic.queue[LINK].pop_front();
-          load_slot(slot_cell);
-          sent_count++;
-          cells_sent++;
-          cells_since_idle++;
-          gap_pairs = 0;
-          slot_word = 1;
-          return slot_words[0];
+        if (cell_ready() && $realtime - last_cell_start >= cell_spacing) begin
+          if (outstanding < 16'(LINK_FIFO_CELLS)) begin
+            slot_cell = traffic.queue[LINK].pop_front();
+            load_slot(slot_cell);
+            sent_count++;
+            cells_sent++;
+            cells_since_idle++;
+            gap_pairs = 0;
+            slot_word = 1;
+            last_cell_start = $realtime;
+            return slot_words[0];
+          end
+          credit_held_words++;
         end
 
         // at most two training pairs in one gap

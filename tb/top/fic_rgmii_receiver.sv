@@ -30,6 +30,9 @@ module fic_rgmii_receiver
   byte unsigned bytes[$];
   longint       frames;
   longint       fragments;
+  longint       tx_errors;
+  longint       byte_times;
+  longint       busy_byte_times;
 
   function automatic void report(string text);
     if (model != null) model.error($sformatf("port %0d: %s", PORT, text));
@@ -90,6 +93,8 @@ module fic_rgmii_receiver
   always @(negedge txc) begin
     byte unsigned value;
     value = {txd, low_nibble};
+    byte_times++;
+    if (enable === 1'b1) busy_byte_times++;
     if ($isunknown(enable)) begin
       // control unknown before the MAC leaves reset is tolerated, never inside a frame
       if (in_frame) report("TX_CTL unknown inside a frame");
@@ -101,6 +106,7 @@ module fic_rgmii_receiver
         bytes.delete();
       end
       if (tx_ctl !== 1'b1) begin
+        tx_errors++;
         report("TX_ER asserted in a frame");
         frame_error = 1'b1;
       end

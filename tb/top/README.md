@@ -12,6 +12,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
+| `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
 
 Each target prints its progress and ends with `N passed, N failed`. Logs go to `build/top/`. You can run the binary yourself with `+tests=a,b`, `+cases=file,file`, `+scale=N` (traffic size), `+verbose=1` (every frame), `+errors_printed=N` (default 40 per test), `+limit_ns=N` (default 20 ms) and `+verilator+seed+N`.
 
@@ -21,9 +22,9 @@ The stand-in (`fic_top_standin.sv`, built with `FIC_TOP_STANDIN` defined) decode
 
 | Model | Behavior |
 |---|---|
-| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. |
+| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can space its cell starts (`cell_spacing`) and counts the words in which credits held back a ready cell. |
 | SRAM | 256K x 36, pipelined and no-turnaround. Read data is driven after the edge that follows the address and sampled at the next one. Write data is taken two edges after its address. Byte writes, CEN, ADV/LD with a linear burst, and deselect are modelled. Board and data-sheet delays are assumed figures (clock and data flight 0.5 ns, clock to data 3.0 ns, hold 1.3 ns). |
-| RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. |
+| RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. Counts byte times, byte times with TX_EN and TX_ER in frames, for the wire figures. |
 | USB FIFO | 60 MHz synchronous FIFO mode. Register writes send `57`, address high, address low and data bytes 3 to 0, and expect `4B`. Reads send `52` and the address and expect four data bytes. RXF# and TXE# stall at random. |
 
 Note that lanes are never skewed by half a unit interval, because the receiver aligns lanes by bit slip and has no sampling delay.
@@ -69,6 +70,21 @@ The reference model reads the reassembly rules as follows where the rules leave 
 | `core_reset` | Resets the core while port 1 is sending, reads `ID` at once, then runs clean traffic. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge.
+
+## Rate tests
+
+The rate tests keep the link queues topped up for a measurement window of 20 ms (`+rate_window_ms=N`) after a warm-up, and read every core counter over the host bridge at both ends of the window. Each figure is printed as a line `figure | name | value | target | verdict`, and a figure that misses its target fails the test. Frames are checked against the reference model as in the other tests. Progress is printed once a millisecond.
+
+| Test | What it does |
+|---|---|
+| `rate_full` | Both links at full credit, frames of 2 to 6 cells from 64 sources spread over the eight ports. Intake against 12.5 M cells/s, each link against 6.25 M cells/s. |
+| `rate_egress` | As `rate_full` with frames of 10 to 28 cells. |
+| `rate_one_link` | Link A alone. Intake against the link's offer, with no cell held back by credits. |
+| `rate_all_miss` | Maps all 8,192 sources, then sends two-cell frames so that every lookup misses, visiting all 65,536 contexts. SRAM accesses (three per tier-2 access) against the budget, and stall cycles. |
+| `rate_one_cell` | One-cell frames at full intake. The window starts at the first buffer-full drop, and the drops are compared with the specification's figure of about 5 percent. |
+| `rate_resets` | Traffic with tier-2 misses through a host reset of link A, a 10 us clock loss on link B and a core reset with tier-2 reads in flight, in phases of `+rate_phase_ms=N` (default 2). `make rates` records it for the cycle match. |
+
+Every rate test reports each port's wire use and fails on a fragment or TX_ER. `+rate_plant=spacing` spaces each link's cells 200 ns apart, which the intake figure must catch, and `+rate_plant=gap` holds TX_CTL of port 3 low for two byte times in a frame, which the receiver must catch.
 
 ## Case files
 
