@@ -52,6 +52,7 @@ module fic_fabric_emulator
   bit     hold_after_spurious = 1'b0;  // start no cell inside a spurious slot, then send two training pairs
   int     credit_slack = 0;            // cells allowed beyond the credit window, zero unless planted
   int     next_idle_ahead = 0;         // added once to the count of the next good idle word
+  real    cell_spacing = 0.0;
 
   // state seen by the testbench
   emulator_state_t state = WAIT_RESTART;
@@ -72,6 +73,8 @@ module fic_fabric_emulator
   longint spurious_slots;
   longint swallowed_cells;
   longint good_idles;
+  longint credit_held_words;
+  real    last_cell_start = -1.0e9;
 
   // cell slot in flight
   ref_cell     slot_cell;
@@ -213,19 +216,23 @@ module fic_fabric_emulator
           return LINK_TRAIN_0;
         end
 
-        // start a cell when credits allow
+        // start a cell when credits allow, no sooner than cell_spacing after the last one
         outstanding = sent_count - credit_count;
-        if (cell_ready() && outstanding < 16'(LINK_FIFO_CELLS + credit_slack)) begin
-          slot_cell = traffic.queue[LINK].pop_front();
-          load_slot(slot_cell);
-          slot_swallowed = spurious_words > 0;
-          if (slot_swallowed) swallowed_cells++;
-          sent_count++;
-          cells_sent++;
-          cells_since_idle++;
-          gap_pairs = 0;
-          slot_word = 1;
-          return slot_words[0];
+        if (cell_ready() && $realtime - last_cell_start >= cell_spacing) begin
+          if (outstanding < 16'(LINK_FIFO_CELLS + credit_slack)) begin
+            slot_cell = traffic.queue[LINK].pop_front();
+            load_slot(slot_cell);
+            slot_swallowed = spurious_words > 0;
+            if (slot_swallowed) swallowed_cells++;
+            sent_count++;
+            cells_sent++;
+            cells_since_idle++;
+            gap_pairs = 0;
+            slot_word = 1;
+            last_cell_start = $realtime;
+            return slot_words[0];
+          end
+          credit_held_words++;
         end
 
         // at most two training pairs in one gap

@@ -30,6 +30,9 @@ module fic_rgmii_receiver
   byte unsigned bytes[$];
   longint       frames;
   longint       fragments;
+  longint       tx_errors;
+  longint       byte_times;
+  longint       busy_byte_times;
 
   // frames that a reset may cut, set by the testbench; each ends without a valid FCS
   int           cuts_allowed;
@@ -102,6 +105,8 @@ module fic_rgmii_receiver
   always @(negedge txc) begin
     byte unsigned value;
     value = {txd, low_nibble};
+    byte_times++;
+    if (enable === 1'b1) busy_byte_times++;
     if ($isunknown(enable)) begin
       // control unknown before the MAC leaves reset is tolerated, never inside a frame
       if (in_frame) report("TX_CTL unknown inside a frame");
@@ -113,6 +118,7 @@ module fic_rgmii_receiver
         bytes.delete();
       end
       if (tx_ctl !== 1'b1) begin
+        tx_errors++;
         report("TX_ER asserted in a frame");
         frame_error = 1'b1;
       end

@@ -18,6 +18,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
 | `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
+| `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
 
 Each target prints its progress and ends with `N passed, N failed`. Logs go to `build/top/`. You can run the binary yourself with `+tests=a,b`, `+cases=file,file`, `+scale=N` (traffic size), `+verbose=1` (every frame), `+errors_printed=N` (default 40 per test), `+limit_ns=N` (default 20 ms) and `+verilator+seed+N`.
 
@@ -29,9 +30,9 @@ The netlist build (`FIC_NETLIST` defined) puts the Verilog written from the synt
 
 | Model | Behavior |
 |---|---|
-| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can also slip lanes by whole bits as its clock returns, and send an idle word as a cell start, in which case a cell that starts in the next 13 words is lost with the spurious slot. |
+| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can also slip lanes by whole bits as its clock returns, and send an idle word as a cell start, in which case a cell that starts in the next 13 words is lost with the spurious slot. It can also space its cell starts (`cell_spacing`) and counts the words in which credits held back a ready cell. |
 | SRAM | 256K x 36, pipelined and no-turnaround. Read data is driven after the edge that follows the address and sampled at the next one. Write data is taken two edges after its address. Byte writes, CEN, ADV/LD with a linear burst, and deselect are modelled. Board and data-sheet delays are assumed figures (clock and data flight 0.5 ns, clock to low-Z 1.0 ns, clock to data 3.0 ns, hold 1.3 ns). The model reports an error when an FPGA DQ driver is still on at the SRAM pins at the clock to low-Z time of a read that follows a clock without one. |
-| RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. |
+| RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. Counts byte times, byte times with TX_EN and TX_ER in frames, for the wire figures. |
 | USB FIFO | 60 MHz synchronous FIFO mode. Register writes send `57`, address high, address low and data bytes 3 to 0, and expect `4B`. Reads send `52` and the address and expect four data bytes. RXF# and TXE# stall at random. |
 
 Note that lanes are never skewed by half a unit interval, because the receiver aligns lanes by bit slip and has no sampling delay.
@@ -206,6 +207,21 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 
 The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, the `FRAME_SENT` records of a source, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail.
+
+## Rate tests
+
+The rate tests keep the link queues topped up for a measurement window of 20 ms (`+rate_window_ms=N`) after a warm-up, and read every core counter over the host bridge at both ends of the window. Each figure is printed as a line `figure | name | value | target | verdict`, and a figure that misses its target fails the test. Frames are checked against the reference model as in the other tests. Progress is printed once a millisecond.
+
+| Test | What it does |
+|---|---|
+| `rate_full` | Both links at full credit, frames of 2 to 6 cells from 64 sources spread over the eight ports. Intake against 12.5 M cells/s, each link against 6.25 M cells/s. |
+| `rate_egress` | As `rate_full` with frames of 10 to 28 cells. |
+| `rate_one_link` | Link A alone. Intake against the link's offer, with no cell held back by credits. |
+| `rate_all_miss` | Maps all 8,192 sources, then sends two-cell frames so that every lookup misses, visiting all 65,536 contexts. SRAM accesses (three per tier-2 access) against the budget, and stall cycles. |
+| `rate_one_cell` | One-cell frames at full intake. The window starts at the first buffer-full drop, and the drops are compared with the specification's figure of about 5 percent. |
+| `rate_resets` | Traffic with tier-2 misses through a host reset of link A, a 10 us clock loss on link B and a core reset with tier-2 reads in flight, in phases of `+rate_phase_ms=N` (default 2). `make rates` records it for the cycle match. |
+
+Every rate test reports each port's wire use and fails on a fragment or TX_ER. `+rate_plant=spacing` spaces each link's cells 200 ns apart, which the intake figure must catch, and `+rate_plant=gap` holds TX_CTL of port 3 low for two byte times in a frame, which the receiver must catch.
 
 ## Case files
 
