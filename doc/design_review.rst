@@ -107,8 +107,8 @@ the cases S1 to S5 came from a later reading of the plan.
        ways of its set stay free. Each lookahead cell is prefetched at most
        once, and only a demand miss may evict a soft-pinned way.
      - ``make test-top``: r8_set_collision, at most two accesses per cell.
-       ``make test-context``: five_in_one_set. Planned: the full-length
-       all-miss rate run in ``make full``.
+       ``make test-context``: five_in_one_set. ``make rates``: rate_all_miss,
+       74.73 M SRAM accesses/s and 5.98 per cell over all 65,536 contexts.
    * - R9
      - A one-cell frame takes 84 byte times on the wire, so the eight ports
        carry 11.9 M frames/s against 12.5 M/s of intake. Egress read at the
@@ -119,9 +119,9 @@ the cases S1 to S5 came from a later reading of the plan.
        against the 8 Gb/s of the requirements. Egress reads through two lanes
        at twice the intake rate.
      - ``make test-egress``: backlog drain. ``make test-top-full``:
-       r3_ethernet_reset. Planned: the full-length rate runs in ``make full``,
-       frames of two or more cells at 12.5 M cells/s and a one-cell run with
-       counted drops.
+       r3_ethernet_reset. ``make rates``: rate_full and rate_egress, frames
+       of two or more cells at 12.5 M cells/s with no gap on the wire, and
+       rate_one_cell, 4.77 percent of one-cell frames counted as buffer full.
    * - R10
      - Retires had no priority over cells, the threshold register had no cap,
        and the 10 ms bound left out the 64 us tick.

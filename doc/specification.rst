@@ -782,7 +782,8 @@ Budgets
      - the requirements' 12 Gb/s
    * - Link cell rate
      - 40 bits x 150 MHz = 150 M words/s, and a cell takes a 14-word slot, so
-       10.7 M cells/s per link
+       10.7 M cells/s per link. An idle word after every eight cells makes
+       it 150 M / (8 x 14 + 1) x 8 = 10.62 M cells/s
      - core intake
    * - Core intake
      - 50 MHz / 4 = 12.5 M cells/s, and 12.5 M x 512 bits = 6.4 Gb/s
@@ -830,7 +831,7 @@ Budgets
      - 190 of 259
 
 When one link is busy and the other idle, the busy link runs at its full
-10.7 M cells/s, because the core takes more than that. The link FIFO needs to
+10.62 M cells/s, because the core takes more than that. The link FIFO needs to
 cover only the credit round trip to keep a link at full rate, which is
 2 us x 10.7 M cells/s = 22 cells. The 128 cells leave a wide margin. Of the
 assumed 2 us, the receiver uses about 0.6 us: three link clocks to bring the
