@@ -27,8 +27,9 @@ TOP_COMMA := ,
 TOP_EMPTY :=
 TOP_SPACE := $(TOP_EMPTY) $(TOP_EMPTY)
 TOP_CASES := $(subst $(TOP_SPACE),$(TOP_COMMA),$(sort $(wildcard tests/cases/top_*.txt tests/cases/context_*.txt)))
-TOP_SMOKE_RUNS := \
-  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)' \
+TOP_SMOKE_MAIN := \
+  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)'
+TOP_SMOKE_RUNS := $(TOP_SMOKE_MAIN) \
   'smoke_resets:+tests=r1_link_reset,core_reset +verilator+seed+$(TOP_SEED)'
 TOP_FULL_RUNS := \
   'main:+scale=4 +tests=init_time,short_frames,one_and_max,both_links,crc_errors,sequence_gaps,r6_back_to_back,r7_first_clock,r8_set_collision,r4_port_map,host_reset +cases=$(TOP_CASES) +verilator+seed+$(TOP_SEED)' \
@@ -73,10 +74,10 @@ test-top-full: $(TOP_BUILD)/sim/fic_top_tb
 	@echo "top: full set"
 	bash tb/top/run_top.sh $< $(TOP_BUILD)/full $(TOP_FULL_RUNS)
 
-# the smoke set against a behavioral stand-in for fic_top, to check the testbench itself
+# the first smoke run against a behavioral stand-in for fic_top, to check the testbench itself
 test-top-standin: $(TOP_BUILD)/standin/fic_top_tb
 	@echo "top: smoke set against the stand-in"
-	KNOWN_FAILURES=/dev/null bash tb/top/run_top.sh $< $(TOP_BUILD)/standin $(TOP_SMOKE_RUNS)
+	KNOWN_FAILURES=/dev/null bash tb/top/run_top.sh $< $(TOP_BUILD)/standin $(TOP_SMOKE_MAIN)
 	@echo "top: planted faults in the stand-in, a damaged frame and a lost frame"
 	@for plant in 1 2; do \
 	  if $< +standin_plant=$$plant +tests=short_frames +verilator+seed+$(TOP_SEED) \

@@ -22,7 +22,9 @@ ports and a 60 MHz USB FIFO host bridge. Everything is SystemVerilog.
 
 The test command is `make ci`. `.ci/run` checks for the tools, installs any
 missing Debian packages and calls it. It lints, runs every unit test, the
-top-level testbench on short traffic and the cycle match, regenerates and
+top-level smoke set (short frames, CRC errors, sequence gaps, drifting clocks,
+a host clock stop, and a link reset and a core reset in mid-traffic, with the
+invariant and boundary checks on) and the cycle match, regenerates and
 checks the pin plan, synthesizes the whole design, checks the block RAM of
 every macro and the clock sources, packs the design for the device, and
 requires each planted bug of `tests/planted_bugs.tsv` to be caught. It ends
@@ -42,6 +44,8 @@ is reported as an expected failure, and CI fails if it passes.
 | `make resources` | Synthesis with the unit boundaries kept, and the resource table per unit (`doc/resources_table.rst`) |
 | `make bitstream` | ecppack of the committed seed |
 | `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
+| `make rates` | Full-length rate runs and the long cycle match (outside CI, about two hours) |
+| `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make full` | Every full-size result from committed files |
@@ -57,54 +61,34 @@ Each figure names the commit it comes from.
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails | 05d8144, `runs/model-check.md` |
-| CI | 30 passed, 0 failed: 10 lint stages, 13 unit and testbench targets, the top-level smoke set, cycle match, pin plan, synthesis, netlist checks, pack and 4 planted bugs, in about 25 minutes | e6b4c78, `make ci` |
-| Top-level directed tests | `make test-top-full`: 24 passed, 0 failed (R1, R2, R3, R4, R6, R7, R8, R11, R12, short, one-cell and 28-cell frames, both links, CRC errors, sequence gaps, host reset, core reset, and the cases from the models) | b72756f |
+| Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails; the pipeline model reads written-back state with reads four clocks apart, as the RTL does (8 passed, 0 failed) | d52491f, `runs/model-check.md` |
+| CI | CI_FIGURE | CI_COMMIT, `make ci` |
+| Top-level directed tests | `make test-top-full`: FULL_FIGURE | FULL_COMMIT |
+| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.619 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.98 per cell, no stall; one-cell frames with 4.77 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window | a42723d (RTL of 833a236), `runs/rates.md` |
+| Cycle match | 73,140 core clocks equal in CI; 1,003,105 core clocks and 8,308,847 trace lines equal over a 20 ms run with a core reset and two link resets | ded261e (short), a42723d (long), `runs/rates.md` |
 | R11, reset to first accepted cell | 1.311 ms | 19e395f, `make test-top` |
-| Cycle match | 73,141 core clocks, 228,569 trace lines equal on 12 macros and the tier-2 port | 0f613ed, `runs/flow-first.md` |
-| Resources | 31,944 LUT4, 22,721 FF, 153 block RAMs (138 DP16KD, 15 PDPW16KD), 183 of 259 pins | 5aa04fb, `make synth` |
+| Resources | 32,155 LUT4, 153 block RAMs (138 DP16KD, 15 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 71d6ebe, `make synth`; 7a6df83, `make resources` |
 | Block RAM per macro (R13) and no fabric clocks | All 12 macro instances as tabled; 14 clock sources, none in fabric | 0f613ed, `make synth-checks` |
-| Timing, every clock, no allow-fail | Met on seeds 1 to 4, no hold violation reported; seed 1: link A 187.3, link B 179.6, Ethernet 151.8, core 63.7, SRAM 227.7, host 205.5 MHz; the bitstream packs | 5aa04fb, `runs/pnr-release.md`, `runs/timing-closure.md` |
-| Timing of the final RTL, seed 1 | Met: link A 166.2, link B 159.2, Ethernet 148.7, core 64.3, SRAM 208.6, host 206.7 MHz | 0f0b71e, `runs/pnr-release.md` |
-| Clock crossings on routed delays | 52 of 52 crossing groups within bounds at 5aa04fb, 56 of 56 at 0f0b71e | `runs/crossings.md`, `runs/pnr-release.md` |
-| Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | `runs/netlist-smoke.md`, `make netlist-smoke` |
+| Timing, every clock, no allow-fail | Met on seeds 1, 3 and 4; seed 1: link A 192.8, link B 209.3, Ethernet 149.7, core 58.4, SRAM 220.0, host 126.8 MHz; link B at least 1.077 ns of slack on every seed | 96e4005, `runs/pnr-seeds-96e4005.md` |
+| Clock crossings on routed delays | 56 of 56 crossing groups within bounds on seeds 1, 3 and 4 | 5a95ca4, `runs/pnr-seeds-96e4005.md` |
+| Host pins in I/O-cell registers | 14 of 14 host pins registered in their own I/O cell on the packed design, checked in `make pack` with four planted faults | 2e49dd0, `runs/host-io.md` |
+| SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together, 16.66 ns of margin at a write followed by a read, at the assumed figures | ded261e, `runs/sram-dq-turnaround.md` |
+| Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | 71d6ebe, `runs/netlist-smoke.md` |
 | Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
-| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both | `make fourstate`, `runs/fourstate.md` |
-| Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 203 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
+| Four-state run after reset | FOURSTATE_FIGURE | FOURSTATE_COMMIT, `runs/fourstate.md` |
+| Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 206.8 to 225.8 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
 
 ### Open
 
 These are known issues. Each stays listed until it is fixed.
 
-- The four-seed release figures come from commit 5aa04fb. The host clock-loss
-  reset and the commanded Ethernet reset that waits for the MACs (commit
-  d954ead) came after it, and their RTL was placed and routed on seed 1 only.
-- Link B met 150 MHz with 0.135 ns of slack on seed 3 at 5aa04fb. Its path is
-  the word classification of the link decoder.
-- The trace buffer and the partial-frame timeout are not exercised by the
-  top-level testbench (`runs/coverage.md`).
-- The host inputs (data, RXF#, TXE#) are sampled by fabric flip-flops and the
-  host data output enable is in the fabric, so the host input budget of the
-  specification is not checked on routed delays.
-- On a write followed by a read slot, the FPGA and the SRAM can drive DQ
-  together for up to about 2.5 ns with the assumed data-sheet figures
-  (`doc/sram_timing.rst`). It needs the real SRAM's figures and series
-  resistors.
-- The SRAM wrapper's capture phase relies on the FPGA output delay (2.0 to
-  3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
-  model adds 2.9 ns. Without that delay every refill read zero, which a set
-  collision test found (`runs/context-set-collision.md`).
-- The stall on four hard-pinned ways was exercised only by forcing pins in the
-  unit test; by the unit's reasoning ordinary traffic cannot reach it.
-- The egress scheduler takes about 2.5 times its LUT estimate and 21 block
-  RAMs against 15. The whole design is 31,944 LUT4 against the 53,700 of the
-  estimates; it was neither padded nor cut.
-- No host command resets the host domain; only the pin and a host clock loss
-  do.
-- The four-state run covers eight cells and no spill, and it simulates the
-  `read_slang` netlist, not the synthesized one. With random start values,
-  simulation checks in five core files fire at the first core edge, which is
-  still in reset (`runs/fourstate.md`).
+- Place and route of 96e4005 met every clock on seeds 1, 3 and 4. Seed 2 was
+  still routing after more than 45 minutes with about 500 overused wires and
+  has no figure. The worst hold slack per clock is not reported; nextpnr
+  printed no hold violation.
+- A cell still in a link receiver's pipeline when its forwarded clock stops is
+  lost without a count, so a one-cell frame can vanish uncounted. The clock
+  stop tests stop in slot word 10 and do not show it; a stop in word 5 does.
 - Retires of contexts in tier 2 reach the frame engine every 5 core clocks on
   average, because each waits for its fill. 2,048 of them take 204.7 us
   against the 163.84 us (2,048 x 80 ns) in the partial-frame bound of the
@@ -112,9 +96,65 @@ These are known issues. Each stays listed until it is fixed.
   `tests/known_failures.txt`. At the measured rate the bound is 9.654 ms,
   still under 10 ms. The longest partial life measured at the timeout cap
   (`r10_timeout_cap`) is 9.360 ms.
-- Not run yet: the full-length rate runs and the one-cell overload run.
-- CI takes about 25 minutes on this machine, above
-  the 20 minutes aimed at; the cycle match builds the top-level testbench a
-  second time.
+- The tier-2 rule that no read follows a write in the next clock changes the
+  order in which the core sends tier-2 requests. It has had no design review
+  of its own, and the Murphi message model still sends the spill before the
+  fill. At a read followed by a write the DQ margin is 0.14 ns with skew. A
+  write cut by a core reset can be left torn in the SRAM; the core rewrites
+  every context after a reset, so it never reads one.
+- The rate runs were made on the RTL of 833a236, before the free-queue room
+  check, the tier-2 rule, the credit change and the host I/O registers.
+  RATES_RERUN
+- The host budget rests on assumed I/O register figures (clock to output
+  5.4 ns, setup 1.2 ns with the input delay, hold 2.7 ns) that have not been
+  checked against the device data sheet, and nextpnr does not model the pad
+  buffers. `make check-host-io-routed` has not been run. Host replies take
+  about twice as long as before, because a reply byte stays on the bus until
+  TXE# shows it taken.
+- The SRAM wrapper's capture phase relies on the FPGA output delay (2.0 to
+  3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
+  model adds 2.9 ns (`runs/context-set-collision.md`).
+- The stall on four hard-pinned ways was exercised only by forcing pins in the
+  unit test. No top-level run, the rate runs included, pinned a whole set or
+  queued a fill behind a spill of its own context, so those invariant checks
+  were never reached.
+- The invariant checks `tier_fill_order`, `tier_fill_data`, `full_set_victim`
+  and `slot_count` have not been seen to fail on a planted fault. The
+  invariant plants write design registers from the testbench, which Verilator
+  and slang accept but the language does not allow.
+- The directed test groups and the invariant, boundary and link monitors reach
+  the design by hierarchical name, so they do not run on the stand-in or the
+  netlist, and a rename breaks the testbench build.
+- Trace records never produced by a test: egress drops for an Ethernet reset
+  and for a bridge not ready, buffer-full drops, a retire that matches no
+  frame and prefetch fills. Loss markers take priority in the ring, so under
+  sustained overflow the ring writes mostly markers. FRAME_SENT records carry
+  no priority. `TRACE_STATUS` has no bit for the clear sweep, and records
+  discarded while capture is off are not counted.
+- No register shows the free-slot count of the cell buffer. The slots of a
+  frame dropped for its quota reach the free list a few clocks after the
+  check, and a cell in that window goes without a slot. Egress holds quota
+  drops in a four-deep queue, which steady quota drops together with double
+  frees could overflow; simulation reports it, and no test reaches it.
+- The egress bridge's write is not gated by its reset in the first core edge
+  after an asynchronous Ethernet reset (the beat is rolled back), and the host
+  bridge's register request is not cleared by a core reset, so a request in
+  the one clock of a core PLL lock loss can reach the core in reset. Neither
+  was reached by a test.
+- The egress scheduler takes about 2.3 times its LUT estimate and 21 block
+  RAMs against 8, mainly because the ECC decoder and corrector sit in the
+  egress lanes (`doc/resources.rst`). The design was neither padded nor cut.
+- No host command resets the host domain; only the pin and a host clock loss
+  do. A TIMEOUT of 0 is accepted and retires every partial frame within a
+  sweep; the specification sets no lower limit.
+- The four-state run covers eight cells and no spill, and simulates the
+  `read_slang` netlist, not the synthesized one. With random start values,
+  simulation checks in five core files fire at the first core edge, which is
+  still in reset. The behavioral RAM model starts at zero. The link reset
+  synchronizer has no start value (`runs/fourstate.md`).
+- The 36-bit port mode added to the DP16KD testbench model follows Yosys's
+  mapping and has not been checked against the device documentation.
+- The floorplan document reads a routed design of older RTL, and the placement
+  picture comes from 5aa04fb.
 - Not built yet: the second trace trigger and the per-priority drop counters,
   which come after the first release (their registers are reserved).

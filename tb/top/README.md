@@ -13,7 +13,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-buffer-plants` | the buffer tests with each of their planted faults (`+buffer_plant=name`), each of which must fail its own check |
 | `make test-boundary-plants` | each planted boundary fault in its own simulation, each of which must fail with its own check |
-| `make test-top-standin` | the smoke set against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
+| `make test-top-standin` | the first smoke run against a behavioral stand-in for `fic_top`, then a damaged and a lost frame that must fail |
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
