@@ -62,8 +62,8 @@ Each figure names the commit it comes from.
 | Item | Figure | Commit, record |
 |---|---|---|
 | Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails; the pipeline model reads written-back state with reads four clocks apart, as the RTL does (8 passed, 0 failed) | d52491f, `runs/model-check.md` |
-| CI | CI_FIGURE | CI_COMMIT, `make ci` |
-| Top-level directed tests | `make test-top-full`: FULL_FIGURE | FULL_COMMIT |
+| CI | PENDING |
+| Top-level directed tests | `make test-top-full`: 53 passed, 0 failed, 1 listed miss (`r10_retire_burst`), in 22 runs side by side with the invariant and boundary checks on: the earlier set, trace, quotas, buffer full, R5, R10, short clock stops, an idle word taken for a cell start, one context on both links, and each domain reset alone | 5a95ca4 |
 | Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.619 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.98 per cell, no stall; one-cell frames with 4.77 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window | a42723d (RTL of 833a236), `runs/rates.md` |
 | Cycle match | 73,140 core clocks equal in CI; 1,003,105 core clocks and 8,308,847 trace lines equal over a 20 ms run with a core reset and two link resets | ded261e (short), a42723d (long), `runs/rates.md` |
 | R11, reset to first accepted cell | 1.311 ms | 19e395f, `make test-top` |
@@ -75,7 +75,7 @@ Each figure names the commit it comes from.
 | SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together, 16.66 ns of margin at a write followed by a read, at the assumed figures | ded261e, `runs/sram-dq-turnaround.md` |
 | Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | 71d6ebe, `runs/netlist-smoke.md` |
 | Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
-| Four-state run after reset | FOURSTATE_FIGURE | FOURSTATE_COMMIT, `runs/fourstate.md` |
+| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both. Not rerun after the host I/O registers | 2f810a9, `runs/fourstate.md` |
 | Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 206.8 to 225.8 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
 
 ### Open
@@ -104,7 +104,8 @@ These are known issues. Each stays listed until it is fixed.
   every context after a reset, so it never reads one.
 - The rate runs were made on the RTL of 833a236, before the free-queue room
   check, the tier-2 rule, the credit change and the host I/O registers.
-  RATES_RERUN
+  They have not been rerun on the final RTL, so the invariant checks were not
+  on in them.
 - The host budget rests on assumed I/O register figures (clock to output
   5.4 ns, setup 1.2 ns with the input delay, hold 2.7 ns) that have not been
   checked against the device data sheet, and nextpnr does not model the pad
