@@ -998,8 +998,10 @@ module fic_top_tb;
   endfunction
 
   // directed test groups, left out of a netlist build because they may reach the design's
-  // internals, which synthesis has flattened
+  // internals, which synthesis has flattened, and of the stand-in build, which runs only the
+  // first smoke run
 `ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
   `include "tests/trace.svh"
   `include "tests/buffer.svh"
   `include "tests/retire.svh"
@@ -1007,6 +1009,7 @@ module fic_top_tb;
   `include "tests/resets.svh"
   `include "tests/rates.svh"
   `include "tests/invariants.svh"
+`endif
 `endif
 
   task automatic run_test(string name);
@@ -1031,6 +1034,7 @@ module fic_top_tb;
         bit found;
         found = 1'b0;
 `ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
         trace_tests(name, found);
         buffer_tests(name, found);
         retire_tests(name, found);
@@ -1038,6 +1042,7 @@ module fic_top_tb;
         reset_tests(name, found);
         rate_tests(name, found);
         invariant_tests(name, found);
+`endif
 `endif
         if (!found) fail("no such test");
       end
