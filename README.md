@@ -62,7 +62,7 @@ Each figure names the commit it comes from.
 | Item | Figure | Commit, record |
 |---|---|---|
 | Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails; the pipeline model reads written-back state with reads four clocks apart, as the RTL does (8 passed, 0 failed) | d52491f, `runs/model-check.md` |
-| CI | CI_PENDING |
+| CI | 30 passed, 0 failed: 10 lint stages, 13 unit and testbench targets, the top-level smoke set with a link reset and a core reset, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 68 minutes from a clean clone | d92da34, `.ci/run` |
 | Top-level directed tests | `make test-top-full`: 53 passed, 0 failed, 1 listed miss (`r10_retire_burst`), in 22 runs side by side with the invariant and boundary checks on: the earlier set, trace, quotas, buffer full, R5, R10, short clock stops, an idle word taken for a cell start, one context on both links, and each domain reset alone | 5a95ca4 |
 | Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.619 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.98 per cell, no stall; one-cell frames with 4.77 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window | a42723d (RTL of 833a236), `runs/rates.md` |
 | Cycle match | 73,140 core clocks equal in CI; 1,003,105 core clocks and 8,308,847 trace lines equal over a 20 ms run with a core reset and two link resets | ded261e (short), a42723d (long), `runs/rates.md` |
@@ -157,5 +157,12 @@ These are known issues. Each stays listed until it is fixed.
   mapping and has not been checked against the device documentation.
 - The floorplan document reads a routed design of older RTL, and the placement
   picture comes from 5aa04fb.
+- CI takes 68 minutes on this machine (d92da34), far above the 20 minutes
+  aimed at. The top-level testbench now simulates about 3.2 us per second in
+  the cycle match, several times slower than before the always-on invariant,
+  boundary and link monitors and the reference model's new checks were added,
+  so the smoke set takes 35 minutes and the cycle match 26. Which check costs
+  the time has not been traced. The cycle match also builds the testbench a
+  second time with its recorder.
 - Not built yet: the second trace trigger and the per-priority drop counters,
   which come after the first release (their registers are reserved).
