@@ -28,13 +28,6 @@ $(CYCLEMATCH_BUILD)/standin/obj/standin_tb: $(CYCLEMATCH_STANDIN_SOURCES)
 	$(CYCLEMATCH_VERILATOR) --top-module standin_tb -Mdir $(@D) -o standin_tb $^ > $(@D)/../build.log 2>&1 \
 	  || { tail -30 $(@D)/../build.log; echo "0 passed, 1 failed"; exit 1; }
 
-# Prototype top with the recorder bound in, driven by the top-level testbench
-$(CYCLEMATCH_BUILD)/top/obj/fic_top_tb: flow-force
-	@mkdir -p $(@D)
-	@echo "cyclematch: building the top-level testbench with the recorder"
-	$(TOP_VERILATOR) --top-module fic_top_tb -Mdir $(@D) -o fic_top_tb $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) $(CYCLEMATCH_TB) \
-	  > $(@D)/../build.log 2>&1 || { tail -30 $(@D)/../build.log; echo "0 passed, 1 failed"; exit 1; }
-
 # Core alone with the behavioral macros
 $(CYCLEMATCH_BUILD)/replay/obj/core_replay: $(CYCLEMATCH_REPLAY_SOURCES)
 	@mkdir -p $(@D)
@@ -42,8 +35,10 @@ $(CYCLEMATCH_BUILD)/replay/obj/core_replay: $(CYCLEMATCH_REPLAY_SOURCES)
 	$(CYCLEMATCH_VERILATOR) --top-module core_replay -Mdir $(@D) -o core_replay $^ > $(@D)/../build.log 2>&1 \
 	  || { tail -30 $(@D)/../build.log; echo "0 passed, 1 failed"; exit 1; }
 
-cyclematch-record: $(if $(filter top,$(CYCLEMATCH_SOURCE)),$(CYCLEMATCH_BUILD)/top/obj/fic_top_tb,$(CYCLEMATCH_BUILD)/standin/obj/standin_tb)
+# The prototype records with the top-level testbench's own build, which has the recorder bound in.
+cyclematch-record: $(if $(filter top,$(CYCLEMATCH_SOURCE)),$(BUILD)/top/sim/fic_top_tb,$(CYCLEMATCH_BUILD)/standin/obj/standin_tb)
 	@echo "cyclematch: recording with the $(CYCLEMATCH_SOURCE) testbench"
+	@mkdir -p $(CYCLEMATCH_RECORD)
 	rm -f $(CYCLEMATCH_RECORD)/inputs.txt $(CYCLEMATCH_RECORD)/trace.txt
 	$< +cycles=$(CYCLEMATCH_CYCLES) +tests=$(CYCLEMATCH_TESTS) +verilator+seed+1 $(CYCLEMATCH_ARGUMENTS) \
 	  +cyclematch_record=$(CYCLEMATCH_RECORD)/inputs.txt +cyclematch_trace=$(CYCLEMATCH_RECORD)/trace.txt \

@@ -19,7 +19,7 @@ REF_TB    := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/ref/fic_ref_selftest.s
 MODELS_TB := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/top/fic_fabric_emulator.sv \
              tb/top/fic_sram_model.sv tb/top/fic_rgmii_receiver.sv tb/top/fic_usb_host.sv \
              tb/top/fic_models_selftest.sv
-TOP_VERILATOR := verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/top \
+TOP_VERILATOR := bash scripts/verilate.sh --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Itb/top \
                  --output-split 20000
 
 # test sets, each one simulation after one reset
@@ -41,11 +41,12 @@ TOP_FULL_RUNS := \
 test: test-ref test-top-models test-top
 lint: lint-top
 
-$(TOP_BUILD)/sim/fic_top_tb: $(TOP_RTL) $(TOP_TB) $(TOP_TESTS) $(TOP_CHECKS)
+# The cycle match recorder is bound in too, and records only when asked, so one build serves both.
+$(TOP_BUILD)/sim/fic_top_tb: $(TOP_RTL) $(TOP_TB) $(TOP_TESTS) $(TOP_CHECKS) $(CYCLEMATCH_TB)
 	@mkdir -p $(TOP_BUILD)/sim
 	@echo "top: building the testbench"
 	$(TOP_VERILATOR) --top-module fic_top_tb -Mdir $(TOP_BUILD)/sim -o fic_top_tb \
-	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) > $(TOP_BUILD)/build.log 2>&1 \
+	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) $(CYCLEMATCH_TB) > $(TOP_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/build.log; echo "0 passed, 1 failed"; exit 1; }
 
 $(TOP_BUILD)/standin/fic_top_tb: $(STANDIN_TB) $(TOP_TESTS)

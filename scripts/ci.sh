@@ -61,20 +61,38 @@ run_stage() {
   echo "ci: [$(( $(date +%s) - start ))s] $stage: $result $(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$logs/$stage.log" | tail -1)"
 }
 
-# The flow stages are single-threaded, so they run beside the simulations in a lane of their own
+# Three lanes side by side: the flow stages, which are single-threaded, the top-level
+# simulations, which share one testbench build, and the unit stages
 flow_stages=""
-other_stages=""
+top_stages=""
+unit_stages=""
 for stage in $stages; do
   case "$stage" in
     pinplan-check|synth|synth-checks|pack) flow_stages="$flow_stages $stage" ;;
-    *) other_stages="$other_stages $stage" ;;
+    test-top|cyclematch) top_stages="$top_stages $stage" ;;
+    *) unit_stages="$unit_stages $stage" ;;
   esac
 done
 rm -f "$logs"/*.result
 ( for stage in $flow_stages; do run_stage "$stage"; done ) &
 flow_lane=$!
-for stage in $other_stages; do run_stage "$stage"; done
-wait $flow_lane
+(
+  # Build once, then run the simulations together; after a failed build each stage reports it
+  if [ -n "$top_stages" ]; then
+    echo "ci: [$(( $(date +%s) - start ))s] top-level testbench build started"
+    if make --no-print-directory "$build/top/sim/fic_top_tb" > "$logs/top-build.log" 2>&1; then
+      echo "ci: [$(( $(date +%s) - start ))s] top-level testbench built"
+      for stage in $top_stages; do run_stage "$stage" & done
+      wait
+    else
+      echo "ci: [$(( $(date +%s) - start ))s] top-level testbench build failed"
+      for stage in $top_stages; do run_stage "$stage"; done
+    fi
+  fi
+) &
+top_lane=$!
+for stage in $unit_stages; do run_stage "$stage"; done
+wait $flow_lane $top_lane
 
 # Tally in the order of the stage list
 for stage in $stages; do

@@ -22,10 +22,13 @@ module macro_port_tracer #(
   // Trace each access, and the read data one clock after each read. The name is taken at each
   // line, because the core is named only once the recorder has started, and %m is read here
   // because inside a function it would name the function.
+  // Skip the formatting when no trace is open, because every top-level run carries the tracers.
   always @(negedge clk) begin
-    if (read_pending) trace($sformatf("%m"), $sformatf("read_data %h", read_data));
-    if (write_enable) trace($sformatf("%m"), $sformatf("write %h %h %h", write_address, write_mask, write_data));
-    if (read_enable) trace($sformatf("%m"), $sformatf("read %h", read_address));
+    if (cyclematch_pkg::trace_handle() != 0) begin
+      if (read_pending) trace($sformatf("%m"), $sformatf("read_data %h", read_data));
+      if (write_enable) trace($sformatf("%m"), $sformatf("write %h %h %h", write_address, write_mask, write_data));
+      if (read_enable) trace($sformatf("%m"), $sformatf("read %h", read_address));
+    end
     read_pending <= read_enable;
   end
 

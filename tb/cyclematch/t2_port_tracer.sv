@@ -14,10 +14,12 @@ module t2_port_tracer
 
   // Trace requests and responses at the core's tier-2 port
   always @(negedge clk) begin
-    if (t2_request_valid)
-      cyclematch_pkg::trace_line($sformatf("t2 request %h %h %h", t2_request_write, t2_request_context,
-                                           t2_request_data));
-    if (t2_response_valid) cyclematch_pkg::trace_line($sformatf("t2 response %h", t2_response_data));
+    if (cyclematch_pkg::trace_handle() != 0) begin
+      if (t2_request_valid)
+        cyclematch_pkg::trace_line($sformatf("t2 request %h %h %h", t2_request_write, t2_request_context,
+                                             t2_request_data));
+      if (t2_response_valid) cyclematch_pkg::trace_line($sformatf("t2 response %h", t2_response_data));
+    end
   end
 
 endmodule

@@ -192,6 +192,7 @@ module fic_top_tb;
   int          requests_made;
   int          requests_done;
   logic [31:0] response_value;
+  event        request_finished;
 
   initial forever begin
     request_t request;
@@ -201,20 +202,21 @@ module fic_top_tb;
     else host.read_register({4'h0, request.address}, response_value, host_ok);
     void'(requests.pop_front());
     requests_done++;
+    -> request_finished;
   end
 
   task automatic register_write(logic [11:0] address, logic [31:0] value);
     int ticket;
     ticket = requests_made++;
     requests.push_back('{1'b1, address, value});
-    wait (requests_done > ticket);
+    while (requests_done <= ticket) @(request_finished);
   endtask
 
   task automatic register_read(logic [11:0] address, output logic [31:0] value);
     int ticket;
     ticket = requests_made++;
     requests.push_back('{1'b0, address, 32'h0});
-    wait (requests_done > ticket);
+    while (requests_done <= ticket) @(request_finished);
     value = response_value;
   endtask
 
