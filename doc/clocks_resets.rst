@@ -154,6 +154,46 @@ Crossings between these clocks, their methods and their bounds on routed
 delays are listed in the specification, section Crossings, and in the SRAM
 wrapper timing document, section Crossings.
 
+Hold analysis
+~~~~~~~~~~~~~
+
+nextpnr times setup only, so ``make pnr`` and ``make pnr-seeds`` run
+``scripts/hold_report.py`` on the routed netlist and SDF of each seed and add
+the worst hold slack of every clock to the record in ``runs/``. A seed fails
+when any clock has a negative hold slack or when the script cannot run.
+
+The script takes the minimum figure of every delay triple in the SDF. For each
+pin with a timing check against a clock (flip-flops, block RAM, I/O registers
+and the write port of distributed RAM), it finds the earliest arrival from a
+register on the same clock. That arrival is the clock delay to the launching
+register, its clock-to-output delay and the shortest path of interconnect and
+logic delays after it. The slack is the arrival less the hold time and less
+the clock delay to the capturing register. A path from one edge of a clock to
+the other gains half a period, taking a duty cycle of 50 percent. In this
+design the only such paths are the ``sram_clock`` flops that feed the negedge
+write data flops of ``fic_sram_sequencer``. The ODDRX1F cells take both data
+inputs on the rising edge, as the SDF gives them, so the SRAM and RGMII output
+cells need no shift.
+
+Note that the analysis leaves out the following:
+
+* Paths between different clocks. The crossing check (``make
+  check-crossings``) bounds them from the same routed delays.
+* Paths from and to the pads, which the I/O budgets in the specification
+  cover.
+* Clock uncertainty and on-chip variation. The SDF gives the global networks
+  no delay after their buffers, so only the delay from each PLL output or
+  clock pin to its buffer enters, and it cancels within one clock.
+* An SDF figure for the delay from a distributed RAM write to its read data,
+  because nextpnr writes none. The script reads it from the Trellis timing
+  database of speed grade 8 (0.706 ns) instead of taking zero.
+
+The script stops with an error on an SDF construct or cell type that it does
+not read, on a clock that does not come from a PLL, clock divider or clock
+pin, and on a clock that nextpnr lists but that has no endpoint checked.
+``make test-hold-report`` shows each of these failures, and a missed hold
+time, on the small cases in ``tests/cases``.
+
 Resets
 ------
 

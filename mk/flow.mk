@@ -7,6 +7,7 @@ FLOW_BUILD := $(BUILD)/flow
 PNR_BUILD  := $(BUILD)/pnr
 LPF        := constraints/fic_top.lpf
 IODB       := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+CELL_TIMING := /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
 
 # Packages first, then the core, the FPGA macros and the shell
 FLOW_PACKAGES := rtl/core/fic_pkg.sv $(sort $(shell find rtl/shell -name '*_pkg.sv'))
@@ -30,8 +31,8 @@ PNR_RECORD     ?= runs/flow-pnr
 
 
 .PHONY: pinplan pinplan-check synth synth-checks check-bram check-clocks pack pnr pnr-seeds \
-        pnr-timing-allow-fail bitstream test-macro flow-force full
-test: test-macro
+        pnr-timing-allow-fail bitstream test-macro test-hold-report flow-force full
+test: test-macro test-hold-report
 
 flow-force:
 
@@ -102,22 +103,33 @@ $(PNR_BUILD)/seed-%/pnr.stamp: $(FLOW_BUILD)/fic_top.json flow-force
 
 $(PNR_BUILD)/seed-%/fic_top.config: $(PNR_BUILD)/seed-%/pnr.stamp
 	@echo "pnr: seed $*"
-	rm -f $(@D)/report.json $(@D)/pnr.log $@
+	rm -f $(@D)/report.json $(@D)/pnr.log $(@D)/hold.json $@
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) \
 	  --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf \
 	  --log $(@D)/pnr.log --textcfg $@.tmp > /dev/null 2>&1 || { grep -E "^ERROR" $(@D)/pnr.log | tail -5; exit 1; }
 	mv $@.tmp $@
 
+# Hold per clock from the routed netlist and SDF. The results are kept when hold fails, so that
+# the record shows the failing figures.
+$(PNR_BUILD)/seed-%/hold.json: $(PNR_BUILD)/seed-%/fic_top.config scripts/hold_report.py $(CELL_TIMING)
+	@echo "hold: seed $*"
+	rm -f $@ $@.tmp
+	python3 scripts/hold_report.py $(@D) --timing-database $(CELL_TIMING) --json $@.tmp; \
+	  status=$$?; if [ -f $@.tmp ]; then mv $@.tmp $@; fi; exit $$status
+
+test-hold-report:
+	python3 scripts/flow_selftest.py hold --build $(FLOW_BUILD)/hold-selftest --cases tests/cases
+
 # Extract the figures whether or not the seed met timing, then fail if it did not
 pnr: $(FLOW_BUILD)/fic_top.json
-	-$(MAKE) --no-print-directory $(PNR_BUILD)/seed-$(PNR_SEED)/fic_top.config
+	-$(MAKE) --no-print-directory $(PNR_BUILD)/seed-$(PNR_SEED)/hold.json
 	python3 scripts/pnr_report.py --output $(PNR_RECORD).md --seed $(PNR_SEED) \
 	  $(PNR_BUILD)/seed-$(PNR_SEED)
 
 # Run the four seeds side by side. A failing seed is reported, and the rule is applied afterwards.
 pnr-seeds: $(FLOW_BUILD)/fic_top.json
-	-$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed-$(seed)/fic_top.config)
+	-$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed-$(seed)/hold.json)
 	python3 scripts/pnr_report.py --output $(PNR_RECORD)-seeds.md --seed $(PNR_SEED) --require-one-other \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/seed-$(seed))
 

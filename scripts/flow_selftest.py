@@ -3,7 +3,9 @@
 
 import argparse
 import filecmp
+import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -111,9 +113,69 @@ def netlist(args, results):
                    synthesized and run(clocks + ["--json", json_path]) != 0)
 
 
+def hold(args, results):
+    os.makedirs(args.build, exist_ok=True)
+    cases = args.cases
+    netlist = os.path.join(cases, "hold_design.json")
+    report = os.path.join(cases, "hold_design_report.json")
+    check = script("hold_report.py")
+
+    def hold_run(sdf, netlist=netlist, report=report, expect=None):
+        return run(check + ["--sdf", os.path.join(cases, sdf), "--netlist", netlist, "--report", report], expect)
+
+    # The good case passes only if the negedge launch is given its half period
+    results.record("hold check accepts a design that meets hold on both edges", hold_run("hold_met.sdf") == 0)
+    results.record("hold check rejects a path shorter than the hold time plus clock skew",
+                   hold_run("hold_missed.sdf", expect="misses hold by 0.344 ns at capture/DI") == 1)
+    results.record("hold check rejects an SDF construct it does not read",
+                   hold_run("hold_unknown_construct.sdf", expect="unparsed SDF construct") == 2)
+
+    # Plant faults in copies of the netlist and the report
+    with open(netlist) as source:
+        design = json.load(source)
+    with open(report) as source:
+        clocks = json.load(source)
+    unknown_type = json.loads(json.dumps(design))
+    unknown_type["modules"]["top"]["cells"]["logic"]["type"] = "MULT18X18D"
+    fabric_clock = json.loads(json.dumps(design))
+    fabric_clock["modules"]["top"]["cells"]["half"]["connections"]["CLK"] = [5]
+    extra_clock = json.loads(json.dumps(clocks))
+    extra_clock["fmax"]["$glbnet$other"] = {"achieved": 200.0, "constraint": 100.0}
+    planted = {
+        "a cell type it does not know": ("unknown_type.json", unknown_type, "netlist",
+                                         "which this script does not know"),
+        "a clock from fabric logic, which it cannot name": ("fabric_clock.json", fabric_clock, "netlist",
+                                                            "so it has no name"),
+        "a listed clock with no endpoint": ("extra_clock_report.json", extra_clock, "report",
+                                            "no endpoint checked for $glbnet$other"),
+    }
+    for label, (name, content, role, expect) in planted.items():
+        path = os.path.join(args.build, name)
+        with open(path, "w") as output:
+            json.dump(content, output)
+        files = {"netlist": path} if role == "netlist" else {"report": path}
+        results.record(f"hold check rejects {label}", hold_run("hold_met.sdf", expect=expect, **files) != 0)
+
+    # A seed that misses hold, or was never checked for it, must fail the place-and-route report
+    for label, sdf, expect in (("misses hold", "hold_missed.sdf", "misses hold"),
+                               ("has no hold result", None, "hold not analysed")):
+        seed = os.path.join(args.build, "seed-1")
+        os.makedirs(seed, exist_ok=True)
+        for name in ("hold.json", "fic_top.config"):
+            if os.path.exists(os.path.join(seed, name)):
+                os.remove(os.path.join(seed, name))
+        shutil.copy(report, os.path.join(seed, "report.json"))
+        open(os.path.join(seed, "fic_top.config"), "w").close()
+        if sdf:
+            run(check + ["--sdf", os.path.join(cases, sdf), "--netlist", netlist, "--report", report,
+                         "--json", os.path.join(seed, "hold.json")])
+        summary = script("pnr_report.py") + ["--output", os.path.join(args.build, "pnr.md"), "--seed", "1", seed]
+        results.record(f"place-and-route report fails a seed that {label}", run(summary, expect) != 0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=("pinplan", "netlist"))
+    parser.add_argument("mode", choices=("pinplan", "netlist", "hold"))
     parser.add_argument("--build", required=True)
     parser.add_argument("--iodb", default="/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
     parser.add_argument("--top", default="rtl/shell/fic_top.sv")
@@ -121,12 +183,15 @@ def main():
     parser.add_argument("--doc", default="doc/pinplan.rst")
     parser.add_argument("--json")
     parser.add_argument("--table", default="scripts/bram_map.txt")
+    parser.add_argument("--cases", default="tests/cases")
     args = parser.parse_args()
 
     results = Results()
     print(f"flow_selftest: {args.mode} checks")
     if args.mode == "pinplan":
         pinplan(args, results)
+    elif args.mode == "hold":
+        hold(args, results)
     else:
         if not args.json:
             sys.exit("flow_selftest: --json is needed for the netlist checks")

@@ -45,4 +45,4 @@ lock into the lock status synchronizer of the shell registers, which has the
 same input, clock and reset. The entry was removed and the lock status entry
 covers both.
 
-Hold was not reported separately; nextpnr printed no hold violation.
+Hold was analysed afterwards on the same routed files (`runs/hold-96e4005.md`).
