@@ -2,6 +2,7 @@
 
 COV_BUILD     := $(BUILD)/coverage
 COV_THRESHOLD ?= 90
+COV_JOBS      ?= $(shell nproc)
 
 .PHONY: coverage coverage-report
 
@@ -22,6 +23,9 @@ coverage: $(COV_BUILD)/sim/fic_top_tb
 	@pids=; \
 	for run in $(TOP_FULL_RUNS); do \
 	  name=$${run%%:*}; \
+	  while [ $$(for pid in $$pids; do kill -0 $$pid 2> /dev/null && echo; done | wc -l) -ge $(COV_JOBS) ]; do \
+	    sleep 5; \
+	  done; \
 	  echo "coverage: starting run $$name"; \
 	  bash tb/top/run_top.sh $< $(COV_BUILD)/runs/$$name \
 	    "$$run +verilator+coverage+file+$(COV_BUILD)/data/$$name.dat" \

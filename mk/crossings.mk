@@ -19,8 +19,13 @@ check-crossings:
 	  --netlist $(CROSSINGS_ROUTED)/routed.json --sdf $(CROSSINGS_ROUTED)/routed.sdf \
 	  --report $(CROSSINGS_BUILD)/top.md
 
-# Run by make full after the seeds are placed and routed
-crossings-full: check-crossings
+# Run by make full on every routed seed
+crossings-full:
+	@status=0; for seed in $(PNR_SEEDS); do \
+	  echo "crossings: seed $$seed"; \
+	  $(MAKE) --no-print-directory check-crossings CROSSINGS_SEED=$$seed \
+	    CROSSINGS_BUILD=$(CROSSINGS_BUILD)/seed-$$seed || status=1; \
+	done; exit $$status
 
 # Place and route the synthesized top as make pnr does, also writing the routed netlist
 # and its delays. Timing failure within a clock is left to make pnr, so that the

@@ -174,23 +174,38 @@ test-macro: $(MACRO_BUILD)/obj/macro_tb
 	$(MACRO_BUILD)/obj/macro_tb | tee $(MACRO_BUILD)/test.log
 	@grep -Eq '^[0-9]+ passed, 0 failed$$' $(MACRO_BUILD)/test.log
 
-# Every full-size result from committed files, with the other fragments' full runs
+# Every full-size result from committed files. CI runs first, with synthesis and the
+# top-level build. The seeds and the long simulations then run side by side, each set with
+# its own cap on simulations, so the machine is not oversubscribed.
 FULL_RUNS := $(shell sed -n 's/^\([A-Za-z0-9_-]*-full\):.*/\1/p' mk/*.mk)
+FULL_JOBS ?= 4
 
 # Every planted fault of the top-level checks, each of which must be caught
 PLANT_TARGETS = $(shell sed -n 's/^\(test-[A-Za-z0-9_-]*-plants\):.*/\1/p' mk/*.mk)
 
-.PHONY: plants
+.PHONY: plants full full-pnr full-simulations placement
 plants:
 	$(MAKE) --no-print-directory -k $(PLANT_TARGETS)
 
+# Placement picture and unit regions of the committed seed
+placement:
+	python3 scripts/placement_png.py $(PNR_BUILD)/seed-$(PNR_SEED)/routed.json runs/placement-release.png
+	python3 scripts/placement_regions.py $(PNR_BUILD)/seed-$(PNR_SEED)/routed.json > $(PNR_BUILD)/regions.txt
+	@cat $(PNR_BUILD)/regions.txt
+
+# Seeds, then the checks of each routed seed
+full-pnr:
+	$(MAKE) --no-print-directory pnr-seeds
+	$(MAKE) --no-print-directory -k crossings-full check-host-io-routed bitstream placement resources
+
+full-simulations:
+	$(MAKE) --no-print-directory -k -j$(FULL_JOBS) TOP_JOBS=4 RATES_JOBS=5 COV_JOBS=4 \
+	  $(filter-out crossings-full,$(FULL_RUNS)) coverage model plants
+
 full:
 	rm -rf $(FLOW_BUILD) $(PNR_BUILD) $(BUILD)/bitstream
-	$(MAKE) --no-print-directory pinplan-check synth synth-checks pack
-	$(MAKE) --no-print-directory pnr-seeds
-	$(MAKE) --no-print-directory bitstream
-	$(MAKE) --no-print-directory $(FULL_RUNS)
-	$(MAKE) --no-print-directory plants
+	$(MAKE) --no-print-directory ci
+	$(MAKE) --no-print-directory -k -j2 full-pnr full-simulations
 
 # Continuous integration
 .PHONY: ci

@@ -13,7 +13,7 @@ NETLIST_PROJECT_CELLS := DP16KD PDPW16KD EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F ODDRX
 NETLIST_MODELS := tb/netlist/TRELLIS_IO.sv \
   $(addprefix tb/primitives/,BB.sv DP16KD.sv PDPW16KD.sv EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX1F.sv)
 
-NETLIST_VERILATOR := verilator --binary --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+NETLIST_VERILATOR := bash scripts/verilate.sh --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Itb/top -I$(NETLIST_LIBRARY) --output-split 20000 -DFIC_NETLIST
 
 # The smoke runs under names of their own, so that tests/known_failures.txt can list a netlist miss

@@ -3,8 +3,8 @@
 #
 # Verilator inlines every task of the top-level testbench into one coroutine of several
 # megabytes, which takes gcc over ten minutes at -Os and under one at -O0. That code runs a
-# few times per clock at most, so files above the size limit are compiled at -O0 and the
-# rest at Verilator's own level.
+# few times per clock at most, so files above the size limit that hold coroutines are
+# compiled at -O0 and the rest at Verilator's own level.
 
 set -euo pipefail
 
@@ -43,6 +43,7 @@ while read -r source; do
     "$object" "$object" >> "$makefile"
   echo "verilate: $(basename "$source") ($(( $(stat -c %s "$source") / 1024 )) kB) compiled at -O0"
   large=$((large + 1))
-done < <(find "$object_dir" -maxdepth 1 -name "${prefix}*.cpp" -size +"${limit_kb}"k | sort)
+done < <(find "$object_dir" -maxdepth 1 -name "${prefix}*.cpp" -size +"${limit_kb}"k -print0 \
+          | xargs -0 -r grep -l '^VlCoroutine' | sort)
 echo "verilate: $large large files"
 make -C "$object_dir" -f light.mk -j "$(nproc)"
