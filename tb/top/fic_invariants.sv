@@ -1,11 +1,12 @@
 // Reassembly invariants
 
-`define FIC_CORE     fic_top_tb.dut.core
-`define FIC_CELLBUF  fic_top_tb.dut.core.u_cellbuf
-`define FIC_ENGINE   fic_top_tb.dut.core.u_cellbuf.u_engine
-`define FIC_FREE     fic_top_tb.dut.core.u_cellbuf.u_free_list
-`define FIC_CONTEXT  fic_top_tb.dut.core.u_context
-`define FIC_EGRESS   fic_top_tb.dut.core.u_egress
+`define FIC_CORE      fic_top_tb.dut.core
+`define FIC_CELLBUF   fic_top_tb.dut.core.u_cellbuf
+`define FIC_ENGINE    fic_top_tb.dut.core.u_cellbuf.u_engine
+`define FIC_FREE      fic_top_tb.dut.core.u_cellbuf.u_free_list
+`define FIC_CONTEXT   fic_top_tb.dut.core.u_context
+`define FIC_EGRESS    fic_top_tb.dut.core.u_egress
+`define FIC_SEQUENCER fic_top_tb.dut.sram.sequencer
 
 module fic_invariants;
   import fic_pkg::*;
@@ -857,7 +858,7 @@ module fic_invariants;
   endtask
 
   // ---------------------------------------------------------------------
-  // Planted faults, one per invariant, off unless +invariant_plant names one
+  // Planted faults, off unless +invariant_plant names one
 
   task automatic wait_clocks(int count);
     repeat (count) @(posedge clk);
@@ -961,18 +962,95 @@ module fic_invariants;
     end
   endtask
 
+  task automatic plant_fill_before_spill();
+    forever begin
+      @(posedge clk);
+      #1;
+      if (`FIC_CONTEXT.u_tier2.t2_request_valid && !`FIC_CONTEXT.u_tier2.t2_request_write
+          && `FIC_CONTEXT.queue_count != '0 && `FIC_CONTEXT.u_tier2.head.spill
+          && `FIC_CONTEXT.u_tier2.head.fill_sent) begin
+        $display("[%0t] invariant plant fill_before_spill: fill of %04h reads victim %04h ahead of its spill", $time,
+                 `FIC_CONTEXT.u_tier2.t2_request_context, `FIC_CONTEXT.u_tier2.head.spill_context);
+        `FIC_CONTEXT.u_tier2.t2_request_context = `FIC_CONTEXT.u_tier2.head.spill_context;
+        return;
+      end
+    end
+  endtask
+
+  task automatic plant_fill_data();
+    int seen;
+    seen = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      if (`FIC_SEQUENCER.response_valid) seen++;
+      if (`FIC_SEQUENCER.response_valid && seen == 3) begin
+        $display("[%0t] invariant plant fill_data: bit 0 of the third tier-2 response flipped", $time);
+        `FIC_SEQUENCER.response_data[0] = !`FIC_SEQUENCER.response_data[0];
+        return;
+      end
+    end
+  endtask
+
+  // Mark a hard-pinned way invalid in the snapshot, so the victim choice takes it while the
+  // pin vector still shows it held.
+  task automatic plant_pinned_victim();
+    forever begin
+      @(posedge clk);
+      #1;
+      if (`FIC_CONTEXT.decide_valid && `FIC_CONTEXT.decide_demand && `FIC_CONTEXT.decide_match == '0) begin
+        logic [T1_WAYS-1:0]   pins;
+        logic [WORD_BITS-1:0] word;
+        int way;
+        pins = hard_pins(int'(`FIC_CONTEXT.decide_set));
+        word = `FIC_CONTEXT.decide_snapshot;
+        way = -1;
+        for (int candidate = 0; candidate < T1_WAYS && way < 0; candidate++) begin
+          if (pins[candidate]) way = candidate;
+          else if (!way_allocated(word, candidate)) break;
+        end
+        if (way >= 0) begin
+          $display("[%0t] invariant plant pinned_victim: hard-pinned way %0d of set %0d shown invalid to the miss of %04h",
+                   $time, way, `FIC_CONTEXT.decide_set, `FIC_CONTEXT.decide_context);
+          word[WAY_BITS * way + 3 +: 2] = 2'd0;
+          `FIC_CONTEXT.decide_snapshot = word;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Raise the free count once at an idle clock. The counter carries the error on, as a lost
+  // decrement would.
+  task automatic plant_free_count();
+    forever begin
+      @(posedge clk);
+      #1;
+      if (frames_checked > 0 && quiet_run > 0) begin
+        $display("[%0t] invariant plant free_count: free slot count raised from %0d at a quiet clock", $time,
+                 `FIC_FREE.free_slots);
+        `FIC_FREE.free_slots = `FIC_FREE.free_slots + 1'b1;
+        return;
+      end
+    end
+  endtask
+
   initial begin
     string plant;
     if ($value$plusargs("invariant_plant=%s", plant)) begin
       wait_clocks(1);
       case (plant)
-        "lost_frame":    plant_lost_frame();
-        "double_tier":   plant_double_tier();
-        "lost_spill":    plant_lost_spill();
-        "skipped_free":  plant_skipped_free();
-        "no_retire":     plant_no_retire();
-        "full_set_drop": plant_full_set_drop();
-        default:         $fatal(1, "invariant plant %s does not exist", plant);
+        "lost_frame":        plant_lost_frame();
+        "double_tier":       plant_double_tier();
+        "lost_spill":        plant_lost_spill();
+        "skipped_free":      plant_skipped_free();
+        "no_retire":         plant_no_retire();
+        "full_set_drop":     plant_full_set_drop();
+        "fill_before_spill": plant_fill_before_spill();
+        "fill_data":         plant_fill_data();
+        "pinned_victim":     plant_pinned_victim();
+        "free_count":        plant_free_count();
+        default:             $fatal(1, "invariant plant %s does not exist", plant);
       endcase
     end
   end
@@ -996,3 +1074,4 @@ endmodule
 `undef FIC_FREE
 `undef FIC_CONTEXT
 `undef FIC_EGRESS
+`undef FIC_SEQUENCER

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run each planted invariant fault and require its invariant to catch it
+# Run each planted invariant fault and require its own check to catch it
 
 set -u
 
@@ -18,9 +18,9 @@ running() {
   echo "$count"
 }
 for plant in "$@"; do
-  IFS=: read -r name invariant arguments <<< "$plant"
+  IFS=: read -r name invariant check arguments <<< "$plant"
   while [ "$(running)" -ge "$jobs_max" ]; do sleep 5; done
-  echo "top: plant $name, invariant $invariant must fail ($arguments)"
+  echo "top: plant $name, invariant $invariant $check must fail ($arguments)"
   rm -f "$log_dir/$name.status"
   (
     # shellcheck disable=SC2086
@@ -32,11 +32,11 @@ for plant in "$@"; do
 done
 for pid in "${simulations[@]}"; do wait "$pid"; done
 
-# Each run must apply its fault, fail, and fail first on its own invariant
+# Each run must apply its fault, fail, and fail first on its own check
 passed=0
 failed=0
 for plant in "$@"; do
-  IFS=: read -r name invariant arguments <<< "$plant"
+  IFS=: read -r name invariant check arguments <<< "$plant"
   log=$log_dir/$name.log
   status=$(cat "$log_dir/$name.status" 2> /dev/null || echo 0)
   applied=$(grep -m1 "invariant plant $name:" "$log")
@@ -51,7 +51,7 @@ for plant in "$@"; do
     echo "FAIL $name: the run failed without an invariant message, log $log"
     grep -m3 -E 'ERROR|%Error|FAIL' "$log" | sed 's/^/  | /'
     failed=$((failed + 1))
-  elif [[ "$caught" != "invariant $invariant "* ]]; then
+  elif [[ "$caught" != "invariant $invariant $check:"* ]]; then
     echo "FAIL $name: caught first by another check: $caught"
     failed=$((failed + 1))
   else

@@ -115,14 +115,16 @@ These are known issues. Each stays listed until it is fixed.
 - The SRAM wrapper's capture phase relies on the FPGA output delay (2.0 to
   3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
   model adds 2.9 ns (`runs/context-set-collision.md`).
-- The stall on four hard-pinned ways was exercised only by forcing pins in the
-  unit test. No top-level run, the rate runs included, pinned a whole set or
-  queued a fill behind a spill of its own context, so those invariant checks
-  were never reached.
-- The invariant checks `tier_fill_order`, `tier_fill_data`, `full_set_victim`
-  and `slot_count` have not been seen to fail on a planted fault. The
-  invariant plants write design registers from the testbench, which Verilator
-  and slang accept but the language does not allow.
+- The stall on four hard-pinned ways has been exercised only by forcing pins
+  in the unit test. The top-level test `full_set_pins` holds four contexts of
+  one set open on both links and sends a fifth among them, and no allocation
+  stalls, so it is listed in `tests/known_failures.txt`. A stall needs two
+  operations and two prefetch fills on the four ways at once, which no
+  traffic from the pins has been found to bring about (Top-level testbench,
+  section Invariants). Fills queued behind a spill of their own context are
+  reached by `spill_refill_race`.
+- The invariant plants write design registers from the testbench, which
+  Verilator and slang accept but the language does not allow.
 - The directed test groups and the invariant, boundary and link monitors reach
   the design by hierarchical name, so they do not run on the stand-in or the
   netlist, and a rename breaks the testbench build.

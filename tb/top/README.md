@@ -100,20 +100,24 @@ Slots are followed at the cell buffer's own ports: the allocation, the frees fro
 
 The frame drops counted are the increments that reach `DROP_SEQUENCE`, `DROP_ORPHAN` less `DROPPED_CELLS`, `DROP_OVERSIZE`, `DROP_BUFFER_FULL`, `DROP_TIMEOUT`, `DROP_PORT_QUOTA`, `DROP_ECC` and `DROP_NOT_READY`. `DROP_EGRESS_RESET` counts frames that have already left the core, so it is not in the sum. A core reset clears every record of the checks.
 
-The checks add about 8 to 10 percent to the CPU time of a run. Side by side with the same testbench and an empty invariant module, the `main` run of `make test-top-full` took 284.7 s against 263.7 s, and `link_faults` 192.4 s against 175.7 s. In the runs of `make test-top-full` no fill was queued behind a spill of its own context and no set was ever full, so the prefetch and spill race and the full-set stall are checked but not reached.
+The checks add about 8 to 10 percent to the CPU time of a run. Side by side with the same testbench and an empty invariant module, the `main` run of `make test-top-full` took 284.7 s against 263.7 s, and `link_faults` 192.4 s against 175.7 s. The test `spill_refill_race` queues fills behind a spill of their own context, 8, 11 and 8 of them in 4,000 cells with seeds 1, 2 and 3. No run has stalled an allocation on a full set, so `full_set_stall` is checked but not reached. A stall needs every way of the set hard-pinned at a demand miss. At that point at most two earlier operations hold ways of the set (the one waiting for its state read and the one ahead of it in the frame update or write-back), because a demand operation enters the compare stage only while no other is in the compare stage or the register behind it. The other two ways must be held by prefetch fills still in flight. A prefetch allocates only while three ways of its set are free of pins, so the second prefetch must be allocated before either operation's context reaches a lookahead queue, and the first operation must still pass its state read before either fill lands. `full_set_pins` is a listed miss until traffic is found that brings this about.
 
 ### Planted faults
 
-`make test-invariant-plants` runs each fault below with `+invariant_fatal`. A plant passes only when the fault was applied, the run failed and its first violation names the invariant of the fault. You choose a fault with `+invariant_plant=name`, and none is applied otherwise. Each fault overwrites a design register just after a rising edge (`no_retire` at every edge), and the register takes its own value again at the next edge. No `force` is compiled in, because a forced signal slows every run.
+`make test-invariant-plants` runs each fault below with `+invariant_fatal`. A plant passes only when the fault was applied, the run failed and its first violation names the invariant and the check of the fault. You choose a fault with `+invariant_plant=name`, and none is applied otherwise. Each fault overwrites a design register just after a rising edge (`no_retire` at every edge), and the register takes its own value again at the next edge, except the free-slot counter of `free_count`, which keeps its error. No `force` is compiled in, because a forced signal slows every run.
 
-| Fault | Effect | Invariant | Run |
+| Fault | Effect | Caught by | Run |
 |---|---|---|---|
-| `lost_frame` | The third frame that passes the quota check is not queued on its port | 1 | `short_frames` |
-| `double_tier` | A demand hit in a set with an invalid way is taken as a miss | 2 | `short_frames` |
-| `lost_spill` | The first dirty victim is taken as clean and released without its spill | 2 | `r8_set_collision` |
-| `skipped_free` | The third slot free from the frame engine, of a dropped frame or cell, is skipped | 3 | `top_rules.txt` |
-| `no_retire` | Every retire request of the timeout scanner is lost | 4 | `partial_frame_timeout` |
-| `full_set_drop` | The allocation stage sees every way of the third demand miss hard-pinned and loses the operation | 5 | `short_frames` |
+| `lost_frame` | The third frame that passes the quota check is not queued on its port | 1 `frame_order` | `short_frames` |
+| `double_tier` | A demand hit in a set with an invalid way is taken as a miss | 2 `tier_single_copy` | `short_frames` |
+| `lost_spill` | The first dirty victim is taken as clean and released without its spill | 2 `tier_spill_on_release` | `r8_set_collision` |
+| `fill_before_spill` | The first fill sent from a queue entry that also spills reads the victim's context, ahead of the victim's spill | 2 `tier_fill_order` | `r8_set_collision` |
+| `fill_data` | Bit 0 of the third tier-2 response is inverted at the SRAM wrapper's core port | 2 `tier_fill_data` | `short_frames` |
+| `skipped_free` | The third slot free from the frame engine, of a dropped frame or cell, is skipped | 3 `slot_leak` | `top_rules.txt` |
+| `free_count` | The free-slot count is raised by one at an idle clock after the first frame has left | 3 `slot_count` | `short_frames` |
+| `no_retire` | Every retire request of the timeout scanner is lost | 4 `partial_frame_lifetime` | `partial_frame_timeout` |
+| `full_set_drop` | The allocation stage sees every way of the third demand miss hard-pinned and loses the operation | 5 `operation_dropped` | `short_frames` |
+| `pinned_victim` | At the first demand miss whose set holds a hard-pinned way, with every way below it allocated, that way is shown invalid in the tag snapshot, so the miss takes it | 5 `full_set_victim` | `r8_set_collision` |
 
 The `no_retire` run must hold a partial frame open for 10 ms, so it simulates about 11.5 ms and takes far longer than the others. It starts first.
 
@@ -162,6 +166,8 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `trace_trigger` | `TRIGGER0` on one context's `FRAME_QUEUED`, on any record of a context with `POST` 0, and on any `FRAME_SENT` with `POST` 100. Capture stops exactly `POST` records after the first match, and nothing is written after. With the trigger disabled, capture does not stop. |
 | `trace_clear` | A clear in mid-traffic, during whose sweep the write index holds at zero and after which rows above it read zero and every later record is captured. Then capture off for 20 us in mid-traffic, which leaves the index still and one gap in each stream. |
 | `partial_frame_timeout` | Leaves one frame open with `TIMEOUT` at 2 ticks and waits up to 10.2 ms for its retire, which must be counted as a timeout drop. |
+| `full_set_pins` | Four contexts of one tier-1 set with two frames of 20 to 28 cells each, two contexts on each link and interleaved so that all four are open at once, and twelve one-cell frames of a fifth context of the set among them on link A, in two sets. Every frame must arrive, no operation may wait 400 us, and the monitor must count a full-set stall. No run has reached the stall, so the test is a listed miss (see Invariants). |
+| `spill_refill_race` | One-cell frames of eight contexts of one tier-1 set in turn, four on each link, on every other cell, with contexts of eight other sets between them, 4,000 cells in all. The monitor must count at least one fill queued behind a spill of its own context. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge. The `reset_` tests also read the reset nets of every domain and fail if a domain that the specification keeps up was reset, or if the boundary checks behind the reset domain never ran during the reset.
 
