@@ -303,7 +303,10 @@ The egress PLL lock is synchronized to ``core_clk``, and any loss, however
 short, is counted out for 8 core clocks before ``ethernet_rst_n`` is
 asserted, about 11 core clocks (220 ns) after the loss in all. The delay lets
 the count of a frame that has just left reach the bridge's core side, so the
-frame is reported as sent and not as discarded. The filter runs on
+frame is reported as sent and not as discarded. A MAC counts a frame in the
+first clock of its gap, when the output registers take the last FCS byte. A
+lock loss stops ``ethernet_clk`` at once, so a frame that it cuts inside its
+FCS is reported as discarded, as any other frame cut on the wire. The filter runs on
 ``core_clk``, so the reset is asserted at once when the core PLL is unlocked
 as well. ``fic_reset_control`` holds the reset from power-up until the
 egress PLL is first seen locked.
@@ -316,6 +319,14 @@ core clocks (20.5 us) after the write.
 Each bridge releases its write side two core clocks after ``ethernet_rst_n``
 and raises ``egress_ready`` two core clocks later (``ethernet_active``). Each
 MAC leaves reset two Ethernet clocks after the domain.
+
+The write side refuses every beat while it is in reset, from the core edge
+that follows the assertion of ``ethernet_rst_n``. The egress lane sees
+``egress_ready`` through the bridge's register and its own, so it can still
+offer beats at the first two core edges of the reset. Those beats are not
+written, and the lane drops the rest of the frame (reason bridge not ready).
+A frame whose last beat was among them is reported as discarded
+(``egress_frame_flushed``).
 
 Host reset
 ~~~~~~~~~~
@@ -332,6 +343,12 @@ The core side of the host bridge handshake is reset by
 ``host_rst_n && shell_rst_n`` through two ``core_clk`` flops, to avoid a
 stale request toggle. The bridge also keeps a synchronized copy of the core
 reset (``core_active``) to hold requests during a core reset.
+
+The core request (``reg_request_valid``) is cleared by ``core_rst_n`` as
+well, at once. A core PLL lock loss stops ``core_clk``, so a request raised
+in the last clock before the loss would otherwise still be asserted at the
+first edge after the clock returns, with the core in reset. The bridge
+answers that request with zero, as any request that a core reset cuts off.
 
 What each reset does alone
 --------------------------
@@ -353,7 +370,7 @@ shows which parts stay up.
      - Ethernet domain and MACs, host bridge, shell registers, link clocks
      - ``STATUS[4]`` low for 1.31 ms, core registers at their defaults, core
        requests held until the reset ends, and a request cut off answered
-       with zero
+       with zero, including one raised in the clock of a lock loss
      - every context, cell, queued frame and core counter, the link FIFOs,
        the shell counters ``CRC_DROPS``, ``LOST_CELLS`` and
        ``SRAM_PHASE_ERRORS``, SRAM requests in flight, an open bridge frame
@@ -372,7 +389,8 @@ shows which parts stay up.
      - core, links, host
      - ``SHELL_STATUS[1]`` low for a lock loss, and the discarded frames
        counted as dropped for egress reset or bridge not ready
-     - the frames in the bridges, and a frame on the wire for a lock loss
+     - the frames in the bridges, a frame that a lane was moving when the
+       reset came, and a frame on the wire for a lock loss
      - frames still queued in the core, which leave after the reset
    * - Host
      - core, links, Ethernet

@@ -4,7 +4,8 @@ TOP_FULL_RUNS += \
   'resets_links:+scale=2 +tests=reset_link_a_command,reset_link_b_command,reset_link_a_clock,reset_link_b_clock +verilator+seed+$(TOP_SEED)' \
   'resets_core:+scale=2 +tests=reset_core_command,reset_core_lock +verilator+seed+$(TOP_SEED)' \
   'resets_ethernet_host:+scale=2 +tests=reset_ethernet_command,reset_ethernet_lock,reset_ethernet_frame_end,reset_host_clock +verilator+seed+$(TOP_SEED)' \
-  'resets_pin:+scale=2 +tests=reset_pin +verilator+seed+$(TOP_SEED)'
+  'resets_pin:+scale=2 +tests=reset_pin +verilator+seed+$(TOP_SEED)' \
+  'resets_edges:+scale=2 +tests=reset_ethernet_beat_edge,reset_core_lock_request +verilator+seed+$(TOP_SEED)'
 
 # Each planted fault names the boundary check that must catch it and the simulated time its run
 # needs. Most fire in the power-up reset. The FIFO write of link B and the bridge write wait for

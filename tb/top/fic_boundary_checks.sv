@@ -110,13 +110,22 @@ module fic_boundary_checks;
 
   // egress bridge write and MAC, every port
   for (genvar port = 0; port < 8; port++) begin : ports
+    // The lane sees egress_ready through two registers, so it may offer a beat at the first two
+    // core edges of a write side reset, which the bridge must refuse, and none after them.
+    int write_reset_edges;
+
     always @(posedge fic_top_tb.dut.core_clk) begin
+      if (fic_top_tb.dut.egress[port].bridge.bridge.bridge_rst_n) write_reset_edges = 0;
+      else write_reset_edges++;
       if (!fic_top_tb.dut.egress[port].bridge.bridge.bridge_rst_n || !fic_top_tb.dut.core_rst_n) begin
         checked_in_reset($sformatf("egress_write_%0d", port));
         if (fic_top_tb.dut.egress[port].bridge.bridge.beat_write)
           violation($sformatf("egress_write_%0d", port),
                     $sformatf("beat written while the bridge write side reset is %0b and the core reset is %0b",
                               !fic_top_tb.dut.egress[port].bridge.bridge.bridge_rst_n, !fic_top_tb.dut.core_rst_n));
+        if (fic_top_tb.dut.egress[port].bridge.bridge.beat_valid && write_reset_edges > 2)
+          violation($sformatf("egress_write_%0d", port),
+                    $sformatf("beat offered at the core edge %0d of the bridge write side reset", write_reset_edges));
       end
     end
 
@@ -233,7 +242,7 @@ module fic_boundary_checks;
         wait (fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n && fic_top_tb.dut.core_rst_n);
         force fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n = 1'b0;
         $display("[%0t] boundary: port 0 bridge write side held in reset", $time);
-        @(posedge fic_top_tb.dut.core_clk iff fic_top_tb.dut.egress[0].bridge.bridge.beat_write);
+        @(posedge fic_top_tb.dut.core_clk iff fic_top_tb.dut.egress[0].bridge.bridge.beat_valid);
         repeat (4) @(posedge fic_top_tb.dut.core_clk);
         release fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n;
       end

@@ -108,8 +108,11 @@ module fic_egress_bridge #(
   logic                    frame_open;
   logic                    frame_overflow;
 
-  // Start every frame at the committed pointer, so a first beat inside an open frame rolls back
-  wire                    beat_taken   = beat_valid && (beat_first || frame_open) && core_active;
+  // Start every frame at the committed pointer, so a first beat inside an open frame rolls back.
+  // Refuse beats while the write side is in reset. The lane goes on for two clocks after an
+  // Ethernet reset asserts, because it sees egress_ready through two registers.
+  wire                    beat_taken   = beat_valid && (beat_first || frame_open) && core_active
+                                         && bridge_rst_n;
   wire [POINTER_BITS-1:0] beat_address = beat_first ? committed_pointer : write_pointer;
 
   // Compare pointers for equality, not by subtraction, to keep the carry chain out of the write enable
@@ -426,19 +429,23 @@ module fic_egress_bridge #(
           crc     <= {8'hFF, crc[31:8]};
           step    <= step + 1'b1;
           if (step == 4'd3) begin
-            state            <= MAC_GAP;
-            step             <= '0;
-            sent_frames      <= sent_frames + 1'b1;
-            sent_frames_gray <= to_gray(sent_frames + 1'b1);
+            state <= MAC_GAP;
+            step  <= '0;
           end
         end
 
         // Hold TX_EN low for the gap
+        // Count the frame as sent in the first gap clock, when the output registers take its last
+        // FCS byte. A lock loss stops the clock, and a frame counted a clock earlier was cut.
         MAC_GAP: begin
           tx_enable <= 1'b0;
           tx_error  <= 1'b0;
           tx_data   <= '0;
           step      <= step + 1'b1;
+          if (step == '0) begin
+            sent_frames      <= sent_frames + 1'b1;
+            sent_frames_gray <= to_gray(sent_frames + 1'b1);
+          end
           if (step == 4'(GAP_CLOCKS - 1)) state <= MAC_IDLE;
         end
 

@@ -423,6 +423,15 @@ module fic_host_bridge (
   logic [1:0]  request_toggle_sync;
   logic        request_seen;
 
+  // Clear the core request with the core reset too. A lock loss stops core_clk, and a request
+  // raised in its last clock would otherwise still stand at the first edge in reset.
+  wire core_request_rst_n = core_side_rst_n && core_rst_n;
+
+  always_ff @(posedge core_clk or negedge core_request_rst_n) begin
+    if (!core_request_rst_n) reg_request_valid <= 1'b0;
+    else                     reg_request_valid <= core_state == CORE_START && core_active;
+  end
+
   always_ff @(posedge core_clk or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
       core_state            <= CORE_IDLE;
@@ -430,7 +439,6 @@ module fic_host_bridge (
       request_seen          <= 1'b0;
       reply_toggle          <= 1'b0;
       reply_data            <= '0;
-      reg_request_valid     <= 1'b0;
       reg_request_write     <= 1'b0;
       reg_request_address   <= '0;
       reg_request_data      <= '0;
@@ -440,7 +448,6 @@ module fic_host_bridge (
       shell_request_data    <= '0;
     end else begin
       request_toggle_sync <= {request_toggle_sync[0], request_toggle};
-      reg_request_valid   <= 1'b0;
       shell_request_valid <= 1'b0;
 
       case (core_state)
@@ -473,10 +480,7 @@ module fic_host_bridge (
 
         // Hold a core request until the core is out of reset
         CORE_START: begin
-          if (core_active) begin
-            reg_request_valid <= 1'b1;
-            core_state        <= CORE_WAIT;
-          end
+          if (core_active) core_state <= CORE_WAIT;
         end
 
         // Reply zero if the core is reset before it answers

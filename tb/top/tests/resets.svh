@@ -62,6 +62,39 @@
       reset_first_egress_beat = $realtime;
   end
 
+  // first beats offered to a bridge whose write side is in reset
+  longint reset_first_beats_in_reset;
+  initial reset_first_beats_in_reset = 0;
+
+  function automatic bit reset_first_beat_in_reset(int port);
+    case (port)
+      0: return dut.egress[0].bridge.bridge.beat_valid && dut.egress[0].bridge.bridge.beat_first
+                && !dut.egress[0].bridge.bridge.bridge_rst_n;
+      1: return dut.egress[1].bridge.bridge.beat_valid && dut.egress[1].bridge.bridge.beat_first
+                && !dut.egress[1].bridge.bridge.bridge_rst_n;
+      2: return dut.egress[2].bridge.bridge.beat_valid && dut.egress[2].bridge.bridge.beat_first
+                && !dut.egress[2].bridge.bridge.bridge_rst_n;
+      3: return dut.egress[3].bridge.bridge.beat_valid && dut.egress[3].bridge.bridge.beat_first
+                && !dut.egress[3].bridge.bridge.bridge_rst_n;
+      4: return dut.egress[4].bridge.bridge.beat_valid && dut.egress[4].bridge.bridge.beat_first
+                && !dut.egress[4].bridge.bridge.bridge_rst_n;
+      5: return dut.egress[5].bridge.bridge.beat_valid && dut.egress[5].bridge.bridge.beat_first
+                && !dut.egress[5].bridge.bridge.bridge_rst_n;
+      6: return dut.egress[6].bridge.bridge.beat_valid && dut.egress[6].bridge.bridge.beat_first
+                && !dut.egress[6].bridge.bridge.bridge_rst_n;
+      default: return dut.egress[7].bridge.bridge.beat_valid && dut.egress[7].bridge.bridge.beat_first
+                      && !dut.egress[7].bridge.bridge.bridge_rst_n;
+    endcase
+  endfunction
+
+  always @(posedge dut.core_clk) begin
+    for (int port = 0; port < PORTS; port++)
+      if (reset_first_beat_in_reset(port)) begin
+        reset_first_beats_in_reset++;
+        $display("[%0t] reset: first beat offered to port %0d with its bridge write side in reset", $time, port);
+      end
+  end
+
   always @(posedge host_clk) begin
     if (reset_host_release > 0.0 && reset_first_host_read < reset_host_release && !host_rd_n)
       reset_first_host_read = $realtime;
@@ -699,6 +732,139 @@
     reset_check_domains(test, '{"Ethernet"}, '{"egress_write_0"});
   endtask
 
+  // Egress PLL lock lost under one-cell frames, until the Ethernet reset falls just before a
+  // frame's first beat. The lanes offer beats for two clocks after the reset, because
+  // egress_ready is registered on both sides of the port, and the bridge must write none of them.
+  // A continuation beat is refused anyway, since the reset closes the open frame.
+  task automatic test_reset_ethernet_beat_edge(string test);
+    longint delta[COUNTERS];
+    longint shell_now[16];
+    longint offered_before;
+    real    lost_at;
+    real    waited_from;
+    int     cut_ports;
+    int     attempt;
+    int     first;
+
+    reset_snapshot();
+    model.lenient_order = 1'b1;
+    // Give every frame at least the 4 tag bytes, because the scoreboard matches a shorter
+    // padded frame by its bytes alone
+    first = allocate_sources(32);
+    for (int s = 0; s < 32; s++) map_source(first + s, (first + s) % PORTS);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int f = 0; f < 300 * scale; f++) begin
+        int source;
+        source = first + 16 * link + $urandom_range(15);
+        traffic.add_frame(link, source, source % PRIORITIES, $urandom_range(PAYLOAD_BYTES, 4));
+      end
+      traffic.interleave(link, 6);
+    end
+    start_traffic();
+    offered_before = reset_first_beats_in_reset;
+
+    // retry while no lane had a first beat at the reset edge
+    for (attempt = 1; attempt <= 12 && reset_first_beats_in_reset == offered_before; attempt++) begin
+      waited_from = $realtime;
+      do @(posedge dut.core_clk);
+      while ((dut.egress_valid & dut.egress_first) == '0 && $realtime - waited_from < 100_000.0);
+      if ((dut.egress_valid & dut.egress_first) == '0) begin
+        fail($sformatf("%s: no frame left the core for 100 us", test));
+        break;
+      end
+      cut_ports = reset_allow_cuts(1'b1);
+      dut.egress_pll.pll.unlock_hold = 1'b1;
+      wait (!dut.egress_locked);
+      lost_at = $realtime;
+      $display("[%0t] %s: egress PLL lock dropped, attempt %0d, %0d ports sending", $time, test, attempt,
+               cut_ports);
+      #1_000;
+      reset_check_lock_delay(test, lost_at);
+      $display("[%0t] %s: %0d first beats offered to a bridge in reset", $time, test,
+               reset_first_beats_in_reset - offered_before);
+      #1_000;
+      dut.egress_pll.pll.unlock_hold = 1'b0;
+      while (reset_ethernet_release < lost_at && $realtime - lost_at < 100_000.0) #100;
+      if (reset_ethernet_release < lost_at) begin
+        fail($sformatf("%s: the Ethernet domain never left reset", test));
+        break;
+      end
+      #5_000;
+    end
+    if (reset_first_beats_in_reset == offered_before)
+      fail($sformatf("%s: no first beat reached a bridge in reset in %0d attempts", test, attempt - 1));
+
+    drain(3_000_000.0);
+    #100_000;
+    void'(reset_allow_cuts(1'b0));
+    reset_read_deltas(delta, shell_now);
+    reset_check_ingress(test, delta);
+    reset_check_egress(test, delta, 1'b1);
+    reset_check_shell(test, shell_now, -1);
+    reset_check_domains(test, '{"Ethernet"}, '{"egress_write_0", "egress_write_1"});
+  endtask
+
+  // Core PLL lock lost in the clock in which the host bridge presents a read to the core. The
+  // core never sees the request, which is cut off and answered with zero.
+  logic [31:0] reset_edge_value;
+
+  task automatic test_reset_core_lock_request(string test);
+    logic [31:0] value;
+    longint restarts_before[LINKS];
+    real    start;
+    real    took;
+
+    reset_snapshot();
+    for (int l = 0; l < LINKS; l++) begin
+      restarts_before[l] = reset_restarts(l);
+      reset_expect_restart(l);
+    end
+
+    // Drop LOCK at once, 1 ns after the request rises. The model otherwise drops it only at its
+    // next half reference period, which falls on a core edge.
+    reset_edge_value = 32'hDEAD_BEEF;
+    fork
+      register_read(REG_ID, reset_edge_value);
+    join_none
+    @(posedge dut.reg_request_valid);
+    #1;
+    if (!dut.reg_request_valid || !dut.core_rst_n)
+      fail($sformatf("%s: no request presented to the core out of reset", test));
+    start = $realtime;
+    dut.core_pll.pll.unlock_hold = 1'b1;
+    dut.core_pll.pll.locked = 1'b0;
+    $display("[%0t] %s: core PLL lock dropped 1 ns after the host bridge presented a read of ID", $time, test);
+    model.core_reset();
+    #5_000;
+    dut.core_pll.pll.unlock_hold = 1'b0;
+
+    // the cut read is answered with zero, and the next one waits for the reset to end
+    wait (requests_done == requests_made);
+    if (!host_ok || reset_edge_value != 32'h0)
+      fail($sformatf("%s: the read cut off by the core reset returned %08h", test, reset_edge_value));
+    register_read(REG_ID, value);
+    if (value != FIC_ID_VALUE) fail($sformatf("%s: the read after the core reset returned %08h", test, value));
+    $display("[%0t] %s: cut read answered %08h, next read %08h", $time, test, reset_edge_value, value);
+
+    wait_restart(0, restarts_before[0], 1_000_000.0, took);
+    wait_restart(1, restarts_before[1], 1_000_000.0, took);
+    $display("[%0t] %s: links back in service %0.1f us after the lock loss, link B %0.1f us after link A", $time,
+             test, ($realtime - start) / 1000.0, took / 1000.0);
+    reset_check_domains(test, '{"core", "SRAM", "link A", "link B"}, '{"register_bus_core"});
+
+    // fresh traffic once the core is ready and its source table cleared, counted exactly
+    wait_core_ready(3_000_000.0);
+    model.finish_frames();
+    read_counters(counters_before, shell_before);
+    model.clear_counts();
+    for (int s = 0; s < next_source; s++) model.map_history.delete(s);
+    random_traffic(0, 8, 10 * scale, 1, 4);
+    random_traffic(1, 8, 10 * scale, 1, 4);
+    start_traffic();
+    drain(2_000_000.0);
+    register_write(REG_TIMEOUT, 32'(timeout_ticks));
+  endtask
+
   // Host alone, its clock stopped while a read reply is on its way out
   task automatic test_reset_host_clock(string test);
     logic [31:0] value;
@@ -848,6 +1014,8 @@
       "reset_ethernet_command": begin found = 1'b1; test_reset_ethernet(name, 1'b0); end
       "reset_ethernet_lock":    begin found = 1'b1; test_reset_ethernet(name, 1'b1); end
       "reset_ethernet_frame_end": begin found = 1'b1; test_reset_ethernet_frame_end(name); end
+      "reset_ethernet_beat_edge": begin found = 1'b1; test_reset_ethernet_beat_edge(name); end
+      "reset_core_lock_request": begin found = 1'b1; test_reset_core_lock_request(name); end
       "reset_host_clock":       begin found = 1'b1; test_reset_host_clock(name); end
       "reset_pin":              begin found = 1'b1; test_reset_pin(name); end
       default: found = found;

@@ -142,6 +142,14 @@ module bridge_tb;
     end
   end
 
+  // Check that no beat is written while the write side is in reset
+  always @(posedge core_clk) begin
+    if (dut.bridge.beat_write && (!dut.bridge.bridge_rst_n || !core_rst_n)) begin
+      errors++;
+      $display("%0t error: beat written while the write side is in reset", $time);
+    end
+  end
+
   // Compare each good frame on the wire with the next frame written
   always @(negedge rgmii_txc) begin
     while (receiver.frames.size() > 0) begin

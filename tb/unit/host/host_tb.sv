@@ -505,6 +505,24 @@ module host_tb;
     reply_delay = -1;
     check("core reset outstanding", start);
 
+    // Core reset in the clock in which the request is presented
+    start = errors + usb.errors;
+    $display("%0t test core reset in the request clock", $time);
+    send_bytes('{8'h52, 8'h00, 8'h20});
+    @(posedge reg_request_valid);
+    #1 core_rst_n = 0;
+    collect(4, reply, 20000);
+    data = {reply[0], reply[1], reply[2], reply[3]};
+    if (data != 0) begin
+      errors++;
+      $display("%0t error: read cut off in its request clock gave %08h", $time, data);
+    end
+    #200;
+    @(posedge core_clk);
+    #1 core_rst_n = 1;
+    expect_read(16'h0020, 32'hCAFE_0008);
+    check("core reset in the request clock", start);
+
     // First clock after each reset
     start = errors + usb.errors;
     $display("%0t test first clock after reset", $time);

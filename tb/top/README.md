@@ -147,6 +147,8 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `reset_core_command`, `reset_core_lock` | Resets the core and SRAM domain in mid-frame, by `SHELL_CONTROL[0]` or by holding the core PLL out of lock for 5 us while a read of `ID` waits in the host bridge. That read must reach the core within 5 clocks of the reset ending. `TIMEOUT`, `STATUS`, `MAP_DATA` and the core counters read their defaults, `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` read zero, `FRAMES_SENT0-7` survive and the frames on the wire finish. New traffic waits in the link FIFOs, no cell is taken before tier 2 is initialized, and the first is taken within 8 clocks of core ready. The new traffic is checked exactly. |
 | `reset_ethernet_command`, `reset_ethernet_lock` | Resets the Ethernet domain while frames are on the wire, by `SHELL_CONTROL[1]` or by holding the egress PLL out of lock for 10 us. The intake counters stay exact, every queued frame is either sent or counted once as an egress reset or bridge-not-ready drop, and the links, the core and the shell counters carry on. A commanded reset comes 8 to 1,028 core clocks after the command and cuts no frame. A lock loss resets the domain within 12 core clocks and may cut the frames on the wire, each of which must end without a valid FCS. |
 | `reset_ethernet_frame_end` | Drops the egress PLL lock 30 ns after port 0 has sent the last byte of a frame, before that frame's sent count has crossed to the core. The frame must be counted as sent, in `FRAMES_SENT` and `FRAMES_SENT0`, and not as discarded, and the reset must come within 12 core clocks of the loss. |
+| `reset_ethernet_beat_edge` | Drops the egress PLL lock under one-cell frames of 4 to 56 bytes, up to 12 times, until a lane offers a frame's first beat to a bridge at one of the first two core edges of the Ethernet reset. The bridge must write no beat while its write side is in reset, and the counts are checked as in `reset_ethernet_lock`. The test fails if no attempt places a first beat at the reset edge. |
+| `reset_core_lock_request` | Drops the core PLL lock 1 ns after the host bridge presents a read of `ID` to the core, so the core clock stops with the request raised. The core must not see the request in its reset, the read must be answered with zero, and the next read must return `ID`. Traffic after core ready is checked exactly. |
 | `reset_host_clock` | Stops the host clock for 5 us after the first byte of a read reply. The rest of that reply must never arrive. The host domain resets 32 to 38 core clocks after the stop and leaves reset 64 to 128 core clocks after the clock returns, a command already waiting in the USB FIFO is read within 12 host clocks, and core registers and traffic are untouched (exact). |
 | `reset_pin` | Pulls `reset_n` for 2 us in mid-traffic while a read reply goes out and frames are on the wire. Every domain resets, a command waiting in the USB FIFO is read at once, the core and shell registers read their defaults, and new traffic is checked exactly. |
 | `r5_ecc_single` | Single-bit errors in a data, check or header lane of head, middle and last rows, some rows with errors in two lanes. Every frame arrives intact and `ECC_CORRECTED` counts the rows (R5). |
