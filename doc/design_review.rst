@@ -132,8 +132,9 @@ the cases S1 to S5 came from a later reading of the plan.
        ``make test-top``: host_reset reads back the clamp.
        ``make test-top-full``: r10_timeout_cap (2,048 partial frames at the
        cap with link B at full offer across the sweep), r10_timeout_default,
-       r10_timeout_write and r10_retire_burst (2,048 retires at once, a
-       listed failure).
+       r10_timeout_write and r10_retire_burst (2,048 retires of tier-2
+       contexts at once, one per operation slot). ``make test-context``:
+       retire_burst.
    * - R11
      - Tier-2 initialization was listed as operations, one write per four
        clocks (5.24 ms), against 1.31 ms elsewhere.

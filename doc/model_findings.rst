@@ -149,11 +149,14 @@ State read
   state data stage, and gets the state from before the first cell.
 
 Prefetch pick
-  The prefetcher takes the oldest lookahead cell that it has not yet picked
-  and marks it at once. A picked context that waits for the tag port is kept
-  even when its cell leaves the queue for the lookup in the meantime.
+  The prefetcher takes the pending retire if it has not yet picked it, and
+  otherwise the oldest lookahead cell that it has not yet picked, and marks
+  it at once. A picked context that waits for the tag port is kept even when
+  its retire or cell enters the lookup in the meantime.
 
 Retire of a context in tier 2
-  A retire is handled as a demand operation. It misses, fills the context
-  into tier 1, and writes it back dirty. It is never prefetched, and it
-  enters ahead of any cell waiting for the same slot.
+  A pending retire soft-pins the way of its context and is prefetched like a
+  lookahead cell, so it normally enters with its context filled or filling.
+  It is otherwise handled as a demand operation, writes the context back
+  dirty, and enters ahead of any cell waiting for the same slot. The models
+  hold one pending retire, where the RTL queues four.

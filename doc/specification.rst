@@ -42,9 +42,9 @@ You can follow one cell through the design in nine steps.
 5. The core starts one operation per four core clocks (12.5 M/s). An
    operation is a cell or a timeout retire. Pending retires go first, and cells
    alternate between the links when both have one.
-6. The prefetcher reads the headers in the lookahead queues and fills contexts
-   that are not in tier 1. The cell at the head of a queue then seldom waits
-   for the SRAM.
+6. The prefetcher reads the contexts in the retire queue and the headers in
+   the lookahead queues, and fills contexts that are not in tier 1. The
+   operation at the head of a queue then seldom waits for the SRAM.
 7. The lookup pipeline maps the 16-bit context number to one of 512 sets,
    compares the four tags and updates the ages. On a miss it picks a victim,
    spills it if it is dirty and fills the context from tier 2.
@@ -307,19 +307,20 @@ Pins
 ~~~~
 
 A way is pinned while an operation or a fill refers to it. A cell in a
-lookahead queue holds a soft pin on the way of its context. The pin moves with
-the cell into the tag read and becomes a hard pin at its compare. The hard pin
-is released at the end of the write-back. A way in the filling state is also
-hard-pinned.
+lookahead queue, and a retire in the retire queue, holds a soft pin on the way
+of its context. The pin moves with the operation into the tag read and becomes
+a hard pin at its compare. The hard pin is released at the end of the
+write-back. A way in the filling state is also hard-pinned.
 
 Prefetch limits
 ~~~~~~~~~~~~~~~
 
-The prefetcher takes the oldest lookahead cell that it has not yet picked,
-and marks it at once. Each lookahead cell is prefetched at most once. A
-picked context that waits for the tag port is kept even if its cell moves on
-to the lookup in the meantime. A prefetch takes only an invalid or unpinned
-way, and only while two ways of its set stay free of pins and fills.
+The prefetcher takes the oldest retire that it has not yet picked, and
+otherwise the oldest lookahead cell that it has not yet picked, and marks it
+at once. Each retire and each lookahead cell is prefetched at most once. A
+picked context that waits for the tag port is kept even if its retire or cell
+moves on to the lookup in the meantime. A prefetch takes only an invalid or
+unpinned way, and only while two ways of its set stay free of pins and fills.
 
 Victim choice and stall
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,10 +362,21 @@ lands. A state read uses the read port of the data macro, so a tag read waits
 in that clock. The pipeline model checks this mechanism, and its broken
 variant without the spacing reads the state before the write-back.
 
-A retire of a context that is in tier 2 is handled as a demand operation. It
-misses, fills the context into tier 1 and writes it back dirty. A retire is
-not prefetched, and it enters ahead of any cell that waits for the same
-slot.
+Retires from the timeout scanner wait in a retire queue of four in front of
+the operation entry. The oldest retire enters ahead of any cell that waits for
+the same slot. A retire that arrives at an empty queue in the first clock of a
+slot enters in that clock, so a single retire is not held back by the queue.
+The prefetcher fetches the contexts of queued retires ahead, as it does for
+lookahead cells, so a retire of a context in tier 2 normally finds its way
+filled or filling when it enters. The retire then writes the context back
+dirty.
+
+A retire is not prefetched when fewer than three ways of its set are free of
+pins and fills (section Prefetch limits). It then misses and waits for its
+own fill, and the operations behind it leave a few clocks later than one per
+slot. A retire changes nothing in tier 1 or tier 2 except through its
+write-back, so a retire that waits in the queue reads the same state as one
+that enters at once.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -407,6 +419,20 @@ stamp less the start stamp) has reached the threshold in ``TIMEOUT``
 (default 125 ticks, which is 8 ms, capped at 146 ticks). A retire names the
 context, the head slot and the stamp, and changes nothing if the context no
 longer holds that frame. Retires go ahead of cells.
+
+The scanner holds a found retire until the core takes it and reads on three
+clocks later, so it offers at most one retire per three clocks. The core
+queues up to four and fetches their contexts from tier 2 before they enter,
+so retires enter one per operation slot whether their contexts are in tier 1
+or tier 2. A retire found while a cell of the same frame is in the pipeline
+enters after that cell and reads the state it wrote back. If the cell was the
+last of the frame, the frame has completed and the retire matches nothing
+(Interface document, section Where requests meet). The scanner comes back to
+an entry only after a whole sweep (at least 2,048 clocks), while a queued
+retire enters within four slots plus any fill waits ahead of it, so one frame
+is not retired twice. A second retire of a frame that is already gone would
+match nothing anyway, because a later frame of the context has another stamp
+unless it opened in the same tick.
 
 Because the stamp counts whole ticks, a frame is retired between one tick
 before its threshold and the bound below. With the default threshold no

@@ -120,6 +120,7 @@ var
   response_count: response_count_t;
   retire_pending: boolean;
   retire_context: context_t;
+  retire_prefetched: boolean;
 
   -- reference counts
   sent: array [context_t] of value_t;
@@ -148,6 +149,9 @@ begin
     if i < lookahead_count then
       if lookahead[i].context = ways[w].tag then return true; end;
     end;
+  end;
+  if retire_pending then
+    if retire_context = ways[w].tag then return true; end;
   end;
   for i: operation_index_t do
     if i < operation_count then
@@ -351,6 +355,7 @@ begin
   response_count := 0;
   retire_pending := false;
   undefine retire_context;
+  undefine retire_prefetched;
   retires_left := RETIRES;
 end;
 
@@ -374,6 +379,7 @@ ruleset c: context_t do
   begin
     retire_pending := true;
     retire_context := c;
+    retire_prefetched := false;
     retires_left := retires_left - 1;
   end;
 end;
@@ -394,6 +400,7 @@ begin
     op.sequence := 0;
     retire_pending := false;
     undefine retire_context;
+    undefine retire_prefetched;
   else
     op.retire := false;
     op.context := lookahead[0].context;
@@ -494,11 +501,22 @@ begin
   undefine operations[operation_count];
 end;
 
--- prefetcher, one lookahead cell at a time and each cell once
+-- prefetcher, one retire or lookahead cell at a time, each once, the retire first
+
+rule "prefetcher asks for the retire"
+  !prefetch_busy & !prefetch_request.valid & retire_pending & !retire_prefetched
+==>
+begin
+  retire_prefetched := true;
+  prefetch_busy := true;
+  prefetch_request.valid := true;
+  prefetch_request.context := retire_context;
+end;
 
 ruleset i: lookahead_index_t do
   rule "prefetcher asks for a lookahead cell"
     !prefetch_busy & !prefetch_request.valid & i < lookahead_count &
+    !(retire_pending & !retire_prefetched) &
     !lookahead[i].prefetched &
     (forall j: lookahead_index_t do j < i -> lookahead[j].prefetched end)
   ==>
@@ -686,6 +704,10 @@ cover "R8 prefetch refused for want of a free way"
 
 cover "demand miss stalls on hard pins"
   CONTEXTS <= WAYS | (lookup_reply.valid & lookup_reply.kind = STALL);
+
+cover "retire waits with its context prefetched"
+  retire_pending & retire_prefetched & !prefetch_busy &
+  (exists w: way_t do ways[w].state != INVALID & ways[w].tag = retire_context end);
 
 cover "fill queued behind a spill of the same context"
   CONTEXTS <= WAYS |

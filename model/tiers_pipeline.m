@@ -107,6 +107,7 @@ var
   pipe: array [pipe_index_t] of response_r;
   retire_pending: boolean;
   retire_context: context_t;
+  retire_prefetched: boolean;
 
   -- reference counts
   sent: array [context_t] of value_t;
@@ -135,6 +136,9 @@ begin
     if i < lookahead_count then
       if lookahead[i].context = ways[w].tag then return true; end;
     end;
+  end;
+  if retire_pending then
+    if retire_context = ways[w].tag then return true; end;
   end;
   for s: stage_t do
     if stage[s].valid & s <= COMPARE then
@@ -456,9 +460,17 @@ begin
     port_free := false;
   end;
 
-  -- pick a lookahead cell to prefetch
+  -- pick the retire, else a lookahead cell, to prefetch
   if prefetch_phase = PF_IDLE then
     picked := false;
+    if retire_pending then
+      if !retire_prefetched then
+        picked := true;
+        retire_prefetched := true;
+        prefetch_context := retire_context;
+        prefetch_phase := PF_WANT;
+      end;
+    end;
     for i: lookahead_index_t do
       if !picked & i < lookahead_count then
         if !lookahead[i].prefetched then
@@ -482,6 +494,7 @@ begin
       stage[TAG_READ].reread := false;
       retire_pending := false;
       undefine retire_context;
+      undefine retire_prefetched;
     elsif lookahead_count > 0 then
       stage[TAG_READ].valid := true;
       stage[TAG_READ].retire := false;
@@ -554,6 +567,7 @@ begin
   end;
   retire_pending := false;
   undefine retire_context;
+  undefine retire_prefetched;
   retires_left := RETIRES;
 end;
 
@@ -580,6 +594,7 @@ ruleset c: context_t do
   begin
     retire_pending := true;
     retire_context := c;
+    retire_prefetched := false;
     retires_left := retires_left - 1;
     clock(false, 0);
   end;
@@ -643,6 +658,10 @@ cover "R8 prefetch refused for want of a free way"
 
 cover "demand miss stalls on hard pins"
   CONTEXTS <= WAYS | stage[COMPARE].valid & stage[COMPARE].reread;
+
+cover "retire waits with its context prefetched"
+  retire_pending & retire_prefetched & prefetch_phase = PF_IDLE &
+  (exists w: way_t do ways[w].state != INVALID & ways[w].tag = retire_context end);
 
 invariant "tier-2 queue holds at most a spill and a fill"
   queue_count <= 2;

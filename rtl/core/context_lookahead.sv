@@ -2,7 +2,10 @@
 
 module context_lookahead
   import fic_pkg::*;
-(
+#(
+  parameter int RETIRE_DEPTH = 4,
+  localparam int PINS        = LINKS * LOOKAHEAD + RETIRE_DEPTH
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          enable,
@@ -21,14 +24,26 @@ module context_lookahead
   output logic                          cell_slot_valid,
   input  logic                          cell_take,
 
-  // oldest cell not yet offered to the prefetcher
+  // timeout retires from the scanner, and the oldest one for the lookup
+  input  logic                          retire_valid,
+  input  logic [CONTEXT_BITS-1:0]       retire_context,
+  input  logic [SLOT_BITS-1:0]          retire_head,
+  input  logic [STAMP_BITS-1:0]         retire_stamp,
+  output logic                          retire_ready,
+  output logic                          retire_available,
+  output logic [CONTEXT_BITS-1:0]       retire_next_context,
+  output logic [SLOT_BITS-1:0]          retire_next_head,
+  output logic [STAMP_BITS-1:0]         retire_next_stamp,
+  input  logic                          retire_take,
+
+  // oldest retire or cell not yet offered to the prefetcher
   output logic                          pick_valid,
   output logic [CONTEXT_BITS-1:0]       pick_context,
   input  logic                          pick_take,
 
   // every queued context, for soft pins
-  output logic [LINKS*LOOKAHEAD-1:0]    pin_valid,
-  output logic [LINKS*LOOKAHEAD-1:0][CONTEXT_BITS-1:0] pin_context
+  output logic [PINS-1:0]               pin_valid,
+  output logic [PINS-1:0][CONTEXT_BITS-1:0] pin_context
 );
 
   typedef struct packed {
@@ -38,7 +53,16 @@ module context_lookahead
     logic                 picked;
   } entry_t;
 
-  localparam int COUNT_BITS = $clog2(LOOKAHEAD + 1);
+  typedef struct packed {
+    logic [CONTEXT_BITS-1:0] context_number;
+    logic [SLOT_BITS-1:0]    head;
+    logic [STAMP_BITS-1:0]   stamp;
+    logic                    picked;
+  } retire_entry_t;
+
+  localparam int COUNT_BITS        = $clog2(LOOKAHEAD + 1);
+  localparam int RETIRE_BITS       = $clog2(RETIRE_DEPTH + 1);
+  localparam int RETIRE_INDEX_BITS = $clog2(RETIRE_DEPTH);
 
   entry_t [LINKS-1:0][LOOKAHEAD-1:0] queue;
   logic   [LINKS-1:0][COUNT_BITS-1:0] count;
@@ -54,6 +78,14 @@ module context_lookahead
   logic             pick_found;
   logic             pick_link;
   logic [1:0]       pick_index;
+
+  retire_entry_t [RETIRE_DEPTH-1:0] retire_queue;
+  logic [RETIRE_BITS-1:0]           retire_count;
+  logic                             retire_bypass;
+  logic                             retire_pop;
+  logic                             retire_push;
+  logic                             retire_pick_found;
+  logic [RETIRE_INDEX_BITS-1:0]     retire_pick_index;
 
   // accept while the queue has room
   for (genvar link = 0; link < LINKS; link++) begin : g_ready
@@ -110,8 +142,20 @@ module context_lookahead
     end
   end
 
-  assign pick_valid   = enable && pick_found;
-  assign pick_context = {queue[pick_link][pick_index].header.source,
+  // Retires enter ahead of every cell, so their contexts are fetched first.
+  always_comb begin
+    retire_pick_found = 1'b0;
+    retire_pick_index = '0;
+    for (int index = RETIRE_DEPTH - 1; index >= 0; index--)
+      if (RETIRE_BITS'(index) < retire_count && !retire_queue[index].picked) begin
+        retire_pick_found = 1'b1;
+        retire_pick_index = RETIRE_INDEX_BITS'(index);
+      end
+  end
+
+  assign pick_valid   = enable && (retire_pick_found || pick_found);
+  assign pick_context = retire_pick_found ? retire_queue[retire_pick_index].context_number
+                      : {queue[pick_link][pick_index].header.source,
                          queue[pick_link][pick_index].header.priority_level};
 
   // expose queued contexts
@@ -122,6 +166,10 @@ module context_lookahead
         pin_context[link*LOOKAHEAD + index] = {queue[link][index].header.source,
                                                  queue[link][index].header.priority_level};
       end
+    for (int index = 0; index < RETIRE_DEPTH; index++) begin
+      pin_valid[LINKS*LOOKAHEAD + index]   = RETIRE_BITS'(index) < retire_count;
+      pin_context[LINKS*LOOKAHEAD + index] = retire_queue[index].context_number;
+    end
   end
 
   // update the queues: mark, pop, then push
@@ -132,7 +180,7 @@ module context_lookahead
     next_queue = queue;
     next_count = count;
     for (int link = 0; link < LINKS; link++) begin
-      if (pick_take && pick_link == 1'(link)) next_queue[link][pick_index].picked = 1'b1;
+      if (pick_take && !retire_pick_found && pick_link == 1'(link)) next_queue[link][pick_index].picked = 1'b1;
 
       if (pop[link]) begin
         for (int index = 0; index < LOOKAHEAD - 1; index++)
@@ -158,6 +206,63 @@ module context_lookahead
       queue <= next_queue;
       count <= next_count;
       if (cell_take) last_link <= chosen_link;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Retire queue
+
+  // A retire that arrives at an empty queue enters in the same clock, so a lone retire is not
+  // held back by a slot.
+  assign retire_ready     = enable && retire_count < RETIRE_BITS'(RETIRE_DEPTH);
+  assign retire_bypass    = retire_count == '0;
+  assign retire_available = enable && (!retire_bypass || retire_valid);
+  assign retire_pop       = retire_take && !retire_bypass;
+  assign retire_push      = retire_valid && retire_ready && !(retire_take && retire_bypass);
+
+  always_comb begin
+    if (retire_bypass) begin
+      retire_next_context = retire_context;
+      retire_next_head    = retire_head;
+      retire_next_stamp   = retire_stamp;
+    end else begin
+      retire_next_context = retire_queue[0].context_number;
+      retire_next_head    = retire_queue[0].head;
+      retire_next_stamp   = retire_queue[0].stamp;
+    end
+  end
+
+  // update the retire queue: mark, pop, then push
+  retire_entry_t [RETIRE_DEPTH-1:0] next_retire_queue;
+  logic [RETIRE_BITS-1:0]           next_retire_count;
+
+  always_comb begin
+    next_retire_queue = retire_queue;
+    next_retire_count = retire_count;
+    if (pick_take && retire_pick_found) next_retire_queue[retire_pick_index].picked = 1'b1;
+
+    if (retire_pop) begin
+      for (int index = 0; index < RETIRE_DEPTH - 1; index++)
+        next_retire_queue[index] = next_retire_queue[index+1];
+      next_retire_queue[RETIRE_DEPTH-1] = '0;
+      next_retire_count = next_retire_count - 1'b1;
+    end
+
+    if (retire_push) begin
+      next_retire_queue[RETIRE_INDEX_BITS'(next_retire_count)] = '{context_number: retire_context,
+                                                                   head: retire_head, stamp: retire_stamp,
+                                                                   picked: 1'b0};
+      next_retire_count = next_retire_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_queue <= '0;
+      retire_count <= '0;
+    end else begin
+      retire_queue <= next_retire_queue;
+      retire_count <= next_retire_count;
     end
   end
 

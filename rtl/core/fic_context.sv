@@ -51,7 +51,8 @@ module fic_context
   localparam int LANDING_DEPTH = 4;
   localparam int FILLS         = QUEUE_DEPTH + LANDING_DEPTH;
   localparam int QUEUE_BITS    = $clog2(QUEUE_DEPTH + 1);
-  localparam int PINS          = LINKS * LOOKAHEAD;
+  localparam int RETIRE_DEPTH  = 4;
+  localparam int PINS          = LINKS * LOOKAHEAD + RETIRE_DEPTH;
   localparam int DATA_BITS     = T1_WAYS * CONTEXT_STATE_BITS;
 
   typedef struct packed {
@@ -136,17 +137,24 @@ module fic_context
   logic [SLOT_BITS-1:0]    cell_slot;
   logic                    cell_slot_valid;
   logic                    cell_take;
+  logic                    retire_available;
+  logic [CONTEXT_BITS-1:0] retire_next_context;
+  logic [SLOT_BITS-1:0]    retire_next_head;
+  logic [STAMP_BITS-1:0]   retire_next_stamp;
+  logic                    retire_take;
   logic                    pick_valid;
   logic [CONTEXT_BITS-1:0] pick_context;
   logic                    pick_take;
   logic [PINS-1:0]         pin_valid;
   logic [PINS-1:0][CONTEXT_BITS-1:0] pin_context;
 
-  context_lookahead u_lookahead (
+  context_lookahead #(.RETIRE_DEPTH(RETIRE_DEPTH)) u_lookahead (
     .clk, .rst_n,
     .enable (ready),
     .intake_valid, .intake_header, .intake_slot, .intake_slot_valid, .intake_ready,
     .cell_available, .cell_header, .cell_slot, .cell_slot_valid, .cell_take,
+    .retire_valid, .retire_context, .retire_head, .retire_stamp, .retire_ready,
+    .retire_available, .retire_next_context, .retire_next_head, .retire_next_stamp, .retire_take,
     .pick_valid, .pick_context, .pick_take,
     .pin_valid, .pin_context
   );
@@ -317,23 +325,21 @@ module fic_context
   // Operation entry, retires first, in the first clock of a slot
 
   logic       entry_open;
-  logic       take_retire;
   logic       entry_valid;
   operation_t entry_op;
 
   assign entry_open  = ready && phase == '0 && !waiting_valid;
-  assign take_retire = entry_open && retire_valid;
-  assign cell_take   = entry_open && !retire_valid && cell_available;
-  assign entry_valid = take_retire || cell_take;
-  assign retire_ready = take_retire;
+  assign retire_take = entry_open && retire_available;
+  assign cell_take   = entry_open && !retire_available && cell_available;
+  assign entry_valid = retire_take || cell_take;
 
   always_comb begin
     entry_op = '0;
-    if (retire_valid) begin
+    if (retire_available) begin
       entry_op.retire         = 1'b1;
-      entry_op.context_number = retire_context;
-      entry_op.retire_head    = retire_head;
-      entry_op.retire_stamp   = retire_stamp;
+      entry_op.context_number = retire_next_context;
+      entry_op.retire_head    = retire_next_head;
+      entry_op.retire_stamp   = retire_next_stamp;
     end else begin
       entry_op.context_number = {cell_header.source, cell_header.priority_level};
       entry_op.header         = cell_header;

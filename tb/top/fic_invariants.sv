@@ -743,7 +743,7 @@ module fic_invariants;
                                         first: `FIC_CELLBUF.intake_header[link].first,
                                         last: `FIC_CELLBUF.intake_header[link].last,
                                         head: 0, stamp: 0, entered: clocks});
-    if (`FIC_CONTEXT.take_retire)
+    if (`FIC_CONTEXT.retire_valid && `FIC_CONTEXT.retire_ready)
       retires_waiting.push_back('{context_number: int'(`FIC_CONTEXT.retire_context), slot: -1, slot_valid: 1'b0,
                                   sequence_number: 0, first: 1'b0, last: 1'b0,
                                   head: int'(`FIC_CONTEXT.retire_head), stamp: int'(`FIC_CONTEXT.retire_stamp),

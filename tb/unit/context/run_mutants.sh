@@ -78,6 +78,15 @@ mutant no_stall_count fic_context.sv \
   "      count_increment[COUNT_STALL_CYCLES]  <= stall_active;" \
   "      count_increment[COUNT_STALL_CYCLES]  <= 1'b0;"
 
+# Retires that are never prefetched wait for their fills, which only the retire burst shows.
+mutant no_retire_prefetch context_lookahead.sv \
+  "        retire_pick_found = 1'b1;" \
+  "        retire_pick_found = 1'b0;"
+if ! grep -q '^FAIL retire_burst' "$build/no_retire_prefetch/run.log" 2>/dev/null; then
+  echo "mutant no_retire_prefetch: the retire burst passed"
+  missed=$((missed + 1))
+fi
+
 # A tier-2 port that reads an undriven bus returns zero for every context, which only a refill
 # of a spilled context shows. The spill and refill case must fail on it by itself.
 mutant t2_reads_zero fic_t2_macro.sv \

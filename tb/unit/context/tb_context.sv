@@ -507,6 +507,130 @@ module tb_context;
     join
   endtask
 
+  // clocks at which retires and cells reach the frame engine
+  longint retire_clocks [$];
+  longint cell_clocks [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      retire_clocks.delete();
+      cell_clocks.delete();
+    end else if (op_valid) begin
+      if (op_retire) retire_clocks.push_back(clock_count);
+      else cell_clocks.push_back(clock_count);
+    end
+  end
+
+  // Offer burst retires as the timeout scanner does: each held until taken, the next one three
+  // clocks after that.
+  int burst_left = 0;
+  int burst_offered = 0;
+  int burst_idle = 0;
+
+  function automatic logic [CONTEXT_BITS-1:0] burst_context(input int index);
+    return CONTEXT_BITS'(in_set((index * 37) % T1_SETS, 8 + index / T1_SETS));
+  endfunction
+
+  always @(posedge clk) begin
+    if (burst_left != 0) begin
+      if (burst_idle != 0) burst_idle <= burst_idle - 1;
+      if (retire_valid && retire_ready) begin
+        retire_valid  <= 1'b0;
+        burst_offered <= burst_offered + 1;
+        burst_left    <= burst_left - 1;
+        burst_idle    <= 1;
+      end else if (!retire_valid && burst_idle == 0) begin
+        retire_valid   <= 1'b1;
+        retire_context <= burst_context(burst_offered);
+        retire_head    <= SLOT_BITS'(burst_offered);
+        retire_stamp   <= STAMP_BITS'(burst_offered);
+      end
+    end
+  end
+
+  // A burst of retires of contexts that are only in tier 2, behind a tier 1 full of dirty ways,
+  // with cells waiting on both links. The retires are offered as the timeout scanner offers
+  // them, at most one per three clocks, and must reach the frame engine one per operation slot.
+  task automatic run_retire_burst(input int retires);
+    longint ready_clocks;
+    longint start;
+    int     spacing [int];
+    longint span;
+    string  text;
+    $display("test retire_burst: %0d retires of tier-2 contexts", retires);
+    reset_and_wait(ready_clocks);
+
+    // fill every way of every set with a dirty context
+    for (int set = 0; set < T1_SETS; set++)
+      for (int index = 0; index < T1_WAYS; index++) begin
+        cell_t arrival;
+        arrival.when = clock_count;
+        arrival.link = index % LINKS;
+        arrival.source = in_set(set, index) >> PRIORITY_BITS;
+        arrival.priority_level = in_set(set, index) & ((1 << PRIORITY_BITS) - 1);
+        arrival.first = 1;
+        arrival.last = 1;
+        arrival.bytes = 20;
+        pending[arrival.link].push_back(arrival);
+      end
+    wait_idle();
+    $display("  tier 1 filled, %0d spills and %0d fills so far", counters[COUNT_SPILLS], counters[COUNT_FILLS]);
+
+    // a quarter of them again, waiting behind the retires, each in a set of its own
+    for (int index = 0; index < T1_SETS; index++) begin
+      cell_t arrival;
+      int    c;
+      c = in_set((index * 77) % T1_SETS, index % T1_WAYS);
+      arrival.when = clock_count;
+      arrival.link = index % LINKS;
+      arrival.source = c >> PRIORITY_BITS;
+      arrival.priority_level = c & ((1 << PRIORITY_BITS) - 1);
+      arrival.first = 1;
+      arrival.last = 1;
+      arrival.bytes = 20;
+      pending[arrival.link].push_back(arrival);
+    end
+
+    // offer the retires
+    retire_clocks.delete();
+    cell_clocks.delete();
+    burst_offered = 0;
+    burst_idle = 0;
+    burst_left = retires;
+    start = clock_count;
+    while (burst_left != 0 && clock_count - start < WATCHDOG_CLOCKS) @(posedge clk);
+    if (burst_left != 0) fail($sformatf("%0d retires offered, %0d never taken", retires, burst_left));
+    burst_left = 0;
+    wait_idle();
+    check_tiers(0, CONTEXTS - 1);
+
+    if (retire_clocks.size() != retires)
+      fail($sformatf("%0d retires reached the frame engine, %0d offered", retire_clocks.size(), retires));
+    if (retire_clocks.size() > 1) begin
+      for (int i = 1; i < retire_clocks.size(); i++) begin
+        int gap;
+        gap = int'(retire_clocks[i] - retire_clocks[i-1]);
+        spacing[gap] = spacing.exists(gap) ? spacing[gap] + 1 : 1;
+      end
+      span = retire_clocks[retire_clocks.size() - 1] - retire_clocks[0];
+      text = "";
+      foreach (spacing[gap]) text = {text, $sformatf(" %0d:%0d", gap, spacing[gap])};
+      $display("  spacing in clocks (clocks:retires)%s", text);
+      $display("  %0d retires in %0d clocks, %0d allowed at one per slot", retire_clocks.size(), span,
+               OP_CLOCKS * retires);
+      $display("  fills %0d, spills %0d, prefetches %0d, prefetch hits %0d", counters[COUNT_FILLS],
+               counters[COUNT_SPILLS], counters[COUNT_PREFETCHES], counters[COUNT_PREFETCH_HITS]);
+      if (span > longint'(OP_CLOCKS * retires))
+        fail($sformatf("%0d retires took %0d clocks, more than one per operation slot", retires, span));
+      foreach (cell_clocks[i])
+        if (cell_clocks[i] > retire_clocks[0] && cell_clocks[i] < retire_clocks[retire_clocks.size() - 1])
+          fail($sformatf("a cell reached the frame engine at clock %0d, inside the burst", cell_clocks[i]));
+      if (cell_clocks.size() != T1_SETS)
+        fail($sformatf("%0d cells after the burst, %0d sent", cell_clocks.size(), T1_SETS));
+    end
+    report("retire_burst");
+  endtask
+
   // contexts of one set: the upper seven bits fold onto the lower nine
   function automatic int in_set(input int set, input int index);
     return (index << T1_SET_BITS) | (set ^ index);
@@ -551,6 +675,8 @@ module tb_context;
     run_traffic("full_sets", mixed, 4000, 0, 3);
 
     run_forced_stall(mixed);
+
+    run_retire_burst(256);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
