@@ -303,7 +303,7 @@ Address    Name                Meaning
 800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
 804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
 808, 80C   CRC_DROPS_A, B      Cells dropped for a bad CRC
-810, 814   LOST_CELLS_A, B     Cells found lost from the idle words' sent count
+810, 814   LOST_CELLS_A, B     Cells lost on the wire or cut off by a clock loss
 818        SRAM_PHASE_ERRORS   Core phase samples that did not match the slot count
 840-85C    FRAMES_SENT0-7      Frames sent per port
 =========  ==================  ==========================================================
@@ -356,6 +356,13 @@ Register details:
   the oldest record is at the write index.
 * FRAMES_SENT counts the MACs' sent reports, and ECC_CORRECTED counts rows
   with at least one corrected lane.
+* LOST_CELLS adds the cells that the idle words' ``sent_count`` shows
+  missing, and one cell for each clock loss that cuts off a slot in the
+  receiver. The slot counts when the receiver was in service at its start
+  word and had neither written its cell to the link FIFO nor counted it as a
+  CRC drop. The count is made when the core holds the link in reset after the
+  clock toggle has been still for at least 4 core clocks. A link reset by
+  ``CONTROL`` or by a link fault while the clock runs adds nothing.
 
 Trace records
 -------------

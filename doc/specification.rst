@@ -127,6 +127,24 @@ link only when all of these hold:
 
 The link then restarts as above and returns to service without a core reset.
 
+A clock loss also freezes the slot that the receiver is taking in, and the
+link reset then discards it. The receiver therefore keeps a flag, reset only
+with the core, that is set from the start word of a counted slot until its
+cell has been written to the link FIFO or counted as a CRC drop. When the core
+holds a link in reset while its clock is stopped, a set flag adds one to
+``LOST_CELLS_A`` or ``LOST_CELLS_B``. At most one cell is counted for each
+loss, and none when the reset comes while the clock runs (a ``CONTROL`` reset
+or a link fault). Every cell whose slot the emulator finished before its clock
+stopped is thus written to the FIFO, dropped for its CRC or counted as lost.
+A slot that the emulator was still sending is counted only if its start word
+had reached the decoder. A start word still in the input cells or the aligner
+is never seen, and the emulator drops that cell at the restart.
+
+The link FIFO shows the core a committed cell only in the link clock edge that
+writes its last beat. A clock that stops between the commit and that edge
+leaves the cell hidden from the core, and the first edge after the clock
+returns writes the beat and shows the cell, which is then delivered.
+
 Reassembly
 ----------
 

@@ -2,7 +2,8 @@
 
 TOP_FULL_RUNS += \
   'link_stops:+scale=2 +tests=link_short_stop,link_stop_unslipped +verilator+seed+$(TOP_SEED)' \
-  'link_words:+scale=2 +tests=link_idle_as_start,link_shared_context +verilator+seed+$(TOP_SEED)'
+  'link_words:+scale=2 +tests=link_idle_as_start,link_shared_context +verilator+seed+$(TOP_SEED)' \
+  'link_stop_words:+scale=2 +tests=link_stop_mid_cell +verilator+seed+$(TOP_SEED)'
 
 # Each planted fault must fail its test with the check it was planted for
 LINKFAULT_PLANTS := \
@@ -14,7 +15,8 @@ LINKFAULT_PLANTS := \
   'idle_ignored:link_idle_as_start:credit count' \
   'credit_slack:link_idle_as_start:FIFO overrun' \
   'send_order:link_shared_context:counter COUNT_' \
-  'taken_link_swapped:link_shared_context:core took'
+  'taken_link_swapped:link_shared_context:core took' \
+  'open_cell_hidden:link_stop_mid_cell:one-cell frames, LOST_CELLS_A rose'
 
 .PHONY: test-top-linkfault-plants
 test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb

@@ -266,6 +266,7 @@ package fic_ref_pkg;
     longint     counters[COUNTERS];
     longint     crc_drops[LINKS];
     longint     lost_cells[LINKS];
+    longint     frames_lost_counted;    // one-cell frames shown in LOST_CELLS instead of a drop counter
     longint     frames_per_port[PORTS];
     longint     opened_certain;
     longint     opened_uncertain;
@@ -340,6 +341,7 @@ package fic_ref_pkg;
       foreach (counters[i]) counters[i] = 0;
       foreach (crc_drops[i]) crc_drops[i] = 0;
       foreach (lost_cells[i]) lost_cells[i] = 0;
+      frames_lost_counted = 0;
       foreach (frames_per_port[i]) frames_per_port[i] = 0;
       opened_certain = 0;
       opened_uncertain = 0;
@@ -374,6 +376,12 @@ package fic_ref_pkg;
 
     function void link_lost(int link);
       counters[COUNT_LINK_LOSSES_A + link]++;
+    endfunction
+
+    // cells that a stopped link clock left in the receiver, shown in LOST_CELLS
+    function void stop_lost(int link, longint cells, longint whole_frames);
+      lost_cells[link] += cells;
+      frames_lost_counted += whole_frames;
     endfunction
 
     // drop the open frame of a context for one reason
@@ -958,7 +966,7 @@ package fic_ref_pkg;
       check_conservation(observed);
     endfunction
 
-    // every opened frame is delivered or counted in exactly one drop counter
+    // every opened frame is delivered, counted in exactly one drop counter, or lost at a clock stop
     function void check_conservation(longint observed[COUNTERS]);
       longint accounted;
       accounted = frames_received
@@ -970,7 +978,8 @@ package fic_ref_pkg;
                 + observed[COUNT_DROP_TIMEOUT]
                 + observed[COUNT_DROP_ECC]
                 + observed[COUNT_DROP_NOT_READY]
-                + observed[COUNT_DROP_EGRESS_RESET];
+                + observed[COUNT_DROP_EGRESS_RESET]
+                + frames_lost_counted;
       // frames still open at the end are neither delivered nor counted yet
       if (accounted < opened_certain - longint'(open_frames()) || accounted > opened_certain + opened_uncertain)
         error($sformatf("conservation: %0d frames received or counted, %0d to %0d opened and closed",

@@ -16,6 +16,7 @@ module fic_link_decode
   output logic [1:0]           beat_index,
   output logic [BEAT_BITS-1:0] beat_data,
   output logic                 cell_commit,
+  output logic                 cell_open,
 
   output logic                 in_service,
   output logic                 fault,
@@ -249,6 +250,15 @@ module fic_link_decode
   assign crc_difference = ~crc32_word8(crc, 8'h0) ^ tail_crc;
   assign slot_good      = crc_mismatch == '0;
   assign cell_commit    = slot_end && slot_accept && slot_good;
+
+  // Mark a counted slot whose cell has not yet been committed or dropped. The flag
+  // is reset with the counters, not the link, so it still shows the slot that a
+  // stopped clock cut off after the link reset, until the clock runs again.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n)                               cell_open <= 1'b0;
+    else if (word_aligned && !in_slot && is_start) cell_open <= in_service;
+    else                                            cell_open <= in_slot && slot_counted;
+  end
 
   // Enter service on the first acknowledge after alignment
   always_ff @(posedge clk or negedge rst_n) begin

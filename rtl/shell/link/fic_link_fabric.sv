@@ -38,6 +38,12 @@ module fic_link_fabric
   logic [1:0]              beat_index;
   logic [BEAT_BITS-1:0]    beat_data;
   logic                    cell_commit;
+  logic                    cell_open;
+  logic                    cell_open_core;
+  logic                    hold_previous;
+  logic                    toggle_previous_core;
+  logic [2:0]              toggle_quiet;
+  logic [31:0]             stopped_cells;
   logic [15:0]             taken_count;
   logic [31:0]             crc_drops_gray;
   logic [31:0]             lost_cells_gray;
@@ -86,6 +92,7 @@ module fic_link_fabric
     .beat_index      (beat_index),
     .beat_data       (beat_data),
     .cell_commit     (cell_commit),
+    .cell_open       (cell_open),
     .in_service      (in_service),
     .fault           (fault),
     .taken_count     (taken_count),
@@ -140,13 +147,42 @@ module fic_link_fabric
     .sync_out ({crc_drops_gray_core, lost_cells_gray_core})
   );
 
+  // Count a cell cut off by a stopped clock
+  fic_bit_sync #(
+    .WIDTH (1)
+  ) cell_open_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (cell_open),
+    .sync_out (cell_open_core)
+  );
+
+  // The toggle flips at nearly every core clock while the link clock runs, so four equal
+  // samples mean it has stopped and the receiver state, the open slot included, is frozen.
+  // The open slot is counted when the link is then put in reset, because the restart drops it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold_previous        <= 1'b1;
+      toggle_previous_core <= 1'b0;
+      toggle_quiet         <= '0;
+      stopped_cells        <= '0;
+    end else begin
+      hold_previous        <= link_hold_reset;
+      toggle_previous_core <= link_clock_toggle;
+      if (link_clock_toggle != toggle_previous_core) toggle_quiet <= '0;
+      else if (toggle_quiet != 3'd7)                 toggle_quiet <= toggle_quiet + 3'd1;
+      if (link_hold_reset && !hold_previous && toggle_quiet >= 3'd4 && cell_open_core)
+        stopped_cells <= stopped_cells + 32'd1;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       crc_drops  <= '0;
       lost_cells <= '0;
     end else begin
       crc_drops  <= binary_from_gray32(crc_drops_gray_core);
-      lost_cells <= binary_from_gray32(lost_cells_gray_core);
+      lost_cells <= binary_from_gray32(lost_cells_gray_core) + stopped_cells;
     end
   end
 

@@ -25,6 +25,7 @@ module fic_link_fifo
 
   localparam int CELL_INDEX_BITS = POINTER_BITS - 1;
 
+  logic                       commit_late;
   logic [POINTER_BITS-1:0]    write_cells;
   logic [POINTER_BITS-1:0]    write_cells_gray;
   logic [POINTER_BITS-1:0]    read_gray_link;
@@ -44,14 +45,19 @@ module fic_link_fifo
   logic [BEAT_BITS-1:0]       ram_write_data;
 
   // Commit whole cells only. The pointers follow the core reset alone,
-  // so cells already committed survive a link reset.
+  // so cells already committed survive a link reset. The Gray count moves a
+  // clock after the commit, in the edge that writes the last beat, because a
+  // clock that stops between the two would otherwise show the core a cell
+  // whose last beat is still the one from 128 cells before.
   always_ff @(posedge link_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
+      commit_late      <= 1'b0;
       write_cells      <= '0;
       write_cells_gray <= '0;
-    end else if (cell_commit) begin
-      write_cells      <= write_cells + 1'b1;
-      write_cells_gray <= gray_from_binary(write_cells + 1'b1);
+    end else begin
+      commit_late <= cell_commit;
+      if (cell_commit) write_cells <= write_cells + 1'b1;
+      if (commit_late) write_cells_gray <= gray_from_binary(write_cells);
     end
   end
 
@@ -79,8 +85,7 @@ module fic_link_fifo
   assign cells_held = write_cells - read_cells_link;
 
   // Register the write port, so the block RAM can be placed anywhere on the die. The last
-  // beat of a cell then lands one link clock after its commit, and the core needs at least
-  // two core clocks to see that commit through the Gray synchronizer.
+  // beat of a cell then lands one link clock after its commit.
   always_ff @(posedge link_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) ram_write <= 1'b0;
     else                  ram_write <= beat_write;

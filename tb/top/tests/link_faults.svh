@@ -70,6 +70,11 @@
     else release dut.link_a.fabric.decode.idle_seen;
   endtask
 
+  task automatic hide_open_cell(bit hide);
+    if (hide) force dut.link_a.fabric.cell_open_core = 1'b0;
+    else release dut.link_a.fabric.cell_open_core;
+  endtask
+
   task automatic hide_link_losses(bit hide);
     if (hide) begin
       force dut.core.link_lost = '0;
@@ -97,6 +102,10 @@
 
   task automatic ignore_link_a_idles(bit ignore);
     fail($sformatf("idle mask %0b needs the real top", ignore));
+  endtask
+
+  task automatic hide_open_cell(bit hide);
+    fail($sformatf("open cell mask %0b needs the real top", hide));
   endtask
 
   task automatic hide_link_losses(bit hide);
@@ -426,12 +435,82 @@
              model.counters[COUNT_DROPPED_CELLS] - step_start[COUNT_DROPPED_CELLS]);
   endtask
 
+  // Stop link A's clock for a loss with one-cell frames flowing, in one slot word. A cell that
+  // the emulator finished must arrive or show in LOST_CELLS_A, and at most one cell is counted.
+  task automatic stop_mid_cell(int slot_word);
+    logic [31:0] value;
+    longint lost_before;
+    longint lost_rise;
+    longint skipped_before;
+    longint missing;
+    bit     slot_cut;
+    longint restarts_before;
+    real start;
+    real took;
+
+    register_read(SHELL_LOST_CELLS_A, value);
+    lost_before = longint'(value);
+    skipped_before = model.frames_skipped;
+    random_traffic(0, 16, 60 * scale + 60, 1, 1);
+    start_traffic();
+    #2_000;
+
+    // stop the clock in the chosen word of the next slot
+    restarts_before = link_a.restarts;
+    link_a.stop_duration = 10_000.0;
+    link_a.stop_after_slot_word = slot_word;
+    start = $realtime;
+    while (!link_a.stop_done && $realtime - start < 100_000.0) #100;
+    if (!link_a.stop_done) begin
+      fail($sformatf("link_stop_mid_cell: link A clock never stopped in slot word %0d", slot_word));
+      return;
+    end
+    if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b1);
+    model.link_lost(0);
+
+    // a slot the emulator had begun may or may not have reached the receiver's decoder
+    #1_000;
+    slot_cut = link_a.clock_stopped && link_a.slot_cell != null;
+    #(link_a.stop_duration);
+    wait_restart(0, restarts_before, 1_000_000.0, took);
+    if (took >= 0.0) $display("[%0t] link_stop_mid_cell: link A back in service %0.1f us after its clock returned",
+                              $time, took / 1000.0);
+    if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b0);
+    link_a.stop_after_slot_word = -1;
+    link_a.stop_done = 1'b0;
+    drain(2_000_000.0);
+
+    // frames that never arrived against the lost count
+    model.finish_frames();
+    missing = model.frames_skipped - skipped_before;
+    register_read(SHELL_LOST_CELLS_A, value);
+    lost_rise = (longint'(value) - lost_before) & 64'hFFFF_FFFF;
+    $display("[%0t] link_stop_mid_cell: stop in slot word %0d, %0d frames missing, %0s slot cut short, LOST_CELLS_A rose by %0d",
+             $time, slot_word, missing, slot_cut ? "a" : "no", lost_rise);
+    if (missing > lost_rise)
+      fail($sformatf("link_stop_mid_cell: stop in slot word %0d lost %0d one-cell frames, LOST_CELLS_A rose by %0d",
+                     slot_word, missing, lost_rise));
+    if (lost_rise > 1 || lost_rise > missing + longint'(slot_cut))
+      fail($sformatf("link_stop_mid_cell: stop in slot word %0d, LOST_CELLS_A rose by %0d with %0d frames missing and %0s slot cut short",
+                     slot_word, lost_rise, missing, slot_cut ? "a" : "no"));
+    model.stop_lost(0, lost_rise, missing);
+  endtask
+
+  task automatic test_stop_mid_cell();
+    int words[$];
+    model.lenient_order = 1'b1;
+    if (scale >= 2) for (int w = 0; w < LINK_SLOT_WORDS; w++) words.push_back(w);
+    else words = '{5, 1, 3, 8, 13};
+    foreach (words[i]) stop_mid_cell(words[i]);
+  endtask
+
 task automatic link_fault_tests(string name, inout bit found);
   case (name)
     "link_short_stop":     begin found = 1'b1; test_short_stop(); end
     "link_stop_unslipped": begin found = 1'b1; test_stop_unslipped(); end
     "link_idle_as_start":  begin found = 1'b1; test_idle_as_start(); end
     "link_shared_context": begin found = 1'b1; test_shared_context(); end
+    "link_stop_mid_cell":  begin found = 1'b1; test_stop_mid_cell(); end
     default: found = found;
   endcase
 endtask

@@ -427,6 +427,7 @@ module tb_link;
     int toggles;
     logic last_toggle;
     int quiet_clocks;
+    logic [31:0] lost_before_stop;
 
     $display("[0 ns] link unit test: link clock drifting +-%0.0f ppm", DRIFT_PPM);
 
@@ -480,7 +481,14 @@ module tb_link;
       last_toggle = link_clock_toggle;
     end
     check(quiet_clocks == LINK_LOSS_CLOCKS, "clock stop: toggle stopped");
+    lost_before_stop = lost_cells;
     link_hold_reset = 1'b1;
+
+    // count the cell cut off in the decoder's slot as lost
+    expected_lost++;
+    wait_core(8);
+    check(lost_cells == lost_before_stop + 32'd1, "clock stop: open slot counted in LOST_CELLS",
+          $sformatf("(rose by %0d)", lost_cells - lost_before_stop));
     reader_enable = 1'b1;
     wait (link_fifo_empty);
     wait_core(10);

@@ -86,9 +86,9 @@ These are known issues. Each stays listed until it is fixed.
 - Place and route of 96e4005 met every clock on seeds 1, 3 and 4. Seed 2 was
   still routing after more than 45 minutes with about 500 overused wires and
   has no figure in that record.
-- A cell still in a link receiver's pipeline when its forwarded clock stops is
-  lost without a count, so a one-cell frame can vanish uncounted. The clock
-  stop tests stop in slot word 10 and do not show it; a stop in word 5 does.
+- A link reset by `CONTROL` or by a link fault while the forwarded clock runs
+  discards the slot that the receiver is taking in without a count. Only a
+  reset while the clock is stopped counts it in `LOST_CELLS`.
 - Retires of contexts in tier 2 reach the frame engine every 5 core clocks on
   average, because each waits for its fill. 2,048 of them take 204.7 us
   against the 163.84 us (2,048 x 80 ns) in the partial-frame bound of the

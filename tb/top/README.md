@@ -142,6 +142,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `link_stop_unslipped` | Stops link A's clock for 0.3 and 1.0 us with no slip. The link must stay in service with no loss, and every counter is exact. |
 | `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
 | `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, two frames at once on the two links, and shared contexts in full traffic on both links. Every counter is exact against the order the core took. |
+| `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which may rise by one more only when a slot was cut short, and by at most one. The shell counters are then exact. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
 | `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
 | `reset_core_command`, `reset_core_lock` | Resets the core and SRAM domain in mid-frame, by `SHELL_CONTROL[0]` or by holding the core PLL out of lock for 5 us while a read of `ID` waits in the host bridge. That read must reach the core within 5 clocks of the reset ending. `TIMEOUT`, `STATUS`, `MAP_DATA` and the core counters read their defaults, `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` read zero, `FRAMES_SENT0-7` survive and the frames on the wire finish. New traffic waits in the link FIFOs, no cell is taken before tier 2 is initialized, and the first is taken within 8 clocks of core ready. The new traffic is checked exactly. |
@@ -205,6 +206,7 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `credit_slack` | `link_idle_as_start` | the emulator sends one cell past its credit window | the link FIFO level monitor |
 | `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters |
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
+| `open_cell_hidden` | `link_stop_mid_cell` | the core side of the receiver never sees a slot open when the clock stops | a missing frame against `LOST_CELLS_A` |
 
 The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, the `FRAME_SENT` records of a source, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail.
 
