@@ -26,8 +26,8 @@ reserved           [31:0]    Sent as zero and ignored
 =================  ========  =====================================================
 
 The context number is ``{source, priority}`` (16 bits). A frame holds 1 to 28
-cells and 1 to 1,518 bytes. The MAC pads a frame shorter than 60 bytes and
-appends the FCS.
+cells and 1 to 1,518 bytes. The MAC pads a frame shorter than 60 bytes with
+zero bytes to 60 bytes and appends the FCS.
 
 Link format
 -----------

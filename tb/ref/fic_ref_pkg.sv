@@ -891,15 +891,14 @@ package fic_ref_pkg;
       return 1'b0;
     endfunction
 
+    // A frame under 60 bytes must arrive padded with zero bytes, so the padding is compared
+    // too. A short frame is untagged, and its bytes alone can match the head of another frame.
     function bit frame_matches(ref_frame frame, byte unsigned data[$]);
       int length;
       length = frame.data.size();
-      if (length < 60) begin
-        if (data.size() != 60) return 1'b0;
-      end else if (data.size() != length) begin
-        return 1'b0;
-      end
-      for (int i = 0; i < length; i++) if (data[i] != frame.data[i]) return 1'b0;
+      if (data.size() != (length < 60 ? 60 : length)) return 1'b0;
+      for (int i = 0; i < data.size(); i++)
+        if (data[i] != (i < length ? frame.data[i] : 8'h00)) return 1'b0;
       return 1'b1;
     endfunction
 

@@ -164,6 +164,56 @@ module fic_ref_selftest;
     end
     expect_equal("reordered frame flagged", longint'(target.errors.size()), 1);
 
+    // A 40-byte frame of another stream on the same port, sent second, leaves first. It
+    // begins with the two bytes of the short frame and must not be taken for it.
+    $display("ref selftest: short frames and padding");
+    target = new();
+    generator = new();
+    target.map_write(300, 5);
+    target.map_write(301, 5);
+    generator.add_frame(0, 300, 1, 2);
+    generator.add_frame(0, 301, 1, 40);
+    deliver_all(target, generator);
+    begin
+      ref_frame short_frame;
+      ref_frame long_frame;
+      byte unsigned data[$];
+      short_frame = target.expected[(300 << 3) | 1][0];
+      long_frame = target.expected[(301 << 3) | 1][0];
+      short_frame.data[0] = long_frame.data[0];
+      short_frame.data[1] = long_frame.data[1];
+
+      data = long_frame.data;
+      while (data.size() < 60) data.push_back(8'h00);
+      target.frame_received(5, data);
+      data = short_frame.data;
+      while (data.size() < 60) data.push_back(8'h00);
+      target.frame_received(5, data);
+      target.finish_frames();
+      expect_equal("padded frame kept apart from a short one", longint'(target.errors.size()), 0);
+      expect_equal("short and padded frames received", target.frames_received, 2);
+    end
+
+    // padding that is not zero, or a frame longer than the padded size, matches no short frame
+    target = new();
+    generator = new();
+    target.map_write(302, 6);
+    generator.add_frame(0, 302, 0, 3);
+    generator.add_frame(0, 302, 0, 3);
+    deliver_all(target, generator);
+    begin
+      byte unsigned data[$];
+      data = target.expected[302 << 3][0].data;
+      while (data.size() < 60) data.push_back(8'h00);
+      data[59] = 8'h01;
+      target.frame_received(6, data);
+      expect_equal("bad padding flagged", longint'(target.errors.size()), 1);
+      data = target.expected[302 << 3][1].data;
+      while (data.size() < 61) data.push_back(8'h00);
+      target.frame_received(6, data);
+      expect_equal("overlong padding flagged", longint'(target.errors.size()), 2);
+    end
+
     foreach (observed[i]) observed[i] = 0;
     target = new();
     target.cell_sent(make_cell(9, 0, 0, 1, 1, 10), FATE_DELIVERED);

@@ -292,21 +292,44 @@
   task automatic test_idle_as_start();
     logic [31:0] value;
     longint lost_before;
+    int first;
     int events;
     int level;
     real start;
     events = 8 * scale;
     if (link_fault_plant == "idle_ignored") ignore_link_a_idles(1'b1);
 
-    // spurious slots in flowing traffic, each followed by a pause
-    random_traffic(0, 16, 40 * scale + 40, 1, 4);
-    random_traffic(1, 16, 40 * scale + 40, 1, 4);
+    // Spurious slots in flowing traffic, each followed by a pause. Each event gets its own burst
+    // and waits for it to start, because traffic queued once for all events has left the
+    // emulator before the first one, and a spurious slot on a quiet link never covers a cell.
+    first = allocate_sources(32);
+    for (int s = 0; s < 32; s++) map_source(first + s, (first + s) % PORTS);
     register_read(SHELL_LOST_CELLS_A, value);
     lost_before = longint'(value);
-    start_traffic();
     for (int i = 0; i < events; i++) begin
-      #4_000;
-      spurious_slot_event("link_idle_as_start", i % 2 == 1);
+      longint sent_before;
+      longint swallowed_before;
+      bit hold;
+
+      // queue a burst on each link and let a few cells of link A go
+      for (int f = 0; f < 12; f++)
+        for (int link = 0; link < LINKS; link++) begin
+          int source;
+          source = first + 16 * link + $urandom_range(15);
+          traffic.add_frame(link, source, source % PRIORITIES, random_length(1, 4));
+        end
+      sent_before = link_a.cells_sent;
+      swallowed_before = link_a.swallowed_cells;
+      start_traffic();
+      start = $realtime;
+      while (link_a.cells_sent < sent_before + 4 && $realtime - start < 20_000.0) #20;
+
+      // without a hold, the cell after the spurious start falls inside its slot
+      hold = i % 2 == 1;
+      spurious_slot_event("link_idle_as_start", hold);
+      if (!hold && link_a.swallowed_cells == swallowed_before)
+        fail($sformatf("link_idle_as_start: no cell was sent inside spurious slot %0d, %0d cells waiting",
+                       i, traffic.pending(0)));
       check_credit_settles("link_idle_as_start");
       register_read(SHELL_LOST_CELLS_A, value);
       if (longint'(value) - lost_before != model.lost_cells[0])
@@ -382,6 +405,28 @@
       end
     end
     shared_step("split frames", step_start);
+
+    // A frame waits in link A's FIFO while the next frame of its context passes on link B, so
+    // the core takes the two frames in the reverse of the order in which they were sent.
+    step_start = model.counters;
+    for (int round = 0; round < 2 + scale; round++) begin
+      real start;
+      hold_link_a_intake(1'b1);
+      traffic.add_frame(0, first + 1, 4, random_length(2, 3));
+      start_traffic();
+      start = $realtime;
+      while ((traffic.pending(0) > 0 || link_a.slot_cell != null) && $realtime - start < 50_000.0) #200;
+      traffic.add_frame(1, first + 1, 4, random_length(1, 2));
+      while ((traffic.pending(1) > 0 || link_b.slot_cell != null) && $realtime - start < 100_000.0) #200;
+      #2_000;
+
+      // check that the later frame was taken first
+      if (link_fifo_level(0) == 0 || link_fifo_level(1) > 0)
+        fail($sformatf("link_shared_context: the frame on link B did not pass the held frame, link FIFOs at %0d and %0d cells",
+                       link_fifo_level(0), link_fifo_level(1)));
+      hold_link_a_intake(1'b0);
+    end
+    shared_step("frames passing on the other link", step_start);
 
     // two frames of one context at once, one on each link
     step_start = model.counters;

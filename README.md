@@ -139,10 +139,6 @@ These are known issues. Each stays listed until it is fixed.
   check, and a cell in that window goes without a slot. Egress holds quota
   drops in a four-deep queue, which steady quota drops together with double
   frees could overflow; simulation reports it, and no test reaches it.
-- The scoreboard matches a frame of under 4 bytes by its bytes alone, so a
-  padded frame of another stream on the same port whose first byte is the
-  same can be taken for it. The frame that arrives later is then reported as
-  unexpected. Tests that send such frames can fail for this reason alone.
 - The egress scheduler takes about 2.3 times its LUT estimate and 21 block
   RAMs against 8, mainly because the ECC decoder and corrector sit in the
   egress lanes (`doc/resources.rst`). The design was neither padded nor cut.

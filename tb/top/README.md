@@ -39,7 +39,7 @@ Note that lanes are never skewed by half a unit interval, because the receiver a
 
 ## Checks
 
-Every frame on a port must equal a predicted frame of its source and priority, in order, on a port that the source map allowed. The scoreboard finds the stream of a frame by its content, so the order across sources and ports is free. Padding of frames under 60 bytes is not checked.
+Every frame on a port must equal a predicted frame of its source and priority, in order, on a port that the source map allowed. The scoreboard finds the stream of a frame by its content, so the order across sources and ports is free. A frame under 60 bytes must arrive padded to 60 bytes with zero bytes, and the padding is compared too, so a longer frame that begins with the bytes of a short one is not taken for it.
 
 At the end of each test the testbench reads every core counter, the shell counters and `PORT_USED0-7` and compares the change over the test.
 
@@ -144,8 +144,8 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `buffer_full` | Sends frames of up to 28 cells from 16 sources to port 5, with `QUOTA5` at 4,095, until the 2,048 slots run out, and checks `DROP_BUFFER_FULL` exactly. After the drain all 2,048 slots must be free (no register shows the free count, so the testbench reads it in the core) and `PORT_USED5` zero, and 80 frames spread over the ports must arrive intact and in order. |
 | `link_short_stop` | Stops link A's clock for 0.3 us and slips every lane by a bit, then link B's for 1.0 us and slips one lane. Each must show as a link fault in `STATUS` and `LINK_LOSSES_A/B`, and the link must be in service within 1 ms of its clock returning, without a core reset. Conservation. |
 | `link_stop_unslipped` | Stops link A's clock for 0.3 and 1.0 us with no slip. The link must stay in service with no loss, and every counter is exact. |
-| `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
-| `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, two frames at once on the two links, and shared contexts in full traffic on both links. Every counter is exact against the order the core took. |
+| `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. Each case in traffic queues its own burst and waits for it to start, and a case without a hold fails unless a cell was sent inside the spurious slot. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
+| `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, a frame held in link A's FIFO while the next frame of its context passes on link B, two frames at once on the two links, and shared contexts in full traffic on both links. The held frame must still be in link A's FIFO when link B's FIFO is empty, so the core takes the two frames in the reverse of the order sent. Every counter is exact against the order the core took. |
 | `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which may rise by one more only when a slot was cut short, and by at most one. The shell counters are then exact. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
 | `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
@@ -210,9 +210,9 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `core_reset` | `link_short_stop` | a core reset after the first stop | the core reset monitor |
 | `unslipped_slip` | `link_stop_unslipped` | a lane slips on a stop that must not slip | the link restarts |
 | `idle_count_ahead` | `link_idle_as_start` | an idle word whose count is one ahead of the cells sent | `LOST_CELLS_A` after the next good idle word |
-| `idle_ignored` | `link_idle_as_start` | the receiver ignores idle words | the credit count of a quiet link |
+| `idle_ignored` | `link_idle_as_start` | the receiver ignores idle words | the credit count of a quiet link, after a spurious slot that covered a cell |
 | `credit_slack` | `link_idle_as_start` | the emulator sends one cell past its credit window | the link FIFO level monitor |
-| `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters |
+| `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters (`FRAMES_SENT` and `SEQUENCE_GAPS`), once a frame has passed a held frame of its context |
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 | `open_cell_hidden` | `link_stop_mid_cell` | the core side of the receiver never sees a slot open when the clock stops | a missing frame against `LOST_CELLS_A` |
 
