@@ -11,7 +11,7 @@ COV_JOBS      ?= $(shell nproc)
 $(COV_BUILD)/sim/fic_top_tb: $$(TOP_RTL) $$(TOP_TB) $$(TOP_TESTS) $$(TOP_CHECKS)
 	@mkdir -p $(COV_BUILD)/sim
 	@echo "coverage: building the testbench with line coverage"
-	$(TOP_VERILATOR) --coverage-line --top-module fic_top_tb -Mdir $(COV_BUILD)/sim -o fic_top_tb \
+	$(TOP_VERILATOR) --coverage-line -DFIC_COVERAGE --top-module fic_top_tb -Mdir $(COV_BUILD)/sim -o fic_top_tb \
 	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) > $(COV_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(COV_BUILD)/build.log; echo "0 passed, 1 failed"; exit 1; }
 

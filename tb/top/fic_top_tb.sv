@@ -1111,9 +1111,19 @@ module fic_top_tb;
                results[i].passed ? "" : {": ", results[i].message});
     end
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed > 0) $fatal(1, "top-level testbench: %0d failed", failed);
+    if (failed > 0) begin
+      save_coverage();
+      $fatal(1, "top-level testbench: %0d failed", failed);
+    end
     $finish;
   end
+
+  // Write the coverage file before a failing end, because $fatal skips the normal write.
+  task automatic save_coverage();
+`ifdef FIC_COVERAGE
+    $c("Verilated::threadContextp()->coveragep()->write();");
+`endif
+  endtask
 
   // flush the log every 50 us so progress shows while the simulation runs
   initial forever begin
@@ -1129,6 +1139,7 @@ module fic_top_tb;
     #(limit);
     $display("FAIL simulation limit of %0.1f ms reached", limit / 1.0e6);
     $display("0 passed, 1 failed");
+    save_coverage();
     $fatal(1, "simulation limit reached");
   end
 

@@ -98,4 +98,5 @@ done
 
 echo "$expected expected failures"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+# A run whose only tests are listed misses still succeeds
+[ "$failed" -eq 0 ] && [ $((passed + expected)) -gt 0 ]

@@ -748,15 +748,13 @@
 
     reset_snapshot();
     model.lenient_order = 1'b1;
-    // Give every frame at least the 4 tag bytes, because the scoreboard matches a shorter
-    // padded frame by its bytes alone
     first = allocate_sources(32);
     for (int s = 0; s < 32; s++) map_source(first + s, (first + s) % PORTS);
     for (int link = 0; link < LINKS; link++) begin
       for (int f = 0; f < 300 * scale; f++) begin
         int source;
         source = first + 16 * link + $urandom_range(15);
-        traffic.add_frame(link, source, source % PRIORITIES, $urandom_range(PAYLOAD_BYTES, 4));
+        traffic.add_frame(link, source, source % PRIORITIES, $urandom_range(PAYLOAD_BYTES, 1));
       end
       traffic.interleave(link, 6);
     end
