@@ -7,26 +7,28 @@ the top edge, and the SRAM sits on the bottom and lower right. The core lies
 between them. Only the pins are constrained. nextpnr places every fabric cell
 and block RAM itself, and the units settle next to the pins they use.
 
-This document describes the seed-1 placement of the RTL of commit a104151,
-produced by ``make pnr``. The RTL changes since then are in the link decoder,
-the credit sender and the reset control, and are small. Every clock met its
-target on that run:
+This document describes the seed-1 placement of the release RTL (commit
+4eea6dc), produced by ``make pnr-seeds`` within ``make full``. Every clock
+met its target on that run:
 
 =================  ===========  ==============
 Clock              Target MHz   Achieved MHz
 =================  ===========  ==============
-core_clk           50.00        63.32
-sram_clock         150.01       171.64
-link_a.link_clk    150.01       188.32
-link_b.link_clk    150.01       181.19
-ethernet_clk       125.00       148.43
-host_clk           60.00        185.32
+core_clk           50.00        65.28
+sram_clock         150.01       186.57
+link_a.link_clk    150.01       177.90
+link_b.link_clk    150.01       163.08
+ethernet_clk       125.00       152.53
+host_clk           60.00        102.52
 =================  ===========  ==============
 
-The placement picture ``runs/placement-release.png`` shows the release
-placement of commit 5aa04fb, and the seed-1 placement above looks the same
-to within a few tiles. ``scripts/placement_png.py`` draws such a picture from
-any routed netlist.
+The placement picture ``runs/placement-release.png`` shows this placement,
+one block of pixels per tile, coloured by the unit that owns most of its
+cells: context lookup red, cell buffer orange, egress scheduler yellow,
+trace purple, core registers pink, link A blue, link B cyan, SRAM wrapper
+green, egress bridges and MACs grey and the host bridge brown.
+``make placement`` draws it again from the routed netlist of the committed
+seed.
 
 Die and coordinates
 -------------------
@@ -83,112 +85,113 @@ come from ``python3 scripts/placement_regions.py build/pnr/seed-1/routed.json``.
      - Block RAMs
      - Block RAM rows
    * - Egress bridges and MACs
-     - 10,406
-     - X22-93, Y5-47
-     - (56, 23)
+     - 10,587
+     - X24-102, Y5-48
+     - (60, 22)
      - 32
-     - Y22 (24), Y46 (6), Y70 (2)
+     - Y22 (25), Y46 (6), Y70 (1)
    * - Host bridge
-     - 243
-     - X75-83, Y2-36
-     - (77, 24)
+     - 501
+     - X75-87, Y3-73
+     - (79, 31)
      -
      -
    * - Shell registers
-     - 2,128
-     - X80-96, Y25-39
-     - (87, 31)
+     - 2,139
+     - X79-94, Y20-37
+     - (85, 29)
      -
      -
    * - Reset control
-     - 491
-     - X51-95, Y6-28
-     - (80, 20)
+     - 525
+     - X9-110, Y3-27
+     - (56, 18)
      -
      -
    * - Link A
-     - 4,091
-     - X5-92, Y20-45
-     - (36, 34)
+     - 4,308
+     - X3-94, Y16-41
+     - (32, 28)
      - 4
-     - Y22 (3), Y46 (1)
+     - Y22
    * - Link B
-     - 3,964
-     - X79-121, Y19-42
-     - (103, 30)
+     - 4,269
+     - X68-121, Y17-41
+     - (97, 30)
      - 4
      - Y22 (3), Y46 (1)
    * - Trace
-     - 5,050
-     - X35-97, Y15-73
-     - (60, 42)
+     - 5,819
+     - X42-92, Y16-72
+     - (65, 43)
      - 8
      - Y70
    * - Egress scheduler
-     - 10,648
-     - X27-79, Y16-71
-     - (49, 51)
+     - 10,224
+     - X27-76, Y17-71
+     - (49, 50)
      - 21
-     - Y46 (7), Y70 (14)
+     - Y46 (7), Y70 (13), Y82 (1)
    * - Cell buffer
-     - 5,998
-     - X49-86, Y28-78
-     - (66, 52)
+     - 5,477
+     - X34-90, Y32-78
+     - (56, 53)
      - 69
-     - Y22 (22), Y46 (32), Y70 (12), Y82 (3)
+     - Y22 (20), Y46 (31), Y70 (15), Y82 (3)
    * - Core registers
-     - 3,769
-     - X72-104, Y44-74
-     - (93, 57)
+     - 3,449
+     - X79-103, Y44-67
+     - (94, 55)
      -
      -
    * - Link supervisor
      - 62
-     - X76-98, Y65-72
-     - (90, 69)
+     - X77-95, Y61-72
+     - (87, 68)
      -
      -
    * - Context lookup and tier 1
-     - 4,692
-     - X51-106, Y76-91
-     - (77, 83)
+     - 5,014
+     - X48-101, Y76-92
+     - (73, 84)
      - 15
      - Y82
-   * - Lookahead queues
-     - 858
-     - X44-61, Y69-90
-     - (51, 78)
+   * - Lookahead and retire queues
+     - 1,303
+     - X41-67, Y73-93
+     - (51, 81)
      -
      -
    * - Tier-2 queue and fill table
-     - 1,633
-     - X78-106, Y74-87
-     - (92, 81)
+     - 1,709
+     - X74-102, Y73-88
+     - (88, 81)
      -
      -
    * - SRAM wrapper
-     - 785
-     - X82-122, Y27-92
-     - (100, 75)
+     - 786
+     - X84-123, Y39-92
+     - (97, 76)
      -
      -
 
-A further 1,151 logic cells carry no unit name, because nextpnr names the
+A further 1,132 logic cells carry no unit name, because nextpnr names the
 carry and buffer cells that it adds itself.
 
 The egress bridges and MACs form a band under the top edge, where their
-RGMII pins are. Each bridge's frame FIFO sits in the first block RAM row,
-close to its MAC. The links take the upper left and upper right, each beside
-its own bank, and their FIFOs sit in the first two block RAM rows. The
-context lookup fills the bottom of the die with its 15 tag and data RAMs in
-row Y82, and the tier-2 queue lies at its right end, between it and the SRAM
-wrapper in the lower right corner. The egress scheduler and the cell buffer
-fill the middle of the die, with the trace ring and the core registers to
-their right.
+RGMII pins are, and 25 of their 32 frame FIFOs sit in the first block RAM
+row, close to the MACs. The links take the upper left and upper right, each
+beside its own bank, with their FIFOs in the first two block RAM rows. The
+trace ring lies below the middle of the bridge band. The context lookup
+fills the bottom of the die with its 15 tag and data RAMs in row Y82, and
+the tier-2 queue lies at its right end, between it and the SRAM wrapper in
+the lower right corner. The egress scheduler and the cell buffer fill the
+middle of the die, with the core registers to their right.
 
-The cell array is the one memory that cannot be kept local. Its 64 block
-RAMs fill 22 sites of row Y22, 32 of row Y46 and 10 of row Y70, from X4 to
-X120. Each holds 9 bits of the 576-bit row, and the write enable and both
+The cell array is the one memory that cannot be kept local. The cell
+buffer's 69 block RAMs, 64 of them the cell array, take sites in all four
+rows from X4 to X120 (20 in Y22, 31 in Y46, 15 in Y70 and 3 in Y82). Each
+array RAM holds 9 bits of the 576-bit row, and the write enable and both
 addresses fan out from the cell buffer to all 64, so these nets span most of
 the die.
 

@@ -5,13 +5,14 @@ NETLIST_LIBRARY := $(YOSYS_DATDIR)/ecp5
 NETLIST_JOBS    ?= 4
 
 # Cells that the library simulates, and cells that take the project's own models. The library's
-# DP16KD is an empty black box and it has no PDPW16KD, EHXPLLL or DDR cells, so those come from
+# DP16KD is an empty black box and it has no PDPW16KD, EHXPLLL, DDR or delay cells, so those come from
 # tb/primitives. The project models are read first, so they take precedence over any library
 # module of the same name.
 NETLIST_LIBRARY_CELLS := LUT4 TRELLIS_FF CCU2C TRELLIS_DPR16X4 PFUMX L6MUX21 \$$_TBUF_
-NETLIST_PROJECT_CELLS := DP16KD PDPW16KD EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F ODDRX1F TRELLIS_IO
+NETLIST_PROJECT_CELLS := DP16KD PDPW16KD EHXPLLL ECLKSYNCB CLKDIVF IDDRX2F ODDRX1F DELAYG TRELLIS_IO
 NETLIST_MODELS := tb/netlist/TRELLIS_IO.sv \
-  $(addprefix tb/primitives/,BB.sv DP16KD.sv PDPW16KD.sv EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX1F.sv)
+  $(addprefix tb/primitives/,BB.sv DP16KD.sv PDPW16KD.sv EHXPLLL.sv ECLKSYNCB.sv CLKDIVF.sv IDDRX2F.sv ODDRX1F.sv \
+  DELAYG.sv)
 
 NETLIST_VERILATOR := bash scripts/verilate.sh --timing -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Itb/top -I$(NETLIST_LIBRARY) --output-split 20000 -DFIC_NETLIST

@@ -87,7 +87,7 @@ def main():
 
     print(f"placement_regions: die {width} x {height} tiles, X from the left, Y from the top")
     print("placement_regions: unit, logic cells, box of all cells, box of the middle 90 percent,"
-          " centre, block RAMs and their box")
+          " centre, block RAMs, their box and their count per row")
     for _, label in UNITS:
         positions = logic.get(label, [])
         if not positions:
@@ -104,7 +104,9 @@ def main():
         if blocks:
             bxs = [x for x, _ in blocks]
             bys = [y for _, y in blocks]
-            line += f" {len(blocks):>3} X{min(bxs)}-{max(bxs)} Y{min(bys)}-{max(bys)}"
+            rows = collections.Counter(bys)
+            row_list = " ".join(f"Y{row}:{rows[row]}" for row in sorted(rows))
+            line += f" {len(blocks):>3} X{min(bxs)}-{max(bxs)} Y{min(bys)}-{max(bys)}  {row_list}"
         print(line)
     print(f"placement_regions: {unnamed} logic cells carry no unit name (nextpnr's own carry and"
           " buffer cells)")

@@ -100,10 +100,10 @@ module fic_top_tb;
 `endif
 
 `ifdef FIC_NETLIST
-  // Hold the host data output enable of the netlist off with +netlist_plant=1, so the run is seen
-  // to fail on a fault inside the netlist. The net is named where the netlist reads it, because a
-  // force on one of its aliases reaches no reader.
-  initial if ($test$plusargs("netlist_plant")) force dut.\host.data_drive = 1'b0;
+  // Hold the host data pins of the netlist released with +netlist_plant=1, so the run is seen to
+  // fail on a fault inside the netlist. The net is named where the pads read it, because a force
+  // on one of its aliases reaches no reader.
+  initial if ($test$plusargs("netlist_plant")) force dut.\host.data_release  = 8'hFF;
 `endif
 
   // board clocks, each a little off nominal

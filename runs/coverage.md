@@ -3,12 +3,12 @@
 The release needs the top-level testbench to cover 90% of the RTL's lines.
 `make coverage` builds `fic_top_tb` a second time with Verilator
 `--coverage-line`, from the same sources and options as the testbench of
-`make test-top`, into `build/coverage/sim`. It then runs the four sets of
-`make test-top-full` (main, link_faults, ethernet_reset and core_reset, seed 1)
-side by side through `tb/top/run_top.sh`, one coverage file each, merges them
-with `verilator_coverage --write` and summarizes the merged file with
-`scripts/coverage_summary.py`. The target is not part of CI or of `make full`,
-so you run it by hand before a release.
+`make test-top`, into `build/coverage/sim`. It then runs every run of
+`make test-top-full` (seed 1), four at a time through `tb/top/run_top.sh`,
+one coverage file each, merges them with `verilator_coverage --write` and
+summarizes the merged file with `scripts/coverage_summary.py`. `make full`
+runs it. A run that ends on a failing test, a listed miss included, writes
+its coverage file before it stops, so its lines count.
 
 | Target | What it does |
 |---|---|
@@ -46,39 +46,28 @@ and on a total below the bar.
 
 ## Result
 
-The run below was made on the work tree of commit b72756f with
-`make coverage`. The four sets ran side by side in 7 min 58 s of wall time
-(about 8 min for main, the longest), and every test passed.
+The run below is the one of `make full` on commit 4eea6dc in a clean clone.
+All 25 runs finished, every test passed except `full_set_pins`, the listed
+miss, whose run still wrote its file.
 
 ```
-top: core_reset: 1 passed, 0 failed
-top: ethernet_reset: 2 passed, 0 failed
-top: link_faults: 3 passed, 0 failed
-top: main: 18 passed, 0 failed
 coverage: 0 runs with failing tests
-coverage: verilator_coverage over every point, testbench included: Total coverage (3474/4150) 83.00%
+coverage: verilator_coverage over every point, testbench included: Total coverage (6561/8690) 75.00%
 coverage_summary: reading build/coverage/merged.dat
-coverage_summary: 2236 points, 27 RTL files
-coverage_summary: total 95.7% meets 90%
+coverage_summary: 4222 points, 27 RTL files
+rtl/core/                                        1619       1631    99.3%
+rtl/shell/                                        897        902    99.4%
+rtl/macro/fpga/                                    15         15   100.0%
+total                                            2531       2548    99.3%
+coverage_summary: total 99.3% meets 90%
 ```
 
-The total is 95.7% (2,290 of 2,394 lines), so the 90% bar is met.
+The total is 99.3% (2,531 of 2,548 lines), so the 90% bar is met. The
+earlier figure, 95.7% (2,290 of 2,394) at b72756f, came from the four sets
+of that time, before the trace, quota, buffer-full, R5, R10, link fault and
+reset tests were added.
 
-The first attempt merged before any run had finished and stopped on
-`Can't read coverage file: build/coverage/data/*.dat`. The recipe waited on
-`$(jobs -p)`, which is empty in a subshell. It was stopped, and the recipe now
-keeps each run's process id and waits on it. The next run, whose recipe
-differed from the one above only in how the report step was called, gave the
-same figures line for line.
-
-| Directory | Covered | Coverable | Percent |
-|---|---|---|---|
-| `rtl/core` | 1,479 | 1,577 | 93.8% |
-| `rtl/shell` | 796 | 802 | 99.3% |
-| `rtl/macro/fpga` | 15 | 15 | 100.0% |
-| Total | 2,290 | 2,394 | 95.7% |
-
-The 83.00% of `verilator_coverage` is a different measure. It counts every
+The 75.00% of `verilator_coverage` is a different measure. It counts every
 point of every instance, the testbench included, and a branch point that was
 never taken counts against it even when its line ran.
 
@@ -86,50 +75,35 @@ never taken counts against it even when its line ran.
 
 | File | Covered | Coverable | Percent |
 |---|---|---|---|
-| `rtl/core/fic_trace.sv` | 75 | 103 | 72.8% |
-| `rtl/core/fic_regs.sv` | 86 | 108 | 79.6% |
-| `rtl/core/cellbuf_partial_table.sv` | 44 | 50 | 88.0% |
-| `rtl/core/cellbuf_frame_engine.sv` | 180 | 203 | 88.7% |
-| `rtl/core/cellbuf_free_list.sv` | 70 | 76 | 92.1% |
-| `rtl/core/fic_context.sv` | 280 | 290 | 96.6% |
-| `rtl/shell/host/fic_host_bridge.sv` | 135 | 137 | 98.5% |
-| `rtl/shell/link/fic_link_decode.sv` | 150 | 152 | 98.7% |
+| `rtl/core/cellbuf_frame_engine.sv` | 198 | 203 | 97.5% |
+| `rtl/core/fic_regs.sv` | 106 | 108 | 98.1% |
+| `rtl/core/fic_context.sv` | 285 | 290 | 98.3% |
 | `rtl/shell/sram/fic_sram_sequencer.sv` | 83 | 84 | 98.8% |
-| `rtl/core/fic_egress.sv` | 499 | 502 | 99.4% |
+| `rtl/shell/host/fic_host_bridge.sv` | 167 | 169 | 98.8% |
+| `rtl/shell/link/fic_link_decode.sv` | 182 | 183 | 99.5% |
+| `rtl/shell/egress/fic_egress_bridge.sv` | 202 | 203 | 99.5% |
 
-The other 17 files with line points are at 100% except
-`fic_egress_bridge.sv` (201 of 202).
+Every other file with line points is at 100%.
 
-### Uncovered areas
+### Uncovered lines by cause
 
-Most of the 104 missed lines fall in a few features that no test of the full
-set drives:
+| Cause | Lines | Where |
+|---|---|---|
+| Full-set stall, never reached from the pins (listed miss `full_set_pins`) | 5 | `fic_context.sv` 542-544, 546, 549: the reread of a stalled operation and the stall flag |
+| `default` arms of state machines, reached only by an illegal state value | 5 | `fic_regs.sv` 131-132, `fic_host_bridge.sv` 366 and 495, `fic_egress_bridge.sv` 452 |
+| Return arms of `drop_counter`, a function called from combinational logic | 5 | `cellbuf_frame_engine.sv` 109-113 |
+| Saturation of the bad-slot run at the fault count | 1 | `fic_link_decode.sv` 320 |
+| An SRAM phase toggle seen out of phase | 1 | `fic_sram_sequencer.sv` 78 |
 
-- The trace buffer. No test writes the trace control, index, trigger or post
-  registers, or reads the trace registers back, so the clear, trigger, stop,
-  lost-record and host-read paths of `fic_trace.sv` and the matching write and
-  read cases of `fic_regs.sv` never run (47 lines).
-- The quota registers and the quota drop. No test writes a quota, so no frame
-  is dropped on quota in `fic_egress.sv` and no dropped chain is returned to
-  `cellbuf_free_list.sv`.
-- Partial-frame timeout. No partial frame expires, so the retire path of
-  `cellbuf_partial_table.sv`, the retire operation of `fic_context.sv` and the
-  timeout drop of `cellbuf_frame_engine.sv` never run. This is the R10 case,
-  which has no top-level test yet.
-- Buffer-full drops. The buffer never fills, so the drop by rule 4 and the
-  buffer-full reason in `cellbuf_frame_engine.sv` are missed. The one-cell
-  overload run would reach them.
-- The demand stall of `fic_context.sv`, because every phase reports zero
-  stalls.
-- In the shell, the decoder's own link fault after a run of bad slots or of
-  training words (`fic_link_decode.sv`), and an SRAM toggle seen out of phase
-  (`fic_sram_sequencer.sv`).
-
-Five missed lines are in the `default` arms of four state machines
-(`fic_regs.sv`, `fic_host_bridge.sv` twice, `fic_egress_bridge.sv`), which only
-an illegal state value can reach. They are left in the figure rather than
-waived. Two lines of the free-list drain in `cellbuf_free_list.sv` (203 and
-204) are also missed.
+The drop counters that `drop_counter` selects change as the tests expect for
+sequence, orphan, oversize, buffer-full and timeout drops, so these lines
+run, but none of their points counts. Why Verilator places points there that
+never count was not looked into. The bad-slot run reaches the fault count
+and takes the link out of service, so a further unknown word at that count
+does not come. The SRAM phase never slips in simulation, because the
+testbench SRAM model and the clocks keep their phase, so
+`SRAM_PHASE_ERRORS` stays 0. The default arms are left in the figure rather
+than waived.
 
 The uncovered lines of each file are listed in `build/coverage/uncovered.txt`
 after a run.
@@ -146,7 +120,7 @@ The script was run on bad inputs and failed on each with a non-zero exit:
 | Points moved out of the RTL directories | `no line coverage points in rtl/core, rtl/shell or rtl/macro/fpga` |
 | A point of type `weird` | `badtype.dat:2: unknown point type 'weird'` |
 | Missing file | `missing.dat: no such file` |
-| The merged file of this run with `--threshold 96` | `total 95.7% is below 96%` |
+| The merged file of the b72756f run with `--threshold 96` | `total 95.7% is below 96%` |
 
 `make coverage-report COV_THRESHOLD=96` on the same data also stops with an
 error from make. The rule for a covered line was first checked on a small
@@ -155,6 +129,7 @@ annotated source agree.
 
 ## Not run
 
-Only seed 1 was run, and only the full sets. Branch, expression and toggle
+Only seed 1 was run, and only the runs of `make test-top-full`. The bad
+inputs above were run on the b72756f data and not again. Branch, expression and toggle
 coverage were not measured. The smoke set on the synthesized netlist and the
 four-state run are separate sign-off items and are not part of this figure.

@@ -1,26 +1,31 @@
 # Full-length rate runs
 
-The RTL of 833a236 with the testbench of the commit that adds this record, seed 1, Verilator 5.046. You repeat every run
-with `make rates`, which `make full` also runs as `rates-full`. It runs the
-five rate tests of the top-level testbench side by side, three at a time,
-prints a table of their figures, and then records `rate_resets` for the cycle
-match. Each test drives the real `fic_top` through its pins, checks every
+Commit 4eea6dc, seed 1, Verilator 5.046, from `make full` in a clean clone.
+You repeat every run with `make rates`, which `make full` also runs as
+`rates-full`. It runs the five rate tests of the top-level testbench side by
+side (five at a time in `make full`, three by default), prints a table of
+their figures, and records `rate_resets` for the cycle match beside them. Each test drives the real `fic_top` through its pins, checks every
 frame and counter against the reference model, and measures over a window of
 20 ms after a warm-up. The core counters are read
 over the host bridge at both ends of the window, and each rate is the change
 of a counter divided by the time between its two reads. Link and port figures
 come from the emulator and the RGMII receivers at the same two instants.
 
-Every run passed, and every target was met. The whole of `make rates` took
-2 h 3 min of wall time on this machine, with other jobs running beside it.
+Every run passed, and every target was met, with the five invariant checks
+and the domain boundary checks on in every run. The rate runs took 19 to 26
+minutes each and the cycle match 21 minutes, side by side with the rest of
+`make full`. An earlier set of these runs (a42723d, on the RTL of 833a236)
+had no invariant checks. Its intake, link, SRAM and drop figures differ from
+these in the last digit at most, and its per-port wire shares by up to 4.4
+points.
 
 ```
 Run        Result Wall time    Simulated
-full       PASS   2368.957 s   22.54 ms
-egress     PASS   2355.109 s   22.58 ms
-one_link   PASS   2370.999 s   22.47 ms
-all_miss   PASS   2639.207 s   28.75 ms
-one_cell   PASS   2616.938 s   29.21 ms
+full       PASS   1155.794 s   22.55 ms
+egress     PASS   1135.972 s   22.60 ms
+one_link   PASS   1131.592 s   22.48 ms
+all_miss   PASS   1541.349 s   29.57 ms
+one_cell   PASS   1501.004 s   29.18 ms
 ```
 
 ## Runs
@@ -30,8 +35,8 @@ one_cell   PASS   2616.938 s   29.21 ms
 | full | `rate_full` | both links at full credit, frames of 2 to 6 cells from 64 sources on all eight ports | 1 ms |
 | egress | `rate_egress` | as full, frames of 10 to 28 cells | 1 ms |
 | one_link | `rate_one_link` | link A alone, frames of 2 to 6 cells | 1 ms |
-| all_miss | `rate_all_miss` | both links, two-cell frames ordered so that every lookup misses, over all 65,536 contexts | 6.21 ms of port map writes for the 8,192 sources, then 1 ms |
-| one_cell | `rate_one_cell` | both links, one-cell frames of 4 to 56 bytes, ports taken in turn | until the first buffer-full drop (6.42 ms), then 0.5 ms |
+| all_miss | `rate_all_miss` | both links, two-cell frames ordered so that every lookup misses, over all 65,536 contexts | 7.03 ms of port map writes for the 8,192 sources, then 1 ms |
+| one_cell | `rate_one_cell` | both links, one-cell frames of 4 to 56 bytes, ports taken in turn | until the first buffer-full drop (6.33 ms), then 0.5 ms |
 | cycle match | `rate_resets` | see Cycle match below | |
 
 In all_miss, each batch sends the first cells of eight contexts in each of 32
@@ -45,21 +50,21 @@ A takes the even sets and link B the odd ones.
 |---|---|---|---|---|
 | full | core intake | 12.5000 M cells/s | 12.5 M cells/s within 0.1 percent | met |
 | full | link A, link B | 6.250, 6.250 M cells/s | 6.25 M cells/s within 2 percent | met |
-| full | link words in which credits held a ready cell | 40.9, 40.9 percent | | shown |
+| full | link words in which credits held a ready cell | 40.9, 40.8 percent | | shown |
 | egress | core intake | 12.5000 M cells/s | 12.5 M cells/s within 0.1 percent | met |
 | egress | link A, link B | 6.250, 6.250 M cells/s | 6.25 M cells/s within 2 percent | met |
 | one_link | core intake | 10.6194 M cells/s | link offer of 10.619 M cells/s within 0.2 percent | met |
 | one_link | link A words in which credits held a ready cell | 0 | 0 | met |
 | all_miss | core intake | 12.5000 M cells/s | 12.5 M cells/s within 0.1 percent | met |
 | all_miss | SRAM accesses (3 per tier-2 access) | 74.73 M/s | 75 M/s budget, at most 105 M/s | met |
-| all_miss | SRAM accesses per cell | 5.979 | at most 6 | met |
+| all_miss | SRAM accesses per cell | 5.978 | at most 6 | met |
 | all_miss | fills per cell | 1.000 | 1 | met |
 | all_miss | spills, prefetch hits per cell | 0.993, 1.000 | | shown |
 | all_miss | stall cycles | 0 | | shown |
 | all_miss | contexts visited | 65,536 | 65,536 | met |
 | all_miss | link A, link B | 6.250, 6.250 M cells/s | 6.25 M cells/s within 2 percent | met |
 | one_cell | core intake, cells taken and dropped | 12.5000 M cells/s | 12.5 M cells/s within 0.1 percent | met |
-| one_cell | frames dropped as buffer full | 4.77 percent (11,932 of 250,142) | about 5 percent, 4 to 6 | met |
+| one_cell | frames dropped as buffer full | 4.76 percent (11,913 of 250,182) | about 5 percent, 4 to 6 | met |
 | one_cell | frames dropped for any other reason | 0 | 0 | met |
 | one_cell | link A, link B | 6.250, 6.250 M cells/s | 6.25 M cells/s within 2 percent | met |
 | every run | fragments and TX_ER, each port | 0 | 0 | met |
@@ -80,15 +85,15 @@ minimum gap after each frame, so 100 percent means frames back to back.
 
 | Port | full | egress | one_link | all_miss | one_cell |
 |---|---|---|---|---|---|
-| 0 | 64.9 / 68.6 | 70.9 / 71.7 | 54.9 / 58.1 | 60.2 / 67.7 | 85.7 / 100.0 |
-| 1 | 64.2 / 67.9 | 71.2 / 72.0 | 55.4 / 58.6 | 60.3 / 67.8 | 85.7 / 100.0 |
-| 2 | 65.0 / 68.8 | 67.1 / 67.8 | 54.9 / 58.0 | 60.3 / 67.8 | 85.7 / 100.0 |
-| 3 | 66.7 / 70.6 | 70.0 / 70.8 | 56.3 / 59.5 | 60.4 / 67.9 | 85.7 / 100.0 |
-| 4 | 65.3 / 69.1 | 70.5 / 71.3 | 54.1 / 57.3 | 60.2 / 67.7 | 85.7 / 100.0 |
-| 5 | 66.0 / 69.8 | 66.2 / 67.0 | 55.9 / 59.1 | 60.3 / 67.8 | 85.7 / 100.0 |
-| 6 | 65.0 / 68.7 | 69.6 / 70.4 | 56.2 / 59.4 | 60.2 / 67.7 | 85.7 / 100.0 |
-| 7 | 64.3 / 68.1 | 65.7 / 66.4 | 55.3 / 58.5 | 60.3 / 67.8 | 85.7 / 100.0 |
-| Frames per port in the window | 7,721 to 7,992 | 1,584 to 1,693 | 6,535 to 6,717 | 15,616 to 15,617 | 29,778 to 29,779 |
+| 0 | 66.0 / 69.8 | 69.1 / 69.9 | 55.6 / 58.8 | 60.3 / 67.8 | 85.7 / 100.0 |
+| 1 | 64.4 / 68.1 | 70.0 / 70.8 | 55.3 / 58.4 | 60.3 / 67.8 | 85.7 / 100.0 |
+| 2 | 65.6 / 69.3 | 71.5 / 72.3 | 55.1 / 58.3 | 60.2 / 67.7 | 85.7 / 100.0 |
+| 3 | 65.0 / 68.7 | 66.6 / 67.4 | 55.8 / 59.0 | 60.4 / 67.9 | 85.7 / 100.0 |
+| 4 | 65.0 / 68.8 | 71.2 / 72.0 | 53.9 / 56.9 | 60.2 / 67.7 | 85.7 / 100.0 |
+| 5 | 64.2 / 67.9 | 67.2 / 67.9 | 55.2 / 58.4 | 60.2 / 67.7 | 85.7 / 100.0 |
+| 6 | 64.9 / 68.7 | 68.2 / 69.0 | 55.5 / 58.7 | 60.2 / 67.7 | 85.7 / 100.0 |
+| 7 | 66.2 / 70.0 | 67.5 / 68.2 | 56.4 / 59.7 | 60.4 / 67.8 | 85.7 / 100.0 |
+| Frames per port in the window | 7,674 to 7,932 | 1,587 to 1,726 | 6,445 to 6,844 | 15,616 to 15,619 | 29,783 to 29,784 |
 
 No port showed TX_ER, a gap inside a frame or a gap under 12 bytes. In
 one_cell every port sent frames back to back at the minimum gap for the whole
@@ -108,9 +113,9 @@ figures is the idle word. The specification's figure leaves it out.
 
 Eight ports at 125 M byte times/s and 84 byte times per one-cell frame carry
 11.905 M frames/s, so at an intake of 12.5 M cells/s 4.76 percent of frames
-must be dropped once the buffer is full. The run dropped 4.77 percent in the
+must be dropped once the buffer is full. The run dropped 4.76 percent in the
 window, all as buffer full, and the reference model's conservation check
-found every frame either received or counted. The first drop came 6.42 ms
+found every frame either received or counted. The first drop came 6.33 ms
 after traffic started, because frames also wait in the eight egress bridges
 beyond the 2,048 slots of the cell buffer.
 
@@ -125,24 +130,25 @@ a host reset of link A, a 10 us clock loss on link B and a core reset by
 at every macro port and the tier-2 port is compared with the core alone,
 replayed on the recorded core inputs.
 
-The traces matched on every cycle. The core reset was asserted at core clock
-680,719, one clock after a tier-2 read at 680,718 that the wrapper then never
-answered, so the run covers a read lost to the reset.
+The traces matched on every cycle. In the earlier run of this record
+(a42723d) the core reset was asserted one clock after a tier-2 read that the
+wrapper then never answered, so that run covered a read lost to the reset;
+the timing of the reset against the reads was not rechecked in this one.
 
 ```
-cyclematch_compare: PASS, 8308847 lines in 1003104 cycles match
-cyclematch_compare: PASS, 1003104 lines in 1003104 cycles match
+cyclematch_compare: PASS, 8309044 lines in 1004048 cycles match
+cyclematch_compare: PASS, 1004048 lines in 1004048 cycles match
 4 passed, 0 failed
-rates: cycle match wall time 2352.565 s
+rates: cycle match wall time 1246.275 s
 ```
 
 | Figure | Value |
 |---|---|
-| Core clocks recorded | 1,003,105 (20.06 ms) |
-| Macro-port and tier-2 trace lines, equal | 8,308,847 |
-| Replayed input lines equal to the record | 1,003,104 |
+| Core clocks recorded | 1,004,049 (20.08 ms) |
+| Macro-port and tier-2 trace lines, equal | 8,309,044 |
+| Replayed input lines equal to the record | 1,004,048 |
 | Record and trace size | 161 MB and 554 MB |
-| Wall time (both builds, record, replay, compare) | 2,353 s |
+| Wall time (replay build, record, replay, compare) | 1,246 s |
 | `rate_resets` against the reference model | passed, by conservation after the resets |
 
 The replay needed two changes to carry a core reset. Both were found on a
@@ -183,10 +189,12 @@ Each check was seen to fail once on a bad input. The two plants ran on
 
 ## Not checked
 
-Only seed 1 was run. The SRAM is the testbench model with its assumed delays,
+Only seed 1 was run. The planted faults below were run on the earlier
+record (a42723d) and not again. The SRAM is the testbench model with its assumed delays,
 so the SRAM accesses per second are counted at the core's tier-2 port and not
 measured on the SRAM pins. All_miss never stalled, because its ordering never
-hard-pins a whole set, so the stall counter was read but not exercised. The
+hard-pins a whole set, so the stall counter was read but not exercised (no
+traffic from the pins has been found that stalls a set, see the known issues). The
 runs have no Ethernet reset and no link faults, and the cycle match covers the
 core reset and two link resets but not an Ethernet reset. The one_cell run
 checks drops by conservation, because which frames the full buffer drops
