@@ -19,7 +19,7 @@ FOURSTATE_RUN_END     ?= 1330000
 $(FOURSTATE_BUILD)/fic_top.v: $(FOURSTATE_RTL) $(FOURSTATE_RAMS)
 	@mkdir -p $(FOURSTATE_BUILD)
 	@echo "fourstate: elaborating fic_top with read_slang"
-	yosys -q -l $(FOURSTATE_BUILD)/yosys.log -p "read_slang --unroll-limit=1000000 \
+	yosys -q -l $(FOURSTATE_BUILD)/yosys.log -p "read_slang --unroll-limit=1000000 -D FIC_FOURSTATE \
 	  $(addprefix --blackboxed-module ,$(FOURSTATE_CELLS)) --top fic_top \
 	  $(FOURSTATE_RTL) $(FOURSTATE_RAMS) $(addprefix tb/primitives/,$(addsuffix .sv,$(FOURSTATE_CELLS))); \
 	  proc; delete t:\$$meminit_v2; opt_clean; bwmuxmap; write_verilog -noattr $@"

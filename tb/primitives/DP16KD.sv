@@ -306,9 +306,9 @@ module DP16KD #(
   end
 
   // Flip bits of one nine-bit lane, for error injection by a testbench
-  // Only Verilator runs take it, because elsewhere this write turns the lanes into 4,096 flops
-  // when Yosys elaborates the model for the four-state run.
-`ifdef VERILATOR
+  // The four-state run leaves it out, because this write turns the lanes into 4,096 flops when
+  // Yosys elaborates the model for Icarus.
+`ifndef FIC_FOURSTATE
   function automatic void flip_bits(input logic [10:0] lane, input logic [8:0] mask);
     lanes[lane] = lanes[lane] ^ mask;
   endfunction
