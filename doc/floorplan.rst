@@ -8,7 +8,8 @@ between them. Only the pins are constrained. nextpnr places every fabric cell
 and block RAM itself, and the units settle next to the pins they use.
 
 This document describes the seed-1 placement of the release RTL (commit
-4eea6dc), produced by ``make pnr-seeds`` within ``make full``. Every clock
+4a0301d, whose RTL is that of 4eea6dc), produced by ``make pnr-seeds``
+within ``make full``. Every clock
 met its target on that run:
 
 =================  ===========  ==============

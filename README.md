@@ -40,89 +40,111 @@ is reported as an expected failure, and CI fails if it passes.
 | `make cyclematch` | Prototype against the core alone at every macro port, every cycle |
 | `make synth`, `make pack` | Whole design through synth_ecp5 and nextpnr pack |
 | `make pnr`, `make pnr-seeds` | Place and route with the committed seed, and with it and three others side by side, with the worst hold slack per clock |
-| `make check-crossings` | Every clock crossing bounded from the routed delays |
+| `make check-crossings`, `make crossings-full` | Every clock crossing bounded from the routed delays, of the committed seed or of every seed |
 | `make resources` | Synthesis with the unit boundaries kept, and the resource table per unit (`doc/resources_table.rst`) |
 | `make bitstream` | ecppack of the committed seed |
 | `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
-| `make rates` | Full-length rate runs and the long cycle match (outside CI, about two hours) |
+| `make rates` | Full-length rate runs and the long cycle match (outside CI, about 30 minutes side by side) |
 | `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
-| `make full` | Every full-size result from committed files |
+| `make coverage` | Line coverage of the RTL by every run of the full top-level set (outside CI, part of `make full`) |
+| `make placement` | Placement picture and unit regions of the committed seed |
+| `make full` | Every result below from committed files: CI, then the four seeds with hold, crossings, routed pin check, bitstream, placement and resources, beside the full top-level set, rates, four-state run, netlist smoke set, coverage, Murphi models and planted faults (about 70 minutes on this machine) |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes, not their dates.
 
 ## Status
 
-Each figure names the commit it comes from.
+### Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design, testbenches and flow are those of
+commit 4a0301d, and `make full` rebuilt every figure below from a clean clone of
+4a0301d on this machine (`runs/release-1.0.md`). Later commits of the release
+add only documents: this README, the floorplan and resource table, and the
+records in `runs/`. Each figure names the
+commit it comes from.
 
 ### Met
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| Context-tier protocol | Both Murphi models pass at the colliding size, each broken variant fails; the pipeline model reads written-back state with reads four clocks apart, as the RTL does (8 passed, 0 failed) | d52491f, `runs/model-check.md` |
-| CI | 30 passed, 0 failed: 10 lint stages, 13 unit and testbench targets, the top-level smoke set with a link reset and a core reset, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 68 minutes from a clean clone | d92da34, `.ci/run` |
-| Top-level directed tests | `make test-top-full`: 53 passed, 0 failed, 1 listed miss (`r10_retire_burst`), in 22 runs side by side with the invariant and boundary checks on: the earlier set, trace, quotas, buffer full, R5, R10, short clock stops, an idle word taken for a cell start, one context on both links, and each domain reset alone | 5a95ca4 |
-| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.619 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.98 per cell, no stall; one-cell frames with 4.77 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window | a42723d (RTL of 833a236), `runs/rates.md` |
-| Cycle match | 73,140 core clocks equal in CI; 1,003,105 core clocks and 8,308,847 trace lines equal over a 20 ms run with a core reset and two link resets | ded261e (short), a42723d (long), `runs/rates.md` |
-| R11, reset to first accepted cell | 1.311 ms | 19e395f, `make test-top` |
-| Resources | 32,155 LUT4, 153 block RAMs (138 DP16KD, 15 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 71d6ebe, `make synth`; 7a6df83, `make resources` |
-| Block RAM per macro (R13) and no fabric clocks | All 12 macro instances as tabled; 14 clock sources, none in fabric | 0f613ed, `make synth-checks` |
-| Timing, every clock, no allow-fail | Met on seeds 1, 3 and 4; seed 1: link A 192.8, link B 209.3, Ethernet 149.7, core 58.4, SRAM 220.0, host 126.8 MHz; link B at least 1.077 ns of slack on every seed | 96e4005, `runs/pnr-seeds-96e4005.md` |
-| Hold, every clock | Worst hold slack 0.317 ns (seed 3, core clock) over 61,200 endpoints on each of seeds 1 to 4, at least 0.394 ns on every clock of seed 1, from the routed netlist and SDF at the min corner | 96e4005, `runs/hold-96e4005.md` |
-| Clock crossings on routed delays | 56 of 56 crossing groups within bounds on seeds 1, 3 and 4 | 5a95ca4, `runs/pnr-seeds-96e4005.md` |
-| Host pins in I/O-cell registers | 14 of 14 host pins registered in their own I/O cell on the packed design, checked in `make pack` with four planted faults | 2e49dd0, `runs/host-io.md` |
+| CI | 31 passed, 0 failed: 10 lint stages, 14 unit and testbench targets (the hold report self-test among them), the top-level smoke set with a link reset and a core reset, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 269 s as the first step of `make full` from a clean clone | 4a0301d, `make full`; `runs/ci-speed.md` |
+| Top-level directed tests | `make test-top-full`: 58 passed, 0 failed, 1 listed miss (`full_set_pins`), in 25 runs side by side with the invariant and boundary checks on | 4a0301d, `make full` |
+| Planted faults of the top-level checks | `make plants`: 51 of 51 caught (buffer and quota 11, invariants 10, link faults 10, domain boundaries 11, timeout and ECC 9), each by the check it names | 4a0301d, `make full` |
+| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.6194 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.978 per cell, no stall; one-cell frames with 4.76 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with the invariant checks on | 4a0301d, `runs/rates.md` |
+| Cycle match | 73,606 core clocks equal in CI; 1,004,048 core clocks and 8,309,044 trace lines equal over a 20 ms run with a core reset and two link resets | 4a0301d, `runs/rates.md` |
+| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); longest partial life 9.385 ms at the timeout cap against a bound of 9.613 ms | 4a0301d, `runs/retire-queue.md` |
+| R11, reset to first accepted cell | 1.311 ms | 4a0301d, `make test-top` |
+| Resources | 33,070 LUT4, 23,196 flip-flops, 153 block RAMs (138 DP16KD, 15 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 4a0301d, `make synth`, `make resources` |
+| Block RAM per macro (R13) and no fabric clocks | All 12 macro instances as tabled; 14 clock sources, none in fabric | 4a0301d, `make synth-checks` |
+| Timing, every clock, no allow-fail | Met on all four seeds; seed 1: core 65.3, SRAM 186.6, link A 177.9, link B 163.1, Ethernet 152.5, host 102.5 MHz; worst setup slack 0.534 ns (link B, seed 1) | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
+| Hold, every clock | No negative hold slack on any seed; worst 0.394 ns on every clock, over 61,728 endpoints per seed, from the routed netlist and SDF at the min corner | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
+| Clock crossings on routed delays | 58 of 58 crossing groups within bounds on each of the four seeds, smallest margin 1.41 ns | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
+| Host pins in I/O-cell registers | 14 of 14 on the packed design (`make pack`, with four planted faults) and on the routed design of seed 1 | 4a0301d, `runs/host-io.md` |
+| Bitstream | `make bitstream` packs seed 1 (not committed) | 4a0301d |
 | SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together, 16.66 ns of margin at a write followed by a read, at the assumed figures | ded261e, `runs/sram-dq-turnaround.md` |
-| Smoke test on the synthesized netlist | 10 passed, 0 failed, logs identical to the RTL runs; the planted netlist fault is caught | 71d6ebe, `runs/netlist-smoke.md` |
-| Line coverage by the top-level testbench | 95.7 percent (2,290 of 2,394 RTL lines) | b72756f, `runs/coverage.md` |
-| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both. Not rerun after the host I/O registers | 2f810a9, `runs/fourstate.md` |
-| Units alone, a third faster than their clocks | context 75.8 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67), link fabric 206.8 to 225.8 (200), SRAM sequencer 329 (200), MAC 168 to 174 (167) | `runs/ooc-*.md` |
+| Smoke test on the synthesized netlist | 10 passed, 0 failed, and the planted netlist fault caught | 4a0301d, `runs/netlist-smoke.md` |
+| Line coverage by the top-level testbench | 99.3 percent (2,531 of 2,548 RTL lines); the 17 missed lines grouped by cause in the record | 4a0301d, `runs/coverage.md` |
+| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both (25 passed, 0 failed) | 4a0301d, `runs/fourstate.md` |
+| Context-tier protocol | Both Murphi models pass at the colliding size with the pending retire prefetched, each broken variant fails (8 passed, 0 failed) | 4a0301d, `runs/model-check.md` |
+| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), MAC 161.7 to 172.8 on four seeds (167, seed 1 short); cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits | 4a0301d `make ooc-context ooc-link ooc-mac`; `runs/ooc-*.md` |
 
 ### Open
 
 These are known issues. Each stays listed until it is fixed.
 
-- Place and route of 96e4005 met every clock on seeds 1, 3 and 4. Seed 2 was
-  still routing after more than 45 minutes with about 500 overused wires and
-  has no figure in that record.
+- The full-set stall on four hard-pinned ways has been exercised only by
+  forcing pins in the unit test. The top-level test `full_set_pins` holds four
+  contexts of one set open on both links and sends a fifth among them, and no
+  allocation stalls, so it is listed in `tests/known_failures.txt`. A stall
+  needs two operations and two prefetch fills on the four ways at once, which
+  no traffic from the pins has been found to bring about (Top-level
+  testbench, section Invariants). Its five lines are the largest group of
+  lines that coverage misses. Fills queued behind a spill of their own
+  context are reached by `spill_refill_race`.
+- The egress bridge and MAC alone reach 161.7 MHz on seed 1 against the
+  167 MHz aim (a third above 125 MHz); seeds 2 to 4 reach 168.2 to 172.8 MHz,
+  and the whole design meets 125 MHz on every seed at 145.3 to 157.2 MHz.
+  The worst path is the Gray decode of the committed frame count. Link B's
+  worst setup slack on the whole design is 0.534 ns on seed 1, in the lane
+  aligner.
+- The egress bridge's reset state, asserted asynchronously by an Ethernet
+  reset, reaches core-clock registers in the same clock (the write enable,
+  `egress_ready` and the free-beat count). nextpnr does not time that path,
+  and the crossing check stops at the reset synchronizer.
 - A link reset by `CONTROL` or by a link fault while the forwarded clock runs
   discards the slot that the receiver is taking in without a count. Only a
-  reset while the clock is stopped counts it in `LOST_CELLS`.
-- Retires of contexts in tier 2 reach the frame engine every 5 core clocks on
-  average, because each waits for its fill. 2,048 of them take 204.7 us
-  against the 163.84 us (2,048 x 80 ns) in the partial-frame bound of the
-  specification, so `r10_retire_burst` fails and is listed in
-  `tests/known_failures.txt`. At the measured rate the bound is 9.654 ms,
-  still under 10 ms. The longest partial life measured at the timeout cap
-  (`r10_timeout_cap`) is 9.360 ms.
+  reset while the clock is stopped counts it in `LOST_CELLS`. A start word
+  still in the input cells or the aligner when the clock stops is never seen,
+  and the emulator counts that slot as unsent. A cell committed just before a
+  clock stops for good stays in the FIFO uncounted. The clock-stopped test
+  relies on the link clock running about three times the core clock.
+- A timeout retire is prefetched only while three ways of its set are free of
+  pins and fills; otherwise it waits for its own fill, about two clocks. The
+  partial-frame bound leaves 4 clocks of slack over 2,048 retires. The Murphi
+  models hold one pending retire where the RTL queues four.
 - The tier-2 rule that no read follows a write in the next clock changes the
   order in which the core sends tier-2 requests. It has had no design review
   of its own, and the Murphi message model still sends the spill before the
   fill. At a read followed by a write the DQ margin is 0.14 ns with skew. A
   write cut by a core reset can be left torn in the SRAM; the core rewrites
   every context after a reset, so it never reads one.
-- The rate runs were made on the RTL of 833a236, before the free-queue room
-  check, the tier-2 rule, the credit change and the host I/O registers.
-  They have not been rerun on the final RTL, so the invariant checks were not
-  on in them.
 - The host budget rests on assumed I/O register figures (clock to output
   5.4 ns, setup 1.2 ns with the input delay, hold 2.7 ns) that have not been
   checked against the device data sheet, and nextpnr does not model the pad
-  buffers. `make check-host-io-routed` has not been run. Host replies take
-  about twice as long as before, because a reply byte stays on the bus until
-  TXE# shows it taken.
+  buffers. Host replies take about twice as long as before the I/O
+  registers, because a reply byte stays on the bus until TXE# shows it taken.
 - The SRAM wrapper's capture phase relies on the FPGA output delay (2.0 to
   3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
   model adds 2.9 ns (`runs/context-set-collision.md`).
-- The stall on four hard-pinned ways has been exercised only by forcing pins
-  in the unit test. The top-level test `full_set_pins` holds four contexts of
-  one set open on both links and sends a fifth among them, and no allocation
-  stalls, so it is listed in `tests/known_failures.txt`. A stall needs two
-  operations and two prefetch fills on the four ways at once, which no
-  traffic from the pins has been found to bring about (Top-level testbench,
-  section Invariants). Fills queued behind a spill of their own context are
-  reached by `spill_refill_race`.
+- The MAC now counts a frame sent in the first gap clock. A lock loss exactly
+  on that Ethernet edge can still count a frame whose last byte the pins never
+  showed; no run hit it.
+- Two short frames of different streams on one port whose padded bytes are
+  equal (for example one byte `x` and two bytes `x, 00`) cannot be told apart
+  on the wire, and the scoreboard takes the one queued first.
 - The invariant plants write design registers from the testbench, which
   Verilator and slang accept but the language does not allow.
 - The directed test groups and the invariant, boundary and link monitors reach
@@ -141,10 +163,12 @@ These are known issues. Each stays listed until it is fixed.
   frees could overflow; simulation reports it, and no test reaches it.
 - The egress scheduler takes about 2.3 times its LUT estimate and 21 block
   RAMs against 8, mainly because the ECC decoder and corrector sit in the
-  egress lanes (`doc/resources.rst`). The design was neither padded nor cut.
+  egress lanes (`doc/resources.rst`). The host bridge and registers take 1.9
+  times theirs. The design was neither padded nor cut.
 - No host command resets the host domain; only the pin and a host clock loss
   do. A TIMEOUT of 0 is accepted and retires every partial frame within a
-  sweep; the specification sets no lower limit.
+  sweep; the specification sets no lower limit. With TIMEOUT at 0 a second
+  retire of a context could retire a new frame of it opened in the same tick.
 - The four-state run covers eight cells and no spill, and simulates the
   `read_slang` netlist, not the synthesized one. With random start values,
   simulation checks in five core files fire at the first core edge, which is
@@ -152,14 +176,6 @@ These are known issues. Each stays listed until it is fixed.
   synchronizer has no start value (`runs/fourstate.md`).
 - The 36-bit port mode added to the DP16KD testbench model follows Yosys's
   mapping and has not been checked against the device documentation.
-- The floorplan document reads a routed design of older RTL, and the placement
-  picture comes from 5aa04fb.
-- CI takes 68 minutes on this machine (d92da34), far above the 20 minutes
-  aimed at. The top-level testbench now simulates about 3.2 us per second in
-  the cycle match, several times slower than before the always-on invariant,
-  boundary and link monitors and the reference model's new checks were added,
-  so the smoke set takes 35 minutes and the cycle match 26. Which check costs
-  the time has not been traced. The cycle match also builds the testbench a
-  second time with its recorder.
+- Only seed 1 of the testbench was run for every simulation figure.
 - Not built yet: the second trace trigger and the per-priority drop counters,
   which come after the first release (their registers are reserved).

@@ -46,7 +46,8 @@ and on a total below the bar.
 
 ## Result
 
-The run below is the one of `make full` on commit 4eea6dc in a clean clone.
+The run below is the one of `make full` on commit 4a0301d in a clean clone. The run of
+`make full` on 4eea6dc, with the same RTL, missed the same lines.
 All 25 runs finished, every test passed except `full_set_pins`, the listed
 miss, whose run still wrote its file.
 

@@ -6,36 +6,36 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | Seed | Clock | Fmax (MHz) | Target (MHz) | Slack (ns) | Hold slack (ns) | Hold endpoints | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | `$glbnet$core_clk` | 58.43 | 50.00 | 2.886 | 0.394 | 42845 | PASS |
-| 1 | `$glbnet$ethernet_clk` | 149.68 | 125.00 | 1.319 | 0.394 | 8991 | PASS |
-| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 126.82 | 60.00 | 8.781 | 0.394 | 312 | PASS |
-| 1 | `$glbnet$link_a.link_clk` | 192.75 | 150.01 | 1.478 | 0.394 | 3945 | PASS |
-| 1 | `$glbnet$link_b.link_clk` | 209.29 | 150.01 | 1.888 | 0.394 | 3945 | PASS |
-| 1 | `$glbnet$sram_clock` | 220.02 | 150.01 | 2.121 | 0.394 | 1162 | PASS |
+| 1 | `$glbnet$core_clk` | 65.28 | 50.00 | 4.681 | 0.394 | 43359 | PASS |
+| 1 | `$glbnet$ethernet_clk` | 152.53 | 125.00 | 1.444 | 0.394 | 8991 | PASS |
+| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 102.52 | 60.00 | 6.912 | 0.394 | 312 | PASS |
+| 1 | `$glbnet$link_a.link_clk` | 177.90 | 150.01 | 1.045 | 0.394 | 3952 | PASS |
+| 1 | `$glbnet$link_b.link_clk` | 163.08 | 150.01 | 0.534 | 0.394 | 3952 | PASS |
+| 1 | `$glbnet$sram_clock` | 186.57 | 150.01 | 1.306 | 0.394 | 1162 | PASS |
 | 1 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 1 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 2 | `$glbnet$core_clk` | 58.78 | 50.00 | 2.988 | 0.394 | 42845 | PASS |
-| 2 | `$glbnet$ethernet_clk` | 158.33 | 125.00 | 1.684 | 0.394 | 8991 | PASS |
-| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 121.70 | 60.00 | 8.449 | 0.394 | 312 | PASS |
-| 2 | `$glbnet$link_a.link_clk` | 190.26 | 150.01 | 1.410 | 0.394 | 3945 | PASS |
-| 2 | `$glbnet$link_b.link_clk` | 188.36 | 150.01 | 1.357 | 0.394 | 3945 | PASS |
-| 2 | `$glbnet$sram_clock` | 205.25 | 150.01 | 1.794 | 0.398 | 1162 | PASS |
+| 2 | `$glbnet$core_clk` | 65.78 | 50.00 | 4.798 | 0.394 | 43359 | PASS |
+| 2 | `$glbnet$ethernet_clk` | 148.68 | 125.00 | 1.274 | 0.394 | 8991 | PASS |
+| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 102.82 | 60.00 | 6.940 | 0.394 | 312 | PASS |
+| 2 | `$glbnet$link_a.link_clk` | 182.22 | 150.01 | 1.178 | 0.394 | 3952 | PASS |
+| 2 | `$glbnet$link_b.link_clk` | 181.39 | 150.01 | 1.153 | 0.394 | 3952 | PASS |
+| 2 | `$glbnet$sram_clock` | 203.17 | 150.01 | 1.744 | 0.396 | 1162 | PASS |
 | 2 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 2 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 3 | `$glbnet$core_clk` | 58.63 | 50.00 | 2.944 | 0.317 | 42845 | PASS |
-| 3 | `$glbnet$ethernet_clk` | 165.34 | 125.00 | 1.952 | 0.394 | 8991 | PASS |
-| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 111.86 | 60.00 | 7.726 | 0.394 | 312 | PASS |
-| 3 | `$glbnet$link_a.link_clk` | 186.60 | 150.01 | 1.307 | 0.394 | 3945 | PASS |
-| 3 | `$glbnet$link_b.link_clk` | 188.11 | 150.01 | 1.350 | 0.394 | 3945 | PASS |
-| 3 | `$glbnet$sram_clock` | 188.86 | 150.01 | 1.371 | 0.437 | 1162 | PASS |
+| 3 | `$glbnet$core_clk` | 63.73 | 50.00 | 4.310 | 0.394 | 43359 | PASS |
+| 3 | `$glbnet$ethernet_clk` | 157.21 | 125.00 | 1.639 | 0.394 | 8991 | PASS |
+| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 110.23 | 60.00 | 7.594 | 0.394 | 312 | PASS |
+| 3 | `$glbnet$link_a.link_clk` | 182.15 | 150.01 | 1.176 | 0.394 | 3952 | PASS |
+| 3 | `$glbnet$link_b.link_clk` | 170.24 | 150.01 | 0.792 | 0.394 | 3952 | PASS |
+| 3 | `$glbnet$sram_clock` | 201.01 | 150.01 | 1.691 | 0.439 | 1162 | PASS |
 | 3 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 3 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 4 | `$glbnet$core_clk` | 63.69 | 50.00 | 4.299 | 0.394 | 42845 | PASS |
-| 4 | `$glbnet$ethernet_clk` | 152.30 | 125.00 | 1.434 | 0.394 | 8991 | PASS |
-| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 106.56 | 60.00 | 7.282 | 0.396 | 312 | PASS |
-| 4 | `$glbnet$link_a.link_clk` | 185.56 | 150.01 | 1.277 | 0.394 | 3945 | PASS |
-| 4 | `$glbnet$link_b.link_clk` | 178.92 | 150.01 | 1.077 | 0.394 | 3945 | PASS |
-| 4 | `$glbnet$sram_clock` | 208.81 | 150.01 | 1.877 | 0.398 | 1162 | PASS |
+| 4 | `$glbnet$core_clk` | 62.54 | 50.00 | 4.009 | 0.394 | 43359 | PASS |
+| 4 | `$glbnet$ethernet_clk` | 145.26 | 125.00 | 1.116 | 0.394 | 8991 | PASS |
+| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 106.64 | 60.00 | 7.289 | 0.394 | 312 | PASS |
+| 4 | `$glbnet$link_a.link_clk` | 185.77 | 150.01 | 1.283 | 0.394 | 3952 | PASS |
+| 4 | `$glbnet$link_b.link_clk` | 182.92 | 150.01 | 1.199 | 0.394 | 3952 | PASS |
+| 4 | `$glbnet$sram_clock` | 207.13 | 150.01 | 1.838 | 0.437 | 1162 | PASS |
 | 4 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 4 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
 
@@ -43,42 +43,42 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | From | To | Delay (ns) | Routing (ns) | Steps | Start | End |
 |---|---|---|---|---|---|---|
-| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 17.114 | 14.379 | 29 | `core.u_trace.record_LUT4_Z_16_D_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z_D_LUT4_D_B_LUT4_D_Z_LUT4_Z_D_LUT4_D_C_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_1_B_LUT4_C_Z_LUT4_D_Z_LUT4_Z_124_C_LUT4_Z_C_TRELLIS_FF_Q_1` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_159` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 7.885 | 5.690 | 23 | `host.byte_count_next_TRELLIS_FF_DI` | `host.reply_count_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` |
-| <async> | posedge $glbnet$core_clk | 7.197 | 6.730 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_DI` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.681 | 2.582 | 3 | `egress[0].bridge.bridge.frame_fifo.storage.0.3` | `egress[0].bridge.pins.control_register_D1_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z_C_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_Z_116_C_TRELLIS_FF_Q_1` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.188 | 3.893 | 13 | `link_a.fabric.align.aligned_TRELLIS_FF_DI_Q_LUT4_C_1_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_1_DI_LUT4_Z_C_LUT4_Z_C_LUT4_D_Z_LUT4_Z_1_D_TRELLIS_FF_Q_1` | `link_a.fabric.align.aligned_TRELLIS_FF_DI_Q_LUT4_C_1_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q_1` |
-| <async> | posedge $glbnet$ethernet_clk | 5.095 | 4.628 | 5 | `reset_n$tr_io` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 4.778 | 3.483 | 13 | `link_b.fabric.align.history_TRELLIS_FF_Q_51` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_9` |
-| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.753 | 4.286 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.545 | 3.870 | 5 | `core.u_context.u_tier2.t2_request_valid_TRELLIS_FF_DI` | `sram_chip_enable_n$tr_io$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 3.999 | 3.317 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q` | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 3.615 | 2.753 | 5 | `resets.core_reset.chain_TRELLIS_FF_DI` | `link_b.fabric.link_core_reset.hold_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.453 | 2.418 | 9 | `host.reply_toggle_sync_LUT4_C_Z_LUT4_D_C_TRELLIS_FF_Q` | `host.data_bit[3].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.866 | 2.004 | 5 | `resets.core_reset.chain_TRELLIS_FF_DI` | `link_a.fabric.link_core_reset.hold_TRELLIS_FF_Q_1` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.733 | 2.338 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.694 | 2.019 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[12].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 2.295 | 1.433 | 5 | `egress_pll.locked_LUT4_C_Z_TRELLIS_FF_Q_1` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.128 | 1.633 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[31].data_pad$IOL` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.771 | 0.909 | 5 | `resets.host_reset.chain_TRELLIS_FF_DI` | `host.link_reset_sync_TRELLIS_FF_Q` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.736 | 0.874 | 5 | `resets.ethernet_reset.chain_TRELLIS_FF_DI` | `egress[6].bridge.bridge.bridge_reset_sync_TRELLIS_FF_Q_1` |
-| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.385 | 0.990 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_83` | `sram.sequencer.response_data_TRELLIS_FF_Q_77` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.332 | 0.937 | 3 | `link_b.fabric.decode.lost_cells_gray_TRELLIS_FF_Q_27` | `link_b.fabric.counter_sync.meta_TRELLIS_FF_Q_61` |
-| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.238 | 0.738 | 3 | `sram.io.data_bit[29].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_28` |
+| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 15.319 | 11.503 | 51 | `core.u_egress.port_push_LUT4_Z_2_D_LUT4_D_Z_LUT4_B_Z_CCU2C_B1_A1_LUT4_Z_D_LUT4_B_Z_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_A_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_D_Z_CCU2C_A1_S1_CCU2C_S1_A1_LUT4_Z_D_LUT4_C_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF_Q` | `core.u_egress.frame_info.g_row[0].g_column[0].g_dp16kd.ram` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 9.754 | 7.174 | 25 | `host.data_bit[3].data_pad$IOL` | `host.data_bit[1].data_pad$IOL` |
+| <async> | posedge $glbnet$core_clk | 6.802 | 6.335 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_DI` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.556 | 2.293 | 3 | `egress[6].bridge.bridge.frame_fifo.storage.0.3` | `resets.ethernet_hold_sync.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2_CE_LUT4_Z_B_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 6.132 | 4.657 | 15 | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_4` | `link_b.fabric.align.word_TRELLIS_FF_Q_2_DI_LUT4_Z_D_LUT4_Z_1_D_LUT4_D_Z_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.621 | 4.146 | 15 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B0_S1_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_B_Z_LUT4_Z_32_C_LUT4_C_Z_TRELLIS_FF_Q` |
+| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 5.521 | 5.054 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_DI` |
+| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 5.360 | 4.685 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram_chip_enable_n$tr_io$IOL` |
+| <async> | posedge $glbnet$ethernet_clk | 5.294 | 4.647 | 7 | `reset_n$tr_io` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 4.014 | 3.332 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.907 | 2.872 | 9 | `host.reply_head_next_LUT4_Z_C_LUT4_Z_D_LUT4_Z_C_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
+| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.241 | 2.566 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.535 | 2.140 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_3` |
+| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 2.476 | 1.434 | 7 | `egress_pll.locked_LUT4_D_A_TRELLIS_FF_Q` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.097 | 1.235 | 5 | `resets.core_reset.chain_TRELLIS_FF_DI` | `link_a.fabric.link_reset.hold_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 2.075 | 1.213 | 5 | `resets.core_reset.chain_TRELLIS_FF_DI` | `link_b.fabric.link_core_reset.hold_TRELLIS_FF_Q_1` |
+| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.042 | 1.547 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[35].data_pad$IOL` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.802 | 0.940 | 5 | `resets.ethernet_reset.chain_TRELLIS_FF_DI` | `egress[5].bridge.bridge.bridge_reset_sync_TRELLIS_FF_Q_1` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.747 | 0.885 | 5 | `resets.host_reset.chain_TRELLIS_FF_DI` | `host.link_reset_sync_TRELLIS_FF_Q` |
+| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.446 | 0.946 | 3 | `sram.io.data_bit[18].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_17` |
+| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.402 | 1.007 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q` | `sram.sequencer.response_data_TRELLIS_FF_Q_21` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.351 | 0.956 | 3 | `link_b.fabric.decode.lost_cells_gray_TRELLIS_FF_Q_14` | `link_b.fabric.counter_sync.meta_TRELLIS_FF_Q_42` |
 
 ## Worst hold paths, seed 1
 
 | Clock | Source | Sink | Arrival (ns) | Requirement (ns) | Slack (ns) | Edges |
 |---|---|---|---|---|---|---|
-| `$glbnet$core_clk` | `core.u_context.state_op_TRELLIS_FF_Q_11/Q` | `core.u_cellbuf.u_engine.next_state_LUT4_Z_45_B_LUT4_Z_B_LUT4_D_1_Z_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$ethernet_clk` | `egress[6].bridge.bridge.committed_frames_meta_TRELLIS_FF_Q_1/Q` | `egress[6].bridge.bridge.committed_frames_sync_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_20/Q` | `host.request_data_TRELLIS_FF_Q_21/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
-| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_51/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_56/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_26/Q` | `link_b.fabric.align.history_TRELLIS_FF_Q_27/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q_8/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_29/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$core_clk` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_277/Q` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_21/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$ethernet_clk` | `egress[4].bridge.bridge.committed_frames_meta_TRELLIS_FF_Q_6/Q` | `egress[4].bridge.bridge.committed_frames_sync_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_1/Q` | `host.request_data_TRELLIS_FF_Q_28/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
+| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_93/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_51/Q` | `link_b.fabric.align.history_TRELLIS_FF_Q_6/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q_8/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
 
-- 61200 endpoints checked against launches of their own clock, 0 with negative slack
+- 61728 endpoints checked against launches of their own clock, 0 with negative slack
 - 37 endpoint paths launch on the other edge of their clock and get half a period
-- 940 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
+- 942 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
 - 316 distributed RAM outputs launch 0.706 ns after their write clock, from the Trellis timing database, because the SDF gives no write-to-read delay
 - pad inputs and outputs are not analysed here; the I/O budgets cover them

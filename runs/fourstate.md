@@ -131,6 +131,21 @@ The first run checked 20 us to 60 us with the lanes held at zero, and this one c
 
 The planted fault (`+plant=1`) forces the core reset chain to released for the first nanosecond, which restores the failure that was fixed. In Icarus the core ports and the SRAM and credit pins are unknown from 2 us, and in Verilator the signatures of seeds 1 and 2 differ from the first checkpoint. `make fourstate` passes only if both are caught.
 
+## Rerun on the release RTL
+
+The figures above are from 2f810a9. `make full` of 4eea6dc ran the target
+again on the release RTL and stopped in the Icarus compile after 56 minutes.
+Its netlist was 169 MB, with 401,585 `always` blocks on the cell array
+clock alone. The DP16KD model had gained a function that flips bits of a
+lane for the ECC tests, and that write from a function made Yosys turn the
+lanes of every block RAM into 4,096 flip-flops. The function is now left out
+under `FIC_FOURSTATE`, which only the four-state elaboration defines, and a
+DP16KD alone elaborates to four memory write ports and one read port again.
+
+`make fourstate` of the fixed model passed with the same 25 checks and the
+same figures as above, line for line, in 11 min 46 s. `make full` of
+4a0301d repeated it from a clean clone (`runs/release-1.0.md`).
+
 ## Cost
 
 | Step | Wall time |

@@ -30,4 +30,4 @@ The zero-hold delay needed a workaround. nextpnr takes the `DEL_VALUE` parameter
 | TRELLIS_FF after packing | 22,676 | 22,802 |
 | TRELLIS_COMB after packing | 33,434 | 33,348 |
 
-The new bridge passes `make test-host` (10 of 10), the smoke set of `make test-top` (10 of 10), and the top-level tests `host_reset`, `reset_host_clock` (first read 6 host clocks after the host reset ends) and `reset_pin`. With the in-flight read left out of the read strobe rule, the unit test fails its queued-commands check, because the bridge then reads the first byte of the next command. The whole design was not placed and routed, so `make check-host-io-routed` has not been run, and the pin figures of the budget remain assumed.
+The new bridge passes `make test-host` (10 of 10), the smoke set of `make test-top` (10 of 10), and the top-level tests `host_reset`, `reset_host_clock` (first read 6 host clocks after the host reset ends) and `reset_pin`. With the in-flight read left out of the read strobe rule, the unit test fails its queued-commands check, because the bridge then reads the first byte of the next command. `make check-host-io-routed` on the routed seed 1 of 4a0301d, in `make full`, found all 14 host pins registered in their own I/O cells (14 passed, 0 failed). The pin figures of the budget remain assumed.

@@ -31,6 +31,25 @@ The pipeline model now follows the RTL. It has a state data stage between the st
 
 The three-context run stays well inside the five-minute limit, so the size was not changed. Three contexts of three cells each were not run again with the spacing model. The message model has no bypass (an operation reads the way after the earlier operation's write-back), and it was run again unchanged.
 
+## Retire prefetch
+
+With the retire queue in the RTL, the prefetcher fetches the context of a
+pending timeout retire before any lookahead cell, and a pending retire
+soft-pins its context. Both models now do the same with their one pending
+retire (the RTL queues four), with a cover for a prefetched retire that every
+passing run reached. `make model` in `make full` of 4a0301d:
+
+| Run | States | Time (s) | Result |
+|---|---|---|---|
+| pipeline | 1,257,478 | 32.5 | pass |
+| pipeline_plan_size | 93,696 | 1.7 | pass |
+| message | 11,818,096 | 150.9 | pass |
+| message_plan_size | 558,755 | 5.1 | pass |
+| pipeline_no_spacing | 3,828 | 0.0 | fails, as required |
+| pipeline_no_interlock | 600 | 0.0 | fails, as required |
+| message_filling_miss | 1,002 | 0.0 | fails, as required |
+| message_two_allocators | 541 | 0.0 | fails, as required |
+
 ## Size cut
 
 The pipeline model was first run with three contexts of three cells each. It found no error, but took 231 s (7,586,884 states), most of it in the liveness proof, which is too close to the five-minute limit. The three-context runs now use two cells per context, and three cells per context are checked at the two-context size instead.

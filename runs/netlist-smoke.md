@@ -88,9 +88,34 @@ The closing count is the ten tests of the smoke set and the planted run.
 
 The machine was shared and loaded (load average 8 to 30 on 15 cores) during every figure here, so the times are upper figures. The netlist simulates at about two thirds of the RTL speed.
 
-The planted run (`+netlist_plant=1`) forces `\host.data_drive` of the netlist low, so the host bridge never drives its data pins, and `make netlist-smoke` requires `init_time` to fail in bring-up. It does so 2.5 us after reset.
+The planted run (`+netlist_plant=1`) first forced `\host.data_drive` of the netlist low, and since the release RTL it forces `\host.data_release` to released (below), so the host bridge never drives its data pins, and `make netlist-smoke` requires `init_time` to fail in bring-up. It does so 2.5 us after reset.
 
 A first planted fault forced the top-level `crc_drops` net of the netlist to zero and was not caught. The netlist names that net in several aliases, `write_verilog` connects the readers to another one, and a force on an alias reaches no reader. The planted fault is therefore placed on the name under which the netlist reads the net.
+
+## Rerun on the release RTL
+
+`make full` of 4eea6dc stopped this target in the netlist step, which
+refused ten DELAYG cells, the input delays of the host data, RXF# and TXE#
+that came with the host I/O registers:
+
+```
+ERROR: Assertion failed: selection is not empty: t:* t:LUT4 %d t:TRELLIS_FF %d ...
+Selection contains:
+fic_top/host.data_bit[0].capture_delay
+...
+fic_top/host.rxf_delay
+fic_top/host.txe_delay
+```
+
+DELAYG now takes the project's model, which passes its input straight
+through. The build then stopped on the planted fault, because the net
+`\host.data_drive` no longer exists in the netlist. The plant now forces
+`\host.data_release`, the eight release registers that the data pads read,
+to released, so the host bridge never drives its data pins. With both
+changes `make netlist-smoke` passed (10 passed, 0 failed, and the planted
+run failed in bring-up as required, 11 passed in all) in 11 min 37 s after
+synthesis, and `make full` of 4a0301d repeated it from a clean clone
+(`runs/release-1.0.md`).
 
 ## Not checked
 
@@ -98,4 +123,3 @@ A first planted fault forced the top-level `crc_drops` net of the netlist to zer
 - The netlist is the synthesis result before placement. The routed netlist of nextpnr was not simulated, and no delay was annotated, so the run shows logic equality only.
 - Verilator simulates two states, so unknown values in the netlist are not seen here. The four-state run (`runs/fourstate.md`) covers that separately.
 - The 36-bit mode follows the pin use of the Yosys block RAM mapping. Whether the device's DP16KD behaves so is left to nextpnr and was not checked against the device.
-- `make full` was not run, so the run of `make netlist-smoke` through `netlist-full` is untried.

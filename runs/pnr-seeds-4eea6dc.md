@@ -10,7 +10,8 @@ no allow-fail option, then the hold report, the crossing check of every
 seed, the routed host pin check, the bitstream and the placement picture.
 Every seed met every clock and hold, and every crossing was within its
 bound. The seeds routed in 10 to 16 minutes each. Synthesis and every routed
-seed were byte-identical to a run of the same commit made just before.
+seed were byte-identical to a run of the same RTL made just before, and
+`make full` of 4a0301d, whose RTL is the same, repeated them byte for byte.
 
 | Seed | Core | Ethernet | Host | Link A | Link B | SRAM | Worst setup slack (ns) |
 |---|---|---|---|---|---|---|---|

@@ -1,6 +1,8 @@
 # Full-length rate runs
 
-Commit 4eea6dc, seed 1, Verilator 5.046, from `make full` in a clean clone.
+Commit 4a0301d, seed 1, Verilator 5.046, from `make full` in a clean clone.
+An earlier `make full` of 4eea6dc, with the same RTL, gave every figure below
+the same.
 You repeat every run with `make rates`, which `make full` also runs as
 `rates-full`. It runs the five rate tests of the top-level testbench side by
 side (five at a time in `make full`, three by default), prints a table of
@@ -12,8 +14,8 @@ of a counter divided by the time between its two reads. Link and port figures
 come from the emulator and the RGMII receivers at the same two instants.
 
 Every run passed, and every target was met, with the five invariant checks
-and the domain boundary checks on in every run. The rate runs took 19 to 26
-minutes each and the cycle match 21 minutes, side by side with the rest of
+and the domain boundary checks on in every run. The rate runs took 19 to 25
+minutes each and the cycle match 20 minutes, side by side with the rest of
 `make full`. An earlier set of these runs (a42723d, on the RTL of 833a236)
 had no invariant checks. Its intake, link, SRAM and drop figures differ from
 these in the last digit at most, and its per-port wire shares by up to 4.4
@@ -21,11 +23,11 @@ points.
 
 ```
 Run        Result Wall time    Simulated
-full       PASS   1155.794 s   22.55 ms
-egress     PASS   1135.972 s   22.60 ms
-one_link   PASS   1131.592 s   22.48 ms
-all_miss   PASS   1541.349 s   29.57 ms
-one_cell   PASS   1501.004 s   29.18 ms
+full       PASS   1149.557 s   22.55 ms
+egress     PASS   1117.416 s   22.60 ms
+one_link   PASS   1127.201 s   22.48 ms
+all_miss   PASS   1506.688 s   29.57 ms
+one_cell   PASS   1485.686 s   29.18 ms
 ```
 
 ## Runs
@@ -139,7 +141,7 @@ the timing of the reset against the reads was not rechecked in this one.
 cyclematch_compare: PASS, 8309044 lines in 1004048 cycles match
 cyclematch_compare: PASS, 1004048 lines in 1004048 cycles match
 4 passed, 0 failed
-rates: cycle match wall time 1246.275 s
+rates: cycle match wall time 1221.961 s
 ```
 
 | Figure | Value |
@@ -148,7 +150,7 @@ rates: cycle match wall time 1246.275 s
 | Macro-port and tier-2 trace lines, equal | 8,309,044 |
 | Replayed input lines equal to the record | 1,004,048 |
 | Record and trace size | 161 MB and 554 MB |
-| Wall time (replay build, record, replay, compare) | 1,246 s |
+| Wall time (replay build, record, replay, compare) | 1,222 s |
 | `rate_resets` against the reference model | passed, by conservation after the resets |
 
 The replay needed two changes to carry a core reset. Both were found on a
