@@ -287,19 +287,20 @@ Address    Name                Meaning
 000        ID                  ``46494301``
 004        CONTROL             [1:0] write 1 to reset link A or B
 008        STATUS              [1:0] links in service, [3:2] links lost (sticky, write 1 to clear), [4] core ready
-00C        TIMEOUT             Partial-frame timeout in 64 us ticks, default 125, values above 146 read back as 146
+00C        TIMEOUT             Partial-frame timeout in 64 us ticks, default 125, 0 reads back as 1, values above 146 as 146
 010        MAP_INDEX           Source number for MAP_DATA
 014        MAP_DATA            [2:0] map entry, [10:8] stored port (read only), [23:16] frames counted (read only)
 020-03C    QUOTA0-7            Cell quota per port, default 1,024
 040-05C    PORT_USED0-7        Cells charged to each port (read only)
 100-        COUNTERS           One 32-bit counter per index of ``counter_index_t``
-200-2FC    reserved            Per-priority drop counters
-300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable
-304        TRACE_STATUS        [0] stopped, [11:1] write index, [13] wrapped
+200-2FC    reserved            Read zero, writes ignored
+300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable, [3] trigger 1 enable, [4] sequence mode
+304        TRACE_STATUS        [0] stopped, [11:1] write index, [13] wrapped, [14] trigger 0 matched, [15] trigger 1 matched, [16] firing record lost, [27:17] row of the firing record
 308        TRACE_INDEX         Record to read
 30C-314    TRACE_DATA0-2       Record bits [31:0], [63:32], [71:64]
 320-328    TRIGGER0            MATCH and MASK over record bits [47:16], POST records after the match
-330-338    TRIGGER1            reserved for the second trigger
+330-338    TRIGGER1            MATCH, MASK and POST as for TRIGGER0
+400-5FC    PRIORITY_DROPS      Drops per reason and priority, at 400 + 20 x reason code + 4 x priority
 800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
 804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
 808, 80C   CRC_DROPS_A, B      Cells dropped for a bad CRC
@@ -339,8 +340,8 @@ Only the shell reset (the ``reset_n`` pin) clears ``FRAMES_SENT0-7``.
 
 Register details:
 
-* MAP_DATA[23:16] saturates at 255, QUOTA values at 4,095 and TRIGGER0 POST
-  at 2,047.
+* MAP_DATA[23:16] saturates at 255, QUOTA values at 4,095 and TRIGGER0
+  and TRIGGER1 POST at 2,047.
 * For 8,192 clocks after a core reset the source table is cleared. MAP_DATA
   writes in that time are ignored and reads return zero, and no cell is
   accepted.
@@ -367,19 +368,6 @@ Register details:
 Trace records
 -------------
 
-Event                  Detail                        Extra
-=====================  ============================  =======================================
-CELL                   0                             Sequence number
-FRAME_QUEUED           0                             Frame bytes
-DROP (cell buffer)     Drop reason                   Cells in the dropped frame
-DROP (egress)          Drop reason                   Port
-RETIRE                 Timeout if it matched         ``{matched, stamp}``
-LINK_LOST              1 clock loss, 2 fault         Link
-ECC                    1 corrected, 2 uncorrectable  Port
-FRAME_SENT             0                             Port
-NONE                   ``F``                         Records lost to a full capture queue
-=====================  ============================  =======================================
-=======
 A record is 72 bits, and you read it as TRACE_DATA0-2 after writing its row
 to TRACE_INDEX.
 
@@ -407,7 +395,7 @@ RETIRE                 Timeout if it matched         Context named        Head s
 LINK_LOST              1 clock loss, 2 fault         0                    0                 Link
 LINK_UP                0                             0                    0                 Link
 ECC                    1 corrected, 2 uncorrectable  Frame's context      Row's slot        Port
-FRAME_SENT             0                             Source, priority 0   0                 Port
+FRAME_SENT             0                             Frame's context      0                 Port
 NONE                   ``F``                         0                    0                 Records lost
 =====================  ============================  ===================  ================  ===================================
 
@@ -424,9 +412,10 @@ These records differ from the table:
   cells. When that cell is the first of its frame, the slot is its own.
 * An egress DROP names the head slot for a port quota drop, and the slot of
   the frame's last cell for an ECC or bridge not ready drop.
-* FRAME_SENT names the source with a priority field of zero, because egress
-  keeps only the source of a frame once its MAC has it. A frame discarded
-  by an Ethernet reset gives a DROP (reason Ethernet reset) of the same form.
+* A frame discarded by an Ethernet reset gives a DROP (reason Ethernet
+  reset) with the frame's context, slot 0 and its port, like FRAME_SENT.
+  Each bridge's sent and discarded frames are reported in the order in which
+  the bridge sent or discarded them.
 * A link loss and a return to service in the same clock give only the loss
   record. A link reset by host command gives LINK_UP alone.
 
@@ -446,13 +435,76 @@ record written is a loss marker (NONE) whose extra field counts the records
 dropped since the previous marker, saturating at 8,191. Every dropped record
 is counted, also when several queues overflow in one clock.
 
-With TRACE_CONTROL[2] set, the first written record that equals TRIGGER0
-MATCH in every bit where MASK is one fires the trigger. Bit 31 of MATCH and
-MASK is record bit 47. The matching record is written, then POST further
-records, and capture stops with TRACE_STATUS[0] set. With a POST of zero,
-capture stops after the matching record. The trigger fires once, and only a
-clear or a core reset arms it again. A loss marker can match like any other
-record.
+Triggers
+~~~~~~~~
+
+Two triggers, TRIGGER0 and TRIGGER1, compare record bits [47:16] (event,
+detail, context and the upper slot bits) with their MATCH in every bit where
+their MASK is one. Bit 31 of MATCH and MASK is record bit 47. TRACE_CONTROL[2]
+enables trigger 0 and [3] trigger 1.
+
+A record is compared as its unit offers it to its capture queue, and only
+while the ring would write it (TRACE_CONTROL[0] set, no sweep running, capture
+not stopped). A record that the ring would discard fires nothing, and a match
+is not lost when the queue is full. A record that fires carries a firing flag
+through its queue. When it is written, its row goes to TRACE_STATUS[27:17],
+and POST further records follow it before capture stops with TRACE_STATUS[0]
+set. With a POST of zero, capture stops after the firing record. If the
+firing record is dropped from a full queue, the flag passes to the loss marker
+that counts it: TRACE_STATUS[16] is set, the row is the marker's, and the
+POST count starts after the marker. Loss markers are made at the ring write
+and are compared there, so a loss marker can fire a trigger as well.
+
+With TRACE_CONTROL[4] (sequence mode) clear, the first match of either
+enabled trigger fires, and TRACE_STATUS[14] or [15] shows which one. Later
+matches of either trigger change nothing until the ring is cleared. When both
+triggers match one record, trigger 0 is taken. When records offered in the
+same clock match, the one of the lowest queue number fires, in the order
+cell buffer (0), tier 2 (1), egress lane 0 (2), lane 1 (3), egress ECC (4),
+port quota (5), MAC sent reports (6), link A (7) and link B (8).
+
+With sequence mode set, a match of trigger 0 fires nothing. It arms trigger 1
+and sets TRACE_STATUS[14]. Trigger 1 then fires on its first match in a later
+clock than the arming record's, and sets [15]. Matches of trigger 1 before
+the arming are ignored, and a record that matches both triggers only arms.
+Trigger 0 arms only while TRACE_CONTROL[2] is set, and trigger 1 fires only
+while [3] is set.
+
+TRACE_STATUS[14] and [15] are set in the clock after the compare. [16] and
+[27:17] are set when the firing record or its marker is written, and read
+zero before. A clear, by a TRACE_CONTROL[1] write or by the sweep after a
+core reset, clears [14] to [27:17], the arming and the POST count. A write
+of TRACE_CONTROL[4] takes effect at the next clear, so the mode never
+changes while a trigger is armed or counting. The register reads back the
+value written.
+
+Per-priority drop counters
+--------------------------
+
+The core counts every drop that it decides by reason and by priority, in 72
+counters of 32 bits at ``400 + 20 x reason + 4 x priority`` (reason codes of
+``drop_reason_t`` 2 to 10, priorities 0 to 7). The priority is the low three
+bits of the frame's or cell's context. Each counter counts in the unit of
+the per-reason counter of its reason, so ``PRIORITY_DROPS`` for orphan cells
+counts cells and the others count frames. CRC drops and lost cells carry no
+trusted header and stay in the shell counters. The addresses of codes 0, 1
+and 11 to 15 read zero and ignore writes.
+
+Drop events reach the counters through a merge that takes one event or host
+access per clock, so a per-priority counter lags its per-reason counter. An
+event is merged at most 32 core clocks after it is raised. With no event
+waiting, for every reason, the eight counters sum to the per-reason counter,
+unless the host has written one of the nine since the last core reset.
+
+A host read is answered within the register port's 8 clocks under any
+traffic, and returns the counter with every event merged before it. A host
+write sets the counter, and every event merged after it is added. An event
+raised in the 32 clocks before the write may be merged on either side of it,
+so its count may or may not be overwritten (see Where requests meet).
+
+A core reset clears the counters by a sweep of 128 core clocks from the end
+of the reset. During the sweep a read returns zero and a write is ignored.
+The sweep ends long before the core accepts its first cell.
 
 Where requests meet
 -------------------
@@ -486,6 +538,30 @@ Registers and counters
    * - Write of 1 to a lost bit of ``STATUS`` and a new loss of that link in
        the same clock
      - The bit stays set. The new loss wins over the clear.
+     - ``fic_regs``
+   * - Host write to a per-priority drop counter and drop events of that
+       counter
+     - Writes and events are ordered by their merge slot. The counter takes
+       the written value plus every event merged after the write. An event
+       raised in the 32 clocks before the write may be merged before it
+       (overwritten) or after it (added), and one raised in the clock of
+       the write or later is always added.
+     - ``fic_drop_counters``
+   * - Host read of a per-priority drop counter during a drop burst
+     - The host access takes the first merge slot, so the reply comes
+       within 8 clocks. It includes every event merged before the read.
+     - ``fic_drop_counters``
+   * - Two events of one per-priority counter in consecutive merge slots
+     - Both are counted, because the second takes the first's result.
+     - ``fic_drop_counters``
+   * - Per-priority drop counter access during the 128-clock sweep after a
+       core reset
+     - A read returns zero and a write is ignored.
+     - ``fic_drop_counters``
+   * - ``TIMEOUT`` write of 0
+     - The register takes 1. A frame is therefore never retired in the
+       64 us tick in which it was stamped, and a retire never takes a frame
+       opened after the retire was queued.
      - ``fic_regs``
    * - ``TIMEOUT`` write while partial frames are being scanned
      - The scanner compares each entry with the register as it stands when
@@ -559,18 +635,48 @@ Trace
    * - Requests
      - Outcome
      - Decided in
-   * - Write of ``TRACE_CONTROL[1]`` (clear) and a record that matches the
-       trigger in the same clock
-     - The clear wins. The record is dropped with the ring, the trigger is
-       disarmed and the stopped bit clears. Nothing is captured during the
+   * - Write of ``TRACE_CONTROL[1]`` (clear) and a record that matches a
+       trigger in the same clock or while the sweep runs
+     - The clear wins. The record is discarded and fires nothing, the
+       matched bits, the arming and the ``POST`` count are cleared, and the
+       stopped bit clears. Nothing is captured or compared during the
        2,048-clock sweep that follows.
      - ``fic_trace``
-   * - Clear while the ring is counting its ``POST`` records or has stopped
-     - The count is abandoned and capture restarts after the sweep.
+   * - A matching record offered while ``TRACE_CONTROL[0]`` is clear or
+       after capture has stopped
+     - It fires nothing and sets no status bit.
      - ``fic_trace``
-   * - ``TRACE_CONTROL[2]`` written to 0 after the trigger has matched
+   * - Clear or core reset while a trigger is armed, the ring is counting
+       its ``POST`` records or has stopped
+     - The arming and the count are abandoned and capture restarts after
+       the sweep. After a core reset every trace register is at its default.
+     - ``fic_trace``, ``fic_regs``
+   * - Both triggers match one record
+     - Trigger 0 is taken. With sequence mode clear it fires and only
+       TRACE_STATUS[14] is set. With sequence mode set it arms trigger 1,
+       which can fire only on a record offered in a later clock.
+     - ``fic_trace``
+   * - Matching records offered by several queues in one clock
+     - The record of the lowest queue number is taken, and the others are
+       later matches.
+     - ``fic_trace``
+   * - Either trigger matches after the other has fired (sequence mode
+       clear)
+     - Nothing changes until the ring is cleared.
+     - ``fic_trace``
+   * - ``TRACE_CONTROL[4]`` written while a trigger is armed or counting
+     - The running mode is kept until the next clear. A read returns the
+       written value.
+     - ``fic_trace``, ``fic_regs``
+   * - The firing record dropped from its full capture queue
+     - The loss marker that counts it takes the firing flag.
+       TRACE_STATUS[16] is set, [27:17] gives the marker's row, and ``POST``
+       records follow the marker.
+     - ``fic_trace``
+   * - ``TRACE_CONTROL[2]`` or ``[3]`` written to 0 after its trigger has
+       fired
      - The ring still stops after its ``POST`` records. Only a clear
-       cancels a match.
+       cancels a firing.
      - ``fic_trace``
    * - Host read of the record being written in the same clock
      - The read waits one clock and returns the new record.
