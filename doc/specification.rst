@@ -450,7 +450,10 @@ an entry only after a whole sweep (at least 2,048 clocks), while a queued
 retire enters within four slots plus any fill waits ahead of it, so one frame
 is not retired twice. A second retire of a frame that is already gone would
 match nothing anyway, because a later frame of the context has another stamp
-unless it opened in the same tick.
+unless it opened in the same tick. ``TIMEOUT`` is at least 1 (a write of 0
+sets 1), so a retire is sent only in a tick after its frame's stamp, and a
+frame that opens after the retire is queued always has another stamp. A frame
+that opened in the old frame's tick has reached its timeout as well.
 
 Because the stamp counts whole ticks, a frame is retired between one tick
 before its threshold and the bound below. With the default threshold no
@@ -460,12 +463,16 @@ mistaken.
 
 The longest a partial frame can live is the capped threshold plus one tick by
 which it can be seen late, plus one sweep of the scanner, plus the time to
-retire all 2,048 possible partial frames at one operation per four clocks::
+retire all 2,048 possible partial frames. Retires enter one per operation,
+and an operation takes five clocks when a prefetched way is evicted before
+use (the read-after-write rule of tier 2), so the bound uses five::
 
-    146 x 64 us + 64 us + 2,048 x 20 ns + 2,048 x 80 ns
-    = 9.344 ms + 0.064 ms + 0.041 ms + 0.164 ms = 9.613 ms
+    146 x 64 us + 64 us + 2,048 x 20 ns + 2,048 x 100 ns
+    = 9.344 ms + 0.064 ms + 0.041 ms + 0.205 ms = 9.654 ms
 
-This is within the 10 ms limit of the requirements, with 0.387 ms to spare.
+This is within the 10 ms limit of the requirements, with 0.346 ms to spare.
+Retires of contexts already fetched enter one per four clocks, 0.164 ms for
+all 2,048.
 
 A write to ``TIMEOUT`` applies from the clock in which it lands to every
 partial frame, to the frames already open as well as to new ones, because the
@@ -865,7 +872,7 @@ Budgets
      - 2 lanes x 50 MHz / 4 = 25 M rows/s
      - 12.5 M cells/s intake
    * - Partial frame life
-     - 9.344 + 0.064 + 0.041 + 0.164 = 9.613 ms
+     - 9.344 + 0.064 + 0.041 + 0.205 = 9.654 ms (five clocks per retire)
      - 10 ms
    * - Link return to service
      - 1.3 us + 64 us + restart, under 170 us (below)

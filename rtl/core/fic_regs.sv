@@ -171,8 +171,9 @@ module fic_regs
       if (host_write) begin
         case (request_address)
           REG_CONTROL:        link_reset <= request_data[LINKS-1:0];
-          REG_TIMEOUT:        timeout_ticks <= (request_data > 32'(TIMEOUT_MAX_TICKS))
-                                               ? 8'(TIMEOUT_MAX_TICKS) : request_data[7:0];
+          // A timeout of 0 could retire a frame in the tick of its own stamp, so 0 becomes 1.
+          REG_TIMEOUT:        timeout_ticks <= (request_data > 32'(TIMEOUT_MAX_TICKS)) ? 8'(TIMEOUT_MAX_TICKS)
+                                               : (request_data == '0) ? 8'd1 : request_data[7:0];
           REG_MAP_INDEX:      map_request_source <= request_data[SOURCE_BITS-1:0];
           REG_TRACE_CONTROL: begin
             trace_capture_enable <= request_data[0];
