@@ -203,6 +203,7 @@ full-simulations:
 	  $(filter-out crossings-full,$(FULL_RUNS)) coverage model plants
 
 full:
+	bash scripts/install_tools.sh full
 	rm -rf $(FLOW_BUILD) $(PNR_BUILD) $(BUILD)/bitstream
 	$(MAKE) --no-print-directory ci
 	$(MAKE) --no-print-directory -k -j2 full-pnr full-simulations
