@@ -71,9 +71,17 @@ test-top: $(TOP_BUILD)/sim/fic_top_tb
 	@echo "top: smoke set"
 	bash tb/top/run_top.sh $< $(TOP_BUILD)/smoke $(TOP_SMOKE_RUNS)
 
+TOP_FULL_OUT ?= $(TOP_BUILD)/full
+
 test-top-full: $(TOP_BUILD)/sim/fic_top_tb
-	@echo "top: full set"
-	bash tb/top/run_top.sh $< $(TOP_BUILD)/full $(TOP_FULL_RUNS)
+	@echo "top: full set, testbench seed $(TOP_SEED)"
+	bash tb/top/run_top.sh $< $(TOP_FULL_OUT) $(TOP_FULL_RUNS)
+
+# the full set again on a second testbench seed
+TOP_SECOND_SEED ?= 2
+
+test-top-seed2-full: $(TOP_BUILD)/sim/fic_top_tb
+	$(MAKE) --no-print-directory test-top-full TOP_SEED=$(TOP_SECOND_SEED) TOP_FULL_OUT=$(TOP_BUILD)/full-seed$(TOP_SECOND_SEED)
 
 # the first smoke run against a behavioral stand-in for fic_top, to check the testbench itself
 test-top-standin: $(TOP_BUILD)/standin/fic_top_tb
