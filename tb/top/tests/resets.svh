@@ -271,6 +271,17 @@
     return ports;
   endfunction
 
+  // A port can start a frame between a lock loss and the Ethernet reset that follows it, so
+  // allow a cut again on every port that is sending at the reset edge.
+  task automatic reset_allow_cuts_at_edge();
+    fork
+      begin
+        @(negedge dut.ethernet_rst_n);
+        void'(reset_allow_cuts(1'b1));
+      end
+    join_none
+  endtask
+
   // A fresh one-cell frame goes to the head of a link's queue once the restart has begun,
   // so it is the first cell after the restart acknowledge.
   function automatic void reset_queue_marker(int link, int source);
@@ -638,6 +649,7 @@
       wait (!dut.egress_locked);
       lost_at = $realtime;
       cut_ports = reset_allow_cuts(1'b1);
+      reset_allow_cuts_at_edge();
       $display("[%0t] %s: egress PLL lock dropped for 10 us with %0d ports sending", $time, test, cut_ports);
       register_read(SHELL_STATUS, value);
       if (value[1:0] != 2'b01) fail($sformatf("%s: SHELL_STATUS reads %08h with the egress PLL unlocked", test, value));
@@ -714,6 +726,7 @@
     dut.egress_pll.pll.unlock_hold = 1'b1;
     wait (!dut.egress_locked);
     cut_ports = reset_allow_cuts(1'b1);
+    reset_allow_cuts_at_edge();
     $display("[%0t] %s: egress PLL lock dropped %0.0f ns after port 0 sent its last byte, %0d ports sending", $time,
              test, $realtime - frame_end, cut_ports);
     lost_at = $realtime;
@@ -774,6 +787,7 @@
       dut.egress_pll.pll.unlock_hold = 1'b1;
       wait (!dut.egress_locked);
       lost_at = $realtime;
+      reset_allow_cuts_at_edge();
       $display("[%0t] %s: egress PLL lock dropped, attempt %0d, %0d ports sending", $time, test, attempt,
                cut_ports);
       #1_000;
