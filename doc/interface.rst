@@ -492,14 +492,14 @@ and 11 to 15 read zero and ignore writes.
 
 Drop events reach the counters through a merge that takes one event or host
 access per clock, so a per-priority counter lags its per-reason counter. An
-event is merged at most 32 core clocks after it is raised. With no event
+event is merged at most 25 core clocks after it is raised. With no event
 waiting, for every reason, the eight counters sum to the per-reason counter,
 unless the host has written one of the nine since the last core reset.
 
 A host read is answered within the register port's 8 clocks under any
 traffic, and returns the counter with every event merged before it. A host
 write sets the counter, and every event merged after it is added. An event
-raised in the 32 clocks before the write may be merged on either side of it,
+raised in the 25 clocks before the write may be merged on either side of it,
 so its count may or may not be overwritten (see Where requests meet).
 
 A core reset clears the counters by a sweep of 128 core clocks from the end
@@ -543,7 +543,7 @@ Registers and counters
        counter
      - Writes and events are ordered by their merge slot. The counter takes
        the written value plus every event merged after the write. An event
-       raised in the 32 clocks before the write may be merged before it
+       raised in the 25 clocks before the write may be merged before it
        (overwritten) or after it (added), and one raised in the clock of
        the write or later is always added.
      - ``fic_drop_counters``

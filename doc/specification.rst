@@ -222,8 +222,8 @@ Total at worst                                  5 of 4
 
 The frame engine cannot be held off, so its queue goes first. It needs at most
 two of the three clocks left after the link, and its queue of four entries
-never holds more than two. The quota chain has a handshake and takes only a
-clock that no other queue wants.
+never holds more than two. The quota chain goes next, ahead of the lanes,
+because the quota check cannot be held off either (section Quota drop queue).
 
 Egress is held off instead. Each lane reads a row only while ``free_ready``
 of its lane is high, which the free list raises while the lane queue (8
@@ -272,6 +272,115 @@ charge of the one before it. Frames already charged stay queued and are sent
 even when ``QUOTA`` is written below ``PORT_USED``. The port then drops each
 completed frame until egress has read enough of its queue to make room, and
 the other ports are not affected.
+
+Quota drop queue
+~~~~~~~~~~~~~~~~
+
+A frame dropped for its quota waits in a queue of four chains until the free
+list takes it, because the quota check cannot wait. The free list takes one
+entry per clock. In an operation of four clocks the frame engine uses either
+one clock for the link of an appended cell or up to two clocks for its frees,
+never both, because an operation that links a cell drops nothing. At least two
+of the four clocks are therefore left, and the chain takes the first of them,
+ahead of the lane frees. The chain handshake needs two clocks per chain, so
+the free list takes at least one chain per operation. The quota check drops
+at most one frame per operation, so the queue is emptied as fast as it fills
+and holds one chain, or two when two completions are checked two clocks
+apart. The lanes are held back by ``free_ready`` as before. A quota drop that
+finds the queue full is reported as an error in every simulation.
+
+Per-bridge report order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Egress keeps, for each port, a list of the contexts of the frames written to
+its bridge, in the order written. Each ``egress_frame_sent`` or
+``egress_frame_flushed`` pulse of the port is a report for the oldest frame
+in the list. A bridge reports its older frames sent, then the frames that an
+Ethernet reset discarded, then newer frames sent, so its reports must be
+popped in the order it made them. Egress stores each port's pending reports
+as runs of one kind (up to four runs, each of up to 1,023 reports) and pops
+the head of the oldest run. A new flushed run needs an Ethernet reset, and
+every run holds at least one frame of the list, so four runs cover two
+Ethernet resets before the reports of the first are popped. A report that
+would need a fifth run is reported as an error in every simulation.
+
+Each pop reads the frame's full context. A sent report gives a FRAME_SENT
+record, and a flushed report a DROP record (reason Ethernet reset) and a drop
+event of the frame's priority. A flushed report is popped only while the drop
+counters have a place for its event (section Per-priority drop counters).
+
+Per-priority drop counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 72 counters are words of one ``fic_ram_1r1w`` instance of 128 words of
+32 bits at word address ``{reason, priority}``. A read-modify-write pipeline
+takes one access per clock: a host read, a host write or an event. The access
+reads its word in its merge slot, and in the next clock the pipeline adds one
+(or takes the host's value) and writes the word back. The following access
+reads the word in the clock of that write. When both name the same word, the
+read is not issued, because the macro leaves it undefined, and the written
+result is forwarded to the following access instead. A host read is answered
+two clocks after its merge slot.
+
+Every per-reason drop increment raises exactly one event, with the priority
+of the frame or cell that it counts. The events reach the pipeline through
+three queues:
+
+===================  ==========================================  =========  =====
+Queue                Written by                                  Writes     Depth
+===================  ==========================================  =========  =====
+Frame engine         the frame engine (reasons 2, 3, 4, 5, 7)    2 a clock  2
+Quota                the quota check (reason 6)                  1 a clock  4
+Egress               lane 0, lane 1 (reasons 8, 9), the flush    3 a clock  5
+                     (reason 10)
+===================  ==========================================  =========  =====
+
+In each clock the merge grants the host first, then the egress queue if it has
+had no grant for three clocks, then the frame engine queue, the quota queue
+and the egress queue. The register block sends at most one access per four
+clocks, and the rule for the egress queue grants it at most once in any four
+clocks ahead of the others. The frame engine and quota queues therefore get
+at least two of every four clocks. Each queue has a depth that follows from
+its bound:
+
+* The frame engine raises at most two drops per operation, in one clock, and
+  operations are at least four clocks apart. The two events are merged within
+  the four clocks before the next operation, so the queue holds two.
+* The frame engine and the quota check together raise at most two drops per
+  operation, because a frame that is dropped for its quota completes in an
+  operation with at most one other drop. Their queues get two slots in every
+  four clocks, which is their highest rate. The quota event of an operation
+  trails its engine events by at most seven clocks, so the events of at most
+  two earlier operations overlap those of a window, and the two queues hold at
+  most four events between them. The quota queue holds four.
+* Each lane holds a place from the read of a frame's last row until the frame
+  ends sent or its drop is merged, and reads a last row only while it holds
+  fewer than two places. Two places let a lane that sends one-cell frames keep
+  its full rate of one frame per four clocks. The flush pops a discarded frame
+  only while it holds no place. The egress queue therefore holds at most five
+  events.
+
+The egress queue is served at least once in every five clocks while it holds
+an event: three clocks after its last grant it goes ahead of the frame engine
+and quota queues, and a host access can delay it by one clock more. An event
+has at most four events ahead of it, so it is merged at most 25 clocks after
+it is raised. The frame engine and quota events are merged sooner. This is the
+figure of 25 clocks in the Interface document, section Per-priority drop
+counters. Every simulation reports a queue overflow and an event that waits
+longer than 25 clocks as errors, and the testbench of the unit runs every
+source at its highest rate with host accesses as fast as the register block
+makes them.
+
+After a core reset the counters are cleared by a sweep that writes one word
+per clock for 128 clocks. The merge grants no event during the sweep, and a
+host access in the sweep is answered with zero and changes nothing. The core
+accepts its first cell only after the tier-2 initialization, long after the
+sweep, so no event waits for it.
+
+The register block sends an access to ``400``-``5FC`` of a reason with a
+counter (codes 2 to 10) to the pipeline and waits for the answer, which comes
+five clocks after the request. Addresses of the other codes and of
+``200``-``2FC`` read zero and ignore writes without a wait.
 
 Context tiers
 -------------

@@ -1,7 +1,8 @@
 # Egress scheduler, registers, trace, link supervisor and core top
 
-EGRESS_RTL   := rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv rtl/core/fic_egress.sv
-EGRESS_UNITS := rtl/core/fic_egress.sv rtl/core/fic_regs.sv rtl/core/fic_trace.sv \
+EGRESS_RTL   := rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv rtl/core/fic_egress.sv \
+                rtl/core/fic_drop_counters.sv
+EGRESS_UNITS := rtl/core/fic_egress.sv rtl/core/fic_regs.sv rtl/core/fic_trace.sv rtl/core/fic_drop_counters.sv \
                 rtl/core/fic_link_supervisor.sv
 CORE_RTL     := rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv \
                 $(filter-out rtl/core/fic_pkg.sv,$(sort $(wildcard rtl/core/*.sv)))
@@ -15,7 +16,7 @@ lint: lint-egress
 
 lint-egress:
 	@echo "egress: verilator lint of each unit"
-	@for top in fic_egress fic_regs fic_trace fic_link_supervisor; do \
+	@for top in fic_egress fic_regs fic_trace fic_link_supervisor fic_drop_counters; do \
 	  echo "egress: lint $$top"; \
 	  verilator --lint-only -Wall $(EGRESS_LINT) rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv \
 	    $(EGRESS_UNITS) --top-module $$top || exit 1; \
@@ -23,7 +24,7 @@ lint-egress:
 	@echo "egress: yosys read_slang"
 	@mkdir -p $(EGRESS_BUILD)
 	yosys -q -l $(EGRESS_BUILD)/parse.log -p "read_slang --unroll-limit=1000000 \
-	  rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv $(EGRESS_UNITS) --top fic_egress --top fic_regs --top fic_trace --top fic_link_supervisor"
+	  rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv $(EGRESS_UNITS) --top fic_egress --top fic_regs --top fic_trace --top fic_link_supervisor --top fic_drop_counters"
 
 lint-core:
 	@echo "core: verilator lint of fic_core with every core file"
@@ -49,7 +50,7 @@ test-egress: $(EGRESS_BUILD)/sim/Vtb_egress
 	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(EGRESS_BUILD)/test.log
 
 # Time each unit alone: synthesis, then out-of-context place and route at 67 MHz.
-OOC_UNITS := fic_egress fic_regs fic_trace fic_link_supervisor
+OOC_UNITS := fic_egress fic_regs fic_trace fic_link_supervisor fic_drop_counters
 OOC_RTL   := rtl/core/fic_pkg.sv rtl/macro/fpga/fic_ram_1r1w.sv $(EGRESS_UNITS)
 OOC_CELLS := $(shell yosys-config --datdir 2>/dev/null)/lattice/cells_bb_ecp5.v scripts/ecp5_blackboxes.sv
 
@@ -107,7 +108,8 @@ selftest-egress:
 	@! cmp -s rtl/core/fic_egress.sv $(EGRESS_BUILD)/planted/fic_egress.sv || { echo "planted bug not applied"; exit 1; }
 	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_egress -Mdir $(EGRESS_BUILD)/planted/sim -o Vtb_egress \
-	  rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv $(EGRESS_BUILD)/planted/fic_egress.sv $(EGRESS_TB) \
+	  rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv $(EGRESS_BUILD)/planted/fic_egress.sv \
+	  rtl/core/fic_drop_counters.sv $(EGRESS_TB) \
 	  > $(EGRESS_BUILD)/planted/build.log 2>&1
 	@if $(EGRESS_BUILD)/planted/sim/Vtb_egress > $(EGRESS_BUILD)/planted/test.log 2>&1; then \
 	  echo "egress: planted bug was not caught"; echo "0 passed, 1 failed"; exit 1; \
@@ -134,3 +136,26 @@ test-egress-core: $(EGRESS_BUILD)/core/Vtb_core
 	  || { echo "0 passed, 1 failed"; exit 1; }
 	@test "$$(cat $(EGRESS_BUILD)/core.status)" = 0 \
 	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(EGRESS_BUILD)/core.log
+
+DROP_COUNTERS_RTL := rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv rtl/core/fic_drop_counters.sv
+DROP_COUNTERS_TB  := tb/unit/egress/tb_drop_counters.sv
+
+.PHONY: test-drop-counters
+test: test-drop-counters
+
+$(EGRESS_BUILD)/drop_counters/Vtb_drop_counters: $(DROP_COUNTERS_RTL) $(DROP_COUNTERS_TB)
+	@mkdir -p $(EGRESS_BUILD)/drop_counters
+	verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_drop_counters -Mdir $(EGRESS_BUILD)/drop_counters -o Vtb_drop_counters \
+	  $(DROP_COUNTERS_RTL) $(DROP_COUNTERS_TB) > $(EGRESS_BUILD)/drop_counters_build.log 2>&1 \
+	  || (tail -40 $(EGRESS_BUILD)/drop_counters_build.log; echo "0 passed, 1 failed"; exit 1)
+
+test-drop-counters: $(EGRESS_BUILD)/drop_counters/Vtb_drop_counters
+	@echo "egress: per-priority drop counters at the highest event rates"
+	@rm -f $(EGRESS_BUILD)/drop_counters.status
+	{ $(EGRESS_BUILD)/drop_counters/Vtb_drop_counters; echo $$? > $(EGRESS_BUILD)/drop_counters.status; } \
+	  | tee $(EGRESS_BUILD)/drop_counters.log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(EGRESS_BUILD)/drop_counters.log \
+	  || { echo "0 passed, 1 failed"; exit 1; }
+	@test "$$(cat $(EGRESS_BUILD)/drop_counters.status)" = 0 \
+	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(EGRESS_BUILD)/drop_counters.log

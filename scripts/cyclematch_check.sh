@@ -29,6 +29,20 @@ check() {
 check "macro-port traces match" pass python3 scripts/cyclematch_compare.py "$expected" "$actual" --record "$record"
 check "replayed inputs match the record" pass python3 scripts/cyclematch_compare.py "$record" "$replay_inputs" --record "$record"
 
+# Every macro instance of the block RAM table must appear in both traces, or it is not compared
+traced() {
+  local trace=$1 missing=0 instance
+  for instance in $(awk '!/^#/ && NF == 4 { sub(/^core\./, "", $1); print $1 }' scripts/bram_map.txt); do
+    if ! grep -qF " $instance " "$trace"; then
+      echo "cyclematch: $instance has no line in $trace"
+      missing=1
+    fi
+  done
+  [ -s scripts/bram_map.txt ] && [ $missing -eq 0 ]
+}
+check "every block RAM macro traced in the prototype run" pass traced "$expected"
+check "every block RAM macro traced in the replay" pass traced "$actual"
+
 # Alter one traced value and expect the compare to fail
 mkdir -p "$work"
 altered=$work/altered_trace.txt

@@ -46,6 +46,7 @@ module cellbuf_frame_engine
   output logic [STAMP_BITS-1:0]         table_write_stamp,
 
   output logic [COUNTERS-1:0]           count_increment,
+  output logic [PRIORITY_BITS-1:0]      count_priority,
   output logic                          trace_valid,
   output trace_record_t                 trace_record
 );
@@ -318,12 +319,14 @@ module cellbuf_frame_engine
       link_write_slot  <= '0;
       link_write_value <= '0;
       count_increment  <= '0;
+      count_priority   <= '0;
     end else begin
       frame_valid      <= op_valid && frame_done;
       link_write_valid <= op_valid && link_valid;
       count_increment  <= op_valid ? increments : '0;
       if (op_valid) begin
         op_result        <= next_state;
+        count_priority   <= op_context[PRIORITY_BITS-1:0];
         frame            <= frame_out;
         link_write_slot  <= link_slot;
         link_write_value <= op_slot;

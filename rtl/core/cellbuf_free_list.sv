@@ -150,16 +150,16 @@ module cellbuf_free_list
   assign queue_request    = {chain_entry_valid, !engine_empty, ~lane_empty};
 
   // pick one queue per clock
-  // Engine frees go first and lanes alternate, because neither can be held off. The egress
-  // chain has its own handshake, so it takes only a clock that nobody else wants.
+  // Engine frees go first, then the egress chain, because neither can be held off. The lanes
+  // alternate in the clocks left, and free_ready holds their reads back.
   always_comb begin
     queue_grant = '0;
     if (ready && !link_write_valid) begin
       if (queue_request[2])                          queue_grant[2] = 1'b1;
+      else if (queue_request[3])                     queue_grant[3] = 1'b1;
       else if (queue_request[0] && queue_request[1]) queue_grant[lane_turn ? 1 : 0] = 1'b1;
       else if (queue_request[0])                     queue_grant[0] = 1'b1;
       else if (queue_request[1])                     queue_grant[1] = 1'b1;
-      else if (queue_request[3])                     queue_grant[3] = 1'b1;
     end
   end
 

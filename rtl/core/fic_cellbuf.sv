@@ -67,6 +67,7 @@ module fic_cellbuf
   output logic                          ready,
   output logic [SLOT_BITS:0]            free_slots,
   output logic [COUNTERS-1:0]           count_increment,
+  output logic [PRIORITY_BITS-1:0]      count_priority,
   output logic                          trace_valid,
   output trace_record_t                 trace_record
 );
@@ -148,7 +149,7 @@ module fic_cellbuf
     .release_valid, .release_head, .release_tail, .release_cells,
     .table_write_valid, .table_write_slot, .table_write_set, .table_write_context,
     .table_write_stamp,
-    .count_increment, .trace_valid, .trace_record
+    .count_increment, .count_priority, .trace_valid, .trace_record
   );
 
   // partial-frame table and timeout scanner

@@ -122,6 +122,23 @@ module fic_core
   logic [1:0][COUNTERS-1:0]       egress_counts;
   logic [COUNTERS-1:0]            supervisor_counts;
 
+  logic [PRIORITY_BITS-1:0]       cellbuf_count_priority;
+  logic [1:0][PRIORITY_BITS-1:0]  lane_drop_priority;
+  logic [PRIORITY_BITS-1:0]       quota_drop_priority;
+  logic [PRIORITY_BITS-1:0]       flush_drop_priority;
+  logic [1:0]                     lane_last_read;
+  logic [1:0]                     lane_frame_end;
+  logic [1:0]                     lane_drop_room;
+  logic                           flush_drop_pop;
+  logic                           flush_drop_room;
+
+  logic                           drop_request_valid;
+  logic                           drop_request_write;
+  logic [6:0]                     drop_request_index;
+  logic [31:0]                    drop_request_data;
+  logic                           drop_response_valid;
+  logic [31:0]                    drop_response_data;
+
   logic                           cellbuf_trace_valid;
   trace_record_t                  cellbuf_trace_record;
   logic                           context_trace_valid;
@@ -168,6 +185,7 @@ module fic_core
     .ready             (cellbuf_ready),
     .free_slots,
     .count_increment   (cellbuf_counts),
+    .count_priority    (cellbuf_count_priority),
     .trace_valid       (cellbuf_trace_valid),
     .trace_record      (cellbuf_trace_record)
   );
@@ -204,6 +222,8 @@ module fic_core
     .quota, .port_used,
     .map_request_valid, .map_request_write, .map_request_source, .map_request_entry,
     .map_response_valid, .map_response_data,
+    .lane_drop_priority, .quota_drop_priority, .flush_drop_priority,
+    .lane_last_read, .lane_frame_end, .lane_drop_room, .flush_drop_pop, .flush_drop_room,
     .ready             (egress_unit_ready),
     .count_increment   (egress_counts),
     .trace_valid       (egress_trace_valid),
@@ -239,7 +259,29 @@ module fic_core
     .trace_capture_enable, .trace_clear, .trace_trigger_enable,
     .trace_trigger_match, .trace_trigger_mask, .trace_trigger_post,
     .trace_stopped, .trace_write_index, .trace_wrapped,
-    .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data
+    .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data,
+    .drop_request_valid, .drop_request_write, .drop_request_index, .drop_request_data,
+    .drop_response_valid, .drop_response_data
+  );
+
+  fic_drop_counters #(.UNITS(5)) u_drop_counters (
+    .clk, .rst_n,
+    .host_valid        (drop_request_valid),
+    .host_write        (drop_request_write),
+    .host_index        (drop_request_index),
+    .host_data         (drop_request_data),
+    .host_done         (drop_response_valid),
+    .host_read_data    (drop_response_data),
+    .count_increment   ({supervisor_counts, egress_counts, context_counts, cellbuf_counts}),
+    .engine_priority   (cellbuf_count_priority),
+    .quota_priority    (quota_drop_priority),
+    .lane_priority     (lane_drop_priority),
+    .flush_priority    (flush_drop_priority),
+    .lane_start        (lane_last_read),
+    .lane_end          (lane_frame_end),
+    .lane_room         (lane_drop_room),
+    .flush_start       (flush_drop_pop),
+    .flush_room        (flush_drop_room)
   );
 
   fic_trace #(.INPUTS(9)) u_trace (

@@ -55,6 +55,16 @@ module fic_egress
   output logic                          map_response_valid,
   output logic [31:0]                   map_response_data,
 
+  // per-priority drop events and the room for them
+  output logic [1:0][PRIORITY_BITS-1:0] lane_drop_priority,
+  output logic [PRIORITY_BITS-1:0]      quota_drop_priority,
+  output logic [PRIORITY_BITS-1:0]      flush_drop_priority,
+  output logic [1:0]                    lane_last_read,
+  output logic [1:0]                    lane_frame_end,
+  input  logic [1:0]                    lane_drop_room,
+  output logic                          flush_drop_pop,
+  input  logic                          flush_drop_room,
+
   // status and events
   output logic                          ready,
   output logic [1:0][COUNTERS-1:0]      count_increment,
@@ -336,6 +346,8 @@ module fic_egress
   end
 
   // queue quota drops for chain frees
+  // The free list takes a chain ahead of the lane frees, at least one per operation, and the
+  // quota check drops at most one frame per operation, so the queue never fills.
   localparam int CHAIN_DEPTH = 4;
 
   logic [CHAIN_DEPTH-1:0][SLOT_BITS-1:0] chain_head;
@@ -647,7 +659,12 @@ module fic_egress
   always_comb begin
     for (int l = 0; l < 2; l++)
       row_read[l] = lane_active[l] && lane_slot_known[l] && lane_since_read[l] == 3'd4 && phase == 1'(l)
-                 && free_ready[l];
+                 && free_ready[l] && (lane_cells_left[l] != 5'd1 || lane_drop_room[l]);
+  end
+
+  // A frame's last row needs room for the drop its end may raise.
+  for (genvar l = 0; l < 2; l++) begin : g_last_read
+    assign lane_last_read[l] = row_read[l] && lane_cells_left[l] == 5'd1;
   end
 
   assign read_lane        = row_read[1];
@@ -969,12 +986,10 @@ module fic_egress
   assign port_used = used;
 
   // ---------------------------------------------------------------------
-  // Sources of frames in each bridge, popped per sent or flushed frame
+  // Contexts of frames in each bridge, popped per sent or flushed frame
 
   logic [PORTS-1:0][SENT_BITS-1:0] sent_write_pointer;
   logic [PORTS-1:0][SENT_BITS-1:0] sent_read_pointer;
-  logic [PORTS-1:0][9:0]           pending_sent;
-  logic [PORTS-1:0][9:0]           pending_flushed;
   logic [2:0]                      pop_round_robin;
 
   logic                            pop_start;
@@ -982,32 +997,40 @@ module fic_egress
   logic                            pop_found;
   logic                            pop_flushed;
   logic                            pop_empty;
-  logic [PORTS-1:0]                pop_sent_port;
-  logic [PORTS-1:0]                pop_flushed_port;
   logic [PORTS-1:0]                pop_here;
+  logic [PORTS-1:0]                pop_report;
 
   logic                            pop1_valid;
   logic                            pop_previous;
   logic [2:0]                      pop1_port;
   logic                            pop1_flushed;
 
-  logic [1:0][SOURCE_BITS-1:0]     sent_read_data;
+  logic [1:0][CONTEXT_BITS-1:0]    sent_read_data;
+
+  // Keep each bridge's reports in the order it made them, as runs of sent or flushed frames.
+  // Runs alternate in kind, oldest first. A flushed run needs an Ethernet reset, so a few runs
+  // cover the reports of one port.
+  localparam int RUNS = 4;
+
+  logic [PORTS-1:0][RUNS-1:0][9:0]  run_count;
+  logic [PORTS-1:0]                 run_flushed;
+  logic [PORTS-1:0][2:0]            run_total;
 
   // Decide pops from flags a clock old. Pops are two clocks apart, so the flags never miss one.
   logic [PORTS-1:0] pending_any;
-  logic [PORTS-1:0] pending_sent_any;
+  logic [PORTS-1:0] head_flushed;
   logic [PORTS-1:0] sources_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_any      <= '0;
-      pending_sent_any <= '0;
-      sources_held     <= '0;
+      pending_any  <= '0;
+      head_flushed <= '0;
+      sources_held <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        pending_any[p]      <= pending_sent[p] != '0 || pending_flushed[p] != '0;
-        pending_sent_any[p] <= pending_sent[p] != '0;
-        sources_held[p]     <= sent_count[p] != '0;
+        pending_any[p]  <= run_total[p] != '0;
+        head_flushed[p] <= run_flushed[p];
+        sources_held[p] <= sent_count[p] != '0;
       end
     end
   end
@@ -1023,26 +1046,90 @@ module fic_egress
         pop_port  = port;
       end
     end
-    pop_flushed      = !pending_sent_any[pop_port];
-    pop_empty        = !sources_held[pop_port];
-    pop_start        = pop_found && !pop_previous && !release_valid[2];
-    pop_sent_port    = '0;
-    pop_flushed_port = '0;
-    pop_here         = '0;
+    pop_flushed    = head_flushed[pop_port];
+    pop_empty      = !sources_held[pop_port];
+    // a flushed frame waits until its drop event has a place in the merge
+    pop_start      = pop_found && !pop_previous && !release_valid[2]
+                     && (!pop_flushed || pop_empty || flush_drop_room);
+    pop_here       = '0;
+    pop_report     = '0;
     if (pop_start && !pop_empty) pop_here[pop_port] = 1'b1;
-    if (pop_start) begin
-      if (pop_flushed) pop_flushed_port[pop_port] = 1'b1;
-      else             pop_sent_port[pop_port]    = 1'b1;
+    if (pop_start)               pop_report[pop_port] = 1'b1;
+  end
+
+  assign flush_drop_pop = pop_start && pop_flushed && !pop_empty;
+
+  // add each report to the newest run of its kind, take pops from the oldest run
+  logic [PORTS-1:0][RUNS-1:0][9:0]  next_run_count;
+  logic [PORTS-1:0]                 next_run_flushed;
+  logic [PORTS-1:0][2:0]            next_run_total;
+  logic [PORTS-1:0]                 report_joins;
+
+  always_comb begin
+    next_run_count   = run_count;
+    next_run_flushed = run_flushed;
+    next_run_total   = run_total;
+    for (int p = 0; p < PORTS; p++) begin
+      logic                 report;
+      logic [RUNS-1:0][9:0] counts;
+
+      report          = egress_frame_sent[p] || egress_frame_flushed[p];
+      // kinds alternate, so the newest run is of the oldest run's kind when the count of runs is odd
+      report_joins[p] = run_total[p] != '0 && (run_flushed[p] ^ !run_total[p][0]) == egress_frame_flushed[p];
+      counts          = run_count[p];
+
+      // join the newest run or start one
+      for (int r = 0; r < RUNS; r++) begin
+        if (report && report_joins[p] && run_total[p] == 3'(r + 1)) counts[r] = run_count[p][r] + 1'b1;
+        if (report && !report_joins[p] && run_total[p] == 3'(r))   counts[r] = 10'd1;
+      end
+      if (report && !report_joins[p]) next_run_total[p] = run_total[p] + 1'b1;
+      if (report && run_total[p] == '0) next_run_flushed[p] = egress_frame_flushed[p];
+
+      // take one report from the oldest run, and drop the run when it empties
+      if (pop_report[p]) begin
+        if (counts[0] == 10'd1) begin
+          for (int r = 0; r < RUNS - 1; r++) counts[r] = counts[r + 1];
+          counts[RUNS - 1]    = '0;
+          next_run_flushed[p] = !run_flushed[p];
+          next_run_total[p]   = next_run_total[p] - 1'b1;
+        end else begin
+          counts[0] = counts[0] - 1'b1;
+        end
+      end
+      next_run_count[p] = counts;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count   <= '0;
+      run_flushed <= '0;
+      run_total   <= '0;
+    end else begin
+      run_count   <= next_run_count;
+      run_flushed <= next_run_flushed;
+      run_total   <= next_run_total;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (egress_frame_sent[p] && egress_frame_flushed[p])
+        $error("%m: port %0d reported a frame sent and flushed in one clock", p);
+      if ((egress_frame_sent[p] || egress_frame_flushed[p]) && run_total[p] == 3'(RUNS) && !report_joins[p])
+        $error("%m: port %0d holds more than %0d runs of reports", p, RUNS);
+      if (pop_report[p] && run_total[p] == '0) $error("%m: port %0d popped with no report", p);
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_write_pointer <= '0;
       sent_read_pointer  <= '0;
       sent_count         <= '0;
-      pending_sent       <= '0;
-      pending_flushed    <= '0;
       pop_round_robin    <= '0;
       pop1_valid         <= 1'b0;
       pop_previous       <= 1'b0;
@@ -1050,8 +1137,6 @@ module fic_egress
       pop1_flushed       <= 1'b0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        pending_sent[p]    <= pending_sent[p] + 10'(egress_frame_sent[p]) - 10'(pop_sent_port[p]);
-        pending_flushed[p] <= pending_flushed[p] + 10'(egress_frame_flushed[p]) - 10'(pop_flushed_port[p]);
         if (port_push[p]) sent_write_pointer[p] <= sent_write_pointer[p] + 1'b1;
         if (pop_here[p])  sent_read_pointer[p]  <= sent_read_pointer[p] + 1'b1;
         sent_count[p] <= sent_count[p] + (SENT_BITS+1)'(port_push[p]) - (SENT_BITS+1)'(pop_here[p]);
@@ -1065,20 +1150,20 @@ module fic_egress
   end
 
   for (genvar l = 0; l < 2; l++) begin : sent_fifo
-    logic                  write_enable;
-    logic [1:0]            write_port;
-    logic [SOURCE_BITS-1:0] write_source;
+    logic                    write_enable;
+    logic [1:0]              write_port;
+    logic [CONTEXT_BITS-1:0] write_context;
 
-    assign write_enable = end_valid[l] && end_kind[l] == 2'd0;
-    assign write_port   = end_port[l][2:1];
-    assign write_source = end_source[l];
+    assign write_enable  = end_valid[l] && end_kind[l] == 2'd0;
+    assign write_port    = end_port[l][2:1];
+    assign write_context = {end_source[l], end_priority[l]};
 
-    fic_ram_1r1w #(.DEPTH(4 * SENT_DEPTH), .WIDTH(SOURCE_BITS), .MASK_WIDTH(1)) sources (
+    fic_ram_1r1w #(.DEPTH(4 * SENT_DEPTH), .WIDTH(CONTEXT_BITS), .MASK_WIDTH(1)) sources (
       .clk           (clk),
       .write_enable  (write_enable),
       .write_address ({write_port, sent_write_pointer[{write_port, 1'(l)}]}),
       .write_mask    (1'b1),
-      .write_data    (write_source),
+      .write_data    (write_context),
       .read_enable   (pop_start && !pop_empty && pop_port[0] == 1'(l)),
       .read_address  ({pop_port[2:1], sent_read_pointer[pop_port]}),
       .read_data     (sent_read_data[l])
@@ -1103,7 +1188,7 @@ module fic_egress
       end
       if (pop1_valid) begin
         release_valid[2]  <= 1'b1;
-        release_source[2] <= sent_read_data[pop1_port[0]];
+        release_source[2] <= sent_read_data[pop1_port[0]][CONTEXT_BITS-1:PRIORITY_BITS];
       end else if (release_grant[2]) begin
         release_valid[2] <= 1'b0;
       end
@@ -1152,7 +1237,13 @@ module fic_egress
     trace_valid[4]  = pop1_valid;
     trace_record[4] = make_record(pop1_flushed ? EVENT_DROP : EVENT_FRAME_SENT,
                                   pop1_flushed ? DROP_EGRESS_RESET : DROP_NONE,
-                                  {sent_read_data[pop1_port[0]], 3'b0}, '0, 13'(pop1_port));
+                                  sent_read_data[pop1_port[0]], '0, 13'(pop1_port));
   end
+
+  // priorities of the drops counted above
+  assign lane_drop_priority  = end_priority;
+  assign quota_drop_priority = enqueue_frame.priority_level;
+  assign flush_drop_priority = sent_read_data[pop1_port[0]][PRIORITY_BITS-1:0];
+  assign lane_frame_end      = end_valid;
 
 endmodule

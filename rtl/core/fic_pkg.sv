@@ -253,7 +253,7 @@ package fic_pkg;
   localparam logic [11:0] REG_QUOTA_BASE       = 12'h020;  // 8 ports, 4 bytes apart
   localparam logic [11:0] REG_PORT_USED_BASE   = 12'h040;  // cells charged to each port
   localparam logic [11:0] REG_COUNTER_BASE     = 12'h100;
-  localparam logic [11:0] REG_PRIORITY_DROPS   = 12'h200;  // reserved for per-priority drop counters
+  localparam logic [11:0] REG_PRIORITY_DROPS   = 12'h400;  // 400 + 20 x reason + 4 x priority
   localparam logic [11:0] REG_TRACE_CONTROL    = 12'h300;
   localparam logic [11:0] REG_TRACE_STATUS     = 12'h304;
   localparam logic [11:0] REG_TRACE_INDEX      = 12'h308;

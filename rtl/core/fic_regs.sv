@@ -50,7 +50,15 @@ module fic_regs
   output logic                          trace_read_request,
   output logic [10:0]                   trace_read_index,
   input  logic                          trace_read_done,
-  input  logic [71:0]                   trace_read_data
+  input  logic [71:0]                   trace_read_data,
+
+  // per-priority drop counters
+  output logic                          drop_request_valid,
+  output logic                          drop_request_write,
+  output logic [6:0]                    drop_request_index,
+  output logic [31:0]                   drop_request_data,
+  input  logic                          drop_response_valid,
+  input  logic [31:0]                   drop_response_data
 );
 
   localparam logic [11:0] QUOTA_DEFAULT = 12'd1024;
@@ -74,8 +82,13 @@ module fic_regs
   logic [2:0] port_index;
   logic       execute;
   logic       host_write;
+  logic       is_priority_drop;
 
   assign is_counter    = request_address[11:8] == 4'h1 && 32'(request_address[7:2]) < COUNTERS;
+  // only reason codes with a counter reach the drop counter unit
+  assign is_priority_drop = request_address[11:9] == REG_PRIORITY_DROPS[11:9]
+                            && request_address[8:5] >= 4'(DROP_SEQUENCE)
+                            && request_address[8:5] <= 4'(DROP_EGRESS_RESET);
   assign is_quota      = request_address[11:5] == REG_QUOTA_BASE[11:5];
   assign is_port_used  = request_address[11:5] == REG_PORT_USED_BASE[11:5];
   assign counter_index = request_address[6:2];
@@ -91,7 +104,8 @@ module fic_regs
 
   // The source table is cleared after reset, so map accesses before then are ignored and read zero.
   assign needs_wait = (request_address == REG_MAP_DATA && map_ready)
-                      || (request_write && request_address == REG_TRACE_INDEX);
+                      || (request_write && request_address == REG_TRACE_INDEX)
+                      || is_priority_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,11 +136,12 @@ module fic_regs
             reg_response_data  <= request_write ? 32'b0 : read_value;
           end
         STATE_WAIT:
-          if (map_response_valid || trace_read_done) begin
+          if (map_response_valid || trace_read_done || drop_response_valid) begin
             state              <= STATE_IDLE;
             map_request_valid  <= 1'b0;
             reg_response_valid <= 1'b1;
-            reg_response_data  <= (request_write || trace_read_done) ? 32'b0 : map_response_data;
+            reg_response_data  <= (request_write || trace_read_done) ? 32'b0
+                                  : drop_response_valid ? drop_response_data : map_response_data;
           end
         default:
           state <= STATE_IDLE;
@@ -136,6 +151,16 @@ module fic_regs
 
   assign map_request_write  = request_write;
   assign map_request_entry  = request_data[2:0];
+
+  // one request pulse per access to a per-priority counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) drop_request_valid <= 1'b0;
+    else        drop_request_valid <= execute && is_priority_drop;
+  end
+
+  assign drop_request_write = request_write;
+  assign drop_request_index = request_address[8:2];
+  assign drop_request_data  = request_data;
 
   // ---------------------------------------------------------------------
   // Control registers

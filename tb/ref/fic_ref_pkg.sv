@@ -859,7 +859,7 @@ package fic_ref_pkg;
       end
       frames_received++;
       frames_per_port[port]++;
-      if (trace_on) trace_sent[best_key >> 3].push_back(port);
+      if (trace_on) trace_sent[best_key].push_back(port);
       counters[COUNT_FRAMES_SENT]++;
 
       // port must follow the source map

@@ -356,11 +356,11 @@
     // gather every prediction under its stream key
     foreach (model.trace_cells[key]) predicted[(TRACE_CELLBUF << 17) | key] = model.trace_cells[key];
     foreach (model.trace_egress[key]) predicted[(TRACE_EGRESS << 17) | key] = model.trace_egress[key];
-    foreach (model.trace_sent[source]) begin
+    foreach (model.trace_sent[key]) begin
       int ports[$];
-      ports = model.trace_sent[source];
+      ports = model.trace_sent[key];
       foreach (ports[i])
-        predicted[(TRACE_SENT << 17) | source].push_back('{EVENT_FRAME_SENT, 4'd0, ports[i], 32'h1FFF, SLOT_FREE});
+        predicted[(TRACE_SENT << 17) | key].push_back('{EVENT_FRAME_SENT, 4'd0, ports[i], 32'h1FFF, SLOT_FREE});
     end
     foreach (trace_ecc[key]) predicted[(TRACE_ECC << 17) | key] = trace_ecc[key];
     foreach (trace_links[key]) predicted[(TRACE_LINK << 17) | key] = trace_links[key];
@@ -391,9 +391,8 @@
         end
         EVENT_FRAME_SENT: begin
           kind = TRACE_SENT;
-          key = int'(record.context_number) >> 3;
-          if (record.context_number[2:0] != 0 || record.slot != 0)
-            fail($sformatf("%s: row %0d: %s carries a priority or slot", name, row, trace_describe(record)));
+          if (record.slot != 0)
+            fail($sformatf("%s: row %0d: %s carries a slot", name, row, trace_describe(record)));
         end
         EVENT_ECC: begin
           kind = TRACE_ECC;

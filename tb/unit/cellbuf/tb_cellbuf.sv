@@ -58,6 +58,7 @@ module tb_cellbuf;
   logic                           ready;
   logic [SLOT_BITS:0]             free_slots;
   logic [COUNTERS-1:0]            count_increment;
+  logic [PRIORITY_BITS-1:0]       count_priority;
   logic                           trace_valid;
   trace_record_t                  trace_record;
 
@@ -422,6 +423,15 @@ module tb_cellbuf;
         draining = 1'b0;
       end
     end
+  end
+
+  // The free list holds one chain, so it cannot take another in the clock after it took one.
+  logic chain_taken = 1'b0;
+
+  always @(posedge clk) begin
+    if (chain_taken && free_chain_ready)
+      check(1'b0, "free_chain_ready high in the clock after a chain was taken");
+    chain_taken <= free_chain_valid && free_chain_ready;
   end
 
   // wait until every cell is through and every frame drained

@@ -94,7 +94,13 @@ module tb_control;
     .trace_capture_enable, .trace_clear, .trace_trigger_enable,
     .trace_trigger_match, .trace_trigger_mask, .trace_trigger_post,
     .trace_stopped, .trace_write_index, .trace_wrapped,
-    .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data
+    .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data,
+    .drop_request_valid  (),
+    .drop_request_write  (),
+    .drop_request_index  (),
+    .drop_request_data   (),
+    .drop_response_valid (1'b0),
+    .drop_response_data  ('0)
   );
 
   fic_trace #(.INPUTS(4)) trace (

@@ -48,12 +48,48 @@ module tb_egress;
   logic [2:0]                     map_request_entry = '0;
   logic                           map_response_valid;
   logic [31:0]                    map_response_data;
+  logic [1:0][PRIORITY_BITS-1:0]  lane_drop_priority;
+  logic [PRIORITY_BITS-1:0]       quota_drop_priority;
+  logic [PRIORITY_BITS-1:0]       flush_drop_priority;
+  logic [1:0]                     lane_last_read;
+  logic [1:0]                     lane_frame_end;
+  logic [1:0]                     lane_drop_room;
+  logic                           flush_drop_pop;
+  logic                           flush_drop_room;
   logic                           ready;
   logic [1:0][COUNTERS-1:0]       count_increment;
   logic [4:0]                     trace_valid;
   trace_record_t [4:0]            trace_record;
 
   fic_egress dut (.*);
+
+  // per-priority counters behind the egress drops
+  logic        drop_host_valid = 1'b0;
+  logic        drop_host_write = 1'b0;
+  logic [6:0]  drop_host_index = '0;
+  logic [31:0] drop_host_data = '0;
+  logic        drop_host_done;
+  logic [31:0] drop_host_read_data;
+
+  fic_drop_counters #(.UNITS(5)) counters (
+    .clk, .rst_n,
+    .host_valid      (drop_host_valid),
+    .host_write      (drop_host_write),
+    .host_index      (drop_host_index),
+    .host_data       (drop_host_data),
+    .host_done       (drop_host_done),
+    .host_read_data  (drop_host_read_data),
+    .count_increment ({{COUNTERS{1'b0}}, count_increment, {COUNTERS{1'b0}}, {COUNTERS{1'b0}}}),
+    .engine_priority ('0),
+    .quota_priority  (quota_drop_priority),
+    .lane_priority   (lane_drop_priority),
+    .flush_priority  (flush_drop_priority),
+    .lane_start      (lane_last_read),
+    .lane_end        (lane_frame_end),
+    .lane_room       (lane_drop_room),
+    .flush_start     (flush_drop_pop),
+    .flush_room      (flush_drop_room)
+  );
 
   int passed = 0;
   int failed = 0;
@@ -124,9 +160,18 @@ module tb_egress;
   int committed_beats [PORTS][$];
   bit mac_hold [PORTS];
   int mac_timer [PORTS];
-  int sent_pending [PORTS];
-  int flush_pending [PORTS];
   bit ready_previous [PORTS];
+  bit report_hold [PORTS];
+
+  // reports of each bridge in the order it makes them, and the order the core must pop them in
+  typedef struct {
+    bit flushed;
+    int id;
+  } report_t;
+
+  report_t reports [PORTS][$];
+  report_t reported [PORTS][$];
+  int      id_context [int];
 
   initial
     for (int p = 0; p < PORTS; p++) begin
@@ -180,7 +225,7 @@ module tb_egress;
           int index;
           index = find_outstanding(committed_id[p][0]);
           occupancy[p] -= committed_beats[p][0];
-          flush_pending[p]++;
+          reports[p].push_back('{flushed: 1'b1, id: committed_id[p][0]});
           flushed_seen++;
           void'(committed_id[p].pop_front());
           void'(committed_beats[p].pop_front());
@@ -196,19 +241,19 @@ module tb_egress;
           mac_timer[p]--;
           if (mac_timer[p] == 0) begin
             occupancy[p] -= committed_beats[p][0];
-            sent_pending[p]++;
+            reports[p].push_back('{flushed: 1'b0, id: committed_id[p][0]});
             void'(committed_id[p].pop_front());
             void'(committed_beats[p].pop_front());
           end
         end
       end
-      if (!mac_hold[p] && sent_pending[p] != 0) begin
-        egress_frame_sent[p] <= 1'b1;
-        sent_pending[p]--;
-      end
-      if (flush_pending[p] != 0) begin
-        egress_frame_flushed[p] <= 1'b1;
-        flush_pending[p]--;
+      // one report per clock, in order
+      if (!report_hold[p] && reports[p].size() != 0) begin
+        report_t report;
+        report = reports[p].pop_front();
+        if (report.flushed) egress_frame_flushed[p] <= 1'b1;
+        else                egress_frame_sent[p]    <= 1'b1;
+        reported[p].push_back(report);
       end
     end
 
@@ -279,6 +324,34 @@ module tb_egress;
       end
       for (int c = 0; c < COUNTERS; c++)
         counted[c] += int'(count_increment[0][c]) + int'(count_increment[1][c]);
+    end
+  end
+
+  // each sent or flushed record names the frame of the bridge's oldest report
+  int expected_drops [16][PRIORITIES];
+  int sent_records = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r < 5; r++)
+        if (trace_valid[r] && trace_record[r].event_type == EVENT_DROP)
+          expected_drops[trace_record[r].detail][trace_record[r].context_number[2:0]]++;
+      if (trace_valid[4]) begin
+        int p;
+        report_t report;
+        p = int'(trace_record[4].extra[2:0]);
+        if (reported[p].size() == 0) begin
+          fail($sformatf("port %0d: record %s with no report", p, trace_record[4].event_type.name()));
+        end else begin
+          report = reported[p].pop_front();
+          if (report.flushed != (trace_record[4].event_type == EVENT_DROP)
+              || int'(trace_record[4].context_number) != id_context[report.id])
+            fail($sformatf("port %0d: %s of context %0h, the oldest report is %s of frame %0d context %0h",
+                           p, trace_record[4].event_type.name(), trace_record[4].context_number,
+                           report.flushed ? "flushed" : "sent", report.id, id_context[report.id]));
+          sent_records++;
+        end
+      end
     end
   end
 
@@ -365,6 +438,7 @@ module tb_egress;
     frame.source         = SOURCE_BITS'(source);
     frame.priority_level = PRIORITY_BITS'(priority_level);
     outstanding.push_back('{id: id, source: source, priority_level: priority_level, length: length, port: port});
+    id_context[id] = source * 8 + priority_level;
     @(negedge clk);
     frame_valid = 1'b0;
     repeat (2) @(negedge clk);
@@ -380,6 +454,18 @@ module tb_egress;
     data = map_response_data;
     map_request_valid = 1'b0;
     @(negedge clk);
+  endtask
+
+  task automatic counter_read(input int reason, input int priority_level, output int value);
+    @(negedge clk);
+    drop_host_valid = 1'b1;
+    drop_host_write = 1'b0;
+    drop_host_index = 7'(reason * 8 + priority_level);
+    @(negedge clk);
+    drop_host_valid = 1'b0;
+    while (!drop_host_done) @(negedge clk);
+    value = int'(drop_host_read_data);
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic wait_idle(input int clocks);
@@ -579,9 +665,62 @@ module tb_egress;
     check("uncorrectable error marks the frame bad",
           counted[COUNT_DROP_ECC] == 1 && bad_seen == 1 && outstanding.size() == 0 && all_free());
 
+    // Reports made in the order old sent, flushed, new sent are popped in that order
+    $display("egress: report order across an Ethernet reset");
+    map_access(1'b1, 20, 4, data);
+    mac_hold[4] = 1'b1;
+    report_hold[4] = 1'b1;
+    for (int n = 0; n < 2; n++) send_frame(20, 7, 120, 4, id);
+    wait_idle(100);
+    mac_hold[4] = 1'b0;
+    repeat (100) @(negedge clk);
+    mac_hold[4] = 1'b1;
+    for (int n = 0; n < 2; n++) send_frame(20, 7, 120, 4, id);
+    wait_idle(100);
+    @(negedge clk);
+    egress_ready[4] = 1'b0;
+    repeat (20) @(negedge clk);
+    egress_ready[4] = 1'b1;
+    send_frame(20, 0, 120, 4, id);
+    wait_idle(100);
+    mac_hold[4] = 1'b0;
+    repeat (100) @(negedge clk);
+    report_hold[4] = 1'b0;
+    repeat (100) @(negedge clk);
+    check("sent and flushed records follow the bridge's order",
+          reported[4].size() == 0 && expected_drops[DROP_EGRESS_RESET][7] == 2
+          && expected_drops[DROP_EGRESS_RESET][0] == 0 && outstanding.size() == 0);
+
     repeat (500) @(posedge clk);
     map_access(1'b0, 200, 0, data);
     check("all source counts released", data[23:16] == 8'd0 && no_charge() && all_free());
+
+    // Per-priority counters agree with the drop records and the per-reason counts
+    $display("egress: per-priority drop counters");
+    begin
+      bit agree;
+      agree = 1'b1;
+      foreach (expected_drops[reason]) begin
+        int sum;
+        sum = 0;
+        for (int q = 0; q < PRIORITIES; q++) begin
+          int value;
+          counter_read(reason, q, value);
+          sum += value;
+          if (value != expected_drops[reason][q]) begin
+            agree = 1'b0;
+            $display("ERROR counter of reason %0d priority %0d reads %0d, %0d drop records", reason, q, value,
+                     expected_drops[reason][q]);
+          end
+        end
+        if (reason >= DROP_SEQUENCE && reason <= DROP_EGRESS_RESET
+            && sum != counted[int'(reason) + COUNT_DROP_SEQUENCE - int'(DROP_SEQUENCE)]) begin
+          agree = 1'b0;
+          $display("ERROR counters of reason %0d sum to %0d", reason, sum);
+        end
+      end
+      check("per-priority counters match the drop records and per-reason counts", agree);
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "egress smoke test failed");
