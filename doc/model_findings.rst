@@ -5,6 +5,10 @@ The context-tier protocol is checked with two Murphi models, run by rumur.
 ``model/tiers_message.m`` has the lookup, the prefetcher, the allocation
 stage, the fill engine and the in-order tier-2 queue as units that exchange
 messages, and a message that a unit does not expect in its state is an error.
+Each allocation queues one tier-2 entry, which holds the fill and, when the
+victim is dirty, the victim's spill. The entry sends its fill first, leaves
+the queue once both are sent, and never sends a read directly after a write,
+as the RTL does.
 ``model/tiers_pipeline.m`` follows the lookup pipeline clock by clock with
 the stages tag read, compare and allocate, state read, state data, frame
 update and write-back, and a tier-2 latency of four clocks. State reads start
@@ -21,8 +25,9 @@ Both models check the same properties:
 * deadlock: from every reachable state the run can still apply every cell
   (rumur liveness), and the message model also fails on a stuck state
 
-You run both with ``make model``. The run record is kept in the runs folder
-under the title "Context tier model check".
+You run both with ``make model``. Each verifier runs on three threads unless
+you set ``MODEL_THREADS`` (0 takes every core). The run record is kept in the
+runs folder under the title "Context tier model check".
 
 Size
 ----
@@ -32,16 +37,23 @@ timeout retire. With two contexts in two ways no way is ever evicted, so no
 spill, refetch or stall can happen. The main runs therefore put three
 contexts of two cells each in the set, and a second run of each model keeps
 two contexts of three cells each. The covers for stalls and spills are
-written to hold trivially at the two-context size.
+written to hold trivially at the two-context size, and the two-context message
+run leaves out the cover of a spill sent ahead of its own fill.
+
+The contexts of the message model are a scalarset, so the verifier keeps one
+state for every renaming of the contexts. This cuts the three-context run by a
+factor of six and keeps it inside the five-minute limit.
 
 =================  ==========  ===========
 Model              States      Time (s)
 =================  ==========  ===========
-Pipeline, 3 x 2    1,086,724   26.6
-Pipeline, 2 x 3    82,238      1.5
-Message, 3 x 2     8,237,566   109.0
-Message, 2 x 3     397,725     4.2
+Pipeline, 3 x 2    1,257,478   28.8
+Pipeline, 2 x 3    93,696      1.7
+Message, 3 x 2     4,452,433   76.7
+Message, 2 x 3     279,378     3.0
 =================  ==========  ===========
+
+The times are for three verifier threads.
 
 Three contexts of three cells each took 231 s in the earlier pipeline model,
 which forwarded the write-back, and were cut to two cells to stay clear of the
@@ -50,8 +62,11 @@ model add about half again to the states of the 3 x 2 run.
 
 The models leave out the second link and the alternation between links,
 sets of four ways, lookahead depths above two, the frame rules (the state is
-only a counter), resets and tier-2 initialization. Liveness in rumur means
-that the finished state can still be reached. The pipeline model has no
+only a counter), resets and tier-2 initialization. The message model has
+two response slots where the RTL has four landing entries. The pipeline model
+still queues a spill ahead of its fill and has no read-after-write rule, so
+the tier-2 order of the RTL is checked in the message model only. Liveness in
+rumur means that the finished state can still be reached. The pipeline model has no
 choice left once the last cell has arrived, so there it also means that
 every run finishes. In the message model it does not exclude an unfair
 schedule that never finishes.
@@ -63,7 +78,7 @@ No error was found in the planned protocol at these sizes. Each of these
 rules was removed in turn, and each removal gave a counterexample:
 
 =============================  ======================================  ===============================
-Rule removed                   Failure                                 Directed case
+Rule removed                   Failure                                 Test
 =============================  ======================================  ===============================
 State read spacing (R6)        second cell reads the state before the  context_r6_back_to_back
                                first cell's write-back
@@ -73,12 +88,21 @@ One allocation stage (R7)      demand and prefetch allocate one        context_r
                                context twice
 Filling way is a hit           second allocation for a filling         context_filling_hit
                                context
+Idle step after a write        fill read in the step after a spill     tier-2 macro model, every run
+                               write
+Entry held until its spill     refetch passes the spill of its         spill_refill_race, invariant
+                               context and reads the stale copy        ``tier_fill_order``
 =============================  ======================================  ===============================
 
-The directed cases are in ``tests/cases``. A cell line gives the core clock
-at which the cell enters the lookahead queue (clock 0 is the first clock of
-an operation slot), the link, source, priority, sequence, first and last
-flags and bytes. An ``expect`` line gives a counter and its value at the end.
+The first four tests are directed cases in ``tests/cases``. The tier-2 macro
+model stops any top-level run on a read in the clock after a write, and
+``spill_refill_race`` is the top-level test that queues fills behind a spill
+of their own context.
+
+In a case file, a cell line gives the core clock at which the cell enters the
+lookahead queue (clock 0 is the first clock of an operation slot), the link,
+source, priority, sequence, first and last flags and bytes. An ``expect``
+line gives a counter and its value at the end.
 
 Note these results for the specification:
 
@@ -91,7 +115,12 @@ Note these results for the specification:
   the queue issues one request per clock, so a spill always reaches tier 2
   before a later fill of the same context is queued. The message model,
   which does not bound the queue's timing, reaches a fill queued behind a
-  spill of its own context, and the in-order queue returns the spilled data.
+  spill of its own context in an earlier entry. Because an entry leaves the
+  queue only after its spill, the fill returns the spilled data.
+* The fill and the spill of one entry can go in either order, because a
+  victim is never the context that its own fill brings in. The earlier
+  message model sent the spill first and passed the same checks. The order
+  sets only the tier-2 time.
 * A tag read can wait more than one clock, because fill completions also
   write the tag word.
 
@@ -153,6 +182,16 @@ Prefetch pick
   otherwise the oldest lookahead cell that it has not yet picked, and marks
   it at once. A picked context that waits for the tag port is kept even when
   its retire or cell enters the lookup in the meantime.
+
+Tier-2 order
+  The head entry sends its fill first. Its spill goes in a step in which the
+  fill cannot, because the last request was a write or no response slot is
+  free. The message model has no clock, so it keeps the read-after-write rule
+  of the tier-2 port (Interface document, section Memory macros) as an order:
+  a read may not be the next tier-2 request after a write unless an idle
+  step separates them. The idle step is allowed only while the head has no
+  spill to send, because the RTL sends that spill in the clock instead. The
+  model asserts the rule at every read, as the tier-2 macro model does.
 
 Retire of a context in tier 2
   A pending retire soft-pins the way of its context and is prefetched like a

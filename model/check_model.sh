@@ -30,7 +30,7 @@ for edit in "$@"; do
 done
 
 # generate and build the verifier
-rumur --colour off --deadlock-detection stuck "$variant" -o "$out/$name.c" \
+rumur --colour off --deadlock-detection stuck --threads "${MODEL_THREADS:-0}" "$variant" -o "$out/$name.c" \
     > "$out/$name.rumur.log" 2>&1 || record FAIL "rumur could not generate the verifier"
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread \
     > "$out/$name.cc.log" 2>&1 || record FAIL "verifier did not compile"

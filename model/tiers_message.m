@@ -17,9 +17,13 @@ const
   -- protocol rules, changed one at a time by the broken variants
   FILLING_IS_HIT: 1;
   ALLOCATORS: 1;
+  READ_AFTER_WRITE_GAP: 1;
+  FILLS_PASS_SPILLS: 0;
 
 type
-  context_t: 0..CONTEXTS-1;
+  -- Contexts are interchangeable, so the verifier keeps one state for every
+  -- renaming of them.
+  context_t: scalarset(CONTEXTS);
   way_t: 0..WAYS-1;
   value_t: 0..CELLS;
   sequence_t: 0..CELLS-1;
@@ -88,11 +92,13 @@ type
     snapshot: snapshot_t;
   end;
 
-  t2_request_r: record
-    write: boolean;
-    context: context_t;
+  t2_entry_r: record
+    fill_sent: boolean;
+    fill_context: context_t;
     way: way_t;
-    value: value_t;
+    spill: boolean;
+    spill_context: context_t;
+    spill_value: value_t;
   end;
 
   t2_response_r: record
@@ -114,8 +120,9 @@ var
   lookup_reply: reply_r;
   prefetch_reply: reply_r;
   allocators: array [allocator_t] of allocator_r;
-  queue: array [queue_index_t] of t2_request_r;
+  queue: array [queue_index_t] of t2_entry_r;
   queue_count: queue_count_t;
+  after_write: boolean;
   responses: array [response_index_t] of t2_response_r;
   response_count: response_count_t;
   retire_pending: boolean;
@@ -176,31 +183,31 @@ begin
   ways[w].age := 0;
 end;
 
-procedure enqueue(write: boolean; c: context_t; w: way_t; v: value_t);
-begin
-  assert queue_count < T2_QUEUE "tier-2 queue overflow";
-  queue[queue_count].write := write;
-  queue[queue_count].context := c;
-  if write then
-    queue[queue_count].value := v;
-  else
-    queue[queue_count].way := w;
-  end;
-  queue_count := queue_count + 1;
-end;
-
--- Release the victim and queue its spill in the same step, then start the fill.
+-- Release the victim and queue its spill in the same step as the fill, as
+-- one tier-2 entry.
 procedure allocate(w: way_t; c: context_t; dirty: boolean);
 begin
-  if ways[w].state = VALID & ways[w].dirty then
-    enqueue(true, ways[w].tag, 0, ways[w].data);
+  assert queue_count < T2_QUEUE "tier-2 queue overflow";
+  alias entry: queue[queue_count] do
+  entry.fill_sent := false;
+  entry.fill_context := c;
+  entry.way := w;
+  entry.spill := ways[w].state = VALID & ways[w].dirty;
+  if entry.spill then
+    entry.spill_context := ways[w].tag;
+    entry.spill_value := ways[w].data;
+  else
+    undefine entry.spill_context;
+    undefine entry.spill_value;
   end;
+  end;
+  queue_count := queue_count + 1;
+
   ways[w].tag := c;
   ways[w].state := FILLING;
   ways[w].dirty := dirty;
   undefine ways[w].data;
   touch(w);
-  enqueue(false, c, w, 0);
 end;
 
 function matches(copy: tag_copy_r; c: context_t): boolean;
@@ -351,6 +358,7 @@ begin
   end;
   undefine queue;
   queue_count := 0;
+  after_write := false;
   undefine responses;
   response_count := 0;
   retire_pending := false;
@@ -585,7 +593,7 @@ ruleset a: allocator_t do
     allocators[a].phase = ALLOCATOR_READ &
     (allocators[a].demand -> !lookup_reply.valid) &
     (!allocators[a].demand -> !prefetch_reply.valid) &
-    queue_count + 2 <= T2_QUEUE
+    queue_count < T2_QUEUE
   ==>
   begin
     if allocators[a].demand then
@@ -598,25 +606,81 @@ ruleset a: allocator_t do
   end;
 end;
 
--- tier-2 queue, in order
+-- tier-2 queue
 
-rule "tier-2 takes a request"
-  queue_count > 0 & (queue[0].write | response_count < RESPONSES)
+-- An entry sends its fill first and its spill after it. A read may not follow
+-- a write directly, so after a write the queue sends a spill or idles, and a
+-- spill takes any step in which its own fill must wait. The two requests of an
+-- entry commute, because a victim is never the context that its fill brings in.
+
+function next_fill(): queue_count_t;
+begin
+  for i: queue_index_t do
+    if i < queue_count then
+      if !queue[i].fill_sent then return i; end;
+      if FILLS_PASS_SPILLS = 0 then return queue_count; end;
+    end;
+  end;
+  return queue_count;
+end;
+
+function fill_ready(): boolean;
+begin
+  return next_fill() < queue_count & response_count < RESPONSES &
+         (READ_AFTER_WRITE_GAP = 0 | !after_write);
+end;
+
+procedure retire_finished();
+begin
+  while queue_count > 0 & queue[0].fill_sent & !queue[0].spill do
+    for i: queue_index_t do
+      if i + 1 < queue_count then queue[i] := queue[i+1]; end;
+    end;
+    queue_count := queue_count - 1;
+    undefine queue[queue_count];
+  end;
+end;
+
+rule "tier-2 reads for a fill"
+  fill_ready()
+==>
+var i: queue_index_t;
+begin
+  assert !after_write "tier-2 read in the step after a write";
+  i := next_fill();
+  alias entry: queue[i] do
+  responses[response_count].context := entry.fill_context;
+  responses[response_count].way := entry.way;
+  responses[response_count].value := tier2[entry.fill_context];
+  response_count := response_count + 1;
+  entry.fill_sent := true;
+  undefine entry.fill_context;
+  undefine entry.way;
+  end;
+  after_write := false;
+  retire_finished();
+end;
+
+rule "tier-2 writes a spill"
+  queue_count > 0 & queue[0].spill & !fill_ready()
 ==>
 begin
-  if queue[0].write then
-    tier2[queue[0].context] := queue[0].value;
-  else
-    responses[response_count].context := queue[0].context;
-    responses[response_count].way := queue[0].way;
-    responses[response_count].value := tier2[queue[0].context];
-    response_count := response_count + 1;
+  alias entry: queue[0] do
+  cover "spill sent ahead of its own fill" !entry.fill_sent;
+  tier2[entry.spill_context] := entry.spill_value;
+  entry.spill := false;
+  undefine entry.spill_context;
+  undefine entry.spill_value;
   end;
-  for i: queue_index_t do
-    if i + 1 < queue_count then queue[i] := queue[i+1]; end;
-  end;
-  queue_count := queue_count - 1;
-  undefine queue[queue_count];
+  after_write := true;
+  retire_finished();
+end;
+
+rule "tier-2 idles after a write"
+  after_write & !(queue_count > 0 & queue[0].spill)
+==>
+begin
+  after_write := false;
 end;
 
 -- fill engine
@@ -672,7 +736,7 @@ begin
   result := tier2[c];
   for i: queue_index_t do
     if i < queue_count then
-      if queue[i].write & queue[i].context = c then result := queue[i].value; end;
+      if queue[i].spill & queue[i].spill_context = c then result := queue[i].spill_value; end;
     end;
   end;
   return result;
@@ -712,5 +776,10 @@ cover "retire waits with its context prefetched"
 cover "fill queued behind a spill of the same context"
   CONTEXTS <= WAYS |
   exists i: queue_index_t do exists j: queue_index_t do
-    i < j & j < queue_count & queue[i].write & !queue[j].write & queue[i].context = queue[j].context
+    i < j & j < queue_count & queue[i].spill & !queue[j].fill_sent &
+    queue[i].spill_context = queue[j].fill_context
   end end;
+
+cover "fill waits for an idle step after a write"
+  CONTEXTS <= WAYS |
+  (after_write & queue_count > 0 & !queue[0].fill_sent & response_count < RESPONSES);

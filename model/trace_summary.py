@@ -7,6 +7,7 @@ import sys
 steps = []
 error = None
 current = None
+seen = {}
 for line in open(sys.argv[1], errors="replace"):
     line = line.strip()
     if error is None and ("failed" in line or "rror" in line) and "trace" not in line:
@@ -19,9 +20,18 @@ for line in open(sys.argv[1], errors="replace"):
     if line.startswith(("----", "End of")):
         current = None
         continue
-    if current is None or ":" not in line or "Undefined" in line:
+    if current is None or ":" not in line:
         continue
-    current.append(line.replace(" ", ""))
+
+    # skip undefined fields and those printed again unchanged, as scalarset fields are
+    field, value = line.replace(" ", "").rsplit(":", 1)
+    if value == "Undefined":
+        seen.pop(field, None)
+        continue
+    if seen.get(field) == value:
+        continue
+    seen[field] = value
+    current.append(field + ":" + value)
 
 # print one line per rule, changed fields only
 print("error:", error)

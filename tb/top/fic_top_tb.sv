@@ -648,6 +648,16 @@ module fic_top_tb;
     int contexts[5];
     longint accesses_before;
     logic [31:0] value;
+`ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
+    bit measuring;
+    longint spacing_total;
+    int spacing_count;
+    longint spacing_worst;
+    int prefetch_fills;
+    int unused_evictions;
+`endif
+`endif
     for (int round = 0; round < 2 * scale; round++) begin
       int set;
       set = $urandom_range(T1_SETS - 1);
@@ -664,8 +674,56 @@ module fic_top_tb;
     traffic.interleave(0, 8);
     register_read(REG_COUNTER_BASE + 12'(4 * COUNT_T2_ACCESSES), value);
     accesses_before = longint'(value);
+
+`ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
+    // Time each operation entry from the one before, but only where an operation waited at every
+    // slot start in between, so that gaps in the link's offer do not count. A victim that is
+    // allocated (state not 0) and clean is a prefetched way that no operation has used yet.
+    measuring = 1'b1;
+    fork
+      begin
+        longint clock;
+        longint last_entry;
+        bit waited;
+        clock = 0;
+        last_entry = -1;
+        waited = 1'b0;
+        while (measuring) begin
+          @(posedge dut.core_clk);
+          clock++;
+          if (dut.core.u_context.push_valid) begin
+            if (!dut.core.u_context.decide_demand) prefetch_fills++;
+            if (dut.core.u_context.decide_snapshot[dut.core.u_context.decide_way].state != 2'd0
+                && !dut.core.u_context.decide_snapshot[dut.core.u_context.decide_way].dirty)
+              unused_evictions++;
+          end
+          if (dut.core.u_context.entry_valid) begin
+            if (waited && last_entry >= 0) begin
+              spacing_total += clock - last_entry;
+              spacing_count++;
+              if (clock - last_entry > spacing_worst) spacing_worst = clock - last_entry;
+            end
+            last_entry = clock;
+            waited = 1'b1;
+          end else if (dut.core.u_context.ready && dut.core.u_context.phase == 2'd0
+                       && !dut.core.u_context.waiting_valid && !dut.core.u_context.cell_available
+                       && !dut.core.u_context.retire_available) begin
+            waited = 1'b0;
+          end
+        end
+      end
+    join_none
+`endif
+`endif
+
     start_traffic();
     drain(2_000_000.0);
+`ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
+    measuring = 1'b0;
+`endif
+`endif
     register_read(REG_COUNTER_BASE + 12'(4 * COUNT_T2_ACCESSES), value);
     if (model.cells_delivered > 0) begin
       real per_cell;
@@ -673,6 +731,22 @@ module fic_top_tb;
       $display("R8: %0.2f tier-2 accesses per cell over %0d cells", per_cell, model.cells_delivered);
       if (per_cell > 2.0) fail($sformatf("R8: %0.2f tier-2 accesses per cell, limit 2", per_cell));
     end
+
+    // check the clocks per operation against the budget
+`ifndef FIC_NETLIST
+`ifndef FIC_TOP_STANDIN
+    if (spacing_count == 0) begin
+      fail("R8: no operation waited to enter, so the clocks per operation were not measured");
+    end else begin
+      real mean;
+      mean = real'(spacing_total) / real'(spacing_count);
+      $display("R8: %0.2f core clocks per operation (mean), worst %0d, over %0d waiting operations",
+               mean, spacing_worst, spacing_count);
+      $display("R8: %0d prefetch fills, %0d prefetched ways evicted before use", prefetch_fills, unused_evictions);
+      if (mean > 5.0) fail($sformatf("R8: %0.2f core clocks per operation, limit 5", mean));
+    end
+`endif
+`endif
   endtask
 
   // R4: remap a busy source with frames queued

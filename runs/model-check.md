@@ -50,6 +50,66 @@ passing run reached. `make model` in `make full` of 4a0301d:
 | message_filling_miss | 1,002 | 0.0 | fails, as required |
 | message_two_allocators | 541 | 0.0 | fails, as required |
 
+## Tier-2 order
+
+The context RTL queues one tier-2 entry per allocation, a fill with the spill of a dirty victim, and sends the fill first. No read goes to tier 2 in the clock after a write, so after a write the head's spill goes, or the port idles for a clock. The message model still queued the spill ahead of the fill as two requests and had no such rule, so it checked an order that the RTL does not use.
+
+The message model now has the RTL's entries. The head sends its fill first, its spill in any step in which the fill cannot go (after a write, or with both response slots full), and leaves the queue when both are sent. A flag marks a write as the last request, a fill asserts that the flag is clear, and an idle step clears it only while the head has no spill to send. Two rule switches give the new broken variants. `message_read_after_write` lets a fill ignore the flag, and `message_fill_passes_spill` lets a later entry's fill go while an earlier entry still holds its spill. The tier-2 queue holds four entries, as in the RTL (it held four requests before).
+
+The first runs of the new model took longer than five minutes, because the entries and the flag more than doubled the states. The contexts therefore became a scalarset. `make model` was then run twice with three verifier threads on the shared machine (load average about 15). Both runs printed `10 passed, 0 failed`, in 2 min 36 s and 2 min 26 s of wall time. The table gives the second run, made after a comment was added to the model. The passing runs gave the same state counts both times, and the two new variants stopped at 20,571 and 95,415 states in the first run.
+
+| Message model, 3 x 2 | States | Time (s) | Result |
+|---|---|---|---|
+| Spill first, no rule (before) | 11,818,096 | 183 | pass |
+| Fill first, rule, queue of 2 entries | 25,857,652 | 461 | pass, over the limit |
+| Fill first, rule, queue of 4 entries | 26,706,406 | 509 | pass, over the limit |
+| Same, idle step only when a fill waits | 18,386,836 | 330 | pass, over the limit |
+| Fill first, rule, 4 entries, contexts a scalarset | 4,452,433 | 76.7 | pass |
+
+The first four were run by hand outside `make model`. The idle step that waits for a fill was not kept, because the scalarset brought the exact image of the RTL's queue inside the limit.
+
+| Run | Contexts x cells | Expected | Result | States | Time (s) |
+|---|---|---|---|---|---|
+| pipeline | 3 x 2 | no error | no error | 1,257,478 | 28.8 |
+| pipeline_plan_size | 2 x 3 | no error | no error | 93,696 | 1.7 |
+| message | 3 x 2 | no error | no error | 4,452,433 | 76.7 |
+| message_plan_size | 2 x 3 | no error | no error | 279,378 | 3.0 |
+| pipeline_no_spacing | 3 x 2 | error | stale context state | 4,154 | 0.0 |
+| pipeline_no_interlock | 3 x 2 | error | context in two ways | 3,708 | 0.0 |
+| message_filling_miss | 3 x 2 | error | context in two ways | 157 | 0.0 |
+| message_two_allocators | 3 x 2 | error | context in two ways | 133 | 0.0 |
+| message_read_after_write | 3 x 2 | error | tier-2 read in the step after a write | 31,221 | 0.2 |
+| message_fill_passes_spill | 3 x 2 | error | stale context state | 211,132 | 1.3 |
+
+Every cover of the message model was reached in the three-context run, among them the two new ones: a spill sent ahead of its own fill (206,223 times) and a fill waiting for the idle step after a write (388,798 times). The two-context message run leaves out the first, because no way is evicted at that size. The liveness property was proved in the four passing runs.
+
+The two traces below are from the first run.
+
+**Read after a write.** Entry 0 (fill of context 2, spill of context 1) sends its fill, then its spill, and the queue is empty with the write flag set. A prefetch of context 1 then queues an entry, and its fill goes at once.
+
+```
+ 36 tier-2 reads for a fill | queue[0].fill_context:context_t_2 ... queue[0].spill_context:context_t_1 queue[0].spill_value:2
+ 38 tier-2 writes a spill | tier2[context_t_1]:2 queue_count:0 after_write:true
+ 45 allocator writes tags, a: 0 | ways[1].tag:context_t_1 ways[1].state:FILLING ... queue[0].fill_context:context_t_1
+ 46 tier-2 reads for a fill |
+Assertion failed: tier-2 read in the step after a write
+```
+
+In the RTL this fill cannot follow the spill directly either. An entry pushed in the clock of the spill finds the write on the port and waits a clock, and one pushed later finds an idle clock ahead of it.
+
+**Fill passes an earlier spill.** A prefetch of context 1 evicts context 0 (count 1) and queues its spill in entry 1. The next cell of context 0 misses, and entry 2 refetches it. Entry 2's fill goes before entry 1's spill and reads count 0.
+
+```
+ 44 allocator writes tags, a: 0 | ... queue[1].fill_context:context_t_1 queue[1].spill:true queue[1].spill_context:context_t_0 queue[1].spill_value:1
+ 48 allocator writes tags, a: 0 | ways[0].tag:context_t_0 ... queue[2].fill_context:context_t_0 queue[2].spill_context:context_t_2
+ 51 tier-2 reads for a fill | queue[2].fill_sent:true responses[1].context:context_t_0 responses[1].way:0 responses[1].value:0
+Assertion failed: stale context state
+```
+
+The trace summary now leaves out fields that rumur prints again unchanged, as it does for every scalarset field in each step, and a field is shown again after it was undefined.
+
+Not checked: the pipeline model keeps its spill-first queue without the rule, because its queue never holds more than a spill and a fill. The old spill-first order was not run again as a variant of the new model. The message model still has two response slots where the RTL has four landing entries.
+
 ## Size cut
 
 The pipeline model was first run with three contexts of three cells each. It found no error, but took 231 s (7,586,884 states), most of it in the liveness proof, which is too close to the five-minute limit. The three-context runs now use two cells per context, and three cells per context are checked at the two-context size instead.

@@ -133,7 +133,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `sequence_gaps` | Cells left out of frames and sequence jumps between frames. |
 | `r6_back_to_back` | Bursts of one new context after 20 us of idle links (R6). |
 | `r7_first_clock` | Single cells of new contexts, each arriving an eighth of a core clock later than the one before (R7). |
-| `r8_set_collision` | Five contexts of one tier-1 set, four on link A and one on link B, with at most two tier-2 accesses per cell (R8). |
+| `r8_set_collision` | Five contexts of one tier-1 set, four on link A and one on link B, with at most two tier-2 accesses per cell (R8). It also times operation entries where an operation waited at every slot start in between, prints their mean and worst spacing in core clocks and the number of prefetched ways evicted before use, and fails on a mean above five clocks. The timing is left out of the netlist and stand-in builds. |
 | `r4_port_map` | Remaps a busy source with frames queued, then sends again after its queue empties (R4). |
 | `r2_clock_stop` | Stops link A's clock in word 10 of a slot with its FIFO above 100 cells, for 10 us (R2). |
 | `r1_link_reset` | Resets link A by host command in mid-traffic (R1). |
