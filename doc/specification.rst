@@ -523,12 +523,16 @@ three cells. The models check ownership, data, order and deadlock. Each of
 four rules (the spacing of state reads, the tag read interlock, the single
 allocation stage and filling as a hit) was removed in turn, and each removal
 gave a counterexample, which is kept as a directed case in ``tests/cases``.
-With only two ways, the models reserve one free way for prefetches instead of
+The message model sends each tier-2 entry's fill before its spill and sends
+no read in the step after a write, as the core does. Two more variants, a
+read right after a write and a fill that passes an earlier entry's spill,
+each give a counterexample as well. With only two ways, the models reserve one free way for prefetches instead of
 two, and they also reach the stall.
 
 The models leave out the second link and the alternation between links, sets
 of four ways, lookahead depths above two, the frame rules, resets and tier-2
-initialization. The results and state counts are in the run record Context
+initialization. The pipeline model still sends the spill first and has no
+read-after-write rule. The results and state counts are in the run record Context
 tier model check.
 
 Partial frames and timeout
