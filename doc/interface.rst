@@ -452,8 +452,11 @@ and POST further records follow it before capture stops with TRACE_STATUS[0]
 set. With a POST of zero, capture stops after the firing record. If the
 firing record is dropped from a full queue, the flag passes to the loss marker
 that counts it: TRACE_STATUS[16] is set, the row is the marker's, and the
-POST count starts after the marker. Loss markers are made at the ring write
-and are compared there, so a loss marker can fire a trigger as well.
+POST count starts after the marker. If TRACE_CONTROL[0] is cleared while the
+firing record waits in its queue, the record is discarded and the flag passes
+to the next record written in the same way: TRACE_STATUS[16] is set and the
+row is that record's. Loss markers are made at the ring write and are
+compared there, so a loss marker can fire a trigger as well.
 
 With TRACE_CONTROL[4] (sequence mode) clear, the first match of either
 enabled trigger fires, and TRACE_STATUS[14] or [15] shows which one. Later

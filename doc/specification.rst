@@ -517,6 +517,109 @@ on inputs a clock old. It keeps at most one read in flight beyond the bytes it
 knows, and a reply byte on the bus until it knows the byte was taken, so it
 never reads a byte of the next command and never sends a reply byte twice.
 
+Trace capture
+-------------
+
+Nine units offer trace records: the cell buffer, tier 2, egress lanes 0 and
+1, egress ECC, the port quota check, the MAC sent reports and one per link.
+Each has a capture queue of two records, and a record is stamped as it enters
+it. In every clock the ring takes one record, a loss marker first if records
+were dropped, otherwise the next queue in round robin. The ring is one
+``fic_ram_1r1w`` of 2,048 x 72 bits. The registers and the record format are
+in the Interface document, sections Registers and Trace records.
+
+Trigger compare
+~~~~~~~~~~~~~~~
+
+The unit outputs arrive late in the core clock. The egress records, for
+example, come from the ECC decode and the source list read, and the path from
+a record to its queue enable is already the longest core path. The trace unit
+therefore compares no record in the clock of its offer. It copies record
+bits [47:16] of every offer into an offer register, with three bits beside
+them: whether the ring would write the record (``TRACE_CONTROL[0]`` set, no
+clear written, no sweep running, capture not stopped), whether the record
+went to the first or the second entry of its queue, and whether it was
+dropped because the queue was full. The unit outputs drive only the data
+inputs of these flip-flops.
+
+In the next clock, the decision clock, both triggers compare the nine copies
+and decide in this order:
+
+#. the records offered in the clock before, lowest queue number first
+#. the loss marker written in this clock, if any
+
+A loss marker is therefore compared in the clock in which it is written, and
+ahead of a record offered in the same clock. Its compared fields are constant
+(event ``NONE``, detail ``F``, context and slot zero), so its match needs
+only the trigger registers.
+
+With sequence mode clear, the first match of an enabled trigger fires, and
+trigger 0 is taken when a record matches both. With sequence mode set, the
+first trigger 0 match arms trigger 1 and nothing fires. An armed trigger 1
+fires on the first match that was compared in a later clock than the arming
+record. Because the offers of one clock are decided together, a trigger 1
+match offered in the arming clock never sees the arming. A marker that arms
+sets a bit for one clock that holds off the offers of its own clock. Once
+trigger 1 is armed, a record that matches both triggers fires trigger 1,
+because trigger 0 has nothing more to do.
+
+``TRACE_STATUS[14]`` and ``[15]`` are set at the end of the decision clock,
+which is two clocks after the offer. The sequence mode in force is copied
+from ``TRACE_CONTROL[4]`` in the clock of each clear (zero after a core
+reset), so a write of the bit alone changes nothing until the next clear.
+
+Firing flag and row
+~~~~~~~~~~~~~~~~~~~
+
+After a firing, later matches are ignored until the next clear, so at most one
+firing flag exists at a time. Every queue entry has a flag bit that moves
+with its record. In the decision clock the flag goes to the firing record
+where it now is:
+
+==================================================  ==========================================
+Firing record in the decision clock                 Flag
+==================================================  ==========================================
+In its queue                                        Set on its entry
+Leaving its queue in this clock                     Taken by the record as it is written
+Dropped in the clock of its offer                   Taken by the loss marker written in this
+                                                    clock, which counts the dropped record
+The loss marker itself                              Taken by the marker as it is written
+==================================================  ==========================================
+
+A drop always makes the next ring write a loss marker, so the marker written
+in the decision clock is the one that counts the firing record.
+
+When a record or marker with the flag is written, its row is kept, and in
+the next clock it goes to ``TRACE_STATUS[27:17]``, ``TRACE_STATUS[16]`` is
+set if the flag came from a dropped record, and the ``POST`` value of the
+trigger that fired loads the post count. A write in that clock already counts.
+Each later write counts down, and the write that reaches zero sets the
+stopped bit. With a ``POST`` of zero, capture is held in the clock after the
+firing write and the stopped bit is set then, so the firing record is the
+last one written. Starting the count a clock late keeps the compare and the
+flag routing off the enables of the count, the row and the stopped bit. Once
+the stopped bit is set, you find the firing record at the row in
+``TRACE_STATUS[27:17]`` and the ``POST`` records after it up to the write
+index.
+
+If ``TRACE_CONTROL[0]`` is cleared after the decision and before the flagged
+record is written, the record leaves its queue without being written. The
+flag is then held and taken by the next record that the ring writes, with
+``TRACE_STATUS[16]`` set, so a firing always ends in a stop.
+
+A clear, by a ``TRACE_CONTROL[1]`` write or by the sweep after a core reset,
+clears the flags, the held flag, the arming, the matched bits, the post count
+and the row. A decision in the clock of the clear is overridden by it.
+
+Timing
+~~~~~~
+
+The compare paths start at the offer register and the trigger registers,
+both inside the trace unit. The longest runs through the 32-bit masked
+compare, the lowest-queue pick over nine queues and the flag routing into the
+firing write register, the held flag and the queue flags. The offer register
+takes 9 x 35 flip-flops and the queue flags 18.
+
 Clocks
 ------
 

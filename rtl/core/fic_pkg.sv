@@ -263,7 +263,7 @@ package fic_pkg;
   localparam logic [11:0] REG_TRIGGER0_MATCH   = 12'h320;
   localparam logic [11:0] REG_TRIGGER0_MASK    = 12'h324;
   localparam logic [11:0] REG_TRIGGER0_POST    = 12'h328;
-  localparam logic [11:0] REG_TRIGGER1_MATCH   = 12'h330;  // reserved for the second trigger
+  localparam logic [11:0] REG_TRIGGER1_MATCH   = 12'h330;
   localparam logic [11:0] REG_TRIGGER1_MASK    = 12'h334;
   localparam logic [11:0] REG_TRIGGER1_POST    = 12'h338;
   localparam logic [11:0] SHELL_REG_BASE       = 12'h800;

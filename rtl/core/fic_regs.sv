@@ -40,13 +40,17 @@ module fic_regs
   // trace control
   output logic                          trace_capture_enable,
   output logic                          trace_clear,
-  output logic                          trace_trigger_enable,
-  output logic [31:0]                   trace_trigger_match,
-  output logic [31:0]                   trace_trigger_mask,
-  output logic [10:0]                   trace_trigger_post,
+  output logic [1:0]                    trace_trigger_enable,
+  output logic                          trace_sequence_mode,
+  output logic [1:0][31:0]              trace_trigger_match,
+  output logic [1:0][31:0]              trace_trigger_mask,
+  output logic [1:0][10:0]              trace_trigger_post,
   input  logic                          trace_stopped,
   input  logic [10:0]                   trace_write_index,
   input  logic                          trace_wrapped,
+  input  logic [1:0]                    trace_trigger_matched,
+  input  logic                          trace_firing_lost,
+  input  logic [10:0]                   trace_firing_row,
   output logic                          trace_read_request,
   output logic [10:0]                   trace_read_index,
   input  logic                          trace_read_done,
@@ -150,7 +154,8 @@ module fic_regs
       map_request_source   <= '0;
       quota                <= {PORTS{QUOTA_DEFAULT}};
       trace_capture_enable <= 1'b0;
-      trace_trigger_enable <= 1'b0;
+      trace_trigger_enable <= '0;
+      trace_sequence_mode  <= 1'b0;
       trace_clear          <= 1'b0;
       trace_trigger_match  <= '0;
       trace_trigger_mask   <= '0;
@@ -178,15 +183,19 @@ module fic_regs
           REG_TRACE_CONTROL: begin
             trace_capture_enable <= request_data[0];
             trace_clear          <= request_data[1];
-            trace_trigger_enable <= request_data[2];
+            trace_trigger_enable <= request_data[3:2];
+            trace_sequence_mode  <= request_data[4];
           end
           REG_TRACE_INDEX: begin
             trace_read_index   <= request_data[10:0];
             trace_read_request <= 1'b1;
           end
-          REG_TRIGGER0_MATCH: trace_trigger_match <= request_data;
-          REG_TRIGGER0_MASK:  trace_trigger_mask  <= request_data;
-          REG_TRIGGER0_POST:  trace_trigger_post  <= (request_data > 32'd2047) ? 11'd2047 : request_data[10:0];
+          REG_TRIGGER0_MATCH: trace_trigger_match[0] <= request_data;
+          REG_TRIGGER0_MASK:  trace_trigger_mask[0]  <= request_data;
+          REG_TRIGGER0_POST:  trace_trigger_post[0]  <= (request_data > 32'd2047) ? 11'd2047 : request_data[10:0];
+          REG_TRIGGER1_MATCH: trace_trigger_match[1] <= request_data;
+          REG_TRIGGER1_MASK:  trace_trigger_mask[1]  <= request_data;
+          REG_TRIGGER1_POST:  trace_trigger_post[1]  <= (request_data > 32'd2047) ? 11'd2047 : request_data[10:0];
           default: ;
         endcase
 
@@ -232,15 +241,19 @@ module fic_regs
       REG_STATUS:         read_value = {27'b0, core_ready, lost_sticky, link_in_service};
       REG_TIMEOUT:        read_value = {24'b0, timeout_ticks};
       REG_MAP_INDEX:      read_value = {19'b0, map_request_source};
-      REG_TRACE_CONTROL:  read_value = {29'b0, trace_trigger_enable, 1'b0, trace_capture_enable};
-      REG_TRACE_STATUS:   read_value = {18'b0, trace_wrapped, 1'b0, trace_write_index, trace_stopped};
+      REG_TRACE_CONTROL:  read_value = {27'b0, trace_sequence_mode, trace_trigger_enable, 1'b0, trace_capture_enable};
+      REG_TRACE_STATUS:   read_value = {4'b0, trace_firing_row, trace_firing_lost, trace_trigger_matched,
+                                        trace_wrapped, 1'b0, trace_write_index, trace_stopped};
       REG_TRACE_INDEX:    read_value = {21'b0, trace_read_index};
       REG_TRACE_DATA0:    read_value = trace_read_data[31:0];
       REG_TRACE_DATA1:    read_value = trace_read_data[63:32];
       REG_TRACE_DATA2:    read_value = {24'b0, trace_read_data[71:64]};
-      REG_TRIGGER0_MATCH: read_value = trace_trigger_match;
-      REG_TRIGGER0_MASK:  read_value = trace_trigger_mask;
-      REG_TRIGGER0_POST:  read_value = {21'b0, trace_trigger_post};
+      REG_TRIGGER0_MATCH: read_value = trace_trigger_match[0];
+      REG_TRIGGER0_MASK:  read_value = trace_trigger_mask[0];
+      REG_TRIGGER0_POST:  read_value = {21'b0, trace_trigger_post[0]};
+      REG_TRIGGER1_MATCH: read_value = trace_trigger_match[1];
+      REG_TRIGGER1_MASK:  read_value = trace_trigger_mask[1];
+      REG_TRIGGER1_POST:  read_value = {21'b0, trace_trigger_post[1]};
       default: begin
         if (is_counter)   read_value = counter[counter_index];
         if (is_quota)     read_value = {20'b0, quota[port_index]};

@@ -15,13 +15,17 @@ module fic_trace
   // control and status
   input  logic                         capture_enable,
   input  logic                         clear,
-  input  logic                         trigger_enable,
-  input  logic [31:0]                  trigger_match,
-  input  logic [31:0]                  trigger_mask,
-  input  logic [10:0]                  trigger_post,
+  input  logic [1:0]                   trigger_enable,
+  input  logic                         sequence_mode,
+  input  logic [1:0][31:0]             trigger_match,
+  input  logic [1:0][31:0]             trigger_mask,
+  input  logic [1:0][10:0]             trigger_post,
   output logic                         stopped,
   output logic [10:0]                  write_index,
   output logic                         wrapped,
+  output logic [1:0]                   trigger_matched,
+  output logic                         firing_lost,
+  output logic [10:0]                  firing_row,
 
   // host read
   input  logic                         read_request,
@@ -151,18 +155,211 @@ module fic_trace
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Ring, trigger and stop
+  logic clearing;
+  logic stop_pending;
+  logic capture;
 
-  logic        clearing;
-  logic        triggered;
+  assign capture = write_valid && capture_enable && !stopped && !stop_pending && !clearing;
+
+  // ---------------------------------------------------------------------
+  // Offers of the last clock, compared against both triggers
+
+  // A record is compared only if the ring would write it. The compare runs a clock after the
+  // offer on a registered copy, because the unit outputs arrive late in the clock.
+  logic                    compare_enable;
+  logic [INPUTS-1:0]       offer_valid;
+  logic [INPUTS-1:0]       offer_dropped;
+  logic [INPUTS-1:0]       offer_second;
+  logic [31:0]             offer_fields [INPUTS];
+
+  assign compare_enable = capture_enable && !clear && !clearing && !stopped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid   <= '0;
+      offer_dropped <= '0;
+      offer_second  <= '0;
+    end else begin
+      offer_valid   <= record_valid & {INPUTS{compare_enable}};
+      offer_dropped <= overflow;
+      for (int i = 0; i < INPUTS; i++)
+        offer_second[i] <= take[i] ? held_valid[1][i] : held_valid[0][i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INPUTS; i++) offer_fields[i] <= record[i][47:16];
+  end
+
+  logic [INPUTS-1:0] offer_hit [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < INPUTS; i++)
+        offer_hit[k][i] = offer_valid[i] && trigger_enable[k]
+                          && ((offer_fields[i] ^ trigger_match[k]) & trigger_mask[k]) == '0;
+  end
+
+  // ---------------------------------------------------------------------
+  // Firing and arming
+
+  // Loss markers have constant compared fields, so their match needs no record.
+  localparam logic [31:0] LOSS_FIELDS = {EVENT_NONE, DETAIL_LOST, 24'b0};
+
+  logic              sequence_active;
+  logic              armed;
+  logic              armed_by_marker;
+  logic              fired;
+  logic              fired_trigger;
+  logic              firing_pending;
+  logic [INPUTS-1:0] held_flag [2];
+
+  logic [INPUTS-1:0] candidate;
+  logic [INPUTS-1:0] winner;
+  logic              fire_offer;
+  logic              winner_trigger;
+  logic              winner_dropped;
+  logic              winner_leaving;
+  logic              arm_offer;
+  logic              marker_write;
+  logic [1:0]        marker_hit;
+  logic              fire_marker;
+  logic              arm_marker;
+  logic              fire_now;
+  logic              fire_trigger_now;
+  logic              popped_flag;
+  logic              write_fire;
+  logic              write_fire_lost;
+
+  always_comb begin
+    // pick the offers that may fire
+    arm_offer = sequence_active && !armed && !fired && |offer_hit[0];
+    if (fired)
+      candidate = '0;
+    else if (sequence_active)
+      candidate = (armed && !armed_by_marker) ? offer_hit[1] : '0;
+    else
+      candidate = offer_hit[0] | offer_hit[1];
+
+    // lowest queue number wins
+    winner = '0;
+    for (int i = INPUTS - 1; i >= 0; i--)
+      if (candidate[i]) begin
+        winner    = '0;
+        winner[i] = 1'b1;
+      end
+    fire_offer     = |candidate;
+    winner_trigger = sequence_active || !(|(winner & offer_hit[0]));
+    winner_dropped = |(winner & offer_dropped);
+    winner_leaving = |(winner & ~offer_dropped & ~offer_second & take);
+
+    // Compare a loss marker as it is written, after the offers of the clock before.
+    marker_write = write_loss && capture && !clear;
+    for (int k = 0; k < 2; k++)
+      marker_hit[k] = trigger_enable[k] && ((LOSS_FIELDS ^ trigger_match[k]) & trigger_mask[k]) == '0;
+    fire_marker = 1'b0;
+    arm_marker  = 1'b0;
+    if (marker_write && !fired && !fire_offer) begin
+      if (!sequence_active)
+        fire_marker = |marker_hit;
+      else if (armed || arm_offer)
+        fire_marker = marker_hit[1];
+      else
+        arm_marker = marker_hit[0];
+    end
+
+    fire_now         = fire_offer || fire_marker;
+    fire_trigger_now = fire_offer ? winner_trigger : (sequence_active || !marker_hit[0]);
+
+    // The firing flag of the record leaving its queue, or of the marker, this clock. A marker
+    // takes the flag of a firing record dropped from its full queue in the clock before.
+    if (write_loss)
+      popped_flag = fire_marker || (fire_offer && winner_dropped);
+    else
+      popped_flag = pick_valid && (held_flag[0][pick] || (fire_offer && winner_leaving));
+
+    // A flag whose record is not written passes to the next record written.
+    write_fire      = capture && (popped_flag || firing_pending);
+    write_fire_lost = firing_pending || (write_loss && !fire_marker);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_flag[0]    <= '0;
+      held_flag[1]    <= '0;
+      firing_pending  <= 1'b0;
+      sequence_active <= 1'b0;
+      armed           <= 1'b0;
+      armed_by_marker <= 1'b0;
+      fired           <= 1'b0;
+      fired_trigger   <= 1'b0;
+      trigger_matched <= '0;
+    end else if (clear) begin
+      held_flag[0]    <= '0;
+      held_flag[1]    <= '0;
+      firing_pending  <= 1'b0;
+      sequence_active <= sequence_mode;
+      armed           <= 1'b0;
+      armed_by_marker <= 1'b0;
+      fired           <= 1'b0;
+      trigger_matched <= '0;
+    end else begin
+      // move the flags with their records
+      for (int i = 0; i < INPUTS; i++) begin
+        held_flag[0][i] <= take[i] ? held_flag[1][i] : held_flag[0][i];
+        held_flag[1][i] <= take[i] ? 1'b0 : held_flag[1][i];
+        if (winner[i] && fire_offer && !winner_dropped) begin
+          if (offer_second[i] && take[i]) held_flag[0][i] <= 1'b1;
+          else if (offer_second[i])       held_flag[1][i] <= 1'b1;
+          else if (!take[i])              held_flag[0][i] <= 1'b1;
+        end
+      end
+
+      if (write_fire)
+        firing_pending <= 1'b0;
+      else if (popped_flag)
+        firing_pending <= 1'b1;
+
+      armed_by_marker <= arm_marker;
+      if (arm_offer || arm_marker) begin
+        armed              <= 1'b1;
+        trigger_matched[0] <= 1'b1;
+      end
+      if (fire_now) begin
+        fired                            <= 1'b1;
+        fired_trigger                    <= fire_trigger_now;
+        trigger_matched[fire_trigger_now] <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Ring and stop
+
+  // Start the POST count a clock after the firing write, to keep the compare and the flag
+  // routing off the count and status enables. A POST of zero holds capture in that clock.
+  logic        fire_written;
+  logic        fire_written_lost;
+  logic [10:0] fire_written_row;
+  logic [10:0] post_start;
+  logic        counting;
   logic [10:0] post_left;
   logic [10:0] clear_index;
-  logic        capture;
-  logic        hit;
 
-  assign capture = write_valid && capture_enable && !stopped && !clearing;
-  assign hit     = ((write_record[47:16] ^ trigger_match) & trigger_mask) == '0;
+  assign post_start   = trigger_post[fired_trigger];
+  assign stop_pending = fire_written && post_start == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fire_written      <= 1'b0;
+      fire_written_lost <= 1'b0;
+      fire_written_row  <= '0;
+    end else begin
+      fire_written      <= write_fire && !clear;
+      fire_written_lost <= write_fire_lost;
+      fire_written_row  <= write_index;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,30 +368,39 @@ module fic_trace
       write_index <= '0;
       wrapped     <= 1'b0;
       stopped     <= 1'b0;
-      triggered   <= 1'b0;
+      counting    <= 1'b0;
       post_left   <= '0;
+      firing_lost <= 1'b0;
+      firing_row  <= '0;
     end else if (clear) begin
       clearing    <= 1'b1;
       clear_index <= '0;
       write_index <= '0;
       wrapped     <= 1'b0;
       stopped     <= 1'b0;
-      triggered   <= 1'b0;
+      counting    <= 1'b0;
+      post_left   <= '0;
+      firing_lost <= 1'b0;
+      firing_row  <= '0;
     end else if (clearing) begin
       clear_index <= clear_index + 1'b1;
       if (&clear_index) clearing <= 1'b0;
-    end else if (capture) begin
-      write_index <= write_index + 1'b1;
-      if (&write_index) wrapped <= 1'b1;
+    end else begin
+      if (capture) begin
+        write_index <= write_index + 1'b1;
+        if (&write_index) wrapped <= 1'b1;
+      end
 
-      // stop after the trigger record and POST more
-      if (triggered) begin
+      // stop after the firing record and POST more
+      if (fire_written) begin
+        counting    <= 1'b1;
+        firing_lost <= fire_written_lost;
+        firing_row  <= fire_written_row;
+        post_left   <= post_start - 11'(capture);
+        if (post_start == '0 || (post_start == 11'd1 && capture)) stopped <= 1'b1;
+      end else if (counting && capture) begin
         post_left <= post_left - 1'b1;
         if (post_left == 11'd1) stopped <= 1'b1;
-      end else if (trigger_enable && hit) begin
-        triggered <= 1'b1;
-        post_left <= trigger_post;
-        if (trigger_post == '0) stopped <= 1'b1;
       end
     end
   end

@@ -53,13 +53,17 @@ module tb_control;
 
   logic        trace_capture_enable;
   logic        trace_clear;
-  logic        trace_trigger_enable;
-  logic [31:0] trace_trigger_match;
-  logic [31:0] trace_trigger_mask;
-  logic [10:0] trace_trigger_post;
+  logic [1:0]       trace_trigger_enable;
+  logic             trace_sequence_mode;
+  logic [1:0][31:0] trace_trigger_match;
+  logic [1:0][31:0] trace_trigger_mask;
+  logic [1:0][10:0] trace_trigger_post;
   logic        trace_stopped;
   logic [10:0] trace_write_index;
   logic        trace_wrapped;
+  logic [1:0]  trace_trigger_matched;
+  logic        trace_firing_lost;
+  logic [10:0] trace_firing_row;
   logic        trace_read_request;
   logic [10:0] trace_read_index;
   logic        trace_read_done;
@@ -91,9 +95,10 @@ module tb_control;
     .map_request_valid, .map_request_write, .map_request_source, .map_request_entry,
     .map_response_valid, .map_response_data,
     .count_increment,
-    .trace_capture_enable, .trace_clear, .trace_trigger_enable,
+    .trace_capture_enable, .trace_clear, .trace_trigger_enable, .trace_sequence_mode,
     .trace_trigger_match, .trace_trigger_mask, .trace_trigger_post,
     .trace_stopped, .trace_write_index, .trace_wrapped,
+    .trace_trigger_matched, .trace_firing_lost, .trace_firing_row,
     .trace_read_request, .trace_read_index, .trace_read_done, .trace_read_data
   );
 
@@ -103,12 +108,16 @@ module tb_control;
     .capture_enable  (trace_capture_enable),
     .clear           (trace_clear),
     .trigger_enable  (trace_trigger_enable),
+    .sequence_mode   (trace_sequence_mode),
     .trigger_match   (trace_trigger_match),
     .trigger_mask    (trace_trigger_mask),
     .trigger_post    (trace_trigger_post),
     .stopped         (trace_stopped),
     .write_index     (trace_write_index),
     .wrapped         (trace_wrapped),
+    .trigger_matched (trace_trigger_matched),
+    .firing_lost     (trace_firing_lost),
+    .firing_row      (trace_firing_row),
     .read_request    (trace_read_request),
     .read_index      (trace_read_index),
     .read_done       (trace_read_done),
