@@ -199,23 +199,23 @@ are both low (to the host). Every host pin is registered in its I/O cell, so
 the host bridge sees ``RXF#``, ``TXE#`` and the data one clock after the edge
 that sampled them and sets each output a clock ahead.
 
-=========  ======================================================================
-Pin        Behavior
-=========  ======================================================================
-``OE#``    Goes low one clock after the bridge is idle and sees ``RXF#`` low,
-           at least one clock before the first ``RD#``. It stays low until every
-           byte of the command has been taken, and then goes high.
-``RD#``    Low at an edge only while the command needs more bytes than the one
-           that the edge before may have taken. The first byte of a command is
-           read alone, because it gives the length, so ``RD#`` goes high for at
-           least one clock after it. No byte of the next command is read before
-           the reply has been sent.
-``D[7:0]`` Driven by the FPGA from one clock after ``OE#`` goes high until the
-           clock after the last reply byte is taken, and released otherwise.
-``WR#``    Low at most every other clock. A reply byte stays on the bus until
-           ``TXE#`` shows that it was taken, and the next byte follows.
-``SIWU#``  Held high.
-=========  ======================================================================
+==========  ======================================================================
+Pin         Behavior
+==========  ======================================================================
+``OE#``     Goes low one clock after the bridge is idle and sees ``RXF#`` low,
+            at least one clock before the first ``RD#``. It stays low until every
+            byte of the command has been taken, and then goes high.
+``RD#``     Low at an edge only while the command needs more bytes than the one
+            that the edge before may have taken. The first byte of a command is
+            read alone, because it gives the length, so ``RD#`` goes high for at
+            least one clock after it. No byte of the next command is read before
+            the reply has been sent.
+``D[7:0]``  Driven by the FPGA from one clock after ``OE#`` goes high until the
+            clock after the last reply byte is taken, and released otherwise.
+``WR#``     Low at most every other clock. A reply byte stays on the bus until
+            ``TXE#`` shows that it was taken, and the next byte follows.
+``SIWU#``   Held high.
+==========  ======================================================================
 
 Core ports
 ----------
