@@ -27,7 +27,7 @@ UNITS = [
     ("Trace capture and triggers", 1, 3500, 16,
      ["fic_top.core.u_trace"]),
     ("Host bridge and registers", 1, 2500, 2,
-     ["fic_top.host", "fic_top.shell_registers", "fic_top.core.u_regs"]),
+     ["fic_top.host", "fic_top.shell_registers", "fic_top.core.u_regs", "fic_top.core.u_drop_counters"]),
 ]
 
 # Logic outside the estimate table
