@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed by working concrete cases through it step by step, and
-the cases S1 to S5 came from a later reading of the plan.
+the cases S1 to S5 came from a later reading of the plan. The second
+release's plan (the second trace trigger and the per-priority drop counters)
+and the tier-2 request order were reviewed the same way, which gave D1 to D6
+and the case T1 that held.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +220,82 @@ the cases S1 to S5 came from a later reading of the plan.
        phases. ``make test-top-full``: r1_link_reset, r2_clock_stop and
        core_reset, where the emulator model flags a count word before its
        acknowledge.
+   * - D1
+     - A trigger compared as records were offered fired on records that the
+       ring never holds and never on loss markers. With TRIGGER0 on the cell
+       records of one context and POST 16, a match during the 2,048-clock
+       clear sweep fired and was discarded, and the ring stopped 16 records
+       after the sweep without the firing record.
+     - serious
+     - A record is compared only while the ring would write it. A firing
+       flag travels with it through the capture queue, and the POST count
+       and the status row start when it is written, or at the loss marker
+       that counts it (TRACE_STATUS[16]). Loss markers are compared at the
+       ring write, and trigger 0 is taken first when both match.
+     - ``make test-top-full``: trace_sweep_match (a match in the sweep and
+       with capture off fires nothing), trace_lost_trigger (the firing record
+       lost to a full queue, the stop at the marker's row, a trigger on loss
+       markers), trace_trigger1 and trace_sequence.
+   * - D2
+     - A backlog after an Ethernet outage carrying uncorrectable rows, with a
+       link restarting on 682 open frames, raises one drop event per clock
+       for about 2,728 clocks. The drop-event merge then had no slot for the
+       host, so the queues overflowed or a host read waited far past the
+       register port's 8 clocks.
+     - serious
+     - A host access takes the first merge slot. A lane starts a last row
+       only while its drop queue has room, and the frame engine and quota
+       queues are sized from their bound of two events per operation. Every
+       queue's bound and the 25-clock merge limit are checked in every run.
+     - ``make test-top-full``: counters_burst and counters_burst_56, with
+       host reads of the counters every few clocks and every reply timed at
+       the core's register port. ``make test-drop-counters``: every source
+       at its highest rate with host accesses.
+   * - D3
+     - With each bridge holding 100 priority-7 frames at an Ethernet reset,
+       port 0 later sent a priority-0 frame whose sent report was popped
+       before the pending flushed reports. Priority 7 then read 99 and
+       priority 0 read 1, while the per-reason sums still agreed, and the
+       FRAME_SENT record named the wrong source.
+     - serious
+     - Each bridge's sent and flushed reports are popped in the order the
+       bridge made them, and the per-bridge lists carry each frame's context.
+       FRAME_SENT and the Ethernet-reset DROP record name the frame's context.
+     - ``make test-top-full``: counter_ethernet_order, every per-priority
+       counter and every FRAME_SENT and egress DROP record exact.
+       ``make test-egress``: sent and flushed reports in the bridge's order.
+   * - D4
+     - A drop event raised before a host write to its counter could land
+       after the write, through its queue.
+     - minor
+     - Writes and events are ordered by their merge slot, and the interface
+       document gives the window in which the order is free.
+     - ``make test-top-full``: counter_write, a write during a drop burst.
+   * - D5
+     - A write of the sequence mode bit while trigger 0 had armed trigger 1
+       could leave capture with no trigger able to stop it.
+     - minor
+     - A write of ``TRACE_CONTROL[4]`` takes effect at the next clear.
+     - ``make test-top-full``: trace_mode_write, trace_clear_armed.
+   * - D6
+     - Prefetched ways evicted before use cost five clocks per operation
+       under the read-after-write rule of tier 2, not four.
+     - minor
+     - Intake falls to 10 M operations per second with nothing dropped, and
+       the partial-frame bound in the specification counts five clocks per
+       retire (9.654 ms).
+     - ``make test-top-full``: r8_set_collision reports the core clocks per
+       operation and fails above five. No run so far has evicted a
+       prefetched way before use, so the five-clock case itself is not
+       reached.
+   * - T1
+     - The tier-2 order rule (no read in the clock after a write, fill before
+       spill) was checked at the all-miss rate, for a fill queued behind a
+       spill of its own context, and for the one-tier invariant.
+     - held
+     - None needed. At the all-miss rate the wait falls in an idle slot, and
+       a backlog drains at 93.75 M SRAM cycles per second against 105 M.
+     - ``make rates``: rate_all_miss. ``make test-top-full``:
+       spill_refill_race. ``make model``: the message model with the fill
+       first and the rule, and its two variants. The tier-2 macro model
+       stops on a read after a write in every run.
