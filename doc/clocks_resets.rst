@@ -197,12 +197,17 @@ time, on the small cases in ``tests/cases``.
 Resets
 ------
 
-Every reset is asserted asynchronously and released synchronously to the
-clock of the flops it resets. Each synchronizer is a chain of two flops,
-which releases its reset on the second clock edge after its request ends.
-``fic_reset_control`` builds the domain resets from the ``reset_n`` pin, the
-two PLL lock outputs, two host commands and a monitor of the host clock. The
-link domains take their resets inside each receiver.
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously to the clock of the flops it resets. Each synchronizer is a
+chain of two flops, which releases its reset on the second clock edge after
+its request ends. ``fic_reset_control`` builds the domain resets from the
+``reset_n`` pin, the two PLL lock outputs, two host commands and a monitor of
+the host clock. The link domains take their resets inside each receiver.
+
+A domain reset may assert at once only on the flops of its own clock. Where
+the reset of one domain must act on logic of another clock, that logic takes
+it on its own clock, from a synchronizer or from a core-clock request, as
+listed under Reset crossings below.
 
 .. list-table::
    :header-rows: 1
@@ -229,25 +234,34 @@ link domains take their resets inside each receiver.
        ``sram_clock`` edge inside the sequencer
      - the SRAM wrapper, its slot count and its I/O registers
    * - Link A, B (``fic_link_fabric``)
-     - ``core_rst_n``, or ``link_hold_reset`` from ``fic_link_supervisor``
+     - ``link_hold_reset`` from ``fic_link_supervisor``, which is high
+       through every core reset
      - 2 link clock edges after the request ends
      - alignment, word decode and the credit sender
    * - Link counts A, B (``fic_link_fabric``)
-     - ``core_rst_n`` only
-     - 2 link clock edges
-     - the link FIFO write pointer, the clock toggle, and the CRC drop and
-       lost cell counts
+     - a core reset, through a request that holds until the link clock has
+       taken it
+     - 2 link clock edges after the request ends
+     - the link FIFO write pointer, and the CRC drop, lost cell and open slot
+       counts
    * - ``ethernet_rst_n`` (``fic_reset_control``)
      - ``reset_n`` pin, egress PLL ``LOCK`` low, a write of 1 to
        ``SHELL_CONTROL[1]``
-     - 2 ``ethernet_clk`` edges, then 2 more for each MAC and 2
-       ``core_clk`` edges for each bridge write side (``fic_egress_bridge``)
-     - the egress bridges and the MACs
+     - 2 ``ethernet_clk`` edges, then 2 more for each MAC
+     - the MACs and the read sides of the egress bridges
+   * - ``ethernet_write_rst_n`` (``fic_reset_control``)
+     - the core-clock request of ``ethernet_rst_n``
+     - 1 ``core_clk`` edge after the core clock sees ``ethernet_rst_n``
+       released
+     - the write sides of the egress bridges
    * - ``host_rst_n`` (``fic_reset_control``)
      - ``reset_n`` pin, host clock lost
      - 2 ``host_clk`` edges, then 2 more in ``fic_host_bridge``
-     - the host side of the host bridge, and with it the core side of its
-       handshake
+     - the host side of the host bridge
+   * - ``host_handshake_rst_n`` (``fic_reset_control``)
+     - ``reset_n`` pin, host clock lost
+     - the ``core_clk`` edge at which the loss ends
+     - the core side of the host bridge handshake
 
 A core PLL lock loss can leave ``core_clk`` stopped or off frequency. The
 core reset is therefore asserted at once, and it is released two core clocks
@@ -288,45 +302,77 @@ It releases the link only when all of these hold in one core clock:
 * the link FIFO has been empty for 8 core clocks
 * the receiver reports no fault
 
-The receiver's reset request is ``core_rst_n && !link_hold_reset``, taken
-straight into the link clock synchronizer (``fic_link_reset_sync``). Its
-chain holds the reset active high, so its last flop drives the reset pins
-with no inverter and can be placed among its loads. The FIFO write pointer,
-the toggle and the Gray counts have a second synchronizer on ``core_rst_n``
-alone, so the cells already committed to the FIFO and the counts survive a
-link reset.
+Both link resets are chains of two link-clock flops (``fic_link_reset_sync``)
+that take their request from a core flop on their data input, so a running
+link clock sees each reset assert and release on its own edges. The chain
+holds the reset active high, so its last flop drives the reset pins with no
+inverter and can be placed among its loads. The receiver chain takes
+``hold_request``, a copy of ``link_hold_reset`` one core clock later. The
+count chain takes ``count_reset_request``, which a core reset sets and which
+is cleared when the core sees the chain in reset. The FIFO write pointer and
+the counts therefore survive a link reset. Both requests and both chains start
+set at configuration, because a link clock can run before the first core edge
+applies the core reset to the supervisor.
+
+A stopped link clock cannot take a request. When the core has seen the
+synchronized toggle unchanged for 4 core clocks, it sets a chain directly
+through its asynchronous set (``hold_stopped``, ``count_stopped``), which no
+link register can see, because no link edge comes. The set is released once
+the toggle moves again, and by then the chain holds the request from its
+data input. The toggle itself has no reset, so it shows the clock's return
+while the rest of the link is held.
+
+After a core reset the link FIFO offers no beat, and ``CRC_DROPS`` and
+``LOST_CELLS`` read zero, until the core has seen the count chain enter and
+leave reset (``counts_ready``). A link whose clock was stopped through the
+core reset still holds the write count of before the reset, and the core
+would otherwise read cells that it had already taken.
 
 Ethernet reset
 ~~~~~~~~~~~~~~
 
+The reset is requested by a core-clock flop (``ethernet_request_n``) and
+asserted at once through the Ethernet clock synchronizer. The request holds
+until the core clock has seen ``ethernet_rst_n`` asserted through its own
+synchronizer (``ethernet_reset_status_sync``), so the Ethernet reset always
+lasts two core clocks or more, however short its cause. From the core edge
+of the request until that synchronizer sees the release,
+``ethernet_write_rst_n`` holds the bridges' write sides in reset. No
+Ethernet reset edge therefore reaches a core-clock register, and the write
+sides are reset at the same core edge as the request, before the read
+pointers and counts that they synchronize can change.
+
 The egress PLL lock is synchronized to ``core_clk``, and any loss, however
-short, is counted out for 8 core clocks before ``ethernet_rst_n`` is
-asserted, about 11 core clocks (220 ns) after the loss in all. The delay lets
-the count of a frame that has just left reach the bridge's core side, so the
-frame is reported as sent and not as discarded. A MAC counts a frame in the
-first clock of its gap, when the output registers take the last FCS byte. A
-lock loss stops ``ethernet_clk`` at once, so a frame that it cuts inside its
-FCS is reported as discarded, as any other frame cut on the wire. The filter runs on
-``core_clk``, so the reset is asserted at once when the core PLL is unlocked
-as well. ``fic_reset_control`` holds the reset from power-up until the
-egress PLL is first seen locked.
+short, is counted out for 8 core clocks before the request is set, about 12
+core clocks (240 ns) after the loss in all. The delay lets the count of a
+frame that has just left reach the bridge's core side, so the frame is
+reported as sent and not as discarded. A MAC counts a frame in the first
+clock of its gap, when the output registers take the last FCS byte. A lock
+loss stops ``ethernet_clk`` at once, so a frame that it cuts inside its FCS
+is reported as discarded, as any other frame cut on the wire. The filter runs
+on ``core_clk``, so when both PLLs are unlocked the request is set at once
+through the asynchronous reset of ``ethernet_request_n``, and it is held
+until the core clock runs again and has seen the domain in reset.
+``fic_reset_control`` holds the request from power-up until the egress PLL is
+first seen locked.
 
 A write of ``SHELL_CONTROL[1]`` first raises ``ethernet_hold``, which stops
-every MAC at its next frame boundary. The reset is asserted when all eight
+every MAC at its next frame boundary. The request is set when all eight
 MACs have reported idle for 8 core clocks in a row, or at the latest 1,024
 core clocks (20.5 us) after the write.
 
-Each bridge releases its write side two core clocks after ``ethernet_rst_n``
-and raises ``egress_ready`` two core clocks later (``ethernet_active``). Each
-MAC leaves reset two Ethernet clocks after the domain.
+Each MAC leaves reset two Ethernet clocks after the domain. The reset control
+releases ``ethernet_write_rst_n`` one core clock after its synchronizer sees
+the domain released, and each bridge raises ``egress_ready`` three core
+clocks later (``ethernet_active``), so every MAC is out of reset before a
+bridge takes a beat.
 
-The write side refuses every beat while it is in reset, from the core edge
-that follows the assertion of ``ethernet_rst_n``. The egress lane sees
-``egress_ready`` through the bridge's register and its own, so it can still
-offer beats at the first two core edges of the reset. Those beats are not
-written, and the lane drops the rest of the frame (reason bridge not ready).
-A frame whose last beat was among them is reported as discarded
-(``egress_frame_flushed``).
+The write side refuses every beat while it is in reset, from the first core
+edge after the request. The egress lane sees ``egress_ready`` through the
+bridge's register and its own, so it can still offer beats at the first two
+core edges of the reset. Those beats are not written, and the lane drops the
+rest of the frame (reason bridge not ready). A frame whose last beat was
+among them is reported as discarded (``egress_frame_flushed``).
 
 Host reset
 ~~~~~~~~~~
@@ -340,15 +386,99 @@ released without a synchronizer. A first edge that it misses can only delay
 the first change, which is harmless for a monitor.
 
 The core side of the host bridge handshake is reset by
-``host_rst_n && shell_rst_n`` through two ``core_clk`` flops, to avoid a
-stale request toggle. The bridge also keeps a synchronized copy of the core
-reset (``core_active``) to hold requests during a core reset.
+``host_handshake_rst_n``, a core-clock flop that is cleared by the shell
+reset and in the core clock that starts a loss, and set again in the core
+clock that ends it. The core side is therefore in reset before the host side
+can clear its request toggle, and neither side sees a stale toggle of the
+other. The bridge also keeps a synchronized copy of the core reset
+(``core_active``) to hold requests during a core reset.
 
 The core request (``reg_request_valid``) is cleared by ``core_rst_n`` as
 well, at once. A core PLL lock loss stops ``core_clk``, so a request raised
 in the last clock before the loss would otherwise still be asserted at the
 first edge after the clock returns, with the core in reset. The bridge
 answers that request with zero, as any request that a core reset cuts off.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+Every reset that acts on logic of another clock is listed below with its
+bound, the routed delay from its source register to its destination, which
+``make check-crossings`` measures (``scripts/crossings.txt``). A reset that
+asserts a destination chain at once is also followed through every chain
+stage it sets, and the check fails if it reaches a data pin of a register
+that it does not reset, other than the first stage of a listed synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 24 9 38
+
+   * - Source reset
+     - Destination clock
+     - Synchronizer
+     - Bound (ns)
+     - Destination during and after the reset
+   * - Ethernet request (``ethernet_request_n``)
+     - Ethernet
+     - ``ethernet_reset``, asserted at once
+     - 8.0
+     - MACs and bridge read sides reset, frames on the wire cut. Released
+       two Ethernet clocks after the request, then two more per MAC.
+   * - ``ethernet_rst_n``
+     - core
+     - ``ethernet_reset_status_sync``, two flops
+     - 20.0
+     - The request holds until the core sees the reset, and
+       ``ethernet_write_rst_n`` holds the write sides until it sees the
+       release. Ready returns three core clocks later.
+   * - Both PLLs unlocked (``LOCK``)
+     - core
+     - the asynchronous reset of ``ethernet_request_n``
+     - 20.0
+     - The Ethernet request is set at once and held until the core clock
+       runs and sees the domain in reset.
+   * - Host clock lost (``host_clock_lost``)
+     - host
+     - ``host_reset``, asserted at once
+     - 16.67
+     - Host side reset, the command in flight discarded. The core side is
+       reset from the same core edge by ``host_handshake_rst_n``, and both
+       start from idle toggles.
+   * - ``hold_request``, ``count_reset_request``
+     - link A, B
+     - ``link_reset``, ``link_core_reset``, two flops each
+     - 6.67
+     - Receiver, or FIFO write side and counts, reset on link clock edges.
+       Released two link clocks after the request ends.
+   * - Link count chain (``in_reset``)
+     - core
+     - ``count_reset_sync``, two flops
+     - 20.0
+     - The core clears the request when it sees the chain in reset, and
+       reads no link beat or count until it sees the release.
+   * - ``hold_stopped``, ``count_stopped``
+     - link A, B
+     - the asynchronous set of the link chains
+     - 6.67
+     - Set only while the link clock is seen stopped, then held from the
+       chain's data input when the clock returns.
+   * - Core PLL ``LOCK``
+     - core
+     - ``core_reset``, asserted at once
+     - 20.0
+     - The core domain's own reset (table above).
+   * - ``sram_rst_n``
+     - SRAM
+     - none, the clocks are synchronous
+     - 6.67
+     - Released one SRAM clock after the core (SRAM wrapper timing
+       document, section Crossings).
+
+The core reset does not reach the Ethernet or host clocks. It resets each
+bridge's view of the core (``core_active``) and the core side of the host
+bridge on the core clock, and frames committed to a bridge are still sent.
+No link reset reaches a core-clock register. The core sees the link status,
+the link counts and the FIFO write count only through their synchronizers.
 
 What each reset does alone
 --------------------------

@@ -794,3 +794,9 @@ Accesses during a domain reset
      - ``egress_ready`` is low, the bridge takes no beat, and the lane drops
        the frame it is moving (reason bridge not ready).
      - ``fic_egress_bridge``, ``fic_egress``
+   * - Link beats after a core reset
+     - The link FIFO offers no beat until its write side has taken the core
+       reset on the link clock, so a link whose clock is stopped offers none
+       until the clock returns. ``CRC_DROPS`` and ``LOST_CELLS`` read zero
+       until then.
+     - ``fic_link_fabric``

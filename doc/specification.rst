@@ -635,10 +635,15 @@ bound is a failure.
      - clock toggle, fault, in service, aligned
      - two flops
      - none
-   * - Core to link
-     - link reset request
-     - reset synchronizer
-     - none
+   * - Core to link, back
+     - link reset requests, count reset seen
+     - two flops on the receiving clock (Clock and reset plan, section Reset
+       crossings)
+     - one receiving clock
+   * - Ethernet to core
+     - Ethernet reset seen
+     - two flops
+     - 20 ns
    * - Core to SRAM and back
      - tier-2 requests and responses, core phase toggle
      - synchronous 1:3

@@ -132,8 +132,36 @@ $(CROSSINGS_PLANT)/synth.json: $(filter-out rtl/shell/link/fic_link_fifo.sv,$(CR
 $(CROSSINGS_PLANT)/clocks.py: $(CROSSINGS_OOC)/link/clocks.py
 	cp $< $@
 
-selftest-crossings: $(CROSSINGS_OOC)/link/routed.sdf $(CROSSINGS_PLANT)/routed.sdf
+# Two small designs for reset crossings: an X reset seen through a Y synchronizer must pass, and
+# an X reset asserted into a Y chain whose output gates Y data must fail on its reset tree
+CROSSINGS_RESET_TREE := $(CROSSINGS_OOC)/reset_tree
+
+$(CROSSINGS_RESET_TREE)/plant%/synth.json: tests/cases/crossings_reset_tree.sv
+	@mkdir -p $(@D)
+	@echo "selftest-crossings: synthesizing the reset tree case, plant $*"
+	yosys -q -l $(@D)/synth.log -p "read_slang -G PLANT=$* $< --top crossings_reset_tree; \
+	  synth_ecp5 -nowidelut -top crossings_reset_tree -json $@"
+
+$(CROSSINGS_RESET_TREE)/plant%/clocks.py:
+	@mkdir -p $(@D)
+	printf 'ctx.addClock("x_clk", 100)\nctx.addClock("y_clk", 50)\n' > $@
+
+selftest-crossings: $(CROSSINGS_OOC)/link/routed.sdf $(CROSSINGS_PLANT)/routed.sdf \
+    $(CROSSINGS_RESET_TREE)/plant0/routed.sdf $(CROSSINGS_RESET_TREE)/plant1/routed.sdf
 	@passed=0; failed=0; \
+	echo "selftest-crossings: reset seen through a synchronizer must pass"; \
+	if $(CROSSINGS_CHECK) --list tests/cases/crossings_reset_tree.txt --scope synchronized \
+	    --netlist $(CROSSINGS_RESET_TREE)/plant0/routed.json --sdf $(CROSSINGS_RESET_TREE)/plant0/routed.sdf \
+	    > $(CROSSINGS_OOC)/selftest.log 2>&1; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); grep -E "FAIL|cannot run" $(CROSSINGS_OOC)/selftest.log | cut -c1-240; fi; \
+	echo "selftest-crossings: reset asserted into another clock's data must fail"; \
+	$(CROSSINGS_CHECK) --list tests/cases/crossings_reset_tree.txt --scope planted \
+	  --netlist $(CROSSINGS_RESET_TREE)/plant1/routed.json --sdf $(CROSSINGS_RESET_TREE)/plant1/routed.sdf \
+	  > $(CROSSINGS_OOC)/selftest.log 2>&1; status=$$?; \
+	grep -E "FAIL|cannot run" $(CROSSINGS_OOC)/selftest.log | cut -c1-240; \
+	if [ $$status -eq 1 ] && grep -q "asynchronous reset reaches" $(CROSSINGS_OOC)/selftest.log; \
+	then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "selftest-crossings: planted reset tree was not caught (exit $$status)"; fi; \
 	for bad in $(sort $(wildcard tests/cases/crossings_bad_*.txt)) planted; do \
 	  if [ $$bad = planted ]; then list=$(CROSSINGS_LIST); design=$(CROSSINGS_PLANT); \
 	  else list=$$bad; design=$(CROSSINGS_OOC)/link; fi; \

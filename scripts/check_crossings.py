@@ -148,8 +148,9 @@ def load_netlist(path):
         sources = cell.get("attributes", {}).get("src", "")
         files = sorted({re.sub(r":[\d.\-]+$", "", part) for part in sources.split("|")
                         if part and "/share/yosys/" not in part})
+        outputs = {port for port, direction in cell["port_directions"].items() if direction == "output"}
         cells[name] = {"type": cell["type"], "parameters": cell.get("parameters", {}),
-                       "connections": connections, "files": files}
+                       "connections": connections, "outputs": outputs, "files": files}
     return cells, net_names, drivers, users
 
 
@@ -350,7 +351,7 @@ class Design:
                             "destination_label": self.label(cell),
                             "destination_domain": destination_domain,
                             "pin": pin,
-                            "pin_class": "reset" if pin in RESET_PINS else "data",
+                            "pin_class": self.pin_class(cell, pin),
                             "min": early + wire_low,
                             "max": late + wire_high,
                             "setup": setup,
@@ -359,6 +360,98 @@ class Design:
                             "assumed": assumed or wire_assumed,
                         })
         return found
+
+    def pin_class(self, cell, pin):
+        """Reset for an asynchronous reset pin. A flip-flop in a synchronous reset mode takes LSR
+        at its clock edge, so that pin is timed as data."""
+        if pin not in RESET_PINS:
+            return "data"
+        details = self.cells[cell]
+        if details["type"] == "TRELLIS_FF" and pin == "LSR":
+            mode = str(details["parameters"].get("SRMODE", "LSR_OVER_CE"))
+            return "reset" if mode == "ASYNC" else "data"
+        return "reset"
+
+    def is_register(self, cell):
+        return bool(self.checks.get(cell)) or self.cells[cell]["type"] in REGISTER_TYPES
+
+    def forward_sinks(self, cell):
+        """Register pins reached from a register's outputs through logic, with the logic depth."""
+        found = []
+        seen = set()
+        pending = [(self.cells[cell]["connections"][pin], 0) for pin in self.clocked[cell]
+                   if pin in self.cells[cell]["connections"]]
+        while pending:
+            net, depth = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for user, user_pin in self.users.get(net, ()):
+                if self.is_register(user):
+                    found.append((user, user_pin, depth))
+                    continue
+                for port in self.cells[user]["outputs"]:
+                    if port in self.cells[user]["connections"]:
+                        pending.append((self.cells[user]["connections"][port], depth + 1))
+        return found
+
+    def register_sources(self, cell, pin):
+        """Registers that drive a pin through logic."""
+        net = self.cells[cell]["connections"].get(pin)
+        found = set()
+        seen = set()
+        pending = [net] if net is not None else []
+        while pending:
+            net = pending.pop()
+            if net in seen or net not in self.drivers:
+                continue
+            seen.add(net)
+            driver, driver_pin = self.drivers[net]
+            if self.is_register(driver):
+                found.add(driver)
+                continue
+            for port, upstream in self.cells[driver]["connections"].items():
+                if port not in self.cells[driver]["outputs"]:
+                    pending.append(upstream)
+        return found
+
+    def reset_tree(self, starts, allowed_data):
+        """Follow the asynchronous reset of the given registers to every register it reaches.
+
+        A register whose reset pin the tree reaches is reset with it. It carries the tree on when
+        its data comes only from constants and tree registers, as a synchronizer stage does.
+        Every data pin that the tree reaches must belong to a register reset with it, or be the
+        first stage of a listed synchronizer (allowed_data decides). Returns the error list."""
+        stages = set(starts)
+        loads = set(starts)
+        data_hits = []
+        pending = list(starts)
+        while pending:
+            cell = pending.pop()
+            for sink, pin, depth in self.forward_sinks(cell):
+                if pin in CLOCK_PINS:
+                    continue
+                if self.pin_class(sink, pin) == "reset":
+                    loads.add(sink)
+                    if sink in stages:
+                        continue
+                    data_pins = [name for name in self.checks.get(sink, {})
+                                 if name not in RESET_PINS and name in self.cells[sink]["connections"]]
+                    sources = set()
+                    for name in data_pins:
+                        sources |= self.register_sources(sink, name)
+                    if sources <= stages:
+                        stages.add(sink)
+                        pending.append(sink)
+                else:
+                    data_hits.append((cell, sink, pin, depth))
+        stray = sorted({(self.register_name(sink), pin) for cell, sink, pin, depth in data_hits
+                        if sink not in loads and not allowed_data(cell, sink, pin, depth)})
+        if not stray:
+            return []
+        name, pin = stray[0]
+        return [f"asynchronous reset reaches {len(stray)} data pins of registers it does not reset, "
+                f"e.g. {pin} of {name}"]
 
     def fanout_to_registers_only(self, cell, domain):
         """True when the register's output feeds only registers of its own clock, with no logic."""
@@ -401,6 +494,30 @@ def summary(names):
 
 def instance_of(name):
     return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+def reset_tree_errors(crossing, members, design, crossings):
+    """An asynchronous reset from another clock may reset a whole group of registers, but its
+    edge must not reach a data pin outside that group, where nothing times it."""
+    if crossing["kind"] != "reset" or all(member["source_domain"] == "async" for member in members):
+        return []
+    syncs = [entry for entry in crossings if entry["kind"] == "sync"]
+
+    def allowed_data(cell, sink, pin, depth):
+        if depth > 0:
+            return False
+        check = design.checks.get(sink, {}).get(pin)
+        connection = {
+            "source_domain": design.clock_of(cell, design.clocked[cell][next(iter(design.clocked[cell]))][0]),
+            "destination_domain": design.clock_of(sink, check[0]) if check else "",
+            "pin_class": "data",
+            "source_label": design.label(cell),
+            "destination_label": design.label(sink),
+        }
+        return any(matches(entry, connection) for entry in syncs)
+
+    starts = sorted({member["destination_cell"] for member in members})
+    return design.reset_tree(starts, allowed_data)
 
 
 def judge(crossing, members, design):
@@ -521,6 +638,7 @@ def main():
             continue
         for key in keys:
             result = judge(crossing, groups[key], design)
+            result["errors"] += reset_tree_errors(crossing, groups[key], design, crossings)
             rows.append((crossing, key, result, result["errors"]))
             if result["errors"]:
                 failed += 1

@@ -76,8 +76,13 @@ module fic_top (
   logic shell_rst_n;
   logic core_rst_n;
   logic sram_rst_n;
+  // The reset control also samples the Ethernet reset as a level, on the core clock
+  // verilator lint_off SYNCASYNCNET
   logic ethernet_rst_n;
+  // verilator lint_on SYNCASYNCNET
+  logic ethernet_write_rst_n;
   logic host_rst_n;
+  logic host_handshake_rst_n;
   logic core_reset_command;
   logic ethernet_reset_command;
   logic ethernet_hold;
@@ -95,10 +100,12 @@ module fic_top (
     .ethernet_locked        (egress_locked),
     .ethernet_reset_command (ethernet_reset_command),
     .ethernet_rst_n         (ethernet_rst_n),
+    .ethernet_write_rst_n   (ethernet_write_rst_n),
     .ethernet_hold          (ethernet_hold),
     .ethernet_idle          (ethernet_idle),
     .host_clk               (host_clk),
-    .host_rst_n             (host_rst_n)
+    .host_rst_n             (host_rst_n),
+    .host_handshake_rst_n   (host_handshake_rst_n)
   );
 
   // fabric links
@@ -256,6 +263,7 @@ module fic_top (
     ) bridge (
       .core_clk             (core_clk),
       .core_rst_n           (core_rst_n),
+      .write_rst_n          (ethernet_write_rst_n),
       .egress_valid         (egress_valid),
       .egress_port          (egress_port),
       .egress_data          (egress_data),
@@ -297,7 +305,7 @@ module fic_top (
     .host_oe_n             (host_oe_n),
     .host_siwu_n           (host_siwu_n),
     .core_clk              (core_clk),
-    .shell_rst_n           (shell_rst_n),
+    .handshake_rst_n       (host_handshake_rst_n),
     .core_rst_n            (core_rst_n),
     .reg_request_valid     (reg_request_valid),
     .reg_request_write     (reg_request_write),

@@ -241,10 +241,12 @@ module fic_boundary_checks;
       "egress_write_0": begin
         wait (fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n && fic_top_tb.dut.core_rst_n);
         force fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n = 1'b0;
+        force fic_top_tb.dut.egress[0].bridge.bridge.ethernet_active = 1'b1;
         $display("[%0t] boundary: port 0 bridge write side held in reset", $time);
         @(posedge fic_top_tb.dut.core_clk iff fic_top_tb.dut.egress[0].bridge.bridge.beat_valid);
         repeat (4) @(posedge fic_top_tb.dut.core_clk);
         release fic_top_tb.dut.egress[0].bridge.bridge.bridge_rst_n;
+        release fic_top_tb.dut.egress[0].bridge.bridge.ethernet_active;
       end
 
       // start port 0's transmit enable in the Ethernet reset

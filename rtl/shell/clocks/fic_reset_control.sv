@@ -15,13 +15,17 @@ module fic_reset_control (
   input  logic ethernet_clk,
   input  logic ethernet_locked,
   input  logic ethernet_reset_command,
+  // verilator lint_off SYNCASYNCNET
   output logic ethernet_rst_n,
+  // verilator lint_on SYNCASYNCNET
+  output logic ethernet_write_rst_n,
   output logic ethernet_hold,
   input  logic [7:0] ethernet_idle,
 
   // host domain
   input  logic host_clk,
-  output logic host_rst_n
+  output logic host_rst_n,
+  output logic host_handshake_rst_n
 );
 
   // power-up reset for the shell registers, never a host command
@@ -132,7 +136,11 @@ module fic_reset_control (
   logic       ethernet_lock_seen;
   logic [3:0] ethernet_unlocked_clocks;
   logic       ethernet_lock_lost;
+
+  // The request holds itself, so it is read as a level as well as driving the reset
+  // verilator lint_off SYNCASYNCNET
   logic       ethernet_request_n;
+  // verilator lint_on SYNCASYNCNET
 
   fic_bit_sync ethernet_lock_sync (
     .clk      (core_clk),
@@ -140,6 +148,10 @@ module fic_reset_control (
     .async_in (ethernet_locked),
     .sync_out (ethernet_lock_seen)
   );
+
+  // Start lost, because the Ethernet request holds from the first core edge, before the shell
+  // reset has cleared this flop
+  initial ethernet_lock_lost = 1'b1;
 
   // count out every loss, however short, then hold until lock returns
   always_ff @(posedge core_clk or negedge shell_rst_n) begin
@@ -156,13 +168,45 @@ module fic_reset_control (
     end
   end
 
-  assign ethernet_request_n = reset_n && !ethernet_command && !ethernet_lock_lost
-                              && (ethernet_locked || core_locked);
+  // Hold the Ethernet reset request until the core clock has seen the domain in reset. The
+  // bridges' write sides are reset from the core edge of the request until the core clock has
+  // seen the domain leave reset, so they learn of every Ethernet reset, however short its
+  // cause, on their own clock. With both PLLs unlocked the core clock cannot be trusted, so the
+  // request is set at once and is held until the core clock runs again.
+  logic ethernet_reset_seen_n;
+  logic ethernet_request_next_n;
+  wire  ethernet_cause_n = reset_n && (ethernet_locked || core_locked);
+
+  initial begin
+    ethernet_request_n   = 1'b0;
+    ethernet_write_rst_n = 1'b0;
+  end
+
+  assign ethernet_request_next_n = !ethernet_command && !ethernet_lock_lost
+                                   && (ethernet_request_n || !ethernet_reset_seen_n);
+
+  always_ff @(posedge core_clk or negedge ethernet_cause_n) begin
+    if (!ethernet_cause_n) ethernet_request_n <= 1'b0;
+    else                   ethernet_request_n <= ethernet_request_next_n;
+  end
+
+  always_ff @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) ethernet_write_rst_n <= 1'b0;
+    else              ethernet_write_rst_n <= ethernet_request_next_n && ethernet_reset_seen_n;
+  end
 
   fic_reset_sync ethernet_reset (
     .clk         (ethernet_clk),
     .async_rst_n (ethernet_request_n),
     .rst_n       (ethernet_rst_n)
+  );
+
+  // see the domain reset on the core clock
+  fic_bit_sync ethernet_reset_status_sync (
+    .clk      (core_clk),
+    .rst_n    (shell_rst_n),
+    .async_in (ethernet_rst_n),
+    .sync_out (ethernet_reset_seen_n)
   );
 
   fic_bit_sync ethernet_hold_sync (
@@ -189,6 +233,14 @@ module fic_reset_control (
     else          host_clock_toggle <= !host_clock_toggle;
   end
 
+  logic host_clock_lost_next;
+
+  always_comb begin
+    host_clock_lost_next = host_clock_lost;
+    if (host_quiet_clocks == 6'(HOST_LOSS_CLOCKS))         host_clock_lost_next = 1'b1;
+    else if (host_steady_clocks == 7'(HOST_STEADY_CLOCKS)) host_clock_lost_next = 1'b0;
+  end
+
   always_ff @(posedge core_clk or negedge shell_rst_n) begin
     if (!shell_rst_n) begin
       host_toggle_sync   <= '0;
@@ -210,9 +262,18 @@ module fic_reset_control (
 
       if (host_quiet_clocks >= 6'd4) host_steady_clocks <= '0;
 
-      if (host_quiet_clocks == 6'(HOST_LOSS_CLOCKS)) host_clock_lost <= 1'b1;
-      else if (host_steady_clocks == 7'(HOST_STEADY_CLOCKS)) host_clock_lost <= 1'b0;
+      host_clock_lost <= host_clock_lost_next;
     end
+  end
+
+  // Reset the core side of the host bridge handshake from the same core edge as the host
+  // domain, and release it when the loss ends. The host domain leaves reset later, on its own
+  // clock, and both sides then start from idle toggles.
+  initial host_handshake_rst_n = 1'b0;
+
+  always_ff @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) host_handshake_rst_n <= 1'b0;
+    else              host_handshake_rst_n <= !host_clock_lost_next;
   end
 
   // host, held in reset while its clock is lost

@@ -6,6 +6,7 @@ module fic_egress_bridge #(
   // core clock side, both lanes
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 write_rst_n,
   input  logic [1:0]           egress_valid,
   input  logic [1:0][2:0]      egress_port,
   input  logic [1:0][127:0]    egress_data,
@@ -33,6 +34,7 @@ module fic_egress_bridge #(
   localparam int ADDRESS_BITS  = 9;
   localparam int POINTER_BITS  = ADDRESS_BITS + 1;
   localparam int FRAME_BITS    = 10;
+  localparam int HALF_BITS     = FRAME_BITS / 2;
   localparam int LANE          = PORT % 2;
   localparam int MIN_FRAME     = 60;
   localparam int GAP_CLOCKS    = 11;   // plus the idle clock before the next preamble
@@ -55,6 +57,22 @@ module fic_egress_bridge #(
     return value;
   endfunction
 
+  // Decode the upper half to binary and pass the lower half on as Gray
+  function automatic logic [FRAME_BITS-1:0] gray_upper_half(input logic [FRAME_BITS-1:0] gray);
+    logic [FRAME_BITS-1:0] value;
+    value = gray;
+    for (int i = HALF_BITS; i < FRAME_BITS; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  // Finish the lower half from the top binary bit of the upper half
+  function automatic logic [FRAME_BITS-1:0] gray_lower_half(input logic [FRAME_BITS-1:0] partial);
+    logic [FRAME_BITS-1:0] value;
+    value = partial;
+    for (int i = 0; i < HALF_BITS; i++) value[i] = ^(partial[HALF_BITS:0] >> i);
+    return value;
+  endfunction
+
   // Ethernet FCS, reflected CRC-32, one byte
   function automatic logic [31:0] fcs_byte(input logic [31:0] crc, input logic [7:0] data);
     logic [31:0] next;
@@ -68,14 +86,19 @@ module fic_egress_bridge #(
 
   // Resets
 
-  // Hold the core side of the bridge in reset with the Ethernet side
-  logic [3:0] bridge_reset_sync;
-  always_ff @(posedge core_clk or negedge ethernet_rst_n) begin
-    if (!ethernet_rst_n) bridge_reset_sync <= '0;
-    else                 bridge_reset_sync <= {bridge_reset_sync[2:0], 1'b1};
+  // Take the write side's reset on the core clock. The reset control asserts write_rst_n in the
+  // core clock that requests an Ethernet reset and releases it only after its own synchronizer
+  // has seen the Ethernet domain leave reset, so no Ethernet reset edge reaches a core register.
+  wire bridge_rst_n = write_rst_n;
+
+  // Drop ready in the clock after the reset asserts, so the lane offers beats at two core edges
+  // of the reset at most
+  logic [1:0] write_active_delay;
+  always_ff @(posedge core_clk) begin
+    if (!bridge_rst_n) write_active_delay <= '0;
+    else               write_active_delay <= {write_active_delay[0], 1'b1};
   end
-  wire bridge_rst_n    = bridge_reset_sync[1];
-  wire ethernet_active = bridge_reset_sync[3];
+  wire ethernet_active = write_active_delay[1] && bridge_rst_n;
 
   logic [1:0] mac_reset_sync;
   always_ff @(posedge ethernet_clk or negedge ethernet_rst_n) begin
@@ -109,8 +132,8 @@ module fic_egress_bridge #(
   logic                    frame_overflow;
 
   // Start every frame at the committed pointer, so a first beat inside an open frame rolls back.
-  // Refuse beats while the write side is in reset. The lane goes on for two clocks after an
-  // Ethernet reset asserts, because it sees egress_ready through two registers.
+  // Refuse beats while the write side is in reset. The lane goes on for two clocks after the
+  // write side reset asserts, because it sees egress_ready through two registers.
   wire                    beat_taken   = beat_valid && (beat_first || frame_open) && core_active
                                          && bridge_rst_n;
   wire [POINTER_BITS-1:0] beat_address = beat_first ? committed_pointer : write_pointer;
@@ -138,7 +161,7 @@ module fic_egress_bridge #(
     if (frame_commit) committed_pointer_next = beat_address + 1'b1;
   end
 
-  always_ff @(posedge core_clk or negedge bridge_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!bridge_rst_n) begin
       write_pointer         <= '0;
       committed_pointer     <= '0;
@@ -191,7 +214,7 @@ module fic_egress_bridge #(
   logic [FRAME_BITS-1:0]   sent_frames_meta, sent_frames_sync;
   logic [FRAME_BITS-1:0]   sent_frames_binary;
 
-  always_ff @(posedge core_clk or negedge bridge_rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!bridge_rst_n) begin
       read_pointer_meta  <= '0;
       read_pointer_sync  <= '0;
@@ -254,19 +277,23 @@ module fic_egress_bridge #(
   // Core to Ethernet crossing
 
   logic [FRAME_BITS-1:0] committed_frames_meta, committed_frames_sync;
+  logic [FRAME_BITS-1:0] committed_frames_partial;
   logic [FRAME_BITS-1:0] committed_frames_seen;
   logic [FRAME_BITS-1:0] started_frames;
   logic [FRAME_BITS-1:0] sent_frames;
 
+  // Decode the Gray count in two clocks, upper half first, to keep the XOR chain short
   always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
-      committed_frames_meta <= '0;
-      committed_frames_sync <= '0;
-      committed_frames_seen <= '0;
+      committed_frames_meta    <= '0;
+      committed_frames_sync    <= '0;
+      committed_frames_partial <= '0;
+      committed_frames_seen    <= '0;
     end else begin
-      committed_frames_meta <= committed_frames_gray;
-      committed_frames_sync <= committed_frames_meta;
-      committed_frames_seen <= from_gray(committed_frames_sync);
+      committed_frames_meta    <= committed_frames_gray;
+      committed_frames_sync    <= committed_frames_meta;
+      committed_frames_partial <= gray_upper_half(committed_frames_sync);
+      committed_frames_seen    <= gray_lower_half(committed_frames_partial);
     end
   end
 

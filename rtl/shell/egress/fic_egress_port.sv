@@ -5,6 +5,7 @@ module fic_egress_port #(
 ) (
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              write_rst_n,
   input  logic [1:0]        egress_valid,
   input  logic [1:0][2:0]   egress_port,
   input  logic [1:0][127:0] egress_data,
@@ -37,6 +38,7 @@ module fic_egress_port #(
   ) bridge (
     .core_clk,
     .core_rst_n,
+    .write_rst_n,
     .egress_valid,
     .egress_port,
     .egress_data,

@@ -14,7 +14,7 @@ module fic_host_bridge (
 
   // core clock side
   input  logic        core_clk,
-  input  logic        shell_rst_n,
+  input  logic        handshake_rst_n,
   input  logic        core_rst_n,
 
   // core register port
@@ -48,14 +48,9 @@ module fic_host_bridge (
   end
   wire host_side_rst_n = host_reset_sync[1];
 
-  // Reset the core side of the handshake with the host side, so no stale toggle is seen
-  wire        link_reset_n = host_rst_n && shell_rst_n;
-  logic [1:0] link_reset_sync;
-  always_ff @(posedge core_clk or negedge link_reset_n) begin
-    if (!link_reset_n) link_reset_sync <= '0;
-    else               link_reset_sync <= {link_reset_sync[0], 1'b1};
-  end
-  wire core_side_rst_n = link_reset_sync[1];
+  // Reset the core side of the handshake from the core clock. The reset control asserts
+  // handshake_rst_n in the core clock that starts a host reset, so no stale toggle is seen.
+  wire core_side_rst_n = handshake_rst_n;
 
   logic [1:0] core_reset_sync;
   always_ff @(posedge core_clk or negedge core_rst_n) begin

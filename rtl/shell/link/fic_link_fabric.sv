@@ -50,25 +50,42 @@ module fic_link_fabric
   logic [31:0]             crc_drops_gray_core;
   logic [31:0]             lost_cells_gray_core;
 
-  // Gate the link reset request. Every edge of either input that does not
-  // assert reset releases it, so a glitch in the gate can only delay release.
+  // Link resets
+  // The receiver follows the supervisor's hold. The FIFO write pointer, the link counts and the
+  // open-slot flag follow a request that a core reset raises and that holds until the link clock
+  // has taken it, so cells already committed survive a link reset.
+  logic hold_request;
+  logic count_reset_request;
+  logic count_reset_seen;
+  logic link_stopped;
+  logic hold_stopped;
+  logic count_stopped;
+  logic link_count_in_reset;
+  logic counts_ready;
+
+  // verilator lint_off PINCONNECTEMPTY
   fic_link_reset_sync link_reset (
-    .clk         (link_clk),
-    .async_rst_n (core_rst_n && !link_hold_reset),
-    .rst_n       (link_rst_n)
+    .clk             (link_clk),
+    .request         (hold_request),
+    .stopped_request (hold_stopped),
+    .rst_n           (link_rst_n),
+    .in_reset        ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   fic_link_reset_sync link_core_reset (
-    .clk         (link_clk),
-    .async_rst_n (core_rst_n),
-    .rst_n       (link_core_rst_n)
+    .clk             (link_clk),
+    .request         (count_reset_request),
+    .stopped_request (count_stopped),
+    .rst_n           (link_core_rst_n),
+    .in_reset        (link_count_in_reset)
   );
 
-  // Toggle on every link clock for the loss detector
-  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
-    if (!link_core_rst_n) clock_toggle <= 1'b0;
-    else                  clock_toggle <= ~clock_toggle;
-  end
+  // Toggle on every link clock for the loss detector. The toggle has no reset, so it runs while
+  // the rest of the link is held, and the core can see the clock return.
+  initial clock_toggle = 1'b0;
+
+  always_ff @(posedge link_clk) clock_toggle <= ~clock_toggle;
 
   // Align lanes and words
   fic_link_align align (
@@ -112,6 +129,7 @@ module fic_link_fabric
     .cells_held      (cells_held),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .write_side_ready (counts_ready),
     .beat_valid      (link_beat_valid),
     .beat_out        (link_beat_data),
     .beat_ready      (link_beat_ready),
@@ -176,11 +194,52 @@ module fic_link_fabric
     end
   end
 
+  // Register the hold for the link clock, starting set. The link clock runs before the core
+  // clock's first edge, when the supervisor's flop may not yet show its reset value.
+  initial hold_request = 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) hold_request <= 1'b1;
+    else             hold_request <= link_hold_reset;
+  end
+
+  // Set the link resets directly only while the link clock is seen stopped
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      link_stopped  <= 1'b0;
+      hold_stopped  <= 1'b0;
+      count_stopped <= 1'b0;
+    end else begin
+      link_stopped  <= toggle_quiet >= 3'd4;
+      hold_stopped  <= link_hold_reset && link_stopped;
+      count_stopped <= count_reset_request && link_stopped;
+    end
+  end
+
+  // Hold the count reset request until the link side is seen in reset. The write count and the
+  // link counts are used again only when the link side is seen out of reset, because a link
+  // whose clock was stopped through the core reset still shows the counts from before it.
+  fic_bit_sync count_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (link_count_in_reset),
+    .sync_out (count_reset_seen)
+  );
+
+  initial count_reset_request = 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)           count_reset_request <= 1'b1;
+    else if (count_reset_seen) count_reset_request <= 1'b0;
+  end
+
+  assign counts_ready = !count_reset_request && !count_reset_seen;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       crc_drops  <= '0;
       lost_cells <= '0;
-    end else begin
+    end else if (counts_ready) begin
       crc_drops  <= binary_from_gray32(crc_drops_gray_core);
       lost_cells <= binary_from_gray32(lost_cells_gray_core) + stopped_cells;
     end

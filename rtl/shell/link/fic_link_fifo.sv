@@ -17,6 +17,7 @@ module fic_link_fifo
   // core side
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    write_side_ready,
   output logic                    beat_valid,
   output logic [BEAT_BITS-1:0]    beat_out,
   input  logic                    beat_ready,
@@ -126,8 +127,8 @@ module fic_link_fifo
     else             write_cells_core <= binary_from_gray(write_gray_core);
   end
 
-  // Read ahead into the RAM output register
-  assign issue = issue_cells != write_cells_core && (!beat_valid || beat_ready);
+  // Read ahead into the RAM output register, once the write side has been reset with the core
+  assign issue = write_side_ready && issue_cells != write_cells_core && (!beat_valid || beat_ready);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -1,23 +1,30 @@
-// Reset synchronizer
+// Link reset synchronizer
 
 module fic_link_reset_sync #(
   parameter int STAGES = 2
 ) (
   input  logic clk,
-  input  logic async_rst_n,
-  output logic rst_n
+  input  logic request,
+  input  logic stopped_request,
+  output logic rst_n,
+  output logic in_reset
 );
 
   logic [STAGES-1:0] hold;
 
-  // Assert at once, release after STAGES clocks. The chain holds the reset active
-  // high, so its last flop drives the reset pins of its loads with no inverter
-  // LUT, and the placer puts that flop among them.
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) hold <= '1;
-    else              hold <= {hold[STAGES-2:0], 1'b0};
+  initial hold = '1;
+
+  // Take the request from the core on the link clock, so the reset asserts and releases on link
+  // clock edges. While the core sees the link clock stopped it sets the chain directly instead,
+  // because no edge can take the request, and no link register can then see the edge.
+  // The chain holds the reset active high, so its last flop drives the reset pins of its loads
+  // with no inverter LUT, and the placer puts that flop among them.
+  always_ff @(posedge clk or posedge stopped_request) begin
+    if (stopped_request) hold <= '1;
+    else                 hold <= {hold[STAGES-2:0], request};
   end
 
-  assign rst_n = !hold[STAGES-1];
+  assign rst_n    = !hold[STAGES-1];
+  assign in_reset = hold[STAGES-1];
 
 endmodule

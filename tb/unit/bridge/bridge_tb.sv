@@ -25,12 +25,36 @@ module bridge_tb;
 
   // resets
   logic core_rst_n     = 1;
-  logic ethernet_rst_n = 1;
+  logic ethernet_cause_n = 1;
 
   initial begin
     #1;
-    core_rst_n     = 0;
-    ethernet_rst_n = 0;
+    core_rst_n       = 0;
+    ethernet_cause_n = 0;
+  end
+
+  // Make the Ethernet reset as the reset control does. A cause raises a core-clock request,
+  // which holds until the core clock has seen the domain in reset. The write side is reset
+  // from the request's core edge until the core clock has seen the domain leave reset.
+  logic       ethernet_request_n = 0;
+  logic       ethernet_request_next_n;
+  logic [1:0] ethernet_chain = '0;
+  logic [1:0] ethernet_seen = '0;
+  logic       ethernet_rst_n;
+  logic       write_rst_n = 0;
+
+  assign ethernet_request_next_n = ethernet_cause_n && (ethernet_request_n || !ethernet_seen[1]);
+  assign ethernet_rst_n          = ethernet_chain[1];
+
+  always @(posedge core_clk) begin
+    ethernet_request_n <= ethernet_request_next_n;
+    write_rst_n        <= ethernet_request_next_n && ethernet_seen[1];
+    ethernet_seen      <= {ethernet_seen[0], ethernet_rst_n};
+  end
+
+  always @(posedge ethernet_clk or negedge ethernet_request_n) begin
+    if (!ethernet_request_n) ethernet_chain <= '0;
+    else                     ethernet_chain <= {ethernet_chain[0], 1'b1};
   end
 
   // core lanes
@@ -56,6 +80,7 @@ module bridge_tb;
   ) dut (
     .core_clk,
     .core_rst_n,
+    .write_rst_n,
     .egress_valid,
     .egress_port,
     .egress_data,
@@ -135,18 +160,33 @@ module bridge_tb;
   // Check that the port is never ready while either side is in reset
   int ethernet_reset_clocks = 0;
   always @(posedge core_clk) begin
-    ethernet_reset_clocks = ethernet_rst_n ? 0 : ethernet_reset_clocks + 1;
+    ethernet_reset_clocks = ethernet_cause_n ? 0 : ethernet_reset_clocks + 1;
     if (egress_ready && (!core_rst_n || ethernet_reset_clocks > 4)) begin
       errors++;
       $display("%0t error: ready while in reset", $time);
     end
   end
 
-  // Check that no beat is written while the write side is in reset
+  // Check that ready falls in the first core clock of a write side reset, as the lane may offer
+  // beats at two core edges of the reset at most
+  int write_reset_edges = 0;
+  always @(posedge core_clk) begin
+    write_reset_edges = dut.bridge.bridge_rst_n ? 0 : write_reset_edges + 1;
+    if (egress_ready && write_reset_edges >= 2) begin
+      errors++;
+      $display("%0t error: ready at core edge %0d of the write side reset", $time, write_reset_edges);
+    end
+  end
+
+  // Check that no beat is written while the write side or the Ethernet domain is in reset
   always @(posedge core_clk) begin
     if (dut.bridge.beat_write && (!dut.bridge.bridge_rst_n || !core_rst_n)) begin
       errors++;
       $display("%0t error: beat written while the write side is in reset", $time);
+    end
+    if (dut.bridge.beat_write && !ethernet_rst_n) begin
+      errors++;
+      $display("%0t error: beat written while the Ethernet domain is in reset", $time);
     end
   end
 
@@ -318,7 +358,7 @@ module bridge_tb;
     $display("bridge_tb: port %0d, seed %0d", PORT, seed);
 
     repeat (5) tick();
-    ethernet_rst_n = 1'b1;
+    ethernet_cause_n = 1'b1;
     repeat (3) tick();
     core_rst_n = 1'b1;
     while (!egress_ready) tick();
@@ -416,11 +456,11 @@ module bridge_tb;
           tick();
         $display("%0t   reset with %0d frames queued", $time, expected.size());
         receiver.allow_abort = 1;
-        ethernet_rst_n = 1'b0;
+        ethernet_cause_n = 1'b0;
         repeat (15) tick();
         queued = expected.size();
         expected.delete();
-        ethernet_rst_n = 1'b1;
+        ethernet_cause_n = 1'b1;
       end
     join
     while (!egress_ready) tick();
@@ -441,9 +481,10 @@ module bridge_tb;
     start = errors;
     sent_before = sent_pulses;
     $display("%0t test ethernet reset then first clock", $time);
-    ethernet_rst_n = 1'b0;
+    ethernet_cause_n = 1'b0;
     tick();
-    ethernet_rst_n = 1'b1;
+    ethernet_cause_n = 1'b1;
+    while (egress_ready) tick();
     while (!egress_ready) tick();
     send(61);
     drain(100);
@@ -460,9 +501,9 @@ module bridge_tb;
       write_frame(PORT, random_payload(1518), 0, -1, written, 1);
       begin
         repeat (20) tick();
-        ethernet_rst_n = 1'b0;
+        ethernet_cause_n = 1'b0;
         repeat (3) tick();
-        ethernet_rst_n = 1'b1;
+        ethernet_cause_n = 1'b1;
       end
     join
     if (written) void'(expected.pop_back());
@@ -475,6 +516,37 @@ module bridge_tb;
     expect_equal("sent pulses", sent_pulses - sent_before, 1);
     expect_equal("receiver errors", receiver.errors, 0);
     check("ethernet reset mid-write", start);
+
+    // Ethernet reset requested in each core clock around a frame's last beat
+    start = errors;
+    $display("%0t test ethernet reset at the last beat: request 2 clocks before to 1 after", $time);
+    for (int offset = -2; offset <= 1; offset++) begin
+      sent_before    = sent_pulses;
+      flushed_before = flushed_pulses;
+      receiver.allow_abort = 1;
+      fork
+        write_frame(PORT, random_payload(100), 0, -1, written, 1);
+        begin
+          @(posedge core_clk iff egress_valid[1] && egress_first[1]);
+          repeat (5 + offset) tick();
+          ethernet_cause_n = 1'b0;
+          tick();
+          ethernet_cause_n = 1'b1;
+        end
+      join
+      if (written) void'(expected.pop_back());
+      while (!egress_ready) tick();
+      repeat (20) tick();
+      receiver.allow_abort = 0;
+      expect_equal($sformatf("sent pulses at offset %0d", offset), sent_pulses - sent_before, 0);
+      expect_equal($sformatf("flushed pulses at offset %0d", offset), flushed_pulses - flushed_before, 1);
+      send(64);
+      drain(100);
+      expect_equal($sformatf("sent pulses after offset %0d", offset), sent_pulses - sent_before, 1);
+    end
+    expect_equal("receiver errors", receiver.errors, 0);
+    expect_equal("frames transmitted", transmitted_pulses, sent_pulses);
+    check("ethernet reset at the last beat", start);
 
     // Ethernet clock stops during the reset, as on PLL lock loss
     start = errors;
@@ -490,14 +562,14 @@ module bridge_tb;
         while (!(receiver.in_frame && receiver.bytes.size() > 100 && expected.size() > 2))
           tick();
         receiver.allow_abort = 1;
-        ethernet_rst_n = 1'b0;
+        ethernet_cause_n = 1'b0;
         ethernet_clock_stopped = 1;
         repeat (50) tick();
         queued = expected.size();
         expected.delete();
         ethernet_clock_stopped = 0;
         repeat (10) tick();
-        ethernet_rst_n = 1'b1;
+        ethernet_cause_n = 1'b1;
       end
     join
     while (!egress_ready) tick();

@@ -29,6 +29,15 @@ module host_tb;
     core_rst_n  = 0;
   end
 
+  // Reset the handshake's core side on the core clock, as the reset control does in the core
+  // clock that requests a host reset
+  logic handshake_rst_n = 0;
+
+  always @(posedge core_clk or negedge shell_rst_n) begin
+    if (!shell_rst_n) handshake_rst_n <= 1'b0;
+    else              handshake_rst_n <= host_rst_n;
+  end
+
   // pins
   wire  [7:0] host_data;
   logic       host_rxf_n;
@@ -73,7 +82,7 @@ module host_tb;
     .host_oe_n,
     .host_siwu_n,
     .core_clk,
-    .shell_rst_n,
+    .handshake_rst_n,
     .core_rst_n,
     .reg_request_valid,
     .reg_request_write,

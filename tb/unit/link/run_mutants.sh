@@ -52,6 +52,7 @@ run_mutant pointers_follow_link_reset fic_link_fabric.sv "s/.link_core_rst_n (li
 run_mutant no_idle_correction fic_link_decode.sv "s/wire_count <= idle_count;/wire_count <= wire_count;/"
 run_mutant stop_uncounted fic_link_fabric.sv "s/stopped_cells <= stopped_cells + 32'd1;/stopped_cells <= stopped_cells;/"
 run_mutant stop_counted_running fic_link_fabric.sv "s/toggle_quiet >= 3'd4 \&\& cell_open_core/cell_open_core/"
+run_mutant reads_before_count_reset fic_link_fifo.sv "s/assign issue = write_side_ready \&\& /assign issue = /"
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -42,6 +42,9 @@ module tb_link;
 
   always #(CORE_HALF_PS) core_clk = ~core_clk;
 
+  // The supervisor holds the link through every core reset
+  wire supervisor_hold = link_hold_reset || !core_rst_n;
+
   fic_link_receiver dut (
     .forwarded_clk     (forwarded_clk),
     .lane_data         (lane_data),
@@ -49,7 +52,7 @@ module tb_link;
     .credit_data       (credit_data),
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
-    .link_hold_reset   (link_hold_reset),
+    .link_hold_reset   (supervisor_hold),
     .link_beat_valid   (link_beat_valid),
     .link_beat_data    (link_beat_data),
     .link_beat_ready   (link_beat_ready),
@@ -587,6 +590,42 @@ module tb_link;
     wait_in_service("core reset:", 200);
     quiet = 1'b0;
     settle("core reset:");
+
+    // Core reset with the forwarded clock stopped, so the FIFO write side takes the reset only
+    // when the core sees the clock stopped, and the core must not read the old write count
+    $display("[%0t ns] core reset with the forwarded clock stopped", $time / 1000);
+    cells_to_send = 300;
+    wait_sent(250);
+    reader_enable = 1'b0;
+    begin_disturbance();
+    clock_running = 1'b0;
+    link_hold_reset = 1'b1;
+    wait_core(10);
+    core_rst_n = 1'b0;
+    foreach (expected[i]) expected[i].class_of_cell = MAY;
+    expected_crc_drops = 0;
+    expected_lost = 0;
+    wait_core(20);
+    core_rst_n = 1'b1;
+    reader_enable = 1'b1;
+    begin
+      int offered;
+      offered = 0;
+      repeat (200) begin
+        @(posedge core_clk);
+        if (link_beat_valid) offered++;
+      end
+      check(offered == 0 && crc_drops == 0 && lost_cells == 0,
+            "core reset, clock stopped: no beat and no count from before the reset",
+            $sformatf("(%0d beats offered)", offered));
+    end
+    clock_running = 1'b1;
+    wait_core(100);
+    check(link_fifo_empty && crc_drops == 0 && lost_cells == 0, "core reset, clock stopped: FIFO and counters cleared");
+    link_hold_reset = 1'b0;
+    wait_in_service("core reset, clock stopped:", 200);
+    quiet = 1'b0;
+    settle("core reset, clock stopped:");
 
     check(unexpected_faults == 0, "no link fault in normal traffic", $sformatf("(%0d clocks)", unexpected_faults));
     check(restart_words_seen > 0 && count_words_seen > 0, "credit words decoded",

@@ -171,7 +171,8 @@ module clocks_tb;
     check(!ethernet_rst_n, "Ethernet reset not asserted by the host command");
     check($realtime - assert_time >= 8 * 20.0, "Ethernet reset did not wait for the MACs");
     check(core_rst_n && shell_rst_n, "host Ethernet command reset another domain");
-    repeat (6) @(posedge ethernet_clk);
+    // the request holds until the core clock has seen the reset, three core clocks at most
+    repeat (12) @(posedge ethernet_clk);
     #1 check(ethernet_rst_n, "Ethernet reset not released after the host command");
 
     $display("clocks_tb: core reference loss");

@@ -86,6 +86,50 @@ which makes about 6,000 LUT4 cells and 32 block RAMs for the eight ports. The
 crossing registers have a worst routed delay of 1.02 ns, well inside the 8 ns
 Ethernet period and the 20 ns core period.
 
+## Committed frame count decode
+
+A later run of the same target reached 161.66 MHz on seed 1. Its critical
+path was the Gray-to-binary conversion of the committed frame count on the
+Ethernet side, which synthesis had built as a chain of nine LUTs, one per
+bit, from the top bit down:
+
+```
+Info:   clk-to-q  0.40  0.40 Source committed_frames_sync_TRELLIS_FF_Q.Q
+Info:    routing  0.67  1.06 Net committed_frames_sync[9] (45,8) -> (45,9)
+Info:      logic  0.18  1.24 Source committed_frames_sync_LUT4_D.F
+...
+Info:      logic  0.18  4.97 Source committed_frames_sync_TRELLIS_FF_DI_Q_LUT4_Z_1_D_...
+```
+
+The decode now takes two registered steps (`committed_frames_partial`,
+then `committed_frames_seen`). The first turns the upper five bits into
+binary and passes the lower five on as Gray, and the second finishes the
+lower five from the top binary bit of the first. Each bit is written as the
+parity of the bits above it, so neither step has more than six inputs. The
+MAC learns of a committed frame one Ethernet clock later. The same runs also
+carry the write side's new core-clock reset (`write_rst_n`, synchronous),
+which touches no Ethernet path. The first run after the change was made
+before ready was tied to that reset in the same clock, and the final run
+after it, with two more LUTs.
+
+| Seed | Before (MHz) | First run after (MHz) | Final (MHz) | Core clock, final (MHz) |
+|---|---|---|---|---|
+| 1 | 161.66 | 166.61 | 169.52 | 124.15 |
+| 2 | 172.56 | 177.37 | 170.21 | 130.84 |
+| 3 | 172.77 | 164.45 | 176.46 | 125.61 |
+| 4 | 168.24 | 170.13 | 166.67 | 124.46 |
+
+The decode has left the worst paths. On every seed of both runs after the
+change, the worst Ethernet path is the block RAM output into the staged beat
+again, with 4.26 ns of clock-to-output and 1.4 to 1.8 ns of route from the RAM
+row to the staged register (final seed 4: `read_beat[107]`, (31,22) to (31,5),
+6.00 ns). The final run passes `make ooc-mac`, with seed 1 at 169.52 MHz
+against the 167 MHz aim, but the first run missed it by 0.39 MHz with the same
+path, so the margin is placement noise. Every seed meets 125 MHz on the
+Ethernet clock and 50 MHz on the core clock. The final design uses 755
+TRELLIS_COMB, 569 TRELLIS_FF and 4 DP16KD. An output register after the block
+RAM would remove the 4.26 ns from this path.
+
 ## Not checked
 
 nextpnr-ecp5 does not report hold time here, so hold was not checked. The
