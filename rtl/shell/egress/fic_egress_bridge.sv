@@ -297,23 +297,37 @@ module fic_egress_bridge #(
     end
   end
 
-  wire frame_ready = committed_frames_seen != started_frames;
+  // Compare the counts a clock ahead, to keep the compare off the start decision. A start
+  // leaves MAC_IDLE for a whole frame and its gap, so the copy taken in a start's clock is unused.
+  logic frame_ready;
+
+  always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
+    if (!mac_rst_n) frame_ready <= 1'b0;
+    else            frame_ready <= committed_frames_seen != started_frames;
+  end
 
   // Beat fetch, one beat ahead of the byte stream
 
   logic  fetch_active;
   logic  fetch_pending;
+  logic  fetch_landing;
+  beat_t landed_beat;
   logic  staged_valid;
   beat_t staged_beat;
   logic  staged_take;
   logic  frame_start;
 
-  assign read_enable = fetch_active && !fetch_pending && !staged_valid;
+  assign read_enable = fetch_active && !fetch_pending && !fetch_landing && !staged_valid;
+
+  // Register the RAM output once more. The block RAM's output is slow, and a route from it to
+  // the staged beat, which the placer keeps near the MAC, left 0.18 ns at 125 MHz.
+  always_ff @(posedge ethernet_clk) landed_beat <= read_beat;
 
   always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       fetch_active      <= 1'b0;
       fetch_pending     <= 1'b0;
+      fetch_landing     <= 1'b0;
       staged_valid      <= 1'b0;
       staged_beat       <= '0;
       read_pointer      <= '0;
@@ -321,14 +335,15 @@ module fic_egress_bridge #(
     end else begin
       // Read one beat at a time
       fetch_pending <= read_enable;
+      fetch_landing <= fetch_pending;
       if (read_enable) begin
         read_pointer      <= read_pointer + 1'b1;
         read_pointer_gray <= to_gray(read_pointer + 1'b1);
       end
 
       // Stop at the frame's last beat, judged from the staged copy because the RAM output is slow
-      if (fetch_pending) begin
-        staged_beat  <= read_beat;
+      if (fetch_landing) begin
+        staged_beat  <= landed_beat;
         staged_valid <= 1'b1;
       end else if (staged_take) begin
         staged_valid <= 1'b0;
