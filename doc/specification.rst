@@ -354,6 +354,23 @@ the compare stage, reads the tags again with the first claim on the port and
 compares again. It is not returned to the lookahead queue and is not dropped.
 ``STALL_CYCLES`` counts the clocks spent this way.
 
+No traffic is known that makes a full set stall, so you should expect
+``STALL_CYCLES`` to read zero. At a demand compare at most two earlier
+operations hold ways, one in the state read and one between its state read and
+its write-back. A stall therefore needs two more ways held by prefetch fills
+still in flight, and the second of these prefetches is allocated only while
+every other way of the set is free of pins. The two operations that hold the
+remaining ways must then reach the lookup after that prefetch and ahead of the
+prefetched cells, before either fill lands. A bounded formal search of the
+context unit, fed as the cell intake, the timeout scanner and the tier-2 port
+can feed it, finds no stall within 34 clocks of the end of initialization with
+every context in one set, and within 28 clocks on one set with any other
+traffic. An unbounded proof was tried and did not finish, so the stall is
+neither reached nor proved unreachable. The stall path is exercised only by
+the context unit test, which forces the pins. You repeat the search with
+``make formal-full-set``, outside CI, and the run record Formal search of the
+full-set stall gives its figures and limits.
+
 Same-context hazards
 ~~~~~~~~~~~~~~~~~~~~
 

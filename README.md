@@ -47,6 +47,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make rates` | Full-length rate runs and the long cycle match (outside CI, about 30 minutes side by side) |
 | `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
 | `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
+| `make formal-full-set` | Bounded formal search of the context unit for the full-set stall, with its simple covers and a planted fault (outside CI, needs sby, about 30 minutes) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make coverage` | Line coverage of the RTL by every run of the full top-level set (outside CI, part of `make full`) |
 | `make placement` | Placement picture and unit regions of the committed seed |
