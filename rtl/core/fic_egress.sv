@@ -1173,35 +1173,65 @@ module fic_egress
   // ---------------------------------------------------------------------
   // Source count releases
 
+  // A lane can end dropped frames in consecutive clocks (a short last cell), while the source
+  // table serves a completion or the other lane, so each lane queues its releases. A lane reads
+  // at most one row per four clocks and completions come at most one per operation, so the
+  // table has a clock for lane releases at least every other clock and four entries are ample.
+  localparam int RELEASE_DEPTH = 4;
+
+  for (genvar l = 0; l < 2; l++) begin : g_release
+    logic [RELEASE_DEPTH-1:0][SOURCE_BITS-1:0] entries;
+    logic [2:0]                                count;
+    logic                                      push;
+    logic                                      pop;
+
+    assign push = end_valid[l] && end_kind[l] != 2'd0;
+    assign pop  = release_grant[l];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= '0;
+        count   <= '0;
+      end else begin
+        if (pop) for (int i = 0; i < RELEASE_DEPTH - 1; i++) entries[i] <= entries[i + 1];
+        if (push) entries[int'(count) - int'(pop)] <= end_source[l];
+        count <= count + 3'(push) - 3'(pop);
+      end
+    end
+
+    logic                   valid;
+    logic [SOURCE_BITS-1:0] source;
+
+    assign valid  = count != '0;
+    assign source = entries[0];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (push && !pop && int'(count) == RELEASE_DEPTH)
+        $error("%m: lane %0d release queue of %0d overflows", l, RELEASE_DEPTH);
+    end
+`endif
+  end
+
+  logic                   report_release_valid;
+  logic [SOURCE_BITS-1:0] report_release_source;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid  <= '0;
-      release_source <= '0;
+      report_release_valid  <= 1'b0;
+      report_release_source <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
-        if (end_valid[l] && end_kind[l] != 2'd0) begin
-          release_valid[l]  <= 1'b1;
-          release_source[l] <= end_source[l];
-        end else if (release_grant[l]) begin
-          release_valid[l] <= 1'b0;
-        end
-      end
       if (pop1_valid) begin
-        release_valid[2]  <= 1'b1;
-        release_source[2] <= sent_read_data[pop1_port[0]][CONTEXT_BITS-1:PRIORITY_BITS];
+        report_release_valid  <= 1'b1;
+        report_release_source <= sent_read_data[pop1_port[0]][CONTEXT_BITS-1:PRIORITY_BITS];
       end else if (release_grant[2]) begin
-        release_valid[2] <= 1'b0;
+        report_release_valid <= 1'b0;
       end
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++)
-      if (end_valid[l] && end_kind[l] != 2'd0 && release_valid[l] && !release_grant[l])
-        $error("%m: lane %0d release lost", l);
-  end
-`endif
+  assign release_valid  = {report_release_valid, g_release[1].valid, g_release[0].valid};
+  assign release_source = {report_release_source, g_release[1].source, g_release[0].source};
 
   // ---------------------------------------------------------------------
   // Counters and trace
