@@ -28,7 +28,7 @@ TOP_EMPTY :=
 TOP_SPACE := $(TOP_EMPTY) $(TOP_EMPTY)
 TOP_CASES := $(subst $(TOP_SPACE),$(TOP_COMMA),$(sort $(wildcard tests/cases/top_*.txt tests/cases/context_*.txt)))
 TOP_SMOKE_MAIN := \
-  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)'
+  'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset,counter_smoke +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)'
 TOP_SMOKE_RUNS := $(TOP_SMOKE_MAIN) \
   'smoke_resets:+tests=r1_link_reset,core_reset +verilator+seed+$(TOP_SEED)'
 TOP_FULL_RUNS := \

@@ -57,6 +57,27 @@ package fic_ref_pkg;
     COUNT_LINK_LOSSES_A, COUNT_LINK_LOSSES_B, COUNT_DROPPED_CELLS, COUNT_RETIRES
   };
 
+  // per-priority drop counters, by drop_reason_t code and priority
+  localparam int DROP_CODES          = 16;
+  localparam int PRIORITY_DROP_FIRST = int'(DROP_SEQUENCE);
+  localparam int PRIORITY_DROP_LAST  = int'(DROP_EGRESS_RESET);
+
+  function automatic logic [11:0] priority_drop_address(int reason, int priority_level);
+    return REG_PRIORITY_DROPS + 12'(32 * reason + 4 * priority_level);
+  endfunction
+
+  // reason code and priority of a per-priority counter address, or -1 outside 400 to 5FC
+  function automatic int priority_drop_reason(logic [11:0] address);
+    if (address < REG_PRIORITY_DROPS || address > REG_PRIORITY_DROPS + 12'h1FC) return -1;
+    return (int'(address) - int'(REG_PRIORITY_DROPS)) / 32;
+  endfunction
+
+  function automatic string reason_name(int reason);
+    drop_reason_t value;
+    value = drop_reason_t'(reason);
+    return value.name();
+  endfunction
+
   // Lane skew comes in quarter unit intervals up to two, never half an interval off the clock,
   // because the receiver aligns lanes by bit slip alone and has no sampling delay.
   function automatic int lane_skew_quarters();
@@ -264,6 +285,8 @@ package fic_ref_pkg;
     ref_context contexts[int];
     ref_frame   expected[int][$];
     longint     counters[COUNTERS];
+    longint     priority_drops[DROP_CODES][PRIORITIES];
+    longint     received_by_context[int];
     longint     crc_drops[LINKS];
     longint     lost_cells[LINKS];
     longint     frames_lost_counted;    // one-cell frames shown in LOST_CELLS instead of a drop counter
@@ -339,6 +362,8 @@ package fic_ref_pkg;
     // start a fresh phase of counting, keeping context state
     function void clear_counts();
       foreach (counters[i]) counters[i] = 0;
+      foreach (priority_drops[reason, level]) priority_drops[reason][level] = 0;
+      received_by_context.delete();
       foreach (crc_drops[i]) crc_drops[i] = 0;
       foreach (lost_cells[i]) lost_cells[i] = 0;
       frames_lost_counted = 0;
@@ -384,10 +409,16 @@ package fic_ref_pkg;
       frames_lost_counted += whole_frames;
     endfunction
 
+    // one drop in its per-reason counter and in the counter of its reason and priority
+    function void count_drop(int counter, int context_number);
+      counters[counter]++;
+      priority_drops[drop_reason(counter)][context_number & 7]++;
+    endfunction
+
     // drop the open frame of a context for one reason
     function void drop_open(ref_context state, int counter, int cells_freed = -1);
       if (!state.uncertain) begin
-        counters[counter]++;
+        count_drop(counter, state.number);
         trace_note(state.number, EVENT_DROP, drop_reason(counter), cells_freed < 0 ? state.cells : cells_freed,
                    state.cells == 0 ? SLOT_FREE : SLOT_HEAD);
       end
@@ -531,7 +562,7 @@ package fic_ref_pkg;
         if (header.first) begin
           if (state.open) drop_open(state, COUNT_DROP_ORPHAN);
           if (!state.uncertain) begin
-            counters[COUNT_DROP_BUFFER_FULL]++;
+            count_drop(COUNT_DROP_BUFFER_FULL, state.number);
             opened_certain++;
           end
           state.discard = !header.last;
@@ -541,7 +572,7 @@ package fic_ref_pkg;
         end else if (state.discard) begin
           state.discard = !header.last;
         end else if (!state.uncertain) begin
-          counters[COUNT_DROP_ORPHAN]++;
+          count_drop(COUNT_DROP_ORPHAN, state.number);
           counters[COUNT_DROPPED_CELLS]++;
         end
         return;
@@ -566,7 +597,7 @@ package fic_ref_pkg;
           return;
         end
         if (!state.uncertain) begin
-          counters[COUNT_DROP_ORPHAN]++;
+          count_drop(COUNT_DROP_ORPHAN, state.number);
           counters[COUNT_DROPPED_CELLS]++;
           trace_note(state.number, EVENT_DROP, DROP_ORPHAN, int'(header.sequence_number), SLOT_FREE);
         end
@@ -600,7 +631,7 @@ package fic_ref_pkg;
       if (header.last && state.ecc_bad) begin
         if (!state.uncertain) begin
           counters[COUNT_FRAMES_QUEUED]++;
-          counters[COUNT_DROP_ECC]++;
+          count_drop(COUNT_DROP_ECC, state.number);
         end
         state.open = 1'b0;
         state.corrected_rows = 0;
@@ -624,7 +655,7 @@ package fic_ref_pkg;
         if (egress_drop.exists(frame.context_number) && !state.uncertain) begin
           ref_egress_drop_t drop;
           drop = egress_drop[frame.context_number];
-          counters[drop_counter(drop.reason)]++;
+          count_drop(drop_counter(drop.reason), frame.context_number);
           if (trace_on)
             trace_egress[frame.context_number].push_back('{EVENT_DROP, 4'(drop.reason), drop.port, 32'h1FFF,
                                                            drop.reason == DROP_PORT_QUOTA ? SLOT_HEAD : SLOT_TAIL});
@@ -670,7 +701,7 @@ package fic_ref_pkg;
       frame.checked = 1'b1;
       if (dropped) begin
         expected[context_number].delete(index);
-        counters[COUNT_DROP_PORT_QUOTA]++;
+        count_drop(COUNT_DROP_PORT_QUOTA, context_number);
       end
     endfunction
 
@@ -859,6 +890,7 @@ package fic_ref_pkg;
       end
       frames_received++;
       frames_per_port[port]++;
+      received_by_context[best_key] = received_by_context.exists(best_key) ? received_by_context[best_key] + 1 : 1;
       if (trace_on) trace_sent[best_key].push_back(port);
       counters[COUNT_FRAMES_SENT]++;
 
@@ -963,6 +995,32 @@ package fic_ref_pkg;
         end
       end
       check_conservation(observed);
+    endfunction
+
+    // Compare the per-priority drop counters' changes with the prediction where the per-reason
+    // counters are exact, and otherwise with their own per-reason counter. A reason whose
+    // counters the host wrote in the phase is left to its test.
+    function void check_priority_drops(longint observed[DROP_CODES][PRIORITIES], longint reason_observed[COUNTERS],
+                                       bit written[DROP_CODES]);
+      for (int reason = PRIORITY_DROP_FIRST; reason <= PRIORITY_DROP_LAST; reason++) begin
+        int counter;
+        bit exact_here;
+        longint sum;
+        if (written[reason]) continue;
+        counter = drop_counter(drop_reason_t'(reason));
+        exact_here = exact && !lenient_order;
+        foreach (ALWAYS_EXACT_COUNTERS[i]) if (ALWAYS_EXACT_COUNTERS[i] == counter) exact_here = 1'b1;
+        sum = 0;
+        for (int level = 0; level < PRIORITIES; level++) begin
+          sum += observed[reason][level];
+          if (exact_here && observed[reason][level] != priority_drops[reason][level])
+            error($sformatf("counter PRIORITY_DROPS %s priority %0d is %0d, expected %0d", reason_name(reason),
+                            level, observed[reason][level], priority_drops[reason][level]));
+        end
+        if ((sum & 64'hFFFF_FFFF) != reason_observed[counter])
+          error($sformatf("counter %s is %0d, its eight priority counters add up to %0d", counter_name(counter),
+                          reason_observed[counter], sum & 64'hFFFF_FFFF));
+      end
     endfunction
 
     // every opened frame is delivered, counted in exactly one drop counter, or lost at a clock stop

@@ -7,6 +7,7 @@
 `define FIC_CONTEXT   fic_top_tb.dut.core.u_context
 `define FIC_EGRESS    fic_top_tb.dut.core.u_egress
 `define FIC_SEQUENCER fic_top_tb.dut.sram.sequencer
+`define FIC_DROPS     fic_top_tb.dut.core.u_drop_counters
 
 module fic_invariants;
   import fic_pkg::*;
@@ -81,6 +82,15 @@ module fic_invariants;
   longint clocks;
   longint violations;
   int     quiet_run;
+
+  // per-priority drop counters: the counter RAM as written, the reasons the host has written
+  // since the core reset, and the clocks since the last drop raised or waiting
+  localparam int DROP_WORDS = 128;
+  logic [31:0]   drop_word[DROP_WORDS];
+  bit            drop_written[16];
+  bit            identity_due;
+  longint        identity_checks;
+  longint        identity_skipped;
 
   // statistics for the closing line
   longint frames_checked;
@@ -200,6 +210,8 @@ module fic_invariants;
     fills.delete();
     operations_in_flight.delete();
     quiet_run = 0;
+    foreach (drop_written[reason]) drop_written[reason] = 1'b0;
+    identity_due = 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -704,6 +716,71 @@ module fic_invariants;
   endfunction
 
   // ---------------------------------------------------------------------
+  // Per-priority drop counters (invariant 1)
+
+  function automatic int drop_counter_of(int reason);
+    return COUNT_DROP_SEQUENCE + reason - int'(DROP_SEQUENCE);
+  endfunction
+
+  // A host write to any of a reason's nine counters ends its sum until the next core reset. A
+  // write in the clear sweep is ignored by the design, so it does not count.
+  function automatic void drop_host_access();
+    logic [11:0] address;
+    if (!`FIC_CORE.reg_request_valid || !`FIC_CORE.reg_request_write || `FIC_DROPS.sweeping) return;
+    address = `FIC_CORE.reg_request_address;
+    for (int reason = int'(DROP_SEQUENCE); reason <= int'(DROP_EGRESS_RESET); reason++)
+      if (address == REG_COUNTER_BASE + 12'(4 * drop_counter_of(reason))
+          || (address >= REG_PRIORITY_DROPS + 12'(32 * reason) && address < REG_PRIORITY_DROPS + 12'(32 * reason + 32)))
+        drop_written[reason] = 1'b1;
+    identity_due = 1'b1;
+  endfunction
+
+  // no drop raised in this clock, none queued for the merge, none in the pipeline
+  function automatic bit drops_settled();
+    for (int unit = 0; unit < 5; unit++)
+      for (int c = COUNT_DROP_SEQUENCE; c <= COUNT_DROP_EGRESS_RESET; c++)
+        if (`FIC_CORE.u_regs.count_increment[unit][c]) return 1'b0;
+    return `FIC_DROPS.g_queue[0].count == '0 && `FIC_DROPS.g_queue[1].count == '0
+        && `FIC_DROPS.g_queue[2].count == '0 && !`FIC_DROPS.s1_valid && !`FIC_DROPS.sweeping;
+  endfunction
+
+  // every reason's eight counters against its per-reason counter
+  function automatic void check_drop_identity();
+    identity_checks++;
+    for (int reason = int'(DROP_SEQUENCE); reason <= int'(DROP_EGRESS_RESET); reason++) begin
+      logic [31:0]  sum;
+      logic [31:0]  total;
+      drop_reason_t code;
+      if (drop_written[reason]) begin
+        identity_skipped++;
+        continue;
+      end
+      sum = '0;
+      for (int level = 0; level < PRIORITIES; level++) sum += drop_word[8 * reason + level];
+      total = `FIC_CORE.u_regs.counter[drop_counter_of(reason)];
+      code = drop_reason_t'(reason);
+      if (sum != total)
+        violation(1, "drop_priority_sum", $sformatf("no drop waiting, %s is %0d but its priority counters add up to %0d (%0d %0d %0d %0d %0d %0d %0d %0d)",
+                                                    code.name(), total, sum,
+                                                    drop_word[8 * reason], drop_word[8 * reason + 1],
+                                                    drop_word[8 * reason + 2], drop_word[8 * reason + 3],
+                                                    drop_word[8 * reason + 4], drop_word[8 * reason + 5],
+                                                    drop_word[8 * reason + 6], drop_word[8 * reason + 7]));
+    end
+  endfunction
+
+  // Follow the counter RAM's write port, then check the sums once per settled stretch.
+  task automatic sample_drop_counters();
+    if (`FIC_DROPS.ram_write_enable) drop_word[int'(`FIC_DROPS.ram_write_address)] = `FIC_DROPS.ram_write_data;
+    drop_host_access();
+    if (!drops_settled()) identity_due = 1'b1;
+    else if (identity_due) begin
+      identity_due = 1'b0;
+      check_drop_identity();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Monitor
 
   // Sample at the falling core edge, after the rising edge has settled and before the next one,
@@ -720,6 +797,7 @@ module fic_invariants;
       sample_tiers();
       check_lifetimes();
       check_waiting();
+      sample_drop_counters();
 
       if (core_idle()) quiet_run++;
       else quiet_run = 0;
@@ -1035,6 +1113,23 @@ module fic_invariants;
     end
   endtask
 
+  // Lose the third drop event in the counter pipeline, so its per-priority counter falls one short.
+  task automatic plant_priority_event_lost();
+    int seen;
+    seen = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      if (`FIC_DROPS.s1_valid && `FIC_DROPS.s1_kind == 2'd0) seen++;
+      if (`FIC_DROPS.s1_valid && `FIC_DROPS.s1_kind == 2'd0 && seen == 3) begin
+        $display("[%0t] invariant plant priority_event_lost: event of counter word %0d lost before its write",
+                 $time, `FIC_DROPS.s1_index);
+        `FIC_DROPS.s1_valid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
   initial begin
     string plant;
     if ($value$plusargs("invariant_plant=%s", plant)) begin
@@ -1050,6 +1145,7 @@ module fic_invariants;
         "fill_data":         plant_fill_data();
         "pinned_victim":     plant_pinned_victim();
         "free_count":        plant_free_count();
+        "priority_event_lost": plant_priority_event_lost();
         default:             $fatal(1, "invariant plant %s does not exist", plant);
       endcase
     end
@@ -1062,6 +1158,8 @@ module fic_invariants;
                        frames_checked, operations_checked, tag_writes_checked, fills_checked);
     $display("invariants: %s, %0d quiet points checked, %0d refills behind their own spill, %0d full-set stalls, %0d violations",
              counts, quiet_points, spill_races, stalls_seen, violations);
+    $display("invariants: per-priority drop sums checked at %0d settled points, %0d reasons passed over after a host write",
+             identity_checks, identity_skipped);
     if (operations_checked > 0 && quiet_points == 0)
       $display("FAIL invariants: the core never went quiet, so conservation was not checked");
   end
@@ -1075,3 +1173,4 @@ endmodule
 `undef FIC_CONTEXT
 `undef FIC_EGRESS
 `undef FIC_SEQUENCER
+`undef FIC_DROPS

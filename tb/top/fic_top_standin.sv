@@ -401,7 +401,7 @@ module fic_top_standin
         while (transmitter.waiting.size() > 0) begin
           ref_frame frame;
           frame = transmitter.waiting.pop_front();
-          core_model.counters[COUNT_DROP_EGRESS_RESET]++;
+          core_model.count_drop(COUNT_DROP_EGRESS_RESET, frame.context_number);
           frames_counted[frame.context_number >> 3]--;
         end
       end
@@ -441,6 +441,8 @@ module fic_top_standin
       if (index == COUNT_LINK_LOSSES_B) return 32'(link_losses[1]);
       return 32'(core_model.counters[index]);
     end
+    if (address >= 16'h400 && address < 16'h600)
+      return 32'(core_model.priority_drops[(int'(address) - 'h400) / 32][(int'(address) / 4) % 8]);
     return 32'h0;
   endfunction
 

@@ -152,6 +152,17 @@ module fic_top_tb;
   bit      host_ok;
   bit      phase_check_shell;
 
+  // per-priority drop counters as last read, with the per-reason counters read beside them
+  typedef struct {
+    longint reasons[COUNTERS];
+    longint priorities[DROP_CODES][PRIORITIES];
+  } counter_snapshot_t;
+
+  longint            priority_read[DROP_CODES][PRIORITIES];
+  counter_snapshot_t counter_snapshots[$];
+  bit                priority_written[DROP_CODES];
+  bit                priority_touched;
+
   // shell counters read each phase
   localparam int SHELL_COUNTERS = 13;
 
@@ -207,6 +218,7 @@ module fic_top_tb;
 
   task automatic register_write(logic [11:0] address, logic [31:0] value);
     int ticket;
+    note_counter_write(address);
     ticket = requests_made++;
     requests.push_back('{1'b1, address, value});
     while (requests_done <= ticket) @(request_finished);
@@ -226,8 +238,35 @@ module fic_top_tb;
     model.map_write(source, port);
   endtask
 
+  // A host write to a drop counter, per reason or per priority, breaks the sum of its reason.
+  function automatic void note_counter_write(logic [11:0] address);
+    int reason;
+    reason = priority_drop_reason(address);
+    for (int r = PRIORITY_DROP_FIRST; r <= PRIORITY_DROP_LAST; r++)
+      if (address == REG_COUNTER_BASE + 12'(4 * model.drop_counter(drop_reason_t'(r)))) reason = r;
+    if (reason >= PRIORITY_DROP_FIRST && reason <= PRIORITY_DROP_LAST) priority_written[reason] = 1'b1;
+    if (reason >= 0 || address == SHELL_CONTROL) priority_touched = 1'b1;
+  endfunction
+
+  task automatic read_priority_drops(output longint values[DROP_CODES][PRIORITIES]);
+    logic [31:0] value;
+    foreach (values[reason, level]) values[reason][level] = 0;
+    for (int reason = PRIORITY_DROP_FIRST; reason <= PRIORITY_DROP_LAST; reason++)
+      for (int level = 0; level < PRIORITIES; level++) begin
+        register_read(priority_drop_address(reason, level), value);
+        values[reason][level] = longint'(value);
+      end
+  endtask
+
+  // Every read of the counters also reads the per-priority counters and keeps both, so that a
+  // phase finds the per-priority values that go with its counters_before. A per-priority counter
+  // moves only with a drop, which moves its per-reason counter too, or with a host write or a
+  // reset. The values of the read before are taken again when none of these came between, which
+  // saves 72 reads where one phase ends and the next begins.
   task automatic read_counters(output longint core_values[COUNTERS], output longint shell_values[16]);
     logic [31:0] value;
+    counter_snapshot_t snapshot;
+    bit same;
     for (int i = 0; i < COUNTERS; i++) begin
       register_read(REG_COUNTER_BASE + 12'(4 * i), value);
       core_values[i] = longint'(value);
@@ -236,7 +275,44 @@ module fic_top_tb;
       register_read(shell_address(i), value);
       shell_values[i] = longint'(value);
     end
+    same = counter_snapshots.size() > 0 && !priority_touched;
+    if (same)
+      for (int i = 0; i < COUNTERS; i++) if (counter_snapshots[$].reasons[i] != core_values[i]) same = 1'b0;
+    if (same) priority_read = counter_snapshots[$].priorities;
+    else read_priority_drops(priority_read);
+    priority_touched = 1'b0;
+    snapshot.reasons = core_values;
+    snapshot.priorities = priority_read;
+    counter_snapshots.push_back(snapshot);
+    if (counter_snapshots.size() > 64) void'(counter_snapshots.pop_front());
   endtask
+
+  // Find the per-priority values read with the given per-reason values, leaving out the newest
+  // read, which is the end of the phase. Return -1 when there are none.
+  function automatic int snapshot_of(longint reasons[COUNTERS]);
+    for (int n = counter_snapshots.size() - 2; n >= 0; n--) begin
+      bit same;
+      same = 1'b1;
+      for (int i = 0; i < COUNTERS; i++) if (counter_snapshots[n].reasons[i] != reasons[i]) same = 1'b0;
+      if (same) return n;
+    end
+    return -1;
+  endfunction
+
+  // compare the per-priority changes over a phase whose counters started at counters_before
+  function automatic void check_priority_phase(longint reason_delta[COUNTERS]);
+    longint delta[DROP_CODES][PRIORITIES];
+    int n;
+    n = snapshot_of(counters_before);
+    if (n < 0) begin
+      fail("the per-priority drop counters were not read with the counters the phase started from");
+      return;
+    end
+    foreach (delta[reason, level])
+      delta[reason][level] = (priority_read[reason][level] - counter_snapshots[n].priorities[reason][level])
+                             & 64'hFFFF_FFFF;
+    model.check_priority_drops(delta, reason_delta, priority_written);
+  endfunction
 
   // tier-1 set peers: contexts whose fold lands in one set, picked in one place
   function automatic int context_in_set(int set, int index);
@@ -382,6 +458,7 @@ module fic_top_tb;
     model.print_mark = error_mark;
     model.clear_counts();
     model.lenient_order = 1'b0;
+    foreach (priority_written[reason]) priority_written[reason] = 1'b0;
     expect_names.delete();
     expect_values.delete();
     read_counters(counters_before, shell_before);
@@ -408,6 +485,7 @@ module fic_top_tb;
     foreach (delta[i]) delta[i] = (counters_after[i] - counters_before[i]) & 64'hFFFF_FFFF;
     model.finish_frames();
     model.check_counters(delta);
+    check_priority_phase(delta);
     check_expectations(delta);
 
     // shell counters
@@ -999,6 +1077,164 @@ module fic_top_tb;
     if (word.len() > 0) fields.push_back(word);
   endfunction
 
+  // per-priority drop counters: planted faults, frames built per context, and the helpers
+  // that reach only the pins
+  string  counter_plant = "";
+
+  longint counter_built[int];
+
+  function automatic bit counter_planted(string name);
+    return counter_plant == name;
+  endfunction
+
+  function automatic void counter_read_plant(string name);
+    void'($value$plusargs("counter_plant=%s", counter_plant));
+    if (counter_plant != "") $display("[%0t] %s: planted fault %s", $time, name, counter_plant);
+    counter_built.delete();
+  endfunction
+
+  function automatic void counter_add_frame(int link, int source, int priority_level, int length,
+                                            int corrupt_cell = -1, int skip_cell = -1);
+    int context_number;
+    context_number = (source << 3) | priority_level;
+    traffic.add_frame(link, source, priority_level, length, corrupt_cell, skip_cell);
+    counter_built[context_number] = counter_built.exists(context_number) ? counter_built[context_number] + 1 : 1;
+  endfunction
+
+  // A frame whose last cell never comes, leaving the sequence where the last cell would have
+  // taken it, so the context's next first cell makes an orphan frame and not a gap.
+  function automatic void counter_frame_without_last(int link, int source, int priority_level, int cells);
+    int context_number;
+    context_number = (source << 3) | priority_level;
+    traffic.add_frame(link, source, priority_level, PAYLOAD_BYTES * cells);
+    void'(traffic.queue[link].pop_back());
+    traffic.cells_built--;
+    traffic.next_sequence[context_number] = (traffic.next_sequence[context_number] + 255) % 256;
+  endfunction
+
+  // one cell built by hand, in sequence for its context
+  function automatic ref_cell counter_cell(int link, int source, int priority_level, bit first, bit last,
+                                           int bytes);
+    ref_cell entry;
+    int context_number;
+    context_number = (source << 3) | priority_level;
+    if (!traffic.next_sequence.exists(context_number)) traffic.next_sequence[context_number] = 0;
+    entry = new();
+    entry.link = link;
+    entry.header = '0;
+    entry.header.source = SOURCE_BITS'(source);
+    entry.header.priority_level = PRIORITY_BITS'(priority_level);
+    entry.header.sequence_number = SEQUENCE_BITS'(traffic.next_sequence[context_number]);
+    entry.header.first = first;
+    entry.header.last = last;
+    entry.header.byte_count = 6'(bytes % 64);
+    for (int b = 0; b < PAYLOAD_BYTES; b++) entry.payload[447 - 8 * b -: 8] = 8'($urandom);
+    traffic.next_sequence[context_number] = (traffic.next_sequence[context_number] + 1) % 256;
+    traffic.link_of[context_number] = link;
+    traffic.add_cell(entry);
+    return entry;
+  endfunction
+
+  task automatic counter_read(output longint values[DROP_CODES][PRIORITIES]);
+    read_priority_drops(values);
+  endtask
+
+  function automatic int counter_priorities_hit(longint values[DROP_CODES][PRIORITIES], int reason);
+    int hit;
+    hit = 0;
+    for (int level = 0; level < PRIORITIES; level++) if (values[reason % DROP_CODES][level] != 0) hit++;
+    return hit;
+  endfunction
+
+  // every reason named must have been produced at two or more priorities
+  function automatic void counter_require_spread(string name, longint values[DROP_CODES][PRIORITIES],
+                                                 int first_reason, int last_reason);
+    for (int reason = first_reason; reason <= last_reason; reason++) begin
+      int hit;
+      hit = counter_priorities_hit(values, reason);
+      $display("[%0t] %s: %s at %0d priorities (%0d %0d %0d %0d %0d %0d %0d %0d)", $time, name, reason_name(reason),
+               hit, values[reason][0], values[reason][1], values[reason][2], values[reason][3], values[reason][4],
+               values[reason][5], values[reason][6], values[reason][7]);
+      if (hit < 2) fail($sformatf("%s: %s produced at %0d priorities, two or more needed", name, reason_name(reason), hit));
+    end
+  endfunction
+
+  // Addresses of codes 0, 1 and 11 to 15 and the reserved range read zero and ignore writes.
+  task automatic counter_check_unused(string name, bit all_codes);
+    logic [31:0] value;
+    int checked;
+    int codes[$];
+    codes = all_codes ? '{0, 1, 11, 12, 13, 14, 15} : '{0, 1, 11, 15};
+    checked = 0;
+    foreach (codes[c])
+      for (int level = 0; level < PRIORITIES; level++) begin
+        logic [11:0] address;
+        address = priority_drop_address(codes[c], level);
+        register_write(address, 32'hA5C3_0000 | 32'(address));
+        register_read(address, value);
+        if (value != 0 || counter_planted("unused_reads"))
+          fail($sformatf("%s: address %03h of code %0d reads %08h after a write", name, address, codes[c], value));
+        checked++;
+      end
+    for (int address = 'h200; address <= 'h2FC; address += all_codes ? 4 : 28) begin
+      register_write(12'(address), 32'h5A3C_0000 | 32'(address));
+      register_read(12'(address), value);
+      if (value != 0) fail($sformatf("%s: reserved address %03h reads %08h after a write", name, address, value));
+      checked++;
+    end
+    $display("[%0t] %s: %0d unused addresses read zero after a write", $time, name, checked);
+  endtask
+
+  // sequence, orphan and oversize drops at two priorities each, on a few sources
+  task automatic counter_ingress_drops(int rounds);
+    int first;
+    first = allocate_sources(6);
+    for (int s = 0; s < 6; s++) map_source(first + s, s % 7);
+    for (int round = 0; round < rounds; round++) begin
+      // a missing middle cell: a sequence drop, then orphan cells
+      counter_add_frame(0, first, 2, 4 * PAYLOAD_BYTES, -1, 1);
+      counter_add_frame(1, first + 1, 3, 3 * PAYLOAD_BYTES, -1, 1);
+
+      // a first cell while a frame is open, and a lone middle cell
+      counter_frame_without_last(0, first + 2, 4, 2);
+      counter_add_frame(0, first + 2, 4, random_length(1, 3));
+      counter_add_frame(1, first + 3, 5, 2 * PAYLOAD_BYTES, -1, 0);
+      counter_add_frame(1, first + 3, 4, 2 * PAYLOAD_BYTES, -1, 0);
+
+      // a frame past 1,518 bytes, and a bad byte count
+      counter_add_frame(0, first + 4, 0, 1600);
+      void'(counter_cell(1, first + 5, 1, 1'b1, 1'b1, 0));
+
+      // whole frames around them
+      for (int s = 0; s < 6; s++) counter_add_frame(s % 2, first + s, s % 2 == 0 ? 6 : 7, random_length(1, 4));
+    end
+
+    // close every context with a whole frame
+    counter_add_frame(0, first, 2, random_length(1, 2));
+    counter_add_frame(1, first + 1, 3, random_length(1, 2));
+    counter_add_frame(0, first + 2, 4, random_length(1, 2));
+    counter_add_frame(1, first + 3, 5, random_length(1, 2));
+    counter_add_frame(1, first + 3, 4, random_length(1, 2));
+    traffic.interleave(0, 4);
+    traffic.interleave(1, 4);
+  endtask
+
+  // short exact drops of three reasons and a sample of the unused addresses, for the smoke set
+  task automatic test_counter_smoke(string name);
+    counter_read_plant(name);
+    counter_check_unused(name, 1'b0);
+    counter_ingress_drops(1);
+    start_traffic();
+    drain(2_000_000.0);
+    counter_require_spread(name, model.priority_drops, int'(DROP_SEQUENCE), int'(DROP_OVERSIZE));
+
+    // planted fault: the prediction charges one sequence drop to the next priority
+    if (counter_planted("model_priority")) begin
+      model.priority_drops[DROP_SEQUENCE][2]--;
+      model.priority_drops[DROP_SEQUENCE][3]++;
+    end
+  endtask
+
   // directed test groups, left out of a netlist build because they may reach the design's
   // internals, which synthesis has flattened, and of the stand-in build, which runs only the
   // first smoke run
@@ -1011,6 +1247,7 @@ module fic_top_tb;
   `include "tests/resets.svh"
   `include "tests/rates.svh"
   `include "tests/invariants.svh"
+  `include "tests/counters.svh"
 `endif
 `endif
 
@@ -1032,6 +1269,7 @@ module fic_top_tb;
       "r3_ethernet_reset": test_ethernet_reset();
       "host_reset":        test_host_reset();
       "core_reset":        test_core_reset();
+      "counter_smoke":     test_counter_smoke(name);
       default: begin
         bit found;
         found = 1'b0;
@@ -1044,6 +1282,7 @@ module fic_top_tb;
         reset_tests(name, found);
         rate_tests(name, found);
         invariant_tests(name, found);
+        counter_tests(name, found);
 `endif
 `endif
         if (!found) fail("no such test");

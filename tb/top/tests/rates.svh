@@ -279,6 +279,19 @@ task automatic rate_drain(string name, bit all_delivered);
   $display("[%0t] phase %s: %0d frames received", $time, name, model.frames_received);
 endtask
 
+// Wait for a quiet point after the traffic, where the invariant monitor has checked that each
+// drop reason's per-priority counters add up to its per-reason counter since the last drop.
+task automatic rate_identity_point(string name);
+  real start;
+  start = $realtime;
+  while (invariants.identity_due && $realtime - start < 200_000.0) #1000;
+  if (invariants.identity_due)
+    fail($sformatf("%s: no quiet point for the per-priority sums within 200 us of the drain", name));
+  else
+    $display("[%0t] phase %s: per-priority sums checked since the last drop, %0d checks in the run", $time,
+             name, invariants.identity_checks);
+endtask
+
 // the link rates, the tier-2 figures and every port's wire
 task automatic rate_common_figures(string name, bit pacing);
   real seconds;
@@ -376,6 +389,7 @@ task automatic test_rate_full(string name, int minimum_cells, int maximum_cells)
   rate_start_feed();
   rate_measure(name, 1_000_000.0);
   rate_drain(name, 1'b1);
+  rate_identity_point(name);
   rate_intake_figure(name, rate_delta(COUNT_CELLS_ACCEPTED), 12.5e6);
   rate_common_figures(name, 1'b1);
 endtask
@@ -390,6 +404,7 @@ task automatic test_rate_one_link(string name);
   rate_start_feed();
   rate_measure(name, 1_000_000.0);
   rate_drain(name, 1'b1);
+  rate_identity_point(name);
 
   // A link carries a 14-word slot per cell and an idle word after every eight cells.
   offer = 150.0e6 * 8.0 / real'(8 * LINK_SLOT_WORDS + 1);
@@ -429,6 +444,7 @@ task automatic test_rate_all_miss(string name);
   rate_start_feed();
   rate_measure(name, 1_000_000.0);
   rate_drain(name, 1'b1);
+  rate_identity_point(name);
 
   cells = rate_delta(COUNT_CELLS_ACCEPTED);
   rate_intake_figure(name, cells, 12.5e6);
@@ -475,6 +491,7 @@ task automatic test_rate_one_cell(string name);
            ($realtime - start) / 1.0e6);
   rate_measure(name, 500_000.0);
   rate_drain(name, 1'b0);
+  rate_identity_point(name);
 
   dropped = rate_delta(COUNT_DROP_BUFFER_FULL);
   offered = rate_delta(COUNT_CELLS_ACCEPTED) + dropped;
@@ -578,6 +595,7 @@ task automatic test_rate_resets(string name);
   rate_progress(name, $realtime, real'(phase_ms) * 1.0e6);
   rate_feeding = 1'b0;
   rate_drain(name, 1'b0);
+  rate_identity_point(name);
   #600_000;
   register_write(REG_TIMEOUT, 32'(timeout_ticks));
   phase_check_shell = 1'b0;

@@ -17,6 +17,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
+| `make test-top-counter-plants` | the per-priority counter tests with each planted fault of `mk/top_counters.mk`, each of which must raise its own error, then the planted counter event loss, which must fail the identity check |
 | `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
 | `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
 
@@ -47,6 +48,8 @@ At the end of each test the testbench reads every core counter, the shell counte
 |---|---|---|
 | Exact | traffic without resets | every frame, and the counters below |
 | Conservation | clock stop, link, Ethernet and core resets | frames received plus counted frame drops lie between the frames opened for certain and that number plus the frames opened by cells whose fate is unknown |
+
+The 72 per-priority drop counters (`PRIORITY_DROPS`, codes 2 to 10 by priority) are read with every read of the counters and compared the same way. Where the per-reason counters are exact, each of the 72 changes must equal the reference model's count for its reason and priority. Where they are not, the per-priority counters of `DROP_ECC` are still exact, and each reason's eight changes must add up to the change of its per-reason counter. A reason whose counters the test writes is left to that test. A per-priority counter moves only with a drop, which moves its per-reason counter too, or with a host write or a reset, so a read of the counters takes the per-priority values of the read before when none of these came between. That saves the 72 reads where one test ends and the next begins.
 
 Exact counters are `CELLS_ACCEPTED`, `FRAMES_QUEUED`, `FRAMES_SENT`, every drop counter, `SEQUENCE_GAPS`, `ECC_CORRECTED`, `LINK_LOSSES_A/B`, `DROPPED_CELLS` and `RETIRES`, with `CRC_DROPS_A/B`, `LOST_CELLS_A/B`, `SRAM_PHASE_ERRORS` and `FRAMES_SENT0-7` from the shell. Fills, spills, prefetches, stall cycles and tier-2 accesses are printed. `PORT_USED0-7` must be zero and `STATUS` must show both links in service after every test.
 
@@ -95,8 +98,11 @@ A quiet point is the eighth clock in a row at which the core is idle: no cell in
 | 4 | `partial_frame_listed` | Every frame of more than one cell has a partial-frame entry from its first cell on. |
 | 5 | `full_set_pin_view`, `full_set_victim`, `full_set_stall` | The allocation stage sees every way that an operation or a fill holds, never takes such a way, and stalls a miss when all four ways of its set are held. |
 | 5 | `operation_dropped`, `operation_stuck` | Every cell and retire handed to the lookup reaches the frame engine once, in order for its link, and within 400 us. |
+| 1 | `drop_priority_sum` | Wherever no drop is raised, queued for the merge or in the counter pipeline, and the clear sweep is over, each reason's eight per-priority counters add up to its per-reason counter, unless the host has written one of the nine since the core reset. |
 
 Slots are followed at the cell buffer's own ports: the allocation, the frees from the frame engine, the two lane frees and the quota chain frees. Frames are followed from the frame engine's links and completions to the end of each egress lane. The tiers are followed from the tag writes, the tier-2 queue pushes, the tier-2 port and the fill landings. A way is taken as hard-pinned from the compare of an operation to its write-back, and from the allocation of a fill to its landing.
+
+The per-priority counters are followed at the write port of their block RAM, so the check sees every word as the design wrote it. The sums are checked once in each settled stretch after a drop or a host write, which is thousands of times in a run, and in the rate runs too, where the queues drain between drops. A host write in the clear sweep is ignored by the design and does not end a reason's sum. The closing line `invariants: per-priority drop sums checked at N settled points` gives the count. Each rate test waits after its drain until the sums have been checked since the last drop, and fails after 200 us.
 
 The frame drops counted are the increments that reach `DROP_SEQUENCE`, `DROP_ORPHAN` less `DROPPED_CELLS`, `DROP_OVERSIZE`, `DROP_BUFFER_FULL`, `DROP_TIMEOUT`, `DROP_PORT_QUOTA`, `DROP_ECC` and `DROP_NOT_READY`. `DROP_EGRESS_RESET` counts frames that have already left the core, so it is not in the sum. A core reset clears every record of the checks.
 
@@ -118,6 +124,7 @@ The checks add about 8 to 10 percent to the CPU time of a run. Side by side with
 | `no_retire` | Every retire request of the timeout scanner is lost | 4 `partial_frame_lifetime` | `partial_frame_timeout` |
 | `full_set_drop` | The allocation stage sees every way of the third demand miss hard-pinned and loses the operation | 5 `operation_dropped` | `short_frames` |
 | `pinned_victim` | At the first demand miss whose set holds a hard-pinned way, with every way below it allocated, that way is shown invalid in the tag snapshot, so the miss takes it | 5 `full_set_victim` | `r8_set_collision` |
+| `priority_event_lost` | The third drop event in the per-priority counter pipeline is dropped before its write (run by `make test-top-counter-plants`) | 1 `drop_priority_sum` | `counter_smoke` |
 
 The `no_retire` run must hold a partial frame open for 10 ms, so it simulates about 11.5 ms and takes far longer than the others. It starts first.
 
@@ -170,6 +177,12 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `trace_clear` | A clear in mid-traffic, during whose sweep the write index holds at zero and after which rows above it read zero and every later record is captured. Then capture off for 20 us in mid-traffic, which leaves the index still and one gap in each stream. |
 | `partial_frame_timeout` | Leaves one frame open with `TIMEOUT` at 2 ticks and waits up to 10.2 ms for its retire, which must be counted as a timeout drop. |
 | `full_set_pins` | Four contexts of one tier-1 set with two frames of 20 to 28 cells each, two contexts on each link and interleaved so that all four are open at once, and twelve one-cell frames of a fifth context of the set among them on link A, in two sets. Every frame must arrive, no operation may wait 400 us, and the monitor must count a full-set stall. No run has reached the stall, so the test is a listed miss (see Invariants). |
+| `counter_smoke` | Sequence, orphan and oversize drops at two or more priorities each, exact per priority, and 42 of the unused addresses (codes 0, 1, 11 and 15, and a sample of `200`-`2FC`), each of which must read zero after a write. It runs on the netlist and the stand-in too. |
+| `counter_reasons` | Every unused address of codes 0, 1 and 11 to 15 and every word of `200`-`2FC` reads zero after a write. Then drops of reasons 2 to 8 at two or more priorities each: sequence, orphan and oversize drops, uncorrectable rows at priorities 6 and 7, frames of priorities 1 and 6 to a port with `QUOTA` 0, partial frames of 27 cells at every priority that fill all 2,048 slots, one-cell frames at priorities 3 and 5 that find no slot, and `TIMEOUT` lowered to 2 to retire the partial frames. Every per-priority counter is exact. |
+| `counter_ethernet_order` | Frames of priority 7 (even ports) and 6 (odd ports) wait behind an egress PLL outage, then the lock is dropped again while both lanes move frames and the bridges hold others, and frames of priority 0 and 1 follow on the same ports (D3). Each context's sent frames, its frames dropped as bridge not ready (seen at the lane ends) and the rest, flushed by the reset, must match the `FRAME_SENT` and egress `DROP` records in the ring and the per-priority counters, with reasons 9 and 10 at two priorities each. |
+| `counter_burst` | 600 frames left open at every priority on both links, an egress PLL outage while link B queues 1,300 one-cell frames with uncorrectable rows, a host reset of link A, then a lone last cell after a gap for every open frame, sent once the lanes have begun to drop the backlog. Two drops per operation and one per lane frame end reach the merge while the host reads the counters back to back, and no counter may read less than before. Every counter is exact, and every reply at the core's register port comes within 8 clocks (D2). The run prints the share of clocks in which the merge took an access and the most events each queue held. `+counter_burst_bytes=N` gives every backlog frame N bytes, and the run `counters_burst_56` uses 56. |
+| `counter_write` | 400 orphan cells of priority 3 on link A and 400 empty one-cell frames of priority 5 on link B, with a host write to each of the two counters in its burst. Each counter must read its written value plus the drops raised from the clock of the write on, plus any of those raised in the 25 clocks before it, as seen at the core's register port (D4). |
+| `counter_core_reset` | Counters with values, then a core reset. A write and a read that wait in the host bridge reach the core in the 128-clock sweep, the write is ignored and the read returns zero. After the sweep every counter reads zero, and traffic after core ready is counted from zero, exactly. |
 | `spill_refill_race` | One-cell frames of eight contexts of one tier-1 set in turn, four on each link, on every other cell, with contexts of eight other sets between them, 4,000 cells in all. The monitor must count at least one fill queued behind a spill of its own context. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge. The `reset_` tests also read the reset nets of every domain and fail if a domain that the specification keeps up was reset, or if the boundary checks behind the reset domain never ran during the reset.
@@ -242,6 +255,23 @@ Each case file runs on fresh contexts. Its contexts are moved by an XOR of the u
 ## Timeout and ECC probes
 
 The timeout and ECC tests reach into the design at four places. They watch the cell array's write port for the header of a chosen cell and flip bits of its row one clock later through `flip_bits` of the `DP16KD` model, one process per nine-bit column. They note when each first cell crosses the core's link port, and pass every retire at the frame engine (`op_retire`, with its context and whether it named the open frame) to the reference model, which checks it against the cell's window. They read `free_slots` of the core, which must return to 2,048. These tests fail on the stand-in.
+
+## Per-priority drop counter probes
+
+The counter tests in `tests/counters.svh` watch the core at four places. They time every reply at the core's register port, from `reg_request_valid` to `reg_response_valid`, against the limit of 8 clocks. They note the clock of each drop that reaches a per-reason counter and of each host write at the port, which the write test needs for its window. They count, per context, the frames that the egress lanes end as not ready, which the Ethernet reset test needs to tell those drops from the frames the reset flushed. In the burst test they also count the clocks in which the merge takes an access and the most events each of its queues holds. `counter_smoke` reaches only the pins, so it runs on the stand-in and the netlist too.
+
+`make test-top-counter-plants` runs each planted fault below, three at a time, and passes only when each run fails with its own message. You choose one with `+counter_plant=name`.
+
+| Plant | Test | Fault | Caught by |
+|---|---|---|---|
+| `model_priority` | `counter_smoke` | the prediction charges a sequence drop of priority 2 to priority 3 | the per-priority compare at the end of the test |
+| `unused_reads` | `counter_smoke` | an unused address is taken as read nonzero | the unused-address check |
+| `reply_limit` | `counter_write` | replies are held to 1 clock instead of 8 | the reply time check |
+| `flush_priority` | `counter_ethernet_order` | the frames flushed by the Ethernet reset are expected one priority up | the per-priority compare of reasons 9 and 10 |
+| `write_outcome` | `counter_write` | the written counter is expected one higher | the write window check |
+| `sweep_write` | `counter_core_reset` | the write meant for the clear sweep is sent 10 us later, so it takes effect | the read of every counter after the sweep |
+| `queue_overflow` | `counter_smoke` | the frame engine's drop queue is shown holding three events as a drop arrives | the design's own queue bound check in `fic_drop_counters` |
+| `priority_event_lost` | `counter_smoke` | a drop event is lost in the counter pipeline (with `+invariant_plant`) | invariant 1 `drop_priority_sum` |
 
 ## Set hash
 
