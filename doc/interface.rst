@@ -501,9 +501,11 @@ unless the host has written one of the nine since the last core reset.
 
 A host read is answered within the register port's 8 clocks under any
 traffic, and returns the counter with every event merged before it. A host
-write sets the counter, and every event merged after it is added. An event
-raised in the 25 clocks before the write may be merged on either side of it,
-so its count may or may not be overwritten (see Where requests meet).
+write sets the counter, and every event merged after it is added. The write
+takes its merge slot two clocks after it reaches the core's register port. An
+event raised in the 25 clocks up to and including the clock in which the
+write reaches the port may be merged on either side of it, so its count may
+or may not be overwritten (see Where requests meet).
 
 A core reset clears the counters by a sweep of 128 core clocks from the end
 of the reset. During the sweep a read returns zero and a write is ignored.
@@ -546,9 +548,10 @@ Registers and counters
        counter
      - Writes and events are ordered by their merge slot. The counter takes
        the written value plus every event merged after the write. An event
-       raised in the 25 clocks before the write may be merged before it
-       (overwritten) or after it (added), and one raised in the clock of
-       the write or later is always added.
+       raised in the 25 clocks up to and including the clock in which the
+       write reaches the core's register port may be merged before it
+       (overwritten) or after it (added). One raised in a later clock is
+       always added.
      - ``fic_drop_counters``
    * - Host read of a per-priority drop counter during a drop burst
      - The host access takes the first merge slot, so the reply comes

@@ -534,7 +534,8 @@
   endtask
 
   // D4: host writes to two counters, each during a burst of its own drops. A drop raised in the
-  // 25 clocks before the write may be overwritten or added, and every later one is added.
+  // 25 clocks up to the write's clock at the register port may be overwritten or added, and
+  // every later one is added.
   task automatic test_counter_write(string name);
     int orphan_source;
     int oversize_source;
@@ -593,11 +594,11 @@
       after = 0;
       either = 0;
       foreach (counter_raised[w][i]) begin
-        if (counter_raised[w][i] >= counter_write_clocks[w][0]) after++;
-        else if (counter_raised[w][i] >= counter_write_clocks[w][0] - longint'(COUNTER_EITHER_CLOCKS)) either++;
+        if (counter_raised[w][i] > counter_write_clocks[w][0]) after++;
+        else if (counter_raised[w][i] > counter_write_clocks[w][0] - longint'(COUNTER_EITHER_CLOCKS)) either++;
       end
       low = longint'(written[w]) + after + (counter_planted("write_outcome") ? 1 : 0);
-      $display("[%0t] %s: %s priority %0d written %0d with %0d drops raised before, %0d in the 25 clocks before, %0d after; it reads %0d",
+      $display("[%0t] %s: %s priority %0d written %0d with %0d drops raised before, %0d in the 25 clocks up to the write, %0d after; it reads %0d",
                $time, name, reason_name(reasons[w]), levels[w], written[w],
                longint'(counter_raised[w].size()) - after - either, either, after, result);
       if (after == 0 || longint'(counter_raised[w].size()) - after - either == 0)
