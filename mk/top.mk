@@ -31,6 +31,8 @@ TOP_SMOKE_MAIN := \
   'smoke:+tests=init_time,short_frames,crc_errors,sequence_gaps,r6_back_to_back,r8_set_collision,host_reset +cases=tests/cases/top_rules.txt +verilator+seed+$(TOP_SEED)'
 TOP_SMOKE_RUNS := $(TOP_SMOKE_MAIN) \
   'smoke_resets:+tests=r1_link_reset,core_reset +verilator+seed+$(TOP_SEED)'
+# smoke runs of directed test groups, which the netlist build leaves out
+TOP_SMOKE_RTL_RUNS := 'smoke_trace:+tests=trace_smoke +verilator+seed+$(TOP_SEED)'
 TOP_FULL_RUNS := \
   'main:+scale=4 +tests=init_time,short_frames,one_and_max,both_links,crc_errors,sequence_gaps,r6_back_to_back,r7_first_clock,r8_set_collision,r4_port_map,host_reset +cases=$(TOP_CASES) +verilator+seed+$(TOP_SEED)' \
   'link_faults:+scale=2 +tests=r2_clock_stop,r1_link_reset,short_frames +verilator+seed+$(TOP_SEED)' \
@@ -69,7 +71,7 @@ $(TOP_BUILD)/models/fic_models_selftest: $(MODELS_TB)
 
 test-top: $(TOP_BUILD)/sim/fic_top_tb
 	@echo "top: smoke set"
-	bash tb/top/run_top.sh $< $(TOP_BUILD)/smoke $(TOP_SMOKE_RUNS)
+	bash tb/top/run_top.sh $< $(TOP_BUILD)/smoke $(TOP_SMOKE_RUNS) $(TOP_SMOKE_RTL_RUNS)
 
 TOP_FULL_OUT ?= $(TOP_BUILD)/full
 

@@ -37,6 +37,14 @@ package fic_ref_pkg;
     trace_slot_rule_t slot_rule;
   } ref_trace_t;
 
+  // a record that may have fired a trigger: its place among the rows read, the trigger, and
+  // whether it was lost and its loss marker took the flag
+  typedef struct {
+    int position;
+    int trigger;
+    bit lost;
+  } ref_firing_t;
+
   // a context whose completed frames egress drops, as the testbench arranged
   typedef struct {
     drop_reason_t reason;
@@ -306,6 +314,20 @@ package fic_ref_pkg;
     ref_trace_t       trace_egress[int][$];
     int               trace_sent[int][$];
     ref_egress_drop_t egress_drop[int];
+    int               trace_outcomes[int][$];   // per context, in completion order: port sent, or -1
+    // One fill of every context that a test brings into tier 1 for the first time, prefetch or
+    // demand, while the test keeps its set clear of evictions.
+    bit               trace_fills_on;
+    ref_trace_t       trace_fills[int][$];
+    // contexts whose cells are applied as the frame engine takes them, for races with retires
+    bit               engine_order[int];
+    ref_cell          at_engine[int][$];
+    // triggers as written, and the mode in force since the last clear
+    logic [31:0]      trigger_match[2];
+    logic [31:0]      trigger_mask[2];
+    int               trigger_post[2];
+    bit               trigger_enable[2];
+    bit               trigger_sequence;
 
     // print the first errors of each test, keep them all
     function void error(string text);
@@ -334,6 +356,101 @@ package fic_ref_pkg;
       trace_cells.delete();
       trace_egress.delete();
       trace_sent.delete();
+      trace_outcomes.delete();
+      trace_fills.delete();
+    endfunction
+
+    // Unit queue of a record as the trace unit numbers them, or -1 for a loss marker, which is
+    // made at the ring write.
+    function int trace_queue_of(trace_record_t record);
+      case (record.event_type)
+        EVENT_CELL, EVENT_FRAME_QUEUED, EVENT_RETIRE: return 0;
+        EVENT_FILL, EVENT_SPILL: return 1;
+        EVENT_DROP: begin
+          if (record.detail == DROP_ECC || record.detail == DROP_NOT_READY) return 2 + int'(record.extra[0]);
+          if (record.detail == DROP_PORT_QUOTA) return 5;
+          if (record.detail == DROP_EGRESS_RESET) return 6;
+          return 0;
+        end
+        EVENT_ECC: return 4;
+        EVENT_FRAME_SENT: return 6;
+        EVENT_LINK_LOST, EVENT_LINK_UP: return 7 + int'(record.extra[0]);
+        default: return -1;
+      endcase
+    endfunction
+
+    // Whether row s was surely compared in an earlier clock than row r. A record is compared as
+    // its unit offers it and stamped in that clock, one queue keeps its order, and a marker is
+    // compared as it is written. Records of different queues with one stamp can be in either
+    // order, as the ring takes the queues in turn.
+    function bit trace_surely_before(trace_record_t rows[$], int s, int r);
+      int queue_s;
+      int queue_r;
+      if (rows[s].timestamp != rows[r].timestamp) return rows[s].timestamp < rows[r].timestamp;
+      queue_s = trace_queue_of(rows[s]);
+      queue_r = trace_queue_of(rows[r]);
+      if (queue_r < 0) return s < r;
+      return queue_s >= 0 && queue_s == queue_r && s < r;
+    endfunction
+
+    function bit trigger_hit(int trigger, trace_record_t record);
+      return trigger_enable[trigger] && ((record[47:16] ^ trigger_match[trigger]) & trigger_mask[trigger]) == 32'h0;
+    endfunction
+
+    // Rows that may have fired, from the rows read since a clear in ring order. lost_hits counts
+    // the predicted records of each trigger that a full queue dropped, which only a loss marker
+    // can stand for. A ring with markers in sequence mode can't be predicted.
+    function void trigger_predict(trace_record_t rows[$], int lost_hits[2], ref ref_firing_t firings[$],
+                                  output bit armed, output bit predictable);
+      firings.delete();
+      armed = 1'b0;
+      predictable = 1'b1;
+
+      // first match of either trigger
+      if (!trigger_sequence) begin
+        foreach (rows[r]) begin
+          bit hit0;
+          bit hit1;
+          bit marker_may_fire;
+          bit first;
+          hit0 = trigger_hit(0, rows[r]);
+          hit1 = trigger_hit(1, rows[r]);
+          marker_may_fire = trace_queue_of(rows[r]) < 0 && lost_hits[0] + lost_hits[1] > 0;
+          if (!hit0 && !hit1 && !marker_may_fire) continue;
+          first = 1'b1;
+          for (int s = 0; s < rows.size() && first; s++)
+            if (s != r && (trigger_hit(0, rows[s]) || trigger_hit(1, rows[s])) && trace_surely_before(rows, s, r))
+              first = 1'b0;
+          if (!first) continue;
+          if (hit0 || hit1) firings.push_back('{r, hit0 ? 0 : 1, 1'b0});
+          if (marker_may_fire)
+            for (int t = 0; t < 2; t++) if (lost_hits[t] > 0) firings.push_back('{r, t, 1'b1});
+        end
+        return;
+      end
+
+      // trigger 0 arms, and trigger 1 fires on its first match in a later clock
+      foreach (rows[r]) if (trace_queue_of(rows[r]) < 0) predictable = 1'b0;
+      if (lost_hits[0] + lost_hits[1] > 0) predictable = 1'b0;
+      foreach (rows[a]) begin
+        bit first;
+        if (!trigger_hit(0, rows[a])) continue;
+        first = 1'b1;
+        for (int s = 0; s < rows.size() && first; s++)
+          if (s != a && trigger_hit(0, rows[s]) && trace_surely_before(rows, s, a)) first = 1'b0;
+        if (!first) continue;
+        armed = 1'b1;
+        foreach (rows[r]) begin
+          bit earliest;
+          if (r == a || !trigger_hit(1, rows[r]) || trace_surely_before(rows, r, a)) continue;
+          earliest = 1'b1;
+          for (int s = 0; s < rows.size() && earliest; s++)
+            if (s != a && s != r && trigger_hit(1, rows[s]) && trace_surely_before(rows, a, s)
+                && trace_surely_before(rows, s, r))
+              earliest = 1'b0;
+          if (earliest) firings.push_back('{r, 1, 1'b0});
+        end
+      end
     endfunction
 
     // start a fresh phase of counting, keeping context state
@@ -435,6 +552,12 @@ package fic_ref_pkg;
         default: ;
       endcase
 
+      // a cell racing a retire waits for the frame engine
+      if (fate == FATE_DELIVERED && engine_order.exists(entry.context_number())) begin
+        at_engine[entry.context_number()].push_back(entry);
+        return;
+      end
+
       // the order between the links is set at the core, so wait for it
       if (fate == FATE_DELIVERED && core_order.exists(entry.context_number())) begin
         at_link[entry.link].push_back(entry);
@@ -489,6 +612,23 @@ package fic_ref_pkg;
       apply_cell(entry, has_slot ? FATE_DELIVERED : FATE_NO_SLOT);
     endfunction
 
+    // the frame engine takes a cell of a context in engine_order
+    function void cell_at_engine(cell_header_t header);
+      ref_cell entry;
+      int context_number;
+      context_number = int'({header.source, header.priority_level});
+      if (!at_engine.exists(context_number) || at_engine[context_number].size() == 0) begin
+        error($sformatf("frame engine took source %0d priority %0d sequence %0d, which was not sent",
+                        header.source, header.priority_level, header.sequence_number));
+        return;
+      end
+      entry = at_engine[context_number].pop_front();
+      if (entry.header != header)
+        error($sformatf("frame engine took source %0d priority %0d sequence %0d where %s was sent",
+                        header.source, header.priority_level, header.sequence_number, entry.describe()));
+      apply_cell(entry, FATE_DELIVERED);
+    endfunction
+
     function int cells_awaiting();
       return awaiting[0].size() + awaiting[1].size();
     endfunction
@@ -500,6 +640,9 @@ package fic_ref_pkg;
       int count;
 
       header = entry.header;
+      if (trace_on && trace_fills_on && !contexts.exists(entry.context_number()))
+        trace_fills[entry.context_number()].push_back('{EVENT_FILL, 4'hF, int'(context_set(CONTEXT_BITS'(entry.context_number()))),
+                                                       32'h1FF, SLOT_FREE});
       state = lookup(entry.context_number());
       if (fate == FATE_UNCERTAIN) begin
         exact = 1'b0;
@@ -533,6 +676,7 @@ package fic_ref_pkg;
           if (!state.uncertain) begin
             counters[COUNT_DROP_BUFFER_FULL]++;
             opened_certain++;
+            trace_note(state.number, EVENT_DROP, DROP_BUFFER_FULL, int'(header.sequence_number), SLOT_FREE);
           end
           state.discard = !header.last;
         end else if (state.open) begin
@@ -543,6 +687,7 @@ package fic_ref_pkg;
         end else if (!state.uncertain) begin
           counters[COUNT_DROP_ORPHAN]++;
           counters[COUNT_DROPPED_CELLS]++;
+          trace_note(state.number, EVENT_DROP, DROP_ORPHAN, int'(header.sequence_number), SLOT_FREE);
         end
         return;
       end
@@ -728,6 +873,7 @@ package fic_ref_pkg;
       counters[COUNT_RETIRES]++;
       if (!matched) begin
         retires_unmatched++;
+        trace_note(context_number, EVENT_RETIRE, DROP_NONE, 0, SLOT_FREE, 1 << STAMP_BITS);
         return;
       end
       state = lookup(context_number);
@@ -747,6 +893,7 @@ package fic_ref_pkg;
       if (frames_retired == 0 || life > life_longest) life_longest = life;
       if (frames_retired == 0 || life < life_shortest) life_shortest = life;
       frames_retired++;
+      trace_note(context_number, EVENT_RETIRE, DROP_TIMEOUT, 1 << STAMP_BITS, SLOT_HEAD, 1 << STAMP_BITS);
       drop_open(state, COUNT_DROP_TIMEOUT);
     endfunction
 
@@ -842,6 +989,7 @@ package fic_ref_pkg;
       for (int i = 0; i < best_index; i++) begin
         ref_frame skipped;
         skipped = expected[best_key].pop_front();
+        if (trace_on) trace_outcomes[best_key].push_back(-1);
         if (!skipped.optional) begin
           frames_skipped++;
           if (!lenient_order) error($sformatf("frame %s missing before a later frame of its stream",
@@ -859,7 +1007,10 @@ package fic_ref_pkg;
       end
       frames_received++;
       frames_per_port[port]++;
-      if (trace_on) trace_sent[best_key].push_back(port);
+      if (trace_on) begin
+        trace_sent[best_key].push_back(port);
+        trace_outcomes[best_key].push_back(port);
+      end
       counters[COUNT_FRAMES_SENT]++;
 
       // port must follow the source map
@@ -935,6 +1086,7 @@ package fic_ref_pkg;
         while (expected[key].size() > 0) begin
           ref_frame frame;
           frame = expected[key].pop_front();
+          if (trace_on) trace_outcomes[key].push_back(-1);
           if (!frame.optional) begin
             frames_skipped++;
             if (!lenient_order) error($sformatf("frame %s never arrived", frame.describe()));

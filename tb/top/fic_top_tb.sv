@@ -1085,6 +1085,7 @@ module fic_top_tb;
   `include "tests/resets.svh"
   `include "tests/rates.svh"
   `include "tests/invariants.svh"
+  `include "tests/trace2.svh"
 `endif
 `endif
 
@@ -1112,6 +1113,7 @@ module fic_top_tb;
 `ifndef FIC_NETLIST
 `ifndef FIC_TOP_STANDIN
         trace_tests(name, found);
+        trace2_tests(name, found);
         buffer_tests(name, found);
         retire_tests(name, found);
         link_fault_tests(name, found);

@@ -6,7 +6,8 @@
     TRACE_SUFFIX,
     TRACE_PREFIX,
     TRACE_GAP,
-    TRACE_LOSSY
+    TRACE_LOSSY,
+    TRACE_INFIX
   } trace_mode_t;
 
   // streams are keyed by kind and context, source or link
@@ -15,6 +16,7 @@
   localparam int TRACE_SENT    = 2;
   localparam int TRACE_ECC     = 3;
   localparam int TRACE_LINK    = 4;
+  localparam int TRACE_FILL    = 5;
 
   localparam int  TRACE_ROWS      = 2048;
   localparam real TRACE_SWEEP_NS  = 2048.0 * 20.0;
@@ -40,6 +42,10 @@
   longint        trace_drop_rows[16];
   longint        trace_ecc_rows[4];
   longint        trace_missing;
+  int            trace_lost_hits[2];
+  // Streams of egress outcomes that a test checks itself, when an Ethernet reset leaves the
+  // split between sent, flushed and not-ready frames to timing.
+  bit            trace_egress_open;
 
   function automatic bit trace_planted(string name);
     string plant;
@@ -60,9 +66,13 @@
                      expected.extra, expected.extra_mask);
   endfunction
 
+  // A predicted FILL of detail F stands for a prefetch or a demand fill, which the model can't tell.
   function automatic bit trace_same(ref_trace_t expected, logic [3:0] event_code, logic [3:0] detail,
                                     logic [12:0] extra);
-    return event_code == expected.event_type && detail == expected.detail &&
+    bit detail_same;
+    detail_same = detail == expected.detail ||
+                  (expected.event_type == EVENT_FILL && expected.detail == 4'hF && detail <= 4'd1);
+    return event_code == expected.event_type && detail_same &&
            ((int'(extra) ^ expected.extra) & expected.extra_mask) == 0;
   endfunction
 
@@ -100,7 +110,7 @@
   task automatic trace_status(output bit stopped, output int write_index, output bit wrapped);
     logic [31:0] value;
     register_read(REG_TRACE_STATUS, value);
-    if (value[31:14] != 0 || value[12] != 1'b0) fail($sformatf("TRACE_STATUS %08h has reserved bits set", value));
+    if (value[31:28] != 0 || value[12] != 1'b0) fail($sformatf("TRACE_STATUS %08h has reserved bits set", value));
     stopped = value[0];
     write_index = int'(value[11:1]);
     wrapped = value[13];
@@ -263,9 +273,9 @@
   endtask
 
   function automatic string trace_stream_name(int stream);
-    string kinds[5] = '{"cell buffer", "egress drop", "frame sent", "ECC", "link"};
-    return $sformatf("%s stream of %s %0d", kinds[stream >> 17], (stream >> 17) == TRACE_SENT ? "source" :
-                     (stream >> 17) == TRACE_LINK ? "link" : "context", stream & 32'h1FFFF);
+    string kinds[6] = '{"cell buffer", "egress drop", "frame sent", "ECC", "link", "fill"};
+    return $sformatf("%s stream of %s %0d", kinds[stream >> 17], (stream >> 17) == TRACE_LINK ? "link" : "context",
+                     stream & 32'h1FFFF);
   endfunction
 
   // Place each read record of a stream on its prediction, as the mode allows. Records of one
@@ -296,6 +306,20 @@
           index.push_back(offset + i);
         end
         return 1'b1;
+      end
+      TRACE_INFIX: begin
+        // one unbroken run of the prediction, from wherever the capture started
+        for (offset = 0; offset + count <= size; offset++) begin
+          bit fits;
+          fits = 1'b1;
+          for (int i = 0; i < count && fits; i++)
+            fits = trace_same(predicted[offset + i], observed[i].event_type, observed[i].detail, observed[i].extra);
+          if (fits) begin
+            for (int i = 0; i < count; i++) index.push_back(offset + i);
+            return 1'b1;
+          end
+        end
+        return 1'b0;
       end
       TRACE_GAP: begin
         // the longest matching head, then a tail that fits after it
@@ -345,27 +369,33 @@
     int            rows[int][$];
     int            queued_head[int][$];
     int            queued_tail[int][$];
+    int            last_record;
 
     trace_markers = 0;
     trace_marked_lost = 0;
     trace_missing = 0;
+    trace_lost_hits = '{0, 0};
     foreach (trace_type_rows[i]) trace_type_rows[i] = 0;
     foreach (trace_drop_rows[i]) trace_drop_rows[i] = 0;
     foreach (trace_ecc_rows[i]) trace_ecc_rows[i] = 0;
 
     // gather every prediction under its stream key
     foreach (model.trace_cells[key]) predicted[(TRACE_CELLBUF << 17) | key] = model.trace_cells[key];
-    foreach (model.trace_egress[key]) predicted[(TRACE_EGRESS << 17) | key] = model.trace_egress[key];
-    foreach (model.trace_sent[key]) begin
-      int ports[$];
-      ports = model.trace_sent[key];
-      foreach (ports[i])
-        predicted[(TRACE_SENT << 17) | key].push_back('{EVENT_FRAME_SENT, 4'd0, ports[i], 32'h1FFF, SLOT_FREE});
+    if (!trace_egress_open) begin
+      foreach (model.trace_egress[key]) predicted[(TRACE_EGRESS << 17) | key] = model.trace_egress[key];
+      foreach (model.trace_sent[key]) begin
+        int ports[$];
+        ports = model.trace_sent[key];
+        foreach (ports[i])
+          predicted[(TRACE_SENT << 17) | key].push_back('{EVENT_FRAME_SENT, 4'd0, ports[i], 32'h1FFF, SLOT_FREE});
+      end
     end
+    foreach (model.trace_fills[key]) predicted[(TRACE_FILL << 17) | key] = model.trace_fills[key];
     foreach (trace_ecc[key]) predicted[(TRACE_ECC << 17) | key] = trace_ecc[key];
     foreach (trace_links[key]) predicted[(TRACE_LINK << 17) | key] = trace_links[key];
 
     // check each row's own fields and sort it into its stream
+    last_record = -1;
     foreach (trace_rows[i]) begin
       trace_record_t record;
       int row;
@@ -378,10 +408,16 @@
       key = int'(record.context_number);
       trace_type_rows[record.event_type]++;
 
-      // stamps rise through the ring, but units queue their records for a few clocks
-      if (i > 0 && int'(record.timestamp) + 2 < int'(trace_rows[i - 1].timestamp))
-        fail($sformatf("%s: row %0d stamp %0d is before row %0d stamp %0d", name, row, record.timestamp,
-                       (row + TRACE_ROWS - 1) % TRACE_ROWS, trace_rows[i - 1].timestamp));
+      // Stamps rise through the ring, but units queue their records for a few clocks. A loss
+      // marker is stamped as it is written, so a record that waited behind it can be older by
+      // more than the two stamps allowed between records, and markers are left out here.
+      if (record.event_type != EVENT_NONE) begin
+        if (last_record >= 0 && int'(record.timestamp) + 2 < int'(trace_rows[last_record].timestamp))
+          fail($sformatf("%s: row %0d stamp %0d is before row %0d stamp %0d (%s after %s)", name, row,
+                         record.timestamp, (first_row + last_record) % TRACE_ROWS, trace_rows[last_record].timestamp,
+                         record.event_type.name(), trace_rows[last_record].event_type.name()));
+        last_record = i;
+      end
 
       case (record.event_type)
         EVENT_CELL, EVENT_FRAME_QUEUED, EVENT_RETIRE: kind = TRACE_CELLBUF;
@@ -391,8 +427,7 @@
         end
         EVENT_FRAME_SENT: begin
           kind = TRACE_SENT;
-          if (record.slot != 0)
-            fail($sformatf("%s: row %0d: %s carries a slot", name, row, trace_describe(record)));
+          if (record.slot != 0) fail($sformatf("%s: row %0d: %s carries a slot", name, row, trace_describe(record)));
         end
         EVENT_ECC: begin
           kind = TRACE_ECC;
@@ -410,6 +445,8 @@
               record.slot != 0 || record.detail > (record.event_type == EVENT_FILL ? 1 : 0))
             fail($sformatf("%s: row %0d: %s does not name the set of its context", name, row,
                            trace_describe(record)));
+          // fills are predicted only for the contexts a test names
+          if (record.event_type == EVENT_FILL && model.trace_fills.exists(key)) kind = TRACE_FILL;
         end
         EVENT_NONE: begin
           trace_markers++;
@@ -421,6 +458,7 @@
         end
         default: fail($sformatf("%s: row %0d: unknown record %s", name, row, trace_describe(record)));
       endcase
+      if (trace_egress_open && (kind == TRACE_SENT || kind == TRACE_EGRESS)) kind = -1;
       if (kind < 0) continue;
       observed[(kind << 17) | key].push_back(record);
       rows[(kind << 17) | key].push_back(row);
@@ -457,6 +495,34 @@
         continue;
       end
       trace_missing += longint'(expected.size()) - longint'(records.size());
+
+      // Predicted records in the gaps of a lossy capture were dropped, and may have fired. The
+      // ECC records of a context differ only in their slots, so they are placed by slot.
+      if (mode == TRACE_LOSSY && (stream >> 17) == TRACE_ECC && trace_ecc_slot.exists(stream & 32'h1FFFF) &&
+          trace_ecc_slot[stream & 32'h1FFFF].size() == expected.size()) begin
+        int slots[$];
+        int position;
+        slots = trace_ecc_slot[stream & 32'h1FFFF];
+        index.delete();
+        position = 0;
+        foreach (records[i]) begin
+          while (position < slots.size() && slots[position] != int'(records[i].slot)) position++;
+          if (position < slots.size()) index.push_back(position++);
+        end
+      end
+      if (mode == TRACE_LOSSY && index.size() > 0)
+        for (int i = 0; i < index[$]; i++) begin
+          bit placed;
+          trace_record_t standing;
+          placed = 1'b0;
+          foreach (index[j]) if (index[j] == i) placed = 1'b1;
+          if (placed) continue;
+          standing = '0;
+          standing.event_type = expected[i].event_type;
+          standing.detail = expected[i].detail;
+          if ((stream >> 17) != TRACE_LINK) standing.context_number = CONTEXT_BITS'(stream & 32'hFFFF);
+          for (int t = 0; t < 2; t++) if (model.trigger_hit(t, standing)) trace_lost_hits[t]++;
+        end
 
       // a first cell heads its frame, and the frame's later records name that head
       if ((stream >> 17) != TRACE_CELLBUF) continue;

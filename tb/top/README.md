@@ -17,6 +17,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make lint-top` | Verilator `-Wall` on the testbench files and a slang parse |
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
+| `make test-top-trace-plants` | each trace test with its planted wrong expectation (`+trace_plant=<test>`), each of which must fail with an error of its own |
 | `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
 | `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
 
@@ -24,7 +25,7 @@ Each target prints its progress and ends with `N passed, N failed`. Logs go to `
 
 The stand-in (`fic_top_standin.sv`, built with `FIC_TOP_STANDIN` defined) decodes the links, reassembles with a second copy of the reference model, sends frames on the RGMII pins and answers the host bridge. It exists only to check the testbench, so a failure there is a testbench fault.
 
-The netlist build (`FIC_NETLIST` defined) puts the Verilog written from the synthesis result in place of the RTL of `fic_top`. It leaves out the invariant and boundary check modules and the directed test groups in `tests/`, because they reach into the design and the netlist is flattened, so only the tests in `fic_top_tb.sv` run on it. The smoke runs are named `netlist_smoke` and `netlist_smoke_resets` there, and a netlist miss is listed as `top:netlist_smoke/<test>`.
+The netlist build (`FIC_NETLIST` defined) puts the Verilog written from the synthesis result in place of the RTL of `fic_top`. It leaves out the invariant and boundary check modules and the directed test groups in `tests/`, because they reach into the design and the netlist is flattened, so only the tests in `fic_top_tb.sv` run on it. The smoke runs are named `netlist_smoke` and `netlist_smoke_resets` there, and a netlist miss is listed as `top:netlist_smoke/<test>`. The smoke run `smoke_trace` (`trace_smoke`) is a directed test, so it is in `TOP_SMOKE_RTL_RUNS` and the netlist leaves it out.
 
 ## Models
 
@@ -168,6 +169,19 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `trace_loss` | One-cell frames that miss tier 1 on both links, each row with a corrected bit, so records arrive faster than the ring takes them. The loss markers' counts and the records written add up to the records offered. |
 | `trace_trigger` | `TRIGGER0` on one context's `FRAME_QUEUED`, on any record of a context with `POST` 0, and on any `FRAME_SENT` with `POST` 100. Capture stops exactly `POST` records after the first match, and nothing is written after. With the trigger disabled, capture does not stop. |
 | `trace_clear` | A clear in mid-traffic, during whose sweep the write index holds at zero and after which rows above it read zero and every later record is captured. Then capture off for 20 us in mid-traffic, which leaves the index still and one gap in each stream. |
+| `trace_trigger1` | `TRIGGER1` alone on one context's `FRAME_QUEUED` with `TRIGGER0` matching every cell but disabled, then both enabled with trigger 0 matching first, with trigger 1 matching first, and with both matching the same records, where trigger 0 is taken with its own `POST`. |
+| `trace_sequence` | Sequence mode with `FRAME_SENT` records of other contexts matching trigger 1 before the `FRAME_QUEUED` of the arming context, which must be ignored, then trigger 1 fires on its first later match. Then an arming record that matches both triggers and only arms, and sequence mode with trigger 0 disabled, where nothing fires. |
+| `trace_post` | Trigger 1 with `POST` 0, then a `POST` written as 5,000 (read back 2,047) on an early record followed by more than 2,048 records, so the ring wraps and stops with the write index at the firing row. |
+| `trace_mode_write` | `TRACE_CONTROL[4]` written to 0 while trigger 1 is armed: a second match of trigger 0 must not fire, and trigger 1 fires as in sequence mode. After a clear the new mode applies. Then `[4]` written to 1 before any match, which leaves the running mode off until the next clear. |
+| `trace_clear_armed` | Trigger 1 armed, then a clear: the matches of trigger 1 after the sweep fire nothing and `TRACE_STATUS[14]` is clear. Armed again, then a core reset: every trace register reads its default, and with the same triggers written again the matches of trigger 1 fire nothing. |
+| `trace_sweep_match` | A matching record offered during the sweep of a clear fires nothing, and the next match after the sweep fires. A match with capture off fires nothing and leaves `TRACE_STATUS` at zero, and with capture on the next match fires. |
+| `trace_lost_trigger` | Records faster than the ring takes them (one-cell frames of five contexts in each of eight tier-1 sets, each with a fill, a spill and a corrected bit in its row), with trigger 0 on the `FRAME_QUEUED` records of one context whose first frame comes once the queues are full. Capture is turned on after 100 cells, and in up to eight rounds the firing record must once find its queue full, and then `TRACE_STATUS[16]` is set and capture stops `POST` records after the loss marker's row. Then trigger 1 on the loss markers themselves, which fires on a marker with `[16]` clear. |
+| `trace_egress_drops` | Long frames for ports 2 and 3, and the egress PLL lock dropped for 10 us as lane 0 starts a frame. The bridges' `FRAME_SENT` and Ethernet-reset `DROP` records of each context must follow its frames in order, with its full context, slot 0 and its port, and the lane's bridge-not-ready drops must name the last cell of the remaining frames. Both kinds must occur. |
+| `trace_buffer_full` | Long frames for one port with its quota at 4,095 until the buffer runs out, with capture turned on at 500 free slots and trigger 0 on the first buffer-full `DROP`. The slot outcome of every cell is taken at intake, as in `buffer_full`. |
+| `trace_retire_unmatched` | A frame's last cell is released so that it enters the lookup just before the timeout scanner reads the frame's entry, with `TIMEOUT` lowered to 1 just after the scanner has passed it. The retire then follows the cell and gives a `RETIRE` record with the matched bit clear, and the frame is sent. Each attempt opens one frame, and up to ten are made. |
+| `trace_prefetch_fill` | Two frames of each of 48 fresh contexts, one context per tier-1 set, queued on both links. Each context gives one `FILL` naming its set, and the `FILL` records of detail 1 must equal the change of `PREFETCHES`, which must not be zero. |
+| `timeout_zero` | `TIMEOUT` written as 0 reads back 1. Eight partial frames opened 8 us apart must each be retired within the bound for a threshold of 1, and the scanner must never find an entry expired in the tick of its own stamp. |
+| `trace_smoke` | The first `trace_sequence` case, in the smoke set. |
 | `partial_frame_timeout` | Leaves one frame open with `TIMEOUT` at 2 ticks and waits up to 10.2 ms for its retire, which must be counted as a timeout drop. |
 | `full_set_pins` | Four contexts of one tier-1 set with two frames of 20 to 28 cells each, two contexts on each link and interleaved so that all four are open at once, and twelve one-cell frames of a fifth context of the set among them on link A, in two sets. Every frame must arrive, no operation may wait 400 us, and the monitor must count a full-set stall. No run has reached the stall, so the test is a listed miss (see Invariants). |
 | `spill_refill_race` | One-cell frames of eight contexts of one tier-1 set in turn, four on each link, on every other cell, with contexts of eight other sets between them, 4,000 cells in all. The monitor must count at least one fill queued behind a spill of its own context. |
@@ -216,7 +230,28 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 | `open_cell_hidden` | `link_stop_mid_cell` | the core side of the receiver never sees a slot open when the clock stops | a missing frame against `LOST_CELLS_A` |
 
-The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, the `FRAME_SENT` records of a source, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail.
+The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, its `FRAME_SENT` records, its fills where a test predicts them, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. A capture that starts without a clear and stops on a trigger must hold one unbroken run of each stream. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail. `make test-top-trace-plants` runs every trace test with its plant, three at a time, and passes only if each fails with the error of the check it was planted for.
+
+| Plant | Fault | Caught by |
+|---|---|---|
+| `trace_records` | a wrong sequence number in one predicted record | the stream check |
+| `trace_wrap` | the oldest row taken one past the write index | the stream check |
+| `trace_loss` | one record more offered than the counters show | the loss count |
+| `trace_trigger` | a stop expected one record later | the `POST` count |
+| `trace_clear` | a capture with no window off expected | the stream check |
+| `trace_trigger1` | the firing attributed to the other trigger | the `TRACE_STATUS` check |
+| `trace_sequence`, `trace_smoke` | a prediction without sequence mode | the `TRACE_STATUS` check |
+| `trace_post`, `trace_buffer_full` | a stop expected one record later | the `POST` count |
+| `trace_mode_write` | a model that takes the mode write at once | the `TRACE_STATUS` check |
+| `trace_clear_armed` | the clear left out, so the ring stays armed | the check that nothing fires |
+| `trace_sweep_match` | capture left on where it must be off | the status check after a match with capture off |
+| `trace_lost_trigger` | the records lost in gaps not given to the model | the `TRACE_STATUS` check |
+| `trace_egress_drops` | port 7 expected for one context's frames | the outcome check |
+| `trace_retire_unmatched` | a timeout drop expected for every retire that matched nothing | the stream check |
+| `trace_prefetch_fill` | one prefetch fill more than the ring holds | the prefetch count |
+| `timeout_zero` | the scanner's threshold forced to 0 after the write | the scanner age check |
+
+The reference model predicts the triggers from the rows read since the clear. A record is compared as its unit offers it, and its stamp is taken in the same clock, so of two rows the one with the lower stamp was compared first, the rows of one unit's queue were compared in ring order, and a loss marker is compared as it is written. Rows of different queues with the same stamp may have been compared in either order, and the model accepts each of them as the first match. That is the tolerance of the other trace tests, which allow records of different queues to be two stamps out of order. A loss marker is stamped as it is written, and a record that waited behind markers can be older than the marker before it by more than two stamps (four were seen under sustained loss), so markers are left out of that check. The row in `TRACE_STATUS[27:17]` must be one the model allows, `[14]` and `[15]` must name its trigger (in sequence mode `[14]` shows the arming and `[15]` the firing), and exactly that trigger's `POST` rows must follow it. A predicted record missing from a gap of a lossy capture was dropped from its queue, and if it matches a trigger, a loss marker that no earlier match precedes may carry the firing with `[16]` set. The model can't place a firing in sequence mode when records were lost, and such a case fails. A trigger whose mask covers slot bits can't be predicted for lost records, so the lossy cases mask them off. Records still in their queues when capture stopped are not in the ring, so a match among them that should have fired first is not seen.
 
 ## Rate tests
 
