@@ -433,7 +433,10 @@ not counted as lost.
 When a record finds its unit's queue full, it is dropped, and the next
 record written is a loss marker (NONE) whose extra field counts the records
 dropped since the previous marker, saturating at 8,191. Every dropped record
-is counted, also when several queues overflow in one clock.
+is counted, also when several queues overflow in one clock. A loss marker is
+stamped when it is written, while the records are stamped as they enter their
+queues, so a record written after a marker can carry a stamp up to four
+lower than the marker's.
 
 Triggers
 ~~~~~~~~

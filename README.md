@@ -37,6 +37,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make lint` | Verilator `-Wall` and Yosys read_slang on the core alone and on the whole top |
 | `make test` | Every unit test and the top-level smoke set |
 | `make test-top`, `make test-top-full` | Top-level testbench, smoke set and every directed test |
+| `make test-top-seed2-full` | The full top-level set on a second testbench seed (outside CI, part of `make full`) |
 | `make cyclematch` | Prototype against the core alone at every macro port, every cycle |
 | `make synth`, `make pack` | Whole design through synth_ecp5 and nextpnr pack |
 | `make pnr`, `make pnr-seeds` | Place and route with the committed seed, and with it and three others side by side, with the worst hold slack per clock |
@@ -46,12 +47,12 @@ is reported as an expected failure, and CI fails if it passes.
 | `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
 | `make rates` | Full-length rate runs and the long cycle match (outside CI, about 30 minutes side by side) |
 | `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
-| `make model` | Murphi models with rumur (outside CI; `apt-get install rumur`) |
-| `make formal-full-set` | Bounded formal search of the context unit for the full-set stall, with its simple covers and a planted fault (outside CI, needs sby, about 30 minutes) |
+| `make model` | Murphi models with rumur (outside CI) |
+| `make formal-full-set` | Bounded formal search of the context unit for the full-set stall, with its simple covers and a planted fault (outside CI, part of `make full`, about 30 minutes) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make coverage` | Line coverage of the RTL by every run of the full top-level set (outside CI, part of `make full`) |
 | `make placement` | Placement picture and unit regions of the committed seed |
-| `make full` | Every result below from committed files: CI, then the four seeds with hold, crossings, routed pin check, bitstream, placement and resources, beside the full top-level set, rates, four-state run, netlist smoke set, coverage, Murphi models and planted faults (about 70 minutes on this machine) |
+| `make full` | Every result below from committed files: it installs the Debian packages it needs (rumur) and checks the tools, runs CI, then the four seeds with hold, crossings, routed pin check, bitstream, placement and resources, beside the full top-level set on two testbench seeds, rates, four-state run, netlist smoke set, coverage, Murphi models, the formal search and planted faults |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes, not their dates.
@@ -99,39 +100,43 @@ These are known issues. Each stays listed until it is fixed.
 - The full-set stall on four hard-pinned ways has been exercised only by
   forcing pins in the unit test. The top-level test `full_set_pins` holds four
   contexts of one set open on both links and sends a fifth among them, and no
-  allocation stalls, so it is listed in `tests/known_failures.txt`. A stall
-  needs two operations and two prefetch fills on the four ways at once, which
-  no traffic from the pins has been found to bring about (Top-level
-  testbench, section Invariants). Its five lines are the largest group of
-  lines that coverage misses. Fills queued behind a spill of their own
-  context are reached by `spill_refill_race`.
-- The egress bridge and MAC alone reach 161.7 MHz on seed 1 against the
-  167 MHz aim (a third above 125 MHz); seeds 2 to 4 reach 168.2 to 172.8 MHz,
-  and the whole design meets 125 MHz on every seed at 145.3 to 157.2 MHz.
-  The worst path is the Gray decode of the committed frame count. Link B's
-  worst setup slack on the whole design is 0.534 ns on seed 1, in the lane
-  aligner.
-- The egress bridge's reset state, asserted asynchronously by an Ethernet
-  reset, reaches core-clock registers in the same clock (the write enable,
-  `egress_ready` and the free-beat count). nextpnr does not time that path,
-  and the crossing check stops at the reset synchronizer.
+  allocation stalls, so it is listed in `tests/known_failures.txt`. A formal
+  search on the context unit from its state after initialization
+  (`make formal-full-set`) found no stall within 34 clocks with every context
+  in one set and within 28 clocks in set 0 with any context, while a planted
+  soft-pin fault stalls at step 23. These bounds cover about seven operations,
+  fewer than a stall needs, and the unbounded proof ended undecided
+  (`runs/formal-full-set.md`). The stall's lines are the largest group of
+  lines that coverage misses.
+- The egress bridge and MAC alone (`make ooc-mac`) reach 164.8, 167.1, 172.2
+  and 166.3 MHz on seeds 1 to 4 against the 167 MHz aim, a third above
+  125 MHz. After the Gray decode of the committed frame count was pipelined,
+  the worst path on seeds 1 and 4 is the frame FIFO's block RAM output into
+  its landing register: 4.26 ns of the RAM's clock to output without its
+  output register, and one route. The whole design meets 125 MHz on every
+  seed.
+- No run has evicted a prefetched way before use, so the five-clock
+  operation of the read-after-write rule (design review D6) is bounded in
+  the specification but not reached. `r8_set_collision` measures 4.1 core
+  clocks per operation.
 - A link reset by `CONTROL` or by a link fault while the forwarded clock runs
   discards the slot that the receiver is taking in without a count. Only a
   reset while the clock is stopped counts it in `LOST_CELLS`. A start word
   still in the input cells or the aligner when the clock stops is never seen,
   and the emulator counts that slot as unsent. A cell committed just before a
   clock stops for good stays in the FIFO uncounted. The clock-stopped test
-  relies on the link clock running about three times the core clock.
+  relies on the link clock running about three times the core clock, and the
+  direct link reset for a stopped clock assumes that four equal toggle
+  samples come only from a stopped clock.
 - A timeout retire is prefetched only while three ways of its set are free of
   pins and fills; otherwise it waits for its own fill, about two clocks. The
-  partial-frame bound leaves 4 clocks of slack over 2,048 retires. The Murphi
-  models hold one pending retire where the RTL queues four.
-- The tier-2 rule that no read follows a write in the next clock changes the
-  order in which the core sends tier-2 requests. It has had no design review
-  of its own, and the Murphi message model still sends the spill before the
-  fill. At a read followed by a write the DQ margin is 0.14 ns with skew. A
-  write cut by a core reset can be left torn in the SRAM; the core rewrites
-  every context after a reset, so it never reads one.
+  Murphi models hold one pending retire where the RTL queues four. The
+  message model has two tier-2 response slots where the RTL has four landing
+  entries, and the pipeline model still sends the spill first and has no
+  read-after-write rule.
+- At a tier-2 read followed by a write the SRAM DQ margin is 0.14 ns with
+  skew. A write cut by a core reset can be left torn in the SRAM; the core
+  rewrites every context after a reset, so it never reads one.
 - The host budget rests on assumed I/O register figures (clock to output
   5.4 ns, setup 1.2 ns with the input delay, hold 2.7 ns) that have not been
   checked against the device data sheet, and nextpnr does not model the pad
@@ -151,25 +156,29 @@ These are known issues. Each stays listed until it is fixed.
 - The directed test groups and the invariant, boundary and link monitors reach
   the design by hierarchical name, so they do not run on the stand-in or the
   netlist, and a rename breaks the testbench build.
-- Trace records never produced by a test: egress drops for an Ethernet reset
-  and for a bridge not ready, buffer-full drops, a retire that matches no
-  frame and prefetch fills. Loss markers take priority in the ring, so under
-  sustained overflow the ring writes mostly markers. FRAME_SENT records carry
-  no priority. `TRACE_STATUS` has no bit for the clear sweep, and records
-  discarded while capture is off are not counted.
+- Loss markers take priority in the ring, so under sustained overflow the
+  ring writes mostly markers. `TRACE_STATUS` has no bit for the clear sweep,
+  and records discarded while capture is off are not counted.
 - No register shows the free-slot count of the cell buffer. The slots of a
   frame dropped for its quota reach the free list a few clocks after the
-  check, and a cell in that window goes without a slot. Egress holds quota
-  drops in a four-deep queue, which steady quota drops together with double
-  frees could overflow; simulation reports it, and no test reaches it.
+  check, and a cell in that window goes without a slot.
+- Egress keeps each bridge's sent and discarded reports as up to four runs
+  of one kind per port. A fifth run (three Ethernet resets before the first
+  discarded run is popped) is reported by a simulation check, not prevented,
+  and no test makes repeated Ethernet resets that close together. A
+  discarded report that waits for a place in the drop-counter merge holds
+  the report pops of the other ports, for up to about 25 clocks.
+- The drop burst of design review D2 kept the counter merge busy in 59
+  percent of clocks at most, never one event per clock, and host reads came
+  about every 27 clocks, the host bridge's round trip. The queue bounds are
+  argued in the specification and checked in every run, without a run that
+  fills them.
 - The egress scheduler takes about 2.3 times its LUT estimate and 21 block
   RAMs against 8, mainly because the ECC decoder and corrector sit in the
   egress lanes (`doc/resources.rst`). The host bridge and registers take 1.9
   times theirs. The design was neither padded nor cut.
 - No host command resets the host domain; only the pin and a host clock loss
-  do. A TIMEOUT of 0 is accepted and retires every partial frame within a
-  sweep; the specification sets no lower limit. With TIMEOUT at 0 a second
-  retire of a context could retire a new frame of it opened in the same tick.
+  do.
 - The four-state run covers eight cells and no spill, and simulates the
   `read_slang` netlist, not the synthesized one. With random start values,
   simulation checks in five core files fire at the first core edge, which is
@@ -177,6 +186,5 @@ These are known issues. Each stays listed until it is fixed.
   synchronizer has no start value (`runs/fourstate.md`).
 - The 36-bit port mode added to the DP16KD testbench model follows Yosys's
   mapping and has not been checked against the device documentation.
-- Only seed 1 of the testbench was run for every simulation figure.
-- Not built yet: the second trace trigger and the per-priority drop counters,
-  which come after the first release (their registers are reserved).
+- The second testbench seed runs only the full top-level set; the rates,
+  coverage, cycle match and plants use seed 1.
