@@ -435,8 +435,8 @@ record written is a loss marker (NONE) whose extra field counts the records
 dropped since the previous marker, saturating at 8,191. Every dropped record
 is counted, also when several queues overflow in one clock. A loss marker is
 stamped when it is written, while the records are stamped as they enter their
-queues, so a record written after a marker can carry a stamp up to four
-lower than the marker's.
+queues, so records written after a marker can carry lower stamps than the
+marker's.
 
 Triggers
 ~~~~~~~~
