@@ -125,8 +125,10 @@
         if (dut.core.u_drop_counters.push_valid[0] != '0) begin
           // The entries shown are fresh, so the queue's age check passes them and only its bound fires.
           dut.core.u_drop_counters.g_queue[0].count = 4'd3;
+`ifndef SYNTHESIS
           dut.core.u_drop_counters.g_queue[0].ages[0] = 1;
           dut.core.u_drop_counters.g_queue[0].ages[1] = 1;
+`endif
           $display("[%0t] counters: planted fault queue_overflow, frame engine drop queue shown holding three", $time);
           break;
         end
