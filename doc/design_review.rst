@@ -247,9 +247,9 @@ and the case T1 that held.
        only while its drop queue has room, and the frame engine and quota
        queues are sized from their bound of two events per operation. Every
        queue's bound and the 25-clock merge limit are checked in every run.
-     - ``make test-top-full``: counters_burst and counters_burst_56, with
-       host reads of the counters every few clocks and every reply timed at
-       the core's register port. ``make test-drop-counters``: every source
+     - ``make test-top-full``: counter_burst, in the runs counters_burst and
+       counters_burst_56, with host reads of the counters as fast as the host
+       bridge sends them and every reply timed at the core's register port. ``make test-drop-counters``: every source
        at its highest rate with host accesses.
    * - D3
      - With each bridge holding 100 priority-7 frames at an Ethernet reset,
