@@ -12,10 +12,12 @@ TOP_FULL_RUNS += \
   'trace_retire:+scale=1 +tests=trace_retire_unmatched,timeout_zero +verilator+seed+$(TOP_SEED)'
 
 # Each trace test with its planted wrong expectation (+trace_plant=<test>) must fail with the
-# error of the check it was planted for, given as test:pattern with dots for spaces.
+# error of the check it was planted for, given as test:pattern with dots for spaces. Without the
+# lost record's hit, the model either expects no firing or a later row than the lost one,
+# depending on where the lost record falls, so that plant takes either message.
 TRACE_PLANT_JOBS ?= 3
 TRACE_PLANTS := \
-  trace_lost_trigger:but.no.record.fires.a.trigger \
+  trace_lost_trigger:'\(but.no.record.fires.a.trigger\|lost.1;.the.model.allows\)' \
   trace_post:rows.after.firing.row \
   trace_wrap:row \
   trace_loss:counted.lost,.*offered \
