@@ -7,20 +7,19 @@ the top edge, and the SRAM sits on the bottom and lower right. The core lies
 between them. Only the pins are constrained. nextpnr places every fabric cell
 and block RAM itself, and the units settle next to the pins they use.
 
-This document describes the seed-1 placement of the release RTL (commit
-4a0301d, whose RTL is that of 4eea6dc), produced by ``make pnr-seeds``
-within ``make full``. Every clock
+This document describes the seed-1 placement of release 2.0 (commit
+5432c49), produced by ``make pnr-seeds`` within ``make full``. Every clock
 met its target on that run:
 
 =================  ===========  ==============
 Clock              Target MHz   Achieved MHz
 =================  ===========  ==============
-core_clk           50.00        65.28
-sram_clock         150.01       186.57
-link_a.link_clk    150.01       177.90
-link_b.link_clk    150.01       163.08
-ethernet_clk       125.00       152.53
-host_clk           60.00        102.52
+core_clk           50.00        64.00
+sram_clock         150.01       198.10
+link_a.link_clk    150.01       183.92
+link_b.link_clk    150.01       183.45
+ethernet_clk       125.00       155.79
+host_clk           60.00        119.75
 =================  ===========  ==============
 
 The placement picture ``runs/placement-release.png`` shows this placement,
@@ -86,102 +85,108 @@ come from ``python3 scripts/placement_regions.py build/pnr/seed-1/routed.json``.
      - Block RAMs
      - Block RAM rows
    * - Egress bridges and MACs
-     - 10,587
-     - X24-102, Y5-48
-     - (60, 22)
+     - 11,284
+     - X17-108, Y5-47
+     - (59, 23)
      - 32
-     - Y22 (25), Y46 (6), Y70 (1)
+     - Y22 (22), Y46 (10)
    * - Host bridge
-     - 501
-     - X75-87, Y3-73
-     - (79, 31)
+     - 308
+     - X75-88, Y2-29
+     - (80, 15)
      -
      -
    * - Shell registers
-     - 2,139
-     - X79-94, Y20-37
-     - (85, 29)
+     - 2,032
+     - X80-94, Y15-30
+     - (87, 22)
      -
      -
    * - Reset control
-     - 525
-     - X9-110, Y3-27
-     - (56, 18)
+     - 224
+     - X67-85, Y9-30
+     - (75, 15)
      -
      -
    * - Link A
-     - 4,308
-     - X3-94, Y16-41
-     - (32, 28)
+     - 4,436
+     - X3-94, Y17-49
+     - (34, 33)
      - 4
-     - Y22
+     - Y22 (1), Y46 (3)
    * - Link B
-     - 4,269
-     - X68-121, Y17-41
-     - (97, 30)
+     - 4,337
+     - X66-122, Y13-40
+     - (96, 28)
      - 4
      - Y22 (3), Y46 (1)
    * - Trace
-     - 5,819
-     - X42-92, Y16-72
-     - (65, 43)
+     - 5,578
+     - X36-104, Y14-72
+     - (67, 42)
      - 8
      - Y70
    * - Egress scheduler
-     - 10,224
-     - X27-76, Y17-71
-     - (49, 50)
+     - 12,526
+     - X24-76, Y15-72
+     - (47, 51)
      - 21
-     - Y46 (7), Y70 (13), Y82 (1)
+     - Y46 (6), Y70 (15)
    * - Cell buffer
-     - 5,477
-     - X34-90, Y32-78
-     - (56, 53)
+     - 5,094
+     - X33-90, Y33-78
+     - (54, 52)
      - 69
-     - Y22 (20), Y46 (31), Y70 (15), Y82 (3)
+     - Y22 (26), Y46 (26), Y70 (14), Y82 (3)
    * - Core registers
-     - 3,449
-     - X79-103, Y44-67
-     - (94, 55)
+     - 4,211
+     - X81-110, Y38-73
+     - (97, 52)
      -
      -
+   * - Other core logic (drop counters, glue)
+     - 1,798
+     - X62-88, Y38-72
+     - (78, 49)
+     - 1
+     - Y46
    * - Link supervisor
      - 62
-     - X77-95, Y61-72
-     - (87, 68)
+     - X93-105, Y57-72
+     - (99, 68)
      -
      -
    * - Context lookup and tier 1
-     - 5,014
-     - X48-101, Y76-92
-     - (73, 84)
+     - 4,426
+     - X50-102, Y75-92
+     - (70, 83)
      - 15
      - Y82
    * - Lookahead and retire queues
-     - 1,303
-     - X41-67, Y73-93
-     - (51, 81)
+     - 1,145
+     - X45-69, Y72-92
+     - (54, 80)
      -
      -
    * - Tier-2 queue and fill table
-     - 1,709
-     - X74-102, Y73-88
-     - (88, 81)
+     - 2,418
+     - X77-106, Y76-89
+     - (93, 82)
      -
      -
    * - SRAM wrapper
-     - 786
-     - X84-123, Y39-92
-     - (97, 76)
+     - 787
+     - X85-119, Y32-91
+     - (100, 75)
      -
      -
 
-A further 1,132 logic cells carry no unit name, because nextpnr names the
+A further 1,265 logic cells carry no unit name, because nextpnr names the
 carry and buffer cells that it adds itself.
 
 The egress bridges and MACs form a band under the top edge, where their
-RGMII pins are, and 25 of their 32 frame FIFOs sit in the first block RAM
-row, close to the MACs. The links take the upper left and upper right, each
+RGMII pins are, and 22 of their 32 frame FIFOs sit in the first block RAM
+row, close to the MACs, with the other 10 in the second. The links take the upper left and upper right, each
 beside its own bank, with their FIFOs in the first two block RAM rows. The
 trace ring lies below the middle of the bridge band. The context lookup
 fills the bottom of the die with its 15 tag and data RAMs in row Y82, and
@@ -191,7 +196,7 @@ middle of the die, with the core registers to their right.
 
 The cell array is the one memory that cannot be kept local. The cell
 buffer's 69 block RAMs, 64 of them the cell array, take sites in all four
-rows from X4 to X120 (20 in Y22, 31 in Y46, 15 in Y70 and 3 in Y82). Each
+rows from X4 to X120 (26 in Y22, 26 in Y46, 14 in Y70 and 3 in Y82). Each
 array RAM holds 9 bits of the 576-bit row, and the write enable and both
 addresses fan out from the cell buffer to all 64, so these nets span most of
 the die.
@@ -211,7 +216,8 @@ A few RTL choices stand in for placement constraints:
   wherever the RAM is placed.
 * The egress bridge reads its frame FIFO every clock at the registered read
   pointer (``fic_egress_bridge``), which keeps the route to the block RAM out
-  of the MAC's loop.
+  of the MAC's loop, and lands each beat in a register of its own, so the
+  RAM's slow output drives one short route wherever the RAM is placed.
 * The link reset synchronizer holds its reset active high
   (``fic_link_reset_sync``), so the placer can put its last flop among the
   reset loads with no inverter between them. The SRAM wrapper's copy of the
@@ -278,5 +284,5 @@ I/O banks
 
 The SRAM is split over three banks because the bottom edge of this package
 has only bank 4 for user pins. Its wrapper logic therefore stretches from the
-bottom edge up to bank 2 (Y27 to Y92 in the table above). The four pins in
+bottom edge up to bank 2 (Y32 to Y91 in the table above). The four pins in
 bank 2 carry the enables that change least often.

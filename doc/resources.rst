@@ -21,9 +21,9 @@ instances, like the estimates.
 
 .. include:: resources_table.rst
 
-The kept boundaries cost 4.3 percent. ``make synth`` of the same commit,
-which flattens the whole design, gives 33,070 LUT4, 23,196 flip-flops and
-153 block RAMs (138 DP16KD and 15 PDPW16KD), against 34,488, 24,388 and 153
+The kept boundaries cost 5.6 percent. ``make synth`` of the same commit,
+which flattens the whole design, gives 35,386 LUT4, 25,207 flip-flops and
+154 block RAMs (138 DP16KD and 16 PDPW16KD), against 37,379, 26,495 and 154
 here. Across a boundary synthesis can neither merge equal registers nor drop
 logic whose output the other side ignores. The figures per unit are
 therefore a little high and are close enough to compare with the estimates.
@@ -35,7 +35,7 @@ The estimates were made before the RTL. The units below differ from their
 estimates by more than a third, in LUTs or in block RAMs. Each difference
 comes from what the unit holds.
 
-Context lookup and tier-1 cache (3,112 against 6,000 LUTs)
+Context lookup and tier-1 cache (3,145 against 6,000 LUTs)
   The tier-1 tags and data sit in 15 PDPW16KD, and the 12 data RAMs have a
   write mask per way, so a write-back or fill writes one way's 108 bits with
   no read-modify-write logic. The set index is a 9-bit XOR fold of the context number. What
@@ -44,7 +44,7 @@ Context lookup and tier-1 cache (3,112 against 6,000 LUTs)
   the 108-bit state (1,786 flip-flops). The frame rules are not here but in
   the cell buffer's frame engine.
 
-Spill, fill and lookahead prefetch (2,629 against 5,500 LUTs, no block RAM against 4)
+Spill, fill and lookahead prefetch (2,627 against 5,500 LUTs, no block RAM against 4)
   The lookahead queues hold four cell headers and slots per link, and the
   retire queue four timeout retires, in flip-flops, not the cells, because intake writes every cell into the cell
   array at once. The tier-2 queue and the landing buffer hold four 108-bit
@@ -63,7 +63,7 @@ SRAM wrapper (120 against 1,800 LUTs)
   LUTs are the 3:1 word select, the phase check and the 32-bit
   ``SRAM_PHASE_ERRORS`` counter.
 
-Cell buffer manager with ECC (2,483 against 7,000 LUTs)
+Cell buffer manager with ECC (2,575 against 7,000 LUTs)
   The unit encodes the ECC of each row as it writes it (eight 64-bit lanes
   with 8 check bits each), but the decoding and the single-bit correction
   are done where the rows are read, in the egress lanes, and are counted
@@ -72,7 +72,7 @@ Cell buffer manager with ECC (2,483 against 7,000 LUTs)
   each link's cell at intake and 576 hold the encoded row. The free list, the frame
   engine and the partial-frame scanner make up the rest.
 
-Egress dequeue and port scheduler (9,379 against 4,000 LUTs, 21 block RAMs against 8)
+Egress dequeue and port scheduler (10,425 against 4,000 LUTs, 21 block RAMs against 8)
   The unit holds the ECC decoder and corrector for the 576-bit row, which
   the estimate placed in the cell buffer. It also holds 64 frame queues
   (8 ports by 8 priorities) with their heads, tails and byte counts in
@@ -82,41 +82,46 @@ Egress dequeue and port scheduler (9,379 against 4,000 LUTs, 21 block RAMs again
   charge counters of eight ports, and the source table pipeline. The block
   RAMs are the source table (8,192 sources of 18 bits, 9 block RAMs at the
   8,192 x 2 shape), the frame information (2,048 x 35 bits, 4), the frame
-  links (2), a copy of the next pointers (2), and the sources of the frames
-  in each bridge (2 x 2).
+  links (2), a copy of the next pointers (2), and the contexts of the frames
+  in each bridge (2 x 2). The second release added the runs of sent and
+  discarded reports per port, the drop places of the lanes and their
+  release queues.
 
-Egress bridge and gigabit MAC (5,633 against 18,400 LUTs for eight)
-  Each port takes 704 LUTs. The bridge is a 512-beat frame FIFO in 4 block
+Egress bridge and gigabit MAC (5,640 against 18,400 LUTs for eight)
+  Each port takes 705 LUTs. The bridge is a 512-beat frame FIFO in 4 block
   RAMs, with commit and rollback pointers and three Gray-coded crossings. The
   MAC only transmits. It selects bytes from the 128-bit beat, adds preamble,
   padding, FCS and gap, and drives the RGMII pins through ODDRX1F cells. It
   has no receive path, no pause frames, no management interface and no
   statistics.
 
-Trace capture and triggers (1,654 against 3,500 LUTs, 8 block RAMs against 16)
+Trace capture and triggers (2,796 against 3,500 LUTs, 8 block RAMs against 16)
   The ring holds 2,048 records of 72 bits, which is exactly 8 DP16KD at the
   2,048 x 9 shape. Sixteen block RAMs would hold twice as many records or
-  records twice as wide. Only the first trigger is built, a 32-bit match
-  and mask with a post-trigger count. The second trigger comes after the
-  first release. The 1,413 flip-flops are mostly the two-record buffers of
-  the nine event inputs.
+  records twice as wide. The LUTs are within a third of the estimate now
+  that both triggers compare every offered record. The 1,779 flip-flops
+  are mostly the two-record buffers of the nine event inputs, with their
+  firing flags and the registered offers that the triggers compare.
 
-Host bridge and registers (4,643 against 2,500 LUTs, no block RAM against 2)
-  The host bridge itself takes 161 LUTs. The rest are counters. The core
+Host bridge and registers (5,226 against 2,500 LUTs, 1 block RAM against 2)
+  The host bridge itself is small, and the rest are counters. The core
   registers (3,003 LUTs) hold 25 counters of 32 bits, each with its own adder
   for up to five increments in one clock and for a host write in that clock.
   The shell registers (1,479 LUTs) hold the five counters that follow the
-  link and SRAM counts, and eight ``FRAMES_SENT`` counters. Every counter must take an
-  increment and a host write in the same clock, which one block RAM port
-  cannot do, so the counters are flip-flops and there is no block RAM.
+  link and SRAM counts, and eight ``FRAMES_SENT`` counters. Every one of
+  these must take an increment and a host write in the same clock, which one
+  block RAM port cannot do, so they are flip-flops. The 72 per-priority drop
+  counters take the opposite approach: they sit in one block RAM behind a
+  single read-modify-write adder, and their events wait in short queues for
+  a merge slot, so they add one block RAM and few LUTs.
 
-The fabric link receivers (4,552 against 5,000 LUTs, 8 block RAMs) are
+The fabric link receivers (4,539 against 5,000 LUTs, 8 block RAMs) are
 within a third of their estimate.
 
 Logic outside the estimate table
 --------------------------------
 
 The link supervisor (188 LUTs) watches the link clocks and holds the link
-resets, and the reset control (94 LUTs) builds the domain resets. Neither
+resets, and the reset control (97 LUTs) builds the domain resets. Neither
 has a row in the estimate table. They are listed apart in the table above,
 and their figures are in the total.

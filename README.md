@@ -59,39 +59,46 @@ is redone when the content of its inputs changes, not their dates.
 
 ## Status
 
-### Release 1.0
+### Release 2.0
 
-Release 1.0 is tagged `v1.0`. Its design, testbenches and flow are those of
-commit 4a0301d, and `make full` rebuilt every figure below from a clean clone of
-4a0301d on this machine (`runs/release-1.0.md`). Later commits of the release
-add only documents: this README, the floorplan and resource table, and the
-records in `runs/`. Each figure names the
-commit it comes from.
+Release 2.0 adds the second trace trigger with its sequence mode and the 72
+per-priority drop counters, and fixes the first release's open faults: every
+reset that crosses into another clock now acts there on that clock's own
+edge, the MAC's frame-count compare is pipelined, a timeout of 0 becomes 1,
+egress pops each bridge's reports in the bridge's order, and its quota-drop
+and release queues are bounded. Its design, testbenches and flow are those
+of commit 5432c49, and `make full` rebuilt every figure below from a clean clone
+of 5432c49 on this machine (`runs/release-2.0.md`). Later commits of the release
+add only documents: this README, the floorplan, the resource table and the
+records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 
 ### Met
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| CI | 31 passed, 0 failed: 10 lint stages, 14 unit and testbench targets (the hold report self-test among them), the top-level smoke set with a link reset and a core reset, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 269 s as the first step of `make full` from a clean clone | 4a0301d, `make full`; `runs/ci-speed.md` |
-| Top-level directed tests | `make test-top-full`: 58 passed, 0 failed, 1 listed miss (`full_set_pins`), in 25 runs side by side with the invariant and boundary checks on | 4a0301d, `make full` |
-| Planted faults of the top-level checks | `make plants`: 51 of 51 caught (buffer and quota 11, invariants 10, link faults 10, domain boundaries 11, timeout and ECC 9), each by the check it names | 4a0301d, `make full` |
-| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.6194 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.978 per cell, no stall; one-cell frames with 4.76 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with the invariant checks on | 4a0301d, `runs/rates.md` |
-| Cycle match | 73,606 core clocks equal in CI; 1,004,048 core clocks and 8,309,044 trace lines equal over a 20 ms run with a core reset and two link resets | 4a0301d, `runs/rates.md` |
-| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); longest partial life 9.385 ms at the timeout cap against a bound of 9.613 ms | 4a0301d, `runs/retire-queue.md` |
-| R11, reset to first accepted cell | 1.311 ms | 4a0301d, `make test-top` |
-| Resources | 33,070 LUT4, 23,196 flip-flops, 153 block RAMs (138 DP16KD, 15 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 4a0301d, `make synth`, `make resources` |
-| Block RAM per macro (R13) and no fabric clocks | All 12 macro instances as tabled; 14 clock sources, none in fabric | 4a0301d, `make synth-checks` |
-| Timing, every clock, no allow-fail | Met on all four seeds; seed 1: core 65.3, SRAM 186.6, link A 177.9, link B 163.1, Ethernet 152.5, host 102.5 MHz; worst setup slack 0.534 ns (link B, seed 1) | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
-| Hold, every clock | No negative hold slack on any seed; worst 0.394 ns on every clock, over 61,728 endpoints per seed, from the routed netlist and SDF at the min corner | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
-| Clock crossings on routed delays | 58 of 58 crossing groups within bounds on each of the four seeds, smallest margin 1.41 ns | 4a0301d, `runs/pnr-seeds-4eea6dc.md` |
-| Host pins in I/O-cell registers | 14 of 14 on the packed design (`make pack`, with four planted faults) and on the routed design of seed 1 | 4a0301d, `runs/host-io.md` |
-| Bitstream | `make bitstream` packs seed 1 (not committed) | 4a0301d |
+| CI | 32 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with a link reset, a core reset, the per-priority counters and the second trigger, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 624 s as the first step of `make full` from a clean clone | 5432c49, `make full` |
+| Top-level directed tests | `make test-top-full`: 76 passed, 0 failed, 1 listed miss (`full_set_pins`), in 34 runs side by side with the invariant, boundary and counter identity checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 5432c49, `make full` |
+| Second trace trigger (D1, D5) | Trigger 1 alone, both triggers, sequence mode, POST 0 and 2,047, mode writes and clears while armed, matches during a clear sweep and with capture off, a firing record lost to a full queue and triggers on loss markers, every ring row and `TRACE_STATUS` against the reference model | 5432c49, `tb/top/tests/trace2.svh` |
+| Per-priority drop counters (D2 to D4) | All 9 reasons at two or more priorities exact; the identity of each reason's eight counters with its per-reason counter held at every quiet point of every run; the drop burst with every reply within 8 clocks (longest 5); the report order at an Ethernet reset with every FRAME_SENT and egress DROP record exact; a write during a burst and the clear sweep as specified | 5432c49, `tb/top/tests/counters.svh` |
+| Planted faults of the top-level checks | `make plants`: 77 of 77 caught (trace 18, buffer and quota 11, domain boundaries 11, invariants 10, link faults 10, timeout and ECC 9, per-priority counters 8), each by the check it names | 5432c49, `make full` |
+| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 209 to 14,481 settled points per run | 5432c49, `runs/release-2.0.md` |
+| Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets, the counter RAM among the traced macros | 5432c49, `runs/release-2.0.md` |
+| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); the bound is 9.654 ms with five clocks per retire; TIMEOUT 0 reads back 1 (`timeout_zero`) | 5432c49, `make test-top-full` |
+| R11, reset to first accepted cell | 1.311 ms | 5432c49, `make test-top` |
+| Resources | 35,386 LUT4, 25,207 flip-flops, 154 block RAMs (138 DP16KD, 16 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 5432c49, `make synth`, `make resources` |
+| Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled, the counter RAM among them; 14 clock sources, none in fabric | 5432c49, `make synth-checks` |
+| Timing, every clock, no allow-fail | Met on all four seeds; seed 1: core 64.0, SRAM 198.1, link A 183.9, link B 183.5, Ethernet 155.8, host 119.8 MHz; worst setup slack 0.402 ns (link A, seed 3) | 5432c49, `runs/flow-pnr-seeds.md` |
+| Hold, every clock | No negative hold slack on any seed over 64,824 endpoints per seed; worst 0.317 ns (core, seed 4), 0.394 ns or more on every other clock and seed | 5432c49, `runs/flow-pnr-seeds.md` |
+| Clock and reset crossings on routed delays | 61 of 61 crossing groups within bounds on each of the four seeds, 12 of them reset crossings; smallest margin 1.39 ns | 5432c49, `runs/release-2.0.md` |
+| Host pins in I/O-cell registers | 14 of 14 on the packed design (`make pack`, with four planted faults) and on the routed design of seed 1 | 5432c49, `runs/host-io.md` |
+| Bitstream | `make bitstream` packs seed 1 (not committed) | 5432c49 |
 | SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together, 16.66 ns of margin at a write followed by a read, at the assumed figures | ded261e, `runs/sram-dq-turnaround.md` |
-| Smoke test on the synthesized netlist | 10 passed, 0 failed, and the planted netlist fault caught | 4a0301d, `runs/netlist-smoke.md` |
-| Line coverage by the top-level testbench | 99.3 percent (2,531 of 2,548 RTL lines); the 17 missed lines grouped by cause in the record | 4a0301d, `runs/coverage.md` |
-| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown, trained links, tier-2 fills and 6 frames sent; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both (25 passed, 0 failed) | 4a0301d, `runs/fourstate.md` |
-| Context-tier protocol | Both Murphi models pass at the colliding size with the pending retire prefetched, each broken variant fails (8 passed, 0 failed) | 4a0301d, `runs/model-check.md` |
-| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), MAC 161.7 to 172.8 on four seeds (167, seed 1 short); cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits | 4a0301d `make ooc-context ooc-link ooc-mac`; `runs/ooc-*.md` |
+| Smoke test on the synthesized netlist | 11 passed, 0 failed (9 smoke tests and 2 reset tests), and the planted netlist fault caught | 5432c49, `runs/release-2.0.md` |
+| Line coverage by the top-level testbench | 99.1 percent (2,891 of 2,917 RTL lines); the 26 missed lines grouped by cause in `runs/release-2.0.md` | 5432c49, `runs/release-2.0.md` |
+| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both (25 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
+| Context-tier protocol | Both Murphi models pass at the colliding size; the message model sends each tier-2 fill before its spill and keeps the read-after-write rule; each of six broken variants fails (10 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
+| Full-set stall, formal search | No stall within 34 clocks with every context in one set and within 28 clocks in set 0 with any context; the simple covers reached and the planted soft-pin fault stalls at step 23 (9 passed, 0 failed); the unbounded proof is undecided, so the item stays open | 5432c49, `runs/release-2.0.md` |
+| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; the MAC is in the open list | `runs/ooc-*.md` |
 
 ### Open
 

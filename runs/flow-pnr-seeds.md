@@ -6,36 +6,36 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | Seed | Clock | Fmax (MHz) | Target (MHz) | Slack (ns) | Hold slack (ns) | Hold endpoints | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | `$glbnet$core_clk` | 62.05 | 50.00 | 3.885 | 0.317 | 45031 | PASS |
-| 1 | `$glbnet$ethernet_clk` | 163.35 | 125.00 | 1.878 | 0.394 | 10255 | PASS |
-| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 95.52 | 60.00 | 6.197 | 0.394 | 312 | PASS |
-| 1 | `$glbnet$link_a.link_clk` | 179.08 | 150.01 | 1.082 | 0.394 | 3951 | PASS |
-| 1 | `$glbnet$link_b.link_clk` | 187.62 | 150.01 | 1.336 | 0.394 | 3951 | PASS |
-| 1 | `$glbnet$sram_clock` | 177.90 | 150.01 | 1.045 | 0.394 | 1162 | PASS |
+| 1 | `$glbnet$core_clk` | 64.00 | 50.00 | 4.374 | 0.394 | 45193 | PASS |
+| 1 | `$glbnet$ethernet_clk` | 155.79 | 125.00 | 1.581 | 0.394 | 10255 | PASS |
+| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 119.75 | 60.00 | 8.315 | 0.396 | 312 | PASS |
+| 1 | `$glbnet$link_a.link_clk` | 183.92 | 150.01 | 1.229 | 0.394 | 3951 | PASS |
+| 1 | `$glbnet$link_b.link_clk` | 183.45 | 150.01 | 1.215 | 0.394 | 3951 | PASS |
+| 1 | `$glbnet$sram_clock` | 198.10 | 150.01 | 1.618 | 0.396 | 1162 | PASS |
 | 1 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 1 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 2 | `$glbnet$core_clk` | 61.56 | 50.00 | 3.756 | 0.317 | 45031 | PASS |
-| 2 | `$glbnet$ethernet_clk` | 165.65 | 125.00 | 1.963 | 0.394 | 10255 | PASS |
-| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 93.71 | 60.00 | 5.995 | 0.394 | 312 | PASS |
-| 2 | `$glbnet$link_a.link_clk` | 184.88 | 150.01 | 1.257 | 0.394 | 3951 | PASS |
-| 2 | `$glbnet$link_b.link_clk` | 159.59 | 150.01 | 0.400 | 0.394 | 3951 | PASS |
-| 2 | `$glbnet$sram_clock` | 166.03 | 150.01 | 0.643 | 0.394 | 1162 | PASS |
+| 2 | `$glbnet$core_clk` | 61.60 | 50.00 | 3.767 | 0.394 | 45193 | PASS |
+| 2 | `$glbnet$ethernet_clk` | 145.82 | 125.00 | 1.142 | 0.394 | 10255 | PASS |
+| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.68 | 60.00 | 6.831 | 0.394 | 312 | PASS |
+| 2 | `$glbnet$link_a.link_clk` | 179.40 | 150.01 | 1.092 | 0.394 | 3951 | PASS |
+| 2 | `$glbnet$link_b.link_clk` | 160.18 | 150.01 | 0.423 | 0.394 | 3951 | PASS |
+| 2 | `$glbnet$sram_clock` | 188.75 | 150.01 | 1.368 | 0.394 | 1162 | PASS |
 | 2 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 2 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 3 | `$glbnet$core_clk` | 61.56 | 50.00 | 3.757 | 0.394 | 45031 | PASS |
-| 3 | `$glbnet$ethernet_clk` | 158.08 | 125.00 | 1.674 | 0.394 | 10255 | PASS |
-| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 105.42 | 60.00 | 7.180 | 0.396 | 312 | PASS |
-| 3 | `$glbnet$link_a.link_clk` | 188.57 | 150.01 | 1.363 | 0.394 | 3951 | PASS |
-| 3 | `$glbnet$link_b.link_clk` | 171.20 | 150.01 | 0.825 | 0.394 | 3951 | PASS |
-| 3 | `$glbnet$sram_clock` | 179.12 | 150.01 | 1.083 | 0.394 | 1162 | PASS |
+| 3 | `$glbnet$core_clk` | 64.77 | 50.00 | 4.561 | 0.394 | 45193 | PASS |
+| 3 | `$glbnet$ethernet_clk` | 134.55 | 125.00 | 0.568 | 0.394 | 10255 | PASS |
+| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.26 | 60.00 | 6.790 | 0.394 | 312 | PASS |
+| 3 | `$glbnet$link_a.link_clk` | 159.64 | 150.01 | 0.402 | 0.394 | 3951 | PASS |
+| 3 | `$glbnet$link_b.link_clk` | 174.09 | 150.01 | 0.922 | 0.396 | 3951 | PASS |
+| 3 | `$glbnet$sram_clock` | 211.42 | 150.01 | 1.936 | 0.398 | 1162 | PASS |
 | 3 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 3 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 4 | `$glbnet$core_clk` | 57.16 | 50.00 | 2.504 | 0.394 | 45031 | PASS |
-| 4 | `$glbnet$ethernet_clk` | 139.76 | 125.00 | 0.845 | 0.394 | 10255 | PASS |
-| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 98.80 | 60.00 | 6.545 | 0.394 | 312 | PASS |
-| 4 | `$glbnet$link_a.link_clk` | 179.37 | 150.01 | 1.091 | 0.394 | 3951 | PASS |
-| 4 | `$glbnet$link_b.link_clk` | 194.89 | 150.01 | 1.535 | 0.394 | 3951 | PASS |
-| 4 | `$glbnet$sram_clock` | 198.22 | 150.01 | 1.621 | 0.401 | 1162 | PASS |
+| 4 | `$glbnet$core_clk` | 63.57 | 50.00 | 4.270 | 0.317 | 45193 | PASS |
+| 4 | `$glbnet$ethernet_clk` | 157.55 | 125.00 | 1.653 | 0.394 | 10255 | PASS |
+| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 116.14 | 60.00 | 8.056 | 0.394 | 312 | PASS |
+| 4 | `$glbnet$link_a.link_clk` | 178.54 | 150.01 | 1.065 | 0.394 | 3951 | PASS |
+| 4 | `$glbnet$link_b.link_clk` | 178.32 | 150.01 | 1.058 | 0.394 | 3951 | PASS |
+| 4 | `$glbnet$sram_clock` | 207.73 | 150.01 | 1.852 | 0.394 | 1162 | PASS |
 | 4 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 4 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
 
@@ -43,40 +43,40 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | From | To | Delay (ns) | Routing (ns) | Steps | Start | End |
 |---|---|---|---|---|---|---|
-| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.115 | 13.560 | 27 | `core.u_trace.record_LUT4_Z_18_D_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_1_C_TRELLIS_FF_Q_1` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_166` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 10.469 | 7.709 | 27 | `host.data_bit[1].data_pad$IOL` | `host.data_bit[7].data_pad$IOL` |
-| <async> | posedge $glbnet$core_clk | 6.158 | 5.691 | 5 | `reset_n$tr_io` | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.122 | 1.859 | 3 | `egress[2].bridge.bridge.frame_fifo.storage.0.3` | `egress[2].bridge.bridge.landed_beat_TRELLIS_FF_Q_15` |
-| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 5.621 | 4.866 | 7 | `sram.sequencer.toggle_changed_LUT4_C_Z_TRELLIS_FF_DI` | `sram.sequencer.error_count_TRELLIS_FF_Q_5` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.584 | 4.109 | 15 | `link_a.fabric.decode.crc_drop_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_3_DI_LUT4_Z_D_LUT4_Z_B_LUT4_Z_C_TRELLIS_FF_Q_1` | `link_a.fabric.decode.crc_drop_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_1` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 5.330 | 3.855 | 15 | `link_b.fabric.decode.fault_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2` | `link_b.fabric.decode.fault_TRELLIS_FF_Q` |
-| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 5.106 | 4.639 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.068 | 3.033 | 9 | `host.reply_head_next_LUT4_Z_7_B_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q` | `host.data_bit[0].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 3.823 | 3.141 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 3.358 | 2.963 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_1` |
-| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.257 | 2.582 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
-| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.038 | 1.543 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[35].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.703 | 0.841 | 5 | `egress_pll.locked_LUT4_D_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.649 | 0.967 | 3 | `link_b.fabric.hold_stopped_TRELLIS_FF_Q` | `link_b.fabric.link_reset.in_reset_TRELLIS_FF_Q` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.530 | 0.955 | 5 | `host.request_address_TRELLIS_FF_Q_10` | `host.core_state_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 1.372 | 0.690 | 3 | `link_a.fabric.hold_stopped_TRELLIS_FF_Q` | `link_a.fabric.link_reset.in_reset_TRELLIS_FF_Q` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.338 | 0.943 | 3 | `egress[2].bridge.bridge.read_pointer_gray_TRELLIS_FF_Q_5` | `egress[2].bridge.bridge.read_pointer_meta_TRELLIS_FF_Q_6` |
-| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.306 | 0.911 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_72` | `sram.sequencer.response_data_TRELLIS_FF_Q_74` |
+| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 15.626 | 12.891 | 29 | `core.u_trace.record_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_2_D_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_2_C_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_C_LUT4_Z_B_LUT4_A_Z_LUT4_Z_B_LUT4_C_Z_LUT4_D_1_Z_LUT4_Z_282_C_LUT4_Z_C_TRELLIS_FF_Q_1` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_585` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 8.351 | 5.771 | 25 | `host.data_bit[1].data_pad$IOL` | `host.data_bit[7].data_pad$IOL` |
+| <async> | posedge $glbnet$core_clk | 6.438 | 5.971 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.419 | 4.944 | 15 | `egress[1].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_3_C_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_6_B_TRELLIS_FF_Q` | `egress[1].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_3_C_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 5.451 | 4.336 | 11 | `link_b.fabric.decode.beat_index_TRELLIS_FF_Q_1_DI_LUT4_Z_D_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` | `link_b.fabric.decode.cell_open_TRELLIS_FF_Q` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.437 | 3.962 | 15 | `link_a.fabric.decode.lost_cells_LUT4_D_Z_LUT4_Z_6_D_TRELLIS_FF_Q` | `link_a.fabric.decode.lost_cells_LUT4_D_Z_LUT4_Z_6_D_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 5.048 | 4.373 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram_chip_enable_n$tr_io$IOL` |
+| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.517 | 4.050 | 5 | `reset_n$tr_io` | `resets.host_clock_toggle_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 4.053 | 3.378 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 4.017 | 3.335 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.794 | 2.759 | 9 | `host.request_write_LUT4_C_B_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.299 | 1.904 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_3` |
+| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.148 | 1.653 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[10].data_pad$IOL` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.982 | 1.407 | 5 | `host.request_address_TRELLIS_FF_Q_11` | `host.core_state_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.713 | 0.851 | 5 | `egress_pll.locked_LUT4_D_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.379 | 0.984 | 3 | `link_b.fabric.decode.cell_open_TRELLIS_FF_Q` | `link_b.fabric.cell_open_sync.meta_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.370 | 0.975 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_18` | `sram.sequencer.response_data_TRELLIS_FF_Q_88` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 1.353 | 0.671 | 3 | `link_a.fabric.count_stopped_TRELLIS_FF_Q` | `link_a.fabric.count_reset_sync.async_in_TRELLIS_FF_Q` |
 | posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.238 | 0.738 | 3 | `sram.io.data_bit[34].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_33` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.196 | 0.801 | 3 | `link_b.fabric.decode.crc_drops_gray_TRELLIS_FF_Q_1` | `link_b.fabric.counter_sync.meta_TRELLIS_FF_Q_12` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.200 | 0.805 | 3 | `egress[4].bridge.bridge.sent_frames_gray_TRELLIS_FF_Q_6` | `egress[4].bridge.bridge.sent_frames_meta_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.162 | 0.480 | 3 | `link_b.fabric.count_stopped_TRELLIS_FF_Q` | `link_b.fabric.link_core_reset.hold_TRELLIS_FF_Q` |
 
 ## Worst hold paths, seed 1
 
 | Clock | Source | Sink | Arrival (ns) | Requirement (ns) | Slack (ns) | Edges |
 |---|---|---|---|---|---|---|
-| `$glbnet$core_clk` | `core.u_egress.pop_applied_head_TRELLIS_FF_Q_7/Q` | `core.u_egress.frame_link.g_row[0].g_column[1].g_dp16kd.ram/ADB9` | 0.553 | 0.236 | 0.317 | posedge to posedge |
-| `$glbnet$ethernet_clk` | `egress[3].bridge.bridge.committed_frames_partial_TRELLIS_FF_Q_2/Q` | `egress[3].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_C_LUT4_D_Z_LUT4_C_Z_TRELLIS_FF_CE_DI_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_Z_D_CCU2C_B1_S1_LUT4_Z_D_LUT4_D_B_LUT4_B_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_DI_Q_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_6/Q` | `host.request_data_TRELLIS_FF_Q_31/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
-| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_49/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_48/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_95/Q` | `link_b.fabric.align.history_TRELLIS_FF_Q_100/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$sram_clock` | `sram.sequencer.launched_data_TRELLIS_FF_Q_33/Q` | `sram.sequencer.staged_word_TRELLIS_FF_Q_29/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$core_clk` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_190/Q` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_318/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$ethernet_clk` | `resets.ethernet_reset.chain_TRELLIS_FF_Q/Q` | `egress[0].bridge.bridge.ethernet_rst_n_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.reply_toggle_sync_TRELLIS_FF_Q/Q` | `host.reply_toggle_sync_TRELLIS_FF_DI/M` | 0.842 | 0.446 | 0.396 | posedge to posedge |
+| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_107/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_103/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_58/Q` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_15_DI_LUT4_Z_2_C_LUT4_Z_C_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q_20/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_29/M` | 0.742 | 0.346 | 0.396 | posedge to posedge |
 
-- 64662 endpoints checked against launches of their own clock, 0 with negative slack
+- 64824 endpoints checked against launches of their own clock, 0 with negative slack
 - 37 endpoint paths launch on the other edge of their clock and get half a period
 - 943 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
 - 316 distributed RAM outputs launch 0.706 ns after their write clock, from the Trellis timing database, because the SDF gives no write-to-read delay
