@@ -3,4 +3,4 @@
 .PHONY: planted-bugs
 planted-bugs:
 	@mkdir -p $(BUILD)/planted
-	python3 scripts/plant_bugs.py run --scratch $(abspath $(BUILD))/planted
+	python3 scripts/plant_bugs.py run --jobs 4 --scratch $(abspath $(BUILD))/planted

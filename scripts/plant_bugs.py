@@ -2,6 +2,7 @@
 """Planted bugs: draw faults into a committed table, then check that CI catches each one."""
 
 import argparse
+import concurrent.futures
 import difflib
 import fnmatch
 import os
@@ -11,6 +12,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import threading
 
 TABLE_HEADER = "id\tfile\toperator\tcheck\tline"
 
@@ -144,6 +146,50 @@ def locate(lines, anchor):
     return None, "gone"
 
 
+def plant_one(args, row, lock):
+    """Plant one fault in a scratch worktree and run its check; return (caught, message)."""
+    with open(row["file"]) as handle:
+        lines = handle.read().splitlines(keepends=True)
+    index, how = locate(lines, row["line"])
+    if index is None:
+        return False, f"plant_bugs: fault {row['id']}: line no longer present, row must be reviewed"
+    mutated = apply_operator(row["operator"], lines[index])
+    if mutated is None or mutated == lines[index]:
+        return False, f"plant_bugs: fault {row['id']}: operator no longer applies ({how})"
+    work = tempfile.mkdtemp(prefix="plant-", dir=args.scratch)
+    try:
+        # Serialize the worktree bookkeeping, which shares the repository's lock files
+        with lock:
+            subprocess.run(["git", "worktree", "add", "--detach", "-q", work], check=True)
+        for dirty in subprocess.run(["git", "ls-files", "-m", "-o", "--exclude-standard"],
+                                    capture_output=True, text=True, check=True).stdout.split():
+            if os.path.isfile(dirty):
+                os.makedirs(os.path.dirname(os.path.join(work, dirty)) or work, exist_ok=True)
+                shutil.copy2(dirty, os.path.join(work, dirty))
+        target = os.path.join(work, row["file"])
+        with open(target) as handle:
+            copy = handle.read().splitlines(keepends=True)
+        copy[index] = mutated
+        with open(target, "w") as handle:
+            handle.writelines(copy)
+        build = os.path.join(work, "build")
+        os.makedirs(build, exist_ok=True)
+        result = subprocess.run(["make", "-C", work, f"BUILD={build}", row["check"]],
+                                capture_output=True, text=True, timeout=args.timeout)
+        log = os.path.join(args.scratch, f"fault-{row['id']}.log")
+        with open(log, "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0:
+            return True, f"plant_bugs: fault {row['id']} caught ({how} line)"
+        return False, f"plant_bugs: fault {row['id']} NOT caught, log {log}"
+    except subprocess.TimeoutExpired:
+        return False, f"plant_bugs: fault {row['id']}: check timed out"
+    finally:
+        with lock:
+            subprocess.run(["git", "worktree", "remove", "--force", work], check=False)
+        shutil.rmtree(work, ignore_errors=True)
+
+
 def run(args):
     rows = read_table(args.table)
     if not rows:
@@ -151,56 +197,25 @@ def run(args):
         print("0 passed, 1 failed")
         return 1
     selected = [row for row in rows if not args.only or row["id"] in args.only.split(",")]
-    caught = 0
-    missed = []
     for row in selected:
         print(f"plant_bugs: fault {row['id']} ({row['operator']} in {row['file']}) against {row['check']}",
               flush=True)
-        with open(row["file"]) as handle:
-            lines = handle.read().splitlines(keepends=True)
-        index, how = locate(lines, row["line"])
-        if index is None:
-            print(f"plant_bugs: fault {row['id']}: line no longer present, row must be reviewed")
-            missed.append(row["id"])
-            continue
-        mutated = apply_operator(row["operator"], lines[index])
-        if mutated is None or mutated == lines[index]:
-            print(f"plant_bugs: fault {row['id']}: operator no longer applies ({how})")
-            missed.append(row["id"])
-            continue
-        work = tempfile.mkdtemp(prefix="plant-", dir=args.scratch)
-        try:
-            subprocess.run(["git", "worktree", "add", "--detach", "-q", work], check=True)
-            for dirty in subprocess.run(["git", "ls-files", "-m", "-o", "--exclude-standard"],
-                                        capture_output=True, text=True, check=True).stdout.split():
-                if os.path.isfile(dirty):
-                    os.makedirs(os.path.dirname(os.path.join(work, dirty)) or work, exist_ok=True)
-                    shutil.copy2(dirty, os.path.join(work, dirty))
-            target = os.path.join(work, row["file"])
-            with open(target) as handle:
-                copy = handle.read().splitlines(keepends=True)
-            copy[index] = mutated
-            with open(target, "w") as handle:
-                handle.writelines(copy)
-            build = os.path.join(work, "build")
-            os.makedirs(build, exist_ok=True)
-            result = subprocess.run(["make", "-C", work, f"BUILD={build}", row["check"]],
-                                    capture_output=True, text=True, timeout=args.timeout)
-            log = os.path.join(args.scratch, f"fault-{row['id']}.log")
-            with open(log, "w") as handle:
-                handle.write(result.stdout + result.stderr)
-            if result.returncode != 0:
+    lock = threading.Lock()
+    caught = 0
+    missed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(plant_one, args, row, lock): row for row in selected}
+        for future in concurrent.futures.as_completed(futures):
+            row = futures[future]
+            try:
+                was_caught, message = future.result()
+            except Exception as error:
+                was_caught, message = False, f"plant_bugs: fault {row['id']}: {error}"
+            print(message, flush=True)
+            if was_caught:
                 caught += 1
-                print(f"plant_bugs: fault {row['id']} caught ({how} line)")
             else:
                 missed.append(row["id"])
-                print(f"plant_bugs: fault {row['id']} NOT caught, log {log}")
-        except subprocess.TimeoutExpired:
-            missed.append(row["id"])
-            print(f"plant_bugs: fault {row['id']}: check timed out")
-        finally:
-            subprocess.run(["git", "worktree", "remove", "--force", work], check=False)
-            shutil.rmtree(work, ignore_errors=True)
     print(f"{caught} passed, {len(missed)} failed")
     return 0 if not missed else 1
 
@@ -217,6 +232,7 @@ def main():
     run_parser.add_argument("--scratch", default=os.environ.get("TMPDIR", "/tmp"))
     run_parser.add_argument("--timeout", type=int, default=1200)
     run_parser.add_argument("--only", default="")
+    run_parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
