@@ -1172,7 +1172,22 @@ External interface timing
 -------------------------
 
 A figure marked assumed comes from a data sheet or the board and must be
-checked when the parts are known.
+checked when the parts are known. The FPGA figures come from
+``make io-budget`` (``scripts/io_budget.py``), which reads the Trellis
+speed-8 cell timing database and the routed SDF of every seed of
+``make pnr-seeds``. It adds the input and output buffer delay of the pin's
+I/O type, the setup, hold or clock to output of the register or DDR cell in
+the pin's I/O cell, and the clock's arrival at that cell. The figures below
+are those of the four seeds of commit 0440382 (``runs/io-budget.md``), which
+were equal on every seed.
+
+The clock tree is in neither source. The SDF gives the clock
+fixed delays from its pin or PLL output to the clock buffer (0.25 ns from a
+pin, 0.15 ns from a PLL or divider, 0.35 ns from a pin to an edge clock) and
+none over the global or edge clock tree, and the database has no figure for
+the tree. The tree's skew between two I/O cells stays assumed in each budget.
+Its insertion delay cancels wherever the clock pin and the data leave or
+enter through the same tree, and each budget below says where it does not.
 
 Link receive
 ~~~~~~~~~~~~
@@ -1183,27 +1198,43 @@ has no per-lane delay, so each data pair must match the clock pair within the
 budget below, apart from whole UI. Lane-to-lane skew of up to 3 UI (5 ns) is
 taken out by the bit slip.
 
-==============================================  =========
-Item                                            ns
-==============================================  =========
-Unit interval                                   1.667
-FPGA setup and hold at the pins (assumed)       0.32 + 0.32
-Emulator clock-to-data skew (assumed)           2 x 0.15
-Board and cable, clock to data pair (assumed)   2 x 0.10
-Clock and data jitter (assumed)                 0.15
-Total used                                      1.29
-Margin                                          0.38, or 0.19 each side
-==============================================  =========
+The FPGA setup and hold at the pins are those of the IDDRX2F (0.284 ns and
+0.098 ns against the edge clock) moved by the paths to it. Data and clock
+both pass an LVDS input buffer (0.437 ns). The data then takes 0.05 ns to the
+I/O cell and the clock 0.35 ns through the edge clock buffers, so the window
+sits 0.30 ns later than at the cell. The database gives the IDDRX2F figures
+for the rising edge only, and they are taken for the falling edge too. Setup
+and hold are checked on separate sides of the clock edge, each with half a
+UI.
+
+==============================================  ============  ============
+Item (ns)                                       Setup side    Hold side
+==============================================  ============  ============
+Half a unit interval                            0.833         0.833
+FPGA setup, hold at the pins                    -0.016        0.398
+Emulator clock-to-data skew (assumed)           0.15          0.15
+Board and cable, clock to data pair (assumed)   0.10          0.10
+Clock and data jitter, half (assumed)           0.075         0.075
+Margin                                          0.524         0.110
+==============================================  ============  ============
+
+Any delay of the edge clock buffers and tree, which neither source gives,
+moves margin from the hold side to the setup side, so the hold side
+tolerates at most 0.110 ns of it. The lane-to-lane skew of the edge clock is
+also not given.
 
 Credit output
 ~~~~~~~~~~~~~
 
 The credit data changes on the rising edge of the 150 MHz link clock, and the
 credit clock rises in the middle of each 6.67 ns bit. Both leave through
-ODDRX1F cells of one bank. This leaves 3.33 ns for setup and for hold at the
-FPGA pins, less 0.2 ns of skew between the two outputs (assumed) and 0.2 ns
-between the pairs on the board and cable (assumed). With 1.0 ns of setup and
-1.0 ns of hold at the emulator (assumed), 1.93 ns remain on each side.
+ODDRX1F cells of one bank, with LVDS outputs, 1.946 to 1.952 ns after the
+link clock leaves its divider. At one operating point the two outputs differ
+by 0.000 ns, because they share the cell, the buffer and the clock. This
+leaves 3.33 ns for setup and for hold at the FPGA pins, less 0.2 ns of clock
+tree skew between the two cells (assumed) and 0.2 ns between the pairs on the
+board and cable (assumed). With 1.0 ns of setup and 1.0 ns of hold at the
+emulator (assumed), 1.93 ns remain on each side.
 
 SRAM
 ~~~~
@@ -1211,10 +1242,10 @@ SRAM
 The SRAM runs at 150 MHz. Addresses and write data are launched on an SRAM
 edge and taken by the SRAM half a clock later, because its clock pin is driven
 inverted. Read data is captured on CLKOS2, whose phase sets the read window.
-The budget, with its assumed SRAM and board figures, is derived in the SRAM
-wrapper timing document, sections I/O timing budget and DQ turnaround. DQ
-turns from a write to a read only across an idle slot, because the core sends
-no tier-2 read in the clock after a write.
+The budget is derived in the SRAM wrapper timing document, sections I/O
+timing budget and DQ turnaround. DQ turns from a write to a read only across
+an idle slot, because the core sends no tier-2 read in the clock after a
+write.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -1224,12 +1255,18 @@ TXD and TX_CTL change on both edges of the 125 MHz Ethernet clock, once per
 TXC edge falls 2 ns after a data change, in the middle of the data. The PHY
 must therefore not add a transmit clock delay of its own.
 
+Every pin leaves through an ODDRX1F and an LVCMOS33 output, 2.808 to
+3.186 ns after its PLL output. TXC and the data pins of one port differ by
+0.000 ns at one operating point, so only the clock tree skew between their
+cells is left, which stays assumed at 0.3 ns.
+
 ==============================================  ===========
 Item                                            ns
 ==============================================  ===========
 Half period, data change to data change         4.0
 TXC edge after data change                      2.0
-Output skew, TXC to TXD and TX_CTL (assumed)    0.3
+Output cells and buffers, TXC to data           0.0
+Clock tree skew between the cells (assumed)     0.3
 CLKOP to CLKOS phase error (assumed)            0.1
 Duty cycle distortion (assumed)                 0.2
 Board trace mismatch (assumed)                  0.1
@@ -1238,7 +1275,9 @@ PHY setup and hold (assumed)                    1.0 each
 Margin                                          0.3 each
 ==============================================  ===========
 
-The pins are LVCMOS33, and the PHY must accept 3.3 V inputs (assumed).
+The database gives the output buffer the same delay for both edges, so the
+duty cycle distortion stays assumed. The pins are LVCMOS33, and the PHY must
+accept 3.3 V inputs (assumed).
 
 Host FIFO
 ~~~~~~~~~
@@ -1249,37 +1288,62 @@ bank 1 and reaches every host I/O cell on the primary clock network. Every
 input is captured, and every output and the data output enable are launched,
 by a register in the pin's own I/O cell. Each input also passes the cell's
 input delay in its zero-hold mode (59 taps), because the bridge holds its
-outputs for only 1.0 ns and the hold time of an undelayed input register is
-set by the clock network (2.7 ns, assumed). Flight times on the board are taken
-as 0.3 ns each way (assumed). Clock and data come from the bridge together, so
-the flight times cancel for the inputs.
+outputs for only 1.0 ns. Flight times on the board are taken as 0.3 ns each
+way (assumed). Clock and data come from the bridge together, so the flight
+times cancel for the inputs.
+
+The FPGA figures are referred to the ``host_clk`` pin. The clock passes an
+LVCMOS33 input buffer (0.921 to 0.970 ns) and reaches the I/O cells 0.25 ns
+later in the SDF.
+
+===========================================  ===============  ==========================================
+Figure (ns)                                  Value            Made of
+===========================================  ===============  ==========================================
+Output clock to pin (data, RD#, WR#, OE#)    4.108 to 4.531   clock path, OREG 1.018, 0.1 to the pad,
+                                                              LVCMOS33 output 1.819 to 2.193
+Release and drive clock to pin (data)        4.097 to 4.575   clock path, TSREG 0.763, 0.05 to the pad,
+                                                              LVCMOS33 enable 2.113 to 2.542
+Input setup, hold without the input delay    0.266, 0.407     IREG 0.317, 0.258, LVCMOS33 input, 0.15 to
+                                                              the register
+Input setup, hold with the input delay       0.673, 0.0       zero-hold mode (assumed), see below
+===========================================  ===============  ==========================================
+
+Neither source gives the input delay, so its zero-hold mode is taken to do
+what it is named for (assumed). It then adds 0.407 ns, the whole undelayed
+hold, to the setup. That sum, the window of the register, does not depend on
+the clock tree, whose insertion delay moves the undelayed figures against
+each other.
 
 =========================================  ================================================  ==========
 Check                                      Arithmetic (ns)                                   Margin (ns)
 =========================================  ================================================  ==========
-Input setup (data, RXF#, TXE#)             16.67 - 7.15 bridge output (assumed) - 1.2 I/O    8.32
-                                           register setup with input delay (assumed)
+Input setup (data, RXF#, TXE#)             16.67 - 7.15 bridge output (assumed) - 0.67 I/O   8.84
+                                           register setup with input delay
 Input hold                                 1.0 bridge minimum output (assumed) - 0.0 I/O     1.0
                                            register hold with input delay (assumed)
-Output setup (data, data enable, RD#,      16.67 - 0.3 - 5.4 I/O register clock to output    2.67
-WR#, OE#)                                  (assumed) - 0.3 - 8.0 bridge setup (assumed)
-Output hold                                0.3 + 2.0 I/O register minimum clock to output    2.6
-                                           (assumed) + 0.3 - 0.0 bridge hold (assumed)
+Output setup (data, data enable, RD#,      16.67 - 0.3 - 4.53 clock to pin - 0.3 - 8.0       3.53
+WR#, OE#)                                  bridge setup (assumed)
+Output hold                                0.3 + 4.10 minimum clock to pin + 0.3 - 0.0       4.70
+                                           bridge hold (assumed)
 =========================================  ================================================  ==========
 
-The bus turns around with one idle clock in each direction, which leaves
-16.67 ns less the 5.4 ns clock to output of the release register for the
-driver that lets go.
+The global clock tree's insertion delay adds to both clock to pin figures
+and is not given. The output setup margin is therefore 3.53 ns less that
+delay, and the hold margin only grows with it. With the 5.4 ns clock to
+output assumed before these figures were derived, which leaves 0.86 ns for
+the tree, the setup margin is 2.66 ns.
 
-nextpnr models the registers inside the I/O cell (0.5 ns clock to output,
-0.1 ns setup) but not the pad buffers, the input delay or the clock network,
-so the pin figures above stay assumed until they are taken from the device
-data sheet. The routed design is checked for what the budget relies on: every
-host pin except SIWU#, which is tied high, has its registers in its own I/O
-cell, clocked by ``host_clk``, with the zero-hold input delay on every input
-and no fabric logic reading the pad. ``scripts/check_host_io.py`` runs this
-check on the packed design as part of ``make pack``, and ``make
-check-host-io-routed`` runs it on the routed design of the committed seed. The
-paths between the I/O cells and the fabric are ordinary host clock paths,
-which nextpnr times at 60 MHz. The check has been run on the packed design of
-this RTL, and not yet on a routed one.
+The bus turns around with one idle clock in each direction, which leaves
+16.67 ns less the 4.58 ns clock to pin of the release register (12.09 ns, less
+the tree delay) for the driver that lets go.
+
+nextpnr times the paths between the I/O cell registers and the fabric as
+ordinary host clock paths at 60 MHz, with its own figures for the registers
+(0.5 ns clock to output, 0.1 ns setup). The routed design is checked for what
+the budget relies on: every host pin except SIWU#, which is tied high, has
+its registers in its own I/O cell, clocked by ``host_clk``, with the
+zero-hold input delay on every input and no fabric logic reading the pad.
+``scripts/check_host_io.py`` runs this check on the packed design as part of
+``make pack``, and ``make check-host-io-routed`` runs it on the routed design
+of the committed seed. ``make io-budget`` fails as well if a host pin lacks
+one of these registers or the input delay.

@@ -148,23 +148,41 @@ by only 0.21 ns. A rising-edge launch would race the next CLKOS2 edge.
 I/O timing budget
 -----------------
 
-Every figure in the first table is assumed. The FPGA figures are taken as
-pin-referred and include the PLL clock network. The SRAM figures are those
-of a pipelined no-turnaround part rated at 166 MHz.
+The FPGA figures come from ``make io-budget`` on the four seeds of commit
+0440382 (``runs/io-budget.md``), which were equal on every seed. Each is the
+register or DDR cell of the pin's I/O cell and the LVCMOS25 buffer, from the
+Trellis speed-8 timing database, with the clock's arrival at the cell from
+the routed SDF. Times are taken from the edge of the PLL output that clocks
+the cell, and the CLKOS2 phase comes on top for the data pins. The SRAM
+figures are assumed, those of a pipelined no-turnaround part rated at
+166 MHz.
 
-================================================  =========  =========
-Figure                                            Min (ns)   Max (ns)
-================================================  =========  =========
-FPGA output register clock to pin (assumed)       2.0        3.8
-Output skew at one operating point (assumed)                 0.3
-FPGA input register setup, hold (assumed)         0.6, 0.3
+================================================  ==============  =========
+Figure                                            Min (ns)        Max (ns)
+================================================  ==============  =========
+SRAM clock pin, ODDRX1F, clock to pin             2.725           2.759
+Address and controls, OREG, clock to pin          3.004           3.034
+Write data, OREG on CLKOS2, clock to pin          3.004           3.034
+DQ drive and release, TSREG on CLKOS2             2.710           2.903
+Read data, IREG on CLKOS2, setup, hold at pins    1.093, -0.468
+Clock tree skew between two I/O cells (assumed)                   0.3
 SRAM setup, hold (assumed)                        1.5, 0.5
-SRAM clock to data (assumed)                                 3.5
+SRAM clock to data (assumed)                                      3.5
 SRAM data hold after clock (assumed)              1.5
-SRAM clock to low-Z, to high-Z (assumed)          1.0        3.0
-Board flight, each way (assumed)                  0.5        0.8
-Trace mismatch, clock to signal (assumed)                    0.1
-================================================  =========  =========
+SRAM clock to low-Z, to high-Z (assumed)          1.0             3.0
+Board flight, each way (assumed)                  0.5             0.8
+Trace mismatch, clock to signal (assumed)                         0.1
+================================================  ==============  =========
+
+At one operating point an OREG output lands 0.275 to 0.279 ns after the
+SRAM clock pin, and a TSREG output -0.015 to 0.144 ns after it, because the
+OREG's clock to output (1.018 ns) exceeds the ODDRX1F's (0.739 to 0.743 ns).
+The SDF gives every clock 0.15 ns from its PLL output to its clock buffer and
+no delay over the global tree, and the database has no figure for the tree.
+The tree's insertion delay cancels, because the SRAM clock pin and every data
+and capture register are clocked through it, but its skew between two cells
+does not, so that skew stays assumed. It was the whole output skew of 0.3 ns
+assumed before the figures were derived.
 
 Address, controls and write data are launched by an FPGA edge and taken by
 the SRAM half a clock (3.33 ns) later.
@@ -172,24 +190,27 @@ the SRAM half a clock (3.33 ns) later.
 =============================  ===================================================  ==========
 Check                          Arithmetic                                           Slack (ns)
 =============================  ===================================================  ==========
-Address setup at the SRAM      3.33 - 0.3 - 0.1 - 1.5                               1.43
-Address hold at the SRAM       3.33 - 0.3 - 0.1 - 0.5                               2.43
-Write data setup               1.43 - 0.21 (CLKOS2 lag)                             1.22
-Write data hold                2.43 + 0.21                                          2.64
+Address setup at the SRAM      3.33 - 0.279 - 0.3 - 0.1 - 1.5                       1.15
+Address hold at the SRAM       3.33 + 0.275 - 0.3 - 0.1 - 0.5                       2.70
+Write data setup               1.15 - 0.21 (CLKOS2 lag)                             0.94
+Write data hold                2.70 + 0.21                                          2.91
 =============================  ===================================================  ==========
 
 Read data for an address launched at edge *a* reaches the FPGA pins through
 the SRAM clock output, flight, the SRAM clock-to-data and flight back.
 
-* The data is valid from (a + 1.5)T + 3.8 + 0.8 + 3.5 + 0.8 = (a + 1.5)T + 8.9 ns.
-* The data holds until (a + 2.5)T + 2.0 + 0.5 + 1.5 + 0.5 = (a + 2.5)T + 4.5 ns.
-* The window is T - 4.4 = 2.27 ns wide. After input setup and hold, the
-  capture edge must fall between aT + 19.5 ns and aT + 20.87 ns.
+* The data is valid from (a + 1.5)T + 2.759 + 0.8 + 3.5 + 0.8 = (a + 1.5)T + 7.859 ns.
+* The data holds until (a + 2.5)T + 2.725 + 0.5 + 1.5 + 0.5 = (a + 2.5)T + 5.225 ns.
+* The window is T - 2.634 = 4.03 ns wide. After the input setup and hold and
+  the clock tree skew, the capture edge must fall between aT + 19.25 ns and
+  aT + 22.05 ns.
 
-The middle of that range is (a + 3)T + 0.18 ns. CLKOS2 at +0.21 ns is the
-nearest fine phase step, and it leaves 0.71 ns of setup margin and 0.66 ns of
-hold margin. If the board or the SRAM differs from the assumed figures,
-recompute this window and move ``CLKOS2_FPHASE`` (and ``CLKOS2_CPHASE``).
+The middle of that range is (a + 3)T + 0.66 ns. CLKOS2 at +0.21 ns leaves
+0.95 ns of setup margin and 1.85 ns of hold margin, so the phase is kept.
+Moving it to the middle (``CLKOS2_FPHASE`` 3) would take 0.42 ns from the
+write data setup, because the data registers share CLKOS2. If the board or
+the SRAM differs from the assumed figures, recompute this window and move
+``CLKOS2_FPHASE`` (and ``CLKOS2_CPHASE``).
 
 The SRAM clock feedback pin is not used. Read data is captured at the fixed
 CLKOS2 phase above.
@@ -199,12 +220,13 @@ DQ turnaround
 
 Both sides drive DQ through the same I/O cell registers at every slot
 boundary, so each change of direction is checked here. Times are relative to
-the SRAM clock at the SRAM pins. An FPGA output lands within 0.4 ns of its
-nominal time against that clock (0.3 ns of output skew and 0.1 ns of trace
-mismatch), and two FPGA outputs land within 0.5 ns of each other (0.3 ns and
-0.1 ns for each trace). The FPGA output enable is taken to have the clock to
-pin figure of the data, so the same skew covers it. The figures for OE# below
-are assumed for a pipelined no-turnaround part rated at 166 MHz.
+the SRAM clock at the SRAM pins. The FPGA's DQ drive and release (TSREG) land
+-0.015 to 0.144 ns after its nominal time against that clock, a write word or
+another OREG output 0.275 to 0.279 ns after it, and each within a further
+0.4 ns (0.3 ns of clock tree skew and 0.1 ns of trace mismatch). Two FPGA
+outputs land within 0.5 ns of their nominal difference (0.3 ns and 0.1 ns
+for each trace). The figures for OE# below are assumed for a pipelined
+no-turnaround part rated at 166 MHz.
 
 ================================================  =========  =========
 Figure                                            Min (ns)   Max (ns)
@@ -216,41 +238,47 @@ SRAM OE# to low-Z, to high-Z (assumed)            0.0        3.5
 The write word for SRAM edge *E* leaves on the CLKOS2 edge half a clock
 earlier and stays until the next CLKOS2 edge, 3.33 + 0.21 = 3.54 ns after *E*.
 When *E* also loads read data, the SRAM can drive DQ from 1.0 ns after *E*.
-The candidates for that boundary were worked through as follows.
+The candidates for that boundary were worked through as follows, with *r*
+the release time of an earlier release and *d* the time at which OE# is
+driven low, both against *E*.
 
 ====================================================  ===================================================  ==========
 Check                                                 Arithmetic                                           Slack (ns)
 ====================================================  ===================================================  ==========
-Write then read, as it stood                          1.0 - (3.54 + 0.4)                                   -2.94
-Earlier release, SRAM data hold                       r - 0.4 - 0.5                                        r - 0.9
-Earlier release, SRAM clock to low-Z                  1.0 - (r + 0.4)                                      0.6 - r
-Earlier release, best phase (r = 0.75)                both of the above                                    -0.15
-OE# high over *E*, low after the FPGA releases        d - 0.5 + 0.0 - 3.54, so d must reach 4.04
-OE#, read word 0 setup at CLKOS2 (d = 4.04)           0.71 - (d + 0.4) + (3.5 - 3.5)                       -3.73
-OE# with the earlier release (d = 0.75 + 0.5)         0.71 - (d + 0.4)                                     -0.94
-Same, capture moved to the hold limit (+0.63 ns)      -0.94 + 0.63, with 0.03 ns of hold left              -0.31
-Write, one idle or write slot, then read              (3T + 1.0 - 0.4) - (3.54 + 0.4)                      16.66
-Read then write                                       (3.54 - 0.4) - 3.0                                   0.14
+Write then read, as it stood                          1.0 - (3.54 + 0.144 + 0.4)                           -3.09
+Earlier release, SRAM data hold                       r - 0.015 - 0.4 - 0.5                                r - 0.92
+Earlier release, SRAM clock to low-Z                  1.0 - (r + 0.144 + 0.4)                              0.45 - r
+Earlier release, best phase (r = 0.69)                both of the above                                    -0.23
+OE# high over *E*, low after the FPGA releases        d + 0.275 - 0.5 + 0.0 - (3.54 + 0.144), so d must
+                                                      reach 3.91
+OE#, read word 0 setup at CLKOS2 (d = 3.91)           0.95 - (d + 0.279 + 0.4) + (3.5 - 3.5)               -3.64
+OE# with a release at the SRAM data hold (r = 0.92,   0.95 - (d + 0.279 + 0.4)                             -1.02
+d = r + 0.144 - 0.275 + 0.5 = 1.29)
+Same, capture moved 0.98 ns later, which the write    -1.02 + 0.98, and 0.94 - 0.98                        -0.04
+data setup shares
+Write, one idle or write slot, then read              (3T + 1.0 - 0.4) - (3.54 + 0.144 + 0.4)              16.51
+Read then write                                       (3.54 - 0.015 - 0.4) - 3.0                           0.12
 ====================================================  ===================================================  ==========
 
 An earlier release, on CLKOS3 or the falling edge, must land after the SRAM's
 0.5 ns data hold and before its 1.0 ns clock to low-Z. That window is 0.5 ns
-wide against 0.8 ns of uncertainty, so it misses at every phase. It would also
-take the release register out of the data pin's I/O cell, whose one clock is
-CLKOS2, and add fabric routing to the uncertainty.
+wide against 0.96 ns of uncertainty, so it misses at every phase. It would
+also take the release register out of the data pin's I/O cell, whose one
+clock is CLKOS2, and add fabric routing to the uncertainty.
 
 OE# must stay high until the FPGA has released DQ, and the SRAM then needs up
 to 3.5 ns from OE# to valid data, as long as its clock to data. Read word 0
-therefore arrives nearly a whole OE# delay after the clock path allows, and no
-capture phase inside the read window recovers it, even with the earliest
-release.
+therefore arrives nearly a whole OE# delay after the clock path allows. With
+a release at the SRAM data hold, a later capture phase recovers most of it,
+but the data registers share CLKOS2, so the write data setup loses what the
+read gains, and the two meet at -0.04 ns.
 
 The design therefore keeps DQ turned around by the slot order. The core's
 tier-2 queue sends no read in the clock after a write, so at least one slot of
 three SRAM clocks lies between the last write word and the first read word.
-This leaves 16.66 ns, and OE# stays tied low. The queue sends the fill of each
+This leaves 16.51 ns, and OE# stays tied low. The queue sends the fill of each
 entry before its spill, and a spill may take the clock in which a read must
-wait. The read then write boundary keeps its 0.14 ns without a rule, because
+wait. The read then write boundary keeps its 0.12 ns without a rule, because
 the SRAM releases DQ 3.0 ns after its edge at the latest.
 
 The cost falls on back-to-back misses. At the intake rate a miss with a dirty
@@ -303,16 +331,19 @@ two clocks after their writes.
 ==============================  =========================================
 Window at the FPGA pins (ns)    Expected result
 ==============================  =========================================
-8.9 to 4.5                      pass, the budget's window
+8.9 to 4.5                      pass, the window of the former assumed figures
 8.0 to 3.6                      pass, 0.9 ns early
 10.1 to 5.7                     pass, 1.2 ns late
 7.4 to 3.0                      fail, 1.5 ns early
 10.5 to 6.1                     fail, 1.6 ns late
 ==============================  =========================================
 
-Simulation checks the order of events and the capture edge against the
-window, with zero setup and hold. It does not check the I/O timing, which
-rests on the budget above.
+The windows were set from the FPGA clock to pin assumed before the figures
+were derived (2.0 to 3.8 ns), and the pad model still adds 2.0 ns. The
+derived window, 7.859 to 5.225 ns, contains the first row's, so that row
+remains the narrower case. Simulation checks the order of events and the
+capture edge against the window, with zero setup and hold. It does not check
+the I/O timing, which rests on the budget above.
 
 Both SRAM models report a clock in which the FPGA and the SRAM drive DQ
 together. The unit model flags an edge that both takes write data and loads

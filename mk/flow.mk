@@ -193,10 +193,10 @@ placement:
 	python3 scripts/placement_regions.py $(PNR_BUILD)/seed-$(PNR_SEED)/routed.json > $(PNR_BUILD)/regions.txt
 	@cat $(PNR_BUILD)/regions.txt
 
-# Seeds, then the checks of each routed seed
+# Seeds, then the checks and I/O figures of each routed seed
 full-pnr:
 	$(MAKE) --no-print-directory pnr-seeds
-	$(MAKE) --no-print-directory -k crossings-full check-host-io-routed bitstream placement resources
+	$(MAKE) --no-print-directory -k crossings-full check-host-io-routed io-budget bitstream placement resources
 
 full-simulations:
 	$(MAKE) --no-print-directory -k -j$(FULL_JOBS) TOP_JOBS=4 RATES_JOBS=5 COV_JOBS=4 \

@@ -173,9 +173,87 @@ def hold(args, results):
         results.record(f"place-and-route report fails a seed that {label}", run(summary, expect) != 0)
 
 
+def io_budget(args, results):
+    os.makedirs(args.build, exist_ok=True)
+    cases = args.cases
+    check = script("io_budget.py") + ["--interfaces", "link_a_receive,sram_clock,sram_address,host_input,"
+                                      "host_output,host_release"]
+    with open(os.path.join(cases, "io_budget.lpf")) as source:
+        lpf = source.read()
+    with open(os.path.join(cases, "io_budget_design.json")) as source:
+        design = json.load(source)
+    with open(args.timing_database) as source:
+        database = json.load(source)
+
+    def write(name, content):
+        path = os.path.join(args.build, name)
+        with open(path, "w") as output:
+            if isinstance(content, str):
+                output.write(content)
+            else:
+                json.dump(content, output)
+        return path
+
+    def budget_run(sdf="io_budget_met.sdf", netlist=design, lpf_text=lpf, cells=database, expect=None, figures=None):
+        seed = os.path.join(args.build, "seed-case")
+        os.makedirs(seed, exist_ok=True)
+        shutil.copy(os.path.join(cases, sdf), os.path.join(seed, "routed.sdf"))
+        write(os.path.join("seed-case", "routed.json"), netlist)
+        command = check + ["--lpf", write("case.lpf", lpf_text), "--timing-database", write("cells.json", cells),
+                           seed]
+        if figures:
+            command += ["--json", figures]
+        return run(command, expect)
+
+    # The good case, and its figures against the hand arithmetic of the case
+    figures = os.path.join(args.build, "figures.json")
+    accepted = budget_run(figures=figures) == 0
+    expected = {
+        ("host_output", "OREG", "clock_to_pin"): [4.108, 4.531],
+        ("host_input", "IREG", "setup"): 0.266,
+        ("host_input", "IREG", "hold"): 0.407,
+        ("link_a_receive", "IDDRX2F", "hold"): 0.398,
+        ("sram_address", "OREG", "skew"): [0.295, 0.299],
+    }
+    if accepted:
+        with open(figures) as source:
+            summary = json.load(source)["seeds"]["seed-case"]
+        for (interface, register, key), value in expected.items():
+            got = summary[interface][register][key]
+            same = all(abs(a - b) < 0.0005 for a, b in zip(got if isinstance(got, list) else [got],
+                                                           value if isinstance(value, list) else [value]))
+            print(f"    {interface} {register} {key}: {got}, by hand {value}")
+            accepted = accepted and same
+    results.record("I/O budget derives the case's figures as worked by hand", accepted)
+
+    # Planted faults, each of which must stop the script with its message
+    no_tsreg = json.loads(json.dumps(design))
+    no_tsreg["modules"]["top"]["cells"]["host_data[0]$tr_io$IOL"]["parameters"]["TSREG.OUTREGMODE"] = "NONE"
+    no_cell = {name: entries for name, entries in database.items() if name != "IOLOGIC:MODE=TSREG"}
+    renamed_pin = json.loads(json.dumps(database))
+    for entry in renamed_pin["IOLOGIC:MODE=IDDRX2F"]:
+        if entry.get("pin") == "DI":
+            entry["pin"] = "D"
+    planted = {
+        "a clock path missing from the SDF": ({"sdf": "io_budget_missing_clock.sdf"}, "no INTERCONNECT"),
+        "an SDF line it does not parse": ({"sdf": "io_budget_unparsed.sdf"}, "unparsed SDF construct"),
+        "an LPF line it does not parse": ({"lpf_text": lpf + "USE PRIMARY NET \"host_clk\";\n"}, "unparsed line"),
+        "an I/O type the database lacks": ({"lpf_text": lpf.replace(
+            'PORT "host_data[0]" IO_TYPE=LVCMOS33', 'PORT "host_data[0]" IO_TYPE=HSUL12')},
+            "no cell PIO:IOTYPE=HSUL12"),
+        "a pin with no pad in the netlist": ({"lpf_text": lpf + 'IOBUF PORT "host_data[1]" IO_TYPE=LVCMOS33;\n'},
+                                             "host_data[1] has no pad"),
+        "an I/O cell without its release register": ({"netlist": no_tsreg}, "no TSREG"),
+        "a register mode the database lacks": ({"cells": no_cell}, "no cell IOLOGIC:MODE=TSREG"),
+        "a setup and hold entry under another pin name": ({"cells": renamed_pin}, "0 SetupHold entries for DI"),
+    }
+    for label, (changes, expect) in planted.items():
+        results.record(f"I/O budget rejects {label}", budget_run(expect=expect, **changes) == 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=("pinplan", "netlist", "hold"))
+    parser.add_argument("mode", choices=("pinplan", "netlist", "hold", "io-budget"))
     parser.add_argument("--build", required=True)
     parser.add_argument("--iodb", default="/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
     parser.add_argument("--top", default="rtl/shell/fic_top.sv")
@@ -184,6 +262,7 @@ def main():
     parser.add_argument("--json")
     parser.add_argument("--table", default="scripts/bram_map.txt")
     parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--timing-database", default="/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
     args = parser.parse_args()
 
     results = Results()
@@ -192,6 +271,8 @@ def main():
         pinplan(args, results)
     elif args.mode == "hold":
         hold(args, results)
+    elif args.mode == "io-budget":
+        io_budget(args, results)
     else:
         if not args.json:
             sys.exit("flow_selftest: --json is needed for the netlist checks")

@@ -42,6 +42,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make synth`, `make pack` | Whole design through synth_ecp5 and nextpnr pack |
 | `make pnr`, `make pnr-seeds` | Place and route with the committed seed, and with it and three others side by side, with the worst hold slack per clock |
 | `make check-crossings`, `make crossings-full` | Every clock crossing bounded from the routed delays, of the committed seed or of every seed |
+| `make io-budget` | FPGA pin figures of every interface budget from the Trellis timing database and the routed SDF of every seed (after `make pnr-seeds`, part of `make full`); `make test-io-budget` runs the script on a written case and its planted faults in CI |
 | `make resources` | Synthesis with the unit boundaries kept, and the resource table per unit (`doc/resources_table.rst`) |
 | `make bitstream` | ecppack of the committed seed |
 | `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
@@ -52,7 +53,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make coverage` | Line coverage of the RTL by every run of the full top-level set (outside CI, part of `make full`) |
 | `make placement` | Placement picture and unit regions of the committed seed |
-| `make full` | Every result below from committed files: it installs the Debian packages it needs (rumur) and checks the tools, runs CI, then the four seeds with hold, crossings, routed pin check, bitstream, placement and resources, beside the full top-level set on two testbench seeds, rates, four-state run, netlist smoke set, coverage, Murphi models, the formal search and planted faults |
+| `make full` | Every result below from committed files: it installs the Debian packages it needs (rumur) and checks the tools, runs CI, then the four seeds with hold, crossings, routed pin check, I/O figures, bitstream, placement and resources, beside the full top-level set on two testbench seeds, rates, four-state run, netlist smoke set, coverage, Murphi models, the formal search and planted faults |
 
 Build products go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes, not their dates.
