@@ -466,19 +466,26 @@ compares again. It is not returned to the lookahead queue and is not dropped.
 No traffic is known that makes a full set stall, so you should expect
 ``STALL_CYCLES`` to read zero. At a demand compare at most two earlier
 operations hold ways, one in the state read and one between its state read and
-its write-back. A stall therefore needs two more ways held by prefetch fills
-still in flight, and the second of these prefetches is allocated only while
-every other way of the set is free of pins. The two operations that hold the
-remaining ways must then reach the lookup after that prefetch and ahead of the
-prefetched cells, before either fill lands. A bounded formal search of the
-context unit, fed as the cell intake, the timeout scanner and the tier-2 port
-can feed it, finds no stall within 34 clocks of the end of initialization with
-every context in one set, and within 28 clocks on one set with any other
-traffic. An unbounded proof was tried and did not finish, so the stall is
+its write-back, and a demand fill still in flight belongs to the one in the
+state read. A stall therefore needs two more ways held by prefetch fills still
+in flight, and the second of these prefetches is allocated only while every
+other way of the set is free of pins. The operation past its state read must
+then hit a valid way whose context was queued nowhere when that prefetch
+compared, and both operations must pass the lookup before either fill lands.
+
+Two searches have looked for such traffic on the context unit, fed as the cell
+intake, the timeout scanner and the tier-2 port can feed it. A bounded formal
+search finds no stall within 34 clocks of the end of initialization with every
+context in one set, and within 28 clocks on one set with any other traffic. An
+unbounded proof was tried and did not finish. A directed-random simulation of
+the unit at full size, 1.5 million trials and 480 M clocks of traffic aimed at
+these conditions, finds no stall, although it reaches misses with three ways
+held, some of them with both prefetch fills in flight. The stall is therefore
 neither reached nor proved unreachable. The stall path is exercised only by
-the context unit test, which forces the pins. You repeat the search with
-``make formal-full-set``, outside CI, and the run record Formal search of the
-full-set stall gives its figures and limits.
+the context unit test, which forces the pins. You repeat the formal search
+with ``make formal-full-set`` and the simulation with ``make search-full-set``,
+both outside CI. The run records Formal search of the full-set stall and
+Directed-random search for the full-set stall give their figures and limits.
 
 Same-context hazards
 ~~~~~~~~~~~~~~~~~~~~

@@ -200,7 +200,7 @@ full-pnr:
 
 full-simulations:
 	$(MAKE) --no-print-directory -k -j$(FULL_JOBS) TOP_JOBS=4 RATES_JOBS=5 COV_JOBS=4 \
-	  $(filter-out crossings-full,$(FULL_RUNS)) coverage model formal-full-set plants
+	  $(filter-out crossings-full,$(FULL_RUNS)) coverage model formal-full-set search-full-set plants
 
 full:
 	bash scripts/install_tools.sh full

@@ -68,3 +68,50 @@ formal-full-set-proof: $(FORMAL_BUILD)/exact/post_init.il $(FORMAL_BUILD)/one_ro
 	@$(call FORMAL_RUN,one_row,prove_set_zero,PASS)
 	@test "$$(grep -c '^formal: [a-z_]* PASS after' $(FORMAL_BUILD)/results)" = 2 \
 	  || { echo "formal: the stall is not proved unreachable"; exit 1; }
+
+# Directed-random search for the full-set stall: the unit as built, fed through the same harness
+# with long traffic of contexts of one set among misses of other sets, and retires.
+SEARCH_BUILD   := $(BUILD)/search
+SEARCH_RTL     := $(FORMAL_RTL) rtl/macro/model/fic_ram_1r1w.sv
+SEARCH_TB      := $(FORMAL_HARNESS) tb/unit/context/full_set_search.sv
+SEARCH_SEEDS   ?= 1 2 3
+SEARCH_TRIALS  ?= 500000
+SEARCH_TIMEOUT ?= 1800
+SEARCH_VERILATE = verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                  --top-module full_set_search -o full_set_search
+
+.PHONY: search-full-set
+
+$(SEARCH_BUILD)/exact/full_set_search: $(SEARCH_RTL) rtl/core/fic_context.sv $(SEARCH_TB)
+	@mkdir -p $(@D)
+	@echo "search: building the search testbench"
+	$(SEARCH_VERILATE) -Mdir $(@D) $(SEARCH_RTL) rtl/core/fic_context.sv $(SEARCH_TB) > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; echo "search: build failed"; exit 1; }
+
+$(SEARCH_BUILD)/planted/full_set_search: $(SEARCH_RTL) rtl/core/fic_context.sv $(SEARCH_TB)
+	@mkdir -p $(@D)
+	@echo "search: planting a fault in a copy of fic_context, demand misses never evict a soft-pinned way"
+	sed '$(FORMAL_PLANT)' rtl/core/fic_context.sv > $(@D)/fic_context.sv
+	@! cmp -s rtl/core/fic_context.sv $(@D)/fic_context.sv || { echo "search: victim line not found"; exit 1; }
+	$(SEARCH_VERILATE) -Mdir $(@D) $(SEARCH_RTL) $(@D)/fic_context.sv $(SEARCH_TB) > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; echo "search: build failed"; exit 1; }
+
+# The planted copy must stall. Each seed of the unit as built must find no stall and must still
+# reach misses with three ways held and compares with two prefetch fills in flight.
+search-full-set: $(SEARCH_BUILD)/exact/full_set_search $(SEARCH_BUILD)/planted/full_set_search
+	@rm -f $(SEARCH_BUILD)/results
+	@echo "search: planted fault, must stall"
+	@timeout $(SEARCH_TIMEOUT) $(SEARCH_BUILD)/planted/full_set_search +trials=$(SEARCH_TRIALS) +verilator+seed+1 \
+	  > $(SEARCH_BUILD)/planted.log 2>&1; \
+	  tb/unit/context/check_search.sh $(SEARCH_BUILD)/planted.log stall | tee -a $(SEARCH_BUILD)/results
+	@echo "search: $(SEARCH_TRIALS) trials on each of seeds $(SEARCH_SEEDS)"
+	@for seed in $(SEARCH_SEEDS); do \
+	  timeout $(SEARCH_TIMEOUT) $(SEARCH_BUILD)/exact/full_set_search +trials=$(SEARCH_TRIALS) +verilator+seed+$$seed \
+	    > $(SEARCH_BUILD)/seed-$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(SEARCH_SEEDS); do \
+	  tb/unit/context/check_search.sh $(SEARCH_BUILD)/seed-$$seed.log none | tee -a $(SEARCH_BUILD)/results; \
+	done
+	@test "$$(grep -c '^search: [a-z0-9-]* as expected' $(SEARCH_BUILD)/results)" = $$(( $(words $(SEARCH_SEEDS)) + 1 )) \
+	  || { echo "search: full-set search did not give its expected results"; exit 1; }
+	@echo "search: full-set search gave its expected results"

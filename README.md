@@ -49,6 +49,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
 | `make model` | Murphi models with rumur (outside CI) |
 | `make formal-full-set` | Bounded formal search of the context unit for the full-set stall, with its simple covers and a planted fault (outside CI, part of `make full`, about 30 minutes) |
+| `make search-full-set` | Directed-random simulation of the context unit for the full-set stall, three seeds of 500,000 trials and a planted fault (outside CI, part of `make full`, about 7 minutes on three cores) |
 | `make fourstate` | Four-state Icarus run of the netlist and random-start Verilator runs of the sources after reset (outside CI, about 18 minutes) |
 | `make coverage` | Line coverage of the RTL by every run of the full top-level set (outside CI, part of `make full`) |
 | `make placement` | Placement picture and unit regions of the committed seed |
@@ -98,6 +99,7 @@ records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 | Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both (25 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
 | Context-tier protocol | Both Murphi models pass at the colliding size; the message model sends each tier-2 fill before its spill and keeps the read-after-write rule; each of six broken variants fails (10 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
 | Full-set stall, formal search | No stall within 34 clocks with every context in one set and within 28 clocks in set 0 with any context; the simple covers reached and the planted soft-pin fault stalls at step 23 (9 passed, 0 failed); the unbounded proof is undecided, so the item stays open | 5432c49, `runs/release-2.0.md` |
+| Full-set stall, directed-random search | No stall in 1.5 million trials (480 M clocks) on three seeds, which reach 758 misses with three ways held, 129 of them with both prefetch fills in flight; the planted soft-pin fault stalls in trial 1 | `runs/search-full-set.md` |
 | Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; the MAC is in the open list | `runs/ooc-*.md` |
 
 ### Open
@@ -113,7 +115,11 @@ These are known issues. Each stays listed until it is fixed.
   in one set and within 28 clocks in set 0 with any context, while a planted
   soft-pin fault stalls at step 23. These bounds cover about seven operations,
   fewer than a stall needs, and the unbounded proof ended undecided
-  (`runs/formal-full-set.md`). The stall's lines are the largest group of
+  (`runs/formal-full-set.md`). A directed-random simulation of the unit at
+  full size (`make search-full-set`) found no stall in 1.5 million trials,
+  although it reaches misses with three ways held and both prefetch fills in
+  flight (`runs/search-full-set.md`). The stall is neither reached nor proved
+  unreachable after these three attempts. The stall's lines are the largest group of
   lines that coverage misses.
 - The egress bridge and MAC alone (`make ooc-mac`) reach 164.8, 167.1, 172.2
   and 166.3 MHz on seeds 1 to 4 against the 167 MHz aim, a third above
