@@ -216,8 +216,10 @@ A few RTL choices stand in for placement constraints:
   wherever the RAM is placed.
 * The egress bridge reads its frame FIFO every clock at the registered read
   pointer (``fic_egress_bridge``), which keeps the route to the block RAM out
-  of the MAC's loop, and lands each beat in a register of its own, so the
-  RAM's slow output drives one short route wherever the RAM is placed.
+  of the MAC's loop. Each beat lands in the block RAM's own output register
+  (``fic_registered_dual_clock_ram``), so the route from the RAM to the
+  staged beat starts about 0.7 ns after the clock instead of 4.26 ns, wherever
+  the RAM is placed.
 * The link reset synchronizer holds its reset active high
   (``fic_link_reset_sync``), so the placer can put its last flop among the
   reset loads with no inverter between them. The SRAM wrapper's copy of the

@@ -1,9 +1,10 @@
 # Egress bridges, MACs and host bridge
 
-BRIDGE_RTL   := rtl/shell/common/fic_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv \
+BRIDGE_RTL   := rtl/shell/common/fic_registered_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv \
                 rtl/shell/egress/fic_rgmii_transmit.sv rtl/shell/egress/fic_egress_port.sv
 HOST_RTL     := rtl/core/fic_pkg.sv rtl/shell/host/fic_host_bridge.sv rtl/shell/host/fic_shell_registers.sv
-BRIDGE_TB    := tb/primitives/ODDRX1F.sv tb/unit/bridge/rgmii_receiver.sv tb/unit/bridge/bridge_tb.sv
+BRIDGE_CELLS := tb/primitives/ODDRX1F.sv tb/primitives/PDPW16KD.sv
+BRIDGE_TB    := $(BRIDGE_CELLS) tb/unit/bridge/rgmii_receiver.sv tb/unit/bridge/bridge_tb.sv
 HOST_CELLS   := tb/primitives/BB.sv tb/primitives/DELAYG.sv tb/primitives/IFS1P3DX.sv tb/primitives/OFS1P3BX.sv tb/primitives/OFS1P3DX.sv
 HOST_TB      := $(HOST_CELLS) tb/unit/host/usb_fifo_model.sv tb/unit/host/host_tb.sv
 BRIDGE_LINT  := tb/unit/bridge/lint.vlt
@@ -17,7 +18,7 @@ lint: lint-bridge
 
 lint-bridge:
 	@echo "bridge: verilator lint of fic_egress_port"
-	verilator --lint-only -Wall $(BRIDGE_LINT) $(BRIDGE_RTL) tb/primitives/ODDRX1F.sv --top-module fic_egress_port
+	verilator --lint-only -Wall $(BRIDGE_LINT) $(BRIDGE_RTL) $(BRIDGE_CELLS) --top-module fic_egress_port
 	@echo "bridge: verilator lint of fic_host_bridge and fic_shell_registers"
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) $(HOST_CELLS) --top-module fic_host_bridge
 	verilator --lint-only -Wall $(BRIDGE_LINT) $(HOST_RTL) --top-module fic_shell_registers
@@ -64,9 +65,9 @@ test-host: $(BRIDGE_BUILD)/host/host_tb
 ooc-mac:
 	@mkdir -p $(BRIDGE_BUILD)/ooc
 	@echo "ooc-mac: synth_ecp5"
-	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "read_slang rtl/shell/common/fic_dual_clock_ram.sv \
-	  rtl/shell/egress/fic_egress_bridge.sv --top fic_egress_bridge; \
-	  synth_ecp5 -nowidelut -top fic_egress_bridge -json $(BRIDGE_BUILD)/ooc/mac.json"
+	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "read_slang $(ECP5_CELLS) \
+	  rtl/shell/common/fic_registered_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv \
+	  --top fic_egress_bridge; synth_ecp5 -nowidelut -top fic_egress_bridge -json $(BRIDGE_BUILD)/ooc/mac.json"
 	printf 'ctx.addClock("core_clk", 50)\nctx.addClock("ethernet_clk", 167)\n' > $(BRIDGE_BUILD)/ooc/clocks.py
 	@echo "ooc-mac: nextpnr-ecp5, seeds $(OOC_SEEDS)"
 	@for seed in $(OOC_SEEDS); do \

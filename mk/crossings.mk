@@ -49,7 +49,7 @@ CROSSINGS_LINK_RTL := rtl/core/fic_pkg.sv rtl/shell/link/fic_link_pkg.sv \
   rtl/shell/common/fic_dual_clock_ram.sv rtl/shell/link/fic_link_reset_sync.sv \
   rtl/shell/link/fic_bit_sync.sv rtl/shell/link/fic_link_align.sv rtl/shell/link/fic_link_decode.sv \
   rtl/shell/link/fic_link_fifo.sv rtl/shell/link/fic_link_credit.sv rtl/shell/link/fic_link_fabric.sv
-CROSSINGS_BRIDGE_RTL := rtl/shell/common/fic_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv
+CROSSINGS_BRIDGE_RTL := rtl/shell/common/fic_registered_dual_clock_ram.sv rtl/shell/egress/fic_egress_bridge.sv
 CROSSINGS_SRAM_RTL := rtl/core/fic_pkg.sv rtl/shell/sram/fic_sram_sequencer.sv rtl/shell/sram/fic_sram_io.sv \
   rtl/shell/sram/fic_sram_wrapper.sv rtl/shell/clocks/fic_reset_sync.sv rtl/shell/clocks/fic_core_pll.sv \
   tb/unit/sram/timing/sram_timing_top.sv
@@ -68,7 +68,7 @@ $(CROSSINGS_OOC)/link/synth.json: $(CROSSINGS_LINK_RTL)
 $(CROSSINGS_OOC)/bridge/synth.json: $(CROSSINGS_BRIDGE_RTL)
 	@mkdir -p $(@D)
 	@echo "ooc-crossings: synthesizing fic_egress_bridge"
-	yosys -q -l $(@D)/synth.log -p "read_slang $^ --top fic_egress_bridge; \
+	yosys -q -l $(@D)/synth.log -p "read_slang $(ECP5_CELLS) $^ --top fic_egress_bridge; \
 	  synth_ecp5 -nowidelut -top fic_egress_bridge -json $@"
 
 $(CROSSINGS_OOC)/sram/synth.json: $(CROSSINGS_SRAM_RTL) $(CROSSINGS_SRAM_MODELS)

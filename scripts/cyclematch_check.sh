@@ -29,10 +29,11 @@ check() {
 check "macro-port traces match" pass python3 scripts/cyclematch_compare.py "$expected" "$actual" --record "$record"
 check "replayed inputs match the record" pass python3 scripts/cyclematch_compare.py "$record" "$replay_inputs" --record "$record"
 
-# Every macro instance of the block RAM table must appear in both traces, or it is not compared
+# Every core macro instance of the block RAM table must appear in both traces, or it is not
+# compared. The shell's frame FIFOs in the table are not macros.
 traced() {
   local trace=$1 missing=0 instance
-  for instance in $(awk '!/^#/ && NF == 4 { sub(/^core\./, "", $1); print $1 }' scripts/bram_map.txt); do
+  for instance in $(awk '!/^#/ && $1 ~ /^core\./ { sub(/^core\./, "", $1); print $1 }' scripts/bram_map.txt); do
     if ! grep -qF " $instance " "$trace"; then
       echo "cyclematch: $instance has no line in $trace"
       missing=1

@@ -100,6 +100,23 @@ def netlist(args, results):
         output.writelines(lines)
     results.record("R13 check rejects a wrong table", run(bram + ["--table", wrong_table], changed) != 0)
 
+    # Drop the output register of the first registered row and expect a failure
+    with open(args.table) as source:
+        lines = source.read().splitlines(keepends=True)
+    changed = None
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 5 and fields[4] == "OUTREG":
+            fields[4] = "NOREG"
+            lines[index] = "  ".join(fields) + "\n"
+            changed = f"{fields[0]}: expected {fields[2]} {fields[1]} x{fields[3]} NOREG"
+            break
+    no_register_table = os.path.join(args.build, "no_register_bram_map.txt")
+    with open(no_register_table, "w") as output:
+        output.writelines(lines)
+    results.record("R13 check rejects a missing output register",
+                   changed is not None and run(bram + ["--table", no_register_table], changed) != 0)
+
     clocks = script("check_clocks.py")
     results.record("every clock comes from a PLL, divider, edge clock or pin", run(clocks + ["--json", args.json]) == 0)
 

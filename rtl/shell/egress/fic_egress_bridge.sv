@@ -185,14 +185,16 @@ module fic_egress_bridge #(
   // Frame FIFO
   // The read port reads the registered pointer every clock. Gating it with read_enable put that
   // enable on a route to the block RAM, wherever the placer put it, inside the MAC's loop.
+  // The beat lands in the block RAM's own output register, a clock after the read, because the
+  // RAM's unregistered output (4.26 ns) left too little of the clock for the route to the staged beat.
   beat_t                   write_beat;
-  beat_t                   read_beat;
+  beat_t                   landed_beat;
   logic                    read_enable;
   logic [POINTER_BITS-1:0] read_pointer;
 
   assign write_beat = {beat_first, beat_last, egress_last_bytes[LANE], egress_data[LANE]};
 
-  fic_dual_clock_ram #(
+  fic_registered_dual_clock_ram #(
     .DEPTH (DEPTH),
     .WIDTH ($bits(beat_t))
   ) frame_fifo (
@@ -203,7 +205,7 @@ module fic_egress_bridge #(
     .read_clk      (ethernet_clk),
     .read_enable   (1'b1),
     .read_address  (read_pointer[ADDRESS_BITS-1:0]),
-    .read_data     (read_beat)
+    .read_data     (landed_beat)
   );
 
   // Ethernet to core crossings
@@ -311,17 +313,12 @@ module fic_egress_bridge #(
   logic  fetch_active;
   logic  fetch_pending;
   logic  fetch_landing;
-  beat_t landed_beat;
   logic  staged_valid;
   beat_t staged_beat;
   logic  staged_take;
   logic  frame_start;
 
   assign read_enable = fetch_active && !fetch_pending && !fetch_landing && !staged_valid;
-
-  // Register the RAM output once more. The block RAM's output is slow, and a route from it to
-  // the staged beat, which the placer keeps near the MAC, left 0.18 ns at 125 MHz.
-  always_ff @(posedge ethernet_clk) landed_beat <= read_beat;
 
   always_ff @(posedge ethernet_clk or negedge mac_rst_n) begin
     if (!mac_rst_n) begin

@@ -130,10 +130,68 @@ Ethernet clock and 50 MHz on the core clock. The final design uses 755
 TRELLIS_COMB, 569 TRELLIS_FF and 4 DP16KD. An output register after the block
 RAM would remove the 4.26 ns from this path.
 
+## Block RAM output register
+
+The release run (`runs/release-2.0.md`) missed the aim on seeds 1 and 4. On
+both, the worst Ethernet path left the frame FIFO's block RAM without its
+output register and took one route into the landing register:
+
+```
+Info:   clk-to-q  4.26  4.26 Source frame_fifo.storage.0.3.DOB6
+Info:    routing  1.33  5.59 Net read_beat[132]
+```
+
+Yosys cannot fold a register into the block RAM output, so the frame FIFO is
+now its own module, `fic_registered_dual_clock_ram`, which places four
+PDPW16KD tiles (512 x 36) by hand with `REGMODE` set to `OUTREG`. The RAM's
+output register takes the place of the landing register, so the read pipeline
+keeps its latency. The beat read at an edge where `read_enable` is high
+reaches the RAM's output register at the next edge, where the landing
+register took it before, and `fetch_landing` moves it to the staged beat at
+the edge after that. The fetch and stop logic is therefore unchanged. The
+speed-grade 8 timing database gives the registered output at most 0.72 ns of
+clock to output on port B and 0.74 ns on port A, against 4.26 ns and 4.10 ns
+without it. The link FIFOs keep the inferred `fic_dual_clock_ram`.
+
+The synthesized netlist has `REGMODE` `OUTREG` on the four PDPW16KD of every
+frame FIFO, and `make synth-checks` now checks that from the block RAM table.
+The new self-test row drops the register from the table and must fail. The
+bridge unit test was also run once with `REGMODE` set to `NOREG` in a copy of
+the module, and all 10 of its tests failed, because the staged beat then takes
+the word read a clock later. The crossing check on the routed bridge alone
+(the bridge scope of the crossing list, at 125 MHz) finds the same three Gray
+crossings and passes them, so the RAM's read side, output register included,
+sits wholly on the Ethernet clock.
+
+| Seed | Release (MHz) | Output register (MHz) | Core clock (MHz) | Worst Ethernet path (ns) |
+|---|---|---|---|---|
+| 1 | 164.8 | 188.54 | 130.46 | 5.30 |
+| 2 | 167.1 | 212.63 | 124.98 | 4.70 |
+| 3 | 172.2 | 199.60 | 131.39 | 5.01 |
+| 4 | 166.3 | 200.24 | 126.68 | 4.99 |
+
+Every seed now meets the 167 MHz aim, the worst (seed 1) by 0.69 ns. The
+block RAM has left the worst paths. On seeds 1, 2 and 4 the worst Ethernet
+path is the MAC's frame length. It runs from `frame_bytes` through the carry
+chain of `bytes_next` and the carry chain of the compare with the 60-byte
+minimum into the state register (`fic_egress_bridge.sv`, `bytes_next` and
+`MAC_DATA`), with 1.8 to 2.3 ns of logic and 2.7 to 3.0 ns of routing. A
+separate run of seed 1 on a netlist that kept the synthesis names confirmed
+the two chains (`replace_alu` cells, ending at the state machine's `map_fsm`
+bit). On seed 3 the worst path is six LUTs of MAC control into a clock
+enable, 1.48 ns of logic and 3.54 ns of routing. Its register names were lost
+to the renaming in synthesis, so its signals were not identified. Each
+bridge uses 753 TRELLIS_COMB, 571 TRELLIS_FF and 4 block RAMs in this run.
+The 134 flip-flops of the landing register are gone. In the whole design the
+frame FIFOs now count as PDPW16KD, which gives 106 DP16KD and 48 PDPW16KD
+(154 block RAMs as before), 35,418 LUT4 and 24,135 flip-flops after synthesis.
+
 ## Not checked
 
 nextpnr-ecp5 does not report hold time here, so hold was not checked. The
-RGMII output cells (ODDRX1F) and the pins are not in this run, so the RGMII
-output timing and the TXC phase at the pins are still unchecked. The run
-places one bridge alone, and eight bridges in the full design will see other
-placement.
+whole design was synthesized and packed with the output register, but it was
+not placed and routed, so its Ethernet figures on the four seeds are still
+those of the release. The RGMII output cells (ODDRX1F) and the pins are not
+in this run, so the RGMII output timing and the TXC phase at the pins are
+still unchecked. The run places one bridge alone, and eight bridges in the
+full design will see other placement.
