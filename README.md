@@ -101,7 +101,7 @@ records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 | Context-tier protocol | Both Murphi models pass at the colliding size; the message model sends each tier-2 fill before its spill and keeps the read-after-write rule; each of six broken variants fails (10 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
 | Full-set stall, formal search | No stall within 34 clocks with every context in one set and within 28 clocks in set 0 with any context; the simple covers reached and the planted soft-pin fault stalls at step 23 (9 passed, 0 failed); the unbounded proof is undecided, so the item stays open | 5432c49, `runs/release-2.0.md` |
 | Full-set stall, directed-random search | No stall in 1.5 million trials (480 M clocks) on three seeds, which reach 758 misses with three ways held, 129 of them with both prefetch fills in flight; the planted soft-pin fault stalls in trial 1 | `runs/search-full-set.md` |
-| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; the MAC is in the open list | `runs/ooc-*.md` |
+| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; egress bridge and MAC 188.5 to 212.6 (167) at cce9efd | `runs/ooc-*.md` |
 
 ### Open
 
@@ -122,13 +122,6 @@ These are known issues. Each stays listed until it is fixed.
   flight (`runs/search-full-set.md`). The stall is neither reached nor proved
   unreachable after these three attempts. The stall's lines are the largest group of
   lines that coverage misses.
-- The egress bridge and MAC alone (`make ooc-mac`) reach 164.8, 167.1, 172.2
-  and 166.3 MHz on seeds 1 to 4 against the 167 MHz aim, a third above
-  125 MHz. After the Gray decode of the committed frame count was pipelined,
-  the worst path on seeds 1 and 4 is the frame FIFO's block RAM output into
-  its landing register: 4.26 ns of the RAM's clock to output without its
-  output register, and one route. The whole design meets 125 MHz on every
-  seed.
 - No run has evicted a prefetched way before use, so the five-clock
   operation of the read-after-write rule (design review D6) is bounded in
   the specification but not reached. `r8_set_collision` measures 4.1 core
@@ -148,17 +141,24 @@ These are known issues. Each stays listed until it is fixed.
   message model has two tier-2 response slots where the RTL has four landing
   entries, and the pipeline model still sends the spill first and has no
   read-after-write rule.
-- At a tier-2 read followed by a write the SRAM DQ margin is 0.14 ns with
-  skew. A write cut by a core reset can be left torn in the SRAM; the core
+- At a tier-2 read followed by a write the SRAM DQ margin is 0.12 ns with
+  skew (`runs/io-budget.md`). A write cut by a core reset can be left torn in the SRAM; the core
   rewrites every context after a reset, so it never reads one.
-- The host budget rests on assumed I/O register figures (clock to output
-  5.4 ns, setup 1.2 ns with the input delay, hold 2.7 ns) that have not been
-  checked against the device data sheet, and nextpnr does not model the pad
-  buffers. Host replies take about twice as long as before the I/O
+- The FPGA side of the interface budgets comes from the Trellis speed-8
+  database and the routed SDF (`make io-budget`, `runs/io-budget.md`), but
+  the SDF gives every clock path a fixed delay and nothing over the global
+  and edge clock trees, and the database has no tree figure. The tree's
+  delay and skew, the host inputs' zero-hold delay line, the PLL phase error
+  between outputs and the output buffers' duty cycle distortion stay
+  assumed. The link receive hold side keeps 0.110 ns, and any delay of the
+  edge clock buffers comes off it; the receiver has no per-lane input delay.
+  Host replies take about twice as long as before the I/O
   registers, because a reply byte stays on the bus until TXE# shows it taken.
-- The SRAM wrapper's capture phase relies on the FPGA output delay (2.0 to
-  3.8 ns, assumed); the clock feedback pin is not used. The testbench SRAM
-  model adds 2.9 ns (`runs/context-set-collision.md`).
+- The SRAM wrapper's capture phase relies on the derived clock to pin of
+  2.725 to 2.759 ns at the SRAM clock, without the clock tree's delay; the
+  clock feedback pin is not used. The testbench SRAM model adds 2.9 ns
+  (`runs/context-set-collision.md`), and `make test-sram` keeps the windows of
+  the former assumed 2.0 to 3.8 ns, which the derived window contains.
 - The MAC now counts a frame sent in the first gap clock. A lock loss exactly
   on that Ethernet edge can still count a frame whose last byte the pins never
   showed; no run hit it.
