@@ -284,10 +284,18 @@ and the case T1 that held.
      - Intake falls to 10 M operations per second with nothing dropped, and
        the partial-frame bound in the specification counts five clocks per
        retire (9.654 ms).
-     - ``make test-top-full``: r8_set_collision reports the core clocks per
-       operation and fails above five. No run so far has evicted a
-       prefetched way before use, so the five-clock case itself is not
-       reached.
+     - ``make test-top-full``: d6_prefetch_evicted, in the run
+       prefetch_evicted, sends 16,000 cells of 64 contexts of one tier-1 set
+       and 64 contexts of other sets on both links. It evicted 22 prefetched
+       ways before use (21 with seed 2), each refilled on demand, 20 of them
+       with a spill at both the prefetch and the demand fill. Over the
+       stretches from each prefetch to the evicted cell's operation it took
+       4.68 core clocks per operation (4.75 with seed 2) against five, with
+       nothing dropped and every frame exact. The evictions came singly, at
+       1.2 tier-2 accesses per operation, so no fill waited for the clock
+       after a write in a stretch, and back-to-back evictions at the port's
+       full rate are not reached. r8_set_collision reports the core clocks
+       per operation and fails above five.
    * - T1
      - The tier-2 order rule (no read in the clock after a write, fill before
        spill) was checked at the all-miss rate, for a fill queued behind a

@@ -1323,6 +1323,7 @@ module fic_top_tb;
   `include "tests/invariants.svh"
   `include "tests/counters.svh"
   `include "tests/trace2.svh"
+  `include "tests/prefetch.svh"
 `endif
 `endif
 
@@ -1359,6 +1360,7 @@ module fic_top_tb;
         rate_tests(name, found);
         invariant_tests(name, found);
         counter_tests(name, found);
+        prefetch_tests(name, found);
 `endif
 `endif
         if (!found) fail("no such test");

@@ -122,10 +122,13 @@ These are known issues. Each stays listed until it is fixed.
   its landing register: 4.26 ns of the RAM's clock to output without its
   output register, and one route. The whole design meets 125 MHz on every
   seed.
-- No run has evicted a prefetched way before use, so the five-clock
-  operation of the read-after-write rule (design review D6) is bounded in
-  the specification but not reached. `r8_set_collision` measures 4.1 core
-  clocks per operation.
+- Prefetched ways evicted before use (design review D6) are reached from
+  the pins only one at a time. `d6_prefetch_evicted` evicts 22 in 16,000
+  cells and takes 4.68 core clocks per operation over those stretches, at
+  1.2 tier-2 accesses per operation, so no fill waits for the clock after a
+  write there. The five-clock operation of the read-after-write rule, with
+  the port at its full rate, stays bounded in the specification but not
+  reached. `r8_set_collision` measures 4.1 core clocks per operation.
 - A link reset by `CONTROL` or by a link fault while the forwarded clock runs
   discards the slot that the receiver is taking in without a count. Only a
   reset while the clock is stopped counts it in `LOST_CELLS`. A start word

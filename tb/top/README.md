@@ -18,6 +18,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
 | `make test-top-counter-plants` | the per-priority counter tests with each planted fault of `mk/top_counters.mk`, each of which must raise its own error, then the planted counter event loss, which must fail the identity check |
+| `make test-top-prefetch-plants` | `d6_prefetch_evicted` with each planted fault of `mk/top_prefetch.mk`, each of which must raise its own error |
 | `make test-top-trace-plants` | each trace test with its planted wrong expectation (`+trace_plant=<test>`), each of which must fail with an error of its own |
 | `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
 | `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
@@ -198,6 +199,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `counter_write` | 400 orphan cells of priority 3 on link A and 400 empty one-cell frames of priority 5 on link B, with a host write to each of the two counters in its burst. Each counter must read its written value plus the drops raised from the clock of the write on, plus any of those raised in the 25 clocks before it, as seen at the core's register port (D4). |
 | `counter_core_reset` | Counters with values, then a core reset. A write and a read that wait in the host bridge reach the core in the 128-clock sweep, the write is ignored and the read returns zero. After the sweep every counter reads zero, and traffic after core ready is counted from zero, exactly. |
 | `spill_refill_race` | One-cell frames of eight contexts of one tier-1 set in turn, four on each link, on every other cell, with contexts of eight other sets between them, 4,000 cells in all. The monitor must count at least one fill queued behind a spill of its own context. |
+| `d6_prefetch_evicted` | Frames of one to five cells of 64 contexts of one tier-1 set, half on each link, mixed with frames of 64 contexts that each have a set of their own, 4,000 cells a link at `+scale=1`. The hot contexts live mostly in tier 2, and demand misses of the set evict prefetched ways whose cells are still queued (D6). The run must evict at least one prefetched way before use, refill an evicted cell with a spill at both its prefetch and its demand fill, take at most five core clocks per operation over the stretches where it happens, and drop nothing. Every frame and counter is exact. `+prefetch_hot_percent=N` (default 55) and `+prefetch_window=N` (the interleave window, default 32) change the mix. |
 
 Each reset test makes an access as soon as the reset ends: a register read, or the first cell after the restart acknowledge. The `reset_` tests also read the reset nets of every domain and fail if a domain that the specification keeps up was reset, or if the boundary checks behind the reset domain never ran during the reset.
 
@@ -290,6 +292,17 @@ Each case file runs on fresh contexts. Its contexts are moved by an XOR of the u
 ## Timeout and ECC probes
 
 The timeout and ECC tests reach into the design at four places. They watch the cell array's write port for the header of a chosen cell and flip bits of its row one clock later through `flip_bits` of the `DP16KD` model, one process per nine-bit column. They note when each first cell crosses the core's link port, and pass every retire at the frame engine (`op_retire`, with its context and whether it named the open frame) to the reference model, which checks it against the cell's window. They read `free_slots` of the core, which must return to 2,048. These tests fail on the stand-in.
+
+## Prefetch eviction probe
+
+`d6_prefetch_evicted` watches the context unit on the falling edge of the core clock. A demand allocation whose victim is allocated and clean evicts a prefetched way before use, because a demand compare sets the dirty bit, and the victim must be soft-pinned in the compare snapshot. The test follows each such context to its next demand decision, which is either a demand fill (a refill) or a hit on a way that a later cell of the context prefetched again. An operation counts as needing the five-clock pattern when its context's prefetch allocation and its demand allocation both queued a spill.
+
+A stretch runs from the operation that entered last before the evicted way was prefetched to the entry after that of the evicted cell, so it holds the prefetch fill, the eviction and the demand fill. Entries are timed as in `r8_set_collision`, counting an interval only where an operation waited at every slot start in it. The run prints the tier-2 accesses per operation in the stretches and the fills that the queue held for the clock after a write.
+
+| Plant | Fault | Caught by |
+|---|---|---|
+| `slow` | every state read held two clocks longer by a write to the spacing counter | the clocks per operation |
+| `spread` | the 64 hot contexts spread over sets of their own | the eviction count |
 
 ## Per-priority drop counter probes
 
