@@ -237,13 +237,13 @@ listed under Reset crossings below.
      - ``link_hold_reset`` from ``fic_link_supervisor``, which is high
        through every core reset
      - 2 link clock edges after the request ends
-     - alignment, word decode and the credit sender
+     - service, the fault watch and the credit sender
    * - Link counts A, B (``fic_link_fabric``)
      - a core reset, through a request that holds until the link clock has
        taken it
      - 2 link clock edges after the request ends
-     - the link FIFO write pointer, and the CRC drop, lost cell and open slot
-       counts
+     - alignment, word decode and slots, the link FIFO write pointer, and
+       the CRC drop and lost cell counts
    * - ``ethernet_rst_n`` (``fic_reset_control``)
      - ``reset_n`` pin, egress PLL ``LOCK`` low, a write of 1 to
        ``SHELL_CONTROL[1]``
@@ -321,6 +321,15 @@ link register can see, because no link edge comes. The set is released once
 the toggle moves again, and by then the chain holds the request from its
 data input. The toggle itself has no reset, so it shows the clock's return
 while the rest of the link is held.
+
+A link reset leaves the aligner and the slots running, so the receiver
+counts the slots that the emulator finishes until it is back in service
+(specification, section Link faults and clock loss). When the core first
+sees a held link with its clock stopped, it counts the receiver's open cells
+and, for one core clock, pulses ``write_off`` into the asynchronous resets
+of the open-cell flags, the pending counts and the pending FIFO commit. The
+pulse ends while the clock is still stopped, so no link edge meets its
+release unless the clock returns within that core clock.
 
 After a core reset the link FIFO offers no beat, and ``CRC_DROPS`` and
 ``LOST_CELLS`` read zero, until the core has seen the count chain enter and
@@ -462,6 +471,14 @@ that it does not reset, other than the first stage of a listed synchronizer.
      - 6.67
      - Set only while the link clock is seen stopped, then held from the
        chain's data input when the clock returns.
+   * - ``write_off``
+     - link A, B
+     - the asynchronous reset of the open-cell flags, the pending counts and
+       the pending FIFO commit
+     - 6.67
+     - One core clock while the link clock is seen stopped. A clock that
+       returns within it can meet the release (specification, section Cell
+       accounting).
    * - Core PLL ``LOCK``
      - core
      - ``core_reset``, asserted at once

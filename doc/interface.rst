@@ -92,15 +92,28 @@ costs nothing, because the next one carries the whole count.
 Restart
 ~~~~~~~
 
-After any reset of the link domain the receiver sends restart words, drops
-every cell, and trains on training pairs. The emulator, on each restart
-word, stops sending cells, sets its own counts to zero, and sends training
-pairs followed by restart acknowledge words while it keeps seeing restart
-words. The receiver enters service after it has aligned every lane and word
-and then received a restart acknowledge word. It then sends count words, and
-both sides count from the first cell after the acknowledge. An acknowledge is
-never sent in an ordinary gap, so a restart can't finish before the emulator
-has restarted.
+While a link is held in reset the receiver sends no credit word, and the
+credit data stays low. From the release until it is back in service it sends
+restart words, and it writes no cell to the link FIFO while out of service.
+The emulator, on each restart word, stops sending cells, sets its own counts
+to zero, and sends training pairs followed by restart acknowledge words
+while it keeps seeing restart words. A slot that it is sending when it sees
+the first restart word is cut off there, and training pairs take the place
+of its remaining words. The emulator counts that cell as unsent. The
+receiver enters service after it has aligned every lane and word and then
+received a restart acknowledge word. It then sends count words, and both
+sides count from the first cell after the acknowledge. An acknowledge is
+never sent in an ordinary gap, so a restart can't finish before the
+emulator has restarted.
+
+A link reset holds only the receiver's service, its fault watch and its
+credit sender. Until the receiver is back in service, a slot that started
+after it was last in service is still followed with the word boundary that
+it had. Such a slot that ends with a good CRC is counted in ``LOST_CELLS``,
+and one that ends with a bad CRC in ``CRC_DROPS``, unless a training word is
+among its 14 words, which marks a slot cut off by the emulator and counts
+nothing. The emulator goes on sending the cells that its credit allows while
+the link is held, and each of them is counted in this way.
 
 Link faults
 ~~~~~~~~~~~
@@ -304,7 +317,7 @@ Address    Name                Meaning
 800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
 804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
 808, 80C   CRC_DROPS_A, B      Cells dropped for a bad CRC
-810, 814   LOST_CELLS_A, B     Cells lost on the wire or cut off by a clock loss
+810, 814   LOST_CELLS_A, B     Cells lost on the wire, cut off by a link reset or written off at a clock stop
 818        SRAM_PHASE_ERRORS   Core phase samples that did not match the slot count
 840-85C    FRAMES_SENT0-7      Frames sent per port
 =========  ==================  ==========================================================
@@ -358,12 +371,18 @@ Register details:
 * FRAMES_SENT counts the MACs' sent reports, and ECC_CORRECTED counts rows
   with at least one corrected lane.
 * LOST_CELLS adds the cells that the idle words' ``sent_count`` shows
-  missing, and one cell for each clock loss that cuts off a slot in the
-  receiver. The slot counts when the receiver was in service at its start
-  word and had neither written its cell to the link FIFO nor counted it as a
-  CRC drop. The count is made when the core holds the link in reset after the
-  clock toggle has been still for at least 4 core clocks. A link reset by
-  ``CONTROL`` or by a link fault while the clock runs adds nothing.
+  missing, every good cell whose slot ends while the link is out of service
+  after having been in service (section Restart), and the open cells that
+  the receiver shows when the core holds the link with its clock stopped.
+  The receiver shows at most two open cells: a counted slot whose start word
+  the decoder has taken, with no training word among its words so far, and a
+  counted slot that has ended but whose cell is not yet shown in the link
+  FIFO or whose count is not yet in its counter. The core counts them in the
+  clock in which it sets the link reset directly (``hold_stopped`` rises)
+  and writes them off on the link side in the same clock, so they are never
+  counted again when the clock returns. The
+  specification, section Cell accounting, gives the identity that these
+  counts keep.
 
 Trace records
 -------------
@@ -717,6 +736,43 @@ Links
    * - A loss or fault while the link is held after a ``CONTROL`` reset
      - The loss is counted and the minimum hold restarts.
      - ``fic_link_supervisor``
+   * - A link reset by ``CONTROL`` or by a link fault, with the clock
+       running, and a cell whose start word is still in the input cells,
+       the aligner or the decoder, or whose slot is part sent
+     - The slot ends out of service. Its cell is counted in ``LOST_CELLS``
+       with a good CRC and in ``CRC_DROPS`` with a bad one. If the emulator
+       cuts the slot off at the restart word after the release, a training
+       word is among its words and nothing is counted.
+     - ``fic_link_decode``
+   * - The same reset and a cell whose last word the decoder has taken in
+       service, or that is committed and not yet shown in the FIFO
+     - The reset does not reach the FIFO write side, so the cell is shown
+       and the core takes it. The receiver leaves service only at the link
+       clock edge of the reset, so a slot ends either in service (written)
+       or out of it (counted).
+     - ``fic_link_decode``, ``fic_link_fifo``
+   * - A link held with its clock stopped, and a cell whose start word has
+       not reached the decoder
+     - Nothing is counted. If the clock returns, the slot is followed out of
+       service like any other. If it does not, the emulator has not
+       finished the cell.
+     - ``fic_link_fabric``
+   * - A link held with its clock stopped, and a cell whose start word the
+       decoder has taken, that has ended in the decoder, that is committed
+       and not yet shown, or whose CRC drop is not yet counted
+     - The cell is counted once in ``LOST_CELLS`` when ``hold_stopped``
+       rises, and the commit or CRC drop is cleared. A slot that already
+       holds a training word out of service is not counted. If the clock
+       returns, the slot ends with no outcome.
+     - ``fic_link_fabric``
+   * - A link held with its clock stopped between a committed cell and
+       the start word of the next
+     - Both are open cells, and both are counted (two at most).
+     - ``fic_link_fabric``
+   * - A link reset while the link is already held, and a cell in any phase
+     - No new reset edge reaches the link side. A stopped clock during the
+       hold is met as above, and a running one as at the first reset.
+     - ``fic_link_fabric``
    * - Whole cells from both links waiting at intake
      - Intake takes one cell per clock, alternating between the links when
        both have one. Each cell takes its own slot.

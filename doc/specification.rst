@@ -94,8 +94,8 @@ Restart
 ~~~~~~~
 
 After any reset of a link domain, both sides count credits from zero again.
-The receiver sends restart words, drops all cells and trains on the training
-pairs. It enters service, and starts to send count words, only when it has
+After the release the receiver sends restart words, writes no cell to the
+link FIFO and trains on the training pairs. It enters service, and starts to send count words, only when it has
 aligned all lanes and the word boundary and then received a restart
 acknowledge word. The emulator does not send an acknowledge in an ordinary
 gap. A receiver that is still aligned from before therefore cannot finish the
@@ -127,23 +127,111 @@ link only when all of these hold:
 
 The link then restarts as above and returns to service without a core reset.
 
-A clock loss also freezes the slot that the receiver is taking in, and the
-link reset then discards it. The receiver therefore keeps a flag, reset only
-with the core, that is set from the start word of a counted slot until its
-cell has been written to the link FIFO or counted as a CRC drop. When the core
-holds a link in reset while its clock is stopped, a set flag adds one to
-``LOST_CELLS_A`` or ``LOST_CELLS_B``. At most one cell is counted for each
-loss, and none when the reset comes while the clock runs (a ``CONTROL`` reset
-or a link fault). Every cell whose slot the emulator finished before its clock
-stopped is thus written to the FIFO, dropped for its CRC or counted as lost.
-A slot that the emulator was still sending is counted only if its start word
-had reached the decoder. A start word still in the input cells or the aligner
-is never seen, and the emulator drops that cell at the restart.
+A link reset ends service at once but leaves the receiver watching the
+wire. The decoder keeps its word boundary and goes on following slots until
+the receiver enters service again, and only the credit sender and the fault
+watch are held. The emulator sees no credit word while the link is held, so
+it goes on sending the cells that its credit allows, and it restarts at the
+first restart word after the release. While the link is out of service after
+having been in service, no cell is written to the link FIFO. A slot that
+ends in that time adds one to ``LOST_CELLS_A`` or ``LOST_CELLS_B`` when its
+CRC is good and one to ``CRC_DROPS_A`` or ``CRC_DROPS_B`` when it is bad.
+The emulator cuts off the slot it is sending when it sees a restart word and
+sends training pairs in its place. A slot that ends out of service with a
+training word among its 14 words is therefore a slot that the emulator
+counts as unsent, and the receiver counts nothing for it.
 
-The link FIFO shows the core a committed cell only in the link clock edge that
-writes its last beat. A clock that stops between the commit and that edge
-leaves the cell hidden from the core, and the first edge after the clock
-returns writes the beat and shows the cell, which is then delivered.
+A stopped clock freezes the receiver, so the core counts what it holds. The
+receiver shows the core its open cells, zero to two of them: a counted slot
+whose start word the decoder has taken, with no training word seen in it
+out of service, and a counted slot that has ended but whose outcome does
+not yet show at the core (its last beat not yet written and the cell not
+yet shown in the FIFO, or its CRC drop or loss not yet in its counter). When
+the core holds a link whose clock it sees stopped, it adds the open cells to
+``LOST_CELLS`` and, in the same core clock, writes them off on the link side.
+The write-off clears the pending FIFO commit and the pending counts, and
+marks the open slot so that it ends with no outcome. If the clock returns,
+the written-off slot runs to its end and is not counted again. The emulator
+finishes that slot, because the credit sender stays in reset until the
+link is released, at least 64 us later. A start word still in the input
+cells or the aligner when the clock stops has not reached the decoder. If
+the clock returns, that slot is followed like any other, and if it does
+not, the emulator has not finished the cell.
+
+Cell accounting
+~~~~~~~~~~~~~~~
+
+Every cell whose slot the emulator finishes ends in exactly one of three
+ways: the core takes it from the link FIFO, it is counted in ``CRC_DROPS``,
+or it is counted in ``LOST_CELLS``. This holds for every link reset (a
+``CONTROL`` write, a link fault, a clock loss and a clock that never
+returns) and at every phase of the cell. You can check it per link between
+two quiet points with no core reset between them:
+
+::
+
+   F + S - W = T + C + L
+
+=====  ======================================================================
+Term   Count between the two quiet points
+=====  ======================================================================
+F      Slots that the emulator finished, that is sent all 14 words of with
+       its clock running
+S      Spurious slots, idle words that reached the receiver as cell starts
+W      Cells whose start word fell inside a spurious slot
+T      Cells that the core took from the link FIFO, one for every fourth
+       beat accepted at the core port (``link_beat_valid`` and
+       ``link_beat_ready`` of the link both high)
+C      Increase of ``CRC_DROPS_A`` or ``CRC_DROPS_B``
+L      Increase of ``LOST_CELLS_A`` or ``LOST_CELLS_B``
+=====  ======================================================================
+
+A slot that the emulator cuts off at a restart is not finished and is in
+none of the terms. When the link clock is stopped at the later quiet point,
+F also includes the slot that the emulator was sending when its clock
+stopped if the decoder had taken its start word. The decoder is then inside
+a counted slot (``slot_word`` nonzero and ``slot_counted`` set in
+``fic_link_decode``), and ``cell_data[511:488]`` holds that cell's first 24
+bits.
+
+A link is at a quiet point when all of these have held for 2 us:
+
+* the core is out of reset
+* the emulator has no slot in flight, or its clock is stopped
+* the link FIFO is empty (``link_fifo_empty`` at the core port)
+* the receiver shows no open cell (the three flags of ``cell_open`` in
+  ``fic_link_fabric`` are clear, as they also are once the core has written
+  the open cells off)
+
+The link may be in service, held in reset or restarting. In these cases the
+identity does not hold, and the difference is never more than the cells
+named:
+
+* The lanes or the word boundary slipped between the two quiet points. The
+  slots after the slip are garbled until the emulator restarts, so cells
+  are missed and garbled words can count as CRC drops.
+* A start word was corrupted and no good idle word followed it before the
+  emulator restarted, so its cell is missed.
+* A spurious slot and a corrupted start word fell between the same two good
+  idle words, so the idle word's count covers the one with the other.
+* The emulator restarted on its own while the link was in service. The slot
+  it cut off counts as one CRC drop.
+* The link clock stopped for good while ``LOST_CELLS`` was still stepping
+  through a count from a good idle word that showed cells missing, at most
+  one step per link clock. The rest of that count shows only when the clock
+  returns.
+* The clock returned within three core clocks of the core taking it as
+  stopped, so the write-off can meet a running receiver.
+* The emulator saw a restart word in the last eight link clocks before its
+  clock stopped, so the training words that mark its cut-off slot were still
+  in the input cells and the aligner, and that slot is counted as lost.
+* A slot that ended out of service with a good CRC held a payload word equal
+  to a training word, so it was taken for a cut-off slot and not counted.
+* The emulator sent a cell beyond its credit, and the full FIFO refused it.
+
+The core takes the clock as stopped after four equal samples of its toggle.
+That holds because the link clock runs about three times as fast as the
+core clock, so a running clock changes the toggle between any two samples.
 
 Reassembly
 ----------

@@ -16,7 +16,7 @@ LINKFAULT_PLANTS := \
   'credit_slack:link_idle_as_start:FIFO overrun' \
   'send_order:link_shared_context:counter COUNT_' \
   'taken_link_swapped:link_shared_context:core took' \
-  'open_cell_hidden:link_stop_mid_cell:one-cell frames, LOST_CELLS_A rose'
+  'open_cell_hidden:link_stop_mid_cell:LOST_CELLS_A rose by'
 
 .PHONY: test-top-linkfault-plants
 test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb

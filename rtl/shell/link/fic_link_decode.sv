@@ -7,6 +7,7 @@ module fic_link_decode
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 count_rst_n,
+  input  logic                 write_off,
 
   input  logic [WORD_BITS-1:0] link_word,
   input  logic                 aligned,
@@ -16,7 +17,7 @@ module fic_link_decode
   output logic [1:0]           beat_index,
   output logic [BEAT_BITS-1:0] beat_data,
   output logic                 cell_commit,
-  output logic                 cell_open,
+  output logic [2:0]           cell_open,
 
   output logic                 in_service,
   output logic                 fault,
@@ -48,6 +49,19 @@ module fic_link_decode
   logic [LINK_SLOT_WORDS-1:0] slot_select;
   logic                 slot_accept;
   logic                 slot_counted;
+  logic                 slot_training;
+  logic                 serviced;
+  logic                 draining;
+  logic                 slot_start;
+  logic                 ack_start;
+  logic                 service_entry;
+  logic                 open_slot;
+  logic                 end_open;
+  logic                 outcome_open;
+  logic                 outcome_rst_n;
+  logic                 lost_pending;
+  logic                 crc_drop_next;
+  logic                 lost_next;
   logic [CELL_BITS-1:0] cell_data;
   logic [31:0]          crc;
   logic [31:0]          start_crc;
@@ -80,8 +94,10 @@ module fic_link_decode
 
   // Compare each header field and half word on its own, a clock ahead of the
   // class, so no compare tree reaches from the aligner's word to a class flag.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The word path and the slots follow the core reset alone, so a link reset
+  // leaves the receiver following the wire until it is back in service.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       early_word    <= '0;
       word_aligned  <= 1'b0;
       start_header  <= 1'b0;
@@ -106,8 +122,8 @@ module fic_link_decode
   // Classify each word a clock ahead of its use. The CRC is linear, so each
   // word's own share of it is also taken a clock early, and only the share of
   // the running CRC is left in the loop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       word        <= '0;
       start_crc   <= crc32_word24(32'hFFFF_FFFF, 24'h0);
       word_crc    <= '0;
@@ -128,26 +144,47 @@ module fic_link_decode
     end
   end
 
-  assign in_slot = slot_word != 4'd0;
-  assign unknown = !(is_start || is_idle || is_ack || is_training);
+  assign in_slot    = slot_word != 4'd0;
+  assign unknown    = !(is_start || is_idle || is_ack || is_training);
+  assign slot_start = word_aligned && !in_slot && is_start;
+  assign ack_start  = word_aligned && !in_slot && is_ack && !in_service;
+
+  // A link reset ends service, but slots go on being counted until the
+  // receiver is back in service, because the emulator finishes them. The wire
+  // count restarts a clock after the acknowledge, while the emulator still
+  // sends acknowledges, and the credit count stays zero out of service.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      serviced      <= 1'b0;
+      service_entry <= 1'b0;
+    end else begin
+      if (in_service) serviced <= 1'b1;
+      service_entry <= ack_start;
+    end
+  end
+
+  assign draining = serviced && !in_service;
 
   // Track the 14-word slot. A one-hot copy of the word count drives the word
   // captures straight from flops, because those enables reach 512 cell bits.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_word    <= '0;
-      slot_select  <= LINK_SLOT_WORDS'(1);
-      slot_accept  <= 1'b0;
-      slot_counted <= 1'b0;
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      slot_word     <= '0;
+      slot_select   <= LINK_SLOT_WORDS'(1);
+      slot_accept   <= 1'b0;
+      slot_counted  <= 1'b0;
+      slot_training <= 1'b0;
     end else if (word_aligned) begin
       if (in_slot) begin
         slot_word   <= (slot_word == 4'(LINK_SLOT_WORDS - 1)) ? 4'd0 : slot_word + 4'd1;
         slot_select <= {slot_select[LINK_SLOT_WORDS-2:0], slot_select[LINK_SLOT_WORDS-1]};
+        if (is_training) slot_training <= 1'b1;
       end else if (is_start) begin
-        slot_word    <= 4'd1;
-        slot_select  <= LINK_SLOT_WORDS'(2);
-        slot_accept  <= 1'b0;
-        slot_counted <= in_service;
+        slot_word     <= 4'd1;
+        slot_select   <= LINK_SLOT_WORDS'(2);
+        slot_accept   <= 1'b0;
+        slot_counted  <= in_service || draining;
+        slot_training <= 1'b0;
       end
 
       // Decide on room just before the first beat is written, by which
@@ -158,8 +195,8 @@ module fic_link_decode
 
   // Gather the cell and its CRC. The slot count leaves zero only while aligned,
   // and aligned stays set until reset, so the later words need no aligned term.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       cell_data <= '0;
     end else begin
       if (word_aligned && !in_slot && is_start) cell_data[511:488] <= word[23:0];
@@ -169,8 +206,8 @@ module fic_link_decode
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       crc <= '0;
     end else if (word_aligned) begin
       if (!in_slot && is_start)
@@ -187,7 +224,7 @@ module fic_link_decode
       beat_index <= '0;
     end else begin
       beat_write <= 1'b0;
-      if (word_aligned && slot_accept) begin
+      if (word_aligned && slot_accept && in_service) begin
         case (slot_word)
           4'd3:  begin beat_write <= 1'b1; beat_index <= 2'd0; end
           4'd6:  begin beat_write <= 1'b1; beat_index <= 2'd1; end
@@ -204,8 +241,8 @@ module fic_link_decode
   // Absorb the rest of a slot whose start word was corrupted. Each payload
   // word would otherwise count as one more unknown word and turn a single
   // lost cell into a link fault.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       absorb_words <= '0;
       unknown_seen <= 1'b0;
     end else begin
@@ -224,8 +261,8 @@ module fic_link_decode
   end
 
   // Register word events
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       slot_end      <= 1'b0;
       crc_mismatch  <= '0;
       idle_seen     <= 1'b0;
@@ -249,16 +286,40 @@ module fic_link_decode
   // finish it a clock later, so the commit into the FIFO has two LUT levels
   assign crc_difference = ~crc32_word8(crc, 8'h0) ^ tail_crc;
   assign slot_good      = crc_mismatch == '0;
-  assign cell_commit    = slot_end && slot_accept && slot_good;
+  assign cell_commit    = slot_end && end_open && slot_accept && slot_good && in_service;
+  assign crc_drop_next  = slot_end && end_open && !slot_good;
+  assign lost_next      = slot_end && end_open && slot_good && !in_service;
 
-  // Mark a counted slot whose cell has not yet been committed or dropped. The flag
-  // is reset with the counters, not the link, so it still shows the slot that a
-  // stopped clock cut off after the link reset, until the clock runs again.
-  always_ff @(posedge clk or negedge count_rst_n) begin
-    if (!count_rst_n)                               cell_open <= 1'b0;
-    else if (word_aligned && !in_slot && is_start) cell_open <= in_service;
-    else                                            cell_open <= in_slot && slot_counted;
+  // Open cells for a write-off while the clock is stopped: a counted slot in
+  // the decoder, the same slot in its end clock, and its outcome until it shows
+  // at the core. Each is a register, so the core can read it across the crossing.
+  // Out of service a training word in a slot marks it cut off by the emulator.
+  // The write-off clears all three and the pending outcome, and a written-off
+  // slot then ends with no outcome when the clock returns.
+  assign outcome_rst_n = count_rst_n && !write_off;
+
+  always_ff @(posedge clk or negedge outcome_rst_n) begin
+    if (!outcome_rst_n) begin
+      open_slot    <= 1'b0;
+      end_open     <= 1'b0;
+      outcome_open <= 1'b0;
+      crc_drop     <= 1'b0;
+      lost_pending <= 1'b0;
+    end else begin
+      if (slot_start)
+        open_slot <= in_service || draining;
+      else if (word_aligned && in_slot && (slot_word == 4'(LINK_SLOT_WORDS - 1)
+                                           || ((slot_training || is_training) && !in_service)))
+        open_slot <= 1'b0;
+      end_open     <= word_aligned && slot_word == 4'(LINK_SLOT_WORDS - 1) && open_slot
+                      && !((slot_training || is_training) && !in_service);
+      outcome_open <= slot_end && end_open && (!slot_good || !in_service || slot_accept);
+      crc_drop     <= crc_drop_next;
+      lost_pending <= lost_next;
+    end
   end
+
+  assign cell_open = {outcome_open, end_open, open_slot};
 
   // Enter service on the first acknowledge after alignment
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,13 +330,15 @@ module fic_link_decode
   // Count cells off the wire and correct from idle words
   assign idle_count_ahead = idle_count - wire_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       wire_count <= '0;
       lost_add   <= '0;
     end else begin
       lost_add <= '0;
-      if (in_service && idle_seen) begin
+      if (service_entry) begin
+        wire_count <= '0;
+      end else if ((in_service || draining) && idle_seen) begin
         wire_count <= idle_count;
         if (!idle_count_ahead[15]) lost_add <= idle_count_ahead;
       end else if (slot_end && slot_counted) begin
@@ -286,8 +349,10 @@ module fic_link_decode
 
   // Credit a slot with a bad CRC only from the next good idle word. The slot may be an idle
   // word taken for a cell start, and counting it at once would grant a credit for no cell.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n)
+      taken_count <= '0;
+    else if (!in_service)
       taken_count <= '0;
     else if (in_service && idle_seen)
       taken_count <= idle_count;
@@ -336,23 +401,27 @@ module fic_link_decode
     end
   end
 
-  // Step the shell counters by one per clock for the Gray crossing
+  // Step the shell counters by one per clock for the Gray crossing. Each Gray
+  // value moves in the edge that takes the count, so a stopped clock never
+  // leaves a count taken but not shown.
   always_ff @(posedge clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
-      crc_drop        <= 1'b0;
       crc_drops       <= '0;
       crc_drops_gray  <= '0;
       lost_target     <= '0;
       lost_cells      <= '0;
       lost_cells_gray <= '0;
     end else begin
-      crc_drop <= slot_end && slot_counted && !slot_good;
-      if (crc_drop) crc_drops <= crc_drops + 32'd1;
-      crc_drops_gray <= gray_from_binary32(crc_drops);
+      if (crc_drop) begin
+        crc_drops      <= crc_drops + 32'd1;
+        crc_drops_gray <= gray_from_binary32(crc_drops + 32'd1);
+      end
 
-      lost_target <= lost_target + {16'h0, lost_add};
-      if (lost_cells != lost_target) lost_cells <= lost_cells + 32'd1;
-      lost_cells_gray <= gray_from_binary32(lost_cells);
+      lost_target <= lost_target + {16'h0, lost_add} + {31'h0, lost_pending};
+      if (lost_cells != lost_target || lost_pending) begin
+        lost_cells      <= lost_cells + 32'd1;
+        lost_cells_gray <= gray_from_binary32(lost_cells + 32'd1);
+      end
     end
   end
 

@@ -38,12 +38,15 @@ module fic_link_fabric
   logic [1:0]              beat_index;
   logic [BEAT_BITS-1:0]    beat_data;
   logic                    cell_commit;
-  logic                    cell_open;
-  logic                    cell_open_core;
-  logic                    hold_previous;
+  logic [2:0]              cell_open;
+  logic [2:0]              cell_open_core;
+  logic [1:0]              open_cells_core;
+  logic                    write_off;
+  logic                    held_stopped;
   logic                    toggle_previous_core;
   logic [2:0]              toggle_quiet;
   logic [31:0]             stopped_cells;
+  logic [31:0]             lost_wire;
   logic [15:0]             taken_count;
   logic [31:0]             crc_drops_gray;
   logic [31:0]             lost_cells_gray;
@@ -51,9 +54,10 @@ module fic_link_fabric
   logic [31:0]             lost_cells_gray_core;
 
   // Link resets
-  // The receiver follows the supervisor's hold. The FIFO write pointer, the link counts and the
-  // open-slot flag follow a request that a core reset raises and that holds until the link clock
-  // has taken it, so cells already committed survive a link reset.
+  // The supervisor's hold ends service and holds the fault watch and the credit sender. The aligner,
+  // the slots, the FIFO write pointer and the link counts follow a request that a core reset raises
+  // and that holds until the link clock has taken it, so cells already committed survive a link
+  // reset and the slots that the emulator finishes before its restart are still counted.
   logic hold_request;
   logic count_reset_request;
   logic count_reset_seen;
@@ -90,7 +94,7 @@ module fic_link_fabric
   // Align lanes and words
   fic_link_align align (
     .clk          (link_clk),
-    .rst_n        (link_rst_n),
+    .rst_n        (link_core_rst_n),
     .lane_nibbles (lane_nibbles),
     .freeze       (in_service),
     .word         (word),
@@ -102,6 +106,7 @@ module fic_link_fabric
     .clk             (link_clk),
     .rst_n           (link_rst_n),
     .count_rst_n     (link_core_rst_n),
+    .write_off       (write_off),
     .link_word       (word),
     .aligned         (aligned),
     .fifo_has_room   (has_room),
@@ -121,6 +126,7 @@ module fic_link_fabric
   fic_link_fifo fifo (
     .link_clk        (link_clk),
     .link_core_rst_n (link_core_rst_n),
+    .write_off       (write_off),
     .beat_write      (beat_write),
     .beat_index      (beat_index),
     .beat_data       (beat_data),
@@ -136,7 +142,9 @@ module fic_link_fabric
     .empty           (link_fifo_empty)
   );
 
-  // Credit words back to the emulator
+  // Credit words back to the emulator. The sender is held with the link, so the emulator
+  // restarts only after the release and cannot go back to training while the receiver enters
+  // service, and it finishes a slot that a stopped clock cut off before it sees a restart word.
   fic_link_credit credit (
     .clk        (link_clk),
     .rst_n      (link_rst_n),
@@ -165,9 +173,9 @@ module fic_link_fabric
     .sync_out ({crc_drops_gray_core, lost_cells_gray_core})
   );
 
-  // Count a cell cut off by a stopped clock
+  // Count the cells open in the receiver when the link is held with its clock stopped
   fic_bit_sync #(
-    .WIDTH (1)
+    .WIDTH (3)
   ) cell_open_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
@@ -175,22 +183,22 @@ module fic_link_fabric
     .sync_out (cell_open_core)
   );
 
+  // Add the flags a clock ahead. They have been still for at least four core clocks when used.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) open_cells_core <= '0;
+    else             open_cells_core <= 2'(cell_open_core[0]) + 2'(cell_open_core[1] || cell_open_core[2]);
+  end
+
   // The toggle flips at nearly every core clock while the link clock runs, so four equal
-  // samples mean it has stopped and the receiver state, the open slot included, is frozen.
-  // The open slot is counted when the link is then put in reset, because the restart drops it.
+  // samples mean it has stopped and the receiver, its open cells included, is frozen.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      hold_previous        <= 1'b1;
       toggle_previous_core <= 1'b0;
       toggle_quiet         <= '0;
-      stopped_cells        <= '0;
     end else begin
-      hold_previous        <= link_hold_reset;
       toggle_previous_core <= link_clock_toggle;
       if (link_clock_toggle != toggle_previous_core) toggle_quiet <= '0;
       else if (toggle_quiet != 3'd7)                 toggle_quiet <= toggle_quiet + 3'd1;
-      if (link_hold_reset && !hold_previous && toggle_quiet >= 3'd4 && cell_open_core)
-        stopped_cells <= stopped_cells + 32'd1;
     end
   end
 
@@ -203,16 +211,26 @@ module fic_link_fabric
     else             hold_request <= link_hold_reset;
   end
 
-  // Set the link resets directly only while the link clock is seen stopped
+  // Set the link resets directly only while the link clock is seen stopped. As the hold meets a
+  // stopped clock, count the open cells and write them off on the link side in the same clock.
+  // The write-off is one core clock long and ends while the clock is still stopped. The edge is
+  // taken from a copy of the direct set, because that flop drives asynchronous pins alone.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       link_stopped  <= 1'b0;
       hold_stopped  <= 1'b0;
       count_stopped <= 1'b0;
+      held_stopped  <= 1'b0;
+      write_off     <= 1'b0;
+      stopped_cells <= '0;
     end else begin
       link_stopped  <= toggle_quiet >= 3'd4;
       hold_stopped  <= link_hold_reset && link_stopped;
       count_stopped <= count_reset_request && link_stopped;
+      held_stopped  <= link_hold_reset && link_stopped;
+      write_off     <= link_hold_reset && link_stopped && !held_stopped;
+      if (link_hold_reset && link_stopped && !held_stopped)
+        stopped_cells <= stopped_cells + 32'(open_cells_core);
     end
   end
 
@@ -238,10 +256,12 @@ module fic_link_fabric
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       crc_drops  <= '0;
+      lost_wire  <= '0;
       lost_cells <= '0;
     end else if (counts_ready) begin
       crc_drops  <= binary_from_gray32(crc_drops_gray_core);
-      lost_cells <= binary_from_gray32(lost_cells_gray_core) + stopped_cells;
+      lost_wire  <= binary_from_gray32(lost_cells_gray_core);
+      lost_cells <= lost_wire + stopped_cells;
     end
   end
 

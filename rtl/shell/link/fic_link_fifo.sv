@@ -7,6 +7,7 @@ module fic_link_fifo
   // link side
   input  logic                    link_clk,
   input  logic                    link_core_rst_n,
+  input  logic                    write_off,
   input  logic                    beat_write,
   input  logic [1:0]              beat_index,
   input  logic [BEAT_BITS-1:0]    beat_data,
@@ -27,6 +28,7 @@ module fic_link_fifo
   localparam int CELL_INDEX_BITS = POINTER_BITS - 1;
 
   logic                       commit_late;
+  logic                       commit_rst_n;
   logic [POINTER_BITS-1:0]    write_cells;
   logic [POINTER_BITS-1:0]    write_cells_gray;
   logic [POINTER_BITS-1:0]    read_gray_link;
@@ -46,19 +48,25 @@ module fic_link_fifo
   logic [BEAT_BITS-1:0]       ram_write_data;
 
   // Commit whole cells only. The pointers follow the core reset alone,
-  // so cells already committed survive a link reset. The Gray count moves a
-  // clock after the commit, in the edge that writes the last beat, because a
-  // clock that stops between the two would otherwise show the core a cell
-  // whose last beat is still the one from 128 cells before.
+  // so cells already committed survive a link reset. The count moves a clock
+  // after the commit, in the edge that writes the last beat, because a clock
+  // that stops between the two would otherwise show the core a cell whose
+  // last beat is still the one from 128 cells before. A write-off while the
+  // clock is stopped clears the pending commit, and the cell is then never shown.
+  assign commit_rst_n = link_core_rst_n && !write_off;
+
+  always_ff @(posedge link_clk or negedge commit_rst_n) begin
+    if (!commit_rst_n) commit_late <= 1'b0;
+    else               commit_late <= cell_commit;
+  end
+
   always_ff @(posedge link_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
-      commit_late      <= 1'b0;
       write_cells      <= '0;
       write_cells_gray <= '0;
-    end else begin
-      commit_late <= cell_commit;
-      if (cell_commit) write_cells <= write_cells + 1'b1;
-      if (commit_late) write_cells_gray <= gray_from_binary(write_cells);
+    end else if (commit_late) begin
+      write_cells      <= write_cells + 1'b1;
+      write_cells_gray <= gray_from_binary(write_cells + 1'b1);
     end
   end
 
@@ -83,7 +91,7 @@ module fic_link_fifo
   end
 
   // Held cells change in the same clock as the wire count, so credits never run ahead
-  assign cells_held = write_cells - read_cells_link;
+  assign cells_held = write_cells + POINTER_BITS'(commit_late) - read_cells_link;
 
   // Register the write port, so the block RAM can be placed anywhere on the die. The last
   // beat of a cell then lands one link clock after its commit.

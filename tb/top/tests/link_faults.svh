@@ -7,6 +7,11 @@
 
   initial void'($value$plusargs("link_fault_plant=%s", link_fault_plant));
 
+  // cells that link A's emulator had finished when it last restarted
+  longint link_a_finished_at_restart;
+
+  always @(link_a.restarts) link_a_finished_at_restart = link_a.cells_finished;
+
   // A FIFO above its depth, or a good slot refused for want of room, is an overrun: the cell
   // is lost and no counter shows it.
   function automatic void check_link_fifo(int link, int held, bit refused);
@@ -71,7 +76,7 @@
   endtask
 
   task automatic hide_open_cell(bit hide);
-    if (hide) force dut.link_a.fabric.cell_open_core = 1'b0;
+    if (hide) force dut.link_a.fabric.cell_open_core = '0;
     else release dut.link_a.fabric.cell_open_core;
   endtask
 
@@ -481,7 +486,8 @@
   endtask
 
   // Stop link A's clock for a loss with one-cell frames flowing, in one slot word. A cell that
-  // the emulator finished must arrive or show in LOST_CELLS_A, and at most one cell is counted.
+  // the emulator finished must arrive or show in LOST_CELLS_A: the certain frames that never
+  // arrived, and every cell that the emulator finished from the stop to its restart.
   task automatic stop_mid_cell(int slot_word);
     logic [31:0] value;
     longint lost_before;
@@ -490,6 +496,8 @@
     longint missing;
     bit     slot_cut;
     longint restarts_before;
+    longint finished_at_stop;
+    longint held_cells;
     real start;
     real took;
 
@@ -511,6 +519,7 @@
       return;
     end
     if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b1);
+    finished_at_stop = link_a.cells_finished;
     model.link_lost(0);
 
     // a slot the emulator had begun may or may not have reached the receiver's decoder
@@ -520,6 +529,7 @@
     wait_restart(0, restarts_before, 1_000_000.0, took);
     if (took >= 0.0) $display("[%0t] link_stop_mid_cell: link A back in service %0.1f us after its clock returned",
                               $time, took / 1000.0);
+    held_cells = link_a.restarts != restarts_before ? link_a_finished_at_restart - finished_at_stop : 0;
     if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b0);
     link_a.stop_after_slot_word = -1;
     link_a.stop_done = 1'b0;
@@ -530,14 +540,14 @@
     missing = model.frames_skipped - skipped_before;
     register_read(SHELL_LOST_CELLS_A, value);
     lost_rise = (longint'(value) - lost_before) & 64'hFFFF_FFFF;
-    $display("[%0t] link_stop_mid_cell: stop in slot word %0d, %0d frames missing, %0s slot cut short, LOST_CELLS_A rose by %0d",
-             $time, slot_word, missing, slot_cut ? "a" : "no", lost_rise);
+    $display("[%0t] link_stop_mid_cell: stop in slot word %0d, %0d frames missing, %0s slot cut short, %0d cells finished from the stop to the restart, LOST_CELLS_A rose by %0d",
+             $time, slot_word, missing, slot_cut ? "a" : "no", held_cells, lost_rise);
     if (missing > lost_rise)
       fail($sformatf("link_stop_mid_cell: stop in slot word %0d lost %0d one-cell frames, LOST_CELLS_A rose by %0d",
                      slot_word, missing, lost_rise));
-    if (lost_rise > 1 || lost_rise > missing + longint'(slot_cut))
-      fail($sformatf("link_stop_mid_cell: stop in slot word %0d, LOST_CELLS_A rose by %0d with %0d frames missing and %0s slot cut short",
-                     slot_word, lost_rise, missing, slot_cut ? "a" : "no"));
+    if (lost_rise != missing + held_cells)
+      fail($sformatf("link_stop_mid_cell: stop in slot word %0d, LOST_CELLS_A rose by %0d with %0d frames missing and %0d cells finished from the stop to the restart",
+                     slot_word, lost_rise, missing, held_cells));
     model.stop_lost(0, lost_rise, missing);
   endtask
 

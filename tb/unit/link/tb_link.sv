@@ -122,6 +122,9 @@ module tb_link;
   int          serial = 0;
   int          expected_crc_drops = 0;
   int          expected_lost = 0;
+  int          reset_cells = 0;     // good cells sent once a link reset may have cut them off
+  int          reset_lost = 0;      // cells that a link reset turned into LOST_CELLS
+  bit          phase_core_reset = 1'b0;
   int          good_cells_sent = 0;
   int          max_window = 0;
   expected_cell_t expected [$];
@@ -189,7 +192,10 @@ module tb_link;
     sent_count++;
     serial++;
     cells_since_idle++;
-    if (started_disturbed) return;
+    if (started_disturbed) begin
+      if (!bad_crc && !lost_start) reset_cells++;
+      return;
+    end
     if (bad_crc) expected_crc_drops++;
     if (lost_start) expected_lost++;
     if (!bad_crc && !lost_start) begin
@@ -312,6 +318,7 @@ module tb_link;
   logic [CELL_BITS-1:0] received;
   int                   received_cells = 0;
   int                   skipped_cells = 0;
+  int                   skipped_before = 0;
 
   task automatic match_cell(input logic [CELL_BITS-1:0] cell_bits);
     while (expected.size() > 0 && expected[0].bits != cell_bits) begin
@@ -400,18 +407,29 @@ module tb_link;
           $sformatf("%0d cells left to send", cells_to_send));
     begin
       int must_left;
+      int may_left;
       must_left = 0;
+      may_left = 0;
       foreach (expected[i]) if (expected[i].class_of_cell == MUST) must_left++;
+      foreach (expected[i]) if (expected[i].class_of_cell == MAY) may_left++;
       check(must_left == 0 && data_errors == errors_before, {name, " every good cell arrived once and in order"},
             $sformatf("(%0d received, %0d allowed losses, %0d still expected, %0d errors)",
                       received_cells, skipped_cells, must_left, data_errors - errors_before));
+
+      // Every good cell that a link reset kept from the FIFO is counted as lost, a core reset
+      // clears the counts with the cells
+      if (!phase_core_reset) reset_lost += reset_cells + (skipped_cells - skipped_before) + may_left;
+      reset_cells = 0;
+      skipped_before = skipped_cells;
+      phase_core_reset = 1'b0;
       expected.delete();
       errors_before = data_errors;
     end
     check(crc_drops == 32'(expected_crc_drops), {name, " CRC_DROPS exact"},
           $sformatf("(%0d, expected %0d)", crc_drops, expected_crc_drops));
-    check(lost_cells == 32'(expected_lost), {name, " LOST_CELLS exact"},
-          $sformatf("(%0d, expected %0d)", lost_cells, expected_lost));
+    check(lost_cells == 32'(expected_lost + reset_lost), {name, " LOST_CELLS exact"},
+          $sformatf("(%0d, expected %0d on the wire and %0d cut off by link resets)", lost_cells,
+                    expected_lost, reset_lost));
     check(credit_count == sent_count, {name, " credit count equals cells sent"},
           $sformatf("(credit %0d, sent %0d)", credit_count, sent_count));
   endtask
@@ -487,8 +505,7 @@ module tb_link;
     lost_before_stop = lost_cells;
     link_hold_reset = 1'b1;
 
-    // count the cell cut off in the decoder's slot as lost
-    expected_lost++;
+    // the open slot in the decoder is written off and counted at once, and is one of the reset cells
     wait_core(8);
     check(lost_cells == lost_before_stop + 32'd1, "clock stop: open slot counted in LOST_CELLS",
           $sformatf("(rose by %0d)", lost_cells - lost_before_stop));
@@ -583,6 +600,8 @@ module tb_link;
     foreach (expected[i]) expected[i].class_of_cell = MAY;
     expected_crc_drops = 0;
     expected_lost = 0;
+    reset_lost = 0;
+    phase_core_reset = 1'b1;
     wait_core(20);
     core_rst_n = 1'b1;
     reader_enable = 1'b1;
@@ -605,6 +624,8 @@ module tb_link;
     foreach (expected[i]) expected[i].class_of_cell = MAY;
     expected_crc_drops = 0;
     expected_lost = 0;
+    reset_lost = 0;
+    phase_core_reset = 1'b1;
     wait_core(20);
     core_rst_n = 1'b1;
     reader_enable = 1'b1;

@@ -88,3 +88,23 @@ Info: 1.29 ns logic, 3.41 ns routing
 ```
 
 The core clock of the unit (FIFO read side and counter decode) is untouched by the change and moves between 170 and 201 MHz with placement alone, far above its 50 MHz. It misses the 200 MHz aim on seven of the eight runs, and `make ooc-link` passes because its targets are 150 and 50 MHz. `make test-link` passes 47 checks, and `make mutants-link` catches all four planted bugs. The whole design was not placed and routed with this change, so the slack of link B on seeds 1 to 4 is not known yet.
+
+## Cell accounting at link resets
+
+A link reset now ends service but leaves the aligner and the slots running, so the receiver counts every slot that the emulator finishes before its restart, and a clock stop writes off the receiver's open cells (specification, section Cell accounting). The first netlist with the change lost the aim on both clocks on seed 1 (188.08 MHz link, 170.65 MHz core). The link path ran from the slot counter through the acknowledge compare into the enable of the wire and credit counts, and the core path from the open-cell flags through the stopped-cell sum into the `LOST_CELLS` adder. The counts now restart from a registered acknowledge and the credit count is held at zero out of service, the open-cell sum is registered a clock ahead, and the Gray decode of the lost count is registered before the stopped cells are added.
+
+| Seed 1 | link_clk (MHz) | core_clk (MHz) | Flip-flops | Logic cells |
+|---|---|---|---|---|
+| Before the change | 206.83 | 188.64 | 1,846 | 2,262 |
+| First netlist | 188.08 | 170.65 | not recorded | not recorded |
+| Final netlist | 199.56 | 235.29 | 1,936 | 2,382 |
+
+The link clock misses the 200 MHz aim by 0.4 MHz on seed 1, and `make ooc-link` passes on its 150 and 50 MHz targets. The worst link path runs from the beat index through the slot counter and the start compare into the open-slot flag, four LUTs and mostly routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source decode.beat_index_TRELLIS_FF_Q_1_DI_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_1.Q
+Info:      setup  0.00  5.01 Source decode.open_slot_TRELLIS_FF_Q.DI
+Info: 1.12 ns logic, 3.89 ns routing
+```
+
+Only seed 1 was run. Seeds 2 to 4, the routed-delay crossing check of the new `write_off` reset crossing and the whole design's place and route were not run with this change.
