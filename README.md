@@ -129,15 +129,20 @@ These are known issues. Each stays listed until it is fixed.
   write there. The five-clock operation of the read-after-write rule, with
   the port at its full rate, stays bounded in the specification but not
   reached. `r8_set_collision` measures 4.1 core clocks per operation.
-- A link reset by `CONTROL` or by a link fault while the forwarded clock runs
-  discards the slot that the receiver is taking in without a count. Only a
-  reset while the clock is stopped counts it in `LOST_CELLS`. A start word
-  still in the input cells or the aligner when the clock stops is never seen,
-  and the emulator counts that slot as unsent. A cell committed just before a
-  clock stops for good stays in the FIFO uncounted. The clock-stopped test
-  relies on the link clock running about three times the core clock, and the
-  direct link reset for a stopped clock assumes that four equal toggle
-  samples come only from a stopped clock.
+- Every cell whose slot the emulator finished now ends accepted, dropped
+  for its CRC or in `LOST_CELLS` at every kind of link reset (specification,
+  Cell accounting). The identity does not hold after a lane or word slip, a
+  corrupted start word with no good idle word before the restart, a spurious
+  slot and a corrupted start word between the same two idle words, an
+  emulator restart in service, a clock that returns within about three core
+  clocks of being seen stopped, or a FIFO overrun; the specification lists
+  each with its size. A good cell whose payload holds a training word is not
+  counted if it ends out of service. The emulator keeps sending through a
+  link's 64 us hold, so a clock loss or link fault now counts about 120 cells
+  in `LOST_CELLS`. The stopped-clock path still relies on the link clock
+  running about three times the core clock, and `SHELL_STATUS[3:2]` stays set
+  through a link reset. The link alone reaches 199.56 MHz on seed 1 against
+  its 200 MHz aim (`runs/ooc-link.md`).
 - A timeout retire is prefetched only while three ways of its set are free of
   pins and fills; otherwise it waits for its own fill, about two clocks. The
   Murphi models hold one pending retire where the RTL queues four. The
