@@ -12,7 +12,7 @@ TOP_RTL   := rtl/core/fic_pkg.sv $(filter-out rtl/core/fic_pkg.sv,$(sort $(wildc
 TOP_TB    := tb/ref/fic_ref_pkg.sv tb/top/fic_fabric_emulator.sv tb/top/fic_sram_model.sv \
              tb/top/fic_rgmii_receiver.sv tb/top/fic_usb_host.sv tb/top/fic_top_tb.sv
 TOP_TESTS := $(sort $(wildcard tb/top/tests/*.svh))
-TOP_CHECKS := tb/top/fic_invariants.sv tb/top/fic_boundary_checks.sv
+TOP_CHECKS := tb/top/fic_invariants.sv tb/top/fic_boundary_checks.sv tb/top/fic_cell_accounting.sv
 STANDIN_TB := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/top/fic_top_standin.sv \
               $(filter-out tb/ref/fic_ref_pkg.sv,$(TOP_TB))
 REF_TB    := rtl/core/fic_pkg.sv tb/ref/fic_ref_pkg.sv tb/ref/fic_ref_selftest.sv
@@ -32,7 +32,8 @@ TOP_SMOKE_MAIN := \
 TOP_SMOKE_RUNS := $(TOP_SMOKE_MAIN) \
   'smoke_resets:+tests=r1_link_reset,core_reset +verilator+seed+$(TOP_SEED)'
 # smoke runs of directed test groups, which the netlist build leaves out
-TOP_SMOKE_RTL_RUNS := 'smoke_trace:+tests=trace_smoke +verilator+seed+$(TOP_SEED)'
+TOP_SMOKE_RTL_RUNS := 'smoke_trace:+tests=trace_smoke +verilator+seed+$(TOP_SEED)' \
+  'smoke_link_phases:+tests=link_phases_smoke +verilator+seed+$(TOP_SEED)'
 TOP_FULL_RUNS := \
   'main:+scale=4 +tests=init_time,short_frames,one_and_max,both_links,crc_errors,sequence_gaps,r6_back_to_back,r7_first_clock,r8_set_collision,r4_port_map,host_reset +cases=$(TOP_CASES) +verilator+seed+$(TOP_SEED)' \
   'link_faults:+scale=2 +tests=r2_clock_stop,r1_link_reset,short_frames +verilator+seed+$(TOP_SEED)' \

@@ -3,7 +3,9 @@
 TOP_FULL_RUNS += \
   'link_stops:+scale=2 +tests=link_short_stop,link_stop_unslipped +verilator+seed+$(TOP_SEED)' \
   'link_words:+scale=2 +tests=link_idle_as_start,link_shared_context +verilator+seed+$(TOP_SEED)' \
-  'link_stop_words:+scale=2 +tests=link_stop_mid_cell +verilator+seed+$(TOP_SEED)'
+  'link_stop_words:+scale=2 +tests=link_stop_mid_cell +verilator+seed+$(TOP_SEED)' \
+  'link_phases_resets:+scale=2 +tests=link_phases_command,link_phases_fault +verilator+seed+$(TOP_SEED)' \
+  'link_phases_stops:+scale=2 +tests=link_phases_stop,link_phases_gone +verilator+seed+$(TOP_SEED)'
 
 # Each planted fault must fail its test with the check it was planted for
 LINKFAULT_PLANTS := \
@@ -36,3 +38,18 @@ test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb
 	    echo "plant $$name caught: $$(grep -m1 "ERROR.*$$message" $$log)"; caught=$$((caught + 1)); \
 	  else echo "plant $$name was not caught, log $$log"; missed=$$((missed + 1)); fi; \
 	done; echo "$$caught passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# A cell discarded without a count, planted in a copy of the RTL, must fail the cell accounting.
+# The plant removes the count of a good cell whose slot ends after a link reset, and needs its
+# own build.
+ACCOUNTING_PLANT_FILE := rtl/shell/link/fic_link_decode.sv
+ACCOUNTING_PLANT_LINE := assign lost_next = slot_end && end_open && slot_good && !in_service;
+ACCOUNTING_PLANT_INTO := assign lost_next = 1'b0;
+ACCOUNTING_PLANT_RUN  := +tests=link_phases_smoke +verilator+seed+$(TOP_SEED)
+
+.PHONY: test-top-accounting-plants
+test-top-accounting-plants: $(TOP_RTL) $(TOP_TB) $(TOP_TESTS) $(TOP_CHECKS)
+	@echo "top: planted uncounted discard, which the cell accounting must catch"
+	TOP_VERILATOR="$(TOP_VERILATOR)" bash tb/top/run_accounting_plant.sh $(TOP_BUILD)/accounting-plant \
+	  $(ACCOUNTING_PLANT_FILE) "$(ACCOUNTING_PLANT_LINE)" "$(ACCOUNTING_PLANT_INTO)" "$(ACCOUNTING_PLANT_RUN)" \
+	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) $(CYCLEMATCH_TB)

@@ -53,6 +53,9 @@ module fic_fabric_emulator
   int     credit_slack = 0;            // cells allowed beyond the credit window, zero unless planted
   int     next_idle_ahead = 0;         // added once to the count of the next good idle word
   real    cell_spacing = 0.0;
+  int     training_run_pairs;          // training pairs sent in a row in the next gap, a link fault
+  bit     origin_at_training_end;      // move hold_origin to the end of that run
+  int     stop_after_end_words = -1;   // stop the clock this many words after a slot's last word
 
   // state seen by the testbench
   emulator_state_t state = WAIT_RESTART;
@@ -75,6 +78,20 @@ module fic_fabric_emulator
   longint good_idles;
   longint credit_held_words;
   real    last_cell_start = -1.0e9;
+
+  // Cell accounting. A slot is finished once all 14 words are on the wire with the clock running,
+  // which is the word boundary after its last word. The excuse count rises on events after which
+  // the specification does not require the identity to hold.
+  longint      slots_finished;
+  longint      slots_cut;
+  bit          slot_on_wire;
+  bit          last_word_on_wire;
+  logic [23:0] slot_head;
+  int          slot_words_sent;
+  int          words_since_slot = 1000;
+  longint      accounting_excuses;
+  real         last_restart_time = -1.0e9;
+  real         training_run_end = -1.0;
 
   // cell slot in flight
   ref_cell     slot_cell;
@@ -196,13 +213,27 @@ module fic_fabric_emulator
           logic [39:0] word;
           word = slot_words[slot_word];
           slot_word++;
+          slot_words_sent++;
           if (slot_word == LINK_SLOT_WORDS) begin
             slot_word = 0;
             cells_finished++;
+            last_word_on_wire = 1'b1;
             if (model != null) model.cell_sent(slot_cell, fate_of(slot_cell));
             slot_cell = null;
           end
           return word;
+        end
+
+        // a run of training words in service, which the receiver takes as a link fault
+        if (training_run_pairs > 0 && spurious_words == 0) begin
+          training_run_pairs--;
+          pair_pending = 1'b1;
+          if (training_run_pairs == 0) begin
+            training_run_end = $realtime + UNIT_INTERVAL * 8.0;
+            if (origin_at_training_end) hold_origin = training_run_end;
+            origin_at_training_end = 1'b0;
+          end
+          return LINK_TRAIN_0;
         end
 
         // idle at least once every eight cells
@@ -224,6 +255,11 @@ module fic_fabric_emulator
             load_slot(slot_cell);
             slot_swallowed = spurious_words > 0;
             if (slot_swallowed) swallowed_cells++;
+            if (outstanding >= 16'(LINK_FIFO_CELLS)) accounting_excuses++;
+            slot_on_wire = 1'b1;
+            last_word_on_wire = 1'b0;
+            slot_head = slot_words[0][23:0];
+            slot_words_sent = 1;
             sent_count++;
             cells_sent++;
             cells_since_idle++;
@@ -252,7 +288,12 @@ module fic_fabric_emulator
       if (state == SERVICE && !expect_restart && !uncertain_window)
         report("restart word while in service, with no reset commanded");
       if (slot_cell != null && model != null) model.cell_sent(slot_cell, FATE_ABORTED);
+      if (slot_cell != null) begin
+        slots_cut++;
+        slot_on_wire = 1'b0;
+      end
       slot_cell = null;
+      last_restart_time = $realtime;
       slot_word = 0;
       pair_pending = 1'b0;
       sent_count = '0;
@@ -365,11 +406,21 @@ module fic_fabric_emulator
     quarter = 0;
     forever begin
       if (!clock_stopped) begin
-        // new word every 16 quarters
+        // new word every 16 quarters, the word before it now wholly on the wire
         if (quarter % 16 == 0) begin
+          if (last_word_on_wire) begin
+            slots_finished++;
+            slot_on_wire = 1'b0;
+            last_word_on_wire = 1'b0;
+            words_since_slot = 0;
+          end else if (words_since_slot < 1000) begin
+            words_since_slot++;
+          end
           previous_word = current_word;
           current_word = next_word();
-          if (stop_after_slot_word >= 0 && slot_word == stop_after_slot_word && !stop_done) begin
+          if (!stop_done && ((stop_after_slot_word >= 0 && slot_word == stop_after_slot_word)
+                             || (stop_after_slot_word == LINK_SLOT_WORDS && last_word_on_wire)
+                             || (stop_after_end_words >= 0 && !slot_on_wire && words_since_slot == stop_after_end_words))) begin
             stop_done = 1'b1;
             fork stop_clock(); join_none
           end
@@ -402,11 +453,15 @@ module fic_fabric_emulator
   // stop the forwarded clock mid-slot, then bring it back
   task automatic stop_clock();
     real stopped_at;
+    bit  slipped;
     #(UNIT_INTERVAL * 2.0);
     if (stop_restarts) begin
       uncertain_window = 1'b1;
       expect_restart = 1'b1;
     end
+    // A restart word taken just before the stop leaves the training words that mark the cut slot
+    // short of the decoder, so that slot is counted as lost.
+    if ($realtime - last_restart_time < 8.0 * 4.0 * UNIT_INTERVAL) accounting_excuses++;
     clock_stopped = 1'b1;
     stopped_at = $realtime;
     $display("[%0t] link %0d: forwarded clock stopped in slot word %0d", $time, LINK, stop_after_slot_word);
@@ -414,9 +469,11 @@ module fic_fabric_emulator
 
     // slip lanes by whole bits as the clock comes back
     foreach (skew_quarters[lane]) begin
+      if (stop_slip_quarters[lane] != 0) slipped = 1'b1;
       skew_quarters[lane] += stop_slip_quarters[lane];
       stop_slip_quarters[lane] = 0;
     end
+    if (slipped) accounting_excuses++;
     clock_stopped = 1'b0;
     clock_return_time = $realtime;
     $display("[%0t] link %0d: forwarded clock running again after %0.2f us", $time, LINK,

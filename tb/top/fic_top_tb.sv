@@ -96,6 +96,7 @@ module fic_top_tb;
 `ifndef FIC_NETLIST
   fic_invariants invariants ();
   fic_boundary_checks boundary_checks ();
+  fic_cell_accounting cell_accounting ();
 `endif
 `endif
 
@@ -1319,6 +1320,7 @@ module fic_top_tb;
   `include "tests/retire.svh"
   `include "tests/link_faults.svh"
   `include "tests/resets.svh"
+  `include "tests/link_phases.svh"
   `include "tests/rates.svh"
   `include "tests/invariants.svh"
   `include "tests/counters.svh"
@@ -1356,6 +1358,7 @@ module fic_top_tb;
         retire_tests(name, found);
         link_fault_tests(name, found);
         reset_tests(name, found);
+        link_phase_tests(name, found);
         rate_tests(name, found);
         invariant_tests(name, found);
         counter_tests(name, found);

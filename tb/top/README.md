@@ -9,6 +9,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top` | the smoke set, one simulation after one reset |
 | `make test-top-full` | every test and every case file, one simulation per run in `TOP_FULL_RUNS`, side by side |
 | `make test-top-linkfault-plants` | each planted link fault, which must fail its test |
+| `make test-top-accounting-plants` | a testbench built on a copy of the RTL with one cell count removed, which must fail the cell accounting |
 | `make test-ref` | the reference model self-test, then a planted fault that must fail |
 | `make test-top-models` | the testbench models against small stand-ins, then planted faults that must fail |
 | `make test-top-buffer-plants` | the buffer tests with each of their planted faults (`+buffer_plant=name`), each of which must fail its own check |
@@ -129,6 +130,32 @@ The checks add about 8 to 10 percent to the CPU time of a run. Side by side with
 
 The `no_retire` run must hold a partial frame open for 10 ms, so it simulates about 11.5 ms and takes far longer than the others. It starts first.
 
+## Cell accounting
+
+`fic_cell_accounting.sv` holds, for each link, the identity of the specification (section Cell accounting) between every two quiet points of the link with no core reset between them. It is on in every run against `fic_top`, the smoke set included.
+
+| Term | Taken from |
+|---|---|
+| F, slots finished | the emulator, at the word boundary after a slot's last word, with the clock running |
+| S, spurious slots | the emulator, for each idle word it sends as a cell start |
+| W, cells swallowed | the emulator, for each cell it starts inside a spurious slot |
+| T, cells taken | one for every fourth beat accepted at the core's link port of the link |
+| C, L | the increase of `crc_drops` and `lost_cells` of the link at the shell register inputs |
+
+A link is quiet when, for 2 us, the core has been out of reset, the emulator has had no slot or spurious slot on the wire or its clock has been stopped, the link FIFO has been empty and every flag of the receiver's `cell_open` has been clear. The identity is checked once in each such stretch. When the clock is stopped at the point, F also counts the slot that the emulator was sending if the decoder is inside a counted slot (`slot_word` nonzero and `slot_counted` set) with that slot's first 24 cell bits in `cell_data[511:488]`. A stretch in which the emulator slipped a lane, sent a cell past its credit, or had its clock stopped within eight link clocks of a restart word is passed over, because the specification does not hold the identity there, and the next stretch starts from its end. A failed point reports the six terms and fails the running test as `cell accounting: link A: ...`. Each run ends with a line `cell accounting: link A, N quiet points checked (M with the clock stopped), ...` per link, and a link that carried cells with no point checked prints `FAIL cell_accounting`.
+
+The phase tests reset one link while a one-cell frame is at a chosen distance from the reset, alternating the links. A `CONTROL` reset is timed from the host's last byte of the write, a link fault from the end of a run of 16 training words that the emulator sends in a gap, and a clock stop from a word of the slot or a word after it. Each test first measures the delay from its trigger to the reset at the receiver with the frame far away, then sweeps the frame one word at a time (two at `+scale=1`) from after the reset to well before it. The phase that the reset meets is taken from the decoder's slot word and the FIFO's pending commit at the first link clock after the core edge that takes the hold, one edge before the reset reaches the receiver, or during the stop, and each test prints how many resets met each phase. Every reset is followed by its restart and a checked quiet point of the link.
+
+| Phase | Receiver state |
+|---|---|
+| start word before the decoder | the emulator has begun the slot and the decoder is between slots |
+| start word in the decoder | slot words 1 and 2 |
+| mid-cell | slot words 3 to 12 |
+| last beat being committed | slot word 13, or the slot's end with its commit |
+| committed and not yet shown | the FIFO's commit waiting for the edge that moves the write count |
+
+`make test-top-accounting-plants` builds the testbench on a copy of `fic_link_decode.sv` in which the `LOST_CELLS` count of a good cell whose slot ends out of service is removed, and runs `link_phases_smoke`, which must fail with a `cell accounting` error. The build takes as long as the ordinary one. The plant names its line in full, spaces aside, and fails when that line is not found exactly once.
+
 ## Tests
 
 | Test | What it does |
@@ -155,6 +182,11 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. Each case in traffic queues its own burst and waits for it to start, and a case without a hold fails unless a cell was sent inside the spurious slot. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
 | `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, a frame held in link A's FIFO while the next frame of its context passes on link B, two frames at once on the two links, and shared contexts in full traffic on both links. The held frame must still be in link A's FIFO when link B's FIFO is empty, so the core takes the two frames in the reverse of the order sent. Every counter is exact against the order the core took. |
 | `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which may rise by one more only when a slot was cut short, and by at most one. The shell counters are then exact. |
+| `link_phases_command` | `CONTROL` resets of link A and link B in turn, with the frame swept over the phases of a cell. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
+| `link_phases_fault` | The same with link faults from a run of training words. The fault reaches the receiver about two slots after the run ends, and a frame can start only after the run, so the later phases can't be reached. The start word before and in the decoder and mid-cell must each be met. |
+| `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
+| `link_phases_gone` | As `link_phases_stop` with stops of 60 us, and at least one quiet point must be checked while the clock is stopped, which stands for a clock that never returns. |
+| `link_phases_smoke` | In the smoke set, a `CONTROL` reset on each link, the second with its frame about mid-cell, and a clock stop in word 10 of a slot. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
 | `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
 | `reset_core_command`, `reset_core_lock` | Resets the core and SRAM domain in mid-frame, by `SHELL_CONTROL[0]` or by holding the core PLL out of lock for 5 us while a read of `ID` waits in the host bridge. That read must reach the core within 5 clocks of the reset ending. `TIMEOUT`, `STATUS`, `MAP_DATA` and the core counters read their defaults, `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` read zero, `FRAMES_SENT0-7` survive and the frames on the wire finish. New traffic waits in the link FIFOs, no cell is taken before tier 2 is initialized, and the first is taken within 8 clocks of core ready. The new traffic is checked exactly. |
