@@ -365,7 +365,10 @@ Each MAC leaves reset two Ethernet clocks after the domain. The reset control
 releases ``ethernet_write_rst_n`` one core clock after its synchronizer sees
 the domain released, and each bridge raises ``egress_ready`` three core
 clocks later (``ethernet_active``), so every MAC is out of reset before a
-bridge takes a beat.
+bridge takes a beat. A bridge keeps ``egress_ready`` low until it has
+reported every frame that the reset discarded, and the core can hold those
+reports back for a while (the specification, section Per-bridge report
+order).
 
 The write side refuses every beat while it is in reset, from the first core
 edge after the request. The egress lane sees ``egress_ready`` through the

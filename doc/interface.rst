@@ -241,10 +241,11 @@ egress_first             out    2       First beat of a frame
 egress_last              out    2       Last beat of a frame
 egress_last_bytes        out    2x4     Bytes in the last beat less one
 egress_bad               out    2       With last: the bridge discards the frame
-egress_ready             in     8       Bridge and MAC out of reset
+egress_ready             in     8       Bridge and MAC out of reset, and no discarded frame left to report
 egress_free_beats        in     8x10    Free beats in each bridge, 0 to 512
 egress_frame_sent        in     8       One pulse per frame sent by the MAC
 egress_frame_flushed     in     8       One pulse per committed frame discarded by an Ethernet reset
+egress_flush_hold        out    8       From core registers only. While high, the bridge makes an ``egress_frame_flushed`` pulse only after another one
 reg_request_valid        in     1       Register request, one outstanding at a time
 reg_request_write        in     1       Write
 reg_request_address      in     12      Byte address
@@ -803,6 +804,25 @@ Accesses during a domain reset
      - ``egress_ready`` is low, the bridge takes no beat, and the lane drops
        the frame it is moving (reason bridge not ready).
      - ``fic_egress_bridge``, ``fic_egress``
+   * - An Ethernet reset's discarded frames on a port whose report store
+       holds three or four runs, or two with a flushed run newest (for
+       example after two Ethernet resets whose discarded frames wait for
+       their drop events)
+     - ``egress_flush_hold`` of the port is high, and the bridge holds its
+       first discarded-frame report. The bridge keeps the frames to report,
+       so ``egress_ready`` stays low and the port's queues wait. Once pops
+       leave at most two runs with a sent run newest, or one run, the hold
+       falls and the discarded frames are reported one per clock. No report
+       is lost or reordered, and each gives its DROP record (reason Ethernet
+       reset) and drop event in the bridge's order (the specification,
+       section Per-bridge report order).
+     - ``fic_egress``, ``fic_egress_bridge``
+   * - A discarded-frame report decided by the bridge in the clock in which
+       ``egress_flush_hold`` rises
+     - The hold comes from core registers, and the bridge decides with the
+       value of the clock. A report decided while it was low is made and stored. The
+       store is sized for that report and a sent report after it.
+     - ``fic_egress``, ``fic_egress_bridge``
    * - Link beats after a core reset
      - The link FIFO offers no beat until its write side has taken the core
        reset on the link clock, so a link whose clock is stopped offers none

@@ -298,11 +298,62 @@ its bridge, in the order written. Each ``egress_frame_sent`` or
 in the list. A bridge reports its older frames sent, then the frames that an
 Ethernet reset discarded, then newer frames sent, so its reports must be
 popped in the order it made them. Egress stores each port's pending reports
-as runs of one kind (up to four runs, each of up to 1,023 reports) and pops
-the head of the oldest run. A new flushed run needs an Ethernet reset, and
-every run holds at least one frame of the list, so four runs cover two
-Ethernet resets before the reports of the first are popped. A report that
-would need a fifth run is reported as an error in every simulation.
+as runs of one kind, oldest first, and pops the head of the oldest run. The
+store holds four runs of up to 1,023 reports each. A report of the kind of
+the newest run joins it, and any other report starts a run.
+
+A sent report cannot wait, because its frame has already left the wire. A
+flushed report can, so the store is kept from overflowing by holding flushed
+reports back. The core decodes ``egress_flush_hold`` for each bridge from
+its stored runs alone, with no path from its inputs. It is low in a clock
+only while the port's store holds at most two runs at the start of that
+clock, or at most one when the newest of them is a flushed run. While it is
+high, the bridge makes no flushed report whose previous report was a sent
+one. A flushed report that follows a flushed report is never held, because
+it joins that report's run or finds the store empty. A held report keeps its
+frame owed, so the bridge keeps ``egress_ready`` low and the core writes
+nothing to that bridge until every discarded frame has been reported. Sent
+reports are never held.
+
+The bound on the runs follows from one count per port, the claim. It is the
+number of runs filled by the reports that the bridge has decided and egress
+has not yet popped, stored or not, plus one while the bridge's latest report
+is a flushed one. The claim is zero after a core reset, and each step keeps
+it at four or less:
+
+* A report that joins the newest run leaves the claim unchanged.
+* A sent report that follows a flushed report starts a run and ends the
+  flushed latest report, so the claim is unchanged.
+* A report that finds no run, because the store has emptied, leaves a claim
+  of at most two.
+* A flushed report that follows a sent report starts a run and makes the
+  latest report a flushed one, so it adds two. The bridge decides it only
+  while the hold is low. The hold of a clock is decoded from the runs
+  stored at the start of that clock, which hold every report that reached
+  egress before it, so the only decided report not yet counted in the store
+  is the one in the bridge's output register. That report is a sent one and
+  starts a run only when the newest stored run is flushed. The claim before
+  the flushed report is therefore at most two, and after it at most four.
+* A pop never raises the claim.
+
+The store never holds more runs than the claim, so four runs always suffice,
+and every report joins or starts a run in the clock in which it arrives. The
+four runs are reached, for example, by a flushed run that waits for its pops,
+then a sent run, then the flushed run of a second Ethernet reset and a sent
+run after it. A third Ethernet reset before the first flushed run has been
+popped then holds that port's flushed reports, and with them its traffic,
+until pops leave at most two runs. Pops never wait for the bridge, and a
+flushed pop waits at most 25 clocks for its drop event (section Per-priority
+drop counters), so the hold always ends, and it is never high while the
+store is empty.
+
+Every simulation reports as an error a report that finds four runs and
+cannot join the newest, a run that would pass 1,023 reports, a pop with no
+report, and a hold while the store is empty. The egress unit testbench makes
+reports of alternating kind, three of each, one per clock, so that they
+arrive faster than they are popped. The store reaches four runs, the hold
+holds flushed reports, and every record follows the bridge's order. With the
+hold set for a store of five runs, the same test overflows the store.
 
 Each pop reads the frame's full context. A sent report gives a FRAME_SENT
 record, and a flushed report a DROP record (reason Ethernet reset) and a drop

@@ -30,6 +30,7 @@ module fic_core
   input  logic [PORTS-1:0][9:0]     egress_free_beats,
   input  logic [PORTS-1:0]          egress_frame_sent,
   input  logic [PORTS-1:0]          egress_frame_flushed,
+  output logic [PORTS-1:0]          egress_flush_hold,
 
   // register port
   input  logic                      reg_request_valid,
@@ -223,6 +224,7 @@ module fic_core
     .free_chain_valid, .free_chain_head, .free_chain_tail, .free_chain_cells, .free_chain_ready,
     .egress_valid, .egress_port, .egress_data, .egress_first, .egress_last, .egress_last_bytes,
     .egress_bad, .egress_ready, .egress_free_beats, .egress_frame_sent, .egress_frame_flushed,
+    .egress_flush_hold,
     .quota, .port_used,
     .map_request_valid, .map_request_write, .map_request_source, .map_request_entry,
     .map_response_valid, .map_response_data,

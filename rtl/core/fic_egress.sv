@@ -44,6 +44,7 @@ module fic_egress
   input  logic [PORTS-1:0][9:0]         egress_free_beats,
   input  logic [PORTS-1:0]              egress_frame_sent,
   input  logic [PORTS-1:0]              egress_frame_flushed,
+  output logic [PORTS-1:0]              egress_flush_hold,
 
   // quotas and the host port map
   input  logic [PORTS-1:0][11:0]        quota,
@@ -1008,9 +1009,12 @@ module fic_egress
   logic [1:0][CONTEXT_BITS-1:0]    sent_read_data;
 
   // Keep each bridge's reports in the order it made them, as runs of sent or flushed frames.
-  // Runs alternate in kind, oldest first. A flushed run needs an Ethernet reset, so a few runs
-  // cover the reports of one port.
-  localparam int RUNS = 4;
+  // Runs alternate in kind, oldest first. The bridge holds a flushed report that would start a run
+  // while the store holds FLUSH_START_RUNS runs, a flushed newest run counted twice, because a sent
+  // report in the bridge's output register may still start one ahead of it. FLUSH_START_RUNS is
+  // RUNS - 1, set on its own so that a smaller store shows as the overflow error below.
+  localparam int RUNS             = 4;
+  localparam int FLUSH_START_RUNS = 3;
 
   logic [PORTS-1:0][RUNS-1:0][9:0]  run_count;
   logic [PORTS-1:0]                 run_flushed;
@@ -1113,14 +1117,31 @@ module fic_egress
     end
   end
 
+  // hold new flushed runs from the runs stored now, which the bridge's decision of this clock sees
+  logic [PORTS-1:0] flush_hold;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic newest_flushed;
+      newest_flushed = run_total[p] != '0 && (run_flushed[p] ^ !run_total[p][0]);
+      flush_hold[p]  = 4'(run_total[p]) + 4'(newest_flushed) >= 4'(FLUSH_START_RUNS);
+    end
+  end
+
+  assign egress_flush_hold = flush_hold;
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (egress_frame_sent[p] && egress_frame_flushed[p])
         $error("%m: port %0d reported a frame sent and flushed in one clock", p);
-      if ((egress_frame_sent[p] || egress_frame_flushed[p]) && run_total[p] == 3'(RUNS) && !report_joins[p])
+      if ((egress_frame_sent[p] || egress_frame_flushed[p]) && int'(run_total[p]) >= RUNS && !report_joins[p])
         $error("%m: port %0d holds more than %0d runs of reports", p, RUNS);
+      if ((egress_frame_sent[p] || egress_frame_flushed[p]) && report_joins[p] && run_total[p] != '0
+          && run_count[p][int'(run_total[p]) - 1] == '1)
+        $error("%m: port %0d run of reports passes %0d", p, 2 ** 10 - 1);
       if (pop_report[p] && run_total[p] == '0) $error("%m: port %0d popped with no report", p);
+      if (flush_hold[p] && run_total[p] == '0) $error("%m: port %0d holds its flush with no report stored", p);
     end
   end
 `endif

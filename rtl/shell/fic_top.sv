@@ -173,6 +173,7 @@ module fic_top (
   logic [PORTS-1:0][9:0]         egress_free_beats;
   logic [PORTS-1:0]              egress_frame_sent;
   logic [PORTS-1:0]              egress_frame_flushed;
+  logic [PORTS-1:0]              egress_flush_hold;
   logic [PORTS-1:0]              frame_transmitted;
   logic                          reg_request_valid;
   logic                          reg_request_write;
@@ -209,6 +210,7 @@ module fic_top (
     .egress_free_beats    (egress_free_beats),
     .egress_frame_sent    (egress_frame_sent),
     .egress_frame_flushed (egress_frame_flushed),
+    .egress_flush_hold    (egress_flush_hold),
     .reg_request_valid    (reg_request_valid),
     .reg_request_write    (reg_request_write),
     .reg_request_address  (reg_request_address),
@@ -275,6 +277,7 @@ module fic_top (
       .egress_free_beats    (egress_free_beats[port]),
       .egress_frame_sent    (egress_frame_sent[port]),
       .egress_frame_flushed (egress_frame_flushed[port]),
+      .egress_flush_hold    (egress_flush_hold[port]),
       .frame_transmitted    (frame_transmitted[port]),
       .ethernet_clk         (ethernet_clk),
       .ethernet_clk90       (ethernet_clk_90),

@@ -30,6 +30,7 @@ module core_replay;
   logic [PORTS-1:0][9:0]     egress_free_beats;
   logic [PORTS-1:0]          egress_frame_sent;
   logic [PORTS-1:0]          egress_frame_flushed;
+  logic [PORTS-1:0]          egress_flush_hold;
   logic                      reg_request_valid;
   logic                      reg_request_write;
   logic [11:0]               reg_request_address;

@@ -28,6 +28,7 @@ module standin_tb;
   logic [1:0]                egress_bad;
   logic [31:0]               reg_response_data;
   logic                      reg_response_valid;
+  logic [PORTS-1:0]          egress_flush_hold;
   // verilator lint_on UNUSEDSIGNAL
   logic [1:0]                egress_valid;
   logic [1:0][2:0]           egress_port;

@@ -18,6 +18,7 @@ module fic_egress_bridge #(
   output logic [9:0]           egress_free_beats,
   output logic                 egress_frame_sent,
   output logic                 egress_frame_flushed,
+  input  logic                 egress_flush_hold,
   output logic                 frame_transmitted,
 
   // Ethernet clock side, one byte per clock
@@ -245,13 +246,17 @@ module fic_egress_bridge #(
 
   // Owe the core one sent or flushed pulse for every good last beat, committed or not.
   // Frames still queued from before a core reset leave without a pulse.
+  // A flushed pulse after a sent one would start a run in the core's report store, so it waits
+  // while the core holds flushes. One after a flushed pulse joins that run and never waits.
   logic [FRAME_BITS-1:0] frames_owed;
+  logic                  flushed_last;
 
   wire                  frame_written = beat_valid && beat_last && !beat_bad;
   wire [FRAME_BITS-1:0] outstanding   = committed_frames - sent_frames_seen;
   wire                  sent_event    = sent_frames_binary != sent_frames_seen;
   wire                  owed_sent     = sent_event && outstanding <= frames_owed;
-  wire                  owed_flushed  = !owed_sent && frames_owed != 0 && outstanding == 0;
+  wire                  owed_flushed  = !owed_sent && frames_owed != 0 && outstanding == 0
+                                        && (flushed_last || !egress_flush_hold);
 
   // Count the beat written in this clock in the free space
   wire [POINTER_BITS-1:0] fill_pointer = frame_open_next ? write_pointer_next : committed_pointer_next;
@@ -259,6 +264,7 @@ module fic_egress_bridge #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frames_owed          <= '0;
+      flushed_last         <= 1'b0;
       egress_frame_sent    <= 1'b0;
       egress_frame_flushed <= 1'b0;
       egress_ready         <= 1'b0;
@@ -266,6 +272,7 @@ module fic_egress_bridge #(
     end else begin
       frames_owed          <= frames_owed + FRAME_BITS'(frame_written)
                               - FRAME_BITS'(owed_sent) - FRAME_BITS'(owed_flushed);
+      if (owed_sent || owed_flushed) flushed_last <= owed_flushed;
       egress_frame_sent    <= owed_sent;
       egress_frame_flushed <= owed_flushed;
       egress_ready         <= ethernet_active && core_active && frames_owed <= outstanding

@@ -17,6 +17,7 @@ module fic_egress_port #(
   output logic [9:0]        egress_free_beats,
   output logic              egress_frame_sent,
   output logic              egress_frame_flushed,
+  input  logic              egress_flush_hold,
   output logic              frame_transmitted,
 
   input  logic              ethernet_clk,
@@ -50,6 +51,7 @@ module fic_egress_port #(
     .egress_free_beats,
     .egress_frame_sent,
     .egress_frame_flushed,
+    .egress_flush_hold,
     .frame_transmitted,
     .ethernet_clk,
     .ethernet_rst_n,

@@ -70,6 +70,7 @@ module bridge_tb;
   logic [9:0] egress_free_beats;
   logic       egress_frame_sent;
   logic       egress_frame_flushed;
+  logic       egress_flush_hold = 0;
   logic       frame_transmitted;
   logic       rgmii_txc;
   logic       rgmii_tx_ctl;
@@ -92,6 +93,7 @@ module bridge_tb;
     .egress_free_beats,
     .egress_frame_sent,
     .egress_frame_flushed,
+    .egress_flush_hold,
     .frame_transmitted,
     .ethernet_clk,
     .ethernet_clk90,
@@ -583,6 +585,50 @@ module bridge_tb;
     expect_equal("flushed pulses", flushed_pulses - flushed_before, queued);
     expect_equal("receiver errors", receiver.errors, 0);
     check("ethernet clock loss", start);
+
+    // Flushed reports held by the core after a sent report, then released
+    start = errors;
+    sent_before = sent_pulses;
+    flushed_before = flushed_pulses;
+    $display("%0t test held flush: three frames discarded while the core holds flushed reports", $time);
+    send(64);
+    drain(100);
+    expect_equal("sent pulses before the reset", sent_pulses - sent_before, 1);
+    ethernet_clock_stopped = 1;
+    repeat (10) tick();
+    for (int i = 0; i < 3; i++) send(200);
+    egress_flush_hold = 1;
+    ethernet_cause_n = 1'b0;
+    repeat (50) tick();
+    expected.delete();
+    ethernet_clock_stopped = 0;
+    repeat (10) tick();
+    ethernet_cause_n = 1'b1;
+    begin
+      bit ready_seen;
+      ready_seen = 0;
+      repeat (300) begin
+        tick();
+        if (egress_ready) ready_seen = 1;
+      end
+      expect_equal("flushed pulses while held", flushed_pulses - flushed_before, 0);
+      expect_equal("ready while flushed reports are held", int'(ready_seen), 0);
+    end
+
+    // a flushed report after a flushed one joins its run and is never held
+    egress_flush_hold = 0;
+    @(posedge core_clk iff egress_frame_flushed);
+    #1;
+    egress_flush_hold = 1;
+    repeat (20) tick();
+    expect_equal("flushed pulses under the hold after the first", flushed_pulses - flushed_before, 3);
+    while (!egress_ready) tick();
+    egress_flush_hold = 0;
+    send(64);
+    drain(100);
+    expect_equal("sent pulses", sent_pulses - sent_before, 2);
+    expect_equal("receiver errors", receiver.errors, 0);
+    check("held flush", start);
 
     // Core reset in mid-write, queued frames still leave whole
     start = errors;

@@ -32,6 +32,7 @@ module tb_core;
   logic [PORTS-1:0][9:0]     egress_free_beats = {PORTS{10'd512}};
   logic [PORTS-1:0]          egress_frame_sent = '0;
   logic [PORTS-1:0]          egress_frame_flushed = '0;
+  logic [PORTS-1:0]          egress_flush_hold;
   logic                      reg_request_valid = 1'b0;
   logic                      reg_request_write = 1'b0;
   logic [11:0]               reg_request_address = '0;

@@ -40,6 +40,7 @@ module tb_egress;
   logic [PORTS-1:0][9:0]          egress_free_beats = '0;
   logic [PORTS-1:0]               egress_frame_sent = '0;
   logic [PORTS-1:0]               egress_frame_flushed = '0;
+  logic [PORTS-1:0]               egress_flush_hold;
   logic [PORTS-1:0][11:0]         quota = {PORTS{12'd1024}};
   logic [PORTS-1:0][11:0]         port_used;
   logic                           map_request_valid = 1'b0;
@@ -162,6 +163,8 @@ module tb_egress;
   int mac_timer [PORTS];
   bit ready_previous [PORTS];
   bit report_hold [PORTS];
+  bit flushed_last [PORTS];
+  int flush_held_clocks = 0;
 
   // reports of each bridge in the order it makes them, and the order the core must pop them in
   typedef struct {
@@ -247,13 +250,18 @@ module tb_egress;
           end
         end
       end
-      // one report per clock, in order
+      // one report per clock, in order, holding a flushed report after a sent one as the bridge does
       if (!report_hold[p] && reports[p].size() != 0) begin
-        report_t report;
-        report = reports[p].pop_front();
-        if (report.flushed) egress_frame_flushed[p] <= 1'b1;
-        else                egress_frame_sent[p]    <= 1'b1;
-        reported[p].push_back(report);
+        if (reports[p][0].flushed && !flushed_last[p] && egress_flush_hold[p]) begin
+          flush_held_clocks++;
+        end else begin
+          report_t report;
+          report = reports[p].pop_front();
+          if (report.flushed) egress_frame_flushed[p] <= 1'b1;
+          else                egress_frame_sent[p]    <= 1'b1;
+          flushed_last[p] = report.flushed;
+          reported[p].push_back(report);
+        end
       end
     end
 
@@ -326,6 +334,13 @@ module tb_egress;
         counted[c] += int'(count_increment[0][c]) + int'(count_increment[1][c]);
     end
   end
+
+  // most runs of reports that port 6 stores while tracked
+  bit track_runs = 1'b0;
+  int most_runs  = 0;
+
+  always @(posedge clk)
+    if (track_runs && int'(dut.run_total[6]) > most_runs) most_runs = int'(dut.run_total[6]);
 
   // each sent or flushed record names the frame of the bridge's oldest report
   int expected_drops [16][PRIORITIES];
@@ -690,6 +705,46 @@ module tb_egress;
     check("sent and flushed records follow the bridge's order",
           reported[4].size() == 0 && expected_drops[DROP_EGRESS_RESET][7] == 2
           && expected_drops[DROP_EGRESS_RESET][0] == 0 && outstanding.size() == 0);
+
+    // Reports of alternating kind, three of each, stack runs faster than the pops
+    $display("egress: report runs stacked to the bound");
+    begin
+      int frames;
+      int flushed_made;
+      int held_before;
+      frames       = 24;
+      flushed_made = 0;
+      held_before  = flush_held_clocks;
+      most_runs    = 0;
+      map_access(1'b1, 40, 6, data);
+      mac_hold[6]    = 1'b1;
+      report_hold[6] = 1'b1;
+      for (int n = 0; n < frames; n++) send_frame(40, 3, 60, 6, id);
+      wait_idle(100);
+
+      // queue the reports: three sent, three flushed, and so on
+      for (int n = 0; n < frames; n++) begin
+        bit flushed;
+        flushed = (n / 3) % 2 == 1;
+        occupancy[6] -= committed_beats[6][0];
+        reports[6].push_back('{flushed: flushed, id: committed_id[6][0]});
+        void'(committed_id[6].pop_front());
+        void'(committed_beats[6].pop_front());
+        if (flushed) flushed_made++;
+      end
+      flushed_seen += flushed_made;
+      track_runs = 1'b1;
+      report_hold[6] = 1'b0;
+      repeat (2000) @(negedge clk);
+      track_runs = 1'b0;
+      mac_hold[6] = 1'b0;
+      $display("egress: at most %0d runs stored, flushed reports held for %0d clocks", most_runs,
+               flush_held_clocks - held_before);
+      check("stacked reports popped in the bridge's order with the store at its bound of four runs",
+            reported[6].size() == 0 && reports[6].size() == 0 && most_runs == 4
+            && flush_held_clocks > held_before && expected_drops[DROP_EGRESS_RESET][3] == flushed_made
+            && outstanding.size() == 0);
+    end
 
     repeat (500) @(posedge clk);
     map_access(1'b0, 200, 0, data);
