@@ -715,6 +715,402 @@
     phase_check_shell = 1'b0;
   endtask
 
+  // Each port's sent and flushed reports wait in at most four runs of alternating kind (the
+  // Specification, section Per-bridge report order). The store is probed at every clock.
+  localparam int COUNTER_RUNS_BOUND = 4;
+
+  bit     runs_watch;
+  bit     runs_storm;
+  int     runs_most;
+  int     runs_most_port;
+  int     runs_reached[PORTS];
+  longint runs_sent[PORTS];
+  longint runs_flushed[PORTS];
+  longint runs_beyond;
+  longint runs_quota_built[int];
+
+  always @(negedge dut.core_clk) begin
+    if (runs_watch && dut.core_rst_n)
+      for (int port = 0; port < PORTS; port++) begin
+        int held;
+        bit report;
+        bit newest_flushed;
+        held = int'(dut.core.u_egress.run_total[port]);
+        report = dut.core.u_egress.egress_frame_sent[port] || dut.core.u_egress.egress_frame_flushed[port];
+        if (dut.core.u_egress.egress_frame_sent[port]) runs_sent[port]++;
+        if (dut.core.u_egress.egress_frame_flushed[port]) runs_flushed[port]++;
+        if (held > runs_reached[port]) runs_reached[port] = held;
+        if (held > runs_most) begin
+          runs_most = held;
+          runs_most_port = port;
+          $display("[%0t] counter_ethernet_runs: port %0d holds %0d runs of reports", $time, port, held);
+        end
+
+        // The newest run is of the oldest run's kind when the count of runs is odd.
+        newest_flushed = dut.core.u_egress.run_flushed[port] ^ (held % 2 == 0);
+        if (report && held >= COUNTER_RUNS_BOUND && newest_flushed != dut.core.u_egress.egress_frame_flushed[port]) begin
+          string kind;
+          kind = "sent";
+          if (dut.core.u_egress.egress_frame_flushed[port]) kind = "flushed";
+          runs_beyond++;
+          if (runs_beyond <= 3)
+            $display("[%0t] counter_ethernet_runs: a %s report of port %0d needs run %0d, most runs held: %0d on port %0d",
+                     $time, kind, port, held + 1, held, port);
+        end
+      end
+  end
+
+  // a figure per port, separated by spaces
+  function automatic string runs_per_port(longint values[PORTS]);
+    string text;
+    text = $sformatf("%0d", values[0]);
+    for (int port = 1; port < PORTS; port++) text = {text, $sformatf(" %0d", values[port])};
+    return text;
+  endfunction
+
+  function automatic string runs_held_now();
+    longint held[PORTS];
+    foreach (held[port]) held[port] = longint'(dut.core.u_egress.run_total[port]);
+    return runs_per_port(held);
+  endfunction
+
+  function automatic longint runs_sent_total();
+    longint total;
+    total = 0;
+    foreach (runs_sent[port]) total += runs_sent[port];
+    return total;
+  endfunction
+
+  // nothing queued in the core or a bridge, no report stored and no port sending
+  function automatic bit runs_settled();
+    if (retire_free_slots() != SLOTS) return 1'b0;
+    for (int port = 0; port < PORTS; port++)
+      if (runs_bridge_frames(port) != 0 || dut.core.u_egress.run_total[port] != '0 || reset_port_busy(port))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // frames written to a bridge and not yet reported sent or flushed
+  function automatic int runs_bridge_frames(int port);
+    case (port)
+      0:       return int'(dut.egress[0].bridge.bridge.frames_owed);
+      1:       return int'(dut.egress[1].bridge.bridge.frames_owed);
+      2:       return int'(dut.egress[2].bridge.bridge.frames_owed);
+      3:       return int'(dut.egress[3].bridge.bridge.frames_owed);
+      4:       return int'(dut.egress[4].bridge.bridge.frames_owed);
+      5:       return int'(dut.egress[5].bridge.bridge.frames_owed);
+      6:       return int'(dut.egress[6].bridge.bridge.frames_owed);
+      default: return int'(dut.egress[7].bridge.bridge.frames_owed);
+    endcase
+  endfunction
+
+  // Keep the drop merge busy with a drop in every operation: lone middle cells (orphan drops)
+  // on both links, and on link B every fourth cell a one-cell frame for one of the two ports
+  // without quota (port quota drops). An orphan cell leaves one ring record and a quota drop
+  // three, so the mix keeps the capture inside the ring.
+  task automatic runs_storm_traffic(int orphan_source, int quota_source);
+    int count;
+    count = 0;
+    while (runs_storm) begin
+      for (int link = 0; link < LINKS; link++)
+        while (traffic.pending(link) < 8) begin
+          if (link == 1 && count % 4 == 3) begin
+            int key;
+            key = ((quota_source + count / 4 % 2) << 3) | (count / 4 % 2 == 0 ? 3 : 4);
+            traffic.add_frame(1, key >> 3, key & 7, random_length(1, 1));
+            runs_quota_built[key] = runs_quota_built.exists(key) ? runs_quota_built[key] + 1 : 1;
+          end else begin
+            void'(counter_cell(link, orphan_source + link, count % 2 == 0 ? 2 : 5, 1'b0, 1'b0, PAYLOAD_BYTES));
+          end
+          count++;
+        end
+      #200;
+    end
+  endtask
+
+  // One Ethernet reset, by the egress PLL lock or by SHELL_CONTROL[1], and the first sent report
+  // after its release, so the next reset starts a new flushed run.
+  task automatic runs_reset(string name, int index, bit lock_loss);
+    real start;
+    real asserted;
+    real released;
+    longint sent_before;
+    longint flushed_before[PORTS];
+    longint flushed[PORTS];
+    string cause;
+
+    flushed_before = runs_flushed;
+    start = $realtime;
+    if (lock_loss) begin
+      void'(reset_allow_cuts(1'b1));
+      dut.egress_pll.pll.unlock_hold = 1'b1;
+      reset_allow_cuts_at_edge();
+      while (dut.ethernet_rst_n && $realtime - start < 10_000.0) @(negedge dut.core_clk);
+      dut.egress_pll.pll.unlock_hold = 1'b0;
+    end else begin
+      register_write(SHELL_CONTROL, 32'h2);
+      while (dut.ethernet_rst_n && $realtime - start < 40_000.0) @(negedge dut.core_clk);
+    end
+    if (dut.ethernet_rst_n) begin
+      fail($sformatf("%s: reset %0d never came", name, index));
+      return;
+    end
+    asserted = $realtime;
+    while (!dut.ethernet_rst_n && $realtime - asserted < 20_000.0) @(negedge dut.core_clk);
+    released = $realtime;
+    if (!dut.ethernet_rst_n) fail($sformatf("%s: the Ethernet domain stayed in reset after reset %0d", name, index));
+
+    // first sent report after the release
+    sent_before = runs_sent_total();
+    while (runs_sent_total() == sent_before && $realtime - released < 20_000.0) @(negedge dut.core_clk);
+    foreach (flushed[port]) flushed[port] = runs_flushed[port] - flushed_before[port];
+    cause = "SHELL_CONTROL";
+    if (lock_loss) cause = "lock loss";
+    $display("[%0t] %s: reset %0d by %s, asserted %0.2f us after its cause, %0.2f us in reset, frames flushed per port %s, first sent report %0.2f us after the release, runs held %s",
+             $time, name, index, cause, (asserted - start) / 1000.0, (released - asserted) / 1000.0,
+             runs_per_port(flushed), ($realtime - released) / 1000.0, runs_held_now());
+    if (runs_sent_total() == sent_before)
+      $display("[%0t] %s: no frame sent within 20 us of reset %0d", $time, name, index);
+  endtask
+
+  // Ethernet resets as close together as the design lets them come, on ports whose bridges hold
+  // frames of four priorities, while drops of other kinds keep the merge busy. Flushed reports
+  // then wait, and each port's report store fills toward its bound.
+  task automatic test_counter_ethernet_runs(string name);
+    localparam int QUOTA_PORTS[2] = '{1, 6};
+    int backlog_first;
+    int orphan_source;
+    int quota_source;
+    int backlog_frames;
+    int fill_frames;
+    int resets;
+    int write_index;
+    int rows;
+    bit stopped;
+    bit wrapped;
+    longint markers;
+    longint sent_records[int];
+    longint flushed_records[int];
+    longint not_ready_records[int];
+    longint quota_records[int];
+    longint expected[DROP_CODES][PRIORITIES];
+    longint observed[DROP_CODES][PRIORITIES];
+    longint at_start[DROP_CODES][PRIORITIES];
+    longint reached[PORTS];
+    real start;
+
+    counter_start(name);
+    model.lenient_order = 1'b1;
+    backlog_frames = 96;
+    resets = 6;
+    void'($value$plusargs("runs_backlog=%d", backlog_frames));
+    fill_frames = backlog_frames / 2 < 24 ? backlog_frames / 2 : 24;
+    void'($value$plusargs("runs_fill=%d", fill_frames));
+    void'($value$plusargs("runs_resets=%d", resets));
+    runs_most = 0;
+    runs_most_port = -1;
+    runs_beyond = 0;
+    foreach (runs_reached[port]) runs_reached[port] = 0;
+    runs_quota_built.delete();
+    counter_merge_clocks = 0;
+    counter_merge_busy = 0;
+    counter_merge_run = 0;
+    counter_merge_run_longest = 0;
+    counter_queue_most = '{0, 0, 0};
+
+    backlog_first = allocate_sources(PORTS);
+    for (int port = 0; port < PORTS; port++) map_source(backlog_first + port, port);
+    orphan_source = allocate_sources(2);
+    quota_source = allocate_sources(2);
+    for (int q = 0; q < 2; q++) begin
+      map_source(quota_source + q, QUOTA_PORTS[q]);
+      model.egress_drop[((quota_source + q) << 3) | (q == 0 ? 3 : 4)] = '{DROP_PORT_QUOTA, QUOTA_PORTS[q]};
+    end
+    counter_read(at_start);
+
+    // clear the ring, then hold the Ethernet domain down while the backlog queues
+    register_write(REG_TRACE_CONTROL, 32'h2);
+    #(2048.0 * 20.0 + 4_000.0);
+    dut.egress_pll.pll.unlock_hold = 1'b1;
+    start = $realtime;
+    while (dut.ethernet_rst_n && $realtime - start < 10_000.0) #100;
+    if (dut.ethernet_rst_n) fail($sformatf("%s: the Ethernet domain never entered reset", name));
+    for (int f = 0; f < backlog_frames; f++)
+      for (int port = 0; port < PORTS; port++)
+        counter_add_frame((port + f % 4) % 2, backlog_first + port, (port + 2 * (f % 4)) % PRIORITIES, random_length(1, 1));
+    start_traffic();
+    counter_wait_links(name, 2_000_000.0);
+    #10_000;
+    $display("[%0t] %s: %0d one-cell frames of four priorities queued on every port behind the egress outage", $time,
+             name, backlog_frames);
+
+    // no quota on two ports, whose backlog is charged already, then capture
+    foreach (QUOTA_PORTS[q]) register_write(REG_QUOTA_BASE + 12'(4 * QUOTA_PORTS[q]), 32'd0);
+    register_write(REG_TRACE_CONTROL, 32'h1);
+    runs_watch = 1'b1;
+
+    // End the outage and let the bridges fill, until each holds fill_frames or their total has
+    // passed its peak.
+    dut.egress_pll.pll.unlock_hold = 1'b0;
+    start = $realtime;
+    begin
+      int peak;
+      longint in_bridges[PORTS];
+      peak = 0;
+      forever begin
+        int least;
+        int total;
+        least = 1024;
+        total = 0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (runs_bridge_frames(port) < least) least = runs_bridge_frames(port);
+          total += runs_bridge_frames(port);
+        end
+        if (total > peak) peak = total;
+        if (least >= fill_frames || total < peak - PORTS || $realtime - start > 100_000.0) break;
+        @(negedge dut.core_clk);
+      end
+      foreach (in_bridges[port]) in_bridges[port] = longint'(runs_bridge_frames(port));
+      $display("[%0t] %s: bridges hold %s frames, %0.1f us after the outage ended", $time, name,
+               runs_per_port(in_bridges), ($realtime - start) / 1000.0);
+    end
+
+    // drop traffic, then resets back to back, by lock loss and by command in turn
+    runs_storm = 1'b1;
+    counter_merge_watch = 1'b1;
+    fork runs_storm_traffic(orphan_source, quota_source); join_none
+    start_traffic();
+    #2000;
+    for (int r = 1; r <= resets; r++) runs_reset(name, r, r % 2 == 1);
+
+    // Stop the drop traffic, restore the quotas and wait until every frame has left or been
+    // reported. The frames that the resets flushed never arrive, so the model gives them up
+    // then, not after a quiet time.
+    runs_storm = 1'b0;
+    #1000;
+    counter_wait_links(name, 1_000_000.0);
+    #10_000;
+    foreach (QUOTA_PORTS[q]) register_write(REG_QUOTA_BASE + 12'(4 * QUOTA_PORTS[q]), 32'd1024);
+    start = $realtime;
+    while (!runs_settled() && $realtime - start < 2_000_000.0) #1000;
+    if (!runs_settled()) fail($sformatf("%s: frames still in the core or the bridges 2 ms after the traffic", name));
+    #20_000;
+    model.finish_frames();
+    drain(100_000.0);
+    void'(reset_allow_cuts(1'b0));
+    runs_watch = 1'b0;
+    counter_merge_watch = 1'b0;
+    for (int q = 0; q < 2; q++) model.egress_drop.delete(((quota_source + q) << 3) | (q == 0 ? 3 : 4));
+
+    // the most runs any port held
+    foreach (reached[port]) reached[port] = longint'(runs_reached[port]);
+    $display("[%0t] %s: merge busy in %0d of %0d clocks, queues held at most %0d, %0d and %0d events", $time, name,
+             counter_merge_busy, counter_merge_clocks, counter_queue_most[0], counter_queue_most[1],
+             counter_queue_most[2]);
+    $display("[%0t] %s: most runs held per port %s", $time, name, runs_per_port(reached));
+    $display("[%0t] %s: most runs held: %0d on port %0d", $time, name, runs_most, runs_most_port);
+    if (runs_beyond > 0)
+      fail($sformatf("%s: %0d reports needed a run past the bound of %0d", name, runs_beyond, COUNTER_RUNS_BOUND));
+    if (runs_most < COUNTER_RUNS_BOUND)
+      fail($sformatf("%s: no port held more than %0d runs, the bound of %0d was not reached", name, runs_most,
+                     COUNTER_RUNS_BOUND));
+
+    // every per-priority counter: ingress and quota drops from the model, the rest per context
+    foreach (expected[reason, level]) expected[reason][level] = model.priority_drops[reason][level];
+    foreach (counter_built[key]) begin
+      longint received;
+      longint not_ready;
+      received = model.received_by_context.exists(key) ? model.received_by_context[key] : 0;
+      not_ready = counter_not_ready.exists(key) ? counter_not_ready[key] : 0;
+      expected[DROP_EGRESS_RESET][key & 7] += counter_built[key] - received - not_ready;
+      expected[DROP_NOT_READY][key & 7] += not_ready;
+    end
+    counter_read(observed);
+    for (int reason = PRIORITY_DROP_FIRST; reason <= PRIORITY_DROP_LAST; reason++)
+      for (int level = 0; level < PRIORITIES; level++) begin
+        longint change;
+        change = (observed[reason][level] - at_start[reason][level]) & 64'hFFFF_FFFF;
+        observed[reason][level] = change;
+        if (change != expected[reason][level])
+          fail($sformatf("%s: PRIORITY_DROPS %s priority %0d rose by %0d, expected %0d", name, reason_name(reason),
+                         level, change, expected[reason][level]));
+      end
+    counter_require_spread(name, observed, int'(DROP_ORPHAN), int'(DROP_ORPHAN));
+    counter_require_spread(name, observed, int'(DROP_PORT_QUOTA), int'(DROP_PORT_QUOTA));
+    counter_require_spread(name, observed, int'(DROP_NOT_READY), int'(DROP_EGRESS_RESET));
+
+    // the ring, every row from the start of capture
+    trace_status(stopped, write_index, wrapped);
+    if (wrapped || stopped) fail($sformatf("%s: the ring %s", name, wrapped ? "wrapped" : "stopped"));
+    rows = write_index;
+    markers = 0;
+    $display("[%0t] %s: reading %0d ring rows", $time, name, rows);
+    for (int row = 0; row < rows; row++) begin
+      trace_record_t record;
+      int key;
+      int port;
+      int expected_port;
+      trace_read_row(row, record);
+      key = int'(record.context_number);
+      port = int'(record.extra);
+      if (record.event_type == EVENT_NONE) begin
+        markers++;
+        continue;
+      end
+      if (record.event_type == EVENT_FRAME_SENT) begin
+        sent_records[key] = sent_records.exists(key) ? sent_records[key] + 1 : 1;
+      end else if (record.event_type == EVENT_DROP && record.detail == DROP_EGRESS_RESET) begin
+        flushed_records[key] = flushed_records.exists(key) ? flushed_records[key] + 1 : 1;
+      end else if (record.event_type == EVENT_DROP && record.detail == DROP_NOT_READY) begin
+        not_ready_records[key] = not_ready_records.exists(key) ? not_ready_records[key] + 1 : 1;
+      end else if (record.event_type == EVENT_DROP && record.detail == DROP_PORT_QUOTA) begin
+        quota_records[key] = quota_records.exists(key) ? quota_records[key] + 1 : 1;
+      end else if (record.event_type == EVENT_DROP && record.detail == DROP_ECC) begin
+        fail($sformatf("%s: row %0d is a %s", name, row, trace_describe(record)));
+        continue;
+      end else begin
+        continue;
+      end
+      expected_port = -1;
+      if (counter_built.exists(key)) expected_port = (key >> 3) - backlog_first;
+      else if (runs_quota_built.exists(key)) expected_port = QUOTA_PORTS[(key >> 3) - quota_source];
+      if (expected_port < 0 || port != expected_port
+          || (record.detail == DROP_PORT_QUOTA) != runs_quota_built.exists(key))
+        fail($sformatf("%s: row %0d is a %s", name, row, trace_describe(record)));
+    end
+    if (markers > 0) fail($sformatf("%s: %0d loss markers in the ring", name, markers));
+
+    // per context, the records against the frames seen and lost
+    foreach (counter_built[key]) begin
+      longint received;
+      longint not_ready;
+      longint sent_seen;
+      longint flushed_seen;
+      longint not_ready_seen;
+      received = model.received_by_context.exists(key) ? model.received_by_context[key] : 0;
+      not_ready = counter_not_ready.exists(key) ? counter_not_ready[key] : 0;
+      sent_seen = sent_records.exists(key) ? sent_records[key] : 0;
+      flushed_seen = flushed_records.exists(key) ? flushed_records[key] : 0;
+      not_ready_seen = not_ready_records.exists(key) ? not_ready_records[key] : 0;
+      if (sent_seen != received || flushed_seen != counter_built[key] - received - not_ready
+          || not_ready_seen != not_ready)
+        fail($sformatf("%s: source %0d priority %0d built %0d frames, %0d received, %0d not ready; records show %0d sent, %0d flushed, %0d not ready",
+                       name, key >> 3, key & 7, counter_built[key], received, not_ready, sent_seen, flushed_seen,
+                       not_ready_seen));
+    end
+    foreach (runs_quota_built[key]) begin
+      longint seen;
+      longint built;
+      seen = quota_records.exists(key) ? quota_records[key] : 0;
+      built = runs_quota_built[key];
+      if (counter_planted("quota_records") && key == ((quota_source << 3) | 3)) built++;
+      if (seen != built)
+        fail($sformatf("%s: source %0d priority %0d built %0d frames for a port without quota, %0d quota drops in the ring",
+                       name, key >> 3, key & 7, built, seen));
+    end
+    register_write(REG_TRACE_CONTROL, 32'h0);
+  endtask
+
 task automatic counter_tests(string name, inout bit found);
   case (name)
     "counter_reasons": begin
@@ -728,6 +1124,10 @@ task automatic counter_tests(string name, inout bit found);
     "counter_ethernet_order": begin
       found = 1'b1;
       test_counter_ethernet_order(name);
+    end
+    "counter_ethernet_runs": begin
+      found = 1'b1;
+      test_counter_ethernet_runs(name);
     end
     "counter_write": begin
       found = 1'b1;

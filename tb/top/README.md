@@ -18,6 +18,7 @@ The testbench drives `fic_top` only through its pins. Two fabric emulators send 
 | `make test-top-retire-plants` | the timeout and ECC tests with each planted fault of `mk/top_retire.mk`, each of which must raise its error |
 | `make test-invariant-plants` | each planted invariant fault, which must fail on its own invariant |
 | `make test-top-counter-plants` | the per-priority counter tests with each planted fault of `mk/top_counters.mk`, each of which must raise its own error, then the planted counter event loss, which must fail the identity check |
+| `make test-top-runs-plants` | `counter_ethernet_runs` in its short form on a second build whose report store has one run less than the hold logic allows for, which must stop on the store's own check |
 | `make test-top-trace-plants` | each trace test with its planted wrong expectation (`+trace_plant=<test>`), each of which must fail with an error of its own |
 | `make netlist-smoke` | the smoke set on the synthesized netlist, then a planted netlist fault that must fail (outside CI) |
 | `make rates` | the full-length rate runs side by side with a table of their figures, then the cycle match over `rate_resets` (outside CI, about two hours) |
@@ -194,6 +195,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | `counter_smoke` | Sequence, orphan and oversize drops at two or more priorities each, exact per priority, and 42 of the unused addresses (codes 0, 1, 11 and 15, and a sample of `200`-`2FC`), each of which must read zero after a write. It runs on the netlist and the stand-in too. |
 | `counter_reasons` | Every unused address of codes 0, 1 and 11 to 15 and every word of `200`-`2FC` reads zero after a write. Then drops of reasons 2 to 8 at two or more priorities each: sequence, orphan and oversize drops, uncorrectable rows at priorities 6 and 7, frames of priorities 1 and 6 to a port with `QUOTA` 0, partial frames of 27 cells at every priority that fill all 2,048 slots, one-cell frames at priorities 3 and 5 that find no slot, and `TIMEOUT` lowered to 2 to retire the partial frames. Every per-priority counter is exact. |
 | `counter_ethernet_order` | Frames of priority 7 (even ports) and 6 (odd ports) wait behind an egress PLL outage, then the lock is dropped again while both lanes move frames and the bridges hold others, and frames of priority 0 and 1 follow on the same ports (D3). Each context's sent frames, its frames dropped as bridge not ready (seen at the lane ends) and the rest, flushed by the reset, must match the `FRAME_SENT` and egress `DROP` records in the ring and the per-priority counters, with reasons 9 and 10 at two priorities each. |
+| `counter_ethernet_runs` | One-cell frames of four priorities, 96 per port, wait behind an egress PLL outage. Once it ends and every bridge holds 24 frames, six Ethernet resets follow one another, by lock loss and by `SHELL_CONTROL[1]` in turn, each started as soon as a port has reported a frame sent after the reset before. Orphan cells on both links and frames for two ports whose `QUOTA` is 0 raise a drop in every operation meanwhile, so flushed reports wait for the merge. The test prints the runs held in each port's report store and `most runs held: N on port P`, and fails unless a port reached the bound of four runs or if a report needed a fifth. Counters and records are checked as in `counter_ethernet_order`, and the port quota `DROP` records too. `+runs_backlog`, `+runs_fill` and `+runs_resets` set the frames per port, the frames each bridge must hold before the first reset and the number of resets. |
 | `counter_burst` | 600 frames left open at every priority on both links, an egress PLL outage while link B queues 1,300 one-cell frames with uncorrectable rows, a host reset of link A, then a lone last cell after a gap for every open frame, sent once the lanes have begun to drop the backlog. Two drops per operation and one per lane frame end reach the merge while the host reads the counters back to back, and no counter may read less than before. Every counter is exact, and every reply at the core's register port comes within 8 clocks (D2). The run prints the share of clocks in which the merge took an access and the most events each queue held. `+counter_burst_bytes=N` gives every backlog frame N bytes, and the run `counters_burst_56` uses 56. |
 | `counter_write` | 400 orphan cells of priority 3 on link A and 400 empty one-cell frames of priority 5 on link B, with a host write to each of the two counters in its burst. Each counter must read its written value plus the drops raised from the clock of the write on, plus any of those raised in the 25 clocks before it, as seen at the core's register port (D4). |
 | `counter_core_reset` | Counters with values, then a core reset. A write and a read that wait in the host bridge reach the core in the 128-clock sweep, the write is ignored and the read returns zero. After the sweep every counter reads zero, and traffic after core ready is counted from zero, exactly. |
@@ -293,7 +295,7 @@ The timeout and ECC tests reach into the design at four places. They watch the c
 
 ## Per-priority drop counter probes
 
-The counter tests in `tests/counters.svh` watch the core at four places. They time every reply at the core's register port, from `reg_request_valid` to `reg_response_valid`, against the limit of 8 clocks. They note the clock of each drop that reaches a per-reason counter and of each host write at the port, which the write test needs for its window. They count, per context, the frames that the egress lanes end as not ready, which the Ethernet reset test needs to tell those drops from the frames the reset flushed. In the burst test they also count the clocks in which the merge takes an access and the most events each of its queues holds. `counter_smoke` reaches only the pins, so it runs on the stand-in and the netlist too.
+The counter tests in `tests/counters.svh` watch the core at several places. They time every reply at the core's register port, from `reg_request_valid` to `reg_response_valid`, against the limit of 8 clocks. They note the clock of each drop that reaches a per-reason counter and of each host write at the port, which the write test needs for its window. They count, per context, the frames that the egress lanes end as not ready, which the Ethernet reset test needs to tell those drops from the frames the reset flushed. In the burst test and `counter_ethernet_runs` they also count the clocks in which the merge takes an access and the most events each of its queues holds. `counter_ethernet_runs` also reads each port's report store (`run_total` and `run_flushed` of `fic_egress`) and the frames each bridge still owes a report for (`frames_owed`) at every core clock, and counts the sent and flushed reports of each port. `counter_smoke` reaches only the pins, so it runs on the stand-in and the netlist too.
 
 `make test-top-counter-plants` runs each planted fault below, three at a time, and passes only when each run fails with its own message. You choose one with `+counter_plant=name`.
 
@@ -306,7 +308,10 @@ The counter tests in `tests/counters.svh` watch the core at four places. They ti
 | `write_outcome` | `counter_write` | the written counter is expected one higher | the write window check |
 | `sweep_write` | `counter_core_reset` | the write meant for the clear sweep is sent 10 us later, so it takes effect | the read of every counter after the sweep |
 | `queue_overflow` | `counter_smoke` | the frame engine's drop queue is shown holding three events as a drop arrives | the design's own queue bound check in `fic_drop_counters` |
+| `quota_records` | `counter_ethernet_runs` | one port quota `DROP` record more is expected for one context | the per-context compare of the quota drop records |
 | `priority_event_lost` | `counter_smoke` | a drop event is lost in the counter pipeline (with `+invariant_plant`) | invariant 1 `drop_priority_sum` |
+
+`make test-top-runs-plants` builds the testbench a second time, with a copy of `fic_egress.sv` in which the line named in `mk/top_counters.mk` gives the report store one run less than the hold logic allows for. The copy fails unless that line occurs exactly once. The short `counter_ethernet_runs` (64 frames per port, three resets) must then stop on the store's own check that a report found every run taken.
 
 ## Set hash
 
