@@ -58,8 +58,8 @@ test-top-counter-plants: $(TOP_BUILD)/sim/fic_top_tb
 # A report store one run smaller than the hold logic assumes. The planted build takes a copy of
 # fic_egress.sv with the line below replaced, and the short store test must stop on the store's
 # own check. The copy fails unless the line occurs exactly once.
-RUNS_PLANT_LINE    := localparam int RUNS = 4;
-RUNS_PLANT_WITH    := localparam int RUNS = 3;
+RUNS_PLANT_LINE    := localparam int RUNS             = 4;
+RUNS_PLANT_WITH    := localparam int RUNS             = 3;
 RUNS_PLANT_PATTERN := holds.more.than.3.runs
 RUNS_PLANT_BUILD   := $(TOP_BUILD)/runs-plant
 RUNS_PLANT_RTL     := $(patsubst rtl/core/fic_egress.sv,$(RUNS_PLANT_BUILD)/rtl/fic_egress.sv,$(TOP_RTL))
