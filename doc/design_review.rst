@@ -5,7 +5,8 @@ The plan was reviewed by working concrete cases through it step by step, and
 the cases S1 to S5 came from a later reading of the plan. The second
 release's plan (the second trace trigger and the per-priority drop counters)
 and the tier-2 request order were reviewed the same way, which gave D1 to D6
-and the case T1 that held.
+and the case T1 that held. A reading of the second release's egress and link
+reset paths gave A1 and A2.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +297,40 @@ and the case T1 that held.
        after a write in a stretch, and back-to-back evictions at the port's
        full rate are not reached. r8_set_collision reports the core clocks
        per operation and fails above five.
+   * - A1
+     - Egress kept each port's sent and flushed reports as at most four runs.
+       Three Ethernet resets before the first flushed run was popped, for
+       example while the drop-counter merge kept the flushed pops waiting,
+       needed a fifth run, and only a simulation check saw it. On the device
+       the report was lost or misplaced, so a per-priority counter, a
+       FRAME_SENT or a DROP record went wrong.
+     - major
+     - The core holds a bridge's flushed report that would start a third run
+       (a second with a flushed run newest) through ``egress_flush_hold``,
+       so a port never holds more than four runs (specification, Per-bridge
+       report order). The store check stays an assertion in every run.
+     - ``make test-top-full``: counter_ethernet_runs, six Ethernet resets over
+       24-frame backlogs with the merge busy, every counter and record exact,
+       most runs held reported. ``make test-egress`` and ``make test-bridge``:
+       the store at four runs and the held flush. Planted: a store one run
+       smaller (``make test-top-runs-plants``) and a hold for five runs
+       (CI's planted bugs).
+   * - A2
+     - A link reset by ``CONTROL`` or by a link fault while the forwarded
+       clock ran discarded the slot that the receiver was taking in without
+       a count, and a cell committed just before a clock stopped for good
+       stayed hidden in the link FIFO, so finished cells could vanish from
+       every counter.
+     - major
+     - During a link hold the decoder keeps running and counts each slot
+       that ends out of service. A stopped clock writes off the open slot
+       and a hidden commit once. Every finished slot ends accepted, dropped
+       for its CRC or in ``LOST_CELLS`` (specification, Cell accounting).
+     - The identity of Cell accounting checked at every quiet point of every
+       top-level run that touches a link. ``make test-top-full``: the
+       link_phases tests per reset kind and cell phase; smoke_link_phases in
+       CI. Planted: the out-of-service count removed
+       (``make test-top-accounting-plants``) and the link unit mutants.
    * - T1
      - The tier-2 order rule (no read in the clock after a write, fill before
        spill) was checked at the all-miss rate, for a fill queued behind a
