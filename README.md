@@ -184,12 +184,14 @@ These are known issues. Each stays listed until it is fixed.
 - No register shows the free-slot count of the cell buffer. The slots of a
   frame dropped for its quota reach the free list a few clocks after the
   check, and a cell in that window goes without a slot.
-- Egress keeps each bridge's sent and discarded reports as up to four runs
-  of one kind per port. A fifth run (three Ethernet resets before the first
-  discarded run is popped) is reported by a simulation check, not prevented,
-  and no test makes repeated Ethernet resets that close together. A
-  discarded report that waits for a place in the drop-counter merge holds
-  the report pops of the other ports, for up to about 25 clocks.
+- A flushed report that would start a third run of a port's reports (a
+  second with a flushed run newest) is held in its bridge, which keeps that
+  port's traffic stopped until egress has popped older runs. The hold is
+  bounded by the pops, at most about 25 clocks each, and has not been
+  measured at the top level. A bridge still reports a frame that overflowed
+  it only after the frames committed behind it. A discarded report that
+  waits for a place in the drop-counter merge holds the report pops of the
+  other ports, for up to about 25 clocks.
 - The drop burst of design review D2 kept the counter merge busy in 59
   percent of clocks at most, never one event per clock, and host reads came
   about every 27 clocks, the host bridge's round trip. The queue bounds are
