@@ -235,7 +235,10 @@ and the case T1 that held.
      - ``make test-top-full``: trace_sweep_match (a match in the sweep and
        with capture off fires nothing), trace_lost_trigger (the firing record
        lost to a full queue, the stop at the marker's row, a trigger on loss
-       markers), trace_trigger1 and trace_sequence.
+       markers), trace_trigger1 and trace_sequence. ``make test-trace``:
+       the trace unit alone against a reference model of the trigger rules,
+       with the same cases, the clear sweep, wrap at POST 2,047 and the loss
+       marker counts.
    * - D2
      - A backlog after an Ethernet outage carrying uncorrectable rows, with a
        link restarting on 682 open frames, raises one drop event per clock
@@ -277,6 +280,8 @@ and the case T1 that held.
      - minor
      - A write of ``TRACE_CONTROL[4]`` takes effect at the next clear.
      - ``make test-top-full``: trace_mode_write, trace_clear_armed.
+       ``make test-trace``: a mode write while trigger 1 is armed, a mode
+       write without a clear, and a clear while armed and while counting.
    * - D6
      - Prefetched ways evicted before use cost five clocks per operation
        under the read-after-write rule of tier 2, not four.

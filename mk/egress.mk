@@ -159,3 +159,25 @@ test-drop-counters: $(EGRESS_BUILD)/drop_counters/Vtb_drop_counters
 	  || { echo "0 passed, 1 failed"; exit 1; }
 	@test "$$(cat $(EGRESS_BUILD)/drop_counters.status)" = 0 \
 	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(EGRESS_BUILD)/drop_counters.log
+
+TRACE_RTL := rtl/core/fic_pkg.sv rtl/macro/model/fic_ram_1r1w.sv rtl/core/fic_trace.sv
+TRACE_TB  := tb/unit/egress/tb_trace.sv
+
+.PHONY: test-trace
+test: test-trace
+
+$(EGRESS_BUILD)/trace/Vtb_trace: $(TRACE_RTL) $(TRACE_TB)
+	@mkdir -p $(EGRESS_BUILD)/trace
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_trace -Mdir $(EGRESS_BUILD)/trace -o Vtb_trace \
+	  $(TRACE_RTL) $(TRACE_TB) > $(EGRESS_BUILD)/trace_build.log 2>&1 \
+	  || (tail -40 $(EGRESS_BUILD)/trace_build.log; echo "0 passed, 1 failed"; exit 1)
+
+test-trace: $(EGRESS_BUILD)/trace/Vtb_trace
+	@echo "egress: trace triggers, POST count, sweep, wrap and loss markers"
+	@rm -f $(EGRESS_BUILD)/trace.status
+	{ $(EGRESS_BUILD)/trace/Vtb_trace; echo $$? > $(EGRESS_BUILD)/trace.status; } | tee $(EGRESS_BUILD)/trace.log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(EGRESS_BUILD)/trace.log \
+	  || { echo "0 passed, 1 failed"; exit 1; }
+	@test "$$(cat $(EGRESS_BUILD)/trace.status)" = 0 \
+	  && grep -Eq '^[0-9]+ passed, 0 failed$$' $(EGRESS_BUILD)/trace.log

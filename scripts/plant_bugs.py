@@ -38,6 +38,8 @@ CHECKS = [
     ("rtl/core/fic_cellbuf.sv", "test-cellbuf"),
     ("rtl/core/context_*.sv", "test-context"),
     ("rtl/core/fic_context.sv", "test-context"),
+    ("rtl/core/fic_trace.sv", "test-trace"),
+    ("rtl/core/fic_drop_counters.sv", "test-drop-counters"),
     ("rtl/core/*.sv", "test-egress"),
     ("rtl/shell/link/*.sv", "test-link"),
     ("rtl/shell/egress/*.sv", "test-bridge"),
@@ -51,6 +53,8 @@ DRAW_GLOBS = {
             "rtl/core/fic_context.sv", "rtl/shell/link/*.sv", "rtl/shell/egress/*.sv",
             "rtl/shell/sram/*.sv"],
     "constraints": ["constraints/*.lpf"],
+    "counters-trace-egress": ["rtl/core/fic_drop_counters.sv", "rtl/core/fic_trace.sv",
+                              "rtl/core/fic_egress.sv"],
 }
 
 
