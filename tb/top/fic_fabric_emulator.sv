@@ -86,7 +86,10 @@ module fic_fabric_emulator
   longint      slots_cut;
   bit          slot_on_wire;
   bit          last_word_on_wire;
+  // read only by the cell-accounting check, which the stand-in build leaves out
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] slot_head;
+  /* verilator lint_on UNUSEDSIGNAL */
   int          slot_words_sent;
   int          words_since_slot = 1000;
   longint      accounting_excuses;
