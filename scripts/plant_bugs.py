@@ -194,6 +194,22 @@ def plant_one(args, row, lock):
         shutil.rmtree(work, ignore_errors=True)
 
 
+def read_listed_misses(path):
+    """Faults that their check cannot catch, each with its reason."""
+    listed = {}
+    if not os.path.exists(path):
+        return listed
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split(None, 1)
+            if len(fields) != 2 or not fields[0].isdigit():
+                raise SystemExit(f"plant_bugs: {path}:{number}: a listed miss needs a row id and its reason")
+            listed[fields[0]] = fields[1]
+    return listed
+
+
 def run(args):
     rows = read_table(args.table)
     if not rows:
@@ -204,9 +220,11 @@ def run(args):
     for row in selected:
         print(f"plant_bugs: fault {row['id']} ({row['operator']} in {row['file']}) against {row['check']}",
               flush=True)
+    listed = read_listed_misses(args.listed)
     lock = threading.Lock()
     caught = 0
     missed = []
+    expected = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(plant_one, args, row, lock): row for row in selected}
         for future in concurrent.futures.as_completed(futures):
@@ -216,10 +234,20 @@ def run(args):
             except Exception as error:
                 was_caught, message = False, f"plant_bugs: fault {row['id']}: {error}"
             print(message, flush=True)
-            if was_caught:
+            if row["id"] in listed:
+                if was_caught:
+                    print(f"plant_bugs: fault {row['id']} is listed as missed in {args.listed} but was caught;"
+                          " remove it from the list", flush=True)
+                    missed.append(row["id"])
+                else:
+                    print(f"plant_bugs: fault {row['id']}: listed miss: {listed[row['id']]}", flush=True)
+                    expected += 1
+            elif was_caught:
                 caught += 1
             else:
                 missed.append(row["id"])
+    if expected:
+        print(f"plant_bugs: {expected} listed misses")
     print(f"{caught} passed, {len(missed)} failed")
     return 0 if not missed else 1
 
@@ -237,6 +265,7 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=1200)
     run_parser.add_argument("--only", default="")
     run_parser.add_argument("--jobs", type=int, default=1)
+    run_parser.add_argument("--listed", default="tests/planted_bugs_missed.txt")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

@@ -612,6 +612,23 @@ module tb_egress;
     quota[2] = 12'd1024;
     check("frames under quota delivered", outstanding.size() == 0 && all_free() && no_charge());
 
+    // Drop again, so that every entry of the chain free queue takes a frame
+    capacity[2] = 20;
+    mac_hold[2] = 1'b1;
+    quota[2] = 12'd20;
+    for (int n = 0; n < 10; n++) begin
+      send_frame(2, 0, 168, 2, id);
+      if (n == 0) wait_idle(50);
+    end
+    wait_idle(100);
+    check("second quota drops freed through the other queue entries",
+          quota_dropped == 6 && counted[COUNT_DROP_PORT_QUOTA] == 6 && port_used[2] == 12'd18);
+    mac_hold[2] = 1'b0;
+    wait_idle(2000);
+    capacity[2] = 512;
+    quota[2] = 12'd1024;
+    check("frames under quota delivered again", outstanding.size() == 0 && all_free() && no_charge());
+
     // Not ready in mid-frame
     $display("egress: bridge not ready in mid-frame");
     send_frame(5, 1, 1518, 5, id);
