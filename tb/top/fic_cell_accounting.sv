@@ -99,6 +99,8 @@ module fic_cell_accounting;
     else
       emulator_idle = `FIC_EMULATOR_B.clock_stopped
                       || (!`FIC_EMULATOR_B.slot_on_wire && `FIC_EMULATOR_B.spurious_words == 0);
+    // A held intake freezes the FIFO's write count, so the core sees it empty with cells inside
+    if (link == 0 && fic_top_tb.link_a_intake_held) return 1'b0;
     return emulator_idle && fic_top_tb.dut.link_fifo_empty[link] && !open_cells_shown(link);
   endfunction
 

@@ -50,15 +50,18 @@
   // Hold the core's intake from link A by freezing the committed count that the FIFO read side
   // sees. The read side then stops at a cell boundary, and the write side fills to its depth.
   logic [7:0] link_a_frozen_count;
+  bit         link_a_intake_held;
 
   task automatic hold_link_a_intake(bit hold);
     if (hold) begin
       @(negedge dut.core_clk);
       link_a_frozen_count = dut.link_a.fabric.fifo.write_cells_core;
       force dut.link_a.fabric.fifo.write_cells_core = link_a_frozen_count;
+      link_a_intake_held = 1'b1;
     end else begin
       @(negedge dut.core_clk);
       release dut.link_a.fabric.fifo.write_cells_core;
+      link_a_intake_held = 1'b0;
     end
   endtask
 
