@@ -33,6 +33,8 @@ module fic_cell_accounting;
   tally_t baseline[LINKS];
   longint excuses_before[LINKS];
   bit     touched[LINKS];
+  longint starts_seen[LINKS];
+  bit     stopped_seen[LINKS];
 
   // results, read by the tests
   longint points_checked[LINKS];
@@ -100,6 +102,23 @@ module fic_cell_accounting;
       emulator_idle = `FIC_EMULATOR_B.clock_stopped
                       || (!`FIC_EMULATOR_B.slot_on_wire && `FIC_EMULATOR_B.spurious_words == 0);
     return emulator_idle && fic_top_tb.dut.link_fifo_empty[link] && !open_cells_shown(link);
+  endfunction
+
+  // A slot can start and the clock stop between two samples, so a change in the emulator's slot
+  // starts or in its clock ends the stretch as well, and the stop then begins a new one.
+  function automatic bit emulator_moved(int link);
+    longint starts;
+    bit     stopped;
+    if (link == 0) begin
+      starts  = `FIC_EMULATOR_A.cells_sent + `FIC_EMULATOR_A.spurious_slots;
+      stopped = `FIC_EMULATOR_A.clock_stopped;
+    end else begin
+      starts  = `FIC_EMULATOR_B.cells_sent + `FIC_EMULATOR_B.spurious_slots;
+      stopped = `FIC_EMULATOR_B.clock_stopped;
+    end
+    emulator_moved     = starts != starts_seen[link] || stopped != stopped_seen[link];
+    starts_seen[link]  = starts;
+    stopped_seen[link] = stopped;
   endfunction
 
   function automatic longint excuses(int link);
@@ -180,7 +199,7 @@ module fic_cell_accounting;
         continue;
       end
       if (fic_top_tb.dut.link_beat_valid[link] && fic_top_tb.dut.link_beat_ready[link]) beats_taken[link]++;
-      if (!link_quiet(link)) begin
+      if (emulator_moved(link) || !link_quiet(link)) begin
         quiet_since[link] = $realtime;
         point_taken[link] = 1'b0;
       end else if (!point_taken[link] && $realtime - quiet_since[link] >= SETTLE_NS) begin

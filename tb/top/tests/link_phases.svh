@@ -120,6 +120,14 @@
     return link == 0 ? link_a.hold_origin : link_b.hold_origin;
   endfunction
 
+  // the terms of the accounting monitor's quiet condition, for a stop that reached no point
+  function automatic string phase_quiet_text(int link);
+    return $sformatf("FIFO empty %0b, cell_open %03b, hold %0b, emulator slot on the wire %0b",
+                     dut.link_fifo_empty[link],
+                     link == 0 ? dut.link_a.fabric.cell_open : dut.link_b.fabric.cell_open,
+                     dut.link_hold_reset[link], link == 0 ? link_a.slot_on_wire : link_b.slot_on_wire);
+  endfunction
+
   // wait for the core to hold the link, then for the hold to reach the link clock
   task automatic phase_await_hold(string test, int link, output bit held);
     real start;
@@ -169,6 +177,7 @@
     bit     held;
     int     mark;
     int     phase;
+    string  quiet_text;
 
     phase = PHASE_BETWEEN;
     restarts_before = reset_restarts(link);
@@ -223,10 +232,15 @@
         #100;
         phase = receiver_phase(link);
         held = 1'b1;
-        while (phase_clock_stopped(link)) #1_000;
+        if (link_fault_plant == "phase_open_hidden" && link == 0) hide_open_cell(1'b1);
+        while (phase_clock_stopped(link)) begin
+          quiet_text = phase_quiet_text(link);
+          #1_000;
+        end
         if (kind == PHASE_GONE && cell_accounting.points_stopped[link] == stopped_points)
-          fail($sformatf("%s: no quiet point of link %s was checked while its clock was stopped", test,
-                         reset_link_name(link)));
+          fail($sformatf("%s: no quiet point of link %s was checked while its clock was stopped (slot word %0d, %0d words after the slot), at the last microsecond of the stop %s",
+                         test, reset_link_name(link), slot_word, end_words, quiet_text));
+        if (link_fault_plant == "phase_open_hidden" && link == 0) hide_open_cell(1'b0);
         phase_clear_stop(link);
       end
     endcase
@@ -245,6 +259,12 @@
     real hold_delay;
     int step;
     int last_distance;
+    int stops;
+    logic [31:0] value;
+    longint lost_before[LINKS];
+    longint lost_rise[LINKS];
+    longint skipped_before;
+    longint missing;
 
     model.lenient_order = 1'b1;
     register_write(REG_TIMEOUT, 32'd2);
@@ -264,6 +284,14 @@
                phase_kind_name(kind), hold_delay, hold_delay / PHASE_WORD);
     end
 
+    // Take the lost counts and the missing frames from here, for the frames that stops cut off
+    for (int l = 0; l < LINKS; l++) begin
+      register_read(l == 0 ? SHELL_LOST_CELLS_A : SHELL_LOST_CELLS_B, value);
+      lost_before[l] = longint'(value);
+    end
+    skipped_before = model.frames_skipped;
+    stops = 0;
+
     // Sweep the frame from after the reset to the trigger itself, or the stop over the slot
     attempts = 0;
     last_distance = (kind == PHASE_COMMAND || kind == PHASE_FAULT) ? int'(hold_delay / PHASE_WORD) : 20;
@@ -278,12 +306,36 @@
         phase_attempt(test, kind, link, offset, -1, -1);
       end else if (distance + 3 <= LINK_SLOT_WORDS) begin
         phase_attempt(test, kind, link, 0, distance + 3, -1);
+        stops++;
       end else begin
         phase_attempt(test, kind, link, 0, -1, distance + 3 - LINK_SLOT_WORDS - 1);
+        stops++;
       end
     end
     drain(2_000_000.0);
     #600_000;
+
+    // Every one-cell frame that a stop cut off after the emulator finished it must show in
+    // LOST_CELLS. A stop can also write off a slot that it cut short, so the lost count may
+    // exceed the missing frames by at most one per stop. The model then takes the lost cells.
+    if (kind == PHASE_STOP || kind == PHASE_GONE) begin
+      model.finish_frames();
+      missing = model.frames_skipped - skipped_before;
+      for (int l = 0; l < LINKS; l++) begin
+        register_read(l == 0 ? SHELL_LOST_CELLS_A : SHELL_LOST_CELLS_B, value);
+        lost_rise[l] = (longint'(value) - lost_before[l]) & 64'hFFFF_FFFF;
+      end
+      $display("[%0t] %s: %0d stops, %0d frames missing, LOST_CELLS_A rose by %0d, LOST_CELLS_B by %0d", $time,
+               test, stops, missing, lost_rise[0], lost_rise[1]);
+      if (missing > lost_rise[0] + lost_rise[1])
+        fail($sformatf("%s: %0d one-cell frames missing, LOST_CELLS rose by %0d on link A and %0d on link B", test,
+                       missing, lost_rise[0], lost_rise[1]));
+      if (lost_rise[0] + lost_rise[1] > missing + stops)
+        fail($sformatf("%s: LOST_CELLS rose by %0d on link A and %0d on link B, more than %0d frames missing and one cut slot for each of %0d stops",
+                       test, lost_rise[0], lost_rise[1], missing, stops));
+      model.stop_lost(0, lost_rise[0], missing);
+      model.stop_lost(1, lost_rise[1], 0);
+    end
     register_write(REG_TIMEOUT, 32'(timeout_ticks));
     phase_quiet_gaps(0, 1'b0);
     phase_quiet_gaps(1, 1'b0);

@@ -143,7 +143,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | T, cells taken | one for every fourth beat accepted at the core's link port of the link |
 | C, L | the increase of `crc_drops` and `lost_cells` of the link at the shell register inputs |
 
-A link is quiet when, for 2 us, the core has been out of reset, the emulator has had no slot or spurious slot on the wire or its clock has been stopped, the link FIFO has been empty and every flag of the receiver's `cell_open` has been clear. The identity is checked once in each such stretch. When the clock is stopped at the point, F also counts the slot that the emulator was sending if the decoder is inside a counted slot (`slot_word` nonzero and `slot_counted` set) with that slot's first 24 cell bits in `cell_data[511:488]`. A stretch in which the emulator slipped a lane, sent a cell past its credit, or had its clock stopped within eight link clocks of a restart word is passed over, because the specification does not hold the identity there, and the next stretch starts from its end. A failed point reports the six terms and fails the running test as `cell accounting: link A: ...`. Each run ends with a line `cell accounting: link A, N quiet points checked (M with the clock stopped), ...` per link, and a link that carried cells with no point checked prints `FAIL cell_accounting`.
+A link is quiet when, for 2 us, the core has been out of reset, the emulator has had no slot or spurious slot on the wire or its clock has been stopped, the link FIFO has been empty and every flag of the receiver's `cell_open` has been clear. The identity is checked once in each such stretch. A slot or spurious slot that the emulator starts, and a stop or return of its clock, also ends the stretch, even between two samples of the monitor, because a slot cut by a stop in its first word can otherwise start and stop unseen. When the clock is stopped at the point, F also counts the slot that the emulator was sending if the decoder is inside a counted slot (`slot_word` nonzero and `slot_counted` set) with that slot's first 24 cell bits in `cell_data[511:488]`. A stretch in which the emulator slipped a lane, sent a cell past its credit, or had its clock stopped within eight link clocks of a restart word is passed over, because the specification does not hold the identity there, and the next stretch starts from its end. A failed point reports the six terms and fails the running test as `cell accounting: link A: ...`. Each run ends with a line `cell accounting: link A, N quiet points checked (M with the clock stopped), ...` per link, and a link that carried cells with no point checked prints `FAIL cell_accounting`.
 
 The phase tests reset one link while a one-cell frame is at a chosen distance from the reset, alternating the links. A `CONTROL` reset is timed from the host's last byte of the write, a link fault from the end of a run of 16 training words that the emulator sends in a gap, and a clock stop from a word of the slot or a word after it. Each test first measures the delay from its trigger to the reset at the receiver with the frame far away, then sweeps the frame one word at a time (two at `+scale=1`) from after the reset to well before it. The phase that the reset meets is taken from the decoder's slot word and the FIFO's pending commit at the first link clock after the core edge that takes the hold, one edge before the reset reaches the receiver, or during the stop, and each test prints how many resets met each phase. Every reset is followed by its restart and a checked quiet point of the link.
 
@@ -185,7 +185,7 @@ The phase tests reset one link while a one-cell frame is at a chosen distance fr
 | `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which may rise by one more only when a slot was cut short, and by at most one. The shell counters are then exact. |
 | `link_phases_command` | `CONTROL` resets of link A and link B in turn, with the frame swept over the phases of a cell. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
 | `link_phases_fault` | The same with link faults from a run of training words. The fault reaches the receiver about two slots after the run ends, and a frame can start only after the run, so the later phases can't be reached. The start word before and in the decoder and mid-cell must each be met. |
-| `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
+| `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. Every one-cell frame that the emulator finished and that never arrived must show in `LOST_CELLS_A/B`, which may rise by at most one more per stop for a slot the stop cut short, and the model takes those frames as lost. |
 | `link_phases_gone` | As `link_phases_stop` with stops of 60 us, and at least one quiet point must be checked while the clock is stopped, which stands for a clock that never returns. |
 | `link_phases_smoke` | In the smoke set, a `CONTROL` reset on each link, the second with its frame about mid-cell, and a clock stop in word 10 of a slot. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
@@ -276,6 +276,7 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters (`FRAMES_SENT` and `SEQUENCE_GAPS`), once a frame has passed a held frame of its context |
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 | `open_cell_hidden` | `link_stop_mid_cell` | the core side of the receiver never sees a slot open when the clock stops | a missing frame against `LOST_CELLS_A` |
+| `phase_open_hidden` | `link_phases_stop` | the same, at the stops of link A in the phase sweep | the cell accounting of link A at a quiet point during the stop |
 
 The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, its `FRAME_SENT` records, its fills where a test predicts them, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. A capture that starts without a clear and stops on a trigger must hold one unbroken run of each stream. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail. `make test-top-trace-plants` runs every trace test with its plant, three at a time, and passes only if each fails with the error of the check it was planted for.
 
