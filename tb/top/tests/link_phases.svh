@@ -330,7 +330,7 @@
       if (missing > lost_rise[0] + lost_rise[1])
         fail($sformatf("%s: %0d one-cell frames missing, LOST_CELLS rose by %0d on link A and %0d on link B", test,
                        missing, lost_rise[0], lost_rise[1]));
-      if (lost_rise[0] + lost_rise[1] > missing + stops)
+      if (lost_rise[0] + lost_rise[1] > missing + longint'(stops))
         fail($sformatf("%s: LOST_CELLS rose by %0d on link A and %0d on link B, more than %0d frames missing and one cut slot for each of %0d stops",
                        test, lost_rise[0], lost_rise[1], missing, stops));
       model.stop_lost(0, lost_rise[0], missing);
