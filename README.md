@@ -23,8 +23,9 @@ ports and a 60 MHz USB FIFO host bridge. Everything is SystemVerilog.
 The test command is `make ci`. `.ci/run` checks for the tools, installs any
 missing Debian packages and calls it. It lints, runs every unit test, the
 top-level smoke set (short frames, CRC errors, sequence gaps, drifting clocks,
-a host clock stop, and a link reset and a core reset in mid-traffic, with the
-invariant and boundary checks on) and the cycle match, regenerates and
+a host clock stop, a link reset and a core reset in mid-traffic, and link
+resets at several cell phases, with the invariant, boundary and
+cell-accounting checks on) and the cycle match, regenerates and
 checks the pin plan, synthesizes the whole design, checks the block RAM of
 every macro and the clock sources, packs the design for the device, and
 requires each planted bug of `tests/planted_bugs.tsv` to be caught. It ends
@@ -61,6 +62,25 @@ is redone when the content of its inputs changes, not their dates.
 
 ## Status
 
+### Since release 2.0
+
+Main carries the design work of the next release on top of release 2.0. The
+figures below come from runs of the commits named, not yet from a `make full`
+of one commit, so the release 2.0 figures below stay the reference
+until the next release run.
+
+| Item | Figure | Commit, record |
+|---|---|---|
+| Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 6689de6, `make test-top-full`, `runs/egress-report-runs.md` |
+| Every cell of a link reset accounted for | The identity of the specification's Cell accounting held at every quiet point of every run that touches a link. `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) met every cell phase and passed, with 61 and 54, and 73 and 66 quiet points on links A and B (46 with the clock stopped); `smoke_link_phases` runs in CI | 1a28773, `tb/top/README.md` |
+| Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 93d8e98, `runs/prefetch-eviction.md` |
+| Egress bridge and MAC alone | 188.5, 212.6, 199.6 and 200.2 MHz on seeds 1 to 4 against the 167 MHz aim, with the frame FIFO in block RAM with its output register | cce9efd, `runs/ooc-mac.md` |
+| Whole design with the flush hold and link reset accounting | Every clock met on seeds 1 to 3 (seed 1: core 60.65, Ethernet 163.77, host 107.34, link A 196.93, link B 171.64, SRAM 202.68 MHz), no negative hold slack, worst 0.317 ns; seed 4 stopped unrouted; crossings fail, see the open list | 6689de6, `runs/pnr-seeds-6689de6.md` |
+| Whole design with the registered frame FIFOs | Every clock met on all four seeds, Ethernet 156.4 to 175.9 MHz, no negative hold slack, 61 of 61 crossings on each seed | 7c2aff4, `runs/pnr-seeds-7c2aff4.md` |
+| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF of every seed by `make io-budget` (11 interfaces, 4 seeds); every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | cca0678, `runs/io-budget.md` |
+| Full-set stall, third attempt | `make search-full-set`: 1.5 million trials and 480 M clocks of the full-size context unit with no stall, near misses counted, the planted soft-pin fault stalling | a7fcb51, `runs/search-full-set.md` |
+| Planted bugs in CI | 11 rows, 6 of them newly drawn over the trace unit, the drop counters and egress; 10 caught and one equivalent fault listed in `tests/planted_bugs_missed.txt`. `make test-trace` is the new unit check of the two triggers | de1d1ec, `make planted-bugs` |
+
 ### Release 2.0
 
 Release 2.0 adds the second trace trigger with its sequence mode and the 72
@@ -74,7 +94,7 @@ of 5432c49 on this machine (`runs/release-2.0.md`). Later commits of the release
 add only documents: this README, the floorplan, the resource table and the
 records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 
-### Met
+### Met (release 2.0)
 
 | Item | Figure | Commit, record |
 |---|---|---|
@@ -107,6 +127,15 @@ records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 
 These are known issues. Each stays listed until it is fixed.
 
+- The crossing check fails on the routed design of the link reset
+  accounting (commit 6689de6, seeds 1 to 3): 61 groups within bounds and 11
+  failures on each seed. Synthesis merges the write-off pulse into the reset
+  logic of the decoder and FIFO registers, so its list entry matches no net
+  and its paths show as unlisted, and two paths from link-domain logic into
+  the meta register of the FIFO's write-count synchronizer are unlisted with
+  their cause not yet traced (`runs/pnr-seeds-6689de6.md`). Seed 4 of that
+  commit was stopped unrouted after 83 minutes in the router, so neither
+  `make io-budget` nor the four-seed report ran on it.
 - The full-set stall on four hard-pinned ways has been exercised only by
   forcing pins in the unit test. The top-level test `full_set_pins` holds four
   contexts of one set open on both links and sends a fifth among them, and no
@@ -143,6 +172,12 @@ These are known issues. Each stays listed until it is fixed.
   running about three times the core clock, and `SHELL_STATUS[3:2]` stays set
   through a link reset. The link alone reaches 199.56 MHz on seed 1 against
   its 200 MHz aim (`runs/ooc-link.md`).
+- The link-phase stop tests compare the one-cell frames missing with the
+  rise of `LOST_CELLS` summed over both links, so one link's extra count can
+  hide the other's missing frames; the per-link identity is what caught the
+  planted hidden cell. `link_phases_command` met the last-beat phase once,
+  on link B. The identity check and the phase tests read the decoder and
+  emulator by hierarchical name.
 - A timeout retire is prefetched only while three ways of its set are free of
   pins and fills; otherwise it waits for its own fill, about two clocks. The
   Murphi models hold one pending retire where the RTL queues four. The
@@ -192,6 +227,12 @@ These are known issues. Each stays listed until it is fixed.
   it only after the frames committed behind it. A discarded report that
   waits for a place in the drop-counter merge holds the report pops of the
   other ports, for up to about 25 clocks.
+- `make test-trace` checks outcomes more than exact timing: record stamps
+  within -2 to +4 clocks of the offer, the clear sweep between 2,003 and
+  2,072 clocks, and no case for the loss-marker count at saturation, a host
+  read of the row being written or a core reset in mid-run. Planted row 6
+  (`tests/planted_bugs_missed.txt`) is an equivalent fault that no check
+  can catch.
 - The drop burst of design review D2 kept the counter merge busy in 59
   percent of clocks at most, never one event per clock, and host reads came
   about every 27 clocks, the host bridge's round trip. The queue bounds are
