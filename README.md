@@ -72,7 +72,9 @@ until the next release run.
 | Item | Figure | Commit, record |
 |---|---|---|
 | Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 6689de6, `make test-top-full`, `runs/egress-report-runs.md` |
-| Every cell of a link reset accounted for | The identity of the specification's Cell accounting held at every quiet point of every run that touches a link. `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) met every cell phase and passed, with 61 and 54, and 73 and 66 quiet points on links A and B (46 with the clock stopped); `smoke_link_phases` runs in CI | 1a28773, `tb/top/README.md` |
+| Every cell of a link reset accounted for | The identity of the specification's Cell accounting held at every quiet point of every run that touches a link. `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) met every cell phase and passed, with 61 and 54, and 73 and 66 quiet points on links A and B (46 with the clock stopped); `smoke_link_phases` runs in CI | 870208c, `tb/top/README.md` |
+| Top-level directed tests | `make test-top-full` of 6689de6: 78 passed, 2 failed, 3 listed misses; the two failures were `link_shared_context` (an accounting point taken while the test froze link A's FIFO count, fixed in the testbench by 10d01c7) and `link_phases_command` passing while still listed. The three link runs (`link_words`, `link_phases_resets`, `link_phases_stops`) rerun on 870208c: 6 passed, 0 failed. The whole set has not been run in one go on one commit since release 2.0 | 6689de6, 870208c |
+| CI | `.ci/run` from a clean clone of 870208c with an empty HOME: 34 passed, 0 failed, in about 34 minutes on a machine running place and route and simulations beside it; not timed on an idle machine | 870208c |
 | Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 93d8e98, `runs/prefetch-eviction.md` |
 | Egress bridge and MAC alone | 188.5, 212.6, 199.6 and 200.2 MHz on seeds 1 to 4 against the 167 MHz aim, with the frame FIFO in block RAM with its output register | cce9efd, `runs/ooc-mac.md` |
 | Whole design with the flush hold and link reset accounting | Every clock met on seeds 1 to 3 (seed 1: core 60.65, Ethernet 163.77, host 107.34, link A 196.93, link B 171.64, SRAM 202.68 MHz), no negative hold slack, worst 0.317 ns; seed 4 stopped unrouted; crossings fail, see the open list | 6689de6, `runs/pnr-seeds-6689de6.md` |
