@@ -115,7 +115,8 @@ ooc-crossings: $(foreach unit,link bridge sram,$(CROSSINGS_OOC)/$(unit)/routed.s
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Each bad list, and a link FIFO whose Gray bus passes through logic, must fail the check
+# Each bad list, and a link FIFO whose Gray bus passes through logic, must fail the check (a
+# list that the check refuses exits 2, a crossing that fails exits 1)
 CROSSINGS_PLANT := $(CROSSINGS_OOC)/planted
 
 $(CROSSINGS_PLANT)/fic_link_fifo.sv: rtl/shell/link/fic_link_fifo.sv
@@ -133,7 +134,8 @@ $(CROSSINGS_PLANT)/clocks.py: $(CROSSINGS_OOC)/link/clocks.py
 	cp $< $@
 
 # Two small designs for reset crossings: an X reset seen through a Y synchronizer must pass, and
-# an X reset asserted into a Y chain whose output gates Y data must fail on its reset tree
+# an X reset asserted into a Y chain whose output gates Y data must fail on its reset tree, unless
+# the list declares the Y clock stopped during the reset
 CROSSINGS_RESET_TREE := $(CROSSINGS_OOC)/reset_tree
 
 $(CROSSINGS_RESET_TREE)/plant%/synth.json: tests/cases/crossings_reset_tree.sv
@@ -162,6 +164,14 @@ selftest-crossings: $(CROSSINGS_OOC)/link/routed.sdf $(CROSSINGS_PLANT)/routed.s
 	if [ $$status -eq 1 ] && grep -q "asynchronous reset reaches" $(CROSSINGS_OOC)/selftest.log; \
 	then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "selftest-crossings: planted reset tree was not caught (exit $$status)"; fi; \
+	echo "selftest-crossings: the same reset with the Y clock declared stopped must pass and report its data pins"; \
+	$(CROSSINGS_CHECK) --list tests/cases/crossings_reset_tree.txt --scope stopped \
+	  --netlist $(CROSSINGS_RESET_TREE)/plant1/routed.json --sdf $(CROSSINGS_RESET_TREE)/plant1/routed.sdf \
+	  > $(CROSSINGS_OOC)/selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "only while the destination clock is stopped (testbench check y_stopped)" \
+	    $(CROSSINGS_OOC)/selftest.log; \
+	then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "selftest-crossings: stopped-clock reset not reported (exit $$status)"; fi; \
 	for bad in $(sort $(wildcard tests/cases/crossings_bad_*.txt)) planted; do \
 	  if [ $$bad = planted ]; then list=$(CROSSINGS_LIST); design=$(CROSSINGS_PLANT); \
 	  else list=$$bad; design=$(CROSSINGS_OOC)/link; fi; \
@@ -169,7 +179,7 @@ selftest-crossings: $(CROSSINGS_OOC)/link/routed.sdf $(CROSSINGS_PLANT)/routed.s
 	  $(CROSSINGS_CHECK) --list $$list --scope link --netlist $$design/routed.json --sdf $$design/routed.sdf \
 	    > $(CROSSINGS_OOC)/selftest.log 2>&1; status=$$?; \
 	  grep -E "FAIL|cannot run" $(CROSSINGS_OOC)/selftest.log | cut -c1-240; \
-	  if [ $$status -eq 1 ]; then passed=$$((passed + 1)); \
+	  if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "selftest-crossings: $$bad was not caught (exit $$status)"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
