@@ -21,9 +21,9 @@ instances, like the estimates.
 
 .. include:: resources_table.rst
 
-The kept boundaries cost 5.6 percent. ``make synth`` of the same commit,
-which flattens the whole design, gives 35,386 LUT4, 25,207 flip-flops and
-154 block RAMs (138 DP16KD and 16 PDPW16KD), against 37,379, 26,495 and 154
+The kept boundaries cost 5.8 percent. ``make synth`` of the same commit,
+which flattens the whole design, gives 35,514 LUT4, 24,225 flip-flops and
+154 block RAMs (106 DP16KD and 48 PDPW16KD), against 37,565, 25,513 and 154
 here. Across a boundary synthesis can neither merge equal registers nor drop
 logic whose output the other side ignores. The figures per unit are
 therefore a little high and are close enough to compare with the estimates.
@@ -72,7 +72,7 @@ Cell buffer manager with ECC (2,575 against 7,000 LUTs)
   each link's cell at intake and 576 hold the encoded row. The free list, the frame
   engine and the partial-frame scanner make up the rest.
 
-Egress dequeue and port scheduler (10,425 against 4,000 LUTs, 21 block RAMs against 8)
+Egress dequeue and port scheduler (10,493 against 4,000 LUTs, 21 block RAMs against 8)
   The unit holds the ECC decoder and corrector for the 576-bit row, which
   the estimate placed in the cell buffer. It also holds 64 frame queues
   (8 ports by 8 priorities) with their heads, tails and byte counts in
@@ -85,11 +85,17 @@ Egress dequeue and port scheduler (10,425 against 4,000 LUTs, 21 block RAMs agai
   links (2), a copy of the next pointers (2), and the contexts of the frames
   in each bridge (2 x 2). The second release added the runs of sent and
   discarded reports per port, the drop places of the lanes and their
-  release queues.
+  release queues. The unit decodes ``egress_flush_hold`` for each port from
+  the runs it has stored, which keeps a bridge's flushed report back so that
+  four runs always suffice. The decode is combinational on the stored runs,
+  so it adds no flip-flops.
 
-Egress bridge and gigabit MAC (5,640 against 18,400 LUTs for eight)
-  Each port takes 705 LUTs. The bridge is a 512-beat frame FIFO in 4 block
-  RAMs, with commit and rollback pointers and three Gray-coded crossings. The
+Egress bridge and gigabit MAC (5,674 against 18,400 LUTs for eight)
+  Each port takes 706 to 713 LUTs and 572 flip-flops. The bridge is a
+  512-beat frame FIFO in four PDPW16KD at the 512 x 36 shape, with commit
+  and rollback pointers and three Gray-coded crossings. The 134-bit beat
+  read from the FIFO lands in the output registers of the block RAMs
+  (``REGMODE`` ``OUTREG``), so it takes no flip-flops of the fabric. The
   MAC only transmits. It selects bytes from the 128-bit beat, adds preamble,
   padding, FCS and gap, and drives the RGMII pins through ODDRX1F cells. It
   has no receive path, no pause frames, no management interface and no
@@ -105,7 +111,7 @@ Trace capture and triggers (2,796 against 3,500 LUTs, 8 block RAMs against 16)
 
 Host bridge and registers (5,226 against 2,500 LUTs, 1 block RAM against 2)
   The host bridge itself is small, and the rest are counters. The core
-  registers (3,003 LUTs) hold 25 counters of 32 bits, each with its own adder
+  registers (3,032 LUTs) hold 25 counters of 32 bits, each with its own adder
   for up to five increments in one clock and for a host write in that clock.
   The shell registers (1,479 LUTs) hold the five counters that follow the
   link and SRAM counts, and eight ``FRAMES_SENT`` counters. Every one of
@@ -115,7 +121,7 @@ Host bridge and registers (5,226 against 2,500 LUTs, 1 block RAM against 2)
   single read-modify-write adder, and their events wait in short queues for
   a merge slot, so they add one block RAM and few LUTs.
 
-The fabric link receivers (4,539 against 5,000 LUTs, 8 block RAMs) are
+The fabric link receivers (4,623 against 5,000 LUTs, 8 block RAMs) are
 within a third of their estimate.
 
 Logic outside the estimate table
