@@ -66,8 +66,10 @@ Clocks
      - core PLL CLKOS, VCO / 12 (``fic_core_pll``)
      - 50
      - 0, rising edges on every third ``sram_clock`` edge
-     - the core, the link FIFO read sides, the egress bridge write sides,
-       the core side of the host bridge, the shell registers and
+     - the core, the core side of each link receiver (FIFO read side,
+       synchronizers, reset requests and write-off), the egress bridge write
+       sides with the write ports of their frame FIFOs, the core sides of the
+       host bridge and the SRAM wrapper, the shell registers and
        ``fic_reset_control``
    * - ``sram_clock``
      - core PLL CLKOP, VCO / 4, also the PLL feedback (``fic_core_pll``)
@@ -95,8 +97,9 @@ Clocks
      - egress PLL CLKOP, VCO / 4, also the PLL feedback (``fic_egress_pll``)
      - 125
      - 0
-     - the MACs and egress bridge read sides (``fic_egress_bridge``), and the
-       TXD and TX_CTL ODDRX1F cells (``fic_rgmii_transmit``)
+     - the MACs and egress bridge read sides (``fic_egress_bridge``) with the
+       read ports and output registers of their frame FIFOs, and the TXD and
+       TX_CTL ODDRX1F cells (``fic_rgmii_transmit``)
    * - ``ethernet_clk_90``
      - egress PLL CLKOS, VCO / 4, ``CLKOS_CPHASE`` 4 (``fic_egress_pll``)
      - 125
@@ -122,6 +125,12 @@ The routed design uses eight global clock buffers, one for each of
 ``core_clk``, ``sram_clock``, ``capture_clk``, both link clocks,
 ``ethernet_clk``, ``ethernet_clk_90`` and ``host_clk``. The two edge clocks
 stay on their banks' edge clock networks.
+
+The frame FIFO of each egress bridge is four PDPW16KD block RAMs
+(``fic_registered_dual_clock_ram``), written on ``core_clk`` and read on
+``ethernet_clk``. Each read lands in the RAM's own output register
+(``REGMODE`` ``OUTREG``) at the next Ethernet clock, so the path from the RAM
+to the MAC starts at a register on the read clock.
 
 Forwarded clock outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +216,9 @@ the host clock. The link domains take their resets inside each receiver.
 A domain reset may assert at once only on the flops of its own clock. Where
 the reset of one domain must act on logic of another clock, that logic takes
 it on its own clock, from a synchronizer or from a core-clock request, as
-listed under Reset crossings below.
+listed under Reset crossings below. The only exceptions act on a link while
+the core sees its clock stopped: the direct set of the link reset chains and
+the write-off of open cells (section Link resets).
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +237,10 @@ listed under Reset crossings below.
      - ``reset_n`` pin, core PLL ``LOCK`` low, a write of 1 to
        ``SHELL_CONTROL[0]``
      - 2 ``core_clk`` edges
-     - the core, the link FIFO read sides and pointers, the shell counters
-       ``CRC_DROPS``, ``LOST_CELLS`` and ``SRAM_PHASE_ERRORS``
+     - the core, the core side of each link receiver with its FIFO read
+       side, each bridge's view of the core and its frame reports, the host
+       bridge's register request, and the shell counters ``CRC_DROPS``,
+       ``LOST_CELLS`` and ``SRAM_PHASE_ERRORS``
    * - SRAM (``fic_reset_control``, ``fic_sram_sequencer``)
      - as ``core_rst_n``, from its own synchronizer on the same request
      - on the same ``core_clk`` edge as ``core_rst_n``, then 1
@@ -237,13 +250,21 @@ listed under Reset crossings below.
      - ``link_hold_reset`` from ``fic_link_supervisor``, which is high
        through every core reset
      - 2 link clock edges after the request ends
-     - service, the fault watch and the credit sender
+     - service, the beat writes, the fault watch and the credit sender
    * - Link counts A, B (``fic_link_fabric``)
      - a core reset, through a request that holds until the link clock has
        taken it
      - 2 link clock edges after the request ends
-     - alignment, word decode and slots, the link FIFO write pointer, and
-       the CRC drop and lost cell counts
+     - alignment, word decode and slots, the open-cell flags, the link FIFO
+       write side, and the CRC drop and lost cell counts
+   * - Link write-off A, B (``fic_link_fabric``)
+     - ``write_off``, for one core clock when the core sees a held link
+       with its clock stopped
+     - at the next core edge, at least 10 ns before the next link clock
+       edge (section Link resets)
+     - the open-cell flags and pending counts of the decoder
+       (``outcome_rst_n``) and the pending commit of the link FIFO
+       (``commit_rst_n``)
    * - ``ethernet_rst_n`` (``fic_reset_control``)
      - ``reset_n`` pin, egress PLL ``LOCK`` low, a write of 1 to
        ``SHELL_CONTROL[1]``
@@ -317,19 +338,35 @@ applies the core reset to the supervisor.
 A stopped link clock cannot take a request. When the core has seen the
 synchronized toggle unchanged for 4 core clocks, it sets a chain directly
 through its asynchronous set (``hold_stopped``, ``count_stopped``), which no
-link register can see, because no link edge comes. The set is released once
-the toggle moves again, and by then the chain holds the request from its
-data input. The toggle itself has no reset, so it shows the clock's return
-while the rest of the link is held.
+link register can see, because no link edge comes. The set of the hold
+chain is released once the toggle moves again, and by then the chain holds
+the request from its data input. The set of the count chain ends while the
+clock is still stopped, as soon as the core has seen that chain in reset and
+cleared its request. The chain then stays set until the clock returns and
+releases on the second link edge. The toggle itself has no reset, so it
+shows the clock's return while the rest of the link is held.
 
-A link reset leaves the aligner and the slots running, so the receiver
-counts the slots that the emulator finishes until it is back in service
-(specification, section Link faults and clock loss). When the core first
-sees a held link with its clock stopped, it counts the receiver's open cells
-and, for one core clock, pulses ``write_off`` into the asynchronous resets
-of the open-cell flags, the pending counts and the pending FIFO commit. The
-pulse ends while the clock is still stopped, so no link edge meets its
-release unless the clock returns within that core clock.
+The aligner and the decoder's words and slots follow the core reset alone,
+so they keep running through a hold, and the receiver counts each slot that
+ends out of service in ``LOST_CELLS`` or ``CRC_DROPS`` until it is back in
+service (specification, section Link faults and clock loss).
+
+A stopped clock freezes the cells that the receiver has open. When the core
+sees a held link with its clock stopped, in the core clock that sets
+``hold_stopped``, it adds the open cells to ``LOST_CELLS`` and raises
+``write_off`` for one core clock. This happens once in every stretch in
+which the link is held with its clock stopped. ``write_off`` drives the
+asynchronous resets of the decoder's open-cell flags and pending counts
+(``outcome_rst_n`` in ``fic_link_decode``) and of the link FIFO's pending
+commit (``commit_rst_n`` in ``fic_link_fifo``). These registers feed
+link-clock logic that the write-off does not reset, and nothing times their
+change against the link clock. No link clock edge may therefore come from the
+start of ``write_off`` until 10 ns after its end. The boundary check
+``link_write_off`` of the top-level testbench asserts this in every run. On
+the board it is a requirement on the link clock. The write-off ends at most
+ten core clocks after the clock's last edge, so a link clock that stops must
+stay stopped for 210 ns. The identity that the write-off keeps is given in
+the specification, section Cell accounting.
 
 After a core reset the link FIFO offers no beat, and ``CRC_DROPS`` and
 ``LOST_CELLS`` read zero, until the core has seen the count chain enter and
@@ -386,6 +423,12 @@ core edges of the reset. Those beats are not written, and the lane drops the
 rest of the frame (reason bridge not ready). A frame whose last beat was
 among them is reported as discarded (``egress_frame_flushed``).
 
+The ``RST`` pins of the frame FIFO RAMs are tied low, so no reset reaches
+the RAMs or their output registers. The MAC copies the output register only
+in the second Ethernet clock after a read of its own (``fetch_landing``,
+which the MAC reset clears), so a word left in the register from before a
+reset is never used.
+
 Host reset
 ~~~~~~~~~~
 
@@ -420,6 +463,11 @@ bound, the routed delay from its source register to its destination, which
 asserts a destination chain at once is also followed through every chain
 stage it sets, and the check fails if it reaches a data pin of a register
 that it does not reset, other than the first stage of a listed synchronizer.
+A reset crossing that acts only while its destination clock is stopped names
+the testbench check that asserts the clock stopped (field ``stopped``), and
+the data pins that it reaches are then reported instead of failed. Only the
+write-off does so. It reaches 182 link-clock data pins of a receiver in the
+receiver's out-of-context run, and its delay is reported with no bound.
 
 .. list-table::
    :header-rows: 1
@@ -476,12 +524,12 @@ that it does not reset, other than the first stage of a listed synchronizer.
        chain's data input when the clock returns.
    * - ``write_off``
      - link A, B
-     - the asynchronous reset of the open-cell flags, the pending counts and
-       the pending FIFO commit
-     - 6.67
-     - One core clock while the link clock is seen stopped. A clock that
-       returns within it can meet the release (specification, section Cell
-       accounting).
+     - none, the asynchronous reset of the open-cell flags, the pending
+       counts and the pending FIFO commit
+     - none
+     - Open cells cleared for one core clock while the link clock is seen
+       stopped. No link clock edge may come from the start until 10 ns after
+       the release, which the testbench check ``link_write_off`` asserts.
    * - Core PLL ``LOCK``
      - core
      - ``core_reset``, asserted at once
@@ -531,7 +579,9 @@ shows which parts stay up.
      - ``STATUS[1:0]`` in service low, and for a loss or fault the sticky
        lost bit and ``LINK_LOSSES_A`` or ``LINK_LOSSES_B``, which a
        ``CONTROL`` reset leaves alone
-     - a cell being received, and the credit count (both sides restart it)
+     - a cell being received and the cells that the emulator finishes
+       before its restart, each counted in ``LOST_CELLS`` or ``CRC_DROPS``,
+       and the credit count (both sides restart it)
      - cells committed to the link FIFO, which the core drains, open frames
        (they end by timeout or their next cell), ``CRC_DROPS``,
        ``LOST_CELLS``
