@@ -101,13 +101,21 @@ pack: $(FLOW_BUILD)/pack.log
 $(PNR_BUILD)/seed-%/pnr.stamp: $(FLOW_BUILD)/fic_top.json flow-force
 	$(call content_stamp,$(FLOW_BUILD)/fic_top.json $(LPF),"$(NEXTPNR_VERSION)" "$(NEXTPNR_DEVICE)" static seed-$*)
 
+# A seed whose router has not converged after PNR_MINUTES is stopped and fails. A routable seed
+# takes under 45 minutes on a loaded machine; router1 never gives up on its own.
+PNR_MINUTES ?= 90
+
 $(PNR_BUILD)/seed-%/fic_top.config: $(PNR_BUILD)/seed-%/pnr.stamp
 	@echo "pnr: seed $*"
-	rm -f $(@D)/report.json $(@D)/pnr.log $(@D)/hold.json $@
-	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) \
+	rm -f $(@D)/report.json $(@D)/pnr.log $(@D)/hold.json $(@D)/routed.json $(@D)/routed.sdf $@
+	timeout $(PNR_MINUTES)m nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) \
 	  --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf \
-	  --log $(@D)/pnr.log --textcfg $@.tmp > /dev/null 2>&1 || { grep -E "^ERROR" $(@D)/pnr.log | tail -5; exit 1; }
+	  --log $(@D)/pnr.log --textcfg $@.tmp > /dev/null 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "pnr: seed $* stopped after $(PNR_MINUTES) min, $$(grep -E '^Info: +[0-9]+ \|' $(@D)/pnr.log | tail -1 | awk -F'|' '{print $$4+0}') arcs left to route"; \
+	    echo "pnr: seed $* stopped after $(PNR_MINUTES) min, router not converged" >> $(@D)/pnr.log; exit 1; \
+	  elif [ $$status -ne 0 ]; then grep -E "^ERROR" $(@D)/pnr.log | tail -5; exit 1; fi
 	mv $@.tmp $@
 
 # Hold per clock from the routed netlist and SDF. The results are kept when hold fails, so that

@@ -118,17 +118,18 @@ test-top-models: $(TOP_BUILD)/models/fic_models_selftest
 	  if [ $$status -eq 0 ] && [ $$planted -eq 0 ]; then echo "2 passed, 0 failed"; \
 	  else echo "planted faults caught: $$((1 - planted))"; echo "0 passed, 2 failed"; exit 1; fi
 
-# warnings count only in the testbench's own files
+# Warnings count only in the testbench's own files. Verilator's gate pass, an optimization that
+# a lint run does not need, takes minutes on the test processes, so the lint leaves it out.
 lint-top:
 	@mkdir -p $(TOP_BUILD)
 	@echo "top: verilator lint of the testbench"
-	@verilator --lint-only -Wall --timing --timescale 1ns/1ps -Itb/top --top-module fic_top_tb \
+	@verilator --lint-only -Wall --timing --timescale 1ns/1ps -fno-gate -Itb/top --top-module fic_top_tb \
 	  $(TOP_RTL) $(TOP_TB) $(TOP_CHECKS) > $(TOP_BUILD)/lint.log 2>&1; \
 	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module fic_ref_selftest \
 	  $(REF_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
 	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module fic_models_selftest \
 	  $(MODELS_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
-	  verilator --lint-only -Wall --timing --timescale 1ns/1ps -Itb/top -DFIC_TOP_STANDIN --top-module fic_top_tb \
+	  verilator --lint-only -Wall --timing --timescale 1ns/1ps -fno-gate -Itb/top -DFIC_TOP_STANDIN --top-module fic_top_tb \
 	  $(STANDIN_TB) >> $(TOP_BUILD)/lint.log 2>&1; \
 	  if grep -E '^%(Warning|Error)[^:]*: tb/(top|ref)/' $(TOP_BUILD)/lint.log; then exit 1; fi; \
 	  if grep -E '^%Error' $(TOP_BUILD)/lint.log | grep -v 'Exiting due to'; then exit 1; fi

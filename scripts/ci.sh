@@ -61,16 +61,21 @@ run_stage() {
   echo "ci: [$(( $(date +%s) - start ))s] $stage: $result $(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$logs/$stage.log" | tail -1)"
 }
 
-# Three lanes side by side: the flow stages, which are single-threaded, the top-level
-# simulations, which share one testbench build, and the unit stages
+# Four lanes side by side: the flow stages, which are single-threaded, the top-level
+# simulations, which share one testbench build, and the unit stages dealt out in turn to two
 flow_stages=""
 top_stages=""
 unit_stages=""
+other_unit_stages=""
+turn=0
 for stage in $stages; do
   case "$stage" in
     pinplan-check|synth|synth-checks|pack) flow_stages="$flow_stages $stage" ;;
     test-top|cyclematch) top_stages="$top_stages $stage" ;;
-    *) unit_stages="$unit_stages $stage" ;;
+    *)
+      if [ $turn -eq 0 ]; then unit_stages="$unit_stages $stage"; else other_unit_stages="$other_unit_stages $stage"; fi
+      turn=$((1 - turn))
+      ;;
   esac
 done
 rm -f "$logs"/*.result
@@ -91,8 +96,10 @@ flow_lane=$!
   fi
 ) &
 top_lane=$!
+( for stage in $other_unit_stages; do run_stage "$stage"; done ) &
+unit_lane=$!
 for stage in $unit_stages; do run_stage "$stage"; done
-wait $flow_lane $top_lane
+wait $flow_lane $top_lane $unit_lane
 
 # Tally in the order of the stage list
 for stage in $stages; do

@@ -26,12 +26,13 @@ def read_run(directory):
     log_path = os.path.join(directory, "pnr.log")
     config_path = os.path.join(directory, "fic_top.config")
 
+    run["hold"] = None
     if not os.path.exists(report_path):
         run["status"] = "FAIL"
         reason = "no report"
         if os.path.exists(log_path):
             with open(log_path) as log:
-                errors = [line.strip() for line in log if line.startswith("ERROR")]
+                errors = [line.strip() for line in log if line.startswith(("ERROR", "pnr: "))]
             reason = errors[-1] if errors else "nextpnr stopped without an error line"
         run["reason"] = reason
         return run

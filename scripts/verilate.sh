@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Verilator build with a light compile of the test sequence
 #
-# Verilator inlines every task of the top-level testbench into one coroutine of several
-# megabytes, which takes gcc over ten minutes at -Os and under one at -O0. That code runs a
-# few times per clock at most, so files above the size limit that hold coroutines are
-# compiled at -O0 and the rest at Verilator's own level.
+# Verilator inlines every task of the top-level testbench into the process that calls it, so
+# each test process is a coroutine of several megabytes, which gcc takes many minutes to
+# compile at -Os. That code runs a few times per clock at most, so files above the size limit
+# that hold coroutines are compiled at -O0 and the rest at Verilator's own level.
 
 set -euo pipefail
 

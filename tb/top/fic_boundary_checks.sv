@@ -80,6 +80,44 @@ module fic_boundary_checks;
                      fic_top_tb.dut.link_b.fabric.link_core_rst_n, fic_top_tb.dut.link_b.fabric.beat_write,
                      fic_top_tb.dut.link_b.fabric.cell_commit);
 
+  // Write-off of the receiver's open cells. The core sets and releases the receiver's
+  // asynchronous resets with it, and the registers that it resets feed link-clock logic that it
+  // does not reset, untimed. So no link clock edge may come while it is high or within
+  // WRITE_OFF_SETTLE of its end (the clock crossing list, link_write_off).
+  localparam realtime WRITE_OFF_SETTLE = 10.0;
+  realtime write_off_end[2];
+  longint  write_offs[2];
+
+  initial write_off_end = '{-1.0e9, -1.0e9};
+
+  always @(posedge fic_top_tb.dut.link_a.fabric.write_off) begin
+    write_offs[0]++;
+    checked_in_reset("link_write_off_a");
+  end
+  always @(posedge fic_top_tb.dut.link_b.fabric.write_off) begin
+    write_offs[1]++;
+    checked_in_reset("link_write_off_b");
+  end
+  always @(negedge fic_top_tb.dut.link_a.fabric.write_off) write_off_end[0] = $realtime;
+  always @(negedge fic_top_tb.dut.link_b.fabric.write_off) write_off_end[1] = $realtime;
+
+  function automatic void check_write_off(string check, bit link, logic write_off);
+    if (write_off === 1'b1)
+      violation(check, "link clock edge while the write-off is set");
+    else if ($realtime - write_off_end[link] < WRITE_OFF_SETTLE)
+      violation(check, $sformatf("link clock edge %0.3f ns after the write-off ended, under %0.1f ns",
+                                 $realtime - write_off_end[link], WRITE_OFF_SETTLE));
+  endfunction
+
+  always @(posedge fic_top_tb.dut.link_a.fabric.link_clk)
+    check_write_off("link_write_off_a", 1'b0, fic_top_tb.dut.link_a.fabric.write_off);
+  always @(posedge fic_top_tb.dut.link_b.fabric.link_clk)
+    check_write_off("link_write_off_b", 1'b1, fic_top_tb.dut.link_b.fabric.write_off);
+
+  final
+    if (write_offs[0] + write_offs[1] > 0)
+      $display("boundary link_write_off: %0d write-offs on link A, %0d on link B", write_offs[0], write_offs[1]);
+
   // link FIFO read, the core taking beats
   always @(posedge fic_top_tb.dut.core_clk) begin
     if (!fic_top_tb.dut.core_rst_n) begin
@@ -203,6 +241,16 @@ module fic_boundary_checks;
         $display("[%0t] boundary: link B FIFO write side held in reset", $time);
         repeat (40) @(posedge fic_top_tb.dut.link_b.fabric.link_clk);
         release fic_top_tb.dut.link_b.fabric.link_core_rst_n;
+      end
+
+      // write off link A's open cells while its clock runs
+      "link_write_off_a": begin
+        @(posedge fic_top_tb.dut.link_a.fabric.link_clk iff fic_top_tb.dut.link_a.fabric.beat_write);
+        @(posedge fic_top_tb.dut.core_clk);
+        force fic_top_tb.dut.link_a.fabric.write_off = 1'b1;
+        $display("[%0t] boundary: link A write-off forced while its clock runs", $time);
+        @(posedge fic_top_tb.dut.core_clk);
+        release fic_top_tb.dut.link_a.fabric.write_off;
       end
 
       // offer a beat to the core in its reset

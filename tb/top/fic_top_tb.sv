@@ -1326,6 +1326,32 @@ module fic_top_tb;
   `include "tests/counters.svh"
   `include "tests/trace2.svh"
   `include "tests/prefetch.svh"
+
+  // Run each group in a process of its own. Verilator inlines every task into the process that
+  // calls it, and one process holding all the groups compiles for over ten minutes.
+  string group_test;
+  bit    group_found;
+  int    group_running = -1;
+
+  task automatic run_group(int group, string name, inout bit found);
+    group_test = name;
+    group_found = found;
+    group_running = group;
+    wait (group_running < 0);
+    found = group_found;
+  endtask
+
+  initial forever begin wait (group_running == 0);  trace_tests(group_test, group_found);       group_running = -1; end
+  initial forever begin wait (group_running == 1);  trace2_tests(group_test, group_found);      group_running = -1; end
+  initial forever begin wait (group_running == 2);  buffer_tests(group_test, group_found);      group_running = -1; end
+  initial forever begin wait (group_running == 3);  retire_tests(group_test, group_found);      group_running = -1; end
+  initial forever begin wait (group_running == 4);  link_fault_tests(group_test, group_found);  group_running = -1; end
+  initial forever begin wait (group_running == 5);  reset_tests(group_test, group_found);       group_running = -1; end
+  initial forever begin wait (group_running == 6);  link_phase_tests(group_test, group_found);  group_running = -1; end
+  initial forever begin wait (group_running == 7);  rate_tests(group_test, group_found);        group_running = -1; end
+  initial forever begin wait (group_running == 8);  invariant_tests(group_test, group_found);   group_running = -1; end
+  initial forever begin wait (group_running == 9);  counter_tests(group_test, group_found);     group_running = -1; end
+  initial forever begin wait (group_running == 10); prefetch_tests(group_test, group_found);    group_running = -1; end
 `endif
 `endif
 
@@ -1353,17 +1379,7 @@ module fic_top_tb;
         found = 1'b0;
 `ifndef FIC_NETLIST
 `ifndef FIC_TOP_STANDIN
-        trace_tests(name, found);
-        trace2_tests(name, found);
-        buffer_tests(name, found);
-        retire_tests(name, found);
-        link_fault_tests(name, found);
-        reset_tests(name, found);
-        link_phase_tests(name, found);
-        rate_tests(name, found);
-        invariant_tests(name, found);
-        counter_tests(name, found);
-        prefetch_tests(name, found);
+        for (int group = 0; group < 11; group++) run_group(group, name, found);
 `endif
 `endif
         if (!found) fail("no such test");
