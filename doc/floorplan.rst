@@ -7,19 +7,19 @@ the top edge, and the SRAM sits on the bottom and lower right. The core lies
 between them. Only the pins are constrained. nextpnr places every fabric cell
 and block RAM itself, and the units settle next to the pins they use.
 
-This document describes the seed-1 placement of release 2.0 (commit
-5432c49), produced by ``make pnr-seeds`` within ``make full``. Every clock
-met its target on that run:
+This document describes the seed-1 placement of release 2.1 (commit
+4d8909f), produced by ``make pnr-seeds`` within ``make full`` from a clean
+clone. Every clock met its target on that run:
 
 =================  ===========  ==============
 Clock              Target MHz   Achieved MHz
 =================  ===========  ==============
-core_clk           50.00        64.00
-sram_clock         150.01       198.10
-link_a.link_clk    150.01       183.92
-link_b.link_clk    150.01       183.45
-ethernet_clk       125.00       155.79
-host_clk           60.00        119.75
+core_clk           50.00        60.65
+sram_clock         150.01       202.68
+link_a.link_clk    150.01       196.93
+link_b.link_clk    150.01       171.64
+ethernet_clk       125.00       163.77
+host_clk           60.00        107.34
 =================  ===========  ==============
 
 The placement picture ``runs/placement-release.png`` shows this placement,
@@ -73,6 +73,9 @@ RAM) by hierarchical name. Because a few cells of any unit are pulled far
 out by their I/O or by a register read, the table gives the box that holds
 the middle 90 percent in each direction, and the mean position. The figures
 come from ``python3 scripts/placement_regions.py build/pnr/seed-1/routed.json``.
+Some block RAMs, the frame FIFOs of the egress bridges among them, are
+PDPW16KD in the RTL. nextpnr places each PDPW16KD on an ordinary block RAM
+site and writes it out as a DP16KD, so the block RAM column counts them all.
 
 .. list-table::
    :header-rows: 1
@@ -85,99 +88,99 @@ come from ``python3 scripts/placement_regions.py build/pnr/seed-1/routed.json``.
      - Block RAMs
      - Block RAM rows
    * - Egress bridges and MACs
-     - 11,284
-     - X17-108, Y5-47
-     - (59, 23)
+     - 10,097
+     - X20-106, Y4-40
+     - (58, 22)
      - 32
-     - Y22 (22), Y46 (10)
+     - Y22 (24), Y46 (7), Y70 (1)
    * - Host bridge
-     - 308
-     - X75-88, Y2-29
-     - (80, 15)
+     - 369
+     - X77-103, Y2-73
+     - (83, 29)
      -
      -
    * - Shell registers
-     - 2,032
-     - X80-94, Y15-30
-     - (87, 22)
+     - 2,116
+     - X84-99, Y21-38
+     - (90, 30)
      -
      -
    * - Reset control
-     - 224
-     - X67-85, Y9-30
-     - (75, 15)
+     - 127
+     - X70-85, Y8-51
+     - (76, 17)
      -
      -
    * - Link A
-     - 4,436
-     - X3-94, Y17-49
-     - (34, 33)
+     - 4,459
+     - X4-90, Y19-42
+     - (37, 30)
      - 4
-     - Y22 (1), Y46 (3)
+     - Y22
    * - Link B
-     - 4,337
-     - X66-122, Y13-40
-     - (96, 28)
+     - 4,336
+     - X81-123, Y17-43
+     - (103, 28)
      - 4
-     - Y22 (3), Y46 (1)
+     - Y22 (2), Y46 (1), Y70 (1)
    * - Trace
-     - 5,578
-     - X36-104, Y14-72
-     - (67, 42)
+     - 5,284
+     - X37-106, Y9-73
+     - (66, 38)
      - 8
      - Y70
    * - Egress scheduler
-     - 12,526
-     - X24-76, Y15-72
-     - (47, 51)
+     - 12,608
+     - X22-70, Y11-72
+     - (45, 49)
      - 21
-     - Y46 (6), Y70 (15)
+     - Y46 (3), Y70 (18)
    * - Cell buffer
-     - 5,094
-     - X33-90, Y33-78
-     - (54, 52)
+     - 5,354
+     - X47-94, Y30-79
+     - (62, 51)
      - 69
-     - Y22 (26), Y46 (26), Y70 (14), Y82 (3)
+     - Y22 (22), Y46 (34), Y70 (10), Y82 (3)
    * - Core registers
-     - 4,211
-     - X81-110, Y38-73
-     - (97, 52)
+     - 4,318
+     - X80-106, Y42-66
+     - (93, 54)
      -
      -
    * - Other core logic (drop counters, glue)
-     - 1,798
-     - X62-88, Y38-72
-     - (78, 49)
+     - 1,894
+     - X59-84, Y43-73
+     - (73, 53)
      - 1
      - Y46
    * - Link supervisor
      - 62
-     - X93-105, Y57-72
-     - (99, 68)
+     - X89-106, Y57-72
+     - (101, 67)
      -
      -
    * - Context lookup and tier 1
-     - 4,426
-     - X50-102, Y75-92
-     - (70, 83)
+     - 5,201
+     - X49-104, Y76-92
+     - (73, 84)
      - 15
      - Y82
    * - Lookahead and retire queues
-     - 1,145
-     - X45-69, Y72-92
-     - (54, 80)
+     - 1,141
+     - X42-70, Y72-92
+     - (53, 80)
      -
      -
    * - Tier-2 queue and fill table
-     - 2,418
-     - X77-106, Y76-89
-     - (93, 82)
+     - 1,659
+     - X79-107, Y73-88
+     - (92, 81)
      -
      -
    * - SRAM wrapper
      - 787
-     - X85-119, Y32-91
-     - (100, 75)
+     - X85-119, Y28-91
+     - (99, 73)
      -
      -
 
@@ -185,18 +188,20 @@ A further 1,265 logic cells carry no unit name, because nextpnr names the
 carry and buffer cells that it adds itself.
 
 The egress bridges and MACs form a band under the top edge, where their
-RGMII pins are, and 22 of their 32 frame FIFOs sit in the first block RAM
-row, close to the MACs, with the other 10 in the second. The links take the upper left and upper right, each
-beside its own bank, with their FIFOs in the first two block RAM rows. The
-trace ring lies below the middle of the bridge band. The context lookup
-fills the bottom of the die with its 15 tag and data RAMs in row Y82, and
-the tier-2 queue lies at its right end, between it and the SRAM wrapper in
-the lower right corner. The egress scheduler and the cell buffer fill the
-middle of the die, with the core registers to their right.
+RGMII pins are. Of the 32 block RAMs of their frame FIFOs, 24 sit in the
+first block RAM row, close to the MACs, 7 in the second and 1 in the third.
+The links take the upper left and upper right, each beside its own bank.
+Link A has all four FIFO RAMs in the first row, and link B has two in the
+first row and one each in the second and third. The trace ring lies below
+the middle of the bridge band. The context lookup fills the bottom of the
+die with its 15 tag and data RAMs in row Y82, and the tier-2 queue lies at
+its right end, between it and the SRAM wrapper in the lower right corner.
+The egress scheduler and the cell buffer fill the middle of the die, with
+the core registers to their right.
 
 The cell array is the one memory that cannot be kept local. The cell
 buffer's 69 block RAMs, 64 of them the cell array, take sites in all four
-rows from X4 to X120 (26 in Y22, 26 in Y46, 14 in Y70 and 3 in Y82). Each
+rows from X4 to X120 (22 in Y22, 34 in Y46, 10 in Y70 and 3 in Y82). Each
 array RAM holds 9 bits of the 576-bit row, and the write enable and both
 addresses fan out from the cell buffer to all 64, so these nets span most of
 the die.
@@ -286,5 +291,5 @@ I/O banks
 
 The SRAM is split over three banks because the bottom edge of this package
 has only bank 4 for user pins. Its wrapper logic therefore stretches from the
-bottom edge up to bank 2 (Y32 to Y91 in the table above). The four pins in
+bottom edge up to bank 2 (Y28 to Y91 in the table above). The four pins in
 bank 2 carry the enables that change least often.
