@@ -47,7 +47,7 @@ is reported as an expected failure, and CI fails if it passes.
 | `make resources` | Synthesis with the unit boundaries kept, and the resource table per unit (`doc/resources_table.rst`) |
 | `make bitstream` | ecppack of the committed seed |
 | `make netlist-smoke` | Top-level smoke set on the synthesized netlist (outside CI, part of `make full`) |
-| `make rates` | Full-length rate runs and the long cycle match (outside CI, about 30 minutes side by side) |
+| `make rates` | Full-length rate runs and the long cycle match (outside CI, about 80 minutes side by side in `make full`) |
 | `make plants` | Every planted fault of the top-level checks, each of which must be caught (outside CI) |
 | `make model` | Murphi models with rumur (outside CI) |
 | `make formal-full-set` | Bounded formal search of the context unit for the full-set stall, with its simple covers and a planted fault (outside CI, part of `make full`, about 30 minutes) |
@@ -62,82 +62,94 @@ is redone when the content of its inputs changes, not their dates.
 
 ## Status
 
-### Since release 2.0
+### Release 2.1
 
-Main carries the design work of the next release on top of release 2.0. The
-figures below come from runs of the commits named, not yet from a `make full`
-of one commit, so the release 2.0 figures below stay the reference
-until the next release run.
+Release 2.1 adds no feature. It bounds each port's Ethernet-reset report runs
+by construction (`egress_flush_hold`), accounts for every cell of every kind
+of link reset (specification, Cell accounting), replaces the FPGA side of the
+interface budgets with the device's own figures, gives the egress bridge's
+frame FIFO its block RAM output register, and brings the top-level build and
+CI back to minutes. Its design, testbenches and flow are those of commit
+4d8909f, and `make full` ran from a clean clone of 4d8909f with an empty
+HOME on this machine (`runs/release-2.1.md`). The figures below marked
+4d8909f come from that run; those marked with an earlier commit come from
+the unit runs named. Later
+commits of the release add only documents: this README, the floorplan and
+the records in `runs/`. Release 2.0 is commit 5432c49 (`runs/release-2.0.md`)
+and release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
+
+The release is not complete. Seed 4 does not route (see Open), so the
+four-seed place and route, the crossing check and the I/O figures stand on
+seeds 1 to 3. The session ended before `make full` finished `make plants`,
+the four-state run, the netlist smoke set, the formal and directed-random
+full-set searches and line coverage, so these have no release 2.1 figure;
+their last figures are in `runs/release-2.0.md` and `runs/search-full-set.md`.
+
+### Met (release 2.1)
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 6689de6, `make test-top-full`, `runs/egress-report-runs.md` |
-| Every cell of a link reset accounted for | The identity of the specification's Cell accounting held at every quiet point of every run that touches a link. `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) met every cell phase and passed, with 61 and 54, and 73 and 66 quiet points on links A and B (46 with the clock stopped); `smoke_link_phases` runs in CI | 870208c, `tb/top/README.md` |
-| Top-level directed tests | `make test-top-full` of 6689de6: 78 passed, 2 failed, 3 listed misses; the two failures were `link_shared_context` (an accounting point taken while the test froze link A's FIFO count, fixed in the testbench by 10d01c7) and `link_phases_command` passing while still listed. The three link runs (`link_words`, `link_phases_resets`, `link_phases_stops`) rerun on 870208c: 6 passed, 0 failed. The whole set has not been run in one go on one commit since release 2.0 | 6689de6, 870208c |
-| CI | `.ci/run` from a clean clone of 870208c with an empty HOME: 34 passed, 0 failed, in about 34 minutes on a machine running place and route and simulations beside it; not timed on an idle machine | 870208c |
-| Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 93d8e98, `runs/prefetch-eviction.md` |
+| CI | 34 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with link resets at several cell phases, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, the I/O figure script on its cases, and 11 planted bugs (one listed as equivalent), in 1,116 s as the first step of `make full` from a clean clone | 4d8909f, `make full` |
+| Top-level directed tests | `make test-top-full`: 82 passed, 0 failed, 1 listed miss (`full_set_pins`), in 38 runs side by side with the invariant, boundary, counter identity and cell-accounting checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 4d8909f, `make full` |
+| Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 4d8909f, `make test-top-full`, `runs/egress-report-runs.md` |
+| Every cell of a link reset accounted for | The identity of the specification's Cell accounting holds at every quiet point of every run that touches a link; `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) meet every cell phase; no link clock edge within 10 ns of any write-off (`link_write_off`) | 4d8909f, `make test-top-full`, `tb/top/README.md` |
+| Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 4d8909f, `make test-top-full`, `runs/prefetch-eviction.md` |
+| Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets | 4d8909f, `runs/release-2.1.md` |
+| Resources | 35,514 LUT4, 24,225 flip-flops, 154 block RAMs (106 DP16KD, 48 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 4d8909f, `make synth`, `make resources` |
+| Timing, every clock, no allow-fail | Met on seeds 1 to 3; seed 1: core 60.65, SRAM 202.68, link A 196.93, link B 171.64, Ethernet 163.77, host 107.34 MHz; worst setup slack 0.677 ns (link A, seed 3). Seed 4 does not route (Open) | 4d8909f, `runs/flow-pnr-seeds.md` |
+| Hold, every clock | No negative hold slack on seeds 1 to 3 over 64,038 endpoints per seed; worst 0.317 ns (Ethernet on seed 1, core on seed 2), 0.394 ns or more elsewhere | 4d8909f, `runs/flow-pnr-seeds.md` |
+| Clock and reset crossings on routed delays | 63 of 63 crossing groups within bounds on each of seeds 1 to 3; the write-off of each link reaches 182 link-clock data pins, reported against the boundary check that holds its clock stopped | 4d8909f, `runs/release-2.1.md` |
+| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF (11 interfaces) on seeds 1 to 3, equal to those of the budgets; every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | 4d8909f, `runs/io-budget.md` |
+| Host pins in I/O-cell registers | 14 of 14 on the packed design and on the routed design of seed 1 | 4d8909f, `make check-host-io-routed` |
+| Bitstream | `make bitstream` packs seed 1, 1,267,476 bytes (not committed) | 4d8909f |
+| Context-tier protocol | Both Murphi models pass at the colliding size; each of six broken variants fails (10 passed, 0 failed) | 4d8909f, `make model` |
 | Egress bridge and MAC alone | 188.5, 212.6, 199.6 and 200.2 MHz on seeds 1 to 4 against the 167 MHz aim, with the frame FIFO in block RAM with its output register | cce9efd, `runs/ooc-mac.md` |
-| Whole design with the flush hold and link reset accounting | Every clock met on seeds 1 to 3 (seed 1: core 60.65, Ethernet 163.77, host 107.34, link A 196.93, link B 171.64, SRAM 202.68 MHz), no negative hold slack, worst 0.317 ns; seed 4 stopped unrouted; crossings fail, see the open list | 6689de6, `runs/pnr-seeds-6689de6.md` |
-| Whole design with the registered frame FIFOs | Every clock met on all four seeds, Ethernet 156.4 to 175.9 MHz, no negative hold slack, 61 of 61 crossings on each seed | 7c2aff4, `runs/pnr-seeds-7c2aff4.md` |
-| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF of every seed by `make io-budget` (11 interfaces, 4 seeds); every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | cca0678, `runs/io-budget.md` |
-| Full-set stall, third attempt | `make search-full-set`: 1.5 million trials and 480 M clocks of the full-size context unit with no stall, near misses counted, the planted soft-pin fault stalling | a7fcb51, `runs/search-full-set.md` |
-| Planted bugs in CI | 11 rows, 6 of them newly drawn over the trace unit, the drop counters and egress; 10 caught and one equivalent fault listed in `tests/planted_bugs_missed.txt`. `make test-trace` is the new unit check of the two triggers | de1d1ec, `make planted-bugs` |
+| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits | `runs/ooc-*.md` |
+| Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled; 14 clock sources, none in fabric | 4d8909f, `make synth-checks` |
+| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); TIMEOUT 0 reads back 1 | 4d8909f, `make test-top-full` |
+| R11, reset to first accepted cell | 1.311 ms | 4d8909f, `make test-top` |
+| SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together; 16.51 ns of margin at a write, idle slot and read, 0.12 ns at a read then write, with the derived figures | cca0678, `runs/io-budget.md` |
+| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each; one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 209 to 14,481 settled points per run | 4d8909f, `runs/release-2.1.md` |
+| Planted faults of the top-level checks | The groups of `make plants` that ended in the release run were all caught (buffer and quota 11, invariants 10, link faults 11, per-priority counters 9, cell accounting 1); the run did not finish, so the other groups have no release figure (77 of 77 at release 2.0) | 4d8909f, `runs/release-2.1.md` |
 
-### Release 2.0
-
-Release 2.0 adds the second trace trigger with its sequence mode and the 72
-per-priority drop counters, and fixes the first release's open faults: every
-reset that crosses into another clock now acts there on that clock's own
-edge, the MAC's frame-count compare is pipelined, a timeout of 0 becomes 1,
-egress pops each bridge's reports in the bridge's order, and its quota-drop
-and release queues are bounded. Its design, testbenches and flow are those
-of commit 5432c49, and `make full` rebuilt every figure below from a clean clone
-of 5432c49 on this machine (`runs/release-2.0.md`). Later commits of the release
-add only documents: this README, the floorplan, the resource table and the
-records in `runs/`. Release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
-
-### Met (release 2.0)
-
-| Item | Figure | Commit, record |
-|---|---|---|
-| CI | 32 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with a link reset, a core reset, the per-priority counters and the second trigger, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, and 4 planted bugs, in 624 s as the first step of `make full` from a clean clone | 5432c49, `make full` |
-| Top-level directed tests | `make test-top-full`: 76 passed, 0 failed, 1 listed miss (`full_set_pins`), in 34 runs side by side with the invariant, boundary and counter identity checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 5432c49, `make full` |
-| Second trace trigger (D1, D5) | Trigger 1 alone, both triggers, sequence mode, POST 0 and 2,047, mode writes and clears while armed, matches during a clear sweep and with capture off, a firing record lost to a full queue and triggers on loss markers, every ring row and `TRACE_STATUS` against the reference model | 5432c49, `tb/top/tests/trace2.svh` |
-| Per-priority drop counters (D2 to D4) | All 9 reasons at two or more priorities exact; the identity of each reason's eight counters with its per-reason counter held at every quiet point of every run; the drop burst with every reply within 8 clocks (longest 5); the report order at an Ethernet reset with every FRAME_SENT and egress DROP record exact; a write during a burst and the clear sweep as specified | 5432c49, `tb/top/tests/counters.svh` |
-| Planted faults of the top-level checks | `make plants`: 77 of 77 caught (trace 18, buffer and quota 11, domain boundaries 11, invariants 10, link faults 10, timeout and ECC 9, per-priority counters 8), each by the check it names | 5432c49, `make full` |
-| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each (frames of 2 to 6 and of 10 to 28 cells); one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 209 to 14,481 settled points per run | 5432c49, `runs/release-2.0.md` |
-| Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets, the counter RAM among the traced macros | 5432c49, `runs/release-2.0.md` |
-| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); the bound is 9.654 ms with five clocks per retire; TIMEOUT 0 reads back 1 (`timeout_zero`) | 5432c49, `make test-top-full` |
-| R11, reset to first accepted cell | 1.311 ms | 5432c49, `make test-top` |
-| Resources | 35,386 LUT4, 25,207 flip-flops, 154 block RAMs (138 DP16KD, 16 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 5432c49, `make synth`, `make resources` |
-| Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled, the counter RAM among them; 14 clock sources, none in fabric | 5432c49, `make synth-checks` |
-| Timing, every clock, no allow-fail | Met on all four seeds; seed 1: core 64.0, SRAM 198.1, link A 183.9, link B 183.5, Ethernet 155.8, host 119.8 MHz; worst setup slack 0.402 ns (link A, seed 3) | 5432c49, `runs/flow-pnr-seeds.md` |
-| Hold, every clock | No negative hold slack on any seed over 64,824 endpoints per seed; worst 0.317 ns (core, seed 4), 0.394 ns or more on every other clock and seed | 5432c49, `runs/flow-pnr-seeds.md` |
-| Clock and reset crossings on routed delays | 61 of 61 crossing groups within bounds on each of the four seeds, 12 of them reset crossings; smallest margin 1.39 ns | 5432c49, `runs/release-2.0.md` |
-| Host pins in I/O-cell registers | 14 of 14 on the packed design (`make pack`, with four planted faults) and on the routed design of seed 1 | 5432c49, `runs/host-io.md` |
-| Bitstream | `make bitstream` packs seed 1 (not committed) | 5432c49 |
-| SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together, 16.66 ns of margin at a write followed by a read, at the assumed figures | ded261e, `runs/sram-dq-turnaround.md` |
-| Smoke test on the synthesized netlist | 11 passed, 0 failed (9 smoke tests and 2 reset tests), and the planted netlist fault caught | 5432c49, `runs/release-2.0.md` |
-| Line coverage by the top-level testbench | 99.1 percent (2,891 of 2,917 RTL lines); the 26 missed lines grouped by cause in `runs/release-2.0.md` | 5432c49, `runs/release-2.0.md` |
-| Four-state run after reset | No unknown output from 2 us to 1.33 ms in Icarus on the netlist with every RAM unknown; equal outputs from two random start seeds in Verilator; the planted reset fault caught by both (25 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
-| Context-tier protocol | Both Murphi models pass at the colliding size; the message model sends each tier-2 fill before its spill and keeps the read-after-write rule; each of six broken variants fails (10 passed, 0 failed) | 5432c49, `runs/release-2.0.md` |
-| Full-set stall, formal search | No stall within 34 clocks with every context in one set and within 28 clocks in set 0 with any context; the simple covers reached and the planted soft-pin fault stalls at step 23 (9 passed, 0 failed); the unbounded proof is undecided, so the item stays open | 5432c49, `runs/release-2.0.md` |
-| Full-set stall, directed-random search | No stall in 1.5 million trials (480 M clocks) on three seeds, which reach 758 misses with three ways held, 129 of them with both prefetch fills in flight; the planted soft-pin fault stalls in trial 1 | `runs/search-full-set.md` |
-| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; egress bridge and MAC 188.5 to 212.6 (167) at cce9efd | `runs/ooc-*.md` |
+The figures of release 2.0 are in `runs/release-2.0.md`.
 
 ### Open
 
 These are known issues. Each stays listed until it is fixed.
 
-- The crossing check fails on the routed design of the link reset
-  accounting (commit 6689de6, seeds 1 to 3): 61 groups within bounds and 11
-  failures on each seed. Synthesis merges the write-off pulse into the reset
-  logic of the decoder and FIFO registers, so its list entry matches no net
-  and its paths show as unlisted, and two paths from link-domain logic into
-  the meta register of the FIFO's write-count synchronizer are unlisted with
-  their cause not yet traced (`runs/pnr-seeds-6689de6.md`). Seed 4 of that
-  commit was stopped unrouted after 83 minutes in the router, so neither
-  `make io-budget` nor the four-seed report ran on it.
+- Seed 4 of the release netlist does not route. Its router stalls with
+  about 36,600 arcs left (router1, stopped by the flow after 90 minutes in
+  the release run, and after 83 minutes on 6689de6 with the same netlist),
+  and router2 stalls at about 500 overused wires. A routing-demand estimate
+  puts the hot spot at the central block RAM row (Y22), where the egress
+  bridges' frame FIFOs, the cell buffer RAMs and the trace unit meet, 21
+  percent above the busiest region of seed 1 (`runs/pnr-seed4-routing.md`).
+  No placement constraint has been tried. The release's place and route,
+  crossing check and I/O figures therefore stand on seeds 1 to 3, and
+  `make io-budget` fails in `make full` on the missing seed.
+- The link write-off resets receiver registers whose outputs feed 182
+  link-clock data pins per receiver untimed, so it is safe only while the
+  link clock is stopped. The boundary check `link_write_off` asserts that
+  no link clock edge comes within 10 ns of a write-off in every top-level
+  run, and the crossing check reports these pins instead of failing them
+  (`stopped` in `scripts/crossings.txt`). On the board this is a
+  requirement on the link: a forwarded clock that stops must stay stopped
+  for 210 ns after its last edge (`doc/clocks_resets.rst`). A clock that
+  returns sooner can corrupt a Gray count such as `CRC_DROPS`. Synthesis
+  merges the copy of the direct-set flop that takes the write-off's edge
+  (`held_stopped`) with the flop itself, against the RTL comment's intent;
+  this changes no function.
+- `make full` of the release did not finish: plants, four-state run,
+  netlist smoke set, formal and directed-random full-set searches and
+  coverage have no release 2.1 figure (`runs/release-2.1.md`). The rate runs
+  keep the links so busy that the cell-accounting identity found only 0 to
+  2 quiet points per link in each.
+- The top-level testbench runs each directed test group in a process of its
+  own, which brought the build from 25 to 8 minutes but simulates about 28
+  percent slower (`runs/ci-speed.md`); the likely cause, the waits that
+  start the group processes, was not tried. CI took 1,116 s of its 20
+  minutes in the release run.
 - The full-set stall on four hard-pinned ways has been exercised only by
   forcing pins in the unit test. The top-level test `full_set_pins` holds four
   contexts of one set open on both links and sends a fifth among them, and no

@@ -45,3 +45,42 @@ and the unit stages in three lanes side by side.
 The 6336750 CI figure is from `.ci/run` in a clean clone with an empty
 HOME, with the full top-level set (8 runs at a time) running on the same
 machine. The 31st stage is the hold report self-test.
+
+## Top-level build after the link-phase tests
+
+CI passed at c1917d2 but took 33.7 min after the stop, and 32 min in a clean
+clone with an empty HOME (34 passed, 0 failed). The top-level testbench build
+took 1,473 s of it, and `lint-top` 828 s in the serial unit lane. Of the
+build, Verilator's front end took about 14 min and gcc about 10 min on the
+one 40 MB file of the test sequence at -O0. A lint run of release 2.0's
+testbench (5432c49) on the same machine took 658 s, so the cost had grown
+with the tests, not come with them.
+
+A lint run with every pass's tree dumped stopped for over 13 min after the
+post-inline DFG pass, in the gate pass. Lint without it (`-fno-gate`) took
+72 s. Without the gate pass the built testbench ran the resets smoke run at
+5.6 us/s against 8.1 us/s, so the build keeps it. The gate pass is slow on
+the one process into which Verilator inlines every test. The directed test
+groups now each run in a process of their own (`run_group` in
+`tb/top/fic_top_tb.sv`), and the test sequence compiles as 19 files, the
+largest 16 MB (the second trigger's tests). Verilator's `no_inline_task`
+was tried first and refused, because the tests use the module's variables.
+
+| | c1917d2 | 4d8909f |
+|---|---|---|
+| Verilator front end, top-level build | about 14 min | 3.5 min |
+| Top-level build | 25 min (CI) | 7.7 min alone, 434 s in CI |
+| `lint-top` | 828 s | 56 s alone |
+| Resets smoke run, the two builds side by side | 482 s CPU | 619 s CPU |
+| CI | 32 min, 34 passed, 0 failed | 1,116 s, 34 passed, 0 failed |
+
+The 4d8909f CI figure is the first stage of `make full` in a clean clone
+with an empty HOME, with two simulations beside it for its first 11 minutes.
+The unit stages now run in two lanes. The split build simulates about 28
+percent slower than the single-process build. The cause was not measured.
+The likely one is the twelve `wait` expressions on `group_running` that
+start and end the group processes: Verilator evaluates each such expression
+at every scheduling step (the same cost as the register tasks' waits in the
+first section), and their trigger functions sit in a file compiled at -O0.
+Waiting on one event instead, as the register tasks do, was not tried
+before the release run.

@@ -6,78 +6,71 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | Seed | Clock | Fmax (MHz) | Target (MHz) | Slack (ns) | Hold slack (ns) | Hold endpoints | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | `$glbnet$core_clk` | 64.00 | 50.00 | 4.374 | 0.394 | 45193 | PASS |
-| 1 | `$glbnet$ethernet_clk` | 155.79 | 125.00 | 1.581 | 0.394 | 10255 | PASS |
-| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 119.75 | 60.00 | 8.315 | 0.396 | 312 | PASS |
-| 1 | `$glbnet$link_a.link_clk` | 183.92 | 150.01 | 1.229 | 0.394 | 3951 | PASS |
-| 1 | `$glbnet$link_b.link_clk` | 183.45 | 150.01 | 1.215 | 0.394 | 3951 | PASS |
-| 1 | `$glbnet$sram_clock` | 198.10 | 150.01 | 1.618 | 0.396 | 1162 | PASS |
+| 1 | `$glbnet$core_clk` | 60.65 | 50.00 | 3.511 | 0.394 | 45341 | PASS |
+| 1 | `$glbnet$ethernet_clk` | 163.77 | 125.00 | 1.894 | 0.317 | 9183 | PASS |
+| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 107.34 | 60.00 | 7.350 | 0.394 | 312 | PASS |
+| 1 | `$glbnet$link_a.link_clk` | 196.93 | 150.01 | 1.588 | 0.394 | 4020 | PASS |
+| 1 | `$glbnet$link_b.link_clk` | 171.64 | 150.01 | 0.840 | 0.394 | 4020 | PASS |
+| 1 | `$glbnet$sram_clock` | 202.68 | 150.01 | 1.732 | 0.394 | 1162 | PASS |
 | 1 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 1 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 2 | `$glbnet$core_clk` | 61.60 | 50.00 | 3.767 | 0.394 | 45193 | PASS |
-| 2 | `$glbnet$ethernet_clk` | 145.82 | 125.00 | 1.142 | 0.394 | 10255 | PASS |
-| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.68 | 60.00 | 6.831 | 0.394 | 312 | PASS |
-| 2 | `$glbnet$link_a.link_clk` | 179.40 | 150.01 | 1.092 | 0.394 | 3951 | PASS |
-| 2 | `$glbnet$link_b.link_clk` | 160.18 | 150.01 | 0.423 | 0.394 | 3951 | PASS |
-| 2 | `$glbnet$sram_clock` | 188.75 | 150.01 | 1.368 | 0.394 | 1162 | PASS |
+| 2 | `$glbnet$core_clk` | 64.37 | 50.00 | 4.466 | 0.317 | 45341 | PASS |
+| 2 | `$glbnet$ethernet_clk` | 153.73 | 125.00 | 1.495 | 0.394 | 9183 | PASS |
+| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 110.08 | 60.00 | 7.582 | 0.396 | 312 | PASS |
+| 2 | `$glbnet$link_a.link_clk` | 181.98 | 150.01 | 1.171 | 0.394 | 4020 | PASS |
+| 2 | `$glbnet$link_b.link_clk` | 176.96 | 150.01 | 1.015 | 0.394 | 4020 | PASS |
+| 2 | `$glbnet$sram_clock` | 196.35 | 150.01 | 1.573 | 0.437 | 1162 | PASS |
 | 2 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 2 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 3 | `$glbnet$core_clk` | 64.77 | 50.00 | 4.561 | 0.394 | 45193 | PASS |
-| 3 | `$glbnet$ethernet_clk` | 134.55 | 125.00 | 0.568 | 0.394 | 10255 | PASS |
-| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.26 | 60.00 | 6.790 | 0.394 | 312 | PASS |
-| 3 | `$glbnet$link_a.link_clk` | 159.64 | 150.01 | 0.402 | 0.394 | 3951 | PASS |
-| 3 | `$glbnet$link_b.link_clk` | 174.09 | 150.01 | 0.922 | 0.396 | 3951 | PASS |
-| 3 | `$glbnet$sram_clock` | 211.42 | 150.01 | 1.936 | 0.398 | 1162 | PASS |
+| 3 | `$glbnet$core_clk` | 62.50 | 50.00 | 4.000 | 0.394 | 45341 | PASS |
+| 3 | `$glbnet$ethernet_clk` | 175.47 | 125.00 | 2.301 | 0.394 | 9183 | PASS |
+| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 99.18 | 60.00 | 6.583 | 0.394 | 312 | PASS |
+| 3 | `$glbnet$link_a.link_clk` | 166.97 | 150.01 | 0.677 | 0.394 | 4020 | PASS |
+| 3 | `$glbnet$link_b.link_clk` | 196.35 | 150.01 | 1.573 | 0.394 | 4020 | PASS |
+| 3 | `$glbnet$sram_clock` | 187.16 | 150.01 | 1.323 | 0.394 | 1162 | PASS |
 | 3 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 3 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 4 | `$glbnet$core_clk` | 63.57 | 50.00 | 4.270 | 0.317 | 45193 | PASS |
-| 4 | `$glbnet$ethernet_clk` | 157.55 | 125.00 | 1.653 | 0.394 | 10255 | PASS |
-| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 116.14 | 60.00 | 8.056 | 0.394 | 312 | PASS |
-| 4 | `$glbnet$link_a.link_clk` | 178.54 | 150.01 | 1.065 | 0.394 | 3951 | PASS |
-| 4 | `$glbnet$link_b.link_clk` | 178.32 | 150.01 | 1.058 | 0.394 | 3951 | PASS |
-| 4 | `$glbnet$sram_clock` | 207.73 | 150.01 | 1.852 | 0.394 | 1162 | PASS |
-| 4 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
-| 4 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
+| 4 | none | | | | | | FAIL: pnr: seed 4 stopped after 90 min, router not converged |
 
 ## Worst paths, seed 1
 
 | From | To | Delay (ns) | Routing (ns) | Steps | Start | End |
 |---|---|---|---|---|---|---|
-| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 15.626 | 12.891 | 29 | `core.u_trace.record_LUT4_Z_8_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_2_D_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_2_C_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_C_LUT4_Z_B_LUT4_A_Z_LUT4_Z_B_LUT4_C_Z_LUT4_D_1_Z_LUT4_Z_282_C_LUT4_Z_C_TRELLIS_FF_Q_1` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_585` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 8.351 | 5.771 | 25 | `host.data_bit[1].data_pad$IOL` | `host.data_bit[7].data_pad$IOL` |
-| <async> | posedge $glbnet$core_clk | 6.438 | 5.971 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.419 | 4.944 | 15 | `egress[1].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_3_C_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_6_B_TRELLIS_FF_Q` | `egress[1].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_3_C_LUT4_D_1_Z_LUT4_D_Z_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_Q` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 5.451 | 4.336 | 11 | `link_b.fabric.decode.beat_index_TRELLIS_FF_Q_1_DI_LUT4_Z_D_TRELLIS_FF_Q_DI_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` | `link_b.fabric.decode.cell_open_TRELLIS_FF_Q` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.437 | 3.962 | 15 | `link_a.fabric.decode.lost_cells_LUT4_D_Z_LUT4_Z_6_D_TRELLIS_FF_Q` | `link_a.fabric.decode.lost_cells_LUT4_D_Z_LUT4_Z_6_D_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 5.048 | 4.373 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram_chip_enable_n$tr_io$IOL` |
-| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.517 | 4.050 | 5 | `reset_n$tr_io` | `resets.host_clock_toggle_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 4.053 | 3.378 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 4.017 | 3.335 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.794 | 2.759 | 9 | `host.request_write_LUT4_C_B_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.299 | 1.904 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_3` |
-| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.148 | 1.653 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[10].data_pad$IOL` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.982 | 1.407 | 5 | `host.request_address_TRELLIS_FF_Q_11` | `host.core_state_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.713 | 0.851 | 5 | `egress_pll.locked_LUT4_D_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.379 | 0.984 | 3 | `link_b.fabric.decode.cell_open_TRELLIS_FF_Q` | `link_b.fabric.cell_open_sync.meta_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.370 | 0.975 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_18` | `sram.sequencer.response_data_TRELLIS_FF_Q_88` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 1.353 | 0.671 | 3 | `link_a.fabric.count_stopped_TRELLIS_FF_Q` | `link_a.fabric.count_reset_sync.async_in_TRELLIS_FF_Q` |
-| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.238 | 0.738 | 3 | `sram.io.data_bit[34].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_33` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.200 | 0.805 | 3 | `egress[4].bridge.bridge.sent_frames_gray_TRELLIS_FF_Q_6` | `egress[4].bridge.bridge.sent_frames_meta_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.162 | 0.480 | 3 | `link_b.fabric.count_stopped_TRELLIS_FF_Q` | `link_b.fabric.link_core_reset.hold_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.489 | 13.754 | 29 | `core.u_trace.record_LUT4_Z_20_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_D_1_Z_LUT4_Z_185_C_LUT4_Z_C_TRELLIS_FF_Q` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_582` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 9.316 | 6.836 | 25 | `host.data_bit[1].data_pad$IOL` | `host.reply_count_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1` |
+| <async> | posedge $glbnet$core_clk | 6.700 | 6.233 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.106 | 4.991 | 11 | `resets.ethernet_hold_sync.meta_TRELLIS_FF_DI` | `egress[2].bridge.bridge.tx_enable_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE_1_Q_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 5.826 | 4.891 | 9 | `link_b.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B0_S1_TRELLIS_FF_DI_Q_LUT4_D_C_LUT4_C_D_LUT4_B_Z_LUT4_Z_26_B_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_TRELLIS_FF_Q` | `link_b.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B0_S1_TRELLIS_FF_DI_Q_LUT4_D_C_LUT4_C_D_LUT4_B_Z_LUT4_Z_26_B_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_TRELLIS_FF_Q` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.078 | 3.603 | 15 | `link_a.fabric.decode.lost_cells_LUT4_A_D_TRELLIS_FF_Q_1` | `link_a.fabric.decode.lost_cells_CCU2C_B1_S1_LUT4_Z_D_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.934 | 4.179 | 7 | `sram.sequencer.launch_word_TRELLIS_FF_Q` | `sram.sequencer.error_count_TRELLIS_FF_Q_5` |
+| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.874 | 4.407 | 5 | `reset_n$tr_io` | `resets.host_clock_toggle_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.013 | 2.978 | 9 | `host.txe_register_Q_LUT4_C_Z_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 3.919 | 3.237 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.199 | 2.524 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.857 | 1.995 | 5 | `link_a.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_a.fabric.decode.lost_next_TRELLIS_FF_DI` |
+| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.127 | 1.632 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[31].data_pad$IOL` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.111 | 1.716 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_1` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.864 | 1.002 | 5 | `link_b.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_b.fabric.fifo.commit_late_TRELLIS_FF_Q` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.722 | 1.147 | 5 | `host.request_address_TRELLIS_FF_Q_2` | `host.core_state_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.638 | 0.776 | 5 | `egress_pll.locked_LUT4_C_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.430 | 1.035 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_54` | `sram.sequencer.response_data_TRELLIS_FF_Q_54` |
+| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.375 | 0.875 | 3 | `sram.io.data_bit[16].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_15` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.357 | 0.962 | 3 | `link_b.fabric.decode.crc_drops_gray_TRELLIS_FF_Q_9` | `link_b.fabric.counter_sync.meta_TRELLIS_FF_Q_56` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.200 | 0.805 | 3 | `egress[3].bridge.bridge.read_pointer_gray_TRELLIS_FF_Q_2` | `egress[3].bridge.bridge.read_pointer_meta_TRELLIS_FF_Q` |
 
 ## Worst hold paths, seed 1
 
 | Clock | Source | Sink | Arrival (ns) | Requirement (ns) | Slack (ns) | Edges |
 |---|---|---|---|---|---|---|
-| `$glbnet$core_clk` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_190/Q` | `core.u_cellbuf.u_intake.gathered_TRELLIS_FF_Q_318/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$ethernet_clk` | `resets.ethernet_reset.chain_TRELLIS_FF_Q/Q` | `egress[0].bridge.bridge.ethernet_rst_n_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.reply_toggle_sync_TRELLIS_FF_Q/Q` | `host.reply_toggle_sync_TRELLIS_FF_DI/M` | 0.842 | 0.446 | 0.396 | posedge to posedge |
-| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_107/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_103/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_58/Q` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_15_DI_LUT4_Z_2_C_LUT4_Z_C_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q_20/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_29/M` | 0.742 | 0.346 | 0.396 | posedge to posedge |
+| `$glbnet$core_clk` | `link_a.fabric.fifo.issue_beat_TRELLIS_FF_Q/Q` | `core.u_cellbuf.u_intake.beat_taken_LUT4_D_C_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$ethernet_clk` | `egress[2].bridge.bridge.read_pointer_TRELLIS_FF_Q_7/Q` | `egress[2].bridge.bridge.frame_fifo.g_column[0].ram/ADB12` | 0.553 | 0.236 | 0.317 | posedge to posedge |
+| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_2/Q` | `host.request_data_TRELLIS_FF_Q_3/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
+| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_97/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_103/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_24/Q` | `link_b.fabric.align.history_TRELLIS_FF_Q_23/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
 
-- 64824 endpoints checked against launches of their own clock, 0 with negative slack
+- 64038 endpoints checked against launches of their own clock, 0 with negative slack
 - 37 endpoint paths launch on the other edge of their clock and get half a period
-- 943 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
+- 959 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
 - 316 distributed RAM outputs launch 0.706 ns after their write clock, from the Trellis timing database, because the SDF gives no write-to-read delay
 - pad inputs and outputs are not analysed here; the I/O budgets cover them

@@ -49,3 +49,9 @@ unlisted. Two paths from link-domain logic into the meta register of the
 FIFO's write-count synchronizer are also unlisted; their cause has not been
 traced. These stay open until the crossing list and, where needed, the RTL
 are corrected and the check passes on every seed.
+
+The list now matches both registers by their source files, and the write-off
+entry names the testbench check that holds the link clock stopped
+(`stopped link_write_off`). On these same routed seeds the check then gives
+63 passed, 0 failed, as it does on the release run of 4d8909f
+(`runs/release-2.1.md`).

@@ -239,7 +239,7 @@ Each reset test makes an access as soon as the reset ends: a register read, or t
 
 ## Boundary checks
 
-`fic_boundary_checks.sv` watches every domain boundary port from inside the design. A check fails the running test when its port takes a transfer while the logic behind it is in reset. The first three failures of each check are printed as `ERROR boundary <check>: ...`, and the totals are printed when the simulation ends.
+`fic_boundary_checks.sv` watches every domain boundary port from inside the design. A check fails the running test when its port takes a transfer while the logic behind it is in reset, or, for the link write-off, when the link clock runs while the write-off acts. The first three failures of each check are printed as `ERROR boundary <check>: ...`, and the totals are printed when the simulation ends.
 
 | Check | Sampled on | Fails when |
 |---|---|---|
@@ -250,6 +250,7 @@ Each reset test makes an access as soon as the reset ends: a register read, or t
 | `mac_0` to `mac_7` | both TXC edges | `TX_CTL` is not low once the MAC has been in reset at an Ethernet clock edge |
 | `host_fifo` | host clock | `RD#`, `WR#` or `OE#` is low, or the data bus is driven, while the host domain is in reset |
 | `register_bus_core`, `register_bus_shell` | core clock | a register request while the core, or the shell registers, are in reset |
+| `link_write_off_a`, `link_write_off_b` | link clock | a link clock edge comes while the link's write-off is high or within 10 ns of its end; the number of write-offs is printed at the end |
 
 Each check is shown to fire by a planted fault, selected with `+plant_boundary=<check>` and off by default. `make test-boundary-plants` runs every plant in its own simulation, three at a time, and passes only if each run fails with the message of its own check. Port 0 stands for the eight ports.
 
@@ -263,6 +264,7 @@ Each check is shown to fire by a planted fault, selected with `+plant_boundary=<
 | `mac_0` | raises port 0's transmit enable for 4 Ethernet clocks in the power-up reset |
 | `host_fifo` | pulls `RD#` low for 2 host clocks in the power-up reset |
 | `register_bus_core`, `register_bus_shell` | presents a register request for one clock in the power-up core or shell reset |
+| `link_write_off_a` | raises link A's write-off for one core clock while its clock runs, after the first beat of a cell |
 
 The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make test-top-linkfault-plants` requires each to fail its test with the message of the check it was planted for:
 
