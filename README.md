@@ -80,7 +80,7 @@ and release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
 
 The release is not complete. Seed 4 does not route (see Open), so the
 four-seed place and route, the crossing check and the I/O figures stand on
-seeds 1 to 3. The session ended before `make full` finished `make plants`,
+seeds 1 to 3. `make full` was stopped before it finished `make plants`,
 the four-state run, the netlist smoke set, the formal and directed-random
 full-set searches and line coverage, so these have no release 2.1 figure;
 their last figures are in `runs/release-2.0.md` and `runs/search-full-set.md`.

@@ -3,8 +3,8 @@
 Release 2.1 is the design, testbenches and flow of commit 4d8909f. `make
 full` ran from a clean clone of 4d8909f, with an empty HOME and only
 `/usr/local/bin:/usr/bin:/bin` on the path, on this machine (15 cores),
-starting with `scripts/install_tools.sh full`. The session ended
-before the run did, so the targets below marked "not finished" have no
+starting with `scripts/install_tools.sh full`. The run was stopped
+before it ended, so the targets below marked "not finished" have no
 release figure. The later commits of the release add only documents: the
 README, the floorplan, the regenerated seed report and resource table (both
 from this run), and the records in `runs/`.
@@ -80,4 +80,4 @@ pnr_report: seed 4 FAIL pnr: seed 4 stopped after 90 min, router not converged
 ## Not checked
 
 The bitstream was packed but never loaded into a device. The rates, coverage,
-cycle match and plants ran on testbench seed 1 only. The release run did not finish `make plants`, `make fourstate`, `make netlist-smoke`, `make formal-full-set`, `make search-full-set` or `make coverage` before the session ended, so none of them has a release 2.1 figure; their last figures are those of release 2.0 (`runs/release-2.0.md`) and, for the search, of a7fcb51 (`runs/search-full-set.md`). In the rate runs the links are rarely quiet, so the cell-accounting identity was checked at only 0 to 2 quiet points per link.
+cycle match and plants ran on testbench seed 1 only. The release run did not finish `make plants`, `make fourstate`, `make netlist-smoke`, `make formal-full-set`, `make search-full-set` or `make coverage` before it was stopped, so none of them has a release 2.1 figure; their last figures are those of release 2.0 (`runs/release-2.0.md`) and, for the search, of a7fcb51 (`runs/search-full-set.md`). In the rate runs the links are rarely quiet, so the cell-accounting identity was checked at only 0 to 2 quiet points per link.
