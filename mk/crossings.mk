@@ -34,7 +34,7 @@ pnr-crossings:
 	@test -f $(BUILD)/flow/fic_top.json || { echo "pnr-crossings: run make synth first"; exit 1; }
 	@mkdir -p $(CROSSINGS_BUILD)/seed-$(CROSSINGS_SEED)
 	nextpnr-ecp5 $(CROSSINGS_DEVICE) --json $(BUILD)/flow/fic_top.json --lpf constraints/fic_top.lpf \
-	  --placer static --seed $(CROSSINGS_SEED) --timing-allow-fail \
+	  --placer static --pre-place constraints/bram_floorplan.py --seed $(CROSSINGS_SEED) --timing-allow-fail \
 	  --write $(CROSSINGS_BUILD)/seed-$(CROSSINGS_SEED)/routed.json \
 	  --sdf $(CROSSINGS_BUILD)/seed-$(CROSSINGS_SEED)/routed.sdf \
 	  --report $(CROSSINGS_BUILD)/seed-$(CROSSINGS_SEED)/report.json \

@@ -6,6 +6,8 @@ export PYTHONDONTWRITEBYTECODE := 1
 FLOW_BUILD := $(BUILD)/flow
 PNR_BUILD  := $(BUILD)/pnr
 LPF        := constraints/fic_top.lpf
+# Block RAM sites of the I/O-side FIFOs, applied before placement
+FLOORPLAN  := constraints/bram_floorplan.py
 IODB       := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 CELL_TIMING := /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json
 
@@ -99,7 +101,7 @@ pack: $(FLOW_BUILD)/pack.log
 .PRECIOUS: $(PNR_BUILD)/seed-%/pnr.stamp $(PNR_BUILD)/seed-%/fic_top.config
 
 $(PNR_BUILD)/seed-%/pnr.stamp: $(FLOW_BUILD)/fic_top.json flow-force
-	$(call content_stamp,$(FLOW_BUILD)/fic_top.json $(LPF),"$(NEXTPNR_VERSION)" "$(NEXTPNR_DEVICE)" static seed-$*)
+	$(call content_stamp,$(FLOW_BUILD)/fic_top.json $(LPF) $(FLOORPLAN),"$(NEXTPNR_VERSION)" "$(NEXTPNR_DEVICE)" static seed-$*)
 
 # A seed whose router has not converged after PNR_MINUTES is stopped and fails. A routable seed
 # takes under 45 minutes on a loaded machine; router1 never gives up on its own.
@@ -109,7 +111,7 @@ $(PNR_BUILD)/seed-%/fic_top.config: $(PNR_BUILD)/seed-%/pnr.stamp
 	@echo "pnr: seed $*"
 	rm -f $(@D)/report.json $(@D)/pnr.log $(@D)/hold.json $(@D)/routed.json $(@D)/routed.sdf $@
 	timeout $(PNR_MINUTES)m nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) \
-	  --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
+	  --placer static --pre-place $(FLOORPLAN) --seed $* --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf \
 	  --log $(@D)/pnr.log --textcfg $@.tmp > /dev/null 2>&1; status=$$?; \
 	  if [ $$status -eq 124 ]; then \
@@ -147,7 +149,7 @@ ALLOW_FAIL_BUILD := $(PNR_BUILD)/timing-allow-fail-seed-$(PNR_SEED)
 pnr-timing-allow-fail: $(FLOW_BUILD)/fic_top.json
 	@mkdir -p $(ALLOW_FAIL_BUILD)
 	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW_BUILD)/fic_top.json --lpf $(LPF) \
-	  --placer static --seed $(PNR_SEED) --timing-allow-fail \
+	  --placer static --pre-place $(FLOORPLAN) --seed $(PNR_SEED) --timing-allow-fail \
 	  --report $(ALLOW_FAIL_BUILD)/report.json --detailed-timing-report \
 	  --log $(ALLOW_FAIL_BUILD)/pnr.log > /dev/null 2>&1
 	python3 scripts/pnr_report.py --output $(ALLOW_FAIL_BUILD)/summary.md --seed $(PNR_SEED) \

@@ -130,6 +130,48 @@ def netlist(args, results):
                    synthesized and run(clocks + ["--json", json_path]) != 0)
 
 
+def floorplan(args, results):
+    """The block RAM floorplan's rules against the netlist, and against netlists they must reject."""
+    plan = os.path.join(os.path.dirname(HERE), "constraints", "bram_floorplan.py")
+    check = [sys.executable, plan]
+    results.record("block RAM floorplan fits the netlist", run(check + [args.json]) == 0)
+
+    with open(args.json) as source:
+        modules = json.load(source)["modules"]
+    top = [m for m in modules.values() if m.get("attributes", {}).get("top")][0]
+    block_rams = {name: cell["type"] for name, cell in top["cells"].items()
+                  if cell["type"] in ("DP16KD", "PDPW16KD")}
+
+    def netlist_with(rams, label):
+        path = os.path.join(args.build, f"floorplan_{label}.json")
+        cells = {name: {"type": kind} for name, kind in rams.items()}
+        with open(path, "w") as output:
+            json.dump({"modules": {"top": {"attributes": {"top": 1}, "cells": cells}}}, output)
+        return path
+
+    # One frame FIFO RAM renamed, so its rule finds three RAMs for four sites
+    renamed = dict(block_rams)
+    victim = sorted(name for name in renamed if name.startswith("egress[3].bridge.bridge.frame_fifo."))[0]
+    renamed["moved." + victim] = renamed.pop(victim)
+    results.record("floorplan rejects a FIFO with a block RAM missing",
+                   run(check + [netlist_with(renamed, "renamed")], "3 block RAMs named egress[3]") != 0)
+
+    # No link B FIFO at all
+    no_link_b = {name: kind for name, kind in block_rams.items() if not name.startswith("link_b.")}
+    results.record("floorplan rejects a rule that matches no block RAM",
+                   run(check + [netlist_with(no_link_b, "no_link_b")], "no block RAM named link_b") != 0)
+
+    # A site given to two block RAMs
+    with open(plan) as source:
+        text = source.read()
+    twice = text.replace("[80, 82, 84, 87]", "[80, 82, 84, 84]")
+    twice_plan = os.path.join(args.build, "bram_floorplan_twice.py")
+    with open(twice_plan, "w") as output:
+        output.write(twice)
+    results.record("floorplan rejects a site given twice",
+                   twice != text and run([sys.executable, twice_plan, args.json], "X84/Y22 is given twice") != 0)
+
+
 def hold(args, results):
     os.makedirs(args.build, exist_ok=True)
     cases = args.cases
@@ -294,6 +336,7 @@ def main():
         if not args.json:
             sys.exit("flow_selftest: --json is needed for the netlist checks")
         netlist(args, results)
+        floorplan(args, results)
     results.finish()
 
 
