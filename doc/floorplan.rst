@@ -4,22 +4,24 @@ Floorplan
 The interfaces fix the outline of the floorplan. Link A enters on the left
 edge and link B on the right, the RGMII ports and the host bridge leave from
 the top edge, and the SRAM sits on the bottom and lower right. The core lies
-between them. Only the pins are constrained. nextpnr places every fabric cell
-and block RAM itself, and the units settle next to the pins they use.
+between them. Besides the pins, only the 40 block RAMs of the I/O-side FIFOs
+have fixed sites (see Placement constraints). nextpnr places every other
+fabric cell and block RAM itself, and the units settle next to the pins they
+use.
 
 This document describes the seed-1 placement of release 2.1 (commit
-4d8909f), produced by ``make pnr-seeds`` within ``make full`` from a clean
+41774b3), produced by ``make pnr-seeds`` within ``make full`` from a clean
 clone. Every clock met its target on that run:
 
 =================  ===========  ==============
 Clock              Target MHz   Achieved MHz
 =================  ===========  ==============
-core_clk           50.00        60.65
-sram_clock         150.01       202.68
-link_a.link_clk    150.01       196.93
-link_b.link_clk    150.01       171.64
-ethernet_clk       125.00       163.77
-host_clk           60.00        107.34
+core_clk           50.00        62.16
+sram_clock         150.01       210.08
+link_a.link_clk    150.01       177.65
+link_b.link_clk    150.01       203.96
+ethernet_clk       125.00       172.65
+host_clk           60.00        98.79
 =================  ===========  ==============
 
 The placement picture ``runs/placement-release.png`` shows this placement,
@@ -89,98 +91,98 @@ site and writes it out as a DP16KD, so the block RAM column counts them all.
      - Block RAM rows
    * - Egress bridges and MACs
      - 10,097
-     - X20-106, Y4-40
-     - (58, 22)
+     - X9-114, Y9-30
+     - (63, 19)
      - 32
-     - Y22 (24), Y46 (7), Y70 (1)
+     - Y22
    * - Host bridge
      - 369
-     - X77-103, Y2-73
-     - (83, 29)
+     - X67-78, Y3-76
+     - (73, 31)
      -
      -
    * - Shell registers
      - 2,116
-     - X84-99, Y21-38
-     - (90, 30)
+     - X68-85, Y28-42
+     - (75, 34)
      -
      -
    * - Reset control
      - 127
-     - X70-85, Y8-51
-     - (76, 17)
+     - X33-96, Y15-50
+     - (73, 26)
      -
      -
    * - Link A
      - 4,459
-     - X4-90, Y19-42
-     - (37, 30)
+     - X2-84, Y27-57
+     - (24, 42)
      - 4
-     - Y22
+     - Y46
    * - Link B
      - 4,336
-     - X81-123, Y17-43
-     - (103, 28)
+     - X87-123, Y26-49
+     - (110, 38)
      - 4
-     - Y22 (2), Y46 (1), Y70 (1)
+     - Y46
    * - Trace
      - 5,284
-     - X37-106, Y9-73
-     - (66, 38)
+     - X46-81, Y12-76
+     - (65, 40)
      - 8
-     - Y70
+     - Y70 (6), Y82 (2)
    * - Egress scheduler
      - 12,608
-     - X22-70, Y11-72
-     - (45, 49)
+     - X22-78, Y14-71
+     - (44, 41)
      - 21
-     - Y46 (3), Y70 (18)
+     - Y46 (4), Y70 (17)
    * - Cell buffer
      - 5,354
-     - X47-94, Y30-79
-     - (62, 51)
+     - X52-94, Y30-78
+     - (66, 51)
      - 69
-     - Y22 (22), Y46 (34), Y70 (10), Y82 (3)
+     - Y22 (20), Y46 (39), Y70 (7), Y82 (3)
    * - Core registers
      - 4,318
-     - X80-106, Y42-66
-     - (93, 54)
+     - X66-102, Y44-66
+     - (87, 56)
      -
      -
    * - Other core logic (drop counters, glue)
      - 1,894
-     - X59-84, Y43-73
-     - (73, 53)
+     - X43-87, Y43-72
+     - (62, 57)
      - 1
      - Y46
    * - Link supervisor
      - 62
-     - X89-106, Y57-72
-     - (101, 67)
+     - X62-77, Y63-75
+     - (68, 72)
      -
      -
    * - Context lookup and tier 1
      - 5,201
-     - X49-104, Y76-92
-     - (73, 84)
+     - X62-111, Y57-92
+     - (84, 82)
      - 15
      - Y82
    * - Lookahead and retire queues
      - 1,141
-     - X42-70, Y72-92
-     - (53, 80)
+     - X56-81, Y52-93
+     - (67, 72)
      -
      -
    * - Tier-2 queue and fill table
      - 1,659
-     - X79-107, Y73-88
-     - (92, 81)
+     - X83-112, Y74-86
+     - (96, 79)
      -
      -
    * - SRAM wrapper
      - 787
-     - X85-119, Y28-91
-     - (99, 73)
+     - X84-123, Y37-91
+     - (104, 74)
      -
      -
 
@@ -188,20 +190,20 @@ A further 1,265 logic cells carry no unit name, because nextpnr names the
 carry and buffer cells that it adds itself.
 
 The egress bridges and MACs form a band under the top edge, where their
-RGMII pins are. Of the 32 block RAMs of their frame FIFOs, 24 sit in the
-first block RAM row, close to the MACs, 7 in the second and 1 in the third.
-The links take the upper left and upper right, each beside its own bank.
-Link A has all four FIFO RAMs in the first row, and link B has two in the
-first row and one each in the second and third. The trace ring lies below
-the middle of the bridge band. The context lookup fills the bottom of the
-die with its 15 tag and data RAMs in row Y82, and the tier-2 queue lies at
-its right end, between it and the SRAM wrapper in the lower right corner.
-The egress scheduler and the cell buffer fill the middle of the die, with
-the core registers to their right.
+RGMII pins are, with the 32 block RAMs of their frame FIFOs fixed in the
+first block RAM row above the pins of their ports. The links take the left
+and right edges, each with its four FIFO RAMs fixed in the second row beside
+its own bank; link A spreads towards the middle of the die more than link B.
+The trace ring lies below the middle of the bridge band. The context lookup
+fills the bottom of the die with its 15 tag and data RAMs in row Y82, and
+the tier-2 queue lies at its right end, between it and the SRAM wrapper in
+the lower right corner. The egress scheduler fills the left of the middle
+of the die and the cell buffer its centre, with the core registers to their
+right.
 
 The cell array is the one memory that cannot be kept local. The cell
 buffer's 69 block RAMs, 64 of them the cell array, take sites in all four
-rows from X4 to X120 (22 in Y22, 34 in Y46, 10 in Y70 and 3 in Y82). Each
+rows from X13 to X111 (20 in Y22, 39 in Y46, 7 in Y70 and 3 in Y82). Each
 array RAM holds 9 bits of the 576-bit row, and the write enable and both
 addresses fan out from the cell buffer to all 64, so these nets span most of
 the die.
@@ -210,9 +212,32 @@ Placement constraints
 ---------------------
 
 ``constraints/fic_top.lpf`` holds a ``LOCATE`` and an ``IO_TYPE`` for every
-port and a ``FREQUENCY`` for every clock input, and nothing else. It has no
-region, group or block RAM constraint. The pin rules and their reasons are
-in the Pin plan document.
+port and a ``FREQUENCY`` for every clock input, and nothing else. The pin
+rules and their reasons are in the Pin plan document.
+
+``constraints/bram_floorplan.py`` is the block RAM floorplan. nextpnr runs it
+before placement (``--pre-place``) and it fixes the sites of 40 block RAMs:
+
+* each egress bridge's frame FIFO, four block RAMs written in the core clock
+  and read by the MAC, in the top row (Y22) above its port's RGMII pins:
+  port 0 at X4-X10, port 1 at X13-X19, port 2 at X22-X28, port 3 at X49-X55,
+  port 4 at X80-X87, port 5 at X96-X102, port 6 at X105-X111 and port 7 at
+  X114-X120;
+* each link's cell FIFO, four block RAMs written in the link clock, in the
+  middle row (Y46) at the link's own edge: link A at X4-X10 and link B at
+  X114-X120, beside the pins at Y44 where the forwarded clocks enter.
+
+Without it the static placer filled the top row with all 52 of its block
+RAMs and spread the RAMs of each FIFO along it (port 0's frame FIFO, whose
+pins are at X6, sat at X28, X84, X109 and X114 on seed 1), and the nets of
+those FIFOs crossed the middle of the row. That crossing was the routing
+hot spot on which seed 4 of the release netlist did not route. With the
+floorplan the placer's wire length falls by 11 to 13 percent on every seed,
+the router takes about half the time, and every seed routes
+(``runs/pnr-seed4-routing.md``). The script fails, and with it place and
+route, when a rule matches no block RAM or a different number than it has
+sites, or when a site is not free; ``make synth-checks`` applies its rules
+to the synthesized netlist and to three netlists that it must reject.
 
 A few RTL choices stand in for placement constraints:
 

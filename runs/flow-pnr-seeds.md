@@ -6,68 +6,75 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | Seed | Clock | Fmax (MHz) | Target (MHz) | Slack (ns) | Hold slack (ns) | Hold endpoints | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | `$glbnet$core_clk` | 60.65 | 50.00 | 3.511 | 0.394 | 45341 | PASS |
-| 1 | `$glbnet$ethernet_clk` | 163.77 | 125.00 | 1.894 | 0.317 | 9183 | PASS |
-| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 107.34 | 60.00 | 7.350 | 0.394 | 312 | PASS |
-| 1 | `$glbnet$link_a.link_clk` | 196.93 | 150.01 | 1.588 | 0.394 | 4020 | PASS |
-| 1 | `$glbnet$link_b.link_clk` | 171.64 | 150.01 | 0.840 | 0.394 | 4020 | PASS |
-| 1 | `$glbnet$sram_clock` | 202.68 | 150.01 | 1.732 | 0.394 | 1162 | PASS |
+| 1 | `$glbnet$core_clk` | 62.16 | 50.00 | 3.913 | 0.317 | 45341 | PASS |
+| 1 | `$glbnet$ethernet_clk` | 172.65 | 125.00 | 2.208 | 0.394 | 9183 | PASS |
+| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 98.79 | 60.00 | 6.544 | 0.394 | 312 | PASS |
+| 1 | `$glbnet$link_a.link_clk` | 177.65 | 150.01 | 1.037 | 0.394 | 4020 | PASS |
+| 1 | `$glbnet$link_b.link_clk` | 203.96 | 150.01 | 1.763 | 0.394 | 4020 | PASS |
+| 1 | `$glbnet$sram_clock` | 210.08 | 150.01 | 1.906 | 0.396 | 1162 | PASS |
 | 1 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 1 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 2 | `$glbnet$core_clk` | 64.37 | 50.00 | 4.466 | 0.317 | 45341 | PASS |
-| 2 | `$glbnet$ethernet_clk` | 153.73 | 125.00 | 1.495 | 0.394 | 9183 | PASS |
-| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 110.08 | 60.00 | 7.582 | 0.396 | 312 | PASS |
-| 2 | `$glbnet$link_a.link_clk` | 181.98 | 150.01 | 1.171 | 0.394 | 4020 | PASS |
-| 2 | `$glbnet$link_b.link_clk` | 176.96 | 150.01 | 1.015 | 0.394 | 4020 | PASS |
-| 2 | `$glbnet$sram_clock` | 196.35 | 150.01 | 1.573 | 0.437 | 1162 | PASS |
+| 2 | `$glbnet$core_clk` | 62.00 | 50.00 | 3.871 | 0.329 | 45341 | PASS |
+| 2 | `$glbnet$ethernet_clk` | 174.31 | 125.00 | 2.263 | 0.394 | 9183 | PASS |
+| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 97.51 | 60.00 | 6.411 | 0.394 | 312 | PASS |
+| 2 | `$glbnet$link_a.link_clk` | 185.39 | 150.01 | 1.272 | 0.394 | 4020 | PASS |
+| 2 | `$glbnet$link_b.link_clk` | 201.09 | 150.01 | 1.693 | 0.394 | 4020 | PASS |
+| 2 | `$glbnet$sram_clock` | 209.03 | 150.01 | 1.882 | 0.396 | 1162 | PASS |
 | 2 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 2 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 3 | `$glbnet$core_clk` | 62.50 | 50.00 | 4.000 | 0.394 | 45341 | PASS |
-| 3 | `$glbnet$ethernet_clk` | 175.47 | 125.00 | 2.301 | 0.394 | 9183 | PASS |
-| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 99.18 | 60.00 | 6.583 | 0.394 | 312 | PASS |
-| 3 | `$glbnet$link_a.link_clk` | 166.97 | 150.01 | 0.677 | 0.394 | 4020 | PASS |
-| 3 | `$glbnet$link_b.link_clk` | 196.35 | 150.01 | 1.573 | 0.394 | 4020 | PASS |
-| 3 | `$glbnet$sram_clock` | 187.16 | 150.01 | 1.323 | 0.394 | 1162 | PASS |
+| 3 | `$glbnet$core_clk` | 64.31 | 50.00 | 4.451 | 0.394 | 45341 | PASS |
+| 3 | `$glbnet$ethernet_clk` | 166.25 | 125.00 | 1.985 | 0.394 | 9183 | PASS |
+| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.48 | 60.00 | 6.812 | 0.394 | 312 | PASS |
+| 3 | `$glbnet$link_a.link_clk` | 180.70 | 150.01 | 1.132 | 0.394 | 4020 | PASS |
+| 3 | `$glbnet$link_b.link_clk` | 191.61 | 150.01 | 1.447 | 0.394 | 4020 | PASS |
+| 3 | `$glbnet$sram_clock` | 200.72 | 150.01 | 1.684 | 0.398 | 1162 | PASS |
 | 3 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 3 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 4 | none | | | | | | FAIL: pnr: seed 4 stopped after 90 min, router not converged |
+| 4 | `$glbnet$core_clk` | 58.87 | 50.00 | 3.014 | 0.394 | 45341 | PASS |
+| 4 | `$glbnet$ethernet_clk` | 160.13 | 125.00 | 1.755 | 0.394 | 9183 | PASS |
+| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 105.22 | 60.00 | 7.162 | 0.396 | 312 | PASS |
+| 4 | `$glbnet$link_a.link_clk` | 185.91 | 150.01 | 1.287 | 0.394 | 4020 | PASS |
+| 4 | `$glbnet$link_b.link_clk` | 208.20 | 150.01 | 1.863 | 0.396 | 4020 | PASS |
+| 4 | `$glbnet$sram_clock` | 212.22 | 150.01 | 1.954 | 0.394 | 1162 | PASS |
+| 4 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
+| 4 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
 
 ## Worst paths, seed 1
 
 | From | To | Delay (ns) | Routing (ns) | Steps | Start | End |
 |---|---|---|---|---|---|---|
-| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.489 | 13.754 | 29 | `core.u_trace.record_LUT4_Z_20_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_Z_1_D_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_D_1_Z_LUT4_Z_185_C_LUT4_Z_C_TRELLIS_FF_Q` | `core.u_trace.held_record[0]_TRELLIS_FF_Q_582` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 9.316 | 6.836 | 25 | `host.data_bit[1].data_pad$IOL` | `host.reply_count_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1` |
-| <async> | posedge $glbnet$core_clk | 6.700 | 6.233 | 5 | `reset_n$tr_io` | `resets.core_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 6.106 | 4.991 | 11 | `resets.ethernet_hold_sync.meta_TRELLIS_FF_DI` | `egress[2].bridge.bridge.tx_enable_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE_1_Q_TRELLIS_FF_Q` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 5.826 | 4.891 | 9 | `link_b.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B0_S1_TRELLIS_FF_DI_Q_LUT4_D_C_LUT4_C_D_LUT4_B_Z_LUT4_Z_26_B_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_TRELLIS_FF_Q` | `link_b.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B0_S1_TRELLIS_FF_DI_Q_LUT4_D_C_LUT4_C_D_LUT4_B_Z_LUT4_Z_26_B_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_TRELLIS_FF_Q` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.078 | 3.603 | 15 | `link_a.fabric.decode.lost_cells_LUT4_A_D_TRELLIS_FF_Q_1` | `link_a.fabric.decode.lost_cells_CCU2C_B1_S1_LUT4_Z_D_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.934 | 4.179 | 7 | `sram.sequencer.launch_word_TRELLIS_FF_Q` | `sram.sequencer.error_count_TRELLIS_FF_Q_5` |
-| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.874 | 4.407 | 5 | `reset_n$tr_io` | `resets.host_clock_toggle_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 4.013 | 2.978 | 9 | `host.txe_register_Q_LUT4_C_Z_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 3.919 | 3.237 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.199 | 2.524 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.857 | 1.995 | 5 | `link_a.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_a.fabric.decode.lost_next_TRELLIS_FF_DI` |
-| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.127 | 1.632 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[31].data_pad$IOL` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 2.111 | 1.716 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q_1` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.864 | 1.002 | 5 | `link_b.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_b.fabric.fifo.commit_late_TRELLIS_FF_Q` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.722 | 1.147 | 5 | `host.request_address_TRELLIS_FF_Q_2` | `host.core_state_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.638 | 0.776 | 5 | `egress_pll.locked_LUT4_C_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.430 | 1.035 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_54` | `sram.sequencer.response_data_TRELLIS_FF_Q_54` |
+| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.087 | 12.451 | 49 | `core.u_egress.select_port_LUT4_Z_3_D_LUT4_Z_B_LUT4_D_Z_LUT4_Z_1_C_LUT4_Z_D_LUT4_Z_1_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF_Q` | `core.u_egress.frame_info.g_row[0].g_column[1].g_dp16kd.ram` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 10.122 | 7.642 | 25 | `host.data_bit[1].data_pad$IOL` | `host.reply_count_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` |
+| <async> | posedge $glbnet$core_clk | 5.932 | 5.465 | 5 | `reset_n$tr_io` | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` |
+| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 5.906 | 5.439 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 5.792 | 4.677 | 11 | `resets.ethernet_hold_sync.meta_TRELLIS_FF_DI` | `egress[7].bridge.bridge.tx_enable_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.629 | 4.514 | 11 | `link_a.fabric.decode.lost_next_TRELLIS_FF_DI` | `link_a.fabric.decode.lost_cells_gray_TRELLIS_FF_Q_5` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 4.903 | 3.608 | 13 | `link_b.fabric.decode.start_header_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_1_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_B_TRELLIS_FF_Q_1` | `link_b.fabric.decode.start_header_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_Z_1_D_LUT4_B_D_LUT4_D_C_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.760 | 4.005 | 7 | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` | `sram.sequencer.error_count_TRELLIS_FF_Q_9` |
+| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 4.070 | 3.388 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.210 | 2.175 | 9 | `host.txe_register_Q_LUT4_C_Z_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
+| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.096 | 2.421 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.635 | 1.773 | 5 | `link_a.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_a.fabric.decode.crc_drop_TRELLIS_FF_Q` |
+| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.364 | 1.869 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[12].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 2.171 | 1.309 | 5 | `link_b.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_b.fabric.decode.open_slot_TRELLIS_FF_Q` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.858 | 1.283 | 5 | `host.request_address_TRELLIS_FF_Q_2` | `host.core_state_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.618 | 0.756 | 5 | `egress_pll.locked_LUT4_C_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.432 | 1.037 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_26` | `sram.sequencer.response_data_TRELLIS_FF_Q_101` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.411 | 1.016 | 3 | `link_b.fabric.align.aligned_TRELLIS_FF_Q` | `link_b.fabric.status_sync.meta_TRELLIS_FF_Q` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 1.395 | 1.000 | 3 | `link_a.fabric.count_reset_sync.async_in_TRELLIS_FF_Q` | `link_a.fabric.count_reset_sync.meta_TRELLIS_FF_Q` |
 | posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.375 | 0.875 | 3 | `sram.io.data_bit[16].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_15` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.357 | 0.962 | 3 | `link_b.fabric.decode.crc_drops_gray_TRELLIS_FF_Q_9` | `link_b.fabric.counter_sync.meta_TRELLIS_FF_Q_56` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.200 | 0.805 | 3 | `egress[3].bridge.bridge.read_pointer_gray_TRELLIS_FF_Q_2` | `egress[3].bridge.bridge.read_pointer_meta_TRELLIS_FF_Q` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.190 | 0.795 | 3 | `egress[0].bridge.bridge.ethernet_rst_n_TRELLIS_FF_Q` | `resets.ethernet_reset_status_sync.meta_TRELLIS_FF_Q` |
 
 ## Worst hold paths, seed 1
 
 | Clock | Source | Sink | Arrival (ns) | Requirement (ns) | Slack (ns) | Edges |
 |---|---|---|---|---|---|---|
-| `$glbnet$core_clk` | `link_a.fabric.fifo.issue_beat_TRELLIS_FF_Q/Q` | `core.u_cellbuf.u_intake.beat_taken_LUT4_D_C_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$ethernet_clk` | `egress[2].bridge.bridge.read_pointer_TRELLIS_FF_Q_7/Q` | `egress[2].bridge.bridge.frame_fifo.g_column[0].ram/ADB12` | 0.553 | 0.236 | 0.317 | posedge to posedge |
-| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_2/Q` | `host.request_data_TRELLIS_FF_Q_3/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
-| `$glbnet$link_a.link_clk` | `link_a.fabric.align.history_TRELLIS_FF_Q_97/Q` | `link_a.fabric.align.history_TRELLIS_FF_Q_103/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$link_b.link_clk` | `link_b.fabric.align.history_TRELLIS_FF_Q_24/Q` | `link_b.fabric.align.history_TRELLIS_FF_Q_23/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$core_clk` | `core.u_cellbuf.u_partial_table.scan_index_TRELLIS_FF_Q_9/Q` | `core.u_cellbuf.u_partial_table.u_table.g_row[0].g_column[1].g_dp16kd.ram/ADB6` | 0.553 | 0.236 | 0.317 | posedge to posedge |
+| `$glbnet$ethernet_clk` | `egress[1].bridge.bridge.committed_frames_partial_TRELLIS_FF_Q_1/Q` | `egress[1].bridge.bridge.committed_frames_partial_TRELLIS_FF_DI/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.host_reset_sync_TRELLIS_FF_Q/Q` | `host.io_reset_LUT4_Z_D_TRELLIS_FF_Q/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
+| `$glbnet$link_a.link_clk` | `link_a.fabric.align.lane_offset_TRELLIS_FF_Q_12/Q` | `link_a.fabric.align.previous_offset_TRELLIS_FF_Q_13/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$link_b.link_clk` | `link_b.fabric.align.previous_offset_TRELLIS_FF_Q_10/Q` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_3_DI_LUT4_Z_B_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_2_D_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_B_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$sram_clock` | `sram.sequencer.read_pending_2_TRELLIS_FF_Q/Q` | `sram.sequencer.assembled_valid_TRELLIS_FF_Q/M` | 0.742 | 0.346 | 0.396 | posedge to posedge |
 
 - 64038 endpoints checked against launches of their own clock, 0 with negative slack
 - 37 endpoint paths launch on the other edge of their clock and get half a period
