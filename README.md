@@ -68,49 +68,47 @@ Release 2.1 adds no feature. It bounds each port's Ethernet-reset report runs
 by construction (`egress_flush_hold`), accounts for every cell of every kind
 of link reset (specification, Cell accounting), replaces the FPGA side of the
 interface budgets with the device's own figures, gives the egress bridge's
-frame FIFO its block RAM output register, and brings the top-level build and
-CI back to minutes. Its design, testbenches and flow are those of commit
-4d8909f, and `make full` ran from a clean clone of 4d8909f with an empty
-HOME on this machine (`runs/release-2.1.md`). The figures below marked
-4d8909f come from that run; those marked with an earlier commit come from
-the unit runs named. Later
-commits of the release add only documents: this README, the floorplan and
-the records in `runs/`. Release 2.0 is commit 5432c49 (`runs/release-2.0.md`)
-and release 1.0 is commit 8ab6809 (`runs/release-1.0.md`).
-
-The release is not complete. Seed 4 does not route (see Open), so the
-four-seed place and route, the crossing check and the I/O figures stand on
-seeds 1 to 3. `make full` was stopped before it finished `make plants`,
-the four-state run, the netlist smoke set, the formal and directed-random
-full-set searches and line coverage, so these have no release 2.1 figure;
-their last figures are in `runs/release-2.0.md` and `runs/search-full-set.md`.
+frame FIFO its block RAM output register, fixes the block RAMs of the
+I/O-side FIFOs beside their pins (`constraints/bram_floorplan.py`), and
+brings the top-level build and CI back to minutes. Its design, testbenches
+and flow are those of commit 41774b3, and `make full` rebuilt every figure
+below marked 41774b3 from a clean clone of it with an empty HOME on this
+machine, in 267 minutes (`runs/release-2.1.md`); those marked with an
+earlier commit come from the unit runs named. Later commits of the release
+add only documents: this README, the floorplan and the records in `runs/`.
+Release 2.0 is commit 5432c49 (`runs/release-2.0.md`) and release 1.0 is
+commit 8ab6809 (`runs/release-1.0.md`).
 
 ### Met (release 2.1)
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| CI | 34 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with link resets at several cell phases, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, the I/O figure script on its cases, and 11 planted bugs (one listed as equivalent), in 1,116 s as the first step of `make full` from a clean clone | 4d8909f, `make full` |
-| Top-level directed tests | `make test-top-full`: 82 passed, 0 failed, 1 listed miss (`full_set_pins`), in 38 runs side by side with the invariant, boundary, counter identity and cell-accounting checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 4d8909f, `make full` |
-| Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 4d8909f, `make test-top-full`, `runs/egress-report-runs.md` |
-| Every cell of a link reset accounted for | The identity of the specification's Cell accounting holds at every quiet point of every run that touches a link; `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) meet every cell phase; no link clock edge within 10 ns of any write-off (`link_write_off`) | 4d8909f, `make test-top-full`, `tb/top/README.md` |
-| Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 4d8909f, `make test-top-full`, `runs/prefetch-eviction.md` |
-| Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets | 4d8909f, `runs/release-2.1.md` |
-| Resources | 35,514 LUT4, 24,225 flip-flops, 154 block RAMs (106 DP16KD, 48 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 4d8909f, `make synth`, `make resources` |
-| Timing, every clock, no allow-fail | Met on seeds 1 to 3; seed 1: core 60.65, SRAM 202.68, link A 196.93, link B 171.64, Ethernet 163.77, host 107.34 MHz; worst setup slack 0.677 ns (link A, seed 3). Seed 4 does not route (Open) | 4d8909f, `runs/flow-pnr-seeds.md` |
-| Hold, every clock | No negative hold slack on seeds 1 to 3 over 64,038 endpoints per seed; worst 0.317 ns (Ethernet on seed 1, core on seed 2), 0.394 ns or more elsewhere | 4d8909f, `runs/flow-pnr-seeds.md` |
-| Clock and reset crossings on routed delays | 63 of 63 crossing groups within bounds on each of seeds 1 to 3; the write-off of each link reaches 182 link-clock data pins, reported against the boundary check that holds its clock stopped | 4d8909f, `runs/release-2.1.md` |
-| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF (11 interfaces) on seeds 1 to 3, equal to those of the budgets; every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | 4d8909f, `runs/io-budget.md` |
-| Host pins in I/O-cell registers | 14 of 14 on the packed design and on the routed design of seed 1 | 4d8909f, `make check-host-io-routed` |
-| Bitstream | `make bitstream` packs seed 1, 1,267,476 bytes (not committed) | 4d8909f |
-| Context-tier protocol | Both Murphi models pass at the colliding size; each of six broken variants fails (10 passed, 0 failed) | 4d8909f, `make model` |
+| CI | 34 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with link resets at several cell phases, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, the I/O figure script on its cases, and 11 planted bugs (one listed as equivalent), in 1,477 s as the first step of `make full` from a clean clone on a loaded machine; 957 s from a clean clone of 410e4db | 41774b3, `make full` |
+| Top-level directed tests | `make test-top-full`: 82 passed, 0 failed, 1 listed miss (`full_set_pins`), in 38 runs side by side with the invariant, boundary, counter identity and cell-accounting checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 41774b3, `make full` |
+| Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 41774b3, `make test-top-full`, `runs/egress-report-runs.md` |
+| Every cell of a link reset accounted for | The identity of the specification's Cell accounting holds at every quiet point of every run that touches a link; `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) meet every cell phase; no link clock edge within 10 ns of any write-off (`link_write_off`) | 41774b3, `make test-top-full`, `tb/top/README.md` |
+| Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 41774b3, `make test-top-full`, `runs/prefetch-eviction.md` |
+| Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets | 41774b3, `runs/release-2.1.md` |
+| Resources | 35,514 LUT4, 24,225 flip-flops, 154 block RAMs (106 DP16KD, 48 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 41774b3, `make synth`, `make resources` |
+| Timing, every clock, no allow-fail | Met on seeds 1 to 4; seed 1: core 62.16, SRAM 210.08, link A 177.65, link B 203.96, Ethernet 172.65, host 98.79 MHz; worst setup slack 1.037 ns (link A, seed 1) | 41774b3, `runs/flow-pnr-seeds.md` |
+| Hold, every clock | No negative hold slack on any seed over 64,038 endpoints per seed; worst 0.317 ns (core, seed 1), 0.329 ns (core, seed 2), 0.394 ns or more elsewhere | 41774b3, `runs/flow-pnr-seeds.md` |
+| Block RAM floorplan | The 40 block RAMs of the frame FIFOs and link FIFOs fixed beside their pins; placer wire 11 to 13 percent lower on every seed, seed 4 routes (it did not before) | 41774b3, `runs/pnr-seed4-routing.md`, `doc/floorplan.rst` |
+| Clock and reset crossings on routed delays | 63 of 63 crossing groups within bounds on each of the four seeds; the write-off of each link reaches 182 link-clock data pins, reported against the boundary check that holds its clock stopped | 41774b3, `runs/release-2.1.md` |
+| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF (11 interfaces) on all four seeds, equal to those of the budgets; every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | 41774b3, `runs/io-budget.md` |
+| Host pins in I/O-cell registers | 14 of 14 on the packed design and on the routed design of seed 1 | 41774b3, `make check-host-io-routed` |
+| Bitstream | `make bitstream` packs seed 1, 1,256,717 bytes (not committed) | 41774b3 |
+| Context-tier protocol | Both Murphi models pass at the colliding size; each of six broken variants fails (10 passed, 0 failed) | 41774b3, `make model` |
 | Egress bridge and MAC alone | 188.5, 212.6, 199.6 and 200.2 MHz on seeds 1 to 4 against the 167 MHz aim, with the frame FIFO in block RAM with its output register | cce9efd, `runs/ooc-mac.md` |
 | Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits | `runs/ooc-*.md` |
-| Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled; 14 clock sources, none in fabric | 4d8909f, `make synth-checks` |
-| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); TIMEOUT 0 reads back 1 | 4d8909f, `make test-top-full` |
-| R11, reset to first accepted cell | 1.311 ms | 4d8909f, `make test-top` |
+| Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled; 14 clock sources, none in fabric | 41774b3, `make synth-checks` |
+| R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); TIMEOUT 0 reads back 1 | 41774b3, `make test-top-full` |
+| R11, reset to first accepted cell | 1.311 ms | 41774b3, `make test-top` |
 | SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together; 16.51 ns of margin at a write, idle slot and read, 0.12 ns at a read then write, with the derived figures | cca0678, `runs/io-budget.md` |
-| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each; one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 209 to 14,481 settled points per run | 4d8909f, `runs/release-2.1.md` |
-| Planted faults of the top-level checks | The groups of `make plants` that ended in the release run were all caught (buffer and quota 11, invariants 10, link faults 11, per-priority counters 9, cell accounting 1); the run did not finish, so the other groups have no release figure (77 of 77 at release 2.0) | 4d8909f, `runs/release-2.1.md` |
+| Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each; one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 137 to 14,409 settled points per run | 41774b3, `runs/release-2.1.md` |
+| Planted faults of the top-level checks | `make plants`: 84 of 84 caught (trace 18, boundaries 12, buffer and quota 11, link faults 11, invariants 10, counters 9, timeout and ECC 9, prefetch eviction 2, report store 1, cell accounting 1) | 41774b3, `runs/release-2.1.md` |
+| Four-state run and netlist smoke set | `make fourstate` 25 passed; `make netlist-smoke` 11 passed and the planted run caught | 41774b3, `runs/release-2.1.md` |
+| Line coverage | 99.1 percent of RTL lines (2,934 of 2,960) over the 38 runs of the full set; the 26 unhit lines grouped by cause | 41774b3, `runs/release-2.1.md` |
+| Full-set searches | `make formal-full-set`: expected results (no stall within 34 and 28 clocks, planted fault stalls); `make search-full-set`: 1.5 million trials, no stall, planted fault stalls | 41774b3, `runs/release-2.1.md` |
 
 The figures of release 2.0 are in `runs/release-2.0.md`.
 
@@ -118,16 +116,6 @@ The figures of release 2.0 are in `runs/release-2.0.md`.
 
 These are known issues. Each stays listed until it is fixed.
 
-- Seed 4 of the release netlist does not route. Its router stalls with
-  about 36,600 arcs left (router1, stopped by the flow after 90 minutes in
-  the release run, and after 83 minutes on 6689de6 with the same netlist),
-  and router2 stalls at about 500 overused wires. A routing-demand estimate
-  puts the hot spot at the central block RAM row (Y22), where the egress
-  bridges' frame FIFOs, the cell buffer RAMs and the trace unit meet, 21
-  percent above the busiest region of seed 1 (`runs/pnr-seed4-routing.md`).
-  No placement constraint has been tried. The release's place and route,
-  crossing check and I/O figures therefore stand on seeds 1 to 3, and
-  `make io-budget` fails in `make full` on the missing seed.
 - The link write-off resets receiver registers whose outputs feed 182
   link-clock data pins per receiver untimed, so it is safe only while the
   link clock is stopped. The boundary check `link_write_off` asserts that
@@ -140,16 +128,22 @@ These are known issues. Each stays listed until it is fixed.
   merges the copy of the direct-set flop that takes the write-off's edge
   (`held_stopped`) with the flop itself, against the RTL comment's intent;
   this changes no function.
-- `make full` of the release did not finish: plants, four-state run,
-  netlist smoke set, formal and directed-random full-set searches and
-  coverage have no release 2.1 figure (`runs/release-2.1.md`). The rate runs
-  keep the links so busy that the cell-accounting identity found only 0 to
-  2 quiet points per link in each.
+- `make formal-full-set` stops each task after 3,600 s. On a machine at a
+  load average of about 30, `bmc_one_set` reached step 32 of 34 in that time
+  and the target failed; in the release run it took 2,508 s at 15 to 20
+  (`runs/release-2.1.md`).
+- The rate runs keep the links so busy that the cell-accounting identity
+  found only 0 to 2 quiet points per link in each.
+- The block RAM floorplan fixes sites by cell name; a rename of a frame FIFO
+  or link FIFO RAM makes place and route and `make synth-checks` fail rather
+  than fall back to the placer. Link A routes slower with it on seed 1
+  (177.65 against 196.93 MHz), still above its 150 MHz target.
 - The top-level testbench runs each directed test group in a process of its
   own, which brought the build from 25 to 8 minutes but simulates about 28
   percent slower (`runs/ci-speed.md`); the likely cause, the waits that
-  start the group processes, was not tried. CI took 1,116 s of its 20
-  minutes in the release run.
+  start the group processes, was not tried. CI took 1,477 s in the release
+  run on a loaded machine and 957 s from a clean clone beside the last
+  coverage runs.
 - The full-set stall on four hard-pinned ways has been exercised only by
   forcing pins in the unit test. The top-level test `full_set_pins` holds four
   contexts of one set open on both links and sends a fifth among them, and no
