@@ -88,6 +88,7 @@ module context_tier2
   logic                            retire;
   logic                            read_credit;
   logic                            after_write;
+  logic                            response_taken;
   request_t                        head;
 
   // sweep every context once after reset
@@ -191,6 +192,11 @@ module context_tier2
     end
   end
 
+  // Take answers only after the initialization. The macro has no reset, so a read made before a
+  // core reset is still answered four clocks later, inside the reset or the sweep, which makes no
+  // read and lasts far longer than that.
+  assign response_taken = t2_response_valid && init_done;
+
   // hold returned data until tier 1 takes it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,15 +205,15 @@ module context_tier2
       landing_count   <= '0;
       reads_in_flight <= '0;
     end else begin
-      if (t2_response_valid) landing_tail <= landing_tail + 1'b1;
+      if (response_taken) landing_tail <= landing_tail + 1'b1;
       if (landing_take) landing_head <= landing_head + 1'b1;
-      landing_count   <= landing_count + LANDING_BITS'(t2_response_valid) - LANDING_BITS'(landing_take);
-      reads_in_flight <= reads_in_flight + LANDING_BITS'(send_fill) - LANDING_BITS'(t2_response_valid);
+      landing_count   <= landing_count + LANDING_BITS'(response_taken) - LANDING_BITS'(landing_take);
+      reads_in_flight <= reads_in_flight + LANDING_BITS'(send_fill) - LANDING_BITS'(response_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (t2_response_valid) landing[landing_tail] <= t2_response_data;
+    if (response_taken) landing[landing_tail] <= t2_response_data;
   end
 
   assign landing_valid = landing_count != '0;
@@ -221,7 +227,7 @@ module context_tier2
       $error("%m: tier-2 queue overflow");
     if (push_valid && fill_valid[fill_tail])
       $error("%m: fill table overflow");
-    if (t2_response_valid && reads_in_flight == '0)
+    if (response_taken && reads_in_flight == '0)
       $error("%m: tier-2 response without a read");
     if (t2_request_valid && t2_request_write && send_fill)
       $error("%m: tier-2 read issued in the clock after a write");

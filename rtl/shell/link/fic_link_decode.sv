@@ -7,7 +7,6 @@ module fic_link_decode
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 count_rst_n,
-  input  logic                 write_off,
 
   input  logic [WORD_BITS-1:0] link_word,
   input  logic                 aligned,
@@ -58,7 +57,6 @@ module fic_link_decode
   logic                 open_slot;
   logic                 end_open;
   logic                 outcome_open;
-  logic                 outcome_rst_n;
   logic                 lost_pending;
   logic                 crc_drop_next;
   logic                 lost_next;
@@ -290,16 +288,11 @@ module fic_link_decode
   assign crc_drop_next  = slot_end && end_open && !slot_good;
   assign lost_next      = slot_end && end_open && slot_good && !in_service;
 
-  // Open cells for a write-off while the clock is stopped: a counted slot in
-  // the decoder, the same slot in its end clock, and its outcome until it shows
-  // at the core. Each is a register, so the core can read it across the crossing.
-  // Out of service a training word in a slot marks it cut off by the emulator.
-  // The write-off clears all three and the pending outcome, and a written-off
-  // slot then ends with no outcome when the clock returns.
-  assign outcome_rst_n = count_rst_n && !write_off;
-
-  always_ff @(posedge clk or negedge outcome_rst_n) begin
-    if (!outcome_rst_n) begin
+  // Track open cells: a counted slot in the decoder, the same slot in its end
+  // clock, and its outcome until it shows at the core. Out of service a
+  // training word in a slot marks it cut off by the emulator.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       open_slot    <= 1'b0;
       end_open     <= 1'b0;
       outcome_open <= 1'b0;

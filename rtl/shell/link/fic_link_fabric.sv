@@ -38,15 +38,12 @@ module fic_link_fabric
   logic [1:0]              beat_index;
   logic [BEAT_BITS-1:0]    beat_data;
   logic                    cell_commit;
+  // The open-cell flags drive no logic here. They mark the link's quiet points in simulation.
+  // verilator lint_off UNUSEDSIGNAL
   logic [2:0]              cell_open;
-  logic [2:0]              cell_open_core;
-  logic [1:0]              open_cells_core;
-  logic                    write_off;
-  logic                    held_stopped;
-  logic                    toggle_previous_core;
-  logic [2:0]              toggle_quiet;
-  logic [31:0]             stopped_cells;
-  logic [31:0]             lost_wire;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                    in_service_core;
+  logic                    aligned_core;
   logic [15:0]             taken_count;
   logic [31:0]             crc_drops_gray;
   logic [31:0]             lost_cells_gray;
@@ -57,32 +54,28 @@ module fic_link_fabric
   // The supervisor's hold ends service and holds the fault watch and the credit sender. The aligner,
   // the slots, the FIFO write pointer and the link counts follow a request that a core reset raises
   // and that holds until the link clock has taken it, so cells already committed survive a link
-  // reset and the slots that the emulator finishes before its restart are still counted.
+  // reset and the slots that the emulator finishes before its restart are still counted. Both
+  // act on link clock edges alone, so a stopped clock takes them when it returns.
   logic hold_request;
   logic count_reset_request;
   logic count_reset_seen;
-  logic link_stopped;
-  logic hold_stopped;
-  logic count_stopped;
   logic link_count_in_reset;
   logic counts_ready;
 
   // verilator lint_off PINCONNECTEMPTY
   fic_link_reset_sync link_reset (
-    .clk             (link_clk),
-    .request         (hold_request),
-    .stopped_request (hold_stopped),
-    .rst_n           (link_rst_n),
-    .in_reset        ()
+    .clk      (link_clk),
+    .request  (hold_request),
+    .rst_n    (link_rst_n),
+    .in_reset ()
   );
   // verilator lint_on PINCONNECTEMPTY
 
   fic_link_reset_sync link_core_reset (
-    .clk             (link_clk),
-    .request         (count_reset_request),
-    .stopped_request (count_stopped),
-    .rst_n           (link_core_rst_n),
-    .in_reset        (link_count_in_reset)
+    .clk      (link_clk),
+    .request  (count_reset_request),
+    .rst_n    (link_core_rst_n),
+    .in_reset (link_count_in_reset)
   );
 
   // Toggle on every link clock for the loss detector. The toggle has no reset, so it runs while
@@ -106,7 +99,6 @@ module fic_link_fabric
     .clk             (link_clk),
     .rst_n           (link_rst_n),
     .count_rst_n     (link_core_rst_n),
-    .write_off       (write_off),
     .link_word       (word),
     .aligned         (aligned),
     .fifo_has_room   (has_room),
@@ -126,7 +118,6 @@ module fic_link_fabric
   fic_link_fifo fifo (
     .link_clk        (link_clk),
     .link_core_rst_n (link_core_rst_n),
-    .write_off       (write_off),
     .beat_write      (beat_write),
     .beat_index      (beat_index),
     .beat_data       (beat_data),
@@ -161,7 +152,7 @@ module fic_link_fabric
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .async_in ({clock_toggle, fault, in_service, aligned}),
-    .sync_out ({link_clock_toggle, link_fault, link_in_service, link_aligned})
+    .sync_out ({link_clock_toggle, link_fault, in_service_core, aligned_core})
   );
 
   fic_bit_sync #(
@@ -173,35 +164,6 @@ module fic_link_fabric
     .sync_out ({crc_drops_gray_core, lost_cells_gray_core})
   );
 
-  // Count the cells open in the receiver when the link is held with its clock stopped
-  fic_bit_sync #(
-    .WIDTH (3)
-  ) cell_open_sync (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .async_in (cell_open),
-    .sync_out (cell_open_core)
-  );
-
-  // Add the flags a clock ahead. They have been still for at least four core clocks when used.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) open_cells_core <= '0;
-    else             open_cells_core <= 2'(cell_open_core[0]) + 2'(cell_open_core[1] || cell_open_core[2]);
-  end
-
-  // The toggle flips at nearly every core clock while the link clock runs, so four equal
-  // samples mean it has stopped and the receiver, its open cells included, is frozen.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      toggle_previous_core <= 1'b0;
-      toggle_quiet         <= '0;
-    end else begin
-      toggle_previous_core <= link_clock_toggle;
-      if (link_clock_toggle != toggle_previous_core) toggle_quiet <= '0;
-      else if (toggle_quiet != 3'd7)                 toggle_quiet <= toggle_quiet + 3'd1;
-    end
-  end
-
   // Register the hold for the link clock, starting set. The link clock runs before the core
   // clock's first edge, when the supervisor's flop may not yet show its reset value.
   initial hold_request = 1'b1;
@@ -209,29 +171,6 @@ module fic_link_fabric
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) hold_request <= 1'b1;
     else             hold_request <= link_hold_reset;
-  end
-
-  // Set the link resets directly only while the link clock is seen stopped. As the hold meets a
-  // stopped clock, count the open cells and write them off on the link side in the same clock.
-  // The write-off is one core clock long and ends while the clock is still stopped. The edge is
-  // taken from a copy of the direct set, because that flop drives asynchronous pins alone.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      link_stopped  <= 1'b0;
-      hold_stopped  <= 1'b0;
-      count_stopped <= 1'b0;
-      held_stopped  <= 1'b0;
-      write_off     <= 1'b0;
-      stopped_cells <= '0;
-    end else begin
-      link_stopped  <= toggle_quiet >= 3'd4;
-      hold_stopped  <= link_hold_reset && link_stopped;
-      count_stopped <= count_reset_request && link_stopped;
-      held_stopped  <= link_hold_reset && link_stopped;
-      write_off     <= link_hold_reset && link_stopped && !held_stopped;
-      if (link_hold_reset && link_stopped && !held_stopped)
-        stopped_cells <= stopped_cells + 32'(open_cells_core);
-    end
   end
 
   // Hold the count reset request until the link side is seen in reset. The write count and the
@@ -253,15 +192,22 @@ module fic_link_fabric
 
   assign counts_ready = !count_reset_request && !count_reset_seen;
 
+  // Mask service during a hold and alignment until the counts are ready. A receiver held or
+  // reset with its clock stopped keeps its flags until the clock returns and takes the reset.
+  assign link_in_service = in_service_core && !hold_request;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) link_aligned <= 1'b0;
+    else             link_aligned <= aligned_core && counts_ready;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       crc_drops  <= '0;
-      lost_wire  <= '0;
       lost_cells <= '0;
     end else if (counts_ready) begin
       crc_drops  <= binary_from_gray32(crc_drops_gray_core);
-      lost_wire  <= binary_from_gray32(lost_cells_gray_core);
-      lost_cells <= lost_wire + stopped_cells;
+      lost_cells <= binary_from_gray32(lost_cells_gray_core);
     end
   end
 

@@ -7,7 +7,6 @@ module fic_link_fifo
   // link side
   input  logic                    link_clk,
   input  logic                    link_core_rst_n,
-  input  logic                    write_off,
   input  logic                    beat_write,
   input  logic [1:0]              beat_index,
   input  logic [BEAT_BITS-1:0]    beat_data,
@@ -28,7 +27,6 @@ module fic_link_fifo
   localparam int CELL_INDEX_BITS = POINTER_BITS - 1;
 
   logic                       commit_late;
-  logic                       commit_rst_n;
   logic [POINTER_BITS-1:0]    write_cells;
   logic [POINTER_BITS-1:0]    write_cells_gray;
   logic [POINTER_BITS-1:0]    read_gray_link;
@@ -51,12 +49,9 @@ module fic_link_fifo
   // so cells already committed survive a link reset. The count moves a clock
   // after the commit, in the edge that writes the last beat, because a clock
   // that stops between the two would otherwise show the core a cell whose
-  // last beat is still the one from 128 cells before. A write-off while the
-  // clock is stopped clears the pending commit, and the cell is then never shown.
-  assign commit_rst_n = link_core_rst_n && !write_off;
-
-  always_ff @(posedge link_clk or negedge commit_rst_n) begin
-    if (!commit_rst_n) commit_late <= 1'b0;
+  // last beat is still the one from 128 cells before.
+  always_ff @(posedge link_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) commit_late <= 1'b0;
     else               commit_late <= cell_commit;
   end
 

@@ -5,7 +5,6 @@ module fic_link_reset_sync #(
 ) (
   input  logic clk,
   input  logic request,
-  input  logic stopped_request,
   output logic rst_n,
   output logic in_reset
 );
@@ -15,14 +14,10 @@ module fic_link_reset_sync #(
   initial hold = '1;
 
   // Take the request from the core on the link clock, so the reset asserts and releases on link
-  // clock edges. While the core sees the link clock stopped it sets the chain directly instead,
-  // because no edge can take the request, and no link register can then see the edge.
-  // The chain holds the reset active high, so its last flop drives the reset pins of its loads
-  // with no inverter LUT, and the placer puts that flop among them.
-  always_ff @(posedge clk or posedge stopped_request) begin
-    if (stopped_request) hold <= '1;
-    else                 hold <= {hold[STAGES-2:0], request};
-  end
+  // clock edges. A stopped link clock takes it when it returns. The chain holds the reset active
+  // high, so its last flop drives the reset pins of its loads with no inverter LUT, and the
+  // placer puts that flop among them.
+  always_ff @(posedge clk) hold <= {hold[STAGES-2:0], request};
 
   assign rst_n    = !hold[STAGES-1];
   assign in_reset = hold[STAGES-1];
