@@ -134,8 +134,7 @@ $(CROSSINGS_PLANT)/clocks.py: $(CROSSINGS_OOC)/link/clocks.py
 	cp $< $@
 
 # Two small designs for reset crossings: an X reset seen through a Y synchronizer must pass, and
-# an X reset asserted into a Y chain whose output gates Y data must fail on its reset tree, unless
-# the list declares the Y clock stopped during the reset
+# an X reset asserted into a Y chain whose output gates Y data must fail on its reset tree
 CROSSINGS_RESET_TREE := $(CROSSINGS_OOC)/reset_tree
 
 $(CROSSINGS_RESET_TREE)/plant%/synth.json: tests/cases/crossings_reset_tree.sv
@@ -164,14 +163,6 @@ selftest-crossings: $(CROSSINGS_OOC)/link/routed.sdf $(CROSSINGS_PLANT)/routed.s
 	if [ $$status -eq 1 ] && grep -q "asynchronous reset reaches" $(CROSSINGS_OOC)/selftest.log; \
 	then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "selftest-crossings: planted reset tree was not caught (exit $$status)"; fi; \
-	echo "selftest-crossings: the same reset with the Y clock declared stopped must pass and report its data pins"; \
-	$(CROSSINGS_CHECK) --list tests/cases/crossings_reset_tree.txt --scope stopped \
-	  --netlist $(CROSSINGS_RESET_TREE)/plant1/routed.json --sdf $(CROSSINGS_RESET_TREE)/plant1/routed.sdf \
-	  > $(CROSSINGS_OOC)/selftest.log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && grep -q "only while the destination clock is stopped (testbench check y_stopped)" \
-	    $(CROSSINGS_OOC)/selftest.log; \
-	then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "selftest-crossings: stopped-clock reset not reported (exit $$status)"; fi; \
 	for bad in $(sort $(wildcard tests/cases/crossings_bad_*.txt)) planted; do \
 	  if [ $$bad = planted ]; then list=$(CROSSINGS_LIST); design=$(CROSSINGS_PLANT); \
 	  else list=$$bad; design=$(CROSSINGS_OOC)/link; fi; \

@@ -11,7 +11,7 @@ from collections import defaultdict
 KINDS = ("gray", "sync", "handshake", "synchronous", "reset")
 FIELDS = {
     "clock": {"nets", "period", "scopes"},
-    "crossing": {"kind", "pins", "from", "to", "source", "destination", "window", "scopes", "stopped"},
+    "crossing": {"kind", "pins", "from", "to", "source", "destination", "window", "scopes"},
 }
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLKW", "CLKR", "WCK", "SCLK", "ECLK"}
 RESET_PINS = {"LSR", "RSTA", "RSTB", "RST"}
@@ -98,10 +98,6 @@ def parse_list(path, scope):
         crossing["pins"] = crossing.get("pins", "reset" if crossing["kind"] == "reset" else "data")
         if crossing["pins"] not in ("data", "reset", "any"):
             raise CheckError(f"{crossing['where']}: pins must be data, reset or any")
-        # A reset that the destination clock never sees running names the testbench check that
-        # holds it so; the data pins that its tree reaches are then reported, not failed
-        if "stopped" in crossing and crossing["kind"] != "reset":
-            raise CheckError(f"{crossing['where']}: only a reset crossing may name a stopped clock check")
         crossing["source_pattern"] = re.compile(crossing["source"])
         crossing["destination_pattern"] = re.compile(crossing["destination"])
         if scope in crossing["scopes"].split():
@@ -419,7 +415,7 @@ class Design:
                     pending.append(upstream)
         return found
 
-    def reset_tree(self, starts, allowed_data, stopped=None):
+    def reset_tree(self, starts, allowed_data):
         """Follow the asynchronous reset of the given registers to every register it reaches.
 
         A register whose reset pin the tree reaches is reset with it. It carries the tree on when
@@ -452,13 +448,10 @@ class Design:
         stray = sorted({(self.register_name(sink), pin) for cell, sink, pin, depth in data_hits
                         if sink not in loads and not allowed_data(cell, sink, pin, depth)})
         if not stray:
-            return [], []
+            return []
         name, pin = stray[0]
-        if stopped:
-            return [], [f"reaches {len(stray)} data pins, e.g. {pin} of {name}, only while the destination "
-                        f"clock is stopped (testbench check {stopped})"]
         return [f"asynchronous reset reaches {len(stray)} data pins of registers it does not reset, "
-                f"e.g. {pin} of {name}"], []
+                f"e.g. {pin} of {name}"]
 
     def fanout_to_registers_only(self, cell, domain):
         """True when the register's output feeds only registers of its own clock, with no logic."""
@@ -507,7 +500,7 @@ def reset_tree_errors(crossing, members, design, crossings):
     """An asynchronous reset from another clock may reset a whole group of registers, but its
     edge must not reach a data pin outside that group, where nothing times it."""
     if crossing["kind"] != "reset" or all(member["source_domain"] == "async" for member in members):
-        return [], []
+        return []
     syncs = [entry for entry in crossings if entry["kind"] == "sync"]
 
     def allowed_data(cell, sink, pin, depth):
@@ -524,7 +517,7 @@ def reset_tree_errors(crossing, members, design, crossings):
         return any(matches(entry, connection) for entry in syncs)
 
     starts = sorted({member["destination_cell"] for member in members})
-    return design.reset_tree(starts, allowed_data, crossing.get("stopped"))
+    return design.reset_tree(starts, allowed_data)
 
 
 def judge(crossing, members, design):
@@ -645,9 +638,7 @@ def main():
             continue
         for key in keys:
             result = judge(crossing, groups[key], design)
-            errors, notes = reset_tree_errors(crossing, groups[key], design, crossings)
-            result["errors"] += errors
-            result["notes"] = notes
+            result["errors"] += reset_tree_errors(crossing, groups[key], design, crossings)
             rows.append((crossing, key, result, result["errors"]))
             if result["errors"]:
                 failed += 1
@@ -681,8 +672,6 @@ def main():
                      format_ns(crossing["window"]) or "none", format_ns(result["margin"]),
                      format_ns(result["hold_slack"])]
         verdict = "FAIL: " + "; ".join(errors) if errors else "pass"
-        if result is not None and result.get("notes"):
-            verdict += ": " + "; ".join(result["notes"])
         if result is not None and result["assumed"]:
             verdict += " (assumed figures)"
         cells.append(verdict)
