@@ -67,7 +67,7 @@ Clocks
      - 50
      - 0, rising edges on every third ``sram_clock`` edge
      - the core, the core side of each link receiver (FIFO read side,
-       synchronizers, reset requests and write-off), the egress bridge write
+       synchronizers and reset requests), the egress bridge write
        sides with the write ports of their frame FIFOs, the core sides of the
        host bridge and the SRAM wrapper, the shell registers and
        ``fic_reset_control``
@@ -216,9 +216,8 @@ the host clock. The link domains take their resets inside each receiver.
 A domain reset may assert at once only on the flops of its own clock. Where
 the reset of one domain must act on logic of another clock, that logic takes
 it on its own clock, from a synchronizer or from a core-clock request, as
-listed under Reset crossings below. The only exceptions act on a link while
-the core sees its clock stopped: the direct set of the link reset chains and
-the write-off of open cells (section Link resets).
+listed under Reset crossings below. There is no exception, the link
+receivers included (section Link resets).
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +256,6 @@ the write-off of open cells (section Link resets).
      - 2 link clock edges after the request ends
      - alignment, word decode and slots, the open-cell flags, the link FIFO
        write side, and the CRC drop and lost cell counts
-   * - Link write-off A, B (``fic_link_fabric``)
-     - ``write_off``, for one core clock when the core sees a held link
-       with its clock stopped
-     - at the next core edge, at least 10 ns before the next link clock
-       edge (section Link resets)
-     - the open-cell flags and pending counts of the decoder
-       (``outcome_rst_n``) and the pending commit of the link FIFO
-       (``commit_rst_n``)
    * - ``ethernet_rst_n`` (``fic_reset_control``)
      - ``reset_n`` pin, egress PLL ``LOCK`` low, a write of 1 to
        ``SHELL_CONTROL[1]``
@@ -335,38 +326,23 @@ the counts therefore survive a link reset. Both requests and both chains start
 set at configuration, because a link clock can run before the first core edge
 applies the core reset to the supervisor.
 
-A stopped link clock cannot take a request. When the core has seen the
-synchronized toggle unchanged for 4 core clocks, it sets a chain directly
-through its asynchronous set (``hold_stopped``, ``count_stopped``), which no
-link register can see, because no link edge comes. The set of the hold
-chain is released once the toggle moves again, and by then the chain holds
-the request from its data input. The set of the count chain ends while the
-clock is still stopped, as soon as the core has seen that chain in reset and
-cleared its request. The chain then stays set until the clock returns and
-releases on the second link edge. The toggle itself has no reset, so it
-shows the clock's return while the rest of the link is held.
+A stopped link clock takes neither request until it returns, and nothing
+else of the core acts on the receiver. The chains have no asynchronous set
+or reset, so every assertion and release of a link reset comes at a link
+clock edge. A receiver held or reset
+with its clock stopped keeps its state, and the core masks what that state
+would show. ``link_in_service`` is low from the core clock after the hold
+rises, and ``link_aligned`` is low after a core reset until the counts are
+ready. The toggle itself has no reset, so it shows the clock's return while
+the rest of the link is held.
 
 The aligner and the decoder's words and slots follow the core reset alone,
 so they keep running through a hold, and the receiver counts each slot that
 ends out of service in ``LOST_CELLS`` or ``CRC_DROPS`` until it is back in
-service (specification, section Link faults and clock loss).
-
-A stopped clock freezes the cells that the receiver has open. When the core
-sees a held link with its clock stopped, in the core clock that sets
-``hold_stopped``, it adds the open cells to ``LOST_CELLS`` and raises
-``write_off`` for one core clock. This happens once in every stretch in
-which the link is held with its clock stopped. ``write_off`` drives the
-asynchronous resets of the decoder's open-cell flags and pending counts
-(``outcome_rst_n`` in ``fic_link_decode``) and of the link FIFO's pending
-commit (``commit_rst_n`` in ``fic_link_fifo``). These registers feed
-link-clock logic that the write-off does not reset, and nothing times their
-change against the link clock. No link clock edge may therefore come from the
-start of ``write_off`` until 10 ns after its end. The boundary check
-``link_write_off`` of the top-level testbench asserts this in every run. On
-the board it is a requirement on the link clock. The write-off ends at most
-ten core clocks after the clock's last edge, so a link clock that stops must
-stay stopped for 210 ns. The identity that the write-off keeps is given in
-the specification, section Cell accounting.
+service (specification, section Link faults and clock loss). A receiver
+whose clock stops with cells open resolves them in the same way when the
+clock returns, at any time after its last edge. A clock that never returns
+leaves them open and uncounted (specification, section Cell accounting).
 
 After a core reset the link FIFO offers no beat, and ``CRC_DROPS`` and
 ``LOST_CELLS`` read zero, until the core has seen the count chain enter and
@@ -463,11 +439,6 @@ bound, the routed delay from its source register to its destination, which
 asserts a destination chain at once is also followed through every chain
 stage it sets, and the check fails if it reaches a data pin of a register
 that it does not reset, other than the first stage of a listed synchronizer.
-A reset crossing that acts only while its destination clock is stopped names
-the testbench check that asserts the clock stopped (field ``stopped``), and
-the data pins that it reaches are then reported instead of failed. Only the
-write-off does so. It reaches 182 link-clock data pins of a receiver in the
-receiver's out-of-context run, and its delay is reported with no bound.
 
 .. list-table::
    :header-rows: 1
@@ -508,28 +479,15 @@ receiver's out-of-context run, and its delay is reported with no bound.
      - link A, B
      - ``link_reset``, ``link_core_reset``, two flops each
      - 6.67
-     - Receiver, or FIFO write side and counts, reset on link clock edges.
-       Released two link clocks after the request ends.
+     - Receiver, or FIFO write side and counts, reset on link clock edges,
+       from the second edge after a stopped clock returns. Released two link
+       clocks after the request ends.
    * - Link count chain (``in_reset``)
      - core
      - ``count_reset_sync``, two flops
      - 20.0
      - The core clears the request when it sees the chain in reset, and
        reads no link beat or count until it sees the release.
-   * - ``hold_stopped``, ``count_stopped``
-     - link A, B
-     - the asynchronous set of the link chains
-     - 6.67
-     - Set only while the link clock is seen stopped, then held from the
-       chain's data input when the clock returns.
-   * - ``write_off``
-     - link A, B
-     - none, the asynchronous reset of the open-cell flags, the pending
-       counts and the pending FIFO commit
-     - none
-     - Open cells cleared for one core clock while the link clock is seen
-       stopped. No link clock edge may come from the start until 10 ns after
-       the release, which the testbench check ``link_write_off`` asserts.
    * - Core PLL ``LOCK``
      - core
      - ``core_reset``, asserted at once

@@ -328,9 +328,12 @@ reset paths gave A1 and A2.
        every counter.
      - major
      - During a link hold the decoder keeps running and counts each slot
-       that ends out of service. A stopped clock writes off the open slot
-       and a hidden commit once. Every finished slot ends accepted, dropped
-       for its CRC or in ``LOST_CELLS`` (specification, Cell accounting).
+       that ends out of service. A receiver whose clock stops takes the
+       hold when the clock returns and resolves its open slot and a hidden
+       commit then. Every finished slot ends accepted, dropped for its CRC
+       or in ``LOST_CELLS`` (specification, Cell accounting), except the
+       open cells of a clock that never returns, whose frames are retired
+       by timeout.
      - The identity of Cell accounting checked at every quiet point of every
        top-level run that touches a link. ``make test-top-full``: the
        link_phases tests per reset kind and cell phase; smoke_link_phases in

@@ -318,7 +318,7 @@ Address    Name                Meaning
 800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
 804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
 808, 80C   CRC_DROPS_A, B      Cells dropped for a bad CRC
-810, 814   LOST_CELLS_A, B     Cells lost on the wire, cut off by a link reset or written off at a clock stop
+810, 814   LOST_CELLS_A, B     Cells lost on the wire or cut off by a link reset
 818        SRAM_PHASE_ERRORS   Core phase samples that did not match the slot count
 840-85C    FRAMES_SENT0-7      Frames sent per port
 =========  ==================  ==========================================================
@@ -373,17 +373,10 @@ Register details:
   with at least one corrected lane.
 * LOST_CELLS adds the cells that the idle words' ``sent_count`` shows
   missing, every good cell whose slot ends while the link is out of service
-  after having been in service (section Restart), and the open cells that
-  the receiver shows when the core holds the link with its clock stopped.
-  The receiver shows at most two open cells: a counted slot whose start word
-  the decoder has taken, with no training word among its words so far, and a
-  counted slot that has ended but whose cell is not yet shown in the link
-  FIFO or whose count is not yet in its counter. The core counts them in the
-  clock in which it sets the link reset directly (``hold_stopped`` rises)
-  and writes them off on the link side in the same clock, so they are never
-  counted again when the clock returns. The
-  specification, section Cell accounting, gives the identity that these
-  counts keep.
+  after having been in service (section Restart). A link clock that stops
+  with cells open in the receiver counts them in the same way when it
+  returns, and not at all if it never does. The specification, section Cell
+  accounting, gives the identity that these counts keep.
 
 Trace records
 -------------
@@ -752,27 +745,15 @@ Links
        clock edge of the reset, so a slot ends either in service (written)
        or out of it (counted).
      - ``fic_link_decode``, ``fic_link_fifo``
-   * - A link held with its clock stopped, and a cell whose start word has
-       not reached the decoder
-     - Nothing is counted. If the clock returns, the slot is followed out of
-       service like any other. If it does not, the emulator has not
-       finished the cell.
-     - ``fic_link_fabric``
-   * - A link held with its clock stopped, and a cell whose start word the
-       decoder has taken, that has ended in the decoder, that is committed
-       and not yet shown, or whose CRC drop is not yet counted
-     - The cell is counted once in ``LOST_CELLS`` when ``hold_stopped``
-       rises, and the commit or CRC drop is cleared. A slot that already
-       holds a training word out of service is not counted. If the clock
-       returns, the slot ends with no outcome.
-     - ``fic_link_fabric``
-   * - A link held with its clock stopped between a committed cell and
-       the start word of the next
-     - Both are open cells, and both are counted (two at most).
+   * - A link held with its clock stopped, and a cell in any phase
+     - The receiver takes the reset at the second link clock edge after the
+       clock returns, and the cell then ends as at a reset with the clock
+       running. If the clock never returns, nothing is counted, and the
+       frame of a cell that the decoder had taken is retired by timeout.
      - ``fic_link_fabric``
    * - A link reset while the link is already held, and a cell in any phase
-     - No new reset edge reaches the link side. A stopped clock during the
-       hold is met as above, and a running one as at the first reset.
+     - No new reset edge reaches the link side. The cell ends as at the
+       first reset.
      - ``fic_link_fabric``
    * - Whole cells from both links waiting at intake
      - Intake takes one cell per clock, alternating between the links when

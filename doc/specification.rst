@@ -141,22 +141,19 @@ sends training pairs in its place. A slot that ends out of service with a
 training word among its 14 words is therefore a slot that the emulator
 counts as unsent, and the receiver counts nothing for it.
 
-A stopped clock freezes the receiver, so the core counts what it holds. The
-receiver shows the core its open cells, zero to two of them: a counted slot
-whose start word the decoder has taken, with no training word seen in it
-out of service, and a counted slot that has ended but whose outcome does
-not yet show at the core (its last beat not yet written and the cell not
-yet shown in the FIFO, or its CRC drop or loss not yet in its counter). When
-the core holds a link whose clock it sees stopped, it adds the open cells to
-``LOST_CELLS`` and, in the same core clock, writes them off on the link side.
-The write-off clears the pending FIFO commit and the pending counts, and
-marks the open slot so that it ends with no outcome. If the clock returns,
-the written-off slot runs to its end and is not counted again. The emulator
-finishes that slot, because the credit sender stays in reset until the
-link is released, at least 64 us later. A start word still in the input
-cells or the aligner when the clock stops has not reached the decoder. If
-the clock returns, that slot is followed like any other, and if it does
-not, the emulator has not finished the cell.
+A stopped clock freezes the receiver. The hold and a core reset reach it
+only through its reset chains, which take them on link clock edges, so a
+receiver whose clock is stopped takes them at the second edge after the
+clock returns, however long the stop. It then resolves the cells that it
+holds as it does in a hold with its clock running. A slot that ends out of
+service is counted as above, and a cell whose last word the decoder took in
+service is shown in the link FIFO. The emulator finishes the slot that its
+clock stop cut, because the credit sender stays in reset until the link is
+released, at least 64 us later. A clock that never returns leaves up to two
+cells open in the receiver: a counted slot whose start word the decoder has
+taken, and a counted slot that has ended but whose outcome does not yet show
+at the core. No counter counts them, and the frames that they belong to are
+retired by timeout and counted in ``DROP_TIMEOUT``.
 
 Cell accounting
 ~~~~~~~~~~~~~~~
@@ -164,8 +161,8 @@ Cell accounting
 Every cell whose slot the emulator finishes ends in exactly one of three
 ways: the core takes it from the link FIFO, it is counted in ``CRC_DROPS``,
 or it is counted in ``LOST_CELLS``. This holds for every link reset (a
-``CONTROL`` write, a link fault, a clock loss and a clock that never
-returns) and at every phase of the cell. You can check it per link between
+``CONTROL`` write, a link fault and a clock loss) and at every phase of the
+cell, except for the open cells of a clock that never returns. You can check it per link between
 two quiet points with no core reset between them:
 
 ::
@@ -187,12 +184,7 @@ L      Increase of ``LOST_CELLS_A`` or ``LOST_CELLS_B``
 =====  ======================================================================
 
 A slot that the emulator cuts off at a restart is not finished and is in
-none of the terms. When the link clock is stopped at the later quiet point,
-F also includes the slot that the emulator was sending when its clock
-stopped if the decoder had taken its start word. The decoder is then inside
-a counted slot (``slot_word`` nonzero and ``slot_counted`` set in
-``fic_link_decode``), and ``cell_data[511:488]`` holds that cell's first 24
-bits.
+none of the terms.
 
 A link is at a quiet point when all of these have held for 2 us:
 
@@ -200,8 +192,7 @@ A link is at a quiet point when all of these have held for 2 us:
 * the emulator has no slot in flight, or its clock is stopped
 * the link FIFO is empty (``link_fifo_empty`` at the core port)
 * the receiver shows no open cell (the three flags of ``cell_open`` in
-  ``fic_link_fabric`` are clear, as they also are once the core has written
-  the open cells off)
+  ``fic_link_fabric`` are clear)
 
 The link may be in service, held in reset or restarting. In these cases the
 identity does not hold, and the difference is never more than the cells
@@ -220,18 +211,12 @@ named:
   through a count from a good idle word that showed cells missing, at most
   one step per link clock. The rest of that count shows only when the clock
   returns.
-* The clock returned within three core clocks of the core taking it as
-  stopped, so the write-off can meet a running receiver.
 * The emulator saw a restart word in the last eight link clocks before its
   clock stopped, so the training words that mark its cut-off slot were still
   in the input cells and the aligner, and that slot is counted as lost.
 * A slot that ended out of service with a good CRC held a payload word equal
   to a training word, so it was taken for a cut-off slot and not counted.
 * The emulator sent a cell beyond its credit, and the full FIFO refused it.
-
-The core takes the clock as stopped after four equal samples of its toggle.
-That holds because the link clock runs about three times as fast as the
-core clock, so a running clock changes the toggle between any two samples.
 
 Reassembly
 ----------
