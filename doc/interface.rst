@@ -96,10 +96,10 @@ While a link is held in reset the receiver sends no credit word, and the
 credit data stays low. From the release until it is back in service it sends
 restart words, and it writes no cell to the link FIFO while out of service.
 The emulator, on each restart word, stops sending cells, sets its own counts
-to zero, and sends training pairs followed by restart acknowledge words
-while it keeps seeing restart words. A slot that it is sending when it sees
-the first restart word is cut off there, and training pairs take the place
-of its remaining words. The emulator counts that cell as unsent. The
+to zero, and sends at least 10 training pairs followed by restart acknowledge
+words while it keeps seeing restart words. A slot that it is sending when it
+sees the first restart word is cut off there, and training pairs take the
+place of its remaining words. The emulator counts that cell as unsent. The
 receiver enters service after it has aligned every lane and word and then
 received a restart acknowledge word. It then sends count words, and both
 sides count from the first cell after the acknowledge. An acknowledge is
@@ -119,9 +119,13 @@ Link faults
 ~~~~~~~~~~~
 
 The receiver reports a link fault, which the core turns into a link reset,
-when in service it sees 8 bad slots or unknown words in a row, or 16 training
-words in a row. The core also resets a link whose clock toggle has not been
-seen for 1.3 us (65 core clocks), and a link whose host reset bit is written.
+when in service it sees 8 bad slots in a row, where an unknown word outside a
+slot counts as a bad slot together with up to 13 unknown words after it, or 16
+training words in a row. A corrupted start word therefore costs one cell and
+no fault. After a known word, 99 unknown words in a row (7 x 14 + 1) are a
+fault and 98 are not. The core also resets a link whose clock toggle has not
+been seen for 1.3 us (65 core clocks), and a link whose host reset bit is
+written.
 
 Reassembly rules
 ----------------
@@ -133,14 +137,15 @@ Cell of context X with state S:
 
 1. If S is synced and the cell's sequence differs from S's expected
    sequence, the sequence gap counter is incremented, and an open frame is
-   dropped (reason sequence).
+   dropped (reason sequence). A gap does not end a discard in force.
 2. The expected sequence becomes the cell's sequence plus one, and S is synced.
 3. A first cell with a frame still open drops the open frame (reason
    orphan), because that frame has lost its last cell.
 4. A cell that has no slot (the free list was empty at intake) drops its own
    frame (reason buffer full): the frame it starts if it is first, otherwise
    the open frame. Unless the cell is last, S then discards the rest of the
-   frame.
+   frame. A cell that is not first and finds no frame open drops nothing
+   here and sets no discard, and rule 5 applies.
 5. A cell that is not first, with no frame open and no discard in force, is
    an orphan cell: it is counted in the orphan and dropped cell counters, and
    its slot, if it has one, is freed. While discard is in force, cells are
@@ -184,7 +189,8 @@ Nothing else changes. A frame is completed only from cells processed in
 sequence order, so it leaves whole and in order or is dropped and counted,
 and every slot is freed. Each cell processed out of sequence counts once in
 ``SEQUENCE_GAPS`` and ends the open frame (reason sequence). Until the next
-first cell, every cell that is not first is then an orphan cell (rule 5).
+first cell, every cell that is not first is then an orphan cell (rule 5), or
+is freed silently while a discard is in force.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +265,7 @@ egress_free_beats        in     8x10    Free beats in each bridge, 0 to 512
 egress_frame_sent        in     8       One pulse per frame sent by the MAC
 egress_frame_flushed     in     8       One pulse per committed frame discarded by an Ethernet reset
 egress_flush_hold        out    8       From core registers only. While high, the bridge makes an ``egress_frame_flushed`` pulse only after another one
-reg_request_valid        in     1       Register request, one outstanding at a time
+reg_request_valid        in     1       High for one clock per request, with its write, address and data. The next request comes only after the reply
 reg_request_write        in     1       Write
 reg_request_address      in     12      Byte address
 reg_request_data         in     32      Write data
@@ -299,21 +305,21 @@ shell registers from ``800``.
 Address    Name                Meaning
 =========  ==================  ==========================================================
 000        ID                  ``46494301``
-004        CONTROL             [1:0] write 1 to reset link A or B
+004        CONTROL             [1:0] write 1 to reset link A or B, reads 0
 008        STATUS              [1:0] links in service, [3:2] links lost (sticky, write 1 to clear), [4] core ready
 00C        TIMEOUT             Partial-frame timeout in 64 us ticks, default 125, 0 reads back as 1, values above 146 as 146
-010        MAP_INDEX           Source number for MAP_DATA
+010        MAP_INDEX           Source number for MAP_DATA, default 0
 014        MAP_DATA            [2:0] map entry, [10:8] stored port (read only), [23:16] frames counted (read only)
 020-03C    QUOTA0-7            Cell quota per port, default 1,024
 040-05C    PORT_USED0-7        Cells charged to each port (read only)
-100-        COUNTERS           One 32-bit counter per index of ``counter_index_t``
-200-2FC    reserved            Read zero, writes ignored
-300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable, [3] trigger 1 enable, [4] sequence mode
+100-160    COUNTERS            Core counters at 100 + 4 x index (section Core counters)
+164-2FC    reserved            Read zero, writes ignored
+300        TRACE_CONTROL       [0] capture enable, [1] write 1 to clear the ring, [2] trigger 0 enable, [3] trigger 1 enable, [4] sequence mode, default 0
 304        TRACE_STATUS        [0] stopped, [11:1] write index, [13] wrapped, [14] trigger 0 matched, [15] trigger 1 matched, [16] firing record lost, [27:17] row of the firing record
-308        TRACE_INDEX         Record to read
+308        TRACE_INDEX         Record to read, default 0
 30C-314    TRACE_DATA0-2       Record bits [31:0], [63:32], [71:64]
-320-328    TRIGGER0            MATCH and MASK over record bits [47:16], POST records after the match
-330-338    TRIGGER1            MATCH, MASK and POST as for TRIGGER0
+320-328    TRIGGER0            MATCH and MASK over record bits [47:16], POST records after the match, default 0
+330-338    TRIGGER1            MATCH, MASK and POST as for TRIGGER0, default 0
 400-5FC    PRIORITY_DROPS      Drops per reason and priority, at 400 + 20 x reason code + 4 x priority
 800        SHELL_STATUS        [0] core PLL lock, [1] egress PLL lock, [3:2] links aligned
 804        SHELL_CONTROL       [0] write 1 to reset the core and SRAM domain, [1] Ethernet domain
@@ -322,13 +328,6 @@ Address    Name                Meaning
 818        SRAM_PHASE_ERRORS   Core phase samples that did not match the slot count
 840-85C    FRAMES_SENT0-7      Frames sent per port
 =========  ==================  ==========================================================
-
-CELLS_ACCEPTED counts cells appended to a frame (rule 7), including the
-cells of frames dropped later. A good cell dropped by rules 3 to 6 is not
-counted there.
-
-A host write to a counter sets it to the written value, and an increment in
-the same clock is added to the written value, so no event is lost.
 
 The shell counters count on across a core reset or clear with it, according
 to where their events come from:
@@ -369,8 +368,6 @@ Register details:
 * The TRACE_STATUS write index is the row that the next record goes to. The
   wrapped bit is set when a record is written to row 2,047, and from then on
   the oldest record is at the write index.
-* FRAMES_SENT counts the MACs' sent reports, and ECC_CORRECTED counts rows
-  with at least one corrected lane.
 * LOST_CELLS adds the cells that the idle words' ``sent_count`` shows
   missing, every good cell whose slot ends while the link is out of service
   after having been in service (section Restart), and the open cells that
@@ -384,6 +381,70 @@ Register details:
   counted again when the clock returns. The
   specification, section Cell accounting, gives the identity that these
   counts keep.
+
+Core counters
+~~~~~~~~~~~~~
+
+Each core counter is 32 bits wide and wraps.
+
+=====  =======  ========================  ==================================================
+Index  Address  Name                      Counts
+=====  =======  ========================  ==================================================
+0      100      ``CELLS_ACCEPTED``        Cells appended to a frame (rule 7)
+1      104      ``FRAMES_QUEUED``         Frames completed and passed to egress
+2      108      ``FRAMES_SENT``           Frames that the MACs report sent, on every port
+3      10C                                Unused, never incremented
+4      110      ``DROP_SEQUENCE``         Frames dropped, reason sequence
+5      114      ``DROP_ORPHAN``           Frames dropped by rule 3 and orphan cells (rule 5)
+6      118      ``DROP_OVERSIZE``         Frames dropped, reason oversize
+7      11C      ``DROP_BUFFER_FULL``      Frames dropped, reason buffer full
+8      120      ``DROP_PORT_QUOTA``       Frames dropped, reason port quota
+9      124      ``DROP_TIMEOUT``          Frames dropped, reason timeout
+10     128      ``DROP_ECC``              Frames dropped, reason ECC
+11     12C      ``DROP_NOT_READY``        Frames dropped, reason bridge not ready
+12     130      ``DROP_EGRESS_RESET``     Frames dropped, reason Ethernet reset
+13     134      ``SEQUENCE_GAPS``         Cells out of sequence (rule 1)
+14     138      ``ECC_CORRECTED``         Rows read by egress with at least one corrected lane
+15     13C      ``FILLS``                 Tier-2 reads, demand and prefetch
+16     140      ``SPILLS``                Tier-2 writes of dirty victims
+17     144      ``PREFETCHES``            Ways allocated by the prefetcher
+18     148      ``PREFETCH_HITS``         Demand hits on a way that a prefetch filled and no operation has written
+19     14C      ``STALL_CYCLES``          Clocks in which an operation stalls on a full set
+20     150      ``T2_ACCESSES``           Tier-2 accesses after initialization, fills and spills
+21     154      ``RETIRES``               Retires, whether they matched or not
+22     158      ``LINK_LOSSES_A``         Clock losses and link faults of link A
+23     15C      ``LINK_LOSSES_B``         Clock losses and link faults of link B
+24     160      ``DROPPED_CELLS``         Orphan cells (rule 5)
+=====  =======  ========================  ==================================================
+
+``CELLS_ACCEPTED`` includes the cells of frames dropped later. A good cell
+dropped by rules 3 to 6 is not counted there.
+
+A host write to a counter sets it to the written value, and an increment in
+the same clock is added to the written value, so no event is lost.
+
+Drop reasons
+~~~~~~~~~~~~
+
+DROP and RETIRE records, ``PRIORITY_DROPS`` and the drop counters use these
+codes (``drop_reason_t``). The core counter of reason *c* (2 to 10) has index
+*c* + 2, and codes 11 to 15 are not used.
+
+====  ================  ============================================================
+Code  Reason            Decided by
+====  ================  ============================================================
+0     none              A retire that matched nothing (RETIRE record only)
+1     CRC               The link receiver, counted only in ``CRC_DROPS_A`` and ``CRC_DROPS_B``
+2     sequence          Rule 1
+3     orphan            Rules 3 and 5
+4     oversize          Rule 6
+5     buffer full       Rule 4
+6     port quota        The quota check at egress
+7     timeout           A retire that matched
+8     ECC               Egress, a row with an uncorrectable error
+9     bridge not ready  Egress, a bridge that stops being ready while the lane moves the frame
+10    Ethernet reset    Egress, a frame discarded by an Ethernet reset
+====  ================  ============================================================
 
 Trace records
 -------------
@@ -402,26 +463,26 @@ Bits       Field
 [12:0]     Extra
 =========  ============================================================
 
-=====================  ============================  ===================  ================  ===================================
-Event                  Detail                        Context              Slot              Extra
-=====================  ============================  ===================  ================  ===================================
-CELL                   0                             Cell's context       Cell's slot       Sequence number
-FRAME_QUEUED           0                             Frame's context      Head slot         Frame bytes
-DROP (cell buffer)     Drop reason                   Frame's context      Head slot         Cells in the dropped frame
-DROP (egress)          Drop reason                   Frame's context      See below         Port
-FILL                   1 prefetch, 0 demand          Context filled       0                 ``{way, set}`` in tier 1
-SPILL                  0                             Context spilled      0                 ``{way, set}`` in tier 1
-RETIRE                 Timeout if it matched         Context named        Head slot named   ``{matched, stamp}``
-LINK_LOST              1 clock loss, 2 fault         0                    0                 Link
-LINK_UP                0                             0                    0                 Link
-ECC                    1 corrected, 2 uncorrectable  Frame's context      Row's slot        Port
-FRAME_SENT             0                             Frame's context      0                 Port
-NONE                   ``F``                         0                    0                 Records lost
-=====================  ============================  ===================  ================  ===================================
+=====================  ====  ============================  ===================  ================  ===================================
+Event                  Code  Detail                        Context              Slot              Extra
+=====================  ====  ============================  ===================  ================  ===================================
+CELL                   1     0                             Cell's context       Cell's slot       Sequence number
+FRAME_QUEUED           2     0                             Frame's context      Head slot         Frame bytes
+DROP (cell buffer)     3     Drop reason                   Frame's context      Head slot         Cells in the dropped frame
+DROP (egress)          3     Drop reason                   Frame's context      See below         Port
+FILL                   4     1 prefetch, 0 demand          Context filled       0                 ``{way, set}`` in tier 1
+SPILL                  5     0                             Context spilled      0                 ``{way, set}`` in tier 1
+RETIRE                 6     7 if it matched, otherwise 0  Context named        Head slot named   ``{matched, stamp}``
+LINK_LOST              7     1 clock loss, 2 fault         0                    0                 Link
+LINK_UP                9     0                             0                    0                 Link
+ECC                    8     1 corrected, 2 uncorrectable  Frame's context      Row's slot        Port
+FRAME_SENT             10    0                             Frame's context      0                 Port
+NONE                   0     ``F``                         0                    0                 Records lost
+=====================  ====  ============================  ===================  ================  ===================================
 
-Drop reasons are the codes of ``drop_reason_t``. In ``{matched, stamp}`` the
-matched bit is extra[8] and the retire's start stamp extra[7:0]. In
-``{way, set}`` the way is extra[10:9] and the set extra[8:0].
+A drop reason is given by its code (section Drop reasons). In ``{matched,
+stamp}`` the matched bit is extra[8] and the retire's start stamp
+extra[7:0]. In ``{way, set}`` the way is extra[10:9] and the set extra[8:0].
 
 These records differ from the table:
 
@@ -508,13 +569,13 @@ Per-priority drop counters
 --------------------------
 
 The core counts every drop that it decides by reason and by priority, in 72
-counters of 32 bits at ``400 + 20 x reason + 4 x priority`` (reason codes of
-``drop_reason_t`` 2 to 10, priorities 0 to 7). The priority is the low three
-bits of the frame's or cell's context. Each counter counts in the unit of
-the per-reason counter of its reason, so ``PRIORITY_DROPS`` for orphan cells
-counts cells and the others count frames. CRC drops and lost cells carry no
-trusted header and stay in the shell counters. The addresses of codes 0, 1
-and 11 to 15 read zero and ignore writes.
+counters of 32 bits at ``400 + 20 x reason + 4 x priority`` (reason codes 2
+to 10 of section Drop reasons, priorities 0 to 7). The priority is the low
+three bits of the frame's or cell's context. Each counter counts in the unit
+of the per-reason counter of its reason, so ``PRIORITY_DROPS`` for orphan
+cells counts cells and the others count frames. CRC drops and lost cells
+carry no trusted header and stay in the shell counters. The addresses of
+codes 0, 1 and 11 to 15 read zero and ignore writes.
 
 Drop events reach the counters through a merge that takes one event or host
 access per clock, so a per-priority counter lags its per-reason counter. An
@@ -556,6 +617,18 @@ Registers and counters
      - The counter takes the written value plus the increment. No event is
        lost.
      - ``fic_regs``
+   * - Host access to a core counter or ``MAP_DATA``, and a cell whose last
+       beat the core port took before it
+     - The order is free. The cell's operation, its counts and the completion
+       of its frame come after the retires and cells queued ahead of it and
+       any fill waits. A counter write can therefore overwrite the cell's
+       count or have it added, and a ``MAP_DATA`` write can come before or
+       after the completion. Once the core port has taken no beat for 10 ms,
+       every cell taken before has had its operation and no frame is open,
+       because the partial frames have been retired (the specification,
+       section Partial frames and timeout). After that only egress and link
+       losses change the core counters.
+     - ``context_lookahead``, ``fic_context``
    * - Increments of one core counter from several units in one clock
      - All are added in that clock (up to five).
      - ``fic_regs``

@@ -102,6 +102,17 @@ gap. A receiver that is still aligned from before therefore cannot finish the
 restart before the emulator has restarted its counts. The sequence is given in
 the Interface document, section Restart.
 
+A link reset leaves the aligner's bit slips as they are, so after a slip of
+the word boundary or of a lane the receiver must align again before it can see
+an acknowledge. The aligner loads new slips in the 17th steady clock in a row
+(16 counted to ``LOCK_CLOCKS`` in ``fic_link_align``, then the load), and a
+clock is steady when every lane matched the training pattern at one slip in
+the two clocks before it, so every lane must match in 18 clocks in a row. A
+lane matches in two clocks per training pair, and lanes skewed across a word
+boundary of the receiver overlap one clock less. P pairs therefore give 2P - 1
+clocks, and the emulator must send at least 10 pairs. Acknowledges do not
+train the aligner.
+
 Link faults and clock loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1312,7 +1323,8 @@ Total                                       under 170 us
 
 The FIFO drain is 128 cells at one cell of this link per eight core clocks
 when both links are busy. The minimum hold of 64 us runs from the loss and
-ends before the steady interval.
+ends before the steady interval. The alignment time holds only when the
+emulator sends at least 10 training pairs (section Restart).
 
 External interface timing
 -------------------------
