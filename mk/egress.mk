@@ -129,7 +129,7 @@ $(EGRESS_BUILD)/core/Vtb_core: $(CORE_RTL) rtl/macro/model/fic_t2_macro.sv $(COR
 	  || (tail -40 $(EGRESS_BUILD)/core_build.log; echo "0 passed, 1 failed"; exit 1)
 
 test-egress-core: $(EGRESS_BUILD)/core/Vtb_core
-	@echo "egress: core top smoke test"
+	@echo "egress: core top smoke test, then core resets with a tier-2 read in flight"
 	@rm -f $(EGRESS_BUILD)/core.status
 	{ $(EGRESS_BUILD)/core/Vtb_core; echo $$? > $(EGRESS_BUILD)/core.status; } | tee $(EGRESS_BUILD)/core.log
 	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(EGRESS_BUILD)/core.log \
