@@ -58,6 +58,7 @@ module fic_link_decode
   logic                 end_open;
   logic                 outcome_open;
   logic                 lost_pending;
+  logic                 lost_step;
   logic                 crc_drop_next;
   logic                 lost_next;
   logic [CELL_BITS-1:0] cell_data;
@@ -87,6 +88,7 @@ module fic_link_decode
   logic [15:0]          lost_add;
   logic [31:0]          lost_target;
   logic                 crc_drop;
+  logic                 crc_drop_step;
   logic [31:0]          crc_drops;
   logic [31:0]          lost_cells;
 
@@ -312,7 +314,19 @@ module fic_link_decode
     end
   end
 
-  assign cell_open = {outcome_open, end_open, open_slot};
+  // Move each outcome a clock closer to its counter, which the placer puts near the core.
+  // The outcome stays open until it reaches the counter.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      crc_drop_step <= 1'b0;
+      lost_step     <= 1'b0;
+    end else begin
+      crc_drop_step <= crc_drop;
+      lost_step     <= lost_pending;
+    end
+  end
+
+  assign cell_open = {outcome_open || crc_drop_step || lost_step, end_open, open_slot};
 
   // Enter service on the first acknowledge after alignment
   always_ff @(posedge clk or negedge rst_n) begin
@@ -405,13 +419,13 @@ module fic_link_decode
       lost_cells      <= '0;
       lost_cells_gray <= '0;
     end else begin
-      if (crc_drop) begin
+      if (crc_drop_step) begin
         crc_drops      <= crc_drops + 32'd1;
         crc_drops_gray <= gray_from_binary32(crc_drops + 32'd1);
       end
 
-      lost_target <= lost_target + {16'h0, lost_add} + {31'h0, lost_pending};
-      if (lost_cells != lost_target || lost_pending) begin
+      lost_target <= lost_target + {16'h0, lost_add} + {31'h0, lost_step};
+      if (lost_cells != lost_target || lost_step) begin
         lost_cells      <= lost_cells + 32'd1;
         lost_cells_gray <= gray_from_binary32(lost_cells + 32'd1);
       end
