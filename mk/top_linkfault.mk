@@ -18,8 +18,8 @@ LINKFAULT_PLANTS := \
   'credit_slack:link_idle_as_start:FIFO overrun' \
   'send_order:link_shared_context:counter COUNT_' \
   'taken_link_swapped:link_shared_context:core took' \
-  'open_cell_hidden:link_stop_mid_cell:LOST_CELLS_A rose by' \
-  'phase_open_hidden:link_phases_stop:cell accounting: link A'
+  'lost_count_skipped:link_stop_mid_cell:LOST_CELLS_A rose by' \
+  'phase_lost_count_skipped:link_phases_stop:cell accounting: link A'
 
 .PHONY: test-top-linkfault-plants
 test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb

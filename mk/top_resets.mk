@@ -15,7 +15,7 @@ TOP_FULL_RUNS += \
 BOUNDARY_PLANTS := \
   link_fifo_write_a:300000 \
   link_fifo_write_b:1700000 \
-  link_write_off_a:300000 \
+  link_reset_edge_a:300000 \
   link_fifo_read_a:50000 \
   link_fifo_read_b:50000 \
   t2_request:50000 \

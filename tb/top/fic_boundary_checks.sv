@@ -80,43 +80,42 @@ module fic_boundary_checks;
                      fic_top_tb.dut.link_b.fabric.link_core_rst_n, fic_top_tb.dut.link_b.fabric.beat_write,
                      fic_top_tb.dut.link_b.fabric.cell_commit);
 
-  // Write-off of the receiver's open cells. The core sets and releases the receiver's
-  // asynchronous resets with it, and the registers that it resets feed link-clock logic that it
-  // does not reset, untimed. So no link clock edge may come while it is high or within
-  // WRITE_OFF_SETTLE of its end (the clock crossing list, link_write_off).
-  localparam realtime WRITE_OFF_SETTLE = 10.0;
-  realtime write_off_end[2];
-  longint  write_offs[2];
+  // Link reset edges. Both reset chains of a receiver take their requests on its link clock
+  // alone, so every change of link_rst_n and link_core_rst_n must fall in the time step of a
+  // link clock edge. The check looks 1 ps after the change, so the edge and the change may come
+  // in either order within the step. The initial value at time 0 is not a change.
+  realtime link_edge_time[2];
+  longint  link_reset_changes[2];
 
-  initial write_off_end = '{-1.0e9, -1.0e9};
+  initial link_edge_time = '{-1.0, -1.0};
 
-  always @(posedge fic_top_tb.dut.link_a.fabric.write_off) begin
-    write_offs[0]++;
-    checked_in_reset("link_write_off_a");
-  end
-  always @(posedge fic_top_tb.dut.link_b.fabric.write_off) begin
-    write_offs[1]++;
-    checked_in_reset("link_write_off_b");
-  end
-  always @(negedge fic_top_tb.dut.link_a.fabric.write_off) write_off_end[0] = $realtime;
-  always @(negedge fic_top_tb.dut.link_b.fabric.write_off) write_off_end[1] = $realtime;
+  always @(posedge fic_top_tb.dut.link_a.fabric.link_clk) link_edge_time[0] = $realtime;
+  always @(posedge fic_top_tb.dut.link_b.fabric.link_clk) link_edge_time[1] = $realtime;
 
-  function automatic void check_write_off(string check, bit link, logic write_off);
-    if (write_off === 1'b1)
-      violation(check, "link clock edge while the write-off is set");
-    else if ($realtime - write_off_end[link] < WRITE_OFF_SETTLE)
-      violation(check, $sformatf("link clock edge %0.3f ns after the write-off ended, under %0.1f ns",
-                                 $realtime - write_off_end[link], WRITE_OFF_SETTLE));
-  endfunction
+  task automatic check_reset_edge(string check, bit link, string reset, logic value);
+    realtime changed;
+    changed = $realtime;
+    if (changed == 0.0) return;
+    link_reset_changes[link]++;
+    checked_in_reset(check);
+    #0.001;
+    if (link_edge_time[link] != changed)
+      violation(check, $sformatf("%s changed to %b %0.3f ns after the last link clock edge", reset, value,
+                                 changed - link_edge_time[link]));
+  endtask
 
-  always @(posedge fic_top_tb.dut.link_a.fabric.link_clk)
-    check_write_off("link_write_off_a", 1'b0, fic_top_tb.dut.link_a.fabric.write_off);
-  always @(posedge fic_top_tb.dut.link_b.fabric.link_clk)
-    check_write_off("link_write_off_b", 1'b1, fic_top_tb.dut.link_b.fabric.write_off);
+  always @(posedge fic_top_tb.dut.link_a.fabric.link_rst_n or negedge fic_top_tb.dut.link_a.fabric.link_rst_n)
+    check_reset_edge("link_reset_edge_a", 1'b0, "link_rst_n", fic_top_tb.dut.link_a.fabric.link_rst_n);
+  always @(posedge fic_top_tb.dut.link_a.fabric.link_core_rst_n or negedge fic_top_tb.dut.link_a.fabric.link_core_rst_n)
+    check_reset_edge("link_reset_edge_a", 1'b0, "link_core_rst_n", fic_top_tb.dut.link_a.fabric.link_core_rst_n);
+  always @(posedge fic_top_tb.dut.link_b.fabric.link_rst_n or negedge fic_top_tb.dut.link_b.fabric.link_rst_n)
+    check_reset_edge("link_reset_edge_b", 1'b1, "link_rst_n", fic_top_tb.dut.link_b.fabric.link_rst_n);
+  always @(posedge fic_top_tb.dut.link_b.fabric.link_core_rst_n or negedge fic_top_tb.dut.link_b.fabric.link_core_rst_n)
+    check_reset_edge("link_reset_edge_b", 1'b1, "link_core_rst_n", fic_top_tb.dut.link_b.fabric.link_core_rst_n);
 
   final
-    if (write_offs[0] + write_offs[1] > 0)
-      $display("boundary link_write_off: %0d write-offs on link A, %0d on link B", write_offs[0], write_offs[1]);
+    $display("boundary link_reset_edge: %0d reset changes on link A, %0d on link B, each checked against its link clock",
+             link_reset_changes[0], link_reset_changes[1]);
 
   // link FIFO read, the core taking beats
   always @(posedge fic_top_tb.dut.core_clk) begin
@@ -214,6 +213,9 @@ module fic_boundary_checks;
     end
   end
 
+  // half a period of the 150 MHz link clock
+  localparam realtime LINK_HALF_PERIOD = 1.0e3 / 300.0;
+
   // Planted faults. Each either holds the logic behind a port in reset while its sender goes
   // on, or forces a transfer while the domain is in reset.
   task automatic force_in_core_reset(string name);
@@ -243,14 +245,15 @@ module fic_boundary_checks;
         release fic_top_tb.dut.link_b.fabric.link_core_rst_n;
       end
 
-      // write off link A's open cells while its clock runs
-      "link_write_off_a": begin
+      // pull link A's receiver reset between two edges of its running clock
+      "link_reset_edge_a": begin
         @(posedge fic_top_tb.dut.link_a.fabric.link_clk iff fic_top_tb.dut.link_a.fabric.beat_write);
-        @(posedge fic_top_tb.dut.core_clk);
-        force fic_top_tb.dut.link_a.fabric.write_off = 1'b1;
-        $display("[%0t] boundary: link A write-off forced while its clock runs", $time);
-        @(posedge fic_top_tb.dut.core_clk);
-        release fic_top_tb.dut.link_a.fabric.write_off;
+        #(LINK_HALF_PERIOD);
+        force fic_top_tb.dut.link_a.fabric.link_rst_n = 1'b0;
+        $display("[%0t] boundary: link A link_rst_n forced low between two link clock edges", $time);
+        repeat (4) @(posedge fic_top_tb.dut.link_a.fabric.link_clk);
+        #(LINK_HALF_PERIOD);
+        release fic_top_tb.dut.link_a.fabric.link_rst_n;
       end
 
       // offer a beat to the core in its reset

@@ -68,25 +68,19 @@ module fic_cell_accounting;
   // ---------------------------------------------------------------------
   // Tallies
 
-  // A slot cut by a stopped clock counts as finished once the decoder holds its start word,
-  // because the core then writes it off.
+  // A slot cut by a stopped clock keeps its cell_open flag until the clock returns, so no point
+  // is taken while it is open, and it counts as finished only when the emulator finishes it.
   function automatic tally_t tally(int link);
     tally_t now;
-    bit     stopped_open;
     if (link == 0) begin
       now.finished  = `FIC_EMULATOR_A.slots_finished;
       now.spurious  = `FIC_EMULATOR_A.spurious_slots;
       now.swallowed = `FIC_EMULATOR_A.swallowed_cells;
-      stopped_open  = `FIC_EMULATOR_A.clock_stopped && `FIC_EMULATOR_A.slot_on_wire
-                      && slot_open(0) && open_slot_head(0) == `FIC_EMULATOR_A.slot_head;
     end else begin
       now.finished  = `FIC_EMULATOR_B.slots_finished;
       now.spurious  = `FIC_EMULATOR_B.spurious_slots;
       now.swallowed = `FIC_EMULATOR_B.swallowed_cells;
-      stopped_open  = `FIC_EMULATOR_B.clock_stopped && `FIC_EMULATOR_B.slot_on_wire
-                      && slot_open(1) && open_slot_head(1) == `FIC_EMULATOR_B.slot_head;
     end
-    if (stopped_open) now.finished++;
     now.taken      = beats_taken[link] / CELL_BEATS;
     now.crc_drops  = longint'(fic_top_tb.dut.crc_drops[link]);
     now.lost_cells = longint'(fic_top_tb.dut.lost_cells[link]);

@@ -78,9 +78,20 @@
     else release dut.link_a.fabric.decode.idle_seen;
   endtask
 
-  task automatic hide_open_cell(bit hide);
-    if (hide) force dut.link_a.fabric.cell_open_core = '0;
-    else release dut.link_a.fabric.cell_open_core;
+  // Hold link A's pending lost count at zero, so a slot that ends out of service is never
+  // counted. The release waits until the receiver is back in service, because a slot cut by a
+  // stopped clock ends only after the clock returns.
+  task automatic skip_lost_count(bit skip);
+    if (skip) begin
+      force dut.link_a.fabric.decode.lost_pending = 1'b0;
+    end else begin
+      fork
+        begin
+          wait (dut.link_a.fabric.decode.in_service);
+          release dut.link_a.fabric.decode.lost_pending;
+        end
+      join_none
+    end
   endtask
 
   task automatic hide_link_losses(bit hide);
@@ -112,8 +123,8 @@
     fail($sformatf("idle mask %0b needs the real top", ignore));
   endtask
 
-  task automatic hide_open_cell(bit hide);
-    fail($sformatf("open cell mask %0b needs the real top", hide));
+  task automatic skip_lost_count(bit skip);
+    fail($sformatf("lost count mask %0b needs the real top", skip));
   endtask
 
   task automatic hide_link_losses(bit hide);
@@ -521,7 +532,7 @@
       fail($sformatf("link_stop_mid_cell: link A clock never stopped in slot word %0d", slot_word));
       return;
     end
-    if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b1);
+    if (link_fault_plant == "lost_count_skipped") skip_lost_count(1'b1);
     finished_at_stop = link_a.cells_finished;
     model.link_lost(0);
 
@@ -533,7 +544,7 @@
     if (took >= 0.0) $display("[%0t] link_stop_mid_cell: link A back in service %0.1f us after its clock returned",
                               $time, took / 1000.0);
     held_cells = link_a.restarts != restarts_before ? link_a_finished_at_restart - finished_at_stop : 0;
-    if (link_fault_plant == "open_cell_hidden") hide_open_cell(1'b0);
+    if (link_fault_plant == "lost_count_skipped") skip_lost_count(1'b0);
     link_a.stop_after_slot_word = -1;
     link_a.stop_done = 1'b0;
     drain(2_000_000.0);

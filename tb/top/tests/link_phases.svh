@@ -178,6 +178,7 @@
     int     mark;
     int     phase;
     string  quiet_text;
+    bit     open_at_end;
 
     phase = PHASE_BETWEEN;
     restarts_before = reset_restarts(link);
@@ -232,15 +233,18 @@
         #100;
         phase = receiver_phase(link);
         held = 1'b1;
-        if (link_fault_plant == "phase_open_hidden" && link == 0) hide_open_cell(1'b1);
+        if (link_fault_plant == "phase_lost_count_skipped" && link == 0) skip_lost_count(1'b1);
         while (phase_clock_stopped(link)) begin
           quiet_text = phase_quiet_text(link);
+          open_at_end = (link == 0 ? dut.link_a.fabric.cell_open : dut.link_b.fabric.cell_open) != '0;
           #1_000;
         end
-        if (kind == PHASE_GONE && cell_accounting.points_stopped[link] == stopped_points)
+
+        // A cell open in the receiver keeps the link from being quiet until its clock returns
+        if (kind == PHASE_GONE && !open_at_end && cell_accounting.points_stopped[link] == stopped_points)
           fail($sformatf("%s: no quiet point of link %s was checked while its clock was stopped (slot word %0d, %0d words after the slot), at the last microsecond of the stop %s",
                          test, reset_link_name(link), slot_word, end_words, quiet_text));
-        if (link_fault_plant == "phase_open_hidden" && link == 0) hide_open_cell(1'b0);
+        if (link_fault_plant == "phase_lost_count_skipped" && link == 0) skip_lost_count(1'b0);
         phase_clear_stop(link);
       end
     endcase
@@ -316,8 +320,9 @@
     #600_000;
 
     // Every one-cell frame that a stop cut off after the emulator finished it must show in
-    // LOST_CELLS. A stop can also write off a slot that it cut short, so the lost count may
-    // exceed the missing frames by at most one per stop. The model then takes the lost cells.
+    // LOST_CELLS. A slot that a stop cut short ends out of service when the clock returns and is
+    // counted too, so the lost count may exceed the missing frames by at most one per stop. The
+    // model then takes the lost cells.
     if (kind == PHASE_STOP || kind == PHASE_GONE) begin
       model.finish_frames();
       missing = model.frames_skipped - skipped_before;

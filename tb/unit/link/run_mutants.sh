@@ -50,10 +50,7 @@ run_mutant credit_ignores_fifo fic_link_credit.sv "s/count       <= wire_sample 
 run_mutant slips_loaded_unsteady fic_link_align.sv "s/!freeze \&\& steady \&\& stable_clocks/!freeze \&\& stable_clocks/"
 run_mutant pointers_follow_link_reset fic_link_fabric.sv "s/.link_core_rst_n (link_core_rst_n),/.link_core_rst_n (link_rst_n),/"
 run_mutant no_idle_correction fic_link_decode.sv "s/wire_count <= idle_count;/wire_count <= wire_count;/"
-run_mutant stop_uncounted fic_link_fabric.sv "s/stopped_cells <= stopped_cells + 32'(open_cells_core);/stopped_cells <= stopped_cells;/"
-run_mutant stop_counted_running fic_link_fabric.sv "s/if (link_hold_reset \&\& link_stopped \&\& !held_stopped)/if (link_hold_reset \&\& !held_stopped)/"
 run_mutant reset_cells_uncounted fic_link_decode.sv "s/assign lost_next      = slot_end \&\& end_open \&\& slot_good \&\& !in_service;/assign lost_next      = 1'b0;/"
-run_mutant written_off_counted_again fic_link_decode.sv "s/assign outcome_rst_n = count_rst_n \&\& !write_off;/assign outcome_rst_n = count_rst_n;/"
 run_mutant reads_before_count_reset fic_link_fifo.sv "s/assign issue = write_side_ready \&\& /assign issue = /"
 
 echo "$caught passed, $missed failed"

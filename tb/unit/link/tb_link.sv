@@ -505,9 +505,14 @@ module tb_link;
     lost_before_stop = lost_cells;
     link_hold_reset = 1'b1;
 
-    // the open slot in the decoder is written off and counted at once, and is one of the reset cells
+    // the hold waits for the clock, and the open slot stays uncounted meanwhile
     wait_core(8);
-    check(lost_cells == lost_before_stop + 32'd1, "clock stop: open slot counted in LOST_CELLS",
+    check(!link_in_service, "clock stop: service masked by the hold");
+    check(dut.fabric.link_rst_n && dut.fabric.link_core_rst_n && dut.fabric.decode.cell_open != '0,
+          "clock stop: receiver untouched until its clock returns",
+          $sformatf("(link_rst_n %b, link_core_rst_n %b, cell_open %03b)", dut.fabric.link_rst_n,
+                    dut.fabric.link_core_rst_n, dut.fabric.decode.cell_open));
+    check(lost_cells == lost_before_stop, "clock stop: open slot not counted while stopped",
           $sformatf("(rose by %0d)", lost_cells - lost_before_stop));
     reader_enable = 1'b1;
     wait (link_fifo_empty);
@@ -529,6 +534,12 @@ module tb_link;
       last_toggle = link_clock_toggle;
     end
     check(toggles > 90, "clock stop: toggle back", $sformatf("(%0d changes in 100 clocks)", toggles));
+
+    // The cut slot ends out of service once the clock is back and is one of the reset cells, like
+    // the cells that follow it while the link is held. Settling checks the exact count.
+    check(!dut.fabric.link_rst_n, "clock stop: hold taken after the return");
+    check(lost_cells > lost_before_stop, "clock stop: open slot counted in LOST_CELLS after the return",
+          $sformatf("(rose by %0d with the cells sent while held)", lost_cells - lost_before_stop));
     link_hold_reset = 1'b0;
     wait_in_service("clock stop:", 200);
     quiet = 1'b0;
@@ -611,7 +622,7 @@ module tb_link;
     settle("core reset:");
 
     // Core reset with the forwarded clock stopped, so the FIFO write side takes the reset only
-    // when the core sees the clock stopped, and the core must not read the old write count
+    // when the clock returns, and the core must not read the old write count before that
     $display("[%0t ns] core reset with the forwarded clock stopped", $time / 1000);
     cells_to_send = 300;
     wait_sent(250);
@@ -636,9 +647,10 @@ module tb_link;
         @(posedge core_clk);
         if (link_beat_valid) offered++;
       end
-      check(offered == 0 && crc_drops == 0 && lost_cells == 0,
-            "core reset, clock stopped: no beat and no count from before the reset",
-            $sformatf("(%0d beats offered)", offered));
+      check(offered == 0 && crc_drops == 0 && lost_cells == 0 && !link_aligned,
+            "core reset, clock stopped: no beat, no count and not aligned before the clock returns",
+            $sformatf("(%0d beats offered, aligned %b)", offered, link_aligned));
+      check(dut.fabric.link_core_rst_n, "core reset, clock stopped: FIFO write side waits for its clock");
     end
     clock_running = 1'b1;
     wait_core(100);

@@ -144,7 +144,7 @@ The `no_retire` run must hold a partial frame open for 10 ms, so it simulates ab
 | T, cells taken | one for every fourth beat accepted at the core's link port of the link |
 | C, L | the increase of `crc_drops` and `lost_cells` of the link at the shell register inputs |
 
-A link is quiet when, for 2 us, the core has been out of reset, the emulator has had no slot or spurious slot on the wire or its clock has been stopped, the link FIFO has been empty and every flag of the receiver's `cell_open` has been clear. The identity is checked once in each such stretch. A slot or spurious slot that the emulator starts, and a stop or return of its clock, also ends the stretch, even between two samples of the monitor, because a slot cut by a stop in its first word can otherwise start and stop unseen. When the clock is stopped at the point, F also counts the slot that the emulator was sending if the decoder is inside a counted slot (`slot_word` nonzero and `slot_counted` set) with that slot's first 24 cell bits in `cell_data[511:488]`. A stretch in which the emulator slipped a lane, sent a cell past its credit, or had its clock stopped within eight link clocks of a restart word is passed over, because the specification does not hold the identity there, and the next stretch starts from its end. A failed point reports the six terms and fails the running test as `cell accounting: link A: ...`. Each run ends with a line `cell accounting: link A, N quiet points checked (M with the clock stopped), ...` per link, and a link that carried cells with no point checked prints `FAIL cell_accounting`.
+A link is quiet when, for 2 us, the core has been out of reset, the emulator has had no slot or spurious slot on the wire or its clock has been stopped, the link FIFO has been empty and every flag of the receiver's `cell_open` has been clear. The identity is checked once in each such stretch. A slot or spurious slot that the emulator starts, and a stop or return of its clock, also ends the stretch, even between two samples of the monitor, because a slot cut by a stop in its first word can otherwise start and stop unseen. A slot that a stopped clock cut short keeps a flag of `cell_open` set until the clock returns and the receiver resolves the slot, so the link has no quiet point meanwhile. A clock that never returns therefore leaves its link without a quiet point while a cell is open (Specification, Cell accounting), and a point with the clock stopped is taken only when the stop came between slots. A stretch in which the emulator slipped a lane, sent a cell past its credit, or had its clock stopped within eight link clocks of a restart word is passed over, because the specification does not hold the identity there, and the next stretch starts from its end. A failed point reports the six terms and fails the running test as `cell accounting: link A: ...`. Each run ends with a line `cell accounting: link A, N quiet points checked (M with the clock stopped), ...` per link, and a link that carried cells with no point checked prints `FAIL cell_accounting`.
 
 The phase tests reset one link while a one-cell frame is at a chosen distance from the reset, alternating the links. A `CONTROL` reset is timed from the host's last byte of the write, a link fault from the end of a run of 16 training words that the emulator sends in a gap, and a clock stop from a word of the slot or a word after it. Each test first measures the delay from its trigger to the reset at the receiver with the frame far away, then sweeps the frame one word at a time (two at `+scale=1`) from after the reset to well before it. The phase that the reset meets is taken from the decoder's slot word and the FIFO's pending commit at the first link clock after the core edge that takes the hold, one edge before the reset reaches the receiver, or during the stop, and each test prints how many resets met each phase. Every reset is followed by its restart and a checked quiet point of the link.
 
@@ -187,7 +187,7 @@ The phase tests reset one link while a one-cell frame is at a chosen distance fr
 | `link_phases_command` | `CONTROL` resets of link A and link B in turn, with the frame swept over the phases of a cell. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
 | `link_phases_fault` | The same with link faults from a run of training words. The fault reaches the receiver about two slots after the run ends, and a frame can start only after the run, so the later phases can't be reached. The start word before and in the decoder and mid-cell must each be met. |
 | `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. Every one-cell frame that the emulator finished and that never arrived must show in `LOST_CELLS_A/B`, which may rise by at most one more per stop for a slot the stop cut short, and the model takes those frames as lost. |
-| `link_phases_gone` | As `link_phases_stop` with stops of 60 us, and at least one quiet point must be checked while the clock is stopped, which stands for a clock that never returns. |
+| `link_phases_gone` | As `link_phases_stop` with stops of 60 us, which stand for a clock that never returns. A stop that leaves no cell open in the receiver must have a quiet point checked while the clock is stopped. A stop that leaves a cell open has none, because the link is not quiet until the clock returns and the receiver resolves the cell. |
 | `link_phases_smoke` | In the smoke set, a `CONTROL` reset on each link, the second with its frame about mid-cell, and a clock stop in word 10 of a slot. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
 | `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
@@ -239,7 +239,7 @@ Each reset test makes an access as soon as the reset ends: a register read, or t
 
 ## Boundary checks
 
-`fic_boundary_checks.sv` watches every domain boundary port from inside the design. A check fails the running test when its port takes a transfer while the logic behind it is in reset, or, for the link write-off, when the link clock runs while the write-off acts. The first three failures of each check are printed as `ERROR boundary <check>: ...`, and the totals are printed when the simulation ends.
+`fic_boundary_checks.sv` watches every domain boundary port from inside the design. A check fails the running test when its port takes a transfer while the logic behind it is in reset, or, for the link resets, when a receiver's reset changes away from its link clock edges. The first three failures of each check are printed as `ERROR boundary <check>: ...`, and the totals are printed when the simulation ends.
 
 | Check | Sampled on | Fails when |
 |---|---|---|
@@ -250,7 +250,7 @@ Each reset test makes an access as soon as the reset ends: a register read, or t
 | `mac_0` to `mac_7` | both TXC edges | `TX_CTL` is not low once the MAC has been in reset at an Ethernet clock edge |
 | `host_fifo` | host clock | `RD#`, `WR#` or `OE#` is low, or the data bus is driven, while the host domain is in reset |
 | `register_bus_core`, `register_bus_shell` | core clock | a register request while the core, or the shell registers, are in reset |
-| `link_write_off_a`, `link_write_off_b` | link clock | a link clock edge comes while the link's write-off is high or within 10 ns of its end; the number of write-offs is printed at the end |
+| `link_reset_edge_a`, `link_reset_edge_b` | each change of the receiver's `link_rst_n` and `link_core_rst_n` | the change does not fall in the time step of the receiver's latest rising link clock edge, in either order within the step (the value at time 0 is not a change). The number of changes is printed at the end. |
 
 Each check is shown to fire by a planted fault, selected with `+plant_boundary=<check>` and off by default. `make test-boundary-plants` runs every plant in its own simulation, three at a time, and passes only if each run fails with the message of its own check. Port 0 stands for the eight ports.
 
@@ -264,7 +264,7 @@ Each check is shown to fire by a planted fault, selected with `+plant_boundary=<
 | `mac_0` | raises port 0's transmit enable for 4 Ethernet clocks in the power-up reset |
 | `host_fifo` | pulls `RD#` low for 2 host clocks in the power-up reset |
 | `register_bus_core`, `register_bus_shell` | presents a register request for one clock in the power-up core or shell reset |
-| `link_write_off_a` | raises link A's write-off for one core clock while its clock runs, after the first beat of a cell |
+| `link_reset_edge_a` | forces link A's `link_rst_n` low half a link clock after an edge, with the clock running, from the first beat of a cell for four link clocks, and releases it half a clock after an edge |
 
 The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make test-top-linkfault-plants` requires each to fail its test with the message of the check it was planted for:
 
@@ -279,8 +279,8 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `credit_slack` | `link_idle_as_start` | the emulator sends one cell past its credit window | the link FIFO level monitor |
 | `send_order` | `link_shared_context` | the reference model takes shared cells in the order sent | the exact counters (`FRAMES_SENT` and `SEQUENCE_GAPS`), once a frame has passed a held frame of its context |
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
-| `open_cell_hidden` | `link_stop_mid_cell` | the core side of the receiver never sees a slot open when the clock stops | a missing frame against `LOST_CELLS_A` |
-| `phase_open_hidden` | `link_phases_stop` | the same, at the stops of link A in the phase sweep | the cell accounting of link A at a quiet point during the stop |
+| `lost_count_skipped` | `link_stop_mid_cell` | link A's decoder holds `lost_pending` at zero from the stop until the link is back in service, so a slot that ends out of service after the clock returns is never counted | a missing frame against `LOST_CELLS_A` |
+| `phase_lost_count_skipped` | `link_phases_stop` | the same, at the stops of link A in the phase sweep | the cell accounting of link A at the quiet point after the restart |
 
 The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, its `FRAME_SENT` records, its fills where a test predicts them, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. A capture that starts without a clear and stops on a trigger must hold one unbroken run of each stream. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail. `make test-top-trace-plants` runs every trace test with its plant, three at a time, and passes only if each fails with the error of the check it was planted for.
 
