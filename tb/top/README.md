@@ -183,7 +183,7 @@ The phase tests reset one link while a one-cell frame is at a chosen distance fr
 | `link_stop_unslipped` | Stops link A's clock for 0.3 and 1.0 us with no slip. The link must stay in service with no loss, and every counter is exact. |
 | `link_idle_as_start` | Sends idle words of link A as cell starts, first in traffic, with and without a cell inside the spurious slot, then with the core's intake from link A held and the FIFO full. Each case in traffic queues its own burst and waits for it to start, and a case without a hold fails unless a cell was sent inside the spurious slot. After each case the credit count must equal the cells sent once the link is quiet, `LOST_CELLS_A` must not rise, each spurious slot is one `CRC_DROPS_A`, and the FIFO must never overrun. This is the reverse of case S3 of the design review. |
 | `link_shared_context` | Sends cells of one context on both links: whole frames on alternate links, one frame's cells on alternate links, a frame held in link A's FIFO while the next frame of its context passes on link B, two frames at once on the two links, and shared contexts in full traffic on both links. The held frame must still be in link A's FIFO when link B's FIFO is empty, so the core takes the two frames in the reverse of the order sent. Every counter is exact against the order the core took. |
-| `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which may rise by one more only when a slot was cut short, and by at most one. The shell counters are then exact. |
+| `link_stop_mid_cell` | Sends one-cell frames on link A and stops its clock for 10 us in one slot word per stop: words 5, 1, 3, 8 and 13, or every word from 0 to 13 at `+scale=2` and above. After each stop every frame that the emulator finished sending must arrive or show in `LOST_CELLS_A`, which must rise by exactly the frames missing plus the cells that the emulator finished while the link was held. The shell counters are then exact. |
 | `link_phases_command` | `CONTROL` resets of link A and link B in turn, with the frame swept over the phases of a cell. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. |
 | `link_phases_fault` | The same with link faults from a run of training words. The fault reaches the receiver about two slots after the run ends, and a frame can start only after the run, so the later phases can't be reached. The start word before and in the decoder and mid-cell must each be met. |
 | `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. Every one-cell frame that the emulator finished and that never arrived must show in `LOST_CELLS_A/B`, which may rise by at most one more per stop for a slot the stop cut short, and the model takes those frames as lost. |
