@@ -5,7 +5,9 @@ TOP_FULL_RUNS += \
   'link_words:+scale=2 +tests=link_idle_as_start,link_shared_context +verilator+seed+$(TOP_SEED)' \
   'link_stop_words:+scale=2 +tests=link_stop_mid_cell +verilator+seed+$(TOP_SEED)' \
   'link_phases_resets:+scale=2 +tests=link_phases_command,link_phases_fault +verilator+seed+$(TOP_SEED)' \
-  'link_phases_stops:+scale=2 +tests=link_phases_stop,link_phases_gone +verilator+seed+$(TOP_SEED)'
+  'link_phases_stops:+scale=2 +tests=link_phases_stop,link_phases_gone +verilator+seed+$(TOP_SEED)' \
+  'link_clock_jitter:+scale=2 +tests=link_jitter_hold +verilator+seed+$(TOP_SEED)' \
+  'link_clock_return:+scale=2 +tests=link_stop_return_band +verilator+seed+$(TOP_SEED)'
 
 # Each planted fault must fail its test with the check it was planted for
 LINKFAULT_PLANTS := \
@@ -19,7 +21,14 @@ LINKFAULT_PLANTS := \
   'send_order:link_shared_context:counter COUNT_' \
   'taken_link_swapped:link_shared_context:core took' \
   'lost_count_skipped:link_stop_mid_cell:LOST_CELLS_A rose by' \
-  'phase_lost_count_skipped:link_phases_stop:cell accounting: link A'
+  'phase_lost_count_skipped:link_phases_stop:cell accounting: link A' \
+  'clock_jitter_off:link_jitter_hold:never looked stopped' \
+  'clock_lock_shifted:link_jitter_hold:not on the core clock edges' \
+  'clock_count_jump:link_stop_return_band:LOST_CELLS jumped' \
+  'clock_lost_extra:link_stop_return_band:LOST_CELLS rose by' \
+  'clock_bad_cell:link_stop_return_band:CRC_DROPS rose by' \
+  'clock_loss_hidden:link_stop_return_band:not taken as lost' \
+  'clock_gap_stretched:link_stop_return_band:clock gap of'
 
 .PHONY: test-top-linkfault-plants
 test-top-linkfault-plants: $(TOP_BUILD)/sim/fic_top_tb

@@ -56,6 +56,19 @@ module fic_fabric_emulator
   int     training_run_pairs;          // training pairs sent in a row in the next gap, a link fault
   bit     origin_at_training_end;      // move hold_origin to the end of that run
   int     stop_after_end_words = -1;   // stop the clock this many words after a slot's last word
+  bit     stop_next_word = 1'b0;       // stop the clock at the next word boundary
+
+  // Locked clock. With locked_period set, the quarters follow a grid tied to a reference clock of
+  // that period (the core clock), so the divided link clock rises exactly three times per
+  // reference period with every third rise on a reference edge. The phase swings between plus
+  // and minus locked_swing at locked_ppm, and each clock edge gets its own jitter.
+  real    locked_period = 0.0;
+  real    locked_origin = 0.0;         // time of one reference edge
+  real    locked_swing = 0.0;
+  real    locked_ppm = 0.0;
+  int     locked_shift_quarters = 0;   // 8 moves the divided clock by one forwarded clock
+  int     jitter_ps = 0;
+  bit     locked_anchor_due;           // set to take up new locked settings
 
   // state seen by the testbench
   emulator_state_t state = WAIT_RESTART;
@@ -395,6 +408,37 @@ module fic_fabric_emulator
     return UNIT_INTERVAL / 4.0 * (1.0 + ppm * 1.0e-6);
   endfunction
 
+  // locked phase, a triangle between plus and minus the swing, starting late
+  longint anchor_quarter;
+  real    anchor_time;
+
+  function automatic real locked_phase(real elapsed);
+    real travel;
+    if (locked_swing <= 0.0 || locked_ppm <= 0.0) return 0.0;
+    travel = elapsed * locked_ppm * 1.0e-6;
+    travel = travel - 4.0 * locked_swing * $floor(travel / (4.0 * locked_swing));
+    return travel < 2.0 * locked_swing ? locked_swing - travel : travel - 3.0 * locked_swing;
+  endfunction
+
+  function automatic real locked_time(longint index);
+    real elapsed;
+    elapsed = real'(index - anchor_quarter) * locked_period / 48.0;
+    return anchor_time + elapsed + locked_phase(elapsed);
+  endfunction
+
+  // Put the next quarter that carries a rising edge of the divided clock on a reference edge, or
+  // a third of a reference period after one. The quarters before it close up the gap, so the
+  // clock stretches once by up to a third of a period.
+  function automatic void locked_anchor(longint index);
+    real third;
+    real earliest;
+    third = locked_period / 3.0;
+    anchor_quarter = index + ((2 + longint'(locked_shift_quarters) - index) % 16 + 16) % 16;
+    earliest = $realtime + real'(anchor_quarter - index + 1) * locked_period / 48.0;
+    anchor_time = locked_origin + third * $ceil((earliest - locked_origin) / third);
+    locked_anchor_due = 1'b0;
+  endfunction
+
   // drive lanes a quarter unit interval at a time
   initial begin
     real    next_time;
@@ -408,7 +452,7 @@ module fic_fabric_emulator
     #(start_offset);
     quarter = 0;
     forever begin
-      if (!clock_stopped) begin
+      if (!clock_stopped && !(locked_period > 0.0 && locked_anchor_due)) begin
         // new word every 16 quarters, the word before it now wholly on the wire
         if (quarter % 16 == 0) begin
           if (last_word_on_wire) begin
@@ -423,7 +467,8 @@ module fic_fabric_emulator
           current_word = next_word();
           if (!stop_done && ((stop_after_slot_word >= 0 && slot_word == stop_after_slot_word)
                              || (stop_after_slot_word == LINK_SLOT_WORDS && last_word_on_wire)
-                             || (stop_after_end_words >= 0 && !slot_on_wire && words_since_slot == stop_after_end_words))) begin
+                             || (stop_after_end_words >= 0 && !slot_on_wire && words_since_slot == stop_after_end_words)
+                             || stop_next_word)) begin
             stop_done = 1'b1;
             fork stop_clock(); join_none
           end
@@ -448,7 +493,18 @@ module fic_fabric_emulator
         if (quarter % 4 == 2) link_clk = ~link_clk;
         quarter++;
       end
-      next_time = next_time + quarter_period();
+
+      // place the next quarter, on the free-running grid or the locked one
+      if (locked_period <= 0.0) begin
+        next_time = next_time + quarter_period();
+      end else if (clock_stopped) begin
+        locked_anchor_due = 1'b1;
+        next_time = $realtime + locked_period / 48.0;
+      end else begin
+        if (locked_anchor_due || locked_time(quarter) <= $realtime) locked_anchor(quarter);
+        next_time = locked_time(quarter);
+        if (quarter % 4 == 2) next_time += (real'($urandom_range(2 * jitter_ps)) - real'(jitter_ps)) * 1.0e-3;
+      end
       #(next_time - $realtime);
     end
   end

@@ -1326,6 +1326,7 @@ module fic_top_tb;
   `include "tests/counters.svh"
   `include "tests/trace2.svh"
   `include "tests/prefetch.svh"
+  `include "tests/link_clocks.svh"
 
   // Run each group in a process of its own. Verilator inlines every task into the process that
   // calls it, and one process holding all the groups compiles for over ten minutes.
@@ -1352,6 +1353,7 @@ module fic_top_tb;
   initial forever begin wait (group_running == 8);  invariant_tests(group_test, group_found);   group_running = -1; end
   initial forever begin wait (group_running == 9);  counter_tests(group_test, group_found);     group_running = -1; end
   initial forever begin wait (group_running == 10); prefetch_tests(group_test, group_found);    group_running = -1; end
+  initial forever begin wait (group_running == 11); link_clock_tests(group_test, group_found);  group_running = -1; end
 `endif
 `endif
 
@@ -1379,7 +1381,7 @@ module fic_top_tb;
         found = 1'b0;
 `ifndef FIC_NETLIST
 `ifndef FIC_TOP_STANDIN
-        for (int group = 0; group < 11; group++) run_group(group, name, found);
+        for (int group = 0; group < 12; group++) run_group(group, name, found);
 `endif
 `endif
         if (!found) fail("no such test");

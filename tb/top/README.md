@@ -35,7 +35,7 @@ The netlist build (`FIC_NETLIST` defined) puts the Verilog written from the synt
 
 | Model | Behavior |
 |---|---|
-| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can also slip lanes by whole bits as its clock returns, and send an idle word as a cell start, in which case a cell that starts in the next 13 words is lost with the spurious slot. It can also space its cell starts (`cell_spacing`) and counts the words in which credits held back a ready cell. |
+| Fabric emulator | Ten lanes at 600 Mb/s on a 300 MHz forwarded clock centred on the data, lane skew up to 2 UI in quarter steps, clock drift of 30 to 40 ppm as a slow triangle. Sends 14-word cell slots with CRC-32, an idle word with `sent_count` after at most eight cells, and up to two training pairs in a gap. Decodes the credit words, never lets `sent_count - count` reach 128, answers restart words with training pairs and acknowledge words, and can stop its clock, corrupt a CRC or corrupt the control field of an idle word. It can also slip lanes by whole bits as its clock returns, and send an idle word as a cell start, in which case a cell that starts in the next 13 words is lost with the spurious slot. It can also space its cell starts (`cell_spacing`) and counts the words in which credits held back a ready cell. With `locked_period` set it locks its clock to a reference (the core clock), so that the divided link clock rises exactly three times per reference period with every third rise on a reference edge. The locked phase can swing as a triangle (`locked_swing` at `locked_ppm`), and each clock edge can be moved by its own random jitter of up to `jitter_ps`. |
 | SRAM | 256K x 36, pipelined and no-turnaround. Read data is driven after the edge that follows the address and sampled at the next one. Write data is taken two edges after its address. Byte writes, CEN, ADV/LD with a linear burst, and deselect are modelled. Board and data-sheet delays are assumed figures (clock and data flight 0.5 ns, clock to low-Z 1.0 ns, clock to data 3.0 ns, hold 1.3 ns). The model reports an error when an FPGA DQ driver is still on at the SRAM pins at the clock to low-Z time of a read that follows a clock without one. |
 | RGMII receiver | Samples TXD and TX_CTL on both TXC edges and checks the preamble, SFD, FCS, TX_ER, a length of 64 to 1,522 bytes and a gap of at least 12 bytes. Any frame that fails is reported as a fragment. Counts byte times, byte times with TX_EN and TX_ER in frames, for the wire figures. |
 | USB FIFO | 60 MHz synchronous FIFO mode. Register writes send `57`, address high, address low and data bytes 3 to 0, and expect `4B`. Reads send `52` and the address and expect four data bytes. RXF# and TXE# stall at random. |
@@ -189,6 +189,8 @@ The phase tests reset one link while a one-cell frame is at a chosen distance fr
 | `link_phases_stop` | Clock stops of 10 us in every word of the slot and in the eight words after it. The start word before and in the decoder, mid-cell and the last beat being committed must each be met. Every one-cell frame that the emulator finished and that never arrived must show in `LOST_CELLS_A/B`, which may rise by at most one more per stop for a slot the stop cut short, and the model takes those frames as lost. |
 | `link_phases_gone` | As `link_phases_stop` with stops of 60 us, which stand for a clock that never returns. A stop that leaves no cell open in the receiver must have a quiet point checked while the clock is stopped. A stop that leaves a cell open has none, because the link is not quiet until the clock returns and the receiver resolves the cell. |
 | `link_phases_smoke` | In the smoke set, a `CONTROL` reset on each link, the second with its frame about mid-cell, and a clock stop in word 10 of a slot. |
+| `link_jitter_hold` | Locks link A's clock at exactly three times the core clock, its rising edges on the core edges with 10 ps of random jitter per edge, and resets the link by `CONTROL` while one-cell frames arrive every 3 us, so that the cells of the hold leave quiet points. Link B follows with 30 ps of jitter and a phase that swings between 45 ps late and 45 ps early at 50 ppm, which passes the alignment every 1.8 us instead of every 133 us. Each hold must last at least 64 us, a quiet point must be checked in it and after the restart, and the link must return to service. On link A the synchronized toggle must stay unchanged for four core clocks in a row at least once with the clock running, or the case was not reached. Checked traffic then runs on both links with their clocks still locked, and the counters are exact. Throughout, `CRC_DROPS` and `LOST_CELLS` at the shell register inputs must not move by more than three in one core clock (one per link clock), nor the committed cell count that the core sees by more than one. |
+| `link_stop_return_band` | Stops a link's clock in mid-slot with one-cell frames flowing, and starts it again so that its first rising edge at the receiver comes 1.25, 1.29, 1.31, 1.33, 1.35, 1.38 or 1.39 us after its last one (measured, within 1 ns). Each gap is run three times, with the last edge in each third of the core clock period before a core edge, alternating the links. A gap of 1.25 us must not be a loss and a gap of 1.35 us or more must be, and either is accepted in between. A lost link must be back in service within 1 ms of its clock, and a link not lost must not restart. After each return a quiet point must be checked, `CRC_DROPS` must not move, and `LOST_CELLS` may rise by no more than the cells that the emulator finished from the stop to its restart. Checked traffic then runs on both links, and the counters are exact. Throughout, `CRC_DROPS` and `LOST_CELLS` at the shell register inputs must not move by more than three in one core clock (one per link clock), nor the committed cell count that the core sees by more than one. |
 | `reset_link_a_command`, `reset_link_b_command` | Resets one link by `CONTROL` with 32 cells in its FIFO. The first cell after the restart acknowledge starts a fresh one-cell frame, which must leave the chip. The other link, the core and the Ethernet domain stay up: `CELLS_ACCEPTED` carries on, nothing is dropped at egress, and the other link's shell counters and `FRAMES_SENT0-7` are exact. |
 | `reset_link_a_clock`, `reset_link_b_clock` | As above, but the link's forwarded clock stops for 10 us in word 10 of a slot. The link is flagged lost and counted once, and it is back in service within 1 ms of its clock returning. |
 | `reset_core_command`, `reset_core_lock` | Resets the core and SRAM domain in mid-frame, by `SHELL_CONTROL[0]` or by holding the core PLL out of lock for 5 us while a read of `ID` waits in the host bridge. That read must reach the core within 5 clocks of the reset ending. `TIMEOUT`, `STATUS`, `MAP_DATA` and the core counters read their defaults, `CRC_DROPS`, `LOST_CELLS` and `SRAM_PHASE_ERRORS` read zero, `FRAMES_SENT0-7` survive and the frames on the wire finish. New traffic waits in the link FIFOs, no cell is taken before tier 2 is initialized, and the first is taken within 8 clocks of core ready. The new traffic is checked exactly. |
@@ -281,6 +283,13 @@ The link fault tests can plant a fault with `+link_fault_plant=NAME`, and `make 
 | `taken_link_swapped` | `link_shared_context` | the operation order monitor names the wrong link | the operation order monitor |
 | `lost_count_skipped` | `link_stop_mid_cell` | link A's decoder holds `lost_pending` at zero from the stop until the link is back in service, so a slot that ends out of service after the clock returns is never counted | a missing frame against `LOST_CELLS_A` |
 | `phase_lost_count_skipped` | `link_phases_stop` | the same, at the stops of link A in the phase sweep | the cell accounting of link A at the quiet point after the restart |
+| `clock_jitter_off` | `link_jitter_hold` | link A's locked clock has no jitter, so its edges and the core edges fall in the same time steps | the check that the toggle looked stopped at least once |
+| `clock_lock_shifted` | `link_jitter_hold` | link A's divided clock is locked one forwarded clock off the core edges | the check of the link edges against the core edges |
+| `clock_count_jump` | `link_stop_return_band` | link A's `lost_cells` is raised by 5 for one core clock after its first stop | the watch of the counts that the core reads |
+| `clock_lost_extra` | `link_stop_return_band` | link A's decoder takes one lost cell more after its first stop | the bound on `LOST_CELLS` after the stop |
+| `clock_bad_cell` | `link_stop_return_band` | the fifth cell of each stop's frames has a bad CRC | the check that `CRC_DROPS` stays put |
+| `clock_loss_hidden` | `link_stop_return_band` | the link supervisor restarts the link but records no loss | the check that a gap of 1.35 us or more is a loss |
+| `clock_gap_stretched` | `link_stop_return_band` | every stop lasts 5 ns longer than the gap needs | the measured gap against the gap set |
 
 The trace tests read the ring through `TRACE_INDEX` and `TRACE_DATA0-2`. Each record is placed in a stream (the cell buffer records of a context, its egress drops, its ECC rows, its `FRAME_SENT` records, its fills where a test predicts them, or the events of a link) and compared with the reference model's prediction for that stream, slots included. A complete capture must hold every predicted record, and its count of each type must equal the change of its counter. A wrapped ring or a capture after a clear must hold the newest part of each stream, a stopped capture the oldest part, a capture with a window off each stream less one run of records, and a capture with losses a subsequence. A capture that starts without a clear and stops on a trigger must hold one unbroken run of each stream. `trace_records` and `trace_loss` damage cell buffer rows by flipping bits in the block RAM models right after the intake writes them, so these two tests need the FPGA macros. `+trace_plant=<test>` plants a wrong expectation in that trace test, which must then fail. `make test-top-trace-plants` runs every trace test with its plant, three at a time, and passes only if each fails with the error of the check it was planted for.
 
