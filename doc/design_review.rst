@@ -6,7 +6,8 @@ the cases S1 to S5 came from a later reading of the plan. The second
 release's plan (the second trace trigger and the per-priority drop counters)
 and the tier-2 request order were reviewed the same way, which gave D1 to D6
 and the case T1 that held. A reading of the second release's egress and link
-reset paths gave A1 and A2.
+reset paths gave A1 and A2, and a later reading of the link resets and the
+tier-2 port gave A3 to A5.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +340,42 @@ reset paths gave A1 and A2.
        link_phases tests per reset kind and cell phase; smoke_link_phases in
        CI. Planted: the out-of-service count removed
        (``make test-top-accounting-plants``) and the link unit mutants.
+   * - A3
+     - The core took a link clock as stopped after four equal samples of its
+       toggle and then wrote off the receiver's open cells and set its reset
+       chains through asynchronous pins. With edge jitter at exactly three
+       link clocks per core clock, equal samples come with the clock running
+       (295 write-offs in 200 us at 10 ps).
+     - serious
+     - No asynchronous action of the core reaches the receiver. Both reset
+       chains take their requests on link clock edges, and a stopped
+       receiver takes them and resolves its open cells when its clock
+       returns. The stop detector, the write-off and the direct sets are
+       removed, and the crossing list has no stopped-clock exemption.
+     - ``make test-top-full``: link_clock_jitter (exact 3:1 with 10 ps and
+       30 ps jitter through a 64 us hold, cell accounting at every quiet
+       point). Boundary check link_reset_edge in every run, its plant
+       caught. ``make check-crossings``.
+   * - A4
+     - A link clock that stopped in service and returned 1.29 to 1.38 us
+       after its last edge met the write-off, which came about 1.35 us after
+       that edge, while it ran. A cut-off slot was then counted as lost.
+     - serious
+     - As A3. The hold and the open cells wait for the returning clock's
+       own edges, whatever the length of the stop.
+     - ``make test-top-full``: link_clock_return (gaps of 1.25 to 1.39 us
+       at three phases against the core clock, cell accounting and no
+       count jump).
+   * - A5
+     - The macro model has no reset, so a tier-2 read made just before a
+       core reset was answered inside the reset or during the
+       initialization. The answer decremented the reads in flight below
+       zero, and no fill was ever sent again.
+     - major
+     - The core takes a tier-2 answer only after its initialization, which
+       makes no read and lasts far longer than the read latency.
+     - ``make test-egress-core``: core resets of 1 to 6 clocks, each with a
+       read in flight, then the initialization and checked traffic.
    * - T1
      - The tier-2 order rule (no read in the clock after a write, fill before
        spill) was checked at the all-miss rate, for a fill queued behind a

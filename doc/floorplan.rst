@@ -9,19 +9,19 @@ have fixed sites (see Placement constraints). nextpnr places every other
 fabric cell and block RAM itself, and the units settle next to the pins they
 use.
 
-This document describes the seed-1 placement of release 2.1 (commit
-41774b3), produced by ``make pnr-seeds`` within ``make full`` from a clean
-clone. Every clock met its target on that run:
+This document describes the seed-1 placement of the netlist of commit
+52ba9ef, produced by ``make pnr-seeds``. Every clock met its target on that
+run:
 
 =================  ===========  ==============
 Clock              Target MHz   Achieved MHz
 =================  ===========  ==============
-core_clk           50.00        62.16
-sram_clock         150.01       210.08
-link_a.link_clk    150.01       177.65
-link_b.link_clk    150.01       203.96
-ethernet_clk       125.00       172.65
-host_clk           60.00        98.79
+core_clk           50.00        59.30
+sram_clock         150.01       207.47
+link_a.link_clk    150.01       187.72
+link_b.link_clk    150.01       201.33
+ethernet_clk       125.00       174.86
+host_clk           60.00        126.36
 =================  ===========  ==============
 
 The placement picture ``runs/placement-release.png`` shows this placement,
@@ -90,103 +90,103 @@ site and writes it out as a DP16KD, so the block RAM column counts them all.
      - Block RAMs
      - Block RAM rows
    * - Egress bridges and MACs
-     - 10,097
-     - X9-114, Y9-30
-     - (63, 19)
+     - 10,353
+     - X9-114, Y11-33
+     - (62, 21)
      - 32
      - Y22
    * - Host bridge
-     - 369
-     - X67-78, Y3-76
-     - (73, 31)
+     - 306
+     - X71-78, Y3-36
+     - (75, 20)
      -
      -
    * - Shell registers
-     - 2,116
-     - X68-85, Y28-42
-     - (75, 34)
+     - 2,029
+     - X72-89, Y30-41
+     - (79, 35)
      -
      -
    * - Reset control
-     - 127
-     - X33-96, Y15-50
-     - (73, 26)
+     - 226
+     - X35-85, Y15-41
+     - (61, 25)
      -
      -
    * - Link A
-     - 4,459
-     - X2-84, Y27-57
-     - (24, 42)
+     - 5,108
+     - X2-86, Y27-64
+     - (27, 45)
      - 4
      - Y46
    * - Link B
-     - 4,336
-     - X87-123, Y26-49
-     - (110, 38)
+     - 4,170
+     - X92-123, Y28-51
+     - (112, 40)
      - 4
      - Y46
    * - Trace
-     - 5,284
-     - X46-81, Y12-76
-     - (65, 40)
+     - 5,839
+     - X50-83, Y12-76
+     - (67, 43)
      - 8
-     - Y70 (6), Y82 (2)
+     - Y70
    * - Egress scheduler
-     - 12,608
-     - X22-78, Y14-71
-     - (44, 41)
+     - 12,553
+     - X24-78, Y14-68
+     - (46, 40)
      - 21
-     - Y46 (4), Y70 (17)
+     - Y46 (5), Y70 (15), Y82 (1)
    * - Cell buffer
-     - 5,354
-     - X52-94, Y30-78
-     - (66, 51)
+     - 5,428
+     - X47-94, Y33-79
+     - (65, 53)
      - 69
-     - Y22 (20), Y46 (39), Y70 (7), Y82 (3)
+     - Y22 (20), Y46 (38), Y70 (8), Y82 (3)
    * - Core registers
-     - 4,318
-     - X66-102, Y44-66
-     - (87, 56)
+     - 3,552
+     - X77-100, Y43-65
+     - (89, 54)
      -
      -
    * - Other core logic (drop counters, glue)
-     - 1,894
-     - X43-87, Y43-72
-     - (62, 57)
+     - 1,041
+     - X49-79, Y33-72
+     - (62, 54)
      - 1
      - Y46
    * - Link supervisor
      - 62
-     - X62-77, Y63-75
-     - (68, 72)
+     - X56-83, Y67-75
+     - (64, 72)
      -
      -
    * - Context lookup and tier 1
-     - 5,201
-     - X62-111, Y57-92
-     - (84, 82)
+     - 5,162
+     - X62-110, Y60-92
+     - (83, 82)
      - 15
      - Y82
    * - Lookahead and retire queues
-     - 1,141
-     - X56-81, Y52-93
-     - (67, 72)
+     - 1,195
+     - X57-80, Y54-93
+     - (66, 74)
      -
      -
    * - Tier-2 queue and fill table
-     - 1,659
-     - X83-112, Y74-86
-     - (96, 79)
+     - 1,655
+     - X82-110, Y74-86
+     - (95, 80)
      -
      -
    * - SRAM wrapper
      - 787
-     - X84-123, Y37-91
-     - (104, 74)
+     - X85-123, Y44-91
+     - (103, 76)
      -
      -
 
-A further 1,265 logic cells carry no unit name, because nextpnr names the
+A further 1,249 logic cells carry no unit name, because nextpnr names the
 carry and buffer cells that it adds itself.
 
 The egress bridges and MACs form a band under the top edge, where their
@@ -203,7 +203,7 @@ right.
 
 The cell array is the one memory that cannot be kept local. The cell
 buffer's 69 block RAMs, 64 of them the cell array, take sites in all four
-rows from X13 to X111 (20 in Y22, 39 in Y46, 7 in Y70 and 3 in Y82). Each
+rows from X13 to X111 (20 in Y22, 38 in Y46, 8 in Y70 and 3 in Y82). Each
 array RAM holds 9 bits of the 576-bit row, and the write enable and both
 addresses fan out from the cell buffer to all 64, so these nets span most of
 the die.

@@ -21,9 +21,9 @@ instances, like the estimates.
 
 .. include:: resources_table.rst
 
-The kept boundaries cost 5.8 percent. ``make synth`` of the same commit,
-which flattens the whole design, gives 35,514 LUT4, 24,225 flip-flops and
-154 block RAMs (106 DP16KD and 48 PDPW16KD), against 37,565, 25,513 and 154
+The kept boundaries cost 6.1 percent. ``make synth`` of the same commit,
+which flattens the whole design, gives 35,322 LUT4, 24,071 flip-flops and
+154 block RAMs (106 DP16KD and 48 PDPW16KD), against 37,466, 25,357 and 154
 here. Across a boundary synthesis can neither merge equal registers nor drop
 logic whose output the other side ignores. The figures per unit are
 therefore a little high and are close enough to compare with the estimates.
@@ -121,7 +121,7 @@ Host bridge and registers (5,226 against 2,500 LUTs, 1 block RAM against 2)
   single read-modify-write adder, and their events wait in short queues for
   a merge slot, so they add one block RAM and few LUTs.
 
-The fabric link receivers (4,623 against 5,000 LUTs, 8 block RAMs) are
+The fabric link receivers (4,521 against 5,000 LUTs, 8 block RAMs) are
 within a third of their estimate.
 
 Logic outside the estimate table

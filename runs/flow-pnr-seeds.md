@@ -6,36 +6,36 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | Seed | Clock | Fmax (MHz) | Target (MHz) | Slack (ns) | Hold slack (ns) | Hold endpoints | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | `$glbnet$core_clk` | 62.16 | 50.00 | 3.913 | 0.317 | 45341 | PASS |
-| 1 | `$glbnet$ethernet_clk` | 172.65 | 125.00 | 2.208 | 0.394 | 9183 | PASS |
-| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 98.79 | 60.00 | 6.544 | 0.394 | 312 | PASS |
-| 1 | `$glbnet$link_a.link_clk` | 177.65 | 150.01 | 1.037 | 0.394 | 4020 | PASS |
-| 1 | `$glbnet$link_b.link_clk` | 203.96 | 150.01 | 1.763 | 0.394 | 4020 | PASS |
-| 1 | `$glbnet$sram_clock` | 210.08 | 150.01 | 1.906 | 0.396 | 1162 | PASS |
+| 1 | `$glbnet$core_clk` | 59.30 | 50.00 | 3.136 | 0.394 | 44901 | PASS |
+| 1 | `$glbnet$ethernet_clk` | 174.86 | 125.00 | 2.281 | 0.394 | 9183 | PASS |
+| 1 | `$glbnet$host_clk$TRELLIS_IO_IN` | 126.36 | 60.00 | 8.752 | 0.394 | 312 | PASS |
+| 1 | `$glbnet$link_a.link_clk` | 187.72 | 150.01 | 1.339 | 0.394 | 4022 | PASS |
+| 1 | `$glbnet$link_b.link_clk` | 201.33 | 150.01 | 1.699 | 0.394 | 4022 | PASS |
+| 1 | `$glbnet$sram_clock` | 207.47 | 150.01 | 1.846 | 0.396 | 1162 | PASS |
 | 1 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 1 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 2 | `$glbnet$core_clk` | 62.00 | 50.00 | 3.871 | 0.329 | 45341 | PASS |
-| 2 | `$glbnet$ethernet_clk` | 174.31 | 125.00 | 2.263 | 0.394 | 9183 | PASS |
-| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 97.51 | 60.00 | 6.411 | 0.394 | 312 | PASS |
-| 2 | `$glbnet$link_a.link_clk` | 185.39 | 150.01 | 1.272 | 0.394 | 4020 | PASS |
-| 2 | `$glbnet$link_b.link_clk` | 201.09 | 150.01 | 1.693 | 0.394 | 4020 | PASS |
-| 2 | `$glbnet$sram_clock` | 209.03 | 150.01 | 1.882 | 0.396 | 1162 | PASS |
+| 2 | `$glbnet$core_clk` | 60.65 | 50.00 | 3.511 | 0.394 | 44901 | PASS |
+| 2 | `$glbnet$ethernet_clk` | 169.78 | 125.00 | 2.110 | 0.317 | 9183 | PASS |
+| 2 | `$glbnet$host_clk$TRELLIS_IO_IN` | 120.64 | 60.00 | 8.377 | 0.394 | 312 | PASS |
+| 2 | `$glbnet$link_a.link_clk` | 186.01 | 150.01 | 1.290 | 0.394 | 4022 | PASS |
+| 2 | `$glbnet$link_b.link_clk` | 208.16 | 150.01 | 1.862 | 0.396 | 4022 | PASS |
+| 2 | `$glbnet$sram_clock` | 195.73 | 150.01 | 1.557 | 0.398 | 1162 | PASS |
 | 2 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 2 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 3 | `$glbnet$core_clk` | 64.31 | 50.00 | 4.451 | 0.394 | 45341 | PASS |
-| 3 | `$glbnet$ethernet_clk` | 166.25 | 125.00 | 1.985 | 0.394 | 9183 | PASS |
-| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 101.48 | 60.00 | 6.812 | 0.394 | 312 | PASS |
-| 3 | `$glbnet$link_a.link_clk` | 180.70 | 150.01 | 1.132 | 0.394 | 4020 | PASS |
-| 3 | `$glbnet$link_b.link_clk` | 191.61 | 150.01 | 1.447 | 0.394 | 4020 | PASS |
-| 3 | `$glbnet$sram_clock` | 200.72 | 150.01 | 1.684 | 0.398 | 1162 | PASS |
+| 3 | `$glbnet$core_clk` | 61.92 | 50.00 | 3.851 | 0.317 | 44901 | PASS |
+| 3 | `$glbnet$ethernet_clk` | 173.25 | 125.00 | 2.228 | 0.317 | 9183 | PASS |
+| 3 | `$glbnet$host_clk$TRELLIS_IO_IN` | 120.57 | 60.00 | 8.372 | 0.394 | 312 | PASS |
+| 3 | `$glbnet$link_a.link_clk` | 172.24 | 150.01 | 0.860 | 0.394 | 4022 | PASS |
+| 3 | `$glbnet$link_b.link_clk` | 203.62 | 150.01 | 1.755 | 0.394 | 4022 | PASS |
+| 3 | `$glbnet$sram_clock` | 207.43 | 150.01 | 1.845 | 0.396 | 1162 | PASS |
 | 3 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 3 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
-| 4 | `$glbnet$core_clk` | 58.87 | 50.00 | 3.014 | 0.394 | 45341 | PASS |
-| 4 | `$glbnet$ethernet_clk` | 160.13 | 125.00 | 1.755 | 0.394 | 9183 | PASS |
-| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 105.22 | 60.00 | 7.162 | 0.396 | 312 | PASS |
-| 4 | `$glbnet$link_a.link_clk` | 185.91 | 150.01 | 1.287 | 0.394 | 4020 | PASS |
-| 4 | `$glbnet$link_b.link_clk` | 208.20 | 150.01 | 1.863 | 0.396 | 4020 | PASS |
-| 4 | `$glbnet$sram_clock` | 212.22 | 150.01 | 1.954 | 0.394 | 1162 | PASS |
+| 4 | `$glbnet$core_clk` | 63.61 | 50.00 | 4.278 | 0.317 | 44901 | PASS |
+| 4 | `$glbnet$ethernet_clk` | 176.37 | 125.00 | 2.330 | 0.317 | 9183 | PASS |
+| 4 | `$glbnet$host_clk$TRELLIS_IO_IN` | 113.53 | 60.00 | 7.858 | 0.394 | 312 | PASS |
+| 4 | `$glbnet$link_a.link_clk` | 186.57 | 150.01 | 1.306 | 0.394 | 4022 | PASS |
+| 4 | `$glbnet$link_b.link_clk` | 202.06 | 150.01 | 1.717 | 0.394 | 4022 | PASS |
+| 4 | `$glbnet$sram_clock` | 181.79 | 150.01 | 1.165 | 0.394 | 1162 | PASS |
 | 4 | `$glbnet$capture_clk` | | | | no path | 0 | no same-clock path |
 | 4 | `$glbnet$ethernet_clk_90` | | | | no path | 0 | no same-clock path |
 
@@ -43,41 +43,41 @@ Hold slack is the worst over the endpoints of each clock, from scripts/hold_repo
 
 | From | To | Delay (ns) | Routing (ns) | Steps | Start | End |
 |---|---|---|---|---|---|---|
-| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.087 | 12.451 | 49 | `core.u_egress.select_port_LUT4_Z_3_D_LUT4_Z_B_LUT4_D_Z_LUT4_Z_1_C_LUT4_Z_D_LUT4_Z_1_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF_Q` | `core.u_egress.frame_info.g_row[0].g_column[1].g_dp16kd.ram` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 10.122 | 7.642 | 25 | `host.data_bit[1].data_pad$IOL` | `host.reply_count_next_TRELLIS_FF_DI_Q_TRELLIS_FF_Q` |
-| <async> | posedge $glbnet$core_clk | 5.932 | 5.465 | 5 | `reset_n$tr_io` | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` |
-| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 5.906 | 5.439 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 5.792 | 4.677 | 11 | `resets.ethernet_hold_sync.meta_TRELLIS_FF_DI` | `egress[7].bridge.bridge.tx_enable_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.629 | 4.514 | 11 | `link_a.fabric.decode.lost_next_TRELLIS_FF_DI` | `link_a.fabric.decode.lost_cells_gray_TRELLIS_FF_Q_5` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 4.903 | 3.608 | 13 | `link_b.fabric.decode.start_header_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_1_Z_TRELLIS_FF_DI_Q_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_LUT4_D_B_TRELLIS_FF_Q_1` | `link_b.fabric.decode.start_header_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_Z_1_D_LUT4_B_D_LUT4_D_C_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.760 | 4.005 | 7 | `sram.sequencer.toggle_sampled_TRELLIS_FF_Q` | `sram.sequencer.error_count_TRELLIS_FF_Q_9` |
-| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 4.070 | 3.388 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q_1` | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.210 | 2.175 | 9 | `host.txe_register_Q_LUT4_C_Z_LUT4_Z_B_LUT4_B_Z_TRELLIS_FF_Q` | `host.data_bit[1].data_pad$IOL` |
-| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 3.096 | 2.421 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[14].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 2.635 | 1.773 | 5 | `link_a.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_a.fabric.decode.crc_drop_TRELLIS_FF_Q` |
-| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.364 | 1.869 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[12].data_pad$IOL` |
-| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 2.171 | 1.309 | 5 | `link_b.fabric.decode.end_open_TRELLIS_FF_Q_LSR_LUT4_Z_C_TRELLIS_FF_Q` | `link_b.fabric.decode.open_slot_TRELLIS_FF_Q` |
-| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.858 | 1.283 | 5 | `host.request_address_TRELLIS_FF_Q_2` | `host.core_state_TRELLIS_FF_Q` |
-| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.618 | 0.756 | 5 | `egress_pll.locked_LUT4_C_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
-| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.432 | 1.037 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_26` | `sram.sequencer.response_data_TRELLIS_FF_Q_101` |
-| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.411 | 1.016 | 3 | `link_b.fabric.align.aligned_TRELLIS_FF_Q` | `link_b.fabric.status_sync.meta_TRELLIS_FF_Q` |
-| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 1.395 | 1.000 | 3 | `link_a.fabric.count_reset_sync.async_in_TRELLIS_FF_Q` | `link_a.fabric.count_reset_sync.meta_TRELLIS_FF_Q` |
-| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.375 | 0.875 | 3 | `sram.io.data_bit[16].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_15` |
-| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.190 | 0.795 | 3 | `egress[0].bridge.bridge.ethernet_rst_n_TRELLIS_FF_Q` | `resets.ethernet_reset_status_sync.meta_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$core_clk | 16.864 | 13.048 | 51 | `core.u_egress.port_push_LUT4_Z_3_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_1_Z_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_D_Z_CCU2C_A1_S1_CCU2C_S1_A1_LUT4_Z_D_LUT4_B_Z_LUT4_D_Z_LUT4_Z_D_LUT4_Z_B_LUT4_D_Z_CCU2C_A1_S1_CCU2C_S1_2_B0_LUT4_B_Z_TRELLIS_FF_DI_Q_LUT4_A_Z_LUT4_Z_A_TRELLIS_FF_Q_DI_LUT4_Z_B_LUT4_D_Z_CCU2C_A1_S1_CCU2C_S1_B0_LUT4_D_B_LUT4_B_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_B0_TRELLIS_FF_Q` | `core.u_egress.frame_info.g_row[0].g_column[0].g_dp16kd.ram` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$host_clk$TRELLIS_IO_IN | 7.914 | 5.614 | 23 | `host.data_bit[5].data_pad$IOL` | `host.reply_count_next_TRELLIS_FF_DI` |
+| <async> | posedge $glbnet$core_clk | 6.662 | 6.195 | 5 | `reset_n$tr_io` | `resets.sram_core_reset.chain_TRELLIS_FF_Q` |
+| <async> | posedge $glbnet$host_clk$TRELLIS_IO_IN | 5.851 | 5.384 | 5 | `reset_n$tr_io` | `resets.host_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$ethernet_clk | 5.719 | 3.776 | 17 | `egress[6].bridge.bridge.tx_enable_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z_1_D_LUT4_D_Z_CCU2C_S0_CIN_CCU2C_COUT_S1_CCU2C_S1_S0_CCU2C_S1_CIN_CCU2C_COUT_S1_TRELLIS_FF_Q` | `egress[6].bridge.bridge.mac_idle_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_3` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$link_a.link_clk | 5.327 | 3.852 | 15 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.credit.cells_held_TRELLIS_FF_DI_Q_CCU2C_B1_S1_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_10_D_LUT4_D_Z_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$link_b.link_clk | 4.967 | 3.492 | 15 | `link_b.fabric.decode.fault_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1` | `link_b.fabric.decode.fault_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$sram_clock | 4.820 | 4.145 | 5 | `core.u_context.u_tier2.t2_request_valid_TRELLIS_FF_DI` | `sram_chip_enable_n$tr_io$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$sram_clock | 3.236 | 2.554 | 3 | `resets.sram_core_reset.chain_TRELLIS_FF_Q` | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` |
+| posedge $glbnet$core_clk | posedge $glbnet$host_clk$TRELLIS_IO_IN | 3.216 | 2.181 | 9 | `host.reply_head_next_LUT4_Z_5_C_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q` | `host.data_bit[3].data_pad$IOL` |
+| posedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.854 | 2.179 | 5 | `sram.io.io_reset_LUT4_Z_D_TRELLIS_FF_Q` | `sram.io.data_bit[13].data_pad$IOL` |
+| negedge $glbnet$sram_clock | posedge $glbnet$capture_clk | 2.693 | 2.198 | 3 | `sram.sequencer.write_release_TRELLIS_FF_Q` | `sram.io.data_bit[13].data_pad$IOL` |
+| posedge $glbnet$core_clk | posedge $glbnet$ethernet_clk | 1.879 | 1.017 | 5 | `egress_pll.locked_LUT4_D_Z_TRELLIS_FF_LSR` | `resets.ethernet_reset.chain_TRELLIS_FF_Q` |
+| posedge $glbnet$link_b.link_clk | posedge $glbnet$core_clk | 1.636 | 1.241 | 3 | `link_b.fabric.decode.in_service_TRELLIS_FF_Q` | `link_b.fabric.status_sync.meta_TRELLIS_FF_Q_1` |
+| posedge $glbnet$link_a.link_clk | posedge $glbnet$core_clk | 1.462 | 1.067 | 3 | `link_a.fabric.decode.in_service_TRELLIS_FF_Q` | `link_a.fabric.status_sync.meta_TRELLIS_FF_Q` |
+| posedge $glbnet$capture_clk | posedge $glbnet$sram_clock | 1.444 | 0.944 | 3 | `sram.io.data_bit[34].data_pad$IOL` | `sram.sequencer.read_word_TRELLIS_FF_Q_34` |
+| posedge $glbnet$host_clk$TRELLIS_IO_IN | posedge $glbnet$core_clk | 1.430 | 0.855 | 5 | `host.request_address_TRELLIS_FF_Q` | `host.core_state_TRELLIS_FF_Q` |
+| posedge $glbnet$sram_clock | posedge $glbnet$core_clk | 1.413 | 1.018 | 3 | `sram.sequencer.assembled_data_TRELLIS_FF_Q_51` | `sram.sequencer.response_data_TRELLIS_FF_Q_61` |
+| posedge $glbnet$ethernet_clk | posedge $glbnet$core_clk | 1.227 | 0.832 | 3 | `egress[6].bridge.bridge.read_pointer_gray_TRELLIS_FF_Q_8` | `egress[6].bridge.bridge.read_pointer_meta_TRELLIS_FF_Q_7` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_a.link_clk | 1.127 | 0.732 | 3 | `link_a.fabric.fifo.read_cells_gray_TRELLIS_FF_Q_6` | `link_a.fabric.fifo.read_count_sync.meta_TRELLIS_FF_Q_2` |
+| posedge $glbnet$core_clk | posedge $glbnet$link_b.link_clk | 1.018 | 0.623 | 3 | `link_b.fabric.fifo.read_cells_gray_TRELLIS_FF_Q_3` | `link_b.fabric.fifo.read_count_sync.meta_TRELLIS_FF_Q_7` |
 
 ## Worst hold paths, seed 1
 
 | Clock | Source | Sink | Arrival (ns) | Requirement (ns) | Slack (ns) | Edges |
 |---|---|---|---|---|---|---|
-| `$glbnet$core_clk` | `core.u_cellbuf.u_partial_table.scan_index_TRELLIS_FF_Q_9/Q` | `core.u_cellbuf.u_partial_table.u_table.g_row[0].g_column[1].g_dp16kd.ram/ADB6` | 0.553 | 0.236 | 0.317 | posedge to posedge |
-| `$glbnet$ethernet_clk` | `egress[1].bridge.bridge.committed_frames_partial_TRELLIS_FF_Q_1/Q` | `egress[1].bridge.bridge.committed_frames_partial_TRELLIS_FF_DI/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.host_reset_sync_TRELLIS_FF_Q/Q` | `host.io_reset_LUT4_Z_D_TRELLIS_FF_Q/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
-| `$glbnet$link_a.link_clk` | `link_a.fabric.align.lane_offset_TRELLIS_FF_Q_12/Q` | `link_a.fabric.align.previous_offset_TRELLIS_FF_Q_13/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$link_b.link_clk` | `link_b.fabric.align.previous_offset_TRELLIS_FF_Q_10/Q` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_3_DI_LUT4_Z_B_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_B_Z_LUT4_Z_2_D_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_B_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
-| `$glbnet$sram_clock` | `sram.sequencer.read_pending_2_TRELLIS_FF_Q/Q` | `sram.sequencer.assembled_valid_TRELLIS_FF_Q/M` | 0.742 | 0.346 | 0.396 | posedge to posedge |
+| `$glbnet$core_clk` | `core.u_context.state_op_TRELLIS_FF_Q_34/Q` | `core.u_cellbuf.u_engine.next_state_LUT4_Z_B_TRELLIS_FF_Q/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$ethernet_clk` | `egress[0].bridge.bridge.committed_frames_partial_TRELLIS_FF_Q_3/Q` | `egress[0].bridge.bridge.committed_frames_partial_TRELLIS_FF_DI/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$host_clk$TRELLIS_IO_IN` | `host.request_data_TRELLIS_FF_Q_3/Q` | `host.request_data_TRELLIS_FF_Q_4/M` | 0.840 | 0.446 | 0.394 | posedge to posedge |
+| `$glbnet$link_a.link_clk` | `link_a.fabric.decode.word_TRELLIS_FF_Q_17/Q` | `link_a.fabric.fifo.beat_data_LUT4_Z_29_D_LUT4_Z_1_C_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$link_b.link_clk` | `link_b.fabric.align.previous_offset_TRELLIS_FF_Q_16/Q` | `link_b.fabric.align.lane_offset_TRELLIS_FF_Q_3_DI_LUT4_Z_2_D_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_B_D_LUT4_D_Z_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_DI_Q_LUT4_Z_B_TRELLIS_FF_Q_1/M` | 0.740 | 0.346 | 0.394 | posedge to posedge |
+| `$glbnet$sram_clock` | `sram.sequencer.error_count_TRELLIS_FF_Q_5/Q` | `sram.sequencer.error_snapshot_TRELLIS_FF_Q_26/M` | 0.742 | 0.346 | 0.396 | posedge to posedge |
 
-- 64038 endpoints checked against launches of their own clock, 0 with negative slack
+- 63602 endpoints checked against launches of their own clock, 0 with negative slack
 - 37 endpoint paths launch on the other edge of their clock and get half a period
-- 959 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
+- 933 endpoints also take data from other clocks; crossings are not analysed here, scripts/check_crossings.py bounds them
 - 316 distributed RAM outputs launch 0.706 ns after their write clock, from the Trellis timing database, because the SDF gives no write-to-read delay
 - pad inputs and outputs are not analysed here; the I/O budgets cover them
