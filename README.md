@@ -62,6 +62,26 @@ is redone when the content of its inputs changes, not their dates.
 
 ## Status
 
+### Since release 2.1
+
+The design after release 2.1 is commit 52ba9ef, and its testbenches are
+those of 0b73202. It changes three things and adds no feature. The link
+receivers take their hold and core reset on link clock edges alone, with
+no stop detector, direct set or write-off, so a jittered link clock at
+exactly three times the core clock, or a clock that returns just as the
+core holds its link, is met like any other (design review A3 and A4,
+`runs/link-reset-edges.md`). The link decoder has one more register between
+each slot outcome and its counter, which keeps link A within its clock on
+every seed. The core takes a tier-2 answer only after its initialization,
+so an answer to a read made before a core reset of any length is ignored
+(A5). The Interface gains the core counter and drop reason tables, the
+trace event codes, the register defaults and the least number of training
+pairs of a restart. The figures in the table below marked 52ba9ef or later
+were made on this machine from the working tree of the commit named, CI
+from a clean clone with an empty HOME. `make full` was not run on these
+commits, and the rate runs, the long cycle match and the full-set searches
+keep the figures of release 2.1.
+
 ### Release 2.1
 
 Release 2.1 adds no feature. It bounds each port's Ethernet-reset report runs
@@ -79,35 +99,35 @@ add only documents: this README, the floorplan and the records in `runs/`.
 Release 2.0 is commit 5432c49 (`runs/release-2.0.md`) and release 1.0 is
 commit 8ab6809 (`runs/release-1.0.md`).
 
-### Met (release 2.1)
+### Met
 
 | Item | Figure | Commit, record |
 |---|---|---|
-| CI | 34 passed, 0 failed: lint stages, unit and testbench targets, the top-level smoke set with link resets at several cell phases, cycle match, pin plan, synthesis, netlist checks, pack with the host pin check, the I/O figure script on its cases, and 11 planted bugs (one listed as equivalent), in 1,477 s as the first step of `make full` from a clean clone on a loaded machine; 957 s from a clean clone of 410e4db | 41774b3, `make full` |
-| Top-level directed tests | `make test-top-full`: 82 passed, 0 failed, 1 listed miss (`full_set_pins`), in 38 runs side by side with the invariant, boundary, counter identity and cell-accounting checks on; the same on testbench seed 2 (`make test-top-seed2-full`) | 41774b3, `make full` |
+| CI | 34 passed, 0 failed: lint stages, unit and testbench targets (the core's resets with a tier-2 read in flight among them), the top-level smoke set with link resets at several cell phases, cycle match (77,766 core clocks), pin plan, synthesis, netlist checks, pack with the host pin check, the I/O figure script on its cases, and 11 planted bugs (one listed as equivalent), in 9 min 40 s from a clean clone with an empty HOME beside other runs | 274f314, `.ci/run` |
+| Top-level directed tests | `make test-top-full`: 84 passed, 0 failed, 1 listed miss (`full_set_pins`), in 40 runs side by side with the invariant, boundary, counter identity and cell-accounting checks on, in 39 min; testbench seed 2 (`make test-top-seed2-full`): the same, 84 passed, 1 listed miss | 0b73202 |
 | Ethernet-reset report runs bounded by construction | A flushed report that would start a third run of a port (a second with a flushed run newest) is held in its bridge through `egress_flush_hold`, so a port never holds more than four runs (specification, Per-bridge report order). `counter_ethernet_runs` stacks six Ethernet resets over 24-frame backlogs with the drop merge busy: four runs held on every port, every per-priority counter and FRAME_SENT and egress DROP record exact | 41774b3, `make test-top-full`, `runs/egress-report-runs.md` |
-| Every cell of a link reset accounted for | The identity of the specification's Cell accounting holds at every quiet point of every run that touches a link; `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) meet every cell phase; no link clock edge within 10 ns of any write-off (`link_write_off`) | 41774b3, `make test-top-full`, `tb/top/README.md` |
+| Every cell of a link reset accounted for | The identity of the specification's Cell accounting holds at every quiet point of every run that touches a link; `link_phases_resets` (CONTROL reset and link fault) and `link_phases_stops` (clock loss and clock lost for good) meet every cell phase; `link_clock_jitter` holds links through a 64 us hold with the link clock at exactly three times the core clock and 10 or 30 ps of edge jitter, and `link_clock_return` restarts clocks 1.25 to 1.39 us after they stopped in service, with no counter jump; every change of a receiver's resets falls on one of its link clock edges in every run (`link_reset_edge`) | 0b73202, `make test-top-full`, `runs/link-reset-edges.md` |
 | Prefetched ways evicted before use (design review D6) | `d6_prefetch_evicted`: 22 ways evicted before use (21 on testbench seed 2), 4.68 core clocks per operation over those stretches (4.75) against five, nothing dropped | 41774b3, `make test-top-full`, `runs/prefetch-eviction.md` |
 | Cycle match | 73,606 core clocks equal in CI; 1,009,751 core clocks and 8,329,438 trace lines equal over a 20 ms run with a core reset and two link resets | 41774b3, `runs/release-2.1.md` |
-| Resources | 35,514 LUT4, 24,225 flip-flops, 154 block RAMs (106 DP16KD, 48 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 41774b3, `make synth`, `make resources` |
-| Timing, every clock, no allow-fail | Met on seeds 1 to 4; seed 1: core 62.16, SRAM 210.08, link A 177.65, link B 203.96, Ethernet 172.65, host 98.79 MHz; worst setup slack 1.037 ns (link A, seed 1) | 41774b3, `runs/flow-pnr-seeds.md` |
-| Hold, every clock | No negative hold slack on any seed over 64,038 endpoints per seed; worst 0.317 ns (core, seed 1), 0.329 ns (core, seed 2), 0.394 ns or more elsewhere | 41774b3, `runs/flow-pnr-seeds.md` |
+| Resources | 35,322 LUT4, 24,071 flip-flops, 154 block RAMs (106 DP16KD, 48 PDPW16KD), 183 of 259 pins; per unit in `doc/resources.rst` | 52ba9ef, `make synth`, `make resources` |
+| Timing, every clock, no allow-fail | Met on seeds 1 to 4; seed 1: core 59.30, SRAM 207.47, link A 187.72, link B 201.33, Ethernet 174.86, host 126.36 MHz; worst setup slack 0.860 ns (link A, seed 3) | 52ba9ef, `runs/flow-pnr-seeds.md` |
+| Hold, every clock | No negative hold slack on any seed over 63,602 endpoints per seed; worst 0.317 ns (Ethernet on seeds 2 to 4, core on seeds 3 and 4), 0.394 ns or more elsewhere | 52ba9ef, `runs/flow-pnr-seeds.md` |
 | Block RAM floorplan | The 40 block RAMs of the frame FIFOs and link FIFOs fixed beside their pins; placer wire 11 to 13 percent lower on every seed, seed 4 routes (it did not before) | 41774b3, `runs/pnr-seed4-routing.md`, `doc/floorplan.rst` |
-| Clock and reset crossings on routed delays | 63 of 63 crossing groups within bounds on each of the four seeds; the write-off of each link reaches 182 link-clock data pins, reported against the boundary check that holds its clock stopped | 41774b3, `runs/release-2.1.md` |
-| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF (11 interfaces) on all four seeds, equal to those of the budgets; every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | 41774b3, `runs/io-budget.md` |
-| Host pins in I/O-cell registers | 14 of 14 on the packed design and on the routed design of seed 1 | 41774b3, `make check-host-io-routed` |
-| Bitstream | `make bitstream` packs seed 1, 1,256,717 bytes (not committed) | 41774b3 |
-| Context-tier protocol | Both Murphi models pass at the colliding size; each of six broken variants fails (10 passed, 0 failed) | 41774b3, `make model` |
+| Clock and reset crossings on routed delays | 57 of 57 crossing groups within bounds on each of the four seeds, none exempted, smallest margin 0.76 ns (`sram_write_words`, seed 4) | 52ba9ef, `make crossings-full` |
+| FPGA figures of the interface budgets | Derived from the Trellis speed-8 database and the routed SDF (11 interfaces) on all four seeds, equal to those of the budgets; every margin recomputed, none negative, thinnest the link receive hold side at 0.110 ns | 52ba9ef, `make io-budget`, `runs/io-budget.md` |
+| Host pins in I/O-cell registers | 14 of 14 on the packed design and on the routed design of seed 1 | 52ba9ef, `make check-host-io-routed` |
+| Bitstream | `make bitstream` packs seed 1, 1,252,766 bytes (not committed) | 52ba9ef |
+| Context-tier protocol | Both Murphi models pass at the colliding size; each of six broken variants fails (10 passed, 0 failed) | 0b73202, `make model` |
 | Egress bridge and MAC alone | 188.5, 212.6, 199.6 and 200.2 MHz on seeds 1 to 4 against the 167 MHz aim, with the frame FIFO in block RAM with its output register | cce9efd, `runs/ooc-mac.md` |
-| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), link fabric 218.7 (200), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits | `runs/ooc-*.md` |
+| Units alone, aimed a third faster than their clocks | context 78.5 MHz (66.7 aimed), cell buffer 85.7 to 89.4 (67), egress 76.7 (67) and SRAM sequencer 329 (200) from earlier commits; the link alone misses its aim (Open) | `runs/ooc-*.md` |
 | Block RAM per macro (R13) and no fabric clocks | All 13 macro instances as tabled; 14 clock sources, none in fabric | 41774b3, `make synth-checks` |
 | R10, partial frames | 2,048 retires in 163.8 us, one every 4 core clocks (`r10_retire_burst`); TIMEOUT 0 reads back 1 | 41774b3, `make test-top-full` |
 | R11, reset to first accepted cell | 1.311 ms | 41774b3, `make test-top` |
 | SRAM DQ turnaround | No clock in which the FPGA and the SRAM drive DQ together; 16.51 ns of margin at a write, idle slot and read, 0.12 ns at a read then write, with the derived figures | cca0678, `runs/io-budget.md` |
 | Full-length rate runs | Intake 12.5000 M cells/s with both links at 6.250 M each; one link alone 10.6195 M cells/s, its full offer; all lookups missing over 65,536 contexts at 74.73 M SRAM accesses/s, 5.979 per cell, no stall; one-cell frames with 4.75 percent counted as buffer full; no fragment, TX_ER or gap inside a frame on any port; each over a 20 ms window with every invariant check on, the per-priority identity checked at 137 to 14,409 settled points per run | 41774b3, `runs/release-2.1.md` |
-| Planted faults of the top-level checks | `make plants`: 84 of 84 caught (trace 18, boundaries 12, buffer and quota 11, link faults 11, invariants 10, counters 9, timeout and ECC 9, prefetch eviction 2, report store 1, cell accounting 1) | 41774b3, `runs/release-2.1.md` |
-| Four-state run and netlist smoke set | `make fourstate` 25 passed; `make netlist-smoke` 11 passed and the planted run caught | 41774b3, `runs/release-2.1.md` |
-| Line coverage | 99.1 percent of RTL lines (2,934 of 2,960) over the 38 runs of the full set; the 26 unhit lines grouped by cause | 41774b3, `runs/release-2.1.md` |
+| Planted faults of the top-level checks | `make plants`: 84 of 84 caught (trace 18, boundaries 12 with the new link reset edge plant, buffer and quota 11, link faults 11, invariants 10, counters 9, timeout and ECC 9, prefetch eviction 2, report store 1, cell accounting 1); `make test-top-linkfault-plants` with the seven plants of the link clock tests: 18 of 18 caught | d4b1fe8 and 0b73202 |
+| Four-state run and netlist smoke set | `make fourstate` 25 passed; `make netlist-smoke` 11 passed and the planted run caught | 52ba9ef and d4b1fe8 |
+| Line coverage | 99.1 percent of RTL lines (2,913 of 2,939) over the 38 runs of the full set before the two link clock tests; the 26 unhit lines are those of release 2.1 and fall in the same groups | e2e749e, `make coverage`, `runs/release-2.1.md` |
 | Full-set searches | `make formal-full-set`: expected results (no stall within 34 and 28 clocks, planted fault stalls); `make search-full-set`: 1.5 million trials, no stall, planted fault stalls | 41774b3, `runs/release-2.1.md` |
 
 The figures of release 2.0 are in `runs/release-2.0.md`.
@@ -116,18 +136,17 @@ The figures of release 2.0 are in `runs/release-2.0.md`.
 
 These are known issues. Each stays listed until it is fixed.
 
-- The link write-off resets receiver registers whose outputs feed 182
-  link-clock data pins per receiver untimed, so it is safe only while the
-  link clock is stopped. The boundary check `link_write_off` asserts that
-  no link clock edge comes within 10 ns of a write-off in every top-level
-  run, and the crossing check reports these pins instead of failing them
-  (`stopped` in `scripts/crossings.txt`). On the board this is a
-  requirement on the link: a forwarded clock that stops must stay stopped
-  for 210 ns after its last edge (`doc/clocks_resets.rst`). A clock that
-  returns sooner can corrupt a Gray count such as `CRC_DROPS`. Synthesis
-  merges the copy of the direct-set flop that takes the write-off's edge
-  (`held_stopped`) with the flop itself, against the RTL comment's intent;
-  this changes no function.
+- A link clock that stops for good leaves up to two cells open in its
+  receiver, and no counter counts them; the frames they belong to are
+  retired by timeout and counted in `DROP_TIMEOUT` (specification, Link
+  faults and clock loss). A receiver takes a hold or core reset only on its
+  own clock edges, so while its clock is stopped it keeps its state until
+  the clock returns, and the core masks its service and alignment flags.
+- `link_clock_jitter` swings link B's phase by 45 ps at 50 ppm, so it passes
+  through alignment every 1.8 us; the board's independent clocks drift
+  through it about every 133 us. The reference model bounds frames of an
+  uncertain outcome only when each has a context of its own, which the
+  link clock tests arrange and older link tests do not rely on.
 - `make formal-full-set` stops each task after 3,600 s. On a machine at a
   load average of about 30, `bmc_one_set` reached step 32 of 34 in that time
   and the target failed; in the release run it took 2,508 s at 15 to 20
@@ -136,8 +155,10 @@ These are known issues. Each stays listed until it is fixed.
   found only 0 to 2 quiet points per link in each.
 - The block RAM floorplan fixes sites by cell name; a rename of a frame FIFO
   or link FIFO RAM makes place and route and `make synth-checks` fail rather
-  than fall back to the placer. Link A routes slower with it on seed 1
-  (177.65 against 196.93 MHz), still above its 150 MHz target.
+  than fall back to the placer. Link A is the slowest link clock on every
+  seed (172.24 to 187.72 MHz against 150 in `make pnr-seeds` of 52ba9ef);
+  before the decoder's outcome register it met on seeds 3 and 4 only
+  (`runs/link-reset-edges.md`).
 - The top-level testbench runs each directed test group in a process of its
   own, which brought the build from 25 to 8 minutes but simulates about 28
   percent slower (`runs/ci-speed.md`); the likely cause, the waits that
@@ -171,15 +192,13 @@ These are known issues. Each stays listed until it is fixed.
   Cell accounting). The identity does not hold after a lane or word slip, a
   corrupted start word with no good idle word before the restart, a spurious
   slot and a corrupted start word between the same two idle words, an
-  emulator restart in service, a clock that returns within about three core
-  clocks of being seen stopped, or a FIFO overrun; the specification lists
+  emulator restart in service, or a FIFO overrun; the specification lists
   each with its size. A good cell whose payload holds a training word is not
   counted if it ends out of service. The emulator keeps sending through a
   link's 64 us hold, so a clock loss or link fault now counts about 120 cells
-  in `LOST_CELLS`. The stopped-clock path still relies on the link clock
-  running about three times the core clock, and `SHELL_STATUS[3:2]` stays set
-  through a link reset. The link alone reaches 199.56 MHz on seed 1 against
-  its 200 MHz aim (`runs/ooc-link.md`).
+  in `LOST_CELLS`. `SHELL_STATUS[3:2]` stays set through a link reset. The
+  link alone reaches 193.95 MHz on seed 1 against its 200 MHz aim
+  (`make ooc-link` of 52ba9ef).
 - The link-phase stop tests compare the one-cell frames missing with the
   rise of `LOST_CELLS` summed over both links, so one link's extra count can
   hide the other's missing frames; the per-link identity is what caught the
@@ -188,6 +207,8 @@ These are known issues. Each stays listed until it is fixed.
   emulator by hierarchical name.
 - A timeout retire is prefetched only while three ways of its set are free of
   pins and fills; otherwise it waits for its own fill, about two clocks. The
+  partial-frame bound of 9.654 ms counts five clocks per retire, and no test
+  makes every retire of a burst wait for its fill. The
   Murphi models hold one pending retire where the RTL queues four. The
   message model has two tier-2 response slots where the RTL has four landing
   entries, and the pipeline model still sends the spill first and has no
@@ -250,6 +271,12 @@ These are known issues. Each stays listed until it is fixed.
   RAMs against 8, mainly because the ECC decoder and corrector sit in the
   egress lanes (`doc/resources.rst`). The host bridge and registers take 1.9
   times theirs. The design was neither padded nor cut.
+- No test drives the unknown-word fault run to its 98 and 99 words, or a
+  restart with the least number of training pairs (Interface, Link faults
+  and Restart); the emulators send 32 or 64 pairs. The figures were checked
+  in scratch simulations only. Counter index 3 is never incremented but can
+  be written and read back, and the unmapped core addresses other than 164
+  to 2FC also read zero without being listed in the register map.
 - No host command resets the host domain; only the pin and a host clock loss
   do.
 - The four-state run covers eight cells and no spill, and simulates the
