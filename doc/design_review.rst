@@ -333,8 +333,9 @@ tier-2 port gave A3 to A5.
        hold when the clock returns and resolves its open slot and a hidden
        commit then. Every finished slot ends accepted, dropped for its CRC
        or in ``LOST_CELLS`` (specification, Cell accounting), except the
-       open cells of a clock that never returns, whose frames are retired
-       by timeout.
+       open cells of a clock that never returns. A frame of which the core
+       holds earlier cells is retired by timeout, and a frame that one of
+       them starts is lost with no count.
      - The identity of Cell accounting checked at every quiet point of every
        top-level run that touches a link. ``make test-top-full``: the
        link_phases tests per reset kind and cell phase; smoke_link_phases in

@@ -821,8 +821,9 @@ Links
    * - A link held with its clock stopped, and a cell in any phase
      - The receiver takes the reset at the second link clock edge after the
        clock returns, and the cell then ends as at a reset with the clock
-       running. If the clock never returns, nothing is counted, and the
-       frame of a cell that the decoder had taken is retired by timeout.
+       running. If the clock never returns, the cell is not counted; its
+       frame is retired by timeout if the core holds earlier cells of it,
+       and is lost with no count if the cell starts it.
      - ``fic_link_fabric``
    * - A link reset while the link is already held, and a cell in any phase
      - No new reset edge reaches the link side. The cell ends as at the

@@ -163,8 +163,9 @@ clock stop cut, because the credit sender stays in reset until the link is
 released, at least 64 us later. A clock that never returns leaves up to two
 cells open in the receiver: a counted slot whose start word the decoder has
 taken, and a counted slot that has ended but whose outcome does not yet show
-at the core. No counter counts them, and the frames that they belong to are
-retired by timeout and counted in ``DROP_TIMEOUT``.
+at the core. No counter counts them. A frame of which the core holds earlier
+cells is retired by timeout and counted in ``DROP_TIMEOUT``, and a frame that
+one of them starts is lost with no count.
 
 Cell accounting
 ~~~~~~~~~~~~~~~

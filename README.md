@@ -137,8 +137,9 @@ The figures of release 2.0 are in `runs/release-2.0.md`.
 These are known issues. Each stays listed until it is fixed.
 
 - A link clock that stops for good leaves up to two cells open in its
-  receiver, and no counter counts them; the frames they belong to are
-  retired by timeout and counted in `DROP_TIMEOUT` (specification, Link
+  receiver, and no counter counts them. A frame of which the core holds
+  earlier cells is retired by timeout and counted in `DROP_TIMEOUT`, and a
+  frame that one of them starts is lost with no count (specification, Link
   faults and clock loss). A receiver takes a hold or core reset only on its
   own clock edges, so while its clock is stopped it keeps its state until
   the clock returns, and the core masks its service and alignment flags.
@@ -197,8 +198,9 @@ These are known issues. Each stays listed until it is fixed.
   counted if it ends out of service. The emulator keeps sending through a
   link's 64 us hold, so a clock loss or link fault now counts about 120 cells
   in `LOST_CELLS`. `SHELL_STATUS[3:2]` stays set through a link reset. The
-  link alone reaches 193.95 MHz on seed 1 against its 200 MHz aim
-  (`make ooc-link` of 52ba9ef).
+  link alone reaches 193.95 MHz against its 200 MHz aim with nextpnr's
+  default seed, which `make ooc-link` uses (52ba9ef), and 204.88 to 216.26
+  MHz with seeds 1 to 4 on the same netlist (`runs/link-reset-edges.md`).
 - The link-phase stop tests compare the one-cell frames missing with the
   rise of `LOST_CELLS` summed over both links, so one link's extra count can
   hide the other's missing frames; the per-link identity is what caught the

@@ -33,7 +33,7 @@ The receiver keeps a second count for credits. It takes `sent_count` at each goo
 
 `make ooc-link` still meets the link clock's real target, though no longer the 200 MHz aim. Its worst link-clock path is the Gray decode of the FIFO read count, which the change does not touch, and the same two commands on the receiver before the change give a similar spread:
 
-| `fic_link_fabric` alone, seed 1 | link_clk | core_clk |
+| `fic_link_fabric` alone, nextpnr's default seed | link_clk | core_clk |
 |---|---|---|
 | before the change | 210.30 MHz | 192.90 MHz |
 | after the change | 192.86 MHz | 188.61 MHz |

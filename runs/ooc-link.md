@@ -70,16 +70,16 @@ Info: 1.29 ns logic, 3.61 ns routing
 
 The aligner's word fans out to the 40-bit training compares, the 16-bit control field compares, the idle word's `crc8` check and the CRC shares, and each class flag sat behind a compare tree of four or five LUTs. The decoder now takes the word through one more register stage. The first stage registers the word and one flag per control field, one for the acknowledge payload, one per half word of each training word and the eight bits of the idle check. The second stage combines those flags into the class in one LUT and computes the CRC shares from the registered copy of the word, which drives nothing else. The aligned flag is delayed with the word, so everything after the class runs exactly one link clock later. Cells reach the FIFO, and slot results reach the credit count and `LOST_CELLS`, one link clock later than before, and nothing else at the ports changes. The room check at word 2 of a slot still sees the commit of the slot before, because both moved together.
 
-Both netlists were placed and routed out of context with seeds 1 to 4, seed 1 through `make ooc-link` and seeds 2 to 4 with the same nextpnr command and `--seed N`.
+Both netlists were placed and routed out of context four times, once through `make ooc-link`, which passes no seed to nextpnr and so uses its default seed, and with seeds 2 to 4 by the same nextpnr command and `--seed N`.
 
 | Seed | link_clk before (MHz) | link_clk after (MHz) | core_clk before (MHz) | core_clk after (MHz) |
 |---|---|---|---|---|
-| 1 | 192.86 | 206.83 | 188.61 | 188.64 |
+| default | 192.86 | 206.83 | 188.61 | 188.64 |
 | 2 | 203.79 | 212.59 | 195.24 | 170.47 |
 | 3 | 207.56 | 207.94 | 197.16 | 196.62 |
 | 4 | 207.21 | 225.78 | 201.13 | 175.87 |
 
-The unit grows from 1,789 to 1,846 flip-flops and from 2,260 to 2,262 logic cells (seed 1). After the change the link clock passes 200 MHz on all four seeds, and its worst paths are the CRC drop and slot state (seed 1), the lost-cell counter step (seeds 2 and 3) and the aligner's pattern search (seed 4), none of them in the classification:
+The unit grows from 1,789 to 1,846 flip-flops and from 2,260 to 2,262 logic cells (default seed). After the change the link clock passes 200 MHz in all four runs, and its worst paths are the CRC drop and slot state (default seed), the lost-cell counter step (seeds 2 and 3) and the aligner's pattern search (seed 4), none of them in the classification:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source decode.lost_cells_LUT4_D_Z_LUT4_Z_1_C_LUT4_C_D_LUT4_Z_B_TRELLIS_FF_Q_1.Q
@@ -91,15 +91,15 @@ The core clock of the unit (FIFO read side and counter decode) is untouched by t
 
 ## Cell accounting at link resets
 
-A link reset now ends service but leaves the aligner and the slots running, so the receiver counts every slot that the emulator finishes before its restart, and a clock stop writes off the receiver's open cells (specification, section Cell accounting). The first netlist with the change lost the aim on both clocks on seed 1 (188.08 MHz link, 170.65 MHz core). The link path ran from the slot counter through the acknowledge compare into the enable of the wire and credit counts, and the core path from the open-cell flags through the stopped-cell sum into the `LOST_CELLS` adder. The counts now restart from a registered acknowledge and the credit count is held at zero out of service, the open-cell sum is registered a clock ahead, and the Gray decode of the lost count is registered before the stopped cells are added.
+A link reset now ends service but leaves the aligner and the slots running, so the receiver counts every slot that the emulator finishes before its restart, and a clock stop writes off the receiver's open cells (specification, section Cell accounting). The first netlist with the change lost the aim on both clocks with the default seed (188.08 MHz link, 170.65 MHz core). The link path ran from the slot counter through the acknowledge compare into the enable of the wire and credit counts, and the core path from the open-cell flags through the stopped-cell sum into the `LOST_CELLS` adder. The counts now restart from a registered acknowledge and the credit count is held at zero out of service, the open-cell sum is registered a clock ahead, and the Gray decode of the lost count is registered before the stopped cells are added.
 
-| Seed 1 | link_clk (MHz) | core_clk (MHz) | Flip-flops | Logic cells |
+| Default seed | link_clk (MHz) | core_clk (MHz) | Flip-flops | Logic cells |
 |---|---|---|---|---|
 | Before the change | 206.83 | 188.64 | 1,846 | 2,262 |
 | First netlist | 188.08 | 170.65 | not recorded | not recorded |
 | Final netlist | 199.56 | 235.29 | 1,936 | 2,382 |
 
-The link clock misses the 200 MHz aim by 0.4 MHz on seed 1, and `make ooc-link` passes on its 150 and 50 MHz targets. The worst link path runs from the beat index through the slot counter and the start compare into the open-slot flag, four LUTs and mostly routing:
+The link clock misses the 200 MHz aim by 0.4 MHz with the default seed, and `make ooc-link` passes on its 150 and 50 MHz targets. The worst link path runs from the beat index through the slot counter and the start compare into the open-slot flag, four LUTs and mostly routing:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source decode.beat_index_TRELLIS_FF_Q_1_DI_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI_1.Q
@@ -107,4 +107,4 @@ Info:      setup  0.00  5.01 Source decode.open_slot_TRELLIS_FF_Q.DI
 Info: 1.12 ns logic, 3.89 ns routing
 ```
 
-Only seed 1 was run. Seeds 2 to 4, the routed-delay crossing check of the new `write_off` reset crossing and the whole design's place and route were not run with this change.
+Only the default seed was run. Seeds 1 to 4, the routed-delay crossing check of the new `write_off` reset crossing and the whole design's place and route were not run with this change.
