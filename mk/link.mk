@@ -39,15 +39,17 @@ test-link: $(LINK_BUILD)/sim/Vtb_link
 # Time the fabric logic alone. The IDDRX2F cells need package pins, which
 # nextpnr does not give an out-of-context design, so the I/O wrapper is left out.
 # The 200 MHz goal may fail, but the link clock must reach 150 MHz and the core clock 50 MHz.
+# OOC_LINK_SEED=N passes --seed N to nextpnr; left empty, nextpnr uses its default seed.
+OOC_LINK_SEED ?=
 ooc-link:
 	@mkdir -p $(LINK_BUILD)
 	@echo "ooc-link: synthesizing fic_link_fabric"
 	yosys -q -l $(LINK_BUILD)/ooc_synth.log -p "read_slang $(LINK_RTL) --top fic_link_fabric; \
 	  synth_ecp5 -nowidelut -top fic_link_fabric -json $(LINK_BUILD)/ooc.json"
 	@rm -f $(LINK_BUILD)/ooc_pnr.log $(LINK_BUILD)/ooc_report.json
-	@echo "ooc-link: placing and routing at 200 MHz"
+	@echo "ooc-link: placing and routing at 200 MHz, seed $(if $(OOC_LINK_SEED),$(OOC_LINK_SEED),default)"
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 200 \
-	  --json $(LINK_BUILD)/ooc.json --log $(LINK_BUILD)/ooc_pnr.log --report $(LINK_BUILD)/ooc_report.json > /dev/null 2>&1
+	  $(if $(OOC_LINK_SEED),--seed $(OOC_LINK_SEED)) --json $(LINK_BUILD)/ooc.json --log $(LINK_BUILD)/ooc_pnr.log --report $(LINK_BUILD)/ooc_report.json > /dev/null 2>&1
 	@grep -E "TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" $(LINK_BUILD)/ooc_pnr.log | tail -3
 	@grep "Max frequency for clock" $(LINK_BUILD)/ooc_pnr.log | tail -2
 	@grep "Max frequency for clock" $(LINK_BUILD)/ooc_pnr.log | tail -2 | awk -F"'" \

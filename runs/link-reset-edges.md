@@ -75,9 +75,8 @@ All four seeds of 52ba9ef routed in 14 min side by side, with no negative
 hold slack over 63,602 endpoints per seed. The link alone reaches 193.95 MHz
 with nextpnr's default seed (`make ooc-link`, which passes no seed), against
 198.49 MHz before the outcome register with the same seed and its 200 MHz
-aim. With `--seed 1` to `--seed 4` added to the nextpnr-ecp5 command of
-`make ooc-link`, on the netlist it wrote for 52ba9ef, the link clock reaches
-216.26, 204.88, 207.68 and 214.32 MHz.
+aim. With `make ooc-link OOC_LINK_SEED=1` to `4` on the RTL of
+52ba9ef the link clock reaches 216.26, 204.88, 207.68 and 214.32 MHz.
 
 ## Sign-off of the current design
 
